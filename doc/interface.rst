@@ -1,0 +1,529 @@
+Tile blender interface
+======================
+
+The tile blender (``rop_blender``) holds one 32x16-pixel tile of eight RGBA8
+render targets. It blends coarse fragments from the rasterizer into the tile,
+and it loads, clears and flushes the tile on command. This document states
+what you see at the ports and in the registers, with enough detail to verify
+the block from it. The specification covers the pipeline that produces this
+behaviour.
+
+Every time below is counted in edges of ``core_clk`` unless it names
+``apb_clk``. A transfer on a valid/ready pair happens at a rising edge at which
+both are high. "Edge A" of a beat is the edge at which it is transferred.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - Port
+     - Dir
+     - Clock
+     - Use
+   * - ``core_clk``
+     - in
+     - 
+     - Core clock, 941 ps
+   * - ``core_rst_n``
+     - in
+     - async
+     - Core reset, active low
+   * - ``apb_clk``
+     - in
+     - 
+     - Configuration clock, 10 ns, asynchronous to ``core_clk``
+   * - ``apb_rst_n``
+     - in
+     - async
+     - Configuration reset, active low
+   * - ``frag_valid``, ``frag_ready``
+     - in, out
+     - core
+     - Fragment handshake
+   * - ``frag_data[287:0]``
+     - in
+     - core
+     - Fragment beat
+   * - ``ld_tvalid``, ``ld_tready``
+     - in, out
+     - core
+     - Tile load stream (AXI4-Stream)
+   * - ``ld_tdata[127:0]``, ``ld_tlast``
+     - in
+     - core
+     - Load beat and last-beat flag
+   * - ``fl_tvalid``, ``fl_tready``
+     - out, in
+     - core
+     - Tile flush stream (AXI4-Stream)
+   * - ``fl_tdata[127:0]``, ``fl_tlast``
+     - out
+     - core
+     - Flush beat and last-beat flag
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - apb
+     - APB control
+   * - ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``
+     - in
+     - apb
+     - APB byte address and write data
+   * - ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
+     - out
+     - apb
+     - APB read data, ready and error
+   * - ``test_mode``
+     - in
+     - static
+     - High during scan test; bypasses the reset synchronizers
+   * - ``scan_en``
+     - in
+     - both
+     - Scan shift enable
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - both
+     - Scan chains 0 to 6 on ``core_clk``, chain 7 on ``apb_clk``
+
+Every output is driven from a register, except ``scan_out`` in shift mode.
+In functional mode ``test_mode`` and ``scan_en`` are low.
+
+The parameter ``LANES`` (3 to 6) sets the number of blend lanes. Software reads
+it from the ``ID`` register.
+
+Fragment beat
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 66
+
+   * - Field
+     - Bits
+     - Meaning
+   * - ``color[t]``
+     - 32t+31:32t
+     - RGBA8 source colour for target t (R in 7:0, G 15:8, B 23:16, A 31:24)
+   * - ``target_mask``
+     - 263:256
+     - Bit t selects target t
+   * - ``coverage``
+     - 267:264
+     - Bit 2y+x covers pixel (x, y) of the quad
+   * - ``rate``
+     - 269:268
+     - 0: 1x1, 1: 2x1 (two wide), 2: 1x2 (two tall), 3: 2x2
+   * - ``sub_x``, ``sub_y``
+     - 270, 271
+     - Origin of a coarse pixel smaller than the quad
+   * - ``quad_x``
+     - 275:272
+     - Quad column, 0 to 15
+   * - ``quad_y``
+     - 278:276
+     - Quad row, 0 to 7
+   * - ``state_set``
+     - 279
+     - Blend-state set used by a BLEND
+   * - ``opcode``
+     - 281:280
+     - 0: BLEND, 1: LOAD, 2: CLEAR, 3: FLUSH
+   * - reserved
+     - 287:282
+     - Ignored
+
+The quad covers tile pixels x = 2 ``quad_x`` + dx and y = 2 ``quad_y`` + dy,
+with dx and dy 0 or 1. The footprint is the set of quad pixels that the coarse
+pixel covers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rate
+     - Footprint (dx, dy)
+   * - 1x1
+     - (``sub_x``, ``sub_y``)
+   * - 2x1
+     - (0, ``sub_y``) and (1, ``sub_y``)
+   * - 1x2
+     - (``sub_x``, 0) and (``sub_x``, 1)
+   * - 2x2
+     - all four
+
+A BLEND updates pixel (dx, dy) of target t when the pixel lies in the
+footprint, its coverage bit is set and ``target_mask`` bit t is set. Every
+other pixel keeps its value. Coverage bits outside the footprint are ignored,
+and so are the colour fields of unselected targets. A BLEND with nothing to
+update is accepted and changes nothing.
+
+For LOAD, CLEAR and FLUSH only ``opcode`` and ``target_mask`` are read.
+
+Fragment port
+~~~~~~~~~~~~~
+
+``frag_ready`` comes from a register, and a two-entry skid buffer stands behind
+it, so the port can take one beat in every cycle. Beats are processed in the
+order in which they are accepted.
+
+A BLEND costs issue groups. The pixel-target operations of one BLEND are
+packed into groups of at most ``LANES`` operations each, and one group is
+issued in each cycle unless the block stalls. A fully covered 2x2 BLEND on all
+eight targets takes ceil(32 / ``LANES``) groups (8 at ``LANES`` = 4). With no
+stall and a stream of such beats, the port accepts one beat every
+ceil(32 / ``LANES``) cycles. A BLEND with no operation takes one cycle.
+
+The block writes the first pixel-target of a BLEND 9 edges after the beat's
+edge A, when it is not stalled. The requirement allows 11. You can see this at
+the flush port: a BLEND accepted at edge A into an idle block, followed at
+once by a FLUSH of the same target, gives the first flush transfer at edge
+A + 12 when ``fl_tready`` is high (see Tile commands).
+
+Tile memory
+-----------
+
+The tile lives in eight banks of 256 words of 64 bits. Pixel (x, y) of target t
+lies in bank (t + y) mod 8 at address {t[2:0], y[3], x[4:1]}, in bits
+32 x[0] + 31 to 32 x[0] of the word. You see this mapping only in the order of
+load and flush beats and in the number of cycles that a group takes. After a
+core reset the tile memory is undefined until it is loaded, cleared or written.
+
+Blend arithmetic
+----------------
+
+For each channel c of a selected pixel, with source s (the beat's colour) and
+destination d (the stored colour), all 8-bit unsigned:
+
+- ``mul(a, b)`` is the product a x b divided by 255 with rounding to nearest,
+  computed as (p + 128 + ((p + 128) >> 8)) >> 8 with p = a x b. This is exact for
+  all 8-bit a and b.
+- The source term is ``mul(s_c, sf_c)`` and the destination term ``mul(d_c, df_c)``.
+- ADD gives min(255, S + D), SUBTRACT max(0, S - D), REVERSE_SUBTRACT
+  max(0, D - S). MIN gives min(s_c, d_c) and MAX max(s_c, d_c), without factors.
+- R, G and B use the colour factors and colour operation, A the alpha factors
+  and alpha operation.
+- If blending is disabled for the target, the result is s_c.
+- A channel whose write-mask bit is 0 keeps d_c.
+
+Factor codes (4 bits). For the A channel, a ``*_COLOR`` factor takes the alpha
+component of the same colour.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Factor
+     - Value for channel c
+   * - 0
+     - ZERO
+     - 0
+   * - 1
+     - ONE
+     - 255
+   * - 2
+     - SRC_COLOR
+     - s_c
+   * - 3
+     - ONE_MINUS_SRC_COLOR
+     - 255 - s_c
+   * - 4
+     - DST_COLOR
+     - d_c
+   * - 5
+     - ONE_MINUS_DST_COLOR
+     - 255 - d_c
+   * - 6
+     - SRC_ALPHA
+     - s_a
+   * - 7
+     - ONE_MINUS_SRC_ALPHA
+     - 255 - s_a
+   * - 8
+     - DST_ALPHA
+     - d_a
+   * - 9
+     - ONE_MINUS_DST_ALPHA
+     - 255 - d_a
+   * - 10
+     - CONSTANT_COLOR
+     - k_c
+   * - 11
+     - ONE_MINUS_CONSTANT_COLOR
+     - 255 - k_c
+   * - 12
+     - CONSTANT_ALPHA
+     - k_a
+   * - 13
+     - ONE_MINUS_CONSTANT_ALPHA
+     - 255 - k_a
+   * - 14, 15
+     - reserved
+     - 0, as ZERO
+
+Operation codes (3 bits): 0 ADD, 1 SUBTRACT, 2 REVERSE_SUBTRACT, 3 MIN, 4 MAX.
+Codes 5 to 7 act as ADD. k is the constant colour of the beat's state set.
+
+Tile commands
+-------------
+
+LOAD, CLEAR and FLUSH act on the targets in ``target_mask``, in ascending
+target order. A command starts only after every beat accepted before it has
+finished, and no beat accepted after it starts before it has finished. A
+command with an empty mask finishes at once and changes nothing.
+
+A load or flush beat carries one 2x2 quad of one target: quad row 0
+(y = 2 ``quad_y``) in bits 63:0 and row 1 in bits 127:64. Within a row, the pixel
+with even x is in the low 32 bits. Beats follow quad raster order (``quad_x``
+0 to 15, then ``quad_y`` 0 to 7), 128 beats per target, and ``tlast`` marks the
+last beat of each target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Command
+     - Behaviour
+   * - LOAD
+     - Takes 128 beats per selected target from the load stream and writes them.
+       ``ld_tready`` is high only while a LOAD is running. A beat whose
+       ``ld_tlast`` differs from the count (high on a beat other than the
+       128th, or low on the 128th) sets the sticky ``LOAD_LAST_ERROR`` status
+       bit. The count wins: the beat is written where the count puts it.
+   * - CLEAR
+     - Writes each selected target's clear colour to all 512 of its pixels, in
+       32 cycles per target.
+   * - FLUSH
+     - Sends 128 beats per selected target on the flush stream, one per cycle
+       while ``fl_tready`` is high. ``fl_tlast`` is high on the last beat of
+       each target. A four-beat buffer stands behind the port, and the data
+       and ``fl_tlast`` of an offered beat hold until it is taken.
+
+A FLUSH that waits behind blends starts as soon as their last write is done.
+If that write is sampled at edge W, the first flush read is sampled at edge
+W + 1 and ``fl_tvalid`` is high from edge W + 2, so the first flush transfer
+can happen at edge W + 3. A BLEND accepted at edge A into an idle block is
+written at edge A + 9, and a FLUSH right behind it gives its first transfer at
+edge A + 12 exactly when ``fl_tready`` is high. A LOAD behind blends raises
+``ld_tready`` no earlier than edge W + 1.
+
+Ordering
+--------
+
+Wherever two requests can meet on one address or resource, the outcome is as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Two BLENDs on one pixel of one target
+     - Applied in acceptance order. The later one reads the earlier one's
+       result. The block stalls as needed.
+   * - Two BLENDs on the two pixels of one word
+     - Each pixel gets its own result. Neither write undoes the other.
+   * - BLENDs on one bank
+     - No visible effect apart from cycles.
+   * - A command against BLENDs
+     - Strict acceptance order: a command sees every earlier BLEND's result,
+       and a later BLEND sees the command's result.
+   * - Two commands
+     - Acceptance order.
+   * - A commit against beats
+     - See Configuration commits. Beats accepted before the core takes the
+       commit use the old values, beats accepted after it the new ones.
+       Within the synchronizer's two to three ``core_clk`` cycles after the
+       APB write, the order of the commit and a beat offered at the port is
+       free.
+   * - APB writes to a group whose commit is pending
+     - Completes with ``apb_pslverr`` and changes nothing.
+   * - A core reset against traffic
+     - See Resets.
+   * - An APB reset against a pending commit
+     - See Resets.
+
+Registers
+---------
+
+All registers are 32 bits wide at word-aligned byte addresses. An access to an
+address outside this table, an unaligned address, or a write to a read-only
+register completes with ``apb_pslverr`` high, changes nothing, and reads zero.
+Bits not named read zero and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 10 56
+
+   * - Address
+     - Name
+     - Access
+     - Contents
+   * - 0x000
+     - ``ID``
+     - RO
+     - 3:0 ``LANES``
+   * - 0x004
+     - ``STATUS``
+     - RO
+     - 0 ``IDLE``, 1 ``SET0_PENDING``, 2 ``SET1_PENDING``,
+       3 ``CLEAR_PENDING``, 4 ``SNAPSHOT_PENDING``, 8 ``LOAD_LAST_ERROR``
+   * - 0x008
+     - ``COMMIT``
+     - WO, reads 0
+     - 0 commit set 0, 1 commit set 1, 2 commit clear colours,
+       3 snapshot counters
+   * - 0x100 + 4t
+     - ``SET0_TARGET[t]``
+     - RW
+     - Blend state of target t in set 0 (layout below)
+   * - 0x120
+     - ``SET0_CONSTANT``
+     - RW
+     - Constant colour of set 0, RGBA8
+   * - 0x140 + 4t
+     - ``SET1_TARGET[t]``
+     - RW
+     - Blend state of target t in set 1
+   * - 0x160
+     - ``SET1_CONSTANT``
+     - RW
+     - Constant colour of set 1
+   * - 0x200 + 4t
+     - ``CLEAR_COLOR[t]``
+     - RW
+     - Clear colour of target t, RGBA8
+   * - 0x300
+     - ``FRAGMENTS``
+     - RO
+     - Snapshot: BLEND beats accepted
+   * - 0x304
+     - ``OPERATIONS``
+     - RO
+     - Snapshot: pixel-target operations issued
+   * - 0x308
+     - ``STALL_CYCLES``
+     - RO
+     - Snapshot: cycles in which the scheduler stalled issue
+   * - 0x30C
+     - ``BUSY_CYCLES``
+     - RO
+     - Snapshot: cycles in which a BLEND was in the skid buffer or the pipeline
+
+Blend state layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 0
+     - blend enable
+   * - 4:1
+     - colour source factor
+   * - 8:5
+     - colour destination factor
+   * - 12:9
+     - alpha source factor
+   * - 16:13
+     - alpha destination factor
+   * - 19:17
+     - colour operation
+   * - 22:20
+     - alpha operation
+   * - 26:23
+     - write mask: R, G, B, A in bits 23 to 26
+
+The RW registers are shadow registers in the ``apb_clk`` domain. Reads return
+what was last written, not the state in use. They have no reset, so write
+every register of a group before its first commit.
+
+The counters count in ``core_clk``, wrap at 32 bits and clear on a core reset.
+The snapshot registers keep their values through both resets.
+
+``IDLE`` is high when no beat is in the skid buffer, the pipeline or a command.
+``IDLE`` and ``LOAD_LAST_ERROR`` pass through two-flop synchronizers, so they
+lag the core by two to three ``apb_clk`` cycles. ``LOAD_LAST_ERROR`` clears
+only on a core reset.
+
+APB timing
+~~~~~~~~~~
+
+Every access completes without wait states: ``apb_pready`` is high in the
+access phase, and ``apb_prdata`` and ``apb_pslverr`` are valid with it. A write
+takes effect at the edge that ends the access phase.
+
+Configuration commits
+---------------------
+
+The core uses an active copy of each group: blend-state set 0, set 1, and the
+clear colours. A write of 1 to a ``COMMIT`` bit starts a four-phase request and
+acknowledge handshake for that group and sets its pending bit. A ``COMMIT``
+write that names a group whose commit is pending completes with
+``apb_pslverr`` and starts nothing. Writing 0 to a bit does nothing.
+
+1. The request passes a two-flop synchronizer into the core. In the cycle
+   after the core sees it, ``frag_ready`` falls. Every beat accepted up to
+   then keeps the old values.
+2. ``frag_ready`` stays low until every beat accepted before has finished.
+   The core then copies the group's shadow registers into the active copy in
+   one cycle and raises the acknowledge.
+3. The APB side sees the acknowledge, drops the request; the core drops the
+   acknowledge; the APB side sees it low and clears the pending bit.
+
+``frag_ready`` returns high in the cycle after the copy. A snapshot request
+copies the four counters into the snapshot registers in the cycle in which the
+core sees it, and does not stop the fragment port.
+
+Use the groups as follows. Commit set k once the last beat of the draw that
+used the old set k has been accepted. Start the next draw on set k only once
+``SETk_PENDING`` has cleared. After any core reset, commit every group again.
+
+Resets
+------
+
+Each reset acts on its own domain. Both pass through a two-flop synchronizer,
+for assertion and release alike, so a reset takes effect at a clock edge of
+its own domain. With ``test_mode`` high the synchronizers are bypassed.
+
+A reset must stay low for at least three edges of its own clock. Take the
+edges of ``core_clk`` after ``core_rst_n`` falls as E1, E2, E3 and so on. The
+synchronized reset is high after E2. ``frag_ready``, ``ld_tready`` and
+``fl_tvalid`` are low after E3, and the logic behind them is reset at E4 and
+at every later edge while the reset lasts. A beat transferred at E1, E2 or E3
+is discarded by the reset. After ``core_rst_n`` rises, take the edges as R1,
+R2 and so on. The logic runs normally from R4, and the ports can be high
+after R4, so the first transfer can happen at R5. A transfer is therefore
+never accepted or offered while the logic behind the port is in reset. The
+APB side behaves the same way in ``apb_clk`` edges, with ``apb_pready`` as its
+handshake output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Effect
+   * - ``core_rst_n``
+     - Empties the skid buffers, the pipeline and any command. The active
+       blend state returns to its default (blend disabled, factors ONE and
+       ZERO, operation ADD, write mask 0xF, constant 0), the clear colours to
+       0, the counters and ``LOAD_LAST_ERROR`` to 0. The tile memory becomes
+       undefined. The snapshot registers keep their values. A commit that the
+       core had not yet copied completes after the reset ends and copies the
+       shadow whole. A commit already copied is lost with the active state,
+       which is why every group is committed again after a core reset.
+   * - ``apb_rst_n``
+     - Clears the request and pending flops of every group and
+       ``apb_pready``. The shadow registers keep their values, and the core
+       keeps its active state and keeps blending. A commit that the core is
+       waiting to copy is cancelled when the core sees the request fall before
+       the copy, and ``frag_ready`` returns high. A commit is therefore
+       applied whole or not at all. The handshake returns to idle from a
+       reset of either side.
+
+A reset of one domain never changes a register of the other, and the data
+registers of both crossings (shadow and snapshot registers) are never written
+during a reset.
