@@ -1,0 +1,139 @@
+Design review
+=============
+
+The plan of the tile blender was reviewed against the requirements before any
+design work, by reviewers who had no part in it. A second reading of the plan
+added five more cases. The table keeps each failing case, its severity, the
+fix taken into the specification or the reason for none, and the test or run
+that covers it. Bench runs are named as ``+test=NAME`` of the top-level
+testbench.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 29 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Hazards tracked per word stall 1x1 and 1x2 fragments of one quad.
+       Four 1x1 beats on one quad at ``LANES`` = 4 wait on each other's
+       writes, and the quad takes 14 to 16 cycles instead of 8.
+     - serious
+     - Hazards are tracked per pixel. A read whose word is in flight only for
+       its other pixel goes ahead, and W merges that pixel from a five-cycle
+       write history.
+     - ``hazards`` (memory by flush, cycles per quad asserted); pipeline
+       model
+   * - 2
+     - A commit lands when the synchronizer delivers it, so beats of the old
+       draw still in the skid buffer blend with the new set.
+     - serious
+     - A commit takes effect at an acceptance boundary: ``frag_ready`` falls,
+       the beats already accepted finish with the old set, then the copy is
+       made. The software rule is stated in the interface.
+     - ``commit``; commit model
+   * - 3
+     - A timing repair stage inside the window from I to W widens the hazard
+       window, and the tables no longer match it.
+     - serious
+     - The window is fixed at six stages. Spare latency is spent only ahead
+       of X2.
+     - ``latency`` (first write at edge 9 via the flush port); placed timing
+       at SS
+   * - 4
+     - Factor selection and an 8x8 product in one stage need about 940 ps at
+       SS in LVT against about 870 ps.
+     - serious
+     - Factor selection moves to R, B1 ends in carry-save form, B2 adds and
+       divides, B3 applies the operation, saturation and mask.
+     - Placed timing at SS with scan, clock gates, OCV and uncertainty
+   * - 5
+     - Sizing ``LANES`` by cell count alone picks 6, where one-beat groups cap
+       lane use near 86% and larger groups collide with writes, so 80% is
+       likely missed.
+     - serious
+     - A group holds at most four words. ``LANES`` is the value nearest
+       50,000 cells among those at which the workload keeps 80% of the lanes
+       busy.
+     - ``workload`` at ``LANES`` 3 to 6, recorded in runs
+   * - 6
+     - The platform's SRAM model ORs each write into the old word, so a pixel
+       blended or cleared towards zero reads back unchanged in simulation.
+     - serious
+     - The macro is simulated with the project's own model, which is named
+       to sign-off.
+     - ``commands`` (CLEAR to black over a white load, MIN with black)
+   * - 7
+     - An APB reset during a pending commit lets the core copy a shadow that
+       is resetting under it, a mix of old and default bits.
+     - serious
+     - The data registers of both crossings have no reset. Only request,
+       acknowledge and pending flops reset.
+     - ``apb_reset``; commit model
+   * - 8
+     - Synchronously reset registers behind clock gates get no edge during
+       reset and keep old values or X.
+     - serious
+     - Every clock gate opens while its domain's reset is asserted, except
+       those of the crossing data registers (case 12).
+     - Four-state reset simulation; ``core_reset`` checks the defaults
+   * - 9
+     - A port accepts a transfer in the cycle in which its reset asserts.
+     - serious
+     - Superseded by case 14: the handshake outputs are registers that fall
+       one edge before the logic resets, and a beat taken before that edge
+       is discarded by the reset.
+     - ``core_reset``, ``apb_reset`` (documented edges checked)
+   * - 10
+     - The cell ceiling of 100,000 lets 150,000 synthesized cells pass, and
+       the east outputs carried 4 fF in shift mode.
+     - minor
+     - The ceiling stays at twice the estimate, because synthesis settings
+       alone move the count by half. The east loads of 10 fF hold in every
+       mode.
+     - Limits
+   * - 11
+     - A stalled group is lost if I takes a bubble while the group has
+       already left X2.
+     - serious
+     - Already handled in the specification: the read requests are driven
+       from X2, which holds the group until its read issues, and the held
+       group is not compared with itself.
+     - ``hazards``, ``banks``; pipeline model
+   * - 12
+     - Clock gates opened by reset load APB write data into unreset shadow
+       registers just before the core copies them. A core reset damages the
+       counter snapshot the same way.
+     - serious
+     - The gates of the shadow and snapshot registers take no reset term,
+       and their write enables are forced low during reset.
+     - ``apb_reset``, ``core_reset`` (snapshot kept)
+   * - 13
+     - After an APB reset, software rewrites a shadow that the core is still
+       waiting to copy, and the copy mixes old and new state.
+     - serious
+     - The core cancels a waiting commit when the synchronized request falls
+       before the copy, and accepts beats again.
+     - ``apb_reset``; commit model
+   * - 14
+     - A reset that asserts asynchronously reaches handshake outputs that a
+       running neighbour samples, inside its setup window.
+     - serious
+     - Reset assertion is synchronized as well as release. The handshake
+       outputs are registers cleared by the synchronized reset, timed within
+       the normal port budgets.
+     - ``core_reset``, ``apb_reset``; port timing in sign-off
+   * - 15
+     - A commit copied just before a core reset is reported complete while
+       the core holds its defaults.
+     - serious
+     - No fix in the logic. The interface states that every group must be
+       committed again after any core reset, and no longer promises that a
+       copied commit survives.
+     - ``core_reset`` (defaults after reset)
