@@ -441,7 +441,10 @@ what was last written, not the state in use. They have no reset, so write
 every register of a group before its first commit.
 
 The counters count in ``core_clk``, wrap at 32 bits and clear on a core reset.
-The snapshot registers keep their values through both resets.
+The snapshot registers keep their values through both resets. They read zero
+while ``SNAPSHOT_PENDING`` is set, so that a read never sees them change. A
+snapshot request that a core reset interrupts is served again after the
+reset, and then copies the cleared counters.
 
 ``IDLE`` is high when no beat is in the skid buffer, the pipeline or a command.
 ``IDLE`` and ``LOAD_LAST_ERROR`` pass through two-flop synchronizers, so they
@@ -491,9 +494,9 @@ its own domain. With ``test_mode`` high the synchronizers are bypassed.
 A reset must stay low for at least three edges of its own clock. Take the
 edges of ``core_clk`` after ``core_rst_n`` falls as E1, E2, E3 and so on. The
 synchronized reset is high after E2. ``frag_ready``, ``ld_tready`` and
-``fl_tvalid`` are low after E3, and the logic behind them is reset at E4 and
-at every later edge while the reset lasts. A beat transferred at E1, E2 or E3
-is discarded by the reset. After ``core_rst_n`` rises, take the edges as R1,
+``fl_tvalid`` are low after E2, so no transfer happens at E3 or later, and the
+logic behind them is reset at E4 and at every later edge while the reset
+lasts. A beat transferred at E1 or E2 is discarded by the reset. After ``core_rst_n`` rises, take the edges as R1,
 R2 and so on. The logic runs normally from R4, and the ports can be high
 after R4, so the first transfer can happen at R5. A transfer is therefore
 never accepted or offered while the logic behind the port is in reset. The
@@ -514,7 +517,9 @@ handshake output.
        undefined. The snapshot registers keep their values. A commit that the
        core had not yet copied completes after the reset ends and copies the
        shadow whole. A commit already copied is lost with the active state,
-       which is why every group is committed again after a core reset.
+       unless its request is still high, in which case the core copies the
+       shadow again after the reset. Every group must therefore be committed
+       again after a core reset.
    * - ``apb_rst_n``
      - Clears the request and pending flops of every group and
        ``apb_pready``. The shadow registers keep their values, and the core

@@ -148,7 +148,9 @@ It stalls the group on either of these:
   by a group that will stand in I, R, B1, B2 or B3 in that cycle.
 
 A group whose word is in flight only for its other pixel goes ahead. The held
-group is never compared with itself. A stalled cycle holds F, X1 and X2
+group is never compared with itself. The longest stall is six cycles: five
+for a same-pixel hazard and one more for a bank conflict with the write that
+ends it. A stalled cycle holds F, X1 and X2
 through their clock gates, suppresses every bank read request, and sends a
 bubble into I. R to W never stall, so every conflict clears within six cycles
 and the pipeline cannot deadlock.
@@ -207,6 +209,13 @@ A commit that the core is waiting to copy is cancelled when the synchronized
 request falls first. This covers an APB reset during the wait, after which
 software may write the shadow again.
 
+The crossing relies on the ratio of the clocks. The core follows a change of
+a request within four ``core_clk`` cycles (3.8 ns), which is less than one
+``apb_clk`` period, and an APB reset keeps the port closed for at least six
+``apb_clk`` edges. So the core has seen a fallen request before software can
+write the shadow again. A faster ``apb_clk`` would need a further handshake
+on the shadow.
+
 Resets
 ~~~~~~
 
@@ -235,6 +244,214 @@ stages, the configuration registers and the counters. Scan uses the kit's
 SDFH flops, whose Q output is inverted, in eight chains of one clock domain
 each (seven on ``core_clk``, one on ``apb_clk``), balanced within 10%.
 
+Floorplan
+---------
+
+The banks sit in two rows along the north and south edges of the core, and
+the logic fills the middle band between them, with the data flowing from the
+fragment port in the west to the streams in the east. The flow settings are in
+``flow/config.mk``, and the hooks that place the banks and ports, build the
+grid and insert scan are in ``flow/scripts``.
+
+Outline
+~~~~~~~
+
+The outline is sized so that cells and banks fill 54% of the core, with height
+to width 1.2 to 1. The cell area is that of the synthesized netlist, plus the
+area that the scan swap adds (SDFHx1 is 0.0729 um2 larger than DFFHQNx1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Value
+   * - Standard cells after synthesis (``LANES`` = 4)
+     - 42,355 cells, 6,296 um2
+   * - Scan swap
+     - 10,114 flops, 737 um2
+   * - Banks
+     - 8 x 16.72 x 42.0 = 5,618 um2
+   * - Core area at 54%
+     - 23,428 um2
+   * - Core
+     - 139.968 x 168.480 um (23,582 um2, 53.6% filled)
+   * - Die
+     - 144.288 x 172.800 um
+
+The core width is rounded up to a multiple of 0.432 um (the site width of
+0.054 um and the M5 pitch of 0.048 um), and its height, 1.2 times the width,
+up to a multiple of 2.16 um (the row height of 0.27 um and the M4 pitch of
+0.048 um). Rows,
+tracks and the banks' M4 pins then line up at every edge. The core lies
+2.16 um inside the die on every side. When ``LANES`` or the RTL changes the
+cell area by more than about 5%, you should derive the outline again.
+
+Banks
+~~~~~
+
+Each row holds two pairs of banks. The pins of a bank lie on one long edge,
+so the west bank of each pair is mirrored about its vertical axis (MY) and the
+pins of the two banks face a shared channel. Banks are never rotated, because
+their M4 supply pins must cross the M5 straps. Both rows keep the macro's own
+vertical order, so the read data pins sit at the end nearest the middle band
+in the north row and nearest the south edge in the south row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Size
+   * - Rows
+     - North row flush with the top core edge, south row flush with the
+       bottom core edge, outer banks flush with the west and east core edges
+   * - Channel of a pair
+     - 14.0 um: two 2 um halos and 10 um of rows, room for the taps and for
+       about five hold buffers on each bank input
+   * - Centre gap of a row
+     - 139.968 - 4 x 16.72 - 2 x 14.0 = 45.088 um, for the clock trunk from
+       the north pin and for the APB wiring from the south pins
+   * - Middle band
+     - 168.480 - 2 x 42.0 = 84.48 um
+   * - Halo
+     - 2 um on every side of a bank, in which rows are cut
+
+Ports
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 15 10 40
+
+   * - Ports
+     - Edge
+     - Layer
+     - Place
+   * - ``frag_*``
+     - West
+     - M4
+     - Spread over the middle band
+   * - ``ld_*``, ``fl_*``
+     - East
+     - M4
+     - Spread over the middle band
+   * - ``apb_*``, ``scan_*``, ``test_mode``
+     - South
+     - M5
+     - Spread over the centre gap, with ``apb_clk`` in the middle
+   * - ``core_clk``, ``core_rst_n``
+     - North
+     - M5
+     - Within 1 um of the centre
+
+Signals are routed on M2 to M7. M1 carries cell pins and rails, and M8 and M9
+carry only the supply mesh.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 14 14 46
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+     - Use
+   * - M1, M2
+     - Horizontal
+     - 0.018
+     - 0.54
+     - Rails on the cell rows
+   * - M5
+     - Vertical
+     - 0.12
+     - 5.4
+     - Straps, joined to the rails and to the banks' M4 supply pins
+   * - M6
+     - Horizontal
+     - 0.288
+     - 5.4
+     - Straps
+   * - M7
+     - Vertical
+     - 0.544
+     - 21.6
+     - Joins M6 to M8 only, so most of M7 stays free for signals
+   * - M8
+     - Horizontal
+     - 1.6
+     - 21.6
+     - Mesh
+   * - M9
+     - Vertical
+     - 1.6
+     - 21.6
+     - Mesh, and the block's supply pins
+
+Each pitch holds one VDD and one VSS strap. The M5 straps start 1.8 um from
+the core edge, so that no strap lies across the end of a bank's supply pins,
+where no via fits. You must check this offset again when the outline changes. The vias
+from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9 one of
+0.114 um, because the default arrays break the cut spacing rules there.
+
+Scan
+~~~~
+
+Every flop with a scan twin is replaced by the SDFH flop of the same drive
+after the floorplan. Both flops have only a QN output of the same polarity,
+so the swap keeps the function while ``scan_en`` is low. The flops of the
+reset synchronizers stay plain. After global placement the flops of each clock
+are cut into one vertical strip per chain, with equal counts, and each chain
+runs north through the west half of its strip and back south through the east
+half, so it starts and ends near the scan ports. No chain ends on the first
+stage of a synchronizer. The chains of one clock are balanced within 10%. The
+``apb_clk`` chain holds every scan flop of its clock (810 at ``LANES`` = 4),
+so it is shorter than the ``core_clk`` chains (1,329 or 1,330 each), which
+set the shift time. ``scan_en`` reaches the flops and the clock gates
+through a buffer tree of at most 24 loads a buffer. The order of every chain
+is written to ``scan_chains.rpt`` in the placement reports.
+
+Checks
+~~~~~~
+
+``flow/check_floorplan.py`` reads the placed DEF and the flow settings, prints
+each check, and exits 1 if any of them fails. It holds the layout to these
+targets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Check
+     - Target
+   * - Outline
+     - Die as in the flow settings
+   * - Banks
+     - Eight, unrotated, four flush with each of the north and south core
+       edges, two facing pairs a row with 14.0 um channels, centre gaps of at
+       least 14 um
+   * - Keep-outs
+     - No cell within the 2 um halo of a bank
+   * - Utilization
+     - Cells, taps and banks fill 45% to 70% of the core after placement
+   * - Ports
+     - Edges and layers as in the table above, ``core_clk`` and
+       ``core_rst_n`` within 5 um of the north centre
+   * - Routing layers
+     - Signals on M1 to M7 at most
+   * - Scan
+     - Eight chains from ``scan_in[n]`` to ``scan_out[n]``, chains 0 to 6 on
+       ``core_clk`` and chain 7 on ``apb_clk``, every scan flop on a chain, the
+       longest chain of a clock at most 10% longer than the shortest of that
+       clock, no chain ending on a synchronizer, at most 32 scan enable loads
+       on a net
+
+You run it with ``make floorplan-check``, which places the design first if
+needed.
+
 Module interfaces
 -----------------
 
@@ -253,6 +470,10 @@ The units share these signals. Widths follow ``LANES`` where shown.
      - in
      - 1
      - ``core_clk``, synchronized core reset (active high)
+   * - ``test_enable``
+     - in
+     - 1
+     - ``scan_en``, to the test pins of the clock gates
    * - ``valid``
      - in
      - 1
@@ -291,6 +512,10 @@ The units share these signals. Widths follow ``LANES`` where shown.
      - in
      - 1
      - ``core_clk``, synchronized core reset
+   * - ``test_enable``
+     - in
+     - 1
+     - ``scan_en``, to the test pins of the clock gates
    * - ``request``
      - in
      - 4
