@@ -1,0 +1,52 @@
+# Tile blender flow settings
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+
+# Design
+export DESIGN_NAME         = rop_blender
+export DESIGN_NICKNAME     = rop_blender
+export PLATFORM            = asap7
+export SYNTH_NETLIST_FILES ?= $(abspath $(FLOW_DIR)/../build/flow/synth/rop_blender.v)
+export SDC_FILE            ?= $(FLOW_DIR)/constraints/rop_blender_func.sdc
+
+# Libraries
+# LVT comes first because it gives the flops, clock buffers, taps and fill, as in synthesis.
+export ASAP7_USE_VT   = LVT RVT SLVT
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# Barred cells
+# The platform assigns this list after the design's settings, so it is held with override. Flops without
+# a scan twin and scan flops of other flavours are barred, so repair keeps every flop an LVT SDFH.
+override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* DFFLQ*_ASAP7* \
+                          DFFASRHQN*_ASAP7* DHL*_ASAP7* DLL*_ASAP7* SDFL*_ASAP7* \
+                          DFFHQN*_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL SDFH*_ASAP7_75t_R SDFH*_ASAP7_75t_SL
+export DONT_USE_CELLS
+
+# Floorplan
+# Outline and halos are derived in the specification (Floorplan).
+export DIE_AREA          = 0 0 144.288 172.800
+export CORE_AREA         = 2.160 2.160 142.128 170.640
+export MACRO_PLACE_HALO  = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PRE_FLOORPLAN_TCL    = $(FLOW_DIR)/scripts/pre_floorplan.tcl
+export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/scripts/floorplan.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
+export PDN_TCL              = $(FLOW_DIR)/scripts/pdn.tcl
+
+# Placement
+export PLACE_DENSITY         = 0.62
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+
+# Routing
+# Signals stay on M2 to M7. M1 carries cell pins and rails, and M8 and M9 carry only the supply mesh.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Run
+export NUM_CORES = 8
