@@ -170,16 +170,18 @@ order in which they are accepted.
 
 A BLEND costs issue groups. The pixel-target operations of one BLEND are
 packed into groups of at most ``LANES`` operations each, and one group is
-issued in each cycle unless the block stalls. A fully covered 2x2 BLEND on all
-eight targets takes ceil(32 / ``LANES``) groups (8 at ``LANES`` = 4). With no
-stall and a stream of such beats, the port accepts one beat every
-ceil(32 / ``LANES``) cycles. A BLEND with no operation takes one cycle.
+issued in each cycle unless the block stalls or sends a bubble. A fully
+covered 2x2 BLEND on all eight targets takes at least ceil(32 / ``LANES``)
+groups. At ``LANES`` = 4 a stream of such beats is accepted at exactly one
+beat every 8 cycles. At other values a group can be cut short where a bank
+is being written, so a beat can take more groups. A BLEND with no operation
+takes one cycle.
 
 The block writes the first pixel-target of a BLEND 9 edges after the beat's
 edge A, when it is not stalled. The requirement allows 11. You can see this at
-the flush port: a BLEND accepted at edge A into an idle block, followed at
-once by a FLUSH of the same target, gives the first flush transfer at edge
-A + 12 when ``fl_tready`` is high (see Tile commands).
+the flush port: a BLEND of one group accepted at edge A into an idle block,
+followed at once by a FLUSH of the same target, gives the first flush transfer
+at edge A + 12 when ``fl_tready`` is high (see Tile commands).
 
 Tile memory
 -----------

@@ -126,14 +126,26 @@ pixel column (dx)::
           operation (t, dx, dy) if it is selected
 
 Row dy of target t is one word, in bank (t + 2 ``quad_y`` + dy) mod 8 at address
-{t, ``quad_y``\[2], ``quad_x``}. The expander fills a group from the front of
-the remaining list and closes it before an operation that would make the
-group exceed ``LANES`` operations, exceed four words, or use a bank that
-another word of the group already uses. A group never holds operations of two
-beats. In a fully covered 2x2 BLEND on all eight targets the row-0 words of
-consecutive targets use consecutive banks, so at ``LANES`` = 4 every group
-holds two full words and the beat takes 8 groups. At odd ``LANES`` a word can
-be split over two groups.
+{t, ``quad_y``\[2], ``quad_x``}. The expander forms each group one cycle before
+it enters X2, so two cycles before it issues. It walks the remaining list in
+this order and takes each operation unless the operation's bank is written by
+W in the cycle in which the group will issue (the banks of the words that
+stand in B2 while the group is formed), the group already has ``LANES``
+operations, or the operation would add a fifth word or a second word in one
+bank. A group never holds operations of two beats. A skipped operation stays
+in the list for a later group, and a group in which every remaining operation
+is skipped is sent as a bubble. Within a beat no two operations touch the same
+pixel, so the order of issue changes cycles only.
+
+With no writes in flight, a fully covered 2x2 BLEND on all eight targets
+takes 8 groups at ``LANES`` = 4, each of two full words. At odd ``LANES`` a
+word can be split over two groups.
+
+Skipping the banks that W will write matters because reads and writes share
+the single port of a bank. Without it, the issue order of the plan collided
+with the writes of earlier groups so often that the sustained workload kept
+only 75% of the lanes busy, by a cycle-level count of these rules at
+``LANES`` = 4. With it the same count gives 92%.
 
 Stall
 ~~~~~
@@ -144,6 +156,8 @@ while stalled, otherwise the next group) may issue its reads in that cycle.
 It stalls the group on either of these:
 
 - Bank conflict. A bank that the group reads is written by W in that cycle.
+  The expander avoids this for every group that issues when it was planned
+  to, so it remains only for a group that an earlier stall held in X2.
 - Same-pixel read-after-write hazard. A pixel that the group reads is written
   by a group that will stand in I, R, B1, B2 or B3 in that cycle.
 
@@ -292,7 +306,7 @@ Banks
 
 Each row holds two pairs of banks. The pins of a bank lie on one long edge,
 so the west bank of each pair is mirrored about its vertical axis (MY) and the
-pins of the two banks face a shared channel. Banks are never rotated, because
+pins of the two banks face a common channel. Banks are never rotated, because
 their M4 supply pins must cross the M5 straps. Both rows keep the macro's own
 vertical order, so the read data pins sit at the end nearest the middle band
 in the north row and nearest the south edge in the south row.
@@ -339,7 +353,7 @@ Ports
    * - ``apb_*``, ``scan_*``, ``test_mode``
      - South
      - M5
-     - Spread over the centre gap, with ``apb_clk`` in the middle
+     - Spread over the centre gap, with ``apb_clk`` near the middle
    * - ``core_clk``, ``core_rst_n``
      - North
      - M5
@@ -393,9 +407,9 @@ Power grid
 
 Each pitch holds one VDD and one VSS strap. The M5 straps start 1.8 um from
 the core edge, so that no strap lies across the end of a bank's supply pins,
-where no via fits. You must check this offset again when the outline changes. The vias
-from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9 one of
-0.114 um, because the default arrays break the cut spacing rules there.
+where no via fits. You must check this offset again when the outline changes.
+The vias from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9 one
+of 0.114 um, because the default arrays break the cut spacing rules there.
 
 Scan
 ~~~~
@@ -409,8 +423,8 @@ runs north through the west half of its strip and back south through the east
 half, so it starts and ends near the scan ports. No chain ends on the first
 stage of a synchronizer. The chains of one clock are balanced within 10%. The
 ``apb_clk`` chain holds every scan flop of its clock (810 at ``LANES`` = 4),
-so it is shorter than the ``core_clk`` chains (1,329 or 1,330 each), which
-set the shift time. ``scan_en`` reaches the flops and the clock gates
+so it is shorter than the ``core_clk`` chains (about 1,330 each), which set
+the shift time. ``scan_en`` reaches the flops and the clock gates
 through a buffer tree of at most 24 loads a buffer. The order of every chain
 is written to ``scan_chains.rpt`` in the placement reports.
 
@@ -436,7 +450,8 @@ targets:
    * - Keep-outs
      - No cell within the 2 um halo of a bank
    * - Utilization
-     - Cells, taps and banks fill 45% to 70% of the core after placement
+     - Cells, taps and banks fill 45% to 70% of the core after placement,
+       which leaves at least 15 points for the clock tree and repair
    * - Ports
      - Edges and layers as in the table above, ``core_clk`` and
        ``core_rst_n`` within 5 um of the north centre

@@ -20,6 +20,7 @@ module bank_scheduler
   output logic                             stall,
   output logic [BANKS-1:0][1:0]            b3_pixels,
   output logic [BANKS-1:0][7:0]            b3_address,
+  output logic [BANKS-1:0]                 b2_banks,
   output logic                             window_busy,
 
   // W writes
@@ -93,6 +94,13 @@ module bank_scheduler
         table_pixels[stage] <= table_pixels[stage - 1];
         table_address[stage] <= table_address[stage - 1];
       end
+    end
+  end
+
+  // Banks of the words in B2, which W writes two cycles later
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      b2_banks[bank] = |table_pixels[B3 - 1][bank];
     end
   end
 

@@ -17,6 +17,7 @@ module expander
 
   // Scheduler
   input  logic                          stall,
+  input  logic [BANKS-1:0]              write_banks_ahead,
   output logic [BANKS-1:0][1:0]         next_pixels,
   output logic [BANKS-1:0][7:0]         next_address,
   output logic                          command_waiting,
@@ -101,6 +102,8 @@ module expander
 
   group_t                             head_group;
   group_t                             rest_group;
+  logic [OPERATIONS-1:0]              head_blocked;
+  logic [OPERATIONS-1:0]              rest_blocked;
   group_t                             next_group;
 
   // Decode the head beat
@@ -128,8 +131,20 @@ module expander
   assign x1_group_load = take | advance;
 
   // Form the next group from both sources and pick one late, because take has a large fan-out
-  assign head_group = form_group(head_operations);
-  assign rest_group = form_group(x1_remaining);
+  // Leave out the banks that W writes when the group reaches X2 and issues.
+  // A group formed now issues two cycles later unless X2 stalls, and W then writes the words that
+  // stand in B2 now. Skipping those banks turns most bank conflicts into a smaller group, and a group
+  // left empty is a bubble instead of a stall. A group held by a stall is still checked by the
+  // scheduler, so this choice affects cycles only.
+  assign head_blocked = blocked_operations(write_banks_ahead, head_data[QUAD_Y_LSB +: 2]);
+  assign rest_blocked = blocked_operations(write_banks_ahead, x1_quad_y[1:0]);
+
+  always_comb begin
+    head_group = form_group(head_operations & ~head_blocked);
+    head_group.last = head_group.last & ~(|(head_operations & head_blocked));
+    rest_group = form_group(x1_remaining & ~rest_blocked);
+    rest_group.last = rest_group.last & ~(|(x1_remaining & rest_blocked));
+  end
   assign next_group = take ? head_group : rest_group;
 
   // X1 beat registers
@@ -406,6 +421,21 @@ module expander
     group.dy = candidate_dy;
 
     return group;
+  endfunction
+
+  // Operations whose word lies in one of the given banks, bank = (target + 2 quad_y + row) mod 8
+  function automatic logic [OPERATIONS-1:0] blocked_operations(input logic [BANKS-1:0] banks,
+                                                               input logic [1:0] quad_y_low);
+    logic [OPERATIONS-1:0] blocked;
+    for (int dy = 0; dy < 2; dy++) begin
+      for (int target = 0; target < TARGETS; target++) begin
+        logic [2:0] bank;
+        bank = 3'(target) + {quad_y_low, 1'b0} + 3'(dy);
+        blocked[dy*16 + target*2] = banks[bank];
+        blocked[dy*16 + target*2 + 1] = banks[bank];
+      end
+    end
+    return blocked;
   endfunction
 
   // Thermometer sum, bit k set when the count exceeds k

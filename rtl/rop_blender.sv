@@ -80,6 +80,7 @@ module rop_blender
   logic                              x1_blend;
   logic [BANKS-1:0][1:0]             b3_pixels;
   logic [BANKS-1:0][7:0]             b3_address;
+  logic [BANKS-1:0]                  b2_banks;
   logic                              window_busy;
 
   // Lanes
@@ -184,6 +185,7 @@ module rop_blender
     .head_pixels(head_pixels),
     .take(take),
     .stall(stall),
+    .write_banks_ahead(b2_banks),
     .next_pixels(next_pixels),
     .next_address(next_address),
     .command_waiting(command_waiting),
@@ -216,6 +218,7 @@ module rop_blender
     .stall(stall),
     .b3_pixels(b3_pixels),
     .b3_address(b3_address),
+    .b2_banks(b2_banks),
     .window_busy(window_busy),
     .write_enable(write_enable),
     .write_address(write_address),

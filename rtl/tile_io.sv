@@ -41,6 +41,8 @@ module tile_io
   output logic                             idle
 );
 
+  localparam int BACKLOG = 3;
+
   // Command state
   logic               running;
   logic [1:0]         opcode;
@@ -65,8 +67,6 @@ module tile_io
   logic               load_clk;
 
   // Flush reads and buffer: the output register and three more beats
-  localparam int BACKLOG = 3;
-
   logic                      flush_read;
   logic                      room;
   logic                      read_pending;
@@ -95,9 +95,11 @@ module tile_io
   assign loading = running & (opcode == OPCODE_LOAD);
   assign flushing = running & (opcode == OPCODE_FLUSH);
 
-  // One step per clear write, flush read or load write
+  // Read a flush beat only if the buffer can take it beside the one in flight
   assign room = ({1'b0, output_valid} + {1'b0, backlog_count} + {1'b0, read_pending}) <= 3'd3;
   assign flush_read = flushing & room;
+
+  // One step per clear write, flush read or load write
   assign step = clearing | flush_read | (loading & load_valid);
   assign target_end = (opcode == OPCODE_CLEAR) ? (beat[4:0] == 5'd31) : (beat == 7'd127);
   assign final_step = step & target_end & ~(|pending_targets);
