@@ -88,8 +88,11 @@ Ports
      - both
      - Scan chains 0 to 6 on ``core_clk``, chain 7 on ``apb_clk``
 
-Every output is driven from a register, except ``scan_out`` in shift mode.
-In functional mode ``test_mode`` and ``scan_en`` are low.
+Every output comes from a register. ``frag_ready``, ``ld_tready``,
+``fl_tvalid``, ``apb_pready`` and ``apb_pslverr`` then pass one gate that the
+synchronized reset of their domain drives, and with ``test_mode`` high that
+gate follows the reset port directly. In functional mode ``test_mode`` and
+``scan_en`` are low.
 
 The parameter ``LANES`` (3 to 6) sets the number of blend lanes. Software reads
 it from the ``ID`` register.

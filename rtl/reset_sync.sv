@@ -20,7 +20,28 @@ module reset_sync (
   end
 
   // Bypass the flops in scan test
-  assign port_reset = test_mode ? !rst_n : second;
-  assign reset = test_mode ? !rst_n : third;
+  // The selects are kit cells because synthesis rebuilt a plain mux with a redundant term that kept
+  // the reset port wired to every flop while test_mode is low.
+  logic reset_asserted;
+  logic test_off;
+
+  assign reset_asserted = !rst_n;
+  assign test_off = !test_mode;
+
+  AO22x1_ASAP7_75t_R port_bypass (
+    .A1(test_mode),
+    .A2(reset_asserted),
+    .B1(test_off),
+    .B2(second),
+    .Y(port_reset)
+  );
+
+  AO22x1_ASAP7_75t_R logic_bypass (
+    .A1(test_mode),
+    .A2(reset_asserted),
+    .B1(test_off),
+    .B2(third),
+    .Y(reset)
+  );
 
 endmodule

@@ -344,6 +344,13 @@ module rop_blender
   assign pipe_idle = skid_empty & ~x1_valid & ~window_busy & tile_io_idle;
   assign count_busy = blend_waiting | x1_blend | window_busy;
 
+  // Register the idle bit before it crosses, so that its synchronizer samples one flop
+  logic idle_status;
+
+  always_ff @(posedge core_clk) begin
+    idle_status <= pipe_idle;
+  end
+
   // Active state, commits and counters
   config_sync configuration (
     .clk(core_clk),
@@ -384,7 +391,7 @@ module rop_blender
     .apb_pslverr(apb_pslverr),
     .acknowledge(acknowledge),
     .snapshot(snapshot),
-    .pipe_idle(pipe_idle),
+    .pipe_idle(idle_status),
     .load_last_error(load_last_error),
     .request(request),
     .shadow_set0(shadow_set0),
