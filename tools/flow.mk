@@ -1,0 +1,141 @@
+# Physical flow
+
+FLOW_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_HOME    ?= /opt/orfs/flow
+LAYPNR       ?= /usr/local/bin/laypnr
+OPENROAD     ?= openroad
+FLOW_WORK    ?= $(FLOW_ROOT)/build/flow
+FLOW_NETLIST ?= $(FLOW_ROOT)/build/flow/synth/rop_blender.v
+FLOW_SDC     ?= $(FLOW_ROOT)/flow/constraints/rop_blender_func.sdc
+FLOW_THREADS := 8
+
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/rop_blender/base
+FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/rop_blender/base
+FLOW_STAMPS  := $(FLOW_WORK)/stamps
+PLACED_DEF   := $(FLOW_WORK)/placed/rop_blender.def
+PLACED_IMAGE := $(FLOW_ROOT)/doc/images/rop_blender_placed.png
+FINAL_DIR    := $(FLOW_WORK)/final
+FINAL_DEF    := $(FINAL_DIR)/rop_blender.def
+FINAL_GDS    := $(FINAL_DIR)/rop_blender.gds
+INSERTION_LIMIT_PS ?= 350
+
+# The stock flow runs on the router with the synthesized netlist. The -o options keep it from
+# synthesizing again, since the netlist comes from our own synthesis.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+  OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST_FILES=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) \
+  NUM_CORES=$(FLOW_THREADS) \
+  -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(wildcard $(dir $(FLOW_SDC))*.sdc) /opt/signoff/sdc.tcl \
+  $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/tools/flow.mk \
+  $(FLOW_ROOT)/flow/scripts/pre_floorplan.tcl $(FLOW_ROOT)/flow/scripts/floorplan.tcl \
+  $(FLOW_ROOT)/flow/scripts/scan_swap.tcl \
+  $(FLOW_ROOT)/flow/scripts/pdn.tcl
+PLACE_INPUTS = $(FLOW_STAMPS)/floorplan.sha $(FLOW_ROOT)/flow/scripts/scan_stitch.tcl
+DEF_INPUTS = $(FLOW_RESULTS)/3_place.odb $(FLOW_ROOT)/flow/scripts/write_placed_def.tcl
+PICTURE_INPUTS = $(PLACED_DEF) $(FLOW_ROOT)/flow/scripts/placed_picture.tcl
+CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(FLOW_ROOT)/flow/scripts/parasitics.tcl \
+  $(FLOW_ROOT)/flow/scripts/pre_cts.tcl $(FLOW_ROOT)/flow/scripts/post_cts.tcl
+GRT_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(FLOW_ROOT)/flow/scripts/fastroute.tcl \
+  $(FLOW_ROOT)/flow/scripts/post_global_route.tcl
+ROUTE_INPUTS = $(FLOW_RESULTS)/5_1_grt.odb
+FINAL_INPUTS = $(FLOW_RESULTS)/5_route.odb
+
+.PHONY: floorplan place placed-def picture cts grt route final insertion FORCE
+
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+place: $(FLOW_RESULTS)/3_place.odb
+placed-def: $(PLACED_DEF)
+picture: $(PLACED_IMAGE)
+cts: $(FLOW_RESULTS)/4_cts.odb
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+route: $(FLOW_RESULTS)/5_route.odb
+final: $(FINAL_DEF) $(FINAL_GDS)
+
+# Hash each stage's inputs
+# A stamp is rewritten only when the hashes change, so that a stage is redone for new content and
+# never for a new date alone. The stage before is built first and enters by its own stamp or by the
+# hash of its result.
+define hash_stamp
+$(FLOW_STAMPS)/$(1).sha: FORCE | $(3)
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "flow: $(1) inputs changed"; fi
+endef
+$(eval $(call hash_stamp,floorplan,$(FLOORPLAN_INPUTS)))
+$(eval $(call hash_stamp,place,$(PLACE_INPUTS),$(FLOW_RESULTS)/2_floorplan.odb))
+$(eval $(call hash_stamp,def,$(DEF_INPUTS),$(FLOW_RESULTS)/3_place.odb))
+$(eval $(call hash_stamp,picture,$(PICTURE_INPUTS),$(PLACED_DEF)))
+$(eval $(call hash_stamp,cts,$(CTS_INPUTS),$(FLOW_RESULTS)/3_place.odb))
+$(eval $(call hash_stamp,grt,$(GRT_INPUTS),$(FLOW_RESULTS)/4_cts.odb))
+$(eval $(call hash_stamp,route,$(ROUTE_INPUTS),$(FLOW_RESULTS)/5_1_grt.odb))
+$(eval $(call hash_stamp,final,$(FINAL_INPUTS),$(FLOW_RESULTS)/5_route.odb))
+
+# Floorplan, banks, scan swap, taps and grid
+# The flow reads the SDC through a copy of its own, so the file is sourced from its place and finds
+# the files beside it.
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan.sha
+	@echo "flow: floorplan from $(FLOW_NETLIST)"
+	@rm -f $@
+	@mkdir -p $(FLOW_RESULTS)
+	cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	echo "source $(FLOW_SDC)" > $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+
+# Global placement, scan stitching, repair and detailed placement
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_STAMPS)/place.sha
+	@echo "flow: placement"
+	@rm -f $@
+	$(ORFS) do-place
+
+# Placed DEF
+$(PLACED_DEF): $(FLOW_STAMPS)/def.sha
+	@mkdir -p $(@D)
+	@rm -f $@
+	PLACED_DB=$(FLOW_RESULTS)/3_place.odb PLACED_DEF=$@ $(LAYPNR) -exit $(FLOW_ROOT)/flow/scripts/write_placed_def.tcl
+
+# Picture of the placed layout
+$(PLACED_IMAGE): $(FLOW_STAMPS)/picture.sha
+	@mkdir -p $(@D)
+	@rm -f $@
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PLACED_DEF=$(PLACED_DEF) PLACED_IMAGE=$@ \
+	  $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit $(FLOW_ROOT)/flow/scripts/placed_picture.tcl
+	@echo "flow: wrote $@ ($$(stat -c %s $@) bytes)"
+
+# Clock tree, bank clocks and repair at both corners
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.sha
+	@echo "flow: clock tree"
+	@rm -f $@
+	$(ORFS) do-cts
+
+# Global route, repair and antennas
+# The stage stops on overflow, and on a setup miss beyond the hook's limit, before anything is written.
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/grt.sha
+	@echo "flow: global route"
+	@rm -f $@
+	$(ORFS) do-5_1_grt
+
+# Detailed route, antennas and filler cells
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route.sha
+	@echo "flow: detailed route"
+	@rm -f $@
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, extraction, DEF and GDS
+# Sign-off reads the DEF that the router writes from its own database, and the GDS streamed from it.
+$(FINAL_DEF) $(FINAL_GDS) &: $(FLOW_STAMPS)/final.sha
+	@echo "flow: final database and GDS"
+	@rm -f $(FINAL_DEF) $(FINAL_GDS)
+	$(ORFS) do-finish do-gds
+	@mkdir -p $(FINAL_DIR)
+	cp $(FLOW_RESULTS)/6_final.v $(FINAL_DIR)/rop_blender.v
+	cp $(FLOW_RESULTS)/6_final.spef $(FINAL_DIR)/rop_blender.spef
+	cp $(FLOW_RESULTS)/6_final.gds $(FINAL_GDS)
+	cp $(FLOW_RESULTS)/6_final.def $(FINAL_DEF)
+
+# Insertion delay at the slow corner
+insertion: $(FINAL_DEF)
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MODE_SDC_FILE=$(FLOW_SDC) LAYOUT_DEF=$(FINAL_DEF) \
+	  LAYOUT_SPEF=$(FINAL_DIR)/rop_blender.spef INSERTION_LIMIT_PS=$(INSERTION_LIMIT_PS) \
+	  $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit $(FLOW_ROOT)/flow/check_insertion.tcl

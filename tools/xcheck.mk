@@ -1,0 +1,21 @@
+# Reset X check
+
+XCHECK_DIR ?= build/xcheck
+XCHECK_RTL_DIR ?= rtl
+XCHECK_SEED ?= 1
+XCHECK_PLUSARGS ?=
+XCHECK_CELL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+XCHECK_CELLS := $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(XCHECK_CELL_DIR)/asap7sc7p5t_$(group)_RVT_TT_*.v))
+XCHECK_RTL := $(patsubst rtl/%,$(XCHECK_RTL_DIR)/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+
+.PHONY: xcheck
+
+# Run the bench in four states with the kit's cell models, among them the clock gate, read where they lie
+xcheck:
+	@test "$(words $(XCHECK_CELLS))" = 5 || { echo "xcheck: kit cell models missing in $(XCHECK_CELL_DIR)"; exit 1; }
+	mkdir -p $(XCHECK_DIR)
+	poppy sim --top rop_blender_xcheck_tb --seed $(XCHECK_SEED) --threads 2 --build-threads 2 -nospecify \
+	  $(addprefix -v ,$(XCHECK_CELLS)) sim/fakeram_256x64.v $(XCHECK_RTL) tests/xcheck/rop_blender_xcheck_tb.sv \
+	  $(XCHECK_PLUSARGS) > $(XCHECK_DIR)/xcheck.log 2>&1; \
+	  status=$$?; cat $(XCHECK_DIR)/xcheck.log; \
+	  test $$status = 0 && grep -q "^XCHECK PASS" $(XCHECK_DIR)/xcheck.log
