@@ -467,6 +467,43 @@ targets:
 You run it with ``make floorplan-check``, which places the design first if
 needed.
 
+Size and timing budget
+----------------------
+
+``LANES`` is 4. Among the values from 3 to 6, only 3 and 4 keep 80% of the
+lanes busy on the sustained workload, and 4 gives the cell count nearest the
+50,000 of the requirements. Synthesis at ``LANES`` = 4 gives 42,166 cells, of
+which 10,136 are flops and 64 clock gates, plus the eight banks. This count is
+the planned size. The sweep is recorded in the runs (Lane count and issue
+groups).
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - Cells
+     - Lanes busy
+   * - 3
+     - 37,791
+     - 89.8%
+   * - 4
+     - 42,166
+     - 91.3%
+   * - 5
+     - 46,869
+     - 74.1%
+   * - 6
+     - 52,068
+     - 72.2%
+
+Each stage has 941 ps less 28 ps of uncertainty and about 45 ps of derate,
+so about 870 ps for clock-to-output, logic, wire and setup at SS. The R stage
+starts from the bank's clock-to-output of 218 ps (240 ps derated) and adds
+the wire from the farthest bank and the read crossbar before the factor
+select. An 8x8 product does not fit one stage with its factor select, so B1
+ends in carry-save form and B2 does the final additions and the divide by
+255.
+
 Module interfaces
 -----------------
 
