@@ -98,6 +98,7 @@ module rop_blender_tb;
   // Drive values, copied to the pins by module code below
   logic         drive_core_rst_n = 1'b0;
   logic         drive_apb_rst_n = 1'b0;
+  logic         drive_test_mode = 1'b0;
   logic         drive_frag_valid = 1'b0;
   logic [287:0] drive_frag_data = '0;
   logic         drive_ld_tvalid = 1'b0;
@@ -173,9 +174,12 @@ module rop_blender_tb;
   logic [31:0] shadow_constant [2];
   logic [31:0] shadow_clear [8];
 
-  // Last APB completion and stall count
+  // Last APB completion and counter snapshot
   real         apb_done_time;
+  longint      apb_done_edge;
   logic [31:0] last_stalls;
+  logic [31:0] last_busy;
+  longint      last_snapshot_fragments;
 
   `include "rop_blender_state.svh"
 
@@ -205,6 +209,7 @@ module rop_blender_tb;
   endtask
 
   static function automatic bit core_ports_held();
+    if (test_mode) return core_rst_n !== 1'b1 && core_reset_edges >= 1;
     return (core_rst_n !== 1'b1 && core_reset_edges >= 3) || (core_rst_n === 1'b1 && core_release_edges <= 3);
   endfunction
 
@@ -231,6 +236,9 @@ module rop_blender_tb;
     load_assigned = 0;
     flush_pending_hold = 1'b0;
     for (int group = 0; group < 3; group++) switch_pending[group] = 1'b0;
+    last_stalls = 0;
+    last_busy = 0;
+    last_snapshot_fragments = 0;
   endfunction
 
   static function automatic void model_load(input int mask);
@@ -469,6 +477,7 @@ module rop_blender_tb;
     if ($isunknown(slverr)) error($sformatf("apb_pslverr is unknown at address %h", address));
     @(posedge apb_clk);
     apb_done_time = $realtime;
+    apb_done_edge = edge_count;
     #1.0;
     drive_apb_psel = 1'b0;
     drive_apb_penable = 1'b0;
@@ -587,7 +596,14 @@ module rop_blender_tb;
       error($sformatf("OPERATIONS is %0d, expected %0d", operations, expected_operations));
     if (expected_fragments != 0 && busy == 0) error("BUSY_CYCLES is 0 after BLEND traffic");
     if (stalls > busy) error("STALL_CYCLES exceeds BUSY_CYCLES");
+
+    // Check that idle time and commands add no busy or stall cycle
+    if (expected_fragments == last_snapshot_fragments && (busy !== last_busy || stalls !== last_stalls))
+      error($sformatf("BUSY_CYCLES went from %0d to %0d and STALL_CYCLES from %0d to %0d with no BLEND accepted",
+                      last_busy, busy, last_stalls, stalls));
     last_stalls = stalls;
+    last_busy = busy;
+    last_snapshot_fragments = expected_fragments;
   endtask
 
   // Traffic helpers
@@ -744,6 +760,7 @@ module rop_blender_tb;
   always @(drive_update) begin
     core_rst_n = drive_core_rst_n;
     apb_rst_n = drive_apb_rst_n;
+    test_mode = drive_test_mode;
     frag_valid = drive_frag_valid;
     frag_data = drive_frag_data;
     ld_tvalid = drive_ld_tvalid;

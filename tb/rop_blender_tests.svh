@@ -23,6 +23,27 @@ static task automatic expect_status(input int mask, input int value, input strin
     error($sformatf("STATUS is %h, %s expects bits %h to read %h", status, what, mask, value));
 endtask
 
+// Snapshot the counters and compare the stall cycles added since the last snapshot
+static task automatic expect_new_stalls(input int expected, input string what);
+  logic [31:0] stalls_before;
+  stalls_before = last_stalls;
+  check_counters(what);
+  if (last_stalls - stalls_before != 32'(expected))
+    error($sformatf("%s: %0d stall cycles counted, expected %0d", what, last_stalls - stalls_before, expected));
+endtask
+
+// Send the queued beats with a FLUSH right behind and return the edges of acceptance and first flush transfer
+static task automatic send_and_flush(input logic [287:0] beats [$], input int mask, output longint first_transfer);
+  accept_log.delete();
+  flush_first_edge = -1;
+  log_accepts = 1'b1;
+  foreach (beats[index]) send(beats[index]);
+  send(make_command(OP_FLUSH, mask));
+  wait_idle();
+  log_accepts = 1'b0;
+  first_transfer = flush_first_edge;
+endtask
+
 static task automatic check_shadows(input string what);
   for (int set = 0; set < 2; set++) begin
     for (int t = 0; t < 8; t++)
@@ -389,7 +410,7 @@ endtask
 static task automatic test_hazards();
   logic [26:0] set0 [8], set1 [8];
   longint total;
-  int groups, quads;
+  int groups, quads, bound;
 
   // Make every target read its destination
   for (int t = 0; t < 8; t++) begin
@@ -400,10 +421,11 @@ static task automatic test_hazards();
   end
   program_sets(set0, $urandom, set1, $urandom);
   queue_load(8'hFF);
-  wait_idle();
+  check_counters("start");
 
-  // Time a row of fully covered 2x2 beats on eight targets. Only at LANES 4 does no group read a bank that
-  // W writes in the same cycle, so the exact figure is asserted there alone.
+  // Time a row of fully covered 2x2 beats on eight targets. At LANES 4 the writes six groups back never
+  // use a bank of the group being formed, so the exact figure holds there. At other values a group can be
+  // cut short, so only the lower bound is asserted.
   groups = (32 + lanes - 1) / lanes;
   accept_log.delete();
   log_accepts = 1'b1;
@@ -414,12 +436,15 @@ static task automatic test_hazards();
   total = accept_log[15] - accept_log[4];
   $display("[%s] 2x2 on eight targets: %0d cycles for 11 beats in steady state, ceil(32/LANES) = %0d",
            test_name, total, groups);
+  if (total < 11 * groups)
+    error($sformatf("a stream of 2x2 beats takes %0d cycles per 11 beats, below %0d", total, 11 * groups));
   if (lanes == 4 && total != 11 * groups)
     error($sformatf("a stream of 2x2 beats takes %0d cycles per 11 beats, expected %0d", total, 11 * groups));
 
-  // Time four 1x1 beats per quad along a row. The issue order and stall rules of the specification give
-  // 14.5 cycles per quad at LANES 4 to 6 and 15 at LANES 3, all of it from bank conflicts, against 18 to 20
-  // with hazards tracked per word, so 15 is the bound.
+  // Time four 1x1 beats per quad along a row, right behind the 2x2 row. Each beat is eight one-pixel words
+  // in eight banks, so it needs ceil(8/LANES) groups, and no two beats share a pixel, so nothing stalls.
+  // A cycle count of the issue rule gives at most 10.6 cycles per quad at LANES 4 to 6 and 15 at LANES 3,
+  // where groups skip the banks that W writes, against 18 to 20 with hazards tracked per word.
   accept_log.delete();
   log_accepts = 1'b1;
   for (int quad_x = 0; quad_x < 16; quad_x++)
@@ -429,10 +454,15 @@ static task automatic test_hazards();
   log_accepts = 1'b0;
   quads = 13;
   total = accept_log[60] - accept_log[8];
-  $display("[%s] four 1x1 beats per quad: %0d cycles for %0d quads (%0.2f per quad), bound 15",
-           test_name, total, quads, real'(total) / quads);
-  if (total > 15 * quads)
-    error($sformatf("four 1x1 beats per quad take %0.2f cycles per quad, bound 15", real'(total) / quads));
+  bound = (lanes == 3) ? 15 : 11;
+  $display("[%s] four 1x1 beats per quad: %0d cycles for %0d quads (%0.2f per quad), bound %0d",
+           test_name, total, quads, real'(total) / quads, bound);
+  if (total > bound * quads)
+    error($sformatf("four 1x1 beats per quad take %0.2f cycles per quad, bound %0d", real'(total) / quads, bound));
+  if (total < 4 * ((8 + lanes - 1) / lanes) * quads)
+    error($sformatf("four 1x1 beats per quad take %0.2f cycles per quad, below %0d groups", real'(total) / quads,
+                    4 * ((8 + lanes - 1) / lanes)));
+  expect_new_stalls(0, "timed rows");
   flush_check(8'hFF, "timed rows");
 
   // Blend 1x2 pairs into both columns of each quad
@@ -466,32 +496,113 @@ endtask
 // Bank conflicts
 
 static task automatic test_banks();
-  logic [31:0] stalls_before;
-  program_everything();
+  logic [26:0] set0 [8], set1 [8];
+  logic [287:0] beats [$];
+  longint first_transfer, expected_transfer, total;
+  int quad;
+
+  // Make every target read its destination
+  for (int t = 0; t < 8; t++) begin
+    set0[t] = random_state();
+    set0[t][0] = 1'b1;
+    set0[t][26:23] = 4'hF;
+    set1[t] = random_state();
+    set1[t][0] = 1'b1;
+  end
+  program_sets(set0, $urandom, set1, $urandom);
   queue_load(8'hFF);
   check_counters("start");
-  stalls_before = last_stalls;
 
-  // Read bank 2 for target 1 six groups after a write to bank 2 for target 0
-  for (int spacing = 3; spacing <= 7; spacing++) begin
-    send(make_blend(0, 1, 0, 0, 0, 15, 8'h01, 0, random_colors()));
+  // Write bank 2 for target 0, then read bank 2 for target 1 behind 0 to 7 empty beats. The read is
+  // planned to issue spacing + 3 edges after the write's edge A, and the write is in W at A + 8. So at
+  // spacing 5 the expander sends a bubble instead of the read, which is written one edge late and moves
+  // the FLUSH behind it from A + 12 to A + 13 after the read's edge. Nothing stalls.
+  for (int spacing = 0; spacing <= 7; spacing++) begin
+    beats.delete();
+    beats.push_back(make_blend(0, 1, 0, 0, 0, 15, 8'h01, 0, random_colors()));
     for (int index = 0; index < spacing; index++)
-      send(make_blend(4, 4, 3, 0, 0, 15, 8'h00, 0, random_colors()));
-    send(make_blend(0, 0, 0, 0, 1, 15, 8'h02, 0, random_colors()));
-    wait_idle();
+      beats.push_back(make_blend(4, 4, 3, 0, 0, 15, 8'h00, 0, random_colors()));
+    beats.push_back(make_blend(0, 0, 0, 0, 1, 15, 8'h02, 0, random_colors()));
+    send_and_flush(beats, 8'h02, first_transfer);
+    for (int index = 1; index <= spacing + 1; index++)
+      if (accept_log[index] != accept_log[0] + index)
+        error($sformatf("spacing %0d: beat %0d accepted at A+%0d, expected one beat a cycle", spacing, index,
+                        accept_log[index] - accept_log[0]));
+    expected_transfer = accept_log[spacing + 1] + ((spacing == 5) ? 13 : 12);
+    if (first_transfer != expected_transfer)
+      error($sformatf("spacing %0d: first flush transfer %0d edges after the read, expected %0d", spacing,
+                      first_transfer - accept_log[spacing + 1], expected_transfer - accept_log[spacing + 1]));
   end
-  check_counters("after paired reads and writes");
-  if (last_stalls == stalls_before) error("no stall cycle counted for a read that meets a write in its bank");
-  flush_check(8'hFF, "paired bank hits");
+  expect_new_stalls(0, "read after a write in its bank");
+  $display("[%s] reads behind writes in their bank: no stall, one bubble at spacing 5", test_name);
 
-  // Alternate quad rows so that successive groups rotate through the banks
-  for (int index = 0; index < 64; index++)
-    send(make_blend(index % 16, (index * 3) % 8, $urandom_range(3, 0), $urandom_range(1, 0),
-                    $urandom_range(1, 0), 15, (index % 3 == 0) ? 8'hFF : $urandom_range(255, 1),
-                    index % 2, random_colors()));
+  // Repeat the read behind a write in its bank for every target and row, so that every operation of a
+  // beat's first group is once planned for the cycle of a write in its bank
+  for (int t = 0; t < 8; t++)
+    for (int row = 0; row < 2; row++) begin
+      send(make_blend(2, (t + row) % 8, 0, t % 2, row, 15, 1 << t, 0, random_colors()));
+      for (int index = 0; index < 5; index++) send(make_blend(4, 4, 3, 0, 0, 15, 8'h00, 0, random_colors()));
+      send(make_blend(11, (t + row) % 8, 0, 1 - t % 2, row, 15, 1 << t, 1, random_colors()));
+      wait_idle();
+    end
+  expect_new_stalls(0, "reads behind writes in every bank");
+
+  // Repeat one pixel behind 0 to 7 empty beats, on every bank. The second beat is held by the same-pixel
+  // hazard for 5 - k cycles and then by a bank conflict with the write that ends it, so it stalls 6 - k
+  // cycles and issues 9 edges after the first beat. At k = 5 it is planned for the cycle of that write
+  // and goes out one bubble later instead, and from k = 7 on it issues as planned at k + 3.
+  for (int t = 0; t < 8; t++) begin
+    for (int gap = 0; gap <= 7; gap++) begin
+      beats.delete();
+      beats.push_back(make_blend(5, 2, 0, 1, 0, 15, 1 << t, 0, random_colors()));
+      for (int index = 0; index < gap; index++)
+        beats.push_back(make_blend(9, 6, 3, 0, 0, 15, 8'h00, 1, random_colors()));
+      beats.push_back(make_blend(5, 2, 1, 0, 0, (gap % 2) ? 15 : 2, (1 << t) | (1 << ((t + 1) % 8)), gap % 2,
+                                 random_colors()));
+      send_and_flush(beats, (t == 4) ? 8'h10 : 8'h00, first_transfer);
+      expected_transfer = accept_log[0] + ((gap <= 6) ? 9 : gap + 3) + 10;
+      if (t == 4 && first_transfer != expected_transfer)
+        error($sformatf("same pixel behind %0d empty beats: first flush transfer at A+%0d, expected A+%0d", gap,
+                        first_transfer - accept_log[0], expected_transfer - accept_log[0]));
+    end
+    expect_new_stalls(6 + 5 + 4 + 3 + 2, $sformatf("same pixel of target %0d behind 0 to 7 empty beats", t));
+  end
+  flush_check(8'hFF, "held groups that meet a write");
+
+  // Time 2x2 beats on eight targets whose quad row steps by one, which keeps every group clear of the
+  // writes six groups earlier, and by two. With a step of two the first groups of every second beat meet
+  // the writes of the beat before, so at LANES 4 that beat takes a ninth group and a pair takes 17 cycles.
+  for (int step = 1; step <= 2; step++) begin
+    beats.delete();
+    for (int index = 0; index < 16; index++)
+      beats.push_back(make_blend(index, (step * index) % 8, 3, 0, 0, 15, 8'hFF, index % 2, random_colors()));
+    send_and_flush(beats, 8'h00, first_transfer);
+    total = accept_log[15] - accept_log[3];
+    $display("[%s] 2x2 beats with quad row step %0d: %0d cycles for 12 beats", test_name, step, total);
+    if (total < 12 * ((32 + lanes - 1) / lanes))
+      error($sformatf("quad row step %0d: 12 beats in %0d cycles, fewer than ceil(32/LANES) each", step, total));
+    if (lanes == 4 && total != ((step == 1) ? 96 : 102))
+      error($sformatf("quad row step %0d: 12 beats in %0d cycles, expected %0d at LANES 4", step, total,
+                      (step == 1) ? 96 : 102));
+  end
+  expect_new_stalls(0, "2x2 beats across quad rows");
+
+  // Send random shapes on distinct quads, which have no same-pixel hazard and so never stall
+  for (int index = 0; index < 128; index++) begin
+    logic [287:0] beat;
+    quad = (index * 37) % 128;
+    beat = random_blend();
+    beat[275:272] = 4'(quad % 16);
+    beat[278:276] = 3'(quad / 16);
+    send(beat);
+  end
+  expect_new_stalls(0, "random beats on distinct quads");
+  flush_check(8'hFF, "bank rotation");
+
+  // Hammer two columns of quads, where hazards and bank conflicts mix
   for (int index = 0; index < 320; index++)
     send(random_blend(1, 7));
-  flush_check(8'hFF, "bank rotation");
+  flush_check(8'hFF, "two columns of quads");
   check_counters("end");
 endtask
 
@@ -634,6 +745,40 @@ static task automatic test_commit();
   for (int index = 0; index < 10; index++) send(random_blend());
   wait_idle();
   check_counters("second snapshot");
+  snapshot_under_traffic();
+endtask
+
+// Request a snapshot in the middle of a stream of one-group beats on distinct pixels. The core sees the
+// request two to three cycles after the COMMIT write and copies the counters in that cycle, so FRAGMENTS
+// must count the beats accepted up to then, within a few cycles.
+static task automatic snapshot_under_traffic();
+  logic [31:0] fragments;
+  longint base, request_edge;
+  int earliest, latest;
+  base = model_fragments;
+  accept_log.delete();
+  log_accepts = 1'b1;
+  for (int index = 0; index < 160; index++)
+    send(make_blend(index % 16, (index / 16) % 8, 0, index / 128, 0, 15, 1 << (index % 8), 0, random_colors()));
+  wait (accept_log.size() >= 40);
+  apb_write(ADDR_COMMIT, 1 << GROUP_SNAPSHOT);
+  request_edge = apb_done_edge;
+  wait_idle();
+  log_accepts = 1'b0;
+  wait_not_pending(1 << GROUP_SNAPSHOT);
+  apb_read(ADDR_FRAGMENTS, fragments);
+  earliest = 0;
+  latest = 0;
+  foreach (accept_log[index]) begin
+    if (accept_log[index] <= request_edge - 1) earliest++;
+    if (accept_log[index] <= request_edge + 5) latest++;
+  end
+  $display("[%s] snapshot under traffic: FRAGMENTS %0d, %0d to %0d beats accepted around the request", test_name,
+           fragments, base + earliest, base + latest);
+  if (fragments < base + earliest || fragments > base + latest)
+    error($sformatf("snapshot under traffic holds FRAGMENTS %0d, expected %0d to %0d", fragments, base + earliest,
+                    base + latest));
+  check_counters("after the snapshot under traffic");
 endtask
 
 // Core reset
@@ -735,6 +880,36 @@ static task automatic test_core_reset();
   queue_load(8'hFF);
   for (int index = 0; index < 24; index++) send(random_blend());
   flush_check(8'hFF, "traffic after recommit");
+
+  // Pulse the core reset with test_mode high, which bypasses the synchronizers. The port is closed after
+  // E1, one edge before the synchronized reset would close it, and can reopen after R1.
+  hold_frag = 1'b1;
+  wait_cycles(4);
+  drive_test_mode = 1'b1;
+  ->drive_update;
+  @(posedge core_clk);
+  #(0.25 * period_ns);
+  drive_core_rst_n = 1'b0;
+  ->drive_update;
+  @(posedge core_clk);
+  #(0.25 * period_ns);
+  if (frag_ready !== 1'b0) error($sformatf("frag_ready is %b after E1 with test_mode high", frag_ready));
+  wait_cycles(2);
+  @(posedge core_clk);
+  #(0.25 * period_ns);
+  drive_core_rst_n = 1'b1;
+  ->drive_update;
+  repeat (2) @(posedge core_clk);
+  #(0.25 * period_ns);
+  if (frag_ready !== 1'b1) error($sformatf("frag_ready is %b after R2 with test_mode high", frag_ready));
+  else $display("[%s] reset synchronizers bypassed with test_mode high", test_name);
+  wait_cycles(8);
+  drive_test_mode = 1'b0;
+  ->drive_update;
+  hold_frag = 1'b0;
+  send(make_command(OP_CLEAR, 8'hFF));
+  for (int index = 0; index < 12; index++) send(random_blend());
+  flush_check(8'hFF, "traffic after the bypassed reset");
 endtask
 
 // APB reset
@@ -854,6 +1029,35 @@ static task automatic test_apb_reset();
   commit_wait(1 << GROUP_SET0);
   for (int index = 0; index < 32; index++) send(random_blend());
   flush_check(8'hFF, "set 0 recommitted after the APB reset");
+
+  // Leave a set 1 commit waiting behind a blocked FLUSH, then pulse the APB reset with test_mode high.
+  // The bypassed reset clears the pending bit, and the core cancels the copy when the request falls.
+  block_pipeline(0);
+  for (int t = 0; t < 8; t++) new_states[t] = random_state();
+  write_set(1, new_states, $urandom);
+  apb_write(ADDR_COMMIT, 1 << GROUP_SET1);
+  wait_cycles(30);
+  expect_status(32'h004, 32'h004, "set 1 commit waiting");
+  drive_test_mode = 1'b1;
+  ->drive_update;
+  @(posedge apb_clk);
+  #2.5;
+  drive_apb_rst_n = 1'b0;
+  ->drive_update;
+  repeat (3) @(posedge apb_clk);
+  #2.5;
+  drive_apb_rst_n = 1'b1;
+  ->drive_update;
+  repeat (8) @(posedge apb_clk);
+  drive_test_mode = 1'b0;
+  ->drive_update;
+  expect_status(32'h004, 32'h000, "an APB reset with test_mode high");
+  flush_stop = 1'b0;
+  wait_idle();
+  for (int index = 0; index < 24; index++)
+    send(make_blend($urandom_range(15, 0), $urandom_range(7, 0), $urandom_range(3, 0), $urandom_range(1, 0),
+                    $urandom_range(1, 0), 15, 8'hFF, 1, random_colors()));
+  flush_check(8'hFF, "set 1 kept after the cancelled commit");
 endtask
 
 // Latency

@@ -3,7 +3,9 @@
 XCHECK_DIR ?= build/xcheck
 XCHECK_RTL_DIR ?= rtl
 XCHECK_SEED ?= 1
-XCHECK_PLUSARGS ?=
+# The power-up order of the interface: core_rst_n stays low until apb_rst_n has been low for five
+# apb_clk edges, which is 54 core_clk edges.
+XCHECK_PLUSARGS ?= +core_reset_edges=60
 XCHECK_CELL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 XCHECK_CELLS := $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(XCHECK_CELL_DIR)/asap7sc7p5t_$(group)_RVT_TT_*.v))
 XCHECK_RTL := $(patsubst rtl/%,$(XCHECK_RTL_DIR)/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
