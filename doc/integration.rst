@@ -86,7 +86,9 @@ its own domain. You may assert either at any time. Hold it low for at least
 three edges of its own clock, since the block synchronizes assertion as well
 as release. The handshake outputs fall at a clock edge, so a neighbour never
 sees them change between edges. The clock of a domain must run while its reset
-is asserted, because every register is reset synchronously.
+is asserted, because every register is reset synchronously. At power-up keep
+``core_rst_n`` low until ``apb_rst_n`` has been low for at least five
+``apb_clk`` edges.
 
 Software rules
 --------------

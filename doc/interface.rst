@@ -175,8 +175,10 @@ A BLEND costs issue groups. The pixel-target operations of one BLEND are
 packed into groups of at most ``LANES`` operations each, and one group is
 issued in each cycle unless the block stalls or sends a bubble. A fully
 covered 2x2 BLEND on all eight targets takes at least ceil(32 / ``LANES``)
-groups. At ``LANES`` = 4 a stream of such beats is accepted at exactly one
-beat every 8 cycles. At other values a group can be cut short where a bank
+groups. At ``LANES`` = 4 a stream of such beats in one quad row is accepted at
+exactly one beat every 8 cycles. Where consecutive beats change quad row,
+a group can be cut short at a bank that is being written (17 cycles for two
+beats whose rows differ by 2). At other values a group can be cut short where a bank
 is being written, so a beat can take more groups. A BLEND with no operation
 takes one cycle.
 
@@ -496,7 +498,11 @@ Each reset acts on its own domain. Both pass through a two-flop synchronizer,
 for assertion and release alike, so a reset takes effect at a clock edge of
 its own domain. With ``test_mode`` high the synchronizers are bypassed.
 
-A reset must stay low for at least three edges of its own clock. Take the
+A reset must stay low for at least three edges of its own clock. At power-up
+assert both resets, and keep ``core_rst_n`` low until ``apb_rst_n`` has been
+low for at least five ``apb_clk`` edges. The core follows the commit requests
+of the APB side, which are undefined until the APB reset has acted, so a core
+that left reset first could see a request that software never made. Take the
 edges of ``core_clk`` after ``core_rst_n`` falls as E1, E2, E3 and so on. The
 synchronized reset is high after E2. ``frag_ready``, ``ld_tready`` and
 ``fl_tvalid`` are low after E2, so no transfer happens at E3 or later, and the

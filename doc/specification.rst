@@ -157,7 +157,8 @@ It stalls the group on either of these:
 
 - Bank conflict. A bank that the group reads is written by W in that cycle.
   The expander avoids this for every group that issues when it was planned
-  to, so it remains only for a group that an earlier stall held in X2.
+  to, so it remains only for a group that an earlier stall delayed, in X2 or
+  behind it in X1.
 - Same-pixel read-after-write hazard. A pixel that the group reads is written
   by a group that will stand in I, R, B1, B2 or B3 in that cycle.
 
