@@ -27,8 +27,14 @@ reason = "scan chains are stitched after global placement"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["registers.request", "configuration.acknowledge", "tile_streams.load_last_error"]
-reason = "commit requests and acknowledges and the sticky load error, each through sync_2ff (Tile blender specification, Configuration and clock crossing)"
+from = ["registers.request", "configuration.acknowledge", "tile_streams.load_last_error", "idle_status"]
+reason = "commit requests and acknowledges, the sticky load error and the idle status, each from one flop through sync_2ff (Tile blender specification, Configuration and clock crossing)"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "apb_rst_n"]
+modes = ["shift"]
+reason = "with test_mode high the reset ports drive the internal resets directly through the bypass of reset_sync, and each synchronizer's first flop still samples its port (Tile blender specification, Resets)"
 
 [[crossing]]
 scheme = "reset"
@@ -48,3 +54,28 @@ scheme = "qualified"
 from = ["configuration.snapshot"]
 to = ["registers.apb_prdata"]
 reason = "the snapshot changes only while its acknowledge is low, and APB reads it only once the synchronized acknowledge has cleared the pending bit"
+
+[[allow]]
+what = "unread_input"
+names = ["frag_data[282]", "frag_data[283]", "frag_data[284]", "frag_data[285]", "frag_data[286]", "frag_data[287]"]
+reason = "reserved bits of the fragment beat, which the interface says are ignored"
+
+# Scan ports in functional mode
+# The limits budget the scan ports in shift mode only. In functional mode scan_en is low, but the last
+# flop of each chain still drives its scan_out and scan_in still meets a scan pin, so the ports keep
+# 40% of their chain's clock period, the share that the tester has in shift mode.
+[[timing.port]]
+name = "scan_in[7]"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_out[7]"
+modes = ["func"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.3764]
+output_ns = [0.0, 0.3764]

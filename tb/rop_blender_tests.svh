@@ -921,6 +921,7 @@ static task automatic test_apb_reset();
   logic [255:0] probe_colors;
   int probe_pixel, old_count, new_count;
   logic slverr;
+  logic [31:0] clear_colors [8];
 
   for (int t = 0; t < 8; t++) begin
     old_states[t] = random_state();
@@ -932,6 +933,10 @@ static task automatic test_apb_reset();
   old_constant = $urandom;
   new_constant = $urandom;
   program_sets(old_states, old_constant, old_states, old_constant);
+
+  // Write the clear colours too, since the shadows have no reset and are checked across the reset
+  for (int t = 0; t < 8; t++) clear_colors[t] = $urandom;
+  write_clear(clear_colors);
   queue_load(8'hFF);
   for (int index = 0; index < 16; index++) send(random_blend());
   check_counters("before the APB reset");

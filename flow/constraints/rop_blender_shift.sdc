@@ -31,3 +31,11 @@ set_input_delay {*}$apb_outside -max 2000 $apb_inputs
 set_input_delay {*}$apb_outside -min 0 $apb_inputs
 set_output_delay {*}$apb_outside -max 2000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
+
+# Bound the reset synchronizers
+# The first flop of each reset synchronizer samples its port asynchronously in every mode, so that
+# path gets the same bound as in functional mode and no hold check. The bypass paths to the other
+# flops stay timed like any input.
+set reset_first_pins [get_pins {core_reset_sync.first*/D apb_reset_sync.first*/D}]
+set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}] -to $reset_first_pins $core_period
+set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}] -to $reset_first_pins
