@@ -289,3 +289,6 @@ set lengths [lmap {number chain} $chains {llength [lindex $chain 1]}]
 set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]
 puts "scan_stitch: chain lengths $lengths, longest [format %.1f [expr {100.0 * ($longest - $shortest) / $longest}]]% over shortest"
+
+# Join the new buffers to the supplies
+global_connect
