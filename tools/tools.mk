@@ -29,7 +29,13 @@ MACRO_LIBS := $(ASAP7_LIB_DIR)/fakeram_256x64.lib
 # Synthesis
 synth: $(SYNTH_DIR)/$(TOP).v
 
-$(SYNTH_DIR)/$(TOP).v: $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl design.json
+# Hash the inputs, so that synthesis is redone for new content and never for a new date alone
+$(SYNTH_DIR)/inputs.sha: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl design.json; echo "LANES=$(LANES)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "synth: inputs changed"; fi
+
+$(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha
 	mkdir -p $(SYNTH_DIR)
 	{ gatesyn tools/synth.tcl top $(TOP) out $(SYNTH_DIR) lanes $(LANES) threads $(TOOL_THREADS) \
 	    libdir $(ASAP7_LIB_DIR) sdc flow/constraints/$(TOP)_func.sdc files "$(RTL_FILES)" 2>&1; echo $$? > $(SYNTH_DIR)/synth.status; } \
