@@ -8,10 +8,15 @@ SIGNOFF_CONFIG := signoff/rop_blender.toml
 include tools/tools.mk
 include tools/flow.mk
 include tools/xcheck.mk
+include tools/gate.mk
 
 .PHONY: all test ci unit function early floorplan-check model signoff
 
 all: placed-def picture
+
+# Synthesize before the floorplan
+$(FLOW_NETLIST): $(SYNTH_DIR)/$(TOP).v
+$(FLOW_STAMPS)/floorplan.sha: | $(FLOW_NETLIST)
 
 # Continuous integration
 test: ci
@@ -23,9 +28,9 @@ ci:
 unit:
 	$(PYTHON) -m pytest -q tests/model
 
-# Bench, mutants and the lock, on the RTL alone
+# Bench, coverage, mutants and the lock, on the RTL alone
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
 
 # Constraints and taps on the placed design
 early: placed-def
