@@ -257,7 +257,10 @@ Clock gates (the kit's ICG, test enable from ``scan_en``) sit on every
 register group that has an enable: the skid buffer, X1 and X2, the lane
 stages, the configuration registers and the counters. Scan uses the kit's
 SDFH flops, whose Q output is inverted, in eight chains of one clock domain
-each (seven on ``core_clk``, one on ``apb_clk``), balanced within 10%.
+each (seven on ``core_clk``, one on ``apb_clk``). The seven ``core_clk``
+chains are balanced within 10%. The ``apb_clk`` chain holds every flop of that
+domain (810 at ``LANES`` = 4) and is shorter, because a chain never mixes
+clock domains, so the longest core chain sets the shift time.
 
 Floorplan
 ---------
