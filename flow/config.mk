@@ -40,13 +40,38 @@ export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
 export PDN_TCL              = $(FLOW_DIR)/scripts/pdn.tcl
 
 # Placement
-export PLACE_DENSITY         = 0.62
+# The write crossbar packs its multiplexers at the east of the middle band. A target density of 0.55
+# spreads them enough that global routing ends with no edge over capacity.
+export PLACE_DENSITY         = 0.55
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+
+# Estimates
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/scripts/parasitics.tcl
+
+# Clock tree
+# The tree is built from BUFx12f alone, and its wires go on M4 and above, which keeps the insertion delay
+# within the 350 ps that the neighbours balance against. Timing is repaired in the hook after the banks
+# join the tree and the constraints are read again.
+export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
+export MIN_CLK_ROUTING_LAYER  = M4
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/pre_cts.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/scripts/post_cts.tcl
+export MODE_SDC_FILE          = $(SDC_FILE)
+
+# Timing repair
+# Setup is repaired at the slow corner and hold at the fast one, to 10 ps beyond zero. Timing is
+# repaired once, behind the tree. Repair on the global routes added about 1,000 hold buffers for 3 ps of
+# margin in the write crossbar, and their routes left edges there over capacity.
+export HOLD_SLACK_MARGIN       = 10
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Routing
 # Signals stay on M2 to M7. M1 carries cell pins and rails, and M8 and M9 carry only the supply mesh.
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export FASTROUTE_TCL         = $(FLOW_DIR)/scripts/fastroute.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/post_global_route.tcl
 
 # Run
 export NUM_CORES = 8

@@ -1,0 +1,11 @@
+run,date,commit,stage,wns_ps,tns_ps,worst_hold_ps,gr_overflow,drc,cell_area_um2,note
+gr-stock,2026-12-20,ee95472+,global route,10.9,0,10.0,4,,7910,stock layer adjustment and repair on global routes; readiness check stops on overflow (route-overflow)
+gr-iterations,2026-12-20,ee95472+,global route,,,,4,,7910,100 congestion iterations; router stops after 6 rounds (route-overflow)
+gr-mux-padding,2026-12-20,ee95472+,global route,,,,5,,7910,one site of padding on OA332 before global route (route-overflow)
+gr-upper-layers,2026-12-20,ee95472+,global route,,,,5,,7902,adjustment 0.15 on M4 and M6 (route-overflow)
+gr-full-reroute,2026-12-20,ee95472+,global route,,,,1,,7902,full route of the repaired netlist in the readiness hook (route-overflow)
+gr-local-padding,2026-12-20,ee95472+,global route,,,,2,,7902,cells around each edge padded for up to three rounds (route-overflow)
+run-a,2026-12-20,ee95472+,sign-off,22.6,0,5.1,0,0,7823,no repair on global routes; first whole sign-off (first-signoff)
+run-b,2026-12-20,ee95472+,global route,,,,2,,7824,hold from the reset ports repaired behind the tree; overflow back at density 0.62 (reset-hold)
+run-c,2026-12-20,ee95472+,partial sign-off,23.1,0,3.7,0,0,7825,placement density 0.55; slack electrical clocks and routing pass (reset-hold)
+run-d,2026-12-20,6503645+,partial sign-off,35.9,0,4.1,0,0,7853,new synthesized netlist with the settings of run-c; slack electrical routing drc and lvs pass; insertion 268.0 ps (reset-hold)
