@@ -109,7 +109,7 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.sha
 	@rm -f $@
 	$(ORFS) do-cts
 
-# Global route, repair and antennas
+# Global route and antennas
 # The stage stops on overflow, and on a setup miss beyond the hook's limit, before anything is written.
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/grt.sha
 	@echo "flow: global route"
