@@ -9,10 +9,12 @@ include tools/tools.mk
 include tools/flow.mk
 include tools/xcheck.mk
 include tools/gate.mk
+include tools/scan.mk
+include mk/checks.mk
 
-.PHONY: all test ci unit function early floorplan-check model signoff
+.PHONY: all test ci unit function early floorplan-check model signoff own-checks
 
-all: placed-def picture
+all: final picture
 
 # Synthesize before the floorplan
 $(FLOW_NETLIST): $(SYNTH_DIR)/$(TOP).v
@@ -43,3 +45,19 @@ floorplan-check: placed-def
 # Ordering models, outside CI
 model:
 	$(MAKE) -C model/murphi
+
+# Whole sign-off of the routed block, then the project's own checks
+# A failing step does not stop the later ones, so that one run shows every miss.
+signoff: final
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/rop_blender || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+own-checks: final
+	status=0; \
+	for check in scan-shift xcheck insertion vt-share utilization; do \
+	  echo "own-checks: $$check"; \
+	  $(MAKE) $$check || { echo "own-checks: $$check FAILED"; status=1; }; \
+	done; \
+	exit $$status

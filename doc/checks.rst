@@ -1,0 +1,178 @@
+Post-layout checks
+==================
+
+Three short checks hold the routed tile blender to targets that the sign-off
+command does not measure: the scan chains shift as the chain report says, the
+share of SLVT cells stays within the requirements' limit, and the synthesized
+netlist still fills the outline as the specification sized it (Tile blender
+specification, Floorplan, Outline). Each one prints its progress and one line
+that starts with its name and PASS or FAIL, and exits non-zero on a miss. A
+missing input, a line it cannot parse or a crash of a tool is a failure, never
+a pass.
+
+The checks read the final layout of the flow and write only below
+``build/checks``. Build the layout with ``make final`` first. They do not
+rebuild it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Target
+     - Reads
+     - Pass rule
+   * - ``make scan-shift``
+     - ``SCAN_NETLIST`` (default ``build/flow/final/rop_blender.v``) and
+       ``SCAN_CHAINS`` (the chain report of the placement, default
+       ``build/flow/reports/asap7/rop_blender/base/scan_chains.rpt``)
+     - Every bit leaves each chain after exactly the chain's length in
+       clocks, inverted once per flop, and every flop holds the bit that its
+       place in the report gives it
+   * - ``make vt-share``
+     - ``CHECK_NETLIST`` (default ``build/flow/final/rop_blender.v``), or a
+       DEF
+     - SLVT cells are at most 35% of the standard cells
+   * - ``make utilization``
+     - ``CHECK_DEF`` (default ``build/flow/final/rop_blender.def``) and
+       ``CHECK_SYNTH_NETLIST`` (default ``build/flow/synth/rop_blender.v``)
+     - The synthesized netlist fills 54% of the core, within 1.5 points
+
+``make scan-shift`` is defined in ``tools/scan.mk`` and needs the simulator.
+The other two are plain Python 3 in ``mk/checks.mk``.
+
+Scan shift simulation
+---------------------
+
+The bench (``tests/scan/rop_blender_scan_tb.sv``) runs the final netlist in
+four states with the kit's cell models and the project's bank model
+(``sim/fakeram_256x64.v``). It holds ``test_mode`` and ``scan_en`` high, as the
+integration notes ask for shift mode (Integration notes, Test), and runs both
+clocks at 5 ns, ``apb_clk`` at an offset phase. The resets stay released and
+every functional input stays low.
+
+``tests/scan/scan_chains.py`` reads the chain report first. It fails on a
+header or line that it cannot parse, a gap in the indices, an instance listed
+twice, a chain that changes clock, or a chain that is missing. It writes the
+length and clock of each chain, and a tap on the output of every flop, in
+report order, as include files for the bench.
+
+Each chain gets its own pseudo-random sequence, 256 bits longer than the
+longest chain, so 1,588 clocks at ``LANES`` = 4. The bench then checks two
+things:
+
+- At ``scan_out[k]``, the bit driven on ``scan_in[k]`` before edge j must
+  appear after edge j + L - 1, where L is the length of chain k, and must be
+  inverted when L is odd, because every SDFH flop inverts.
+- After every shift, flop i of each chain must hold the bit that flop 0 took
+  i edges earlier, inverted i + 1 times. This catches a chain whose length is
+  right but whose order differs from the report.
+
+On a miss the bench searches the other chains of the same clock, and every
+delay and polarity, for the pattern that reached ``scan_out``, and prints
+where it came from. A crossed or shortened chain then shows as, for example,
+``scan_out carries scan_in[3] after 1332 clocks``.
+
+The kit ships Verilog models for RVT cells only. The netlist also holds LVT
+cells (every scan flop among them) and SLVT cells, whose function is the same,
+so the make rule copies the RVT models into ``build/checks/scan`` with the
+flavour suffix renamed at run time. Specify blocks are off, so the run checks
+connectivity and order. Shift-mode timing is left to sign-off.
+
+A run takes about 3 s on 4 threads.
+
+Vt share
+--------
+
+``flow/check_vt_share.py`` counts instances by cell name suffix: ``_L``
+(LVT), ``_R`` (RVT) and ``_SL`` (SLVT). It counts every logic cell of the kit,
+clock tree buffers and scan flops included. Tap, fill and decap cells and the
+eight banks are left out. A master that is neither a kit cell nor a bank is
+a failure. Given the final DEF, the script gives the same counts as given the
+final netlist, and lists the physical cells that it left out.
+
+Utilization
+-----------
+
+``flow/check_utilization.py`` takes the core as the box around the rows of
+the DEF and the cell sizes from the kit's LEF. It prints two figures:
+
+- The routed utilization, with the definition of the sign-off placement
+  check: cells, taps and banks over the core. Fill and decap (LEF class
+  ``CORE SPACER``) do not count.
+- The synthesized utilization: the cells of the synthesized netlist, the area
+  that the scan swap adds, and the banks, over the same core. The swap adds
+  the area difference between each flop and its SDFH twin, for every flop
+  that the routed block holds as a scan flop. The reset synchronizer flops
+  stay plain and add nothing.
+
+Only the synthesized figure is judged, because the outline is fixed from it.
+The band of 1.5 points is about 350 um2, or 5% of the standard-cell area, at
+which the specification asks for a new outline. The routed figure grows with
+the clock tree, hold buffers and repair, and is printed for the record.
+
+Note that the kit's Liberty view gives each bank 688.0 um2, against the
+702.2 um2 of its LEF outline. The script uses the LEF, as placement does, so
+its bank total (5,617.9 um2) is larger than the one that synthesis reports.
+
+Results
+-------
+
+The checks were run on the final layout written on 2026-12-20 at 18:10 UTC
+(``build/flow/final/rop_blender.v`` and ``rop_blender.def``, with the chain
+report of the same run) and the synthesized netlist of 18:01 UTC
+(``build/flow/synth/rop_blender.v``), built from the working tree at commit
+``a3d5f82``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 52 26
+
+   * - Check
+     - Figure
+     - Result
+   * - Scan shift
+     - Chains 0 to 6 on ``core_clk`` with 1,331, 1,332, 1,331, 1,332, 1,331,
+       1,332 and 1,332 flops, chain 7 on ``apb_clk`` with 810, 10,131 flops
+       in all. No miss at ``scan_out`` and none at any flop.
+     - PASS
+   * - Vt share
+     - 49,841 standard cells: LVT 13,240 (26.6%), RVT 35,699 (71.6%),
+       SLVT 902 (1.8%)
+     - PASS
+   * - Utilization, synthesized
+     - Cells 6,334.1 um2, scan swap of 10,131 flops 738.5 um2, banks
+       5,617.9 um2, core 23,581.8 um2: 53.8%
+     - PASS
+   * - Utilization, routed
+     - 49,841 cells 7,751.4 um2, 3,466 taps 101.1 um2, banks 5,617.9 um2:
+       57.1%
+     - not judged
+
+Seen to fail
+------------
+
+Each check was run once on a bad input, made in ``build/checks`` from copies
+of the files above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Bad input
+     - Result
+   * - Netlist with the SI pins of chain 2's flops 100 and 900 swapped
+     - FAIL, ``scan_out carries scan_in[2] after 531 clocks, inverted``
+   * - Netlist with the SI pins of flop 500 of chains 1 and 3 swapped
+     - FAIL, chain 1 carries ``scan_in[3]`` and chain 3 ``scan_in[1]``, both
+       after 1,332 clocks
+   * - Chain report without flop 700 of chain 3
+     - FAIL, the bits leave chain 3 after 1,332 clocks where 1,331 are
+       expected, 136 misses
+   * - Chain report with flops 400 and 401 of chain 5 exchanged
+     - FAIL, no miss at ``scan_out`` but 1,173 misses at the two flops
+   * - Final netlist with every RVT cell renamed to SLVT
+     - FAIL, SLVT 36,601 of 49,841 cells (73.4%)
+   * - Synthesized netlist at ``LANES`` = 6 against the same outline
+     - FAIL, synthesized utilization 60.2%
+   * - A DEF or netlist that does not exist
+     - FAIL, with the file named

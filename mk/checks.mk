@@ -1,0 +1,15 @@
+# Post-layout checks in Python
+
+CHECK_DEF ?= build/flow/final/rop_blender.def
+CHECK_NETLIST ?= build/flow/final/rop_blender.v
+CHECK_SYNTH_NETLIST ?= build/flow/synth/rop_blender.v
+
+.PHONY: vt-share utilization
+
+# SLVT share of the final netlist
+vt-share:
+	python3 flow/check_vt_share.py $(CHECK_NETLIST)
+
+# Utilization of the final DEF and of the synthesized netlist
+utilization:
+	python3 flow/check_utilization.py --def $(CHECK_DEF) --netlist $(CHECK_SYNTH_NETLIST)
