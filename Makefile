@@ -9,12 +9,13 @@ include tools/tools.mk
 include tools/flow.mk
 include tools/xcheck.mk
 include tools/gate.mk
+include tools/handoff.mk
 include tools/scan.mk
 include mk/checks.mk
 
 .PHONY: all test ci unit function early floorplan-check model signoff own-checks
 
-all: final picture
+all: final picture handoff
 
 # Synthesize before the floorplan
 $(FLOW_NETLIST): $(SYNTH_DIR)/$(TOP).v

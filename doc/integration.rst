@@ -115,8 +115,102 @@ pattern shifted through a chain comes out inverted once per flop.
 Hand-off views
 --------------
 
-``make`` builds the views that you integrate: the GDS, the LEF abstract, the
-Liberty timing models at the slow and fast corners, the final netlist, the
-SPEF and the SDC of each mode. Figures that rest on the SRAM macro are
-estimates, because its Liberty view is typical only and is derated by 10% at
-the corners.
+``make handoff`` builds the views that you integrate into ``build/handoff``
+from the routed and streamed block, and then checks them. A view is rebuilt
+only when the content of its inputs changes. To build one view alone, use
+``make handoff-lef``, ``handoff-lib-ss``, ``handoff-lib-ff``,
+``handoff-netlist``, ``handoff-spef``, ``handoff-gds`` or ``handoff-sdc``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 34 30
+
+   * - View
+     - File
+     - How it is made
+     - What it assumes
+   * - Layout
+     - ``rop_blender.gds``
+     - Copy of the streamed final layout
+     - Nothing beyond the layout itself
+   * - Abstract
+     - ``rop_blender.lef``
+     - Written from the final DEF with every used layer blocked, then cut
+       back so that M1 to M7 are blocked over the whole die, the M8 straps
+       are obstructions as drawn, and the M9 straps are the ``VDD`` and
+       ``VSS`` pins
+     - No top-level signal crosses the macro, and your M9 mesh lands on the
+       block's M9 straps
+   * - Slow model
+     - ``rop_blender_ss.lib``
+     - Timing model written from the final layout and its parasitics in a
+       session that holds the SS libraries (0.63 V, 100 C) alone, under the
+       functional constraints without ``set_driving_cell``
+     - Functional mode, propagated clocks, the loads and derates of the
+       functional constraints
+   * - Fast model
+     - ``rop_blender_ff.lib``
+     - As the slow model, with the FF libraries alone
+     - As the slow model
+   * - Netlist
+     - ``rop_blender.v``
+     - Copy of the final netlist
+     - Flat, with the scan chains stitched
+   * - Parasitics
+     - ``rop_blender.spef``
+     - Copy of the final extraction, which both models read
+     - One extraction for both corners
+   * - Constraints
+     - ``rop_blender_func.sdc``, ``rop_blender_shift.sdc``
+     - Each mode's constraints read on the final layout at the slow corner
+       and written out again as one file
+     - Port budgets count from the register nearest the mean clock arrival,
+       which the file names as the reference pin. Times are in ps and loads
+       in fF.
+
+Time your top at SS for setup and at FF for hold, each with the model of that
+corner and the cell libraries of the same corner. The arcs of a model start at
+the block's pins, so the timer of your top adds the delay of your own drivers
+and wires. Each model is written in a session with only its own corner loaded,
+because a session with both corners gives the fast model the slow
+clock-to-output and would hide hold misses at the top. The models are cut from
+a copy of the functional constraints that the build makes without the
+``set_driving_cell`` lines, because the model would otherwise count the clock
+driver's delay into every arc.
+
+The models describe functional mode only. For the scan shift mode, use the
+shift constraints with the netlist and the SPEF. The bounds and hold
+exclusions between ``core_clk`` and ``apb_clk`` are not carried into the
+models, so a port path that crosses the two domains is timed as a plain
+single-cycle path, which is never looser than the block's own constraints.
+
+Figures that rest on the SRAM macro are estimates, because its Liberty view is
+typical only and is derated by 10% at the corners.
+
+``make handoff-check`` runs the checks below on the views in
+``build/handoff``, and fails if any of them fails or cannot run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - View
+     - Check
+   * - Abstract
+     - The size equals the die in the floorplan settings. The signal pins
+       equal the netlist's ports in name and direction, and lie on M4 at the
+       west and east edges and on M5 at the others. ``VDD`` and ``VSS`` are
+       supply pins on M9. M1 to M7 are blocked over
+       the whole die, the M8 straps are blocked, and M9 holds no obstruction.
+   * - Models
+     - Each file is read by OpenROAD in a fresh session. Its pins equal the
+       netlist's ports, ``core_clk`` and ``apb_clk`` are clock pins, and
+       ``frag_ready`` has a rising-edge arc from ``core_clk``. Every
+       clock-to-output delay of ``frag_ready`` at SS, from the smallest to
+       the largest, is larger than the one at FF.
+   * - Constraints
+     - Each mode's file holds the clock periods of its mode and sources no
+       other file.
+   * - Copies
+     - The SPEF describes ``rop_blender`` and the GDS starts with a stream
+       header.
