@@ -285,25 +285,29 @@ area that the scan swap adds (SDFHx1 is 0.0729 um2 larger than DFFHQNx1).
    * - Quantity
      - Value
    * - Standard cells after synthesis (``LANES`` = 4)
-     - 42,355 cells, 6,296 um2
+     - 42,398 cells, 6,334 um2
    * - Scan swap
-     - 10,114 flops, 737 um2
+     - 10,131 flops, 739 um2
    * - Banks
      - 8 x 16.72 x 42.0 = 5,618 um2
    * - Core area at 54%
-     - 23,428 um2
+     - 23,530 um2
    * - Core
-     - 139.968 x 168.480 um (23,582 um2, 53.6% filled)
+     - 139.968 x 168.480 um (23,582 um2, 53.8% filled)
    * - Die
-     - 144.288 x 172.800 um
+     - 144.288 x 172.800 um (24,933 um2)
 
 The core width is rounded up to a multiple of 0.432 um (the site width of
 0.054 um and the M5 pitch of 0.048 um), and its height, 1.2 times the width,
 up to a multiple of 2.16 um (the row height of 0.27 um and the M4 pitch of
 0.048 um). Rows,
 tracks and the banks' M4 pins then line up at every edge. The core lies
-2.16 um inside the die on every side. When ``LANES`` or the RTL changes the
-cell area by more than about 5%, you should derive the outline again.
+2.16 um inside the die on every side. The outline was first derived from an
+earlier netlist of 6,296 um2 of cells and has stayed, because the frozen RTL
+fills 53.8% of it, within the 1.5 points that the utilization check allows.
+When ``LANES`` or the RTL changes the cell area by more than about 5%, you
+should derive the outline again. The routed block fills 57.1%, since scan,
+the clock tree and timing repair add cells after synthesis.
 
 Banks
 ~~~~~
@@ -470,6 +474,48 @@ targets:
 
 You run it with ``make floorplan-check``, which places the design first if
 needed.
+
+Clock tree and routing
+----------------------
+
+The insertion delay from ``core_clk`` to every flop and bank clock pin must
+stay within 350 ps at SS, so that the block balances with the rasterizer and
+the writeback unit. The tree is built from the north-centre pin with
+BUFx12f buffers alone, and its wires go on M4 and above, where the
+resistance per micron is a fraction of M2's. The tree builder would put the
+banks on a separate macro tree that arrives long before the flops. So their
+clock pins are taken off the net before the tree is built and then hung on
+copies of the nearest leaf buffer, which places the banks 2 to 17 ps after the
+latest flop.
+
+After the tree the constraints are read again with the clocks propagated,
+and timing is repaired once: setup at SS and hold at FF, with 10 ps of hold
+margin. The repair behind the tree also covers the hold of the reset ports
+into their synchronizers, which the functional constraints waive but the
+shift mode checks. Repair on the global routes is left out, because it added
+about 1,000 hold buffers for 3 ps of margin in the write crossbar and their
+routes overflowed.
+
+Signals are routed on M2 to M7. Global routing keeps back 20% of the M2
+tracks and 15% of M4 and M6. The write crossbar packs its multiplexers east
+of the lanes, so placement runs at a target density of 0.55, which spreads
+them enough for a global route with no edge over capacity. A gate stops the
+flow before detailed routing on any overflow or on a setup miss of more than
+5% of the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (layout of commit 3721a70, run-e)
+     - Value
+   * - Clock arrival at SS, mean
+     - 235 ps
+   * - Insertion delay at SS, latest sink
+     - 268 ps
+   * - Skew at the registers
+     - 21 ps
+   * - Clock-pin slew at TT
+     - 27 ps
 
 Size and timing budget
 ----------------------

@@ -9,3 +9,5 @@ run-a,2026-12-20,ee95472+,sign-off,22.6,0,5.1,0,0,7823,no repair on global route
 run-b,2026-12-20,ee95472+,global route,,,,2,,7824,hold from the reset ports repaired behind the tree; overflow back at density 0.62 (reset-hold)
 run-c,2026-12-20,ee95472+,partial sign-off,23.1,0,3.7,0,0,7825,placement density 0.55; slack electrical clocks and routing pass (reset-hold)
 run-d,2026-12-20,6503645+,partial sign-off,35.9,0,4.1,0,0,7853,new synthesized netlist with the settings of run-c; slack electrical routing drc and lvs pass; insertion 268.0 ps (reset-hold)
+run-e,2026-12-20,3721a70,sign-off,35.9,0,4.1,0,0,7751,whole sign-off of the layout of run-d built from committed files; SIGNOFF PASS with 28 checks; recorded in signoff.csv (signoff-pass)
+ci-place,2026-12-20,598506b,placement,-16.1,-28.1,,,,,CI flow on a fresh clone: synthesis and placement at SS before the tree; worst path the BUSY_CYCLES counter (signoff-pass)
