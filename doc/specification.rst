@@ -554,6 +554,16 @@ select. An 8x8 product does not fit one stage with its factor select, so B1
 ends in carry-save form and B2 does the final additions and the divide by
 255.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``a69b6cb``. ``LANES`` is 4, synthesis gives
+42,398 cells, and the sustained workload keeps 91.06% of the lanes busy at
+3.642 pixel-targets per cycle. The outline that 54% utilization gives at
+height to width 1.2 to 1 is a die of 144.288 x 172.800 um (24,933 um2), with
+the core 2.16 um inside it on every side (Floorplan, Outline). A later RTL
+change needs a reason from a report, a review or a failing test.
+
 Module interfaces
 -----------------
 
