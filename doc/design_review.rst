@@ -1,9 +1,8 @@
 Design review
 =============
 
-The plan of the tile blender was reviewed against the requirements before any
-design work, by reviewers who had no part in it. A second reading of the plan
-added five more cases. The table keeps each failing case, its severity, the
+The first plan of the tile blender was reviewed against the requirements
+before any design work, and a second reading of it added five more cases. The table keeps each failing case, its severity, the
 fix taken into the specification or the reason for none, and the test or run
 that covers it. Bench runs are named as ``+test=NAME`` of the top-level
 testbench.

@@ -142,7 +142,7 @@ takes 8 groups at ``LANES`` = 4, each of two full words. At odd ``LANES`` a
 word can be split over two groups.
 
 Skipping the banks that W will write matters because reads and writes share
-the single port of a bank. Without it, the issue order of the plan collided
+the single port of a bank. Without it, the fixed issue order collided
 with the writes of earlier groups so often that the sustained workload kept
 only 75% of the lanes busy, by a cycle-level count of these rules at
 ``LANES`` = 4. With it the same count gives 92%.

@@ -10,7 +10,7 @@ from synthesis at each value (``make synth LANES=N SYNTH_DIR=...``).
 First sweep
 -----------
 
-With the plan's fixed issue order, no value reached the 80% goal. The
+With a fixed issue order, no value reached the 80% goal. The
 testbench counted 7,614 stall cycles at ``LANES`` = 4, every one a bank
 conflict between a group's read and the write that W presented in the same
 cycle. A cycle-level count of the specification's rules in Python gave 75.0%
@@ -61,7 +61,7 @@ Results
 "Before" is the testbench at commit f7c466e. "After" is
 ``scripts/lanes_sweep.sh`` at commit ee95472 with the bench of a69b6cb. The
 cell counts are from synthesis at ee95472. At ``LANES`` 5 and 6 the four-word
-cap and the one-beat groups leave lanes idle, as the review expected.
+cap and the one-beat groups leave lanes idle, as the design review's fifth finding expected.
 
 Only 3 and 4 keep 80% of the lanes busy, and 4 lies nearer the 50,000 cells
 of the requirements, so ``LANES`` stays 4. The planned size is corrected to

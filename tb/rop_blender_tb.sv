@@ -606,7 +606,7 @@ module rop_blender_tb;
     last_snapshot_fragments = expected_fragments;
   endtask
 
-  // Traffic helpers
+  // Traffic tasks
 
   static function automatic stream_beat_t stream_beat(input logic last, input logic [127:0] data);
     stream_beat_t beat;
