@@ -43,7 +43,7 @@ Only the slack item belongs to the layout. The functional constraints waive
 hold from the reset ports, because they are asynchronous to the first
 synchronizer stage, so the flow never repaired that path. In shift mode the
 reset ports drive their domains directly and keep their hold check. The fix
-is in ``reset-hold.rst``.
+is in the record Hold from the reset ports in shift mode.
 
 Figures
 -------

@@ -1,7 +1,7 @@
 Hold from the reset ports in shift mode
 =======================================
 
-The first whole sign-off (``first-signoff.rst``) failed hold in shift mode
+The first whole sign-off (record First whole sign-off) failed hold in shift mode
 on the two paths from the reset ports to the first stages of their
 synchronizers. This record covers the fix and the three layouts that
 followed it (``run-b`` to ``run-d`` in ``runs.csv``).
@@ -31,7 +31,7 @@ covers the path for both modes. The constraints themselves are unchanged.
 With that alone (``run-b``), the repair behind the tree added 3,731 hold
 buffers instead of 3,538, and global routing again left two M3 edges over
 capacity in the write crossbar, where the tightest window reached 105% of
-what detailed routing can fill (see ``route-overflow.rst``). The readiness
+what detailed routing can fill (record Global route overflow in the write crossbar). The readiness
 check stopped the run. A placement density of 0.55 instead of 0.62
 (``run-c``) spread the crossbar enough for a clean global route, at the cost
 of a few picoseconds of setup after the tree.
