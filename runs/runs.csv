@@ -11,3 +11,4 @@ run-c,2026-12-20,ee95472+,partial sign-off,23.1,0,3.7,0,0,7825,placement density
 run-d,2026-12-20,6503645+,partial sign-off,35.9,0,4.1,0,0,7853,new synthesized netlist with the settings of run-c; slack electrical routing drc and lvs pass; insertion 268.0 ps (reset-hold)
 run-e,2026-12-20,3721a70,sign-off,35.9,0,4.1,0,0,7751,whole sign-off of the layout of run-d built from committed files; SIGNOFF PASS with 28 checks; recorded in signoff.csv (signoff-pass)
 ci-place,2026-12-20,598506b,placement,-16.1,-28.1,,,,,CI flow on a fresh clone: synthesis and placement at SS before the tree; worst path the BUSY_CYCLES counter (signoff-pass)
+run-f,2026-12-20,54e0f94,sign-off,35.9,0,4.1,0,0,7751,make signoff from a clean checkout: byte-identical DEF and netlist to run-e; SIGNOFF PASS with 29 checks (record compared); own checks and hand-off views pass (signoff-pass)

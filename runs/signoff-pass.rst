@@ -84,6 +84,12 @@ The project's own checks passed on the same layout: scan shift of all eight
 chains, the four-state reset check, insertion delay of 268 ps at most against
 350, SLVT at 1.8% of cells, and 53.8% utilization at synthesis.
 
+A ``make signoff`` from a clean checkout of ``54e0f94`` (``run-f``) rebuilt
+the layout and netlist byte for byte, and its sign-off passed 29 checks, the
+record among them, followed by the own checks and the hand-off views::
+
+   SIGNOFF PASS rop_blender: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Left unchecked: the IR drop is fed at every M9 supply pin of the block, so
 it does not include the die's own drop above the block, and every figure
 that rests on the SRAM's typical-only view is an estimate. Hold margin at FF
