@@ -249,7 +249,10 @@ What the models leave out
   was cut down. With four items on three words the run had reached 86
   million states after 30 minutes.
 - ``LANES``, beats, words split over two groups, the skid buffer and the
-  expander. The source places groups straight into X1.
+  expander. The source places groups straight into X1, in any composition,
+  so the expander's choice of operations (it skips the banks that W will
+  write when the group issues) is one of the sequences that the model
+  covers.
 - Commands take one cycle. LOAD and the stream back-pressure of FLUSH are
   not modelled.
 - Blend arithmetic, the X read data of a disabled bank, and resets of the
