@@ -2,7 +2,10 @@ Design review
 =============
 
 The first plan of the tile blender was reviewed against the requirements
-before any design work, and a second reading of it added five more cases. The table keeps each failing case, its severity, the
+before any design work, and a second reading of it added five more cases.
+The change of the issue rule that followed the first workload runs (the
+expander skips banks that W will write) was reviewed in the same way, with a
+cycle-level model of the specification's rules, and gave cases 16 to 19. The table keeps each failing case, its severity, the
 fix taken into the specification or the reason for none, and the test or run
 that covers it. Bench runs are named as ``+test=NAME`` of the top-level
 testbench.
@@ -136,3 +139,35 @@ Findings
        committed again after any core reset, and no longer promises that a
        copied commit survives.
      - ``core_reset`` (defaults after reset)
+   * - 16
+     - The stage table put the group's selection in X2, one cycle too late for
+       the banks in B2 to be the ones that W writes when the group issues.
+       Six beats in one quad row then stall 14 cycles.
+     - minor
+     - The table now places the selection in the cycle before X1 is loaded,
+       as the RTL does.
+     - ``banks``, ``hazards`` (8 cycles per beat in one row)
+   * - 17
+     - "First write 9 edges after acceptance when not stalled" fails for a
+       beat whose bank is being written, which now sees bubbles instead of a
+       stall (up to A + 15).
+     - minor
+     - The interface states the 9 edges for a beat without a bank conflict
+       and the delay of up to six cycles otherwise.
+     - ``latency``, ``banks`` (A + 13 at spacing 5)
+   * - 18
+     - ``STALL_CYCLES`` no longer shows the slots lost to bank conflicts.
+     - minor
+     - The interface says that bubbles are not counted and how to compute
+       the lost slots.
+     - ``banks`` (no stall counted for reads meeting writes)
+   * - 19
+     - At ``LANES`` = 5 one fully covered quad on eight targets takes 8
+       cycles against the requirements' ceil(32 / 5) = 7, because the last
+       row-1 word meets the write of the first group. ``LANES`` 3, 4 and 6
+       take 11, 8 and 6.
+     - minor
+     - None at the hardened value of 4. Starting the row-1 pass at target 7
+       for ``LANES`` = 5 would give 7 but costs two cycles at 3, so it waits
+       for a design that chooses 5.
+     - Cycle-level count of the rules; not in the bench, which runs at 4

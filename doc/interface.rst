@@ -183,7 +183,11 @@ is being written, so a beat can take more groups. A BLEND with no operation
 takes one cycle.
 
 The block writes the first pixel-target of a BLEND 9 edges after the beat's
-edge A, when it is not stalled. The requirement allows 11. You can see this at
+edge A when the expander is free and no write in flight uses a bank of the
+beat's first operations. The requirement allows 11 for a beat without such a
+conflict. A bank conflict delays the beat by up to six cycles, as a stall or
+as bubbles that the expander sends while the bank is being written. You can
+see this at
 the flush port: a BLEND of one group accepted at edge A into an idle block,
 followed at once by a FLUSH of the same target, gives the first flush transfer
 at edge A + 12 when ``fl_tready`` is high (see Tile commands).
@@ -413,7 +417,10 @@ Bits not named read zero and ignore writes.
    * - 0x308
      - ``STALL_CYCLES``
      - RO
-     - Snapshot: cycles in which the scheduler stalled issue
+     - Snapshot: cycles in which the scheduler stalled issue. Bubbles that
+       the expander sends for a bank being written are not counted. The
+       issue slots lost in all are ``LANES`` x ``BUSY_CYCLES`` minus
+       ``OPERATIONS``.
    * - 0x30C
      - ``BUSY_CYCLES``
      - RO

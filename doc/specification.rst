@@ -76,18 +76,21 @@ Each stage is a register loaded at the edge given below, counted from the edge
      - Work in the cycle before that edge
    * - F
      - 0
-     - Beat enters the skid buffer
+     - Beat enters the skid buffer, footprint and coverage resolved
    * - X1
      - 1
-     - Footprint and coverage into the operation list of the beat
+     - Operation list of the beat at the head of the skid buffer, and its
+       first group selected against the banks in B2 (Issue order). X1 then
+       holds the beat and its next group.
    * - X2
      - 2
-     - Next issue group: per lane the target, pixel, bank, address, source
-       colour and blend state
+     - Lane data of the group: per lane the target, pixel, bank, address and
+       source colour
    * - I
      - 3
      - The X2 group's read requests drive the banks, which sample them at this
-       edge. I takes the group's lane data.
+       edge. I takes the group's lane data and the blend state of each
+       lane's target.
    * - R
      - 4
      - Read data through ``read_xbar`` into the lanes, factor selection
