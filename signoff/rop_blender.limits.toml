@@ -97,3 +97,10 @@ min = 80.0
 figure = "macro_area_um2"
 min = 5617.0
 max = 5619.0
+
+# Outline fixed at RTL freeze: 54% utilization, height to width 1.2 to 1
+
+[[goal]]
+figure = "die_area_um2"            # 144.288 x 172.800 um
+min = 24932.0
+max = 24934.0
