@@ -66,6 +66,10 @@ export MODE_SDC_FILE          = $(SDC_FILE)
 export HOLD_SLACK_MARGIN       = 10
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# Timing ECO
+# The routed database is extracted and timed for one mode and one corner at a time, and the hold
+# endpoints below HOLD_SLACK_MARGIN are padded before the filler cells go in.
+
 # Routing
 # Signals stay on M2 to M7. M1 carries cell pins and rails, and M8 and M9 carry only the supply mesh.
 export MIN_ROUTING_LAYER     = M2

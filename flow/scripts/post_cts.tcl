@@ -85,6 +85,9 @@ foreach name $::bank_clock_pins {
 global_connect
 detailed_placement
 
+# Order the chains by clock net
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 # Time with the tree's latencies
 # Port delays count from the mean arrival at the registers, which exists only now, so the constraints are
 # read again with the tree marked as built.
@@ -103,11 +106,14 @@ estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
+source [file join [file dirname [info script]] hold_classes.tcl]
+report_hold_endpoints "before repair" $::env(HOLD_SLACK_MARGIN)
 
 # Repair setup and hold at both corners
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+report_hold_buffers "after repair"
 
 # Report the timing after repair
 estimate_parasitics -placement

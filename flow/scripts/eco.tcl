@@ -1,0 +1,190 @@
+# Timing ECO on the routed database
+
+# Read the routed database with the step's corner
+# The constraints that the flow wrote name the slow libraries, so the mode's own file is read instead.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(ECO_FROM)
+source $::env(LAYER_PARASITICS_FILE)
+set block [ord::get_db_block]
+set step $::env(ECO_STEP)
+set repair $::env(ECO_REPAIR)
+set report_path $::env(REPORTS_DIR)/5_eco_$step.rpt
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+set hold_cell BUFx2_ASAP7_75t_R
+
+# Time the mode with the tree's latencies
+# As after the tree, the constraints are read for the mean arrival, and hold from the reset ports is
+# timed into the synchronizers' first stages as well.
+set ::clock_tree_built 1
+source $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+unset_path_exceptions -hold -from [get_ports {core_rst_n apb_rst_n}]
+
+# Extract the routed wires for both corners
+define_process_corner -ext_model_index 0 X
+proc extract_routed {name} {
+  set spef $::env(RESULTS_DIR)/5_eco_$::step.$name.spef
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  file delete $::env(DESIGN_NAME).totCap
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Collect the figures that the report compares
+proc eco_figures {} {
+  return [dict create \
+    setup_wns [worst_slack -max] \
+    setup_tns [total_negative_slack -max] \
+    hold_wns [worst_slack -min] \
+    hold_below_margin [llength [find_timing_paths -path_delay min -group_path_count 100000 \
+                                  -endpoint_path_count 1 -slack_max $::hold_margin]] \
+    slew [sta::max_slew_violation_count] \
+    capacitance [sta::max_capacitance_violation_count] \
+    fanout [sta::max_fanout_violation_count]]
+}
+
+extract_routed before
+set before [eco_figures]
+puts "eco: $step before $before"
+
+# Remember each cell's master and place
+set cells [dict create]
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair limits, setup and hold on the extracted wires
+# The setup step repairs limits and setup at the slow corner, and the hold steps pad hold at the fast
+# corner. Each step loads its one corner, as sign-off does, because the port budgets count from the
+# mean clock arrival, which a session of several corners takes from a register that suits them all.
+set limits [expr {[dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout]}]
+if {$repair eq "setup"} {
+  set needed [expr {[dict get $before setup_wns] < 0 || $limits > 0}]
+} else {
+  set needed [expr {[dict get $before hold_below_margin] > 0}]
+}
+if {$needed} {
+  global_route -start_incremental
+  if {$repair eq "setup" && $limits > 0} {
+    repair_design
+  }
+  if {$repair eq "setup" && [dict get $before setup_wns] < 0} {
+    repair_timing -setup -setup_margin 0
+  }
+
+  # Pad the hold endpoints below the margin
+  # Each endpoint gets a buffer in front of its pin, and an output port one behind its driver, round by
+  # round until every one meets the margin. Hold repair of the whole design pads far more endpoints
+  # than miss here, so it is left to the tree's stage.
+  set padded 0
+  for {set round 1} {$repair eq "hold" && $round <= 4} {incr round} {
+    set ends [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                -slack_max $hold_margin]
+    if {![llength $ends]} break
+    foreach end $ends {
+      set pin [get_property $end endpoint]
+      if {[get_property $pin is_port]} {
+        insert_buffer -buffer_cell $hold_cell -net [get_nets -of_objects $pin] -buffer_name eco_${step}_hold_$padded \
+          -net_name eco_${step}_hold_net_$padded
+      } else {
+        insert_buffer -buffer_cell $hold_cell -load_pins [list $pin] -buffer_name eco_${step}_hold_$padded \
+          -net_name eco_${step}_hold_net_$padded
+      }
+      incr padded
+    }
+    puts "eco: $step, hold round $round padded [llength $ends] endpoints"
+  }
+
+  # Legalize only the new and resized cells
+  set added {}
+  set resized {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells $name]} {
+      lappend added $inst
+    } elseif {[lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} {
+      lappend resized $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement
+
+  # Take the wires off every net whose pins changed or moved
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name] && [dict get $cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach removed [dict keys $cells] {
+    if {[$block findInst $removed] eq "NULL"} {
+      puts "eco: removed $removed"
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+
+  # Route the touched nets again
+  set drc_report $::env(REPORTS_DIR)/5_eco_drc.rpt
+  detailed_route -output_drc $drc_report -verbose 1
+  if {[file size $drc_report] > 0} {
+    utl::error FLW 42 "eco: detailed routing left violations, see $drc_report"
+  }
+  global_connect
+  puts "eco: [llength $added] cells added, [llength $resized] resized, [dict size $touched] nets routed again"
+
+  extract_routed after
+  set after [eco_figures]
+} else {
+  set added {}
+  set resized {}
+  set after $before
+  puts "eco: $step met on the routed wires, so nothing is changed"
+}
+puts "eco: $step after $after"
+source [file join [file dirname [info script]] hold_classes.tcl]
+report_hold_buffers "after the $step ECO"
+
+# Write the report
+set added_by_kind [dict create]
+foreach inst $added {
+  regexp {^([A-Za-z_]+)} [$inst getName] -> kind
+  dict incr added_by_kind [string trimright $kind _]
+}
+set report [open $report_path w]
+puts $report "# step $step, corners $::env(CORNERS), repair of $repair"
+puts $report "# figure before after"
+foreach key [dict keys $before] {
+  puts $report [format "%s %s %s" $key [dict get $before $key] [dict get $after $key]]
+}
+puts $report "cells_added [llength $added]"
+dict for {kind count} $added_by_kind {
+  puts $report "cells_added_$kind $count"
+}
+puts $report "cells_resized [llength $resized]"
+close $report
+puts "eco: wrote $report_path"
+
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_TO)
