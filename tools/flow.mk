@@ -7,6 +7,7 @@ OPENROAD     ?= openroad
 FLOW_WORK    ?= $(FLOW_ROOT)/build/flow
 FLOW_NETLIST ?= $(FLOW_ROOT)/build/flow/synth/rop_blender.v
 FLOW_SDC     ?= $(FLOW_ROOT)/flow/constraints/rop_blender_func.sdc
+SHIFT_SDC    ?= $(FLOW_ROOT)/flow/constraints/rop_blender_shift.sdc
 FLOW_THREADS := 8
 
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/rop_blender/base
@@ -14,6 +15,7 @@ FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/rop_blender/base
 FLOW_STAMPS  := $(FLOW_WORK)/stamps
 PLACED_DEF   := $(FLOW_WORK)/placed/rop_blender.def
 PLACED_IMAGE := $(FLOW_ROOT)/doc/images/rop_blender_placed.png
+ROUTED_IMAGE := $(FLOW_ROOT)/doc/images/rop_blender_routed.png
 FINAL_DIR    := $(FLOW_WORK)/final
 FINAL_DEF    := $(FINAL_DIR)/rop_blender.def
 FINAL_GDS    := $(FINAL_DIR)/rop_blender.gds
@@ -35,22 +37,28 @@ FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(wildcard $(dir $(FLOW_SDC))*.sdc) /opt/sign
 PLACE_INPUTS = $(FLOW_STAMPS)/floorplan.sha $(FLOW_ROOT)/flow/scripts/scan_stitch.tcl
 DEF_INPUTS = $(FLOW_RESULTS)/3_place.odb $(FLOW_ROOT)/flow/scripts/write_placed_def.tcl
 PICTURE_INPUTS = $(PLACED_DEF) $(FLOW_ROOT)/flow/scripts/placed_picture.tcl
+ROUTED_PICTURE_INPUTS = $(FINAL_DEF) $(FLOW_ROOT)/flow/scripts/routed_picture.py
 CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(FLOW_ROOT)/flow/scripts/parasitics.tcl \
+  $(FLOW_ROOT)/flow/scripts/hold_classes.tcl $(FLOW_ROOT)/flow/scripts/scan_reorder.tcl \
   $(FLOW_ROOT)/flow/scripts/pre_cts.tcl $(FLOW_ROOT)/flow/scripts/post_cts.tcl
 GRT_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(FLOW_ROOT)/flow/scripts/fastroute.tcl \
   $(FLOW_ROOT)/flow/scripts/post_global_route.tcl
 ROUTE_INPUTS = $(FLOW_RESULTS)/5_1_grt.odb
+ECO_INPUTS = $(FLOW_RESULTS)/5_2_routed.odb $(FLOW_ROOT)/flow/scripts/eco.tcl $(FLOW_ROOT)/flow/scripts/hold_classes.tcl \
+  $(wildcard $(dir $(FLOW_SDC))*.sdc)
 FINAL_INPUTS = $(FLOW_RESULTS)/5_route.odb
 
-.PHONY: floorplan place placed-def picture cts grt route final insertion FORCE
+.PHONY: floorplan place placed-def picture routed-picture cts grt route eco final insertion FORCE
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb
 placed-def: $(PLACED_DEF)
 picture: $(PLACED_IMAGE)
+routed-picture: $(ROUTED_IMAGE)
 cts: $(FLOW_RESULTS)/4_cts.odb
 grt: $(FLOW_RESULTS)/5_1_grt.odb
-route: $(FLOW_RESULTS)/5_route.odb
+route: $(FLOW_RESULTS)/5_2_routed.odb
+eco: $(FLOW_RESULTS)/5_route.odb
 final: $(FINAL_DEF) $(FINAL_GDS)
 
 # Hash each stage's inputs
@@ -67,9 +75,11 @@ $(eval $(call hash_stamp,floorplan,$(FLOORPLAN_INPUTS)))
 $(eval $(call hash_stamp,place,$(PLACE_INPUTS),$(FLOW_RESULTS)/2_floorplan.odb))
 $(eval $(call hash_stamp,def,$(DEF_INPUTS),$(FLOW_RESULTS)/3_place.odb))
 $(eval $(call hash_stamp,picture,$(PICTURE_INPUTS),$(PLACED_DEF)))
+$(eval $(call hash_stamp,routed_picture,$(ROUTED_PICTURE_INPUTS),$(FINAL_DEF)))
 $(eval $(call hash_stamp,cts,$(CTS_INPUTS),$(FLOW_RESULTS)/3_place.odb))
 $(eval $(call hash_stamp,grt,$(GRT_INPUTS),$(FLOW_RESULTS)/4_cts.odb))
 $(eval $(call hash_stamp,route,$(ROUTE_INPUTS),$(FLOW_RESULTS)/5_1_grt.odb))
+$(eval $(call hash_stamp,eco,$(ECO_INPUTS),$(FLOW_RESULTS)/5_2_routed.odb))
 $(eval $(call hash_stamp,final,$(FINAL_INPUTS),$(FLOW_RESULTS)/5_route.odb))
 
 # Floorplan, banks, scan swap, taps and grid
@@ -103,6 +113,16 @@ $(PLACED_IMAGE): $(FLOW_STAMPS)/picture.sha
 	  $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit $(FLOW_ROOT)/flow/scripts/placed_picture.tcl
 	@echo "flow: wrote $@ ($$(stat -c %s $@) bytes)"
 
+# Picture of the routed layout
+# KLayout draws it from the final DEF. OpenROAD's pictures of the routes blend their colours and ran to
+# 0.7 to 1.5 MB at this width.
+$(ROUTED_IMAGE): $(FLOW_STAMPS)/routed_picture.sha
+	@mkdir -p $(@D)
+	@rm -f $@
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 ROUTED_DEF=$(FINAL_DEF) ROUTED_IMAGE=$@ \
+	  klayout -zz -r $(FLOW_ROOT)/flow/scripts/routed_picture.py
+	@echo "flow: wrote $@ ($$(stat -c %s $@) bytes)"
+
 # Clock tree, bank clocks and repair at both corners
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.sha
 	@echo "flow: clock tree"
@@ -116,11 +136,25 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/grt.sha
 	@rm -f $@
 	$(ORFS) do-5_1_grt
 
-# Detailed route, antennas and filler cells
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route.sha
+# Detailed route and antennas
+# The routed database is kept under its own name, so that the ECO stage can start again from it.
+$(FLOW_RESULTS)/5_2_routed.odb: $(FLOW_STAMPS)/route.sha
 	@echo "flow: detailed route"
 	@rm -f $@
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) do-5_2_route
+	cp $(FLOW_RESULTS)/5_2_route.odb $@
+
+# Timing ECO on the extracted routed database, a mode and a corner at a time, then filler cells
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/eco.sha
+	@echo "flow: timing ECO"
+	@rm -f $@
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_setup CORNERS=slow \
+	  ECO_STEP=func_slow ECO_REPAIR=setup ECO_SDC=$(FLOW_SDC) ECO_FROM=5_2_routed.odb ECO_TO=5_2_eco_setup.odb
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_func CORNERS=fast \
+	  ECO_STEP=func_fast ECO_REPAIR=hold ECO_SDC=$(FLOW_SDC) ECO_FROM=5_2_eco_setup.odb ECO_TO=5_2_eco_func.odb
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_shift CORNERS=fast \
+	  ECO_STEP=shift_fast ECO_REPAIR=hold ECO_SDC=$(SHIFT_SDC) ECO_FROM=5_2_eco_func.odb ECO_TO=5_2_route.odb
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final database, extraction, DEF and GDS
 # Sign-off reads the DEF that the router writes from its own database, and the GDS streamed from it.
