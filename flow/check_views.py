@@ -2,11 +2,14 @@
 """Hand-off view check of the tile blender."""
 
 import argparse
+import hashlib
 import re
 import subprocess
 import sys
 import tempfile
 from pathlib import Path
+
+from scan_view import TraceError, read_view
 
 TOP = "rop_blender"
 ROUTING_LAYERS = [f"M{index}" for index in range(1, 8)]
@@ -14,6 +17,8 @@ SUPPLY_PINS = {"VDD": "POWER", "VSS": "GROUND"}
 CLOCK_PINS = ["core_clk", "apb_clk"]
 EAST_WEST_PREFIXES = ("frag_", "ld_", "fl_")
 TOLERANCE_UM = 0.0005
+SCAN_DEPTH = 64
+OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN"}
 
 failures = []
 
@@ -213,6 +218,131 @@ def check_sdc(directory, modes_dir):
         report(not re.search(r"^\s*source\b", text, re.M), f"{mode} constraints source no other file")
 
 
+def netlist_drivers(netlist):
+    """Map each net of the netlist to the instance and pin that drive it."""
+    masters = {}
+    pins = {}
+    drivers = {}
+    body = netlist.read_text().split("endmodule")[0].partition(");")[2]
+    for statement in body.split(";"):
+        match = re.match(r"\s*([A-Za-z_]\w*)\s+\\?(\S+)\s*\((.*)\)\s*$", statement, re.S)
+        if not match or match[1] in ("input", "output", "inout", "wire"):
+            continue
+        master, name = match[1], match[2]
+        masters[name] = master
+        pins[name] = {}
+        for pin, net in re.findall(r"\.(\w+)\s*\(\s*\\?([^(){},\s]+)\s*\)", match[3]):
+            pins[name][pin] = net
+            if pin in OUTPUT_PINS:
+                drivers[net] = name
+    return masters, pins, drivers
+
+
+def retrace(netlist, number):
+    """Trace chain number back from scan_out to scan_in, and return it in shift order."""
+    masters, pins, drivers = netlist
+    net = f"scan_out[{number}]"
+    inversions = 0
+    flops = []
+    latches = []
+    for _ in range(len(masters) + 1):
+        if net == f"scan_in[{number}]":
+            break
+        name = drivers.get(net)
+        if name is None:
+            raise TraceError(f"chain {number}: net {net} has no driver and is not scan_in[{number}]")
+        master = masters[name]
+        if re.match(r"(BUF|HB)", master):
+            net = pins[name]["A"]
+        elif re.match(r"(INV|CKINV)", master):
+            inversions += 1
+            net = pins[name]["A"]
+        elif re.match(r"D[HL]L", master):
+            latches.append(name)
+            net = pins[name]["D"]
+        elif master.startswith("SDF"):
+            inversions += 1
+            flops.append((name, inversions))
+            net = pins[name]["SI"]
+        else:
+            raise TraceError(f"chain {number}: net {net} is driven by {name} ({master}), not a scan stage")
+    else:
+        raise TraceError(f"chain {number}: no way back to scan_in[{number}]")
+
+    # Count each flop's inversions from scan_in instead of from scan_out
+    flops.reverse()
+    return [(name, (inversions - behind + 1) % 2) for name, behind in flops], inversions % 2, latches[::-1]
+
+
+def clock_of(netlist, name):
+    """Follow a flop's clock back through buffers, inverters and clock gates to its port."""
+    masters, pins, drivers = netlist
+    net = pins[name].get("CLK")
+    inversions = 0
+    for _ in range(SCAN_DEPTH):
+        driver = drivers.get(net)
+        if driver is None:
+            return net, "falling" if inversions % 2 else "rising"
+        master = masters[driver]
+        inversions += bool(re.match(r"(INV|CKINV)", master))
+        net = pins[driver]["CLK" if master.startswith("ICG") else "A"]
+    return None, None
+
+
+def check_scan(directory):
+    view_path = directory / f"{TOP}_scan.txt"
+    netlist_path = directory / f"{TOP}.v"
+    if not report(view_path.is_file() and netlist_path.is_file(),
+                  f"scan chain view {view_path} and netlist {netlist_path} exist"):
+        return
+    try:
+        view = read_view(view_path)
+    except (TraceError, ValueError) as error:
+        report(False, f"scan chain view reads ({error})")
+        return
+    sha256 = hashlib.sha256(netlist_path.read_bytes()).hexdigest()
+    report(view["sha256"] == sha256, f"scan chain view was written from {netlist_path.name} "
+                                     f"({view['sha256'][:12]} against {sha256[:12]})")
+
+    netlist = netlist_drivers(netlist_path)
+    masters = netlist[0]
+    numbers = sorted(int(port[9:-1]) for port in netlist_ports(netlist_path) if port.startswith("scan_out["))
+    report(sorted(view["chains"]) == numbers,
+           f"scan chain view lists the chains of the scan_out ports ({len(view['chains'])} against {len(numbers)})")
+    on_chains = set()
+    for number in numbers:
+        chain = view["chains"].get(number)
+        if chain is None:
+            continue
+        try:
+            flops, whole, latches = retrace(netlist, number)
+            clocks = {clock_of(netlist, name) for name, _ in flops}
+        except (TraceError, KeyError) as error:
+            report(False, f"scan chain {number} traces back from scan_out ({error})")
+            continue
+        on_chains.update(name for name, _ in flops)
+        order = next((position for position, (traced, listed) in enumerate(zip(flops, chain["flops"]))
+                      if traced[0] != listed[0]), None)
+        if order is None and len(flops) != len(chain["flops"]):
+            order = min(len(flops), len(chain["flops"]))
+        report(order is None, f"scan chain {number} holds {len(flops)} flops in the view's order "
+                              f"({len(chain['flops'])} listed, "
+                              f"{'no difference' if order is None else f'first difference at position {order}'})")
+        turned = [position for position, (traced, listed) in enumerate(zip(flops, chain["flops"]))
+                  if traced[1] != listed[1]]
+        report(not turned and whole == chain["polarity"] and latches == chain["latches"],
+               f"scan chain {number} load polarities, whole polarity and latches equal the view's "
+               f"({len(turned)} flops differ {turned[:4]}, scan_out {'inverted' if whole else 'true'})")
+        report(clocks == {(chain["clock"], chain["edge"])} and chain["scan_in"] == f"scan_in[{number}]"
+               and chain["scan_out"] == f"scan_out[{number}]",
+               f"scan chain {number} runs from {chain['scan_in']} to {chain['scan_out']} on "
+               f"{chain['clock']} {chain['edge']} edge (traced "
+               f"{', '.join(sorted(f'{clock} {edge}' for clock, edge in clocks))})")
+    scan_flops = {name for name, master in masters.items() if master.startswith("SDF")}
+    report(scan_flops and on_chains == scan_flops,
+           f"every scan flop of the netlist is on a chain ({len(on_chains)} of {len(scan_flops)})")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--dir", type=Path, default=Path("build/handoff"))
@@ -244,6 +374,7 @@ def main():
     else:
         report(False, "frag_ready clock-to-output compared between SS and FF")
     check_sdc(args.dir, args.modes)
+    check_scan(args.dir)
 
     if failures:
         print(f"check_views: FAIL, {len(failures)} checks failed")

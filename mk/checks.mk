@@ -4,7 +4,7 @@ CHECK_DEF ?= build/flow/final/rop_blender.def
 CHECK_NETLIST ?= build/flow/final/rop_blender.v
 CHECK_SYNTH_NETLIST ?= build/flow/synth/rop_blender.v
 
-.PHONY: vt-share utilization
+.PHONY: vt-share utilization cell-count
 
 # SLVT share of the final netlist
 vt-share:
@@ -13,3 +13,7 @@ vt-share:
 # Utilization of the final DEF and of the synthesized netlist
 utilization:
 	python3 flow/check_utilization.py --def $(CHECK_DEF) --netlist $(CHECK_SYNTH_NETLIST)
+
+# Placed cells of the final layout by class
+cell-count:
+	python3 flow/count_cells.py --def $(CHECK_DEF) --netlist $(CHECK_NETLIST) --synth-netlist $(CHECK_SYNTH_NETLIST)

@@ -70,14 +70,15 @@ module rop_blender_scan_tb;
   end
 
   // Check every flop of one clock against its place in the chain
-  // Flop i of a chain holds the bit taken by flop 0 at edge k - i, inverted i + 1 times.
+  // Flop i of a chain holds at QN the bit taken by flop 0 at edge k - i, inverted where the view's load
+  // column says so.
   function automatic void check_taps(input int clock, input int cycle);
     for (int tap = 0; tap < TAPS; tap++) begin
       int chain = TAP_CHAIN[tap];
       int index = TAP_INDEX[tap];
       logic expected;
       if (CHAIN_CLOCK[chain] != clock || cycle < index) continue;
-      expected = pattern[chain][cycle - index] ^ ((index + 1) % 2);
+      expected = pattern[chain][cycle - index] ^ TAP_INVERT[tap];
       if (tap_value[tap] !== expected) begin
         tap_misses[chain]++;
         if (tap_misses[chain] <= REPORTED_MISSES)
@@ -89,7 +90,7 @@ module rop_blender_scan_tb;
 
   // Shift every chain of one clock
   // The bit on scan_in before edge k is taken at edge k. After edge k the sample at scan_out must hold
-  // the bit taken at edge k - length + 1, inverted once per flop.
+  // the bit taken at edge k - length + 1, inverted where the view gives the chain that polarity.
   task automatic shift(input int clock);
     for (int cycle = 0; cycle < shifts; cycle++) begin
       if (clock == 0) @(negedge core_clk);
@@ -165,7 +166,7 @@ module rop_blender_scan_tb;
     // Compare every chain at its own length
     for (int chain = 0; chain < CHAINS; chain++) begin
       automatic int length = CHAIN_LENGTH[chain];
-      automatic bit invert = length % 2;
+      automatic bit invert = CHAIN_INVERT[chain];
       automatic int count = misses(chain, chain, length, invert, 1);
       $display("scan_tb: chain %0d on %s, %0d flops, %0d bits compared%s, %0d misses, %0d flop misses", chain,
                CHAIN_CLOCK[chain] ? "apb_clk" : "core_clk", length, shifts - length + 1,
