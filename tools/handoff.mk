@@ -30,10 +30,11 @@ HANDOFF_FF_LIBS := $(call handoff_libs,FF)
 HANDOFF_VIEWS := $(HANDOFF_DIR)/rop_blender.lef \
   $(HANDOFF_DIR)/rop_blender_ss.lib $(HANDOFF_DIR)/rop_blender_ff.lib \
   $(HANDOFF_DIR)/rop_blender.v $(HANDOFF_DIR)/rop_blender.spef $(HANDOFF_DIR)/rop_blender.gds \
-  $(HANDOFF_DIR)/rop_blender_func.sdc $(HANDOFF_DIR)/rop_blender_shift.sdc
+  $(HANDOFF_DIR)/rop_blender_func.sdc $(HANDOFF_DIR)/rop_blender_shift.sdc \
+  $(HANDOFF_DIR)/rop_blender_scan.txt
 
 .PHONY: handoff handoff-lef handoff-lib-ss handoff-lib-ff handoff-netlist handoff-spef handoff-gds \
-  handoff-sdc handoff-check FORCE
+  handoff-sdc handoff-scan handoff-check FORCE
 
 handoff: $(HANDOFF_VIEWS)
 	$(HANDOFF_CHECK)
@@ -45,6 +46,7 @@ handoff-netlist: $(HANDOFF_DIR)/rop_blender.v
 handoff-spef: $(HANDOFF_DIR)/rop_blender.spef
 handoff-gds: $(HANDOFF_DIR)/rop_blender.gds
 handoff-sdc: $(HANDOFF_DIR)/rop_blender_func.sdc $(HANDOFF_DIR)/rop_blender_shift.sdc
+handoff-scan: $(HANDOFF_DIR)/rop_blender_scan.txt
 
 # Hash each view's inputs
 # A stamp is rewritten only when the hashes change, so that a view is redone for new content and
@@ -65,6 +67,7 @@ $(eval $(call handoff_stamp,lib_ff,$(HANDOFF_LAYOUT)/rop_blender.def $(HANDOFF_L
 $(eval $(call handoff_stamp,sdc,$(HANDOFF_LAYOUT)/rop_blender.def $(MODE_INPUTS) \
   $(HANDOFF_SCRIPTS)/handoff_sdc.tcl $(HANDOFF_SS_LIBS)))
 $(foreach suffix,v spef gds,$(eval $(call handoff_stamp,$(suffix),$(HANDOFF_LAYOUT)/rop_blender.$(suffix))))
+$(eval $(call handoff_stamp,scan,$(HANDOFF_LAYOUT)/rop_blender.v $(HANDOFF_ROOT)/flow/scan_view.py))
 
 # LEF abstract
 $(HANDOFF_DIR)/rop_blender.lef: $(HANDOFF_STAMPS)/lef.sha
@@ -121,6 +124,11 @@ $(HANDOFF_DIR)/rop_blender.$(1): $(HANDOFF_STAMPS)/$(1).sha
 	cp $(HANDOFF_LAYOUT)/rop_blender.$(1) $$@
 endef
 $(foreach suffix,v spef gds,$(eval $(call handoff_copy,$(suffix))))
+
+# Scan chains traced in the final netlist
+$(HANDOFF_DIR)/rop_blender_scan.txt: $(HANDOFF_STAMPS)/scan.sha
+	@rm -f $@
+	$(PYTHON) $(HANDOFF_ROOT)/flow/scan_view.py $(HANDOFF_LAYOUT)/rop_blender.v -o $@
 
 # Check the views
 HANDOFF_CHECK = $(PYTHON) $(HANDOFF_ROOT)/flow/check_views.py --dir $(HANDOFF_DIR) \
