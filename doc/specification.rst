@@ -124,11 +124,14 @@ The operations of a BLEND are ordered by quad row (dy), then target, then
 pixel column (dx)::
 
     for dy in 0, 1:
-      for t in 0 .. 7:
+      for step in 0 .. 7:
+        t = (first(dy) + step) mod 8
         for dx in 0, 1:
           operation (t, dx, dy) if it is selected
 
-Row dy of target t is one word, in bank (t + 2 ``quad_y`` + dy) mod 8 at address
+Each row starts at target 0, except row 1 at ``LANES`` = 5, which starts at
+target 7 and continues with targets 0 to 6. Row dy of target t is one word,
+in bank (t + 2 ``quad_y`` + dy) mod 8 at address
 {t, ``quad_y``\[2], ``quad_x``}. The expander forms each group one cycle before
 it enters X2, so two cycles before it issues. It walks the remaining list in
 this order and takes each operation unless the operation's bank is written by
@@ -141,8 +144,18 @@ is skipped is sent as a bubble. Within a beat no two operations touch the same
 pixel, so the order of issue changes cycles only.
 
 With no writes in flight, a fully covered 2x2 BLEND on all eight targets
-takes 8 groups at ``LANES`` = 4, each of two full words. At odd ``LANES`` a
-word can be split over two groups.
+takes ceil(32 / ``LANES``) cycles, which is 11, 8, 7 and 6 at ``LANES`` 3 to 6.
+At ``LANES`` = 4 each group holds two full words, and at odd ``LANES`` a word
+can be split over two groups.
+
+The start of row 1 matters at ``LANES`` = 5. The seventh group of such a
+beat is formed while the first group stands in B2, so it skips the banks of
+the first group. Row-1 target 7 shares its bank with row-0 target 0, which is
+always in the first group. In plain target order that word is left for the
+seventh group and skipped there, and the beat takes 8 cycles. Started at
+target 7, row 1 visits the banks in the order of row 0, and the word goes out
+in the fourth group. The same start would cost two cycles at ``LANES`` = 3
+and gains nothing at 4 and 6, so those values keep plain target order.
 
 Skipping the banks that W will write matters because reads and writes share
 the single port of a bank. Without it, the fixed issue order collided

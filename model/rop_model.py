@@ -287,13 +287,17 @@ class Operation:
         return self.bank, self.address
 
 
-def operations(fragment):
-    """Pixel-target operations of a BLEND, in issue order (dy, target, dx)."""
+def operations(fragment, row1_first=0):
+    """Pixel-target operations of a BLEND by row, target and column (dy, target, dx).
+
+    Row 1 starts at target row1_first and wraps round to the targets below it.
+    """
     covered = fragment.coverage & footprint_mask(
         fragment.rate, fragment.sub_x, fragment.sub_y)
     result = []
     for dy in (0, 1):
-        for t in range(TARGETS):
+        first = row1_first if dy else 0
+        for t in [(first + step) % TARGETS for step in range(TARGETS)]:
             if not fragment.target_mask >> t & 1:
                 continue
             for dx in (0, 1):
@@ -305,13 +309,20 @@ def operations(fragment):
     return result
 
 
-def issue_groups(fragment, lanes):
-    """Split the operations of one BLEND into issue groups."""
+def expander_row1_first(lanes):
+    """Target at which the expander starts row 1 of a quad."""
+    # Row-1 target 7 lies in the bank of row-0 target 0, so from there row 1 walks the banks in the
+    # order of row 0. At five lanes a full quad then ends clear of the write of its first group.
+    return 7 if lanes == 5 else 0
+
+
+def issue_groups(fragment, lanes, row1_first=0):
+    """Split the operations of one BLEND, taken in the order of operations(), into issue groups."""
     groups = []
     current = []
     words = set()
     banks = set()
-    for operation in operations(fragment):
+    for operation in operations(fragment, row1_first):
         new_word = operation.word not in words
         full = len(current) == lanes
         too_many_words = new_word and len(words) == MAX_GROUP_WORDS
@@ -327,9 +338,14 @@ def issue_groups(fragment, lanes):
     return groups
 
 
+def expander_groups(fragment, lanes):
+    """Issue groups of one BLEND in the expander's order, with no bank being written."""
+    return issue_groups(fragment, lanes, expander_row1_first(lanes))
+
+
 def issue_cycles(fragment, lanes):
     """Cycles of issue that a BLEND takes without stalls."""
-    return max(1, len(issue_groups(fragment, lanes)))
+    return max(1, len(expander_groups(fragment, lanes)))
 
 
 # Tile memory and block
@@ -766,7 +782,7 @@ def expected_per_fragment(lanes, four_targets="low"):
                     fragment = Fragment(target_mask=target_mask, coverage=coverage,
                                         rate=rate, sub_x=sub_x, sub_y=sub_y)
                     share = rate_share * 0.25 * coverage_share * mask_share
-                    groups = issue_groups(fragment, lanes)
+                    groups = expander_groups(fragment, lanes)
                     total_operations += share * sum(len(group) for group in groups)
                     total_groups += share * len(groups)
     return total_operations, total_groups
@@ -780,7 +796,7 @@ def throughput_table(seed, four_targets="low"):
         total_operations = 0
         total_groups = 0
         for fragment in fragments:
-            groups = issue_groups(fragment, lanes)
+            groups = expander_groups(fragment, lanes)
             total_operations += sum(len(group) for group in groups)
             total_groups += issue_cycles(fragment, lanes)
         expected_operations, expected_groups = expected_per_fragment(lanes, four_targets)

@@ -45,6 +45,12 @@ module expander
   localparam int WORDS = 16;
   localparam int CANDIDATES = 4;
 
+  // Start row 1 at target 7 at five lanes
+  // That word shares its bank with row-0 target 0. Left last in a full quad, it falls to the seventh
+  // group, which skips the banks of the first group, and the quad takes 8 cycles instead of 7. The
+  // same start costs two cycles at 3 lanes and gains nothing at 4 and 6.
+  localparam int ROW1_FIRST = (LANES == 5) ? 7 : 0;
+
   // X1 beat
   logic                               x1_command;
   logic                               x1_started;
@@ -111,7 +117,7 @@ module expander
   assign head_mask = head_data[MASK_LSB +: TARGETS];
   assign head_command = (head_opcode != OPCODE_BLEND) & (|head_mask);
 
-  // List the operations in issue order: row, then target, then column
+  // List the operations by row, then target, then column
   always_comb begin
     for (int dy = 0; dy < 2; dy++) begin
       for (int target = 0; target < TARGETS; target++) begin
@@ -336,22 +342,23 @@ module expander
       word_first_dx[word] = ~operations[2*word];
     end
 
-    // Count the nonempty words ahead of each word as a thermometer, saturating at five
-    for (int word = 0; word < WORDS; word++) begin
-      count_level[0][word] = {4'b0000, word_any[word]};
+    // Count the nonempty words ahead of each word in issue order as a thermometer, saturating at five
+    for (int position = 0; position < WORDS; position++) begin
+      count_level[0][position] = {4'b0000, word_any[issue_word(position)]};
     end
     for (int level = 0; level < 4; level++) begin
-      for (int word = 0; word < WORDS; word++) begin
-        if (word >= (1 << level)) begin
-          count_level[level + 1][word] = add_thermometer(count_level[level][word], count_level[level][word - (1 << level)]);
+      for (int position = 0; position < WORDS; position++) begin
+        if (position >= (1 << level)) begin
+          count_level[level + 1][position] = add_thermometer(count_level[level][position],
+                                                             count_level[level][position - (1 << level)]);
         end else begin
-          count_level[level + 1][word] = count_level[level][word];
+          count_level[level + 1][position] = count_level[level][position];
         end
       end
     end
-    words_ahead[0] = 5'b00000;
-    for (int word = 1; word < WORDS; word++) begin
-      words_ahead[word] = count_level[4][word - 1];
+    words_ahead[issue_word(0)] = 5'b00000;
+    for (int position = 1; position < WORDS; position++) begin
+      words_ahead[issue_word(position)] = count_level[4][position - 1];
     end
 
     // Pick the first four nonempty words
@@ -421,6 +428,12 @@ module expander
     group.dy = candidate_dy;
 
     return group;
+  endfunction
+
+  // Word at a position of the issue order, word = row*8 + target
+  function automatic int issue_word(input int position);
+    if (position < TARGETS) return position;
+    return TARGETS + (position - TARGETS + ROW1_FIRST) % TARGETS;
   endfunction
 
   // Operations whose word lies in one of the given banks, bank = (target + 2 quad_y + row) mod 8
