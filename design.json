@@ -31,7 +31,7 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=registers", "+test=blend_ops", "+test=rates", "+test=hazards", "+test=banks", "+test=commands", "+test=commit", "+test=core_reset", "+test=apb_reset", "+test=latency", "+test=workload", "+test=rates +seed=2"]
+    "plusargs": ["+test=registers", "+test=blend_ops", "+test=rates", "+test=hazards", "+test=banks", "+test=commands", "+test=commit", "+test=core_reset", "+test=apb_reset", "+test=latency", "+test=workload", "+test=quad_rate"]
   },
   "spec": "doc/specification.rst",
   "model": "model/rop_model.py",

@@ -730,6 +730,7 @@ module rop_blender_tb;
 
   static task automatic startup();
     logic [31:0] id;
+    int built_lanes;
     drive_core_rst_n = 1'b0;
     drive_apb_rst_n = 1'b0;
     ->drive_update;
@@ -749,6 +750,10 @@ module rop_blender_tb;
     lanes = id[3:0];
     $display("[%s] seed %0d, core_clk period %0.3f ns, ID %h, LANES %0d", test_name, seed, period_ns, id, lanes);
     if (id[31:4] !== 28'h0 || lanes < 3 || lanes > 6) error($sformatf("ID reads %h", id));
+
+    // Check the ID against the lane count of the build, where +lanes gives it
+    if ($value$plusargs("lanes=%d", built_lanes) && lanes != built_lanes)
+      error($sformatf("ID reads LANES %0d, the bench was built for %0d", lanes, built_lanes));
   endtask
 
 
@@ -869,6 +874,7 @@ module rop_blender_tb;
       "apb_reset":  bench::test_apb_reset();
       "latency":    bench::test_latency();
       "workload":   bench::test_workload();
+      "quad_rate":  bench::test_quad_rate();
       default:      bench::error($sformatf("unknown test %s", test_name));
     endcase
     bench::wait_idle();

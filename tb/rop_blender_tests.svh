@@ -1185,3 +1185,54 @@ static task automatic test_workload();
   $display("FIGURE lane_busy_pct %0.2f", 100.0 * total_ops / (lanes * total_cycles));
   $display("FIGURE pixel_targets_per_cycle %0.3f", real'(total_ops) / total_cycles);
 endtask
+
+// Quad rate
+
+static task automatic test_quad_rate();
+  logic [26:0] states [8];
+  int quads, settle, expected, fastest, slowest, interval;
+  real per_quad;
+
+  // Blend source over destination, so that every operation reads its word
+  for (int t = 0; t < 8; t++) states[t] = make_state(1, 6, 7, 1, 7, 0, 0, 15);
+  program_sets(states, 32'h0, states, 32'h0);
+  send(make_command(OP_CLEAR, 8'hFF));
+  wait_idle();
+
+  // Stream fully covered 2x2 beats on eight targets along one quad row. A change of row can cut a group
+  // short at a bank being written, and quad_x steps so that a pixel comes back only 16 beats later, far
+  // outside the hazard window.
+  quads = 40;
+  settle = 8;
+  accept_log.delete();
+  log_accepts = 1'b1;
+  for (int index = 0; index < quads; index++)
+    send(make_blend(index % 16, 5, 3, 0, 0, 15, 8'hFF, index % 2, random_colors()));
+  wait_idle();
+  log_accepts = 1'b0;
+  if (accept_log.size() != quads) begin
+    error($sformatf("%0d of %0d quads accepted", accept_log.size(), quads));
+    return;
+  end
+
+  // Time the beats after the skid buffer has filled
+  expected = (32 + lanes - 1) / lanes;
+  fastest = 1 << 30;
+  slowest = 0;
+  for (int index = settle + 1; index < quads; index++) begin
+    interval = int'(accept_log[index] - accept_log[index - 1]);
+    if (interval < fastest) fastest = interval;
+    if (interval > slowest) slowest = interval;
+  end
+  per_quad = real'(accept_log[quads - 1] - accept_log[settle]) / (quads - 1 - settle);
+  $display("[%s] LANES %0d: %0d quads in steady state, %0.2f cycles per quad (%0d to %0d), expected %0d",
+           test_name, lanes, quads - 1 - settle, per_quad, fastest, slowest, expected);
+  $display("FIGURE quad_cycles %0.2f", per_quad);
+  $display("FIGURE quad_cycles_expected %0d", expected);
+  if (fastest != expected || slowest != expected)
+    error($sformatf("a fully covered quad on eight targets takes %0d to %0d cycles, expected ceil(32/%0d) = %0d",
+                    fastest, slowest, lanes, expected));
+
+  check_counters("quad stream");
+  flush_check(8'hFF, "quad stream");
+endtask
