@@ -130,8 +130,9 @@ pixel column (dx)::
           operation (t, dx, dy) if it is selected
 
 Each row starts at target 0, except row 1 at ``LANES`` = 5, which starts at
-target 7 and continues with targets 0 to 6. Row dy of target t is one word,
-in bank (t + 2 ``quad_y`` + dy) mod 8 at address
+target 7 and continues with targets 0 to 6, and row 1 at ``LANES`` = 3, which
+starts at target 3 and continues with targets 4 to 7 and 0 to 2. Row dy of
+target t is one word, in bank (t + 2 ``quad_y`` + dy) mod 8 at address
 {t, ``quad_y``\[2], ``quad_x``}. The expander forms each group one cycle before
 it enters X2, so two cycles before it issues. It walks the remaining list in
 this order and takes each operation unless the operation's bank is written by
@@ -154,8 +155,18 @@ the first group. Row-1 target 7 shares its bank with row-0 target 0, which is
 always in the first group. In plain target order that word is left for the
 seventh group and skipped there, and the beat takes 8 cycles. Started at
 target 7, row 1 visits the banks in the order of row 0, and the word goes out
-in the fourth group. The same start would cost two cycles at ``LANES`` = 3
-and gains nothing at 4 and 6, so those values keep plain target order.
+in the fourth group.
+
+The start of row 1 matters at ``LANES`` = 3 in a stream of such beats, one
+every 11 cycles. The first groups of a beat are then checked against the
+writes of the last groups of the beat before, which hold row 1. In plain target
+order some of those row-1 words share banks with the new row-0 words, and one
+beat in eight needs a twelfth group. Started at target 3, no group of the
+stream shares a bank with the group that issued six cycles before it, within
+a beat or across the change of beat, so every beat takes the 11 groups of a
+lone beat. The sustained workload loses about one point of lane use with
+this start. ``LANES`` 4 and 6 gain nothing from another start and keep plain
+target order.
 
 Skipping the banks that W will write matters because reads and writes share
 the single port of a bank. Without it, the fixed issue order collided

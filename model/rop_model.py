@@ -312,8 +312,13 @@ def operations(fragment, row1_first=0):
 def expander_row1_first(lanes):
     """Target at which the expander starts row 1 of a quad."""
     # Row-1 target 7 lies in the bank of row-0 target 0, so from there row 1 walks the banks in the
-    # order of row 0. At five lanes a full quad then ends clear of the write of its first group.
-    return 7 if lanes == 5 else 0
+    # order of row 0. At five lanes a full quad then ends clear of the write of its first group. At
+    # three lanes a start at target 3 keeps a stream of full quads clear of the writes six groups back.
+    if lanes == 5:
+        return 7
+    if lanes == 3:
+        return 3
+    return 0
 
 
 def issue_groups(fragment, lanes, row1_first=0):

@@ -45,11 +45,14 @@ module expander
   localparam int WORDS = 16;
   localparam int CANDIDATES = 4;
 
-  // Start row 1 at target 7 at five lanes
-  // That word shares its bank with row-0 target 0. Left last in a full quad, it falls to the seventh
-  // group, which skips the banks of the first group, and the quad takes 8 cycles instead of 7. The
-  // same start costs two cycles at 3 lanes and gains nothing at 4 and 6.
-  localparam int ROW1_FIRST = (LANES == 5) ? 7 : 0;
+  // Start row 1 at target 7 at five lanes and at target 3 at three lanes
+  // At five lanes row-1 target 7 shares its bank with row-0 target 0. Left last in a full quad, it falls
+  // to the seventh group, which skips the banks of the first group, and the quad takes 8 cycles. At three
+  // lanes a stream of full quads writes row 1 of one beat while the next beat forms its row-0 groups. From
+  // target 0 some of those words share banks with the new groups, and one beat in eight needs a twelfth
+  // group. From target 3 no group meets the write of the group issued six cycles before it. Four and six
+  // lanes gain nothing from another start.
+  localparam int ROW1_FIRST = (LANES == 5) ? 7 : (LANES == 3) ? 3 : 0;
 
   // X1 beat
   logic                               x1_command;
