@@ -11,11 +11,13 @@ include tools/xcheck.mk
 include tools/gate.mk
 include tools/handoff.mk
 include tools/scan.mk
+include tools/lanes.mk
 include mk/checks.mk
+include mk/reports.mk
 
 .PHONY: all test ci unit function early floorplan-check model signoff own-checks
 
-all: final picture handoff
+all: final routed-picture handoff
 
 # Synthesize before the floorplan
 $(FLOW_NETLIST): $(SYNTH_DIR)/$(TOP).v
@@ -57,7 +59,7 @@ signoff: final
 
 own-checks: final
 	status=0; \
-	for check in scan-shift xcheck insertion vt-share utilization; do \
+	for check in scan-shift xcheck insertion vt-share utilization cell-count; do \
 	  echo "own-checks: $$check"; \
 	  $(MAKE) $$check || { echo "own-checks: $$check FAILED"; status=1; }; \
 	done; \

@@ -44,7 +44,8 @@ Clocks and budgets
 asynchronous to each other. The insertion delay from the ``core_clk`` pin to
 every flop and SRAM clock pin is at most 350 ps at the slow corner, so that
 the block balances with the rasterizer and the writeback unit. Balance your
-tree to the block's mean arrival, which the sign-off report states.
+tree to the block's mean arrival, which is given for each corner under
+Figures of the signed-off block below.
 
 Port budgets count from the mean clock arrival at the block's registers. The
 input and output delays below are the time your logic may use outside the
@@ -108,9 +109,11 @@ Test
 The block has full scan in eight chains, seven on ``core_clk`` and one on
 ``apb_clk``. In shift mode hold ``scan_en`` and ``test_mode`` high and run both
 clocks at 200 MHz. ``test_mode`` also bypasses the reset synchronizers, so the
-reset ports control the internal resets directly during test. Chain order and
-length are in the scan report of the flow. The SDFH scan flops invert, so a
-pattern shifted through a chain comes out inverted once per flop.
+reset ports control the internal resets directly during test. The scan chain view
+of the hand-off (``rop_blender_scan.txt``) gives each chain's ports, clock,
+length and flops in shift order, with the polarity at which each flop loads
+and unloads. The SDFH scan flops invert, so take the polarities from the view
+rather than from the chain length.
 
 Hand-off views
 --------------
@@ -119,7 +122,8 @@ Hand-off views
 from the routed and streamed block, and then checks them. A view is rebuilt
 only when the content of its inputs changes. To build one view alone, use
 ``make handoff-lef``, ``handoff-lib-ss``, ``handoff-lib-ff``,
-``handoff-netlist``, ``handoff-spef``, ``handoff-gds`` or ``handoff-sdc``.
+``handoff-netlist``, ``handoff-spef``, ``handoff-gds``, ``handoff-sdc`` or
+``handoff-scan``.
 
 .. list-table::
    :header-rows: 1
@@ -167,6 +171,13 @@ only when the content of its inputs changes. To build one view alone, use
      - Port budgets count from the register nearest the mean clock arrival,
        which the file names as the reference pin. Times are in ps and loads
        in fF.
+   * - Scan chains
+     - ``rop_blender_scan.txt``
+     - Traced in the final netlist from each ``scan_in`` port through the
+       SI pins, buffers and inverters to its ``scan_out`` port, with the
+       netlist's SHA-256
+     - Shift mode, ``scan_en`` and ``test_mode`` high. The first flop listed
+       is the one nearest ``scan_in``.
 
 Time your top at SS for setup and at FF for hold, each with the model of that
 corner and the cell libraries of the same corner. The arcs of a model start at
@@ -211,6 +222,241 @@ typical only and is derated by 10% at the corners.
    * - Constraints
      - Each mode's file holds the clock periods of its mode and sources no
        other file.
+   * - Scan chains
+     - The netlist is traced again, backwards from each ``scan_out``, and
+       every chain's ports, clock, order and polarities must equal the
+       view's. Every scan flop of the netlist must be on a chain.
    * - Copies
      - The SPEF describes ``rop_blender`` and the GDS starts with a stream
        header.
+
+Figures of the signed-off block
+-------------------------------
+
+The figures in this section belong to the routed layout of commit
+``d63205a`` (run ``run-l``), which ended ``SIGNOFF PASS``, and the power,
+drop, throughput and clock means are those of the sign-off report of run-l.
+``make integration-figures`` rebuilds every table from the layout in
+``build/flow/final`` and the sign-off report that ``SIGNOFF_REPORT`` names
+(here ``build/signoff/run-l/report.json``), writes
+``build/reports/integration_figures.rpt`` and fails if the report was made
+from another DEF. Where a figure here and the sign-off report differ, the
+sign-off report rules.
+
+Clock arrival
+~~~~~~~~~~~~~
+
+Balance ``core_clk`` to the sign-off's mean arrival of 234.0 ps at SS,
+171.3 ps at TT and 136.9 ps at FF, and ``apb_clk`` to 158.6 ps at SS,
+112.9 ps at TT and 88.2 ps at FF (run-l, functional mode). These are the
+means that the port budgets count from.
+
+The table below gives the spread around those means. It comes from
+OpenROAD sessions on the router's SPEF, one corner each, under the
+functional constraints with their 5% OCV derates. A sink arrives at the
+midpoint of its early and late arrival. Clock gates are not sinks, and the
+banks are listed apart, because their clock pins hang on buffers of their
+own. The sign-off extracts its own parasitics, so the means differ
+slightly: for the ``core_clk`` flops at SS these sessions give 233.9 ps
+against the sign-off's 234.0 ps.
+
+.. list-table:: Clock arrival in ps, layout of d63205a (run-l)
+   :header-rows: 1
+
+   * - Sinks
+     - Corner
+     - Count
+     - Mean
+     - Earliest
+     - Latest
+   * - ``core_clk`` flops
+     - SS
+     - 9,324
+     - 233.9
+     - 221.9
+     - 243.5
+   * - ``core_clk`` banks
+     - SS
+     - 8
+     - 244.9
+     - 239.8
+     - 249.2
+   * - ``apb_clk`` flops
+     - SS
+     - 813
+     - 159.2
+     - 156.4
+     - 162.7
+   * - ``core_clk`` flops
+     - FF
+     - 9,324
+     - 136.6
+     - 126.9
+     - 143.5
+   * - ``core_clk`` banks
+     - FF
+     - 8
+     - 145.7
+     - 141.8
+     - 148.6
+   * - ``apb_clk`` flops
+     - FF
+     - 813
+     - 88.4
+     - 85.6
+     - 95.1
+
+.. list-table:: Clock arrival at each bank in ps, layout of d63205a (run-l)
+   :header-rows: 1
+
+   * - Bank clock pin
+     - SS
+     - FF
+   * - ``banks[0].memory.macro/clk``
+     - 247.7
+     - 148.0
+   * - ``banks[1].memory.macro/clk``
+     - 246.8
+     - 147.2
+   * - ``banks[2].memory.macro/clk``
+     - 240.5
+     - 142.9
+   * - ``banks[3].memory.macro/clk``
+     - 246.3
+     - 146.8
+   * - ``banks[4].memory.macro/clk``
+     - 249.2
+     - 148.6
+   * - ``banks[5].memory.macro/clk``
+     - 248.6
+     - 148.1
+   * - ``banks[6].memory.macro/clk``
+     - 240.2
+     - 142.2
+   * - ``banks[7].memory.macro/clk``
+     - 239.8
+     - 141.8
+
+Power and supply
+~~~~~~~~~~~~~~~~
+
+The block takes 69.37 mW at TT (0.70 V) on the sustained workload, as the
+sign-off's power check measures it on the final netlist with its parasitics
+at the signed-off period (run-l). Your grid must therefore carry 99.1 mA
+into ``VDD`` and out of ``VSS`` for each placed block, and four times that
+for the four blocks of the die. The banks take 48.74 mW of the total. Of
+that, 24.74 mW comes from the SRAM's Liberty view, which is typical only, and
+the rest is the 3.0 mW per bank that the requirements add for a bank at full
+activity. Both parts are estimates. Power at SS and FF was not measured.
+
+The requirements allow a static drop of 3% of the supply (21.0 mV) on each
+rail. The sign-off solves the drop inside the block with ideal supplies at
+the 21 M9 pin shapes of each rail, which lie on its seven straps, so whatever
+your grid drops above those straps comes on top of it and must stay within
+what is left.
+
+.. list-table:: Static drop per rail at TT, layout of d63205a (run-l)
+   :header-rows: 1
+
+   * - Rail
+     - Current
+     - Drop in the block
+     - Left for your grid
+     - Worst point in the block
+   * - ``VDD``
+     - 99.1 mA
+     - 9.43 mV (1.35%)
+     - 11.57 mV (1.65%)
+     - ``bank_clock_buffer_1``
+   * - ``VSS``
+     - 99.1 mA
+     - 9.80 mV (1.40%)
+     - 11.20 mV (1.60%)
+     - ``banks[2].memory.macro``
+
+Throughput
+~~~~~~~~~~
+
+On the sustained workload (the bench's ``workload`` test on the RTL at
+0.941 ns) the block completes 3.642 pixel-targets per cycle, 3.870 per ns,
+with 91.06% of the lanes busy. These figures are from the sign-off bench of
+run-l.
+
+Pin positions
+~~~~~~~~~~~~~
+
+Every signal pin is a shape of 0.024 x 0.240 um at the die edge. The table
+gives the centres of each group, measured along its edge from the south-west
+corner of the 144.288 x 172.800 um die, so from the south for the west and
+east edges and from the west for the others. The pins of a bus are in bit
+order. The hand-off LEF (``build/handoff/rop_blender.lef``) holds every pin
+shape.
+
+.. list-table:: Pin groups, layout of d63205a (run-l)
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+     - Span (um)
+   * - West
+     - ``frag_data[287:0]``
+     - M4
+     - 46.284 to 125.916
+   * - West
+     - ``frag_ready``, ``frag_valid``
+     - M4
+     - 126.204 to 126.492
+   * - North
+     - ``core_clk``, ``core_rst_n``
+     - M5
+     - 71.628 and 72.636
+   * - East
+     - ``ld_tdata[127:0]``
+     - M4
+     - 46.284 to 85.308
+   * - East
+     - ``ld_tlast``, ``ld_tready``, ``ld_tvalid``
+     - M4
+     - 85.596 to 86.220
+   * - East
+     - ``fl_tdata[127:0]``
+     - M4
+     - 86.508 to 125.532
+   * - East
+     - ``fl_tlast``, ``fl_tready``, ``fl_tvalid``
+     - M4
+     - 125.868 to 126.444
+   * - South
+     - ``scan_in[7:0]``, ``test_mode``
+     - M5
+     - 51.756 to 55.020
+   * - South
+     - ``apb_pwdata[31:0]``
+     - M5
+     - 55.452 to 68.076
+   * - South
+     - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_rst_n``,
+       ``scan_en``, ``apb_clk``
+     - M5
+     - 68.460 to 70.476
+   * - South
+     - ``apb_paddr[11:0]``
+     - M5
+     - 70.908 to 75.372
+   * - South
+     - ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
+     - M5
+     - 75.804 to 89.196
+   * - South
+     - ``scan_out[7:0]``
+     - M5
+     - 89.628 to 92.460
+   * - Top
+     - ``VDD``, seven straps 1.60 um wide over the full height
+     - M9
+     - x = 8.86 to 138.46, every 21.60
+   * - Top
+     - ``VSS``, seven straps 1.60 um wide over the full height
+     - M9
+     - x = 5.66 to 135.26, every 21.60

@@ -1,0 +1,124 @@
+# Timing records and integration figures
+
+REPORTS_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_HOME       ?= /opt/orfs/flow
+OPENROAD        ?= openroad
+PYTHON          ?= python3
+REPORT_DIR      ?= $(REPORTS_ROOT)/build/reports
+REPORT_THREADS  := 4
+REPORT_LAYOUT   ?= $(or $(FINAL_DIR),$(REPORTS_ROOT)/build/flow/final)
+REPORT_DEF      ?= $(REPORT_LAYOUT)/rop_blender.def
+REPORT_SPEF     ?= $(REPORT_LAYOUT)/rop_blender.spef
+REPORT_NETLIST  ?= $(REPORT_LAYOUT)/rop_blender.v
+SIGNOFF_REPORT  ?= $(REPORTS_ROOT)/build/signoff/rop_blender/report.json
+LAYOUT_COMMIT   ?=
+LAYOUT_RUN      ?=
+
+REPORT_SCRIPTS  := $(REPORTS_ROOT)/flow/reports
+REPORT_MODES    := $(REPORTS_ROOT)/flow/constraints
+REPORT_PLATFORM := $(FLOW_HOME)/platforms/asap7
+
+# Corner libraries, as the hand-off views read them
+REPORT_SS_LIBS ?= $(HANDOFF_SS_LIBS)
+REPORT_FF_LIBS ?= $(HANDOFF_FF_LIBS)
+
+REPORT_LIBERTY := $(REPORT_DIR)/liberty
+shift_libs = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(notdir $(lib))),$(REPORT_LIBERTY)/$(notdir $(lib)),$(lib)))
+session_libs = $(if $(filter shift,$(2)),$(call shift_libs,$(REPORT_$(1)_LIBS)),$(REPORT_$(1)_LIBS))
+
+STALL_SESSIONS := SS-func SS-shift FF-func FF-shift
+ARRIVAL_SESSIONS := SS FF
+
+.PHONY: stall-report integration-figures $(addprefix stall-report-,$(STALL_SESSIONS)) \
+  $(addprefix clock-arrival-,$(ARRIVAL_SESSIONS)) report-inputs report-liberty
+
+# Check the inputs before any session
+report-inputs:
+	@test -n "$(strip $(REPORT_SS_LIBS))" -a -n "$(strip $(REPORT_FF_LIBS))" || \
+	  { echo "reports: FAIL, no corner libraries (include tools/handoff.mk, or set REPORT_SS_LIBS and REPORT_FF_LIBS)"; exit 1; }
+	@for file in $(REPORT_DEF) $(REPORT_SPEF) $(REPORT_NETLIST); do \
+	  test -s $$file || { echo "reports: FAIL, no layout file $$file"; exit 1; }; \
+	done
+	@mkdir -p $(REPORT_DIR)
+	@echo "reports: layout $(REPORT_DEF) (commit $(or $(LAYOUT_COMMIT),not given), run $(or $(LAYOUT_RUN),not given))"
+
+# Copy the sequential libraries for shift mode
+# The clock gates' falling arc carries a when condition on ENA and SE. With scan_en held high in shift
+# mode the timer loses the rising edge behind every gate, so the shift sessions read copies without
+# that line, as the sign-off's timing does. Functional mode holds scan_en low and reads the kit's files.
+report-liberty: report-inputs
+	@mkdir -p $(REPORT_LIBERTY)
+	@for lib in $(REPORT_SS_LIBS) $(REPORT_FF_LIBS); do \
+	  case $$lib in *_SEQ_*) \
+	    copy=$(REPORT_LIBERTY)/$$(basename $$lib); \
+	    sed '/when : "(ENA) + (!ENA \* SE)";/d' $$lib > $$copy || exit 1; \
+	    removed=$$(( $$(grep -c "" $$lib) - $$(grep -c "" $$copy) )); \
+	    [ $$removed -gt 0 ] || { echo "reports: FAIL, no clock gate condition found in $$lib"; exit 1; }; \
+	    echo "reports: $$copy without $$removed clock gate conditions";; \
+	  esac; \
+	done
+
+# One timer session per corner and mode
+# Setup is timed at SS and hold at FF, each in a session that holds that corner's libraries alone.
+define stall_session
+stall-report-$(1)-$(2): report-inputs $(if $(filter shift,$(2)),report-liberty)
+	@echo "stall-report: mode $(2) at $(1), log in $(REPORT_DIR)/stall_broadcast_$(1)_$(2).log"
+	@rm -f $(REPORT_DIR)/stall_broadcast_$(1)_$(2).log
+	@status=0; \
+	PLATFORM_DIR=$(REPORT_PLATFORM) LAYOUT_DEF=$(REPORT_DEF) LAYOUT_SPEF=$(REPORT_SPEF) \
+	  MODE_SDC_FILE=$(REPORT_MODES)/rop_blender_$(2).sdc LIBERTY_FILES="$(call session_libs,$(1),$(2))" \
+	  REPORT_CORNER=$(1) REPORT_MODE=$(2) REPORT_DIR=$(REPORT_DIR) \
+	  $(OPENROAD) -no_init -threads $(REPORT_THREADS) -log $(REPORT_DIR)/stall_broadcast_$(1)_$(2).log \
+	  -exit $(REPORT_SCRIPTS)/stall_broadcast.tcl > $(REPORT_DIR)/stall_broadcast_$(1)_$(2).out 2>&1 || status=$$$$?; \
+	grep -h "^stall_broadcast: " $(REPORT_DIR)/stall_broadcast_$(1)_$(2).log; \
+	if [ $$$$status -ne 0 ] || ! grep -q "^stall_broadcast: PASS" $(REPORT_DIR)/stall_broadcast_$(1)_$(2).log; then \
+	  tail -n 5 $(REPORT_DIR)/stall_broadcast_$(1)_$(2).out; \
+	  echo "stall-report: FAIL, mode $(2) at $(1), exit $$$$status"; exit 1; \
+	fi
+endef
+$(foreach session,$(STALL_SESSIONS),$(eval $(call stall_session,$(word 1,$(subst -, ,$(session))),$(word 2,$(subst -, ,$(session))))))
+
+# Stall and broadcast record
+stall-report: stall-report-SS-func stall-report-SS-shift .WAIT stall-report-FF-func stall-report-FF-shift
+	@{ echo "Stall and broadcast timing of $(REPORT_DEF)"; \
+	  echo "layout commit $(or $(LAYOUT_COMMIT),not given), run $(or $(LAYOUT_RUN),not given)"; \
+	  echo "written by make stall-report with flow/reports/stall_broadcast.tcl"; \
+	  echo "parasitics $(REPORT_SPEF), derates as each Derating section shows; the sign-off command's own figures rule"; \
+	  for session in $(STALL_SESSIONS); do \
+	    sed -n '/^== /,$$p' $(REPORT_DIR)/stall_broadcast_$$(echo $$session | tr - _).log; \
+	  done; } > $(REPORT_DIR)/stall_broadcast.rpt
+	@echo "stall-report: PASS, record in $(REPORT_DIR)/stall_broadcast.rpt"
+
+# Clock arrival, one session per corner in functional mode
+define arrival_session
+clock-arrival-$(1): report-inputs
+	@echo "integration-figures: clock arrival at $(1), log in $(REPORT_DIR)/clock_arrival_$(1).log"
+	@rm -f $(REPORT_DIR)/clock_arrival_$(1).log
+	@status=0; \
+	PLATFORM_DIR=$(REPORT_PLATFORM) LAYOUT_DEF=$(REPORT_DEF) LAYOUT_SPEF=$(REPORT_SPEF) \
+	  MODE_SDC_FILE=$(REPORT_MODES)/rop_blender_func.sdc LIBERTY_FILES="$(REPORT_$(1)_LIBS)" \
+	  REPORT_CORNER=$(1) REPORT_MODE=func \
+	  $(OPENROAD) -no_init -threads $(REPORT_THREADS) -log $(REPORT_DIR)/clock_arrival_$(1).log \
+	  -exit $(REPORT_SCRIPTS)/clock_arrival.tcl > $(REPORT_DIR)/clock_arrival_$(1).out 2>&1 || status=$$$$?; \
+	grep -h "^clock_arrival: " $(REPORT_DIR)/clock_arrival_$(1).log; \
+	if [ $$$$status -ne 0 ] || ! grep -q "^clock_arrival: PASS" $(REPORT_DIR)/clock_arrival_$(1).log; then \
+	  tail -n 5 $(REPORT_DIR)/clock_arrival_$(1).out; \
+	  echo "integration-figures: FAIL, clock arrival at $(1), exit $$$$status"; exit 1; \
+	fi
+endef
+$(foreach corner,$(ARRIVAL_SESSIONS),$(eval $(call arrival_session,$(corner))))
+
+# Integration record
+integration-figures: $(addprefix clock-arrival-,$(ARRIVAL_SESSIONS))
+	@$(PYTHON) $(REPORT_SCRIPTS)/integration_figures.py --def $(REPORT_DEF) --netlist $(REPORT_NETLIST) \
+	  --signoff-report $(SIGNOFF_REPORT) --limits $(REPORTS_ROOT)/signoff/rop_blender.limits.toml \
+	  --commit "$(LAYOUT_COMMIT)" --run "$(LAYOUT_RUN)" > $(REPORT_DIR)/integration_figures.log; \
+	status=$$?; cat $(REPORT_DIR)/integration_figures.log; \
+	[ $$status -eq 0 ] || { echo "integration-figures: FAIL"; exit 1; }
+	@{ echo "Integration figures of $(REPORT_DEF)"; \
+	  echo "written by make integration-figures with flow/reports/clock_arrival.tcl and integration_figures.py"; \
+	  echo "parasitics $(REPORT_SPEF), derates of the functional constraints; the sign-off command's own figures rule"; \
+	  echo ""; echo "== Clock arrival, mode func =="; \
+	  grep -h "^clock_arrival: " $(foreach corner,$(ARRIVAL_SESSIONS),$(REPORT_DIR)/clock_arrival_$(corner).log); \
+	  echo ""; cat $(REPORT_DIR)/integration_figures.log; } > $(REPORT_DIR)/integration_figures.rpt
+	@echo "integration-figures: PASS, record in $(REPORT_DIR)/integration_figures.rpt"
