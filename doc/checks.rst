@@ -1,11 +1,12 @@
 Post-layout checks
 ==================
 
-Three short checks hold the routed tile blender to targets that the sign-off
-command does not measure: the scan chains shift as the chain report says, the
-share of SLVT cells stays within the requirements' limit, and the synthesized
+Four short checks hold the routed tile blender to targets that the sign-off
+command does not measure: the scan chains shift as the scan chain view says,
+the share of SLVT cells stays within the requirements' limit, the synthesized
 netlist still fills the outline as the specification sized it (Tile blender
-specification, Floorplan, Outline). Each one prints its progress and one line
+specification, Floorplan, Outline), and the placed cells are counted by class
+against the requirements' estimate. Each one prints its progress and one line
 that starts with its name and PASS or FAIL, and exits non-zero on a miss. A
 missing input, a line it cannot parse or a crash of a tool is a failure, never
 a pass.
@@ -23,11 +24,11 @@ rebuild it.
      - Pass rule
    * - ``make scan-shift``
      - ``SCAN_NETLIST`` (default ``build/flow/final/rop_blender.v``) and
-       ``SCAN_CHAINS`` (the chain report of the placement, default
-       ``build/flow/reports/asap7/rop_blender/base/scan_chains.rpt``)
+       ``SCAN_VIEW`` (the scan chain view of the hand-off, default
+       ``build/handoff/rop_blender_scan.txt``, built first if missing)
      - Every bit leaves each chain after exactly the chain's length in
-       clocks, inverted once per flop, and every flop holds the bit that its
-       place in the report gives it
+       clocks, with the polarity that the view gives, and every flop holds
+       the bit that its place in the view gives it
    * - ``make vt-share``
      - ``CHECK_NETLIST`` (default ``build/flow/final/rop_blender.v``), or a
        DEF
@@ -36,9 +37,14 @@ rebuild it.
      - ``CHECK_DEF`` (default ``build/flow/final/rop_blender.def``) and
        ``CHECK_SYNTH_NETLIST`` (default ``build/flow/synth/rop_blender.v``)
      - The synthesized netlist fills 54% of the core, within 1.5 points
+   * - ``make cell-count``
+     - ``CHECK_DEF``, ``CHECK_NETLIST`` and ``CHECK_SYNTH_NETLIST``
+     - Every placed cell falls into exactly one class, and the count is
+       printed against the estimate of 50,000
 
 ``make scan-shift`` is defined in ``tools/scan.mk`` and needs the simulator.
-The other two are plain Python 3 in ``mk/checks.mk``.
+The others are plain Python 3 in ``mk/checks.mk``. ``make own-checks`` runs
+all four after the reset X check and the insertion delay check.
 
 Scan shift simulation
 ---------------------
@@ -50,22 +56,28 @@ integration notes ask for shift mode (Integration notes, Test), and runs both
 clocks at 5 ns, ``apb_clk`` at an offset phase. The resets stay released and
 every functional input stays low.
 
-``tests/scan/scan_chains.py`` reads the chain report first. It fails on a
-header or line that it cannot parse, a gap in the indices, an instance listed
-twice, a chain that changes clock, or a chain that is missing. It writes the
-length and clock of each chain, and a tap on the output of every flop, in
-report order, as include files for the bench.
+The chains come from the scan chain view, which ``flow/scan_view.py``
+traces in the final netlist from each ``scan_in`` port through SI pins,
+buffers and inverters to ``scan_out`` (Integration notes, Test).
+``tests/scan/scan_chains.py`` reads the view first. It fails when the view
+was traced in another netlist (the view records the netlist's SHA-256), on a
+line that it cannot parse, a gap in the indices, an instance listed twice, a
+chain that changes clock, or a chain that is missing. It writes the length,
+clock and polarities of each chain, and a tap on the output of every flop, in
+shift order, as include files for the bench.
 
 Each chain gets its own pseudo-random sequence, 256 bits longer than the
 longest chain, so 1,588 clocks at ``LANES`` = 4. The bench then checks two
 things:
 
 - At ``scan_out[k]``, the bit driven on ``scan_in[k]`` before edge j must
-  appear after edge j + L - 1, where L is the length of chain k, and must be
-  inverted when L is odd, because every SDFH flop inverts.
+  appear after edge j + L - 1, where L is the length of chain k, with the
+  chain's unload polarity from the view. Every SDFH flop inverts, and an
+  inverter on a hop adds one more.
 - After every shift, flop i of each chain must hold the bit that flop 0 took
-  i edges earlier, inverted i + 1 times. This catches a chain whose length is
-  right but whose order differs from the report.
+  i edges earlier, with the load polarity that the view gives flop i. This
+  catches a chain whose length is right but whose order differs from the
+  view.
 
 On a miss the bench searches the other chains of the same clock, and every
 delay and polarity, for the pattern that reached ``scan_out``, and prints
@@ -114,14 +126,24 @@ Note that the kit's Liberty view gives each bank 688.0 um2, against the
 702.2 um2 of its LEF outline. The script uses the LEF, as placement does, so
 its bank total (5,617.9 um2) is larger than the one that synthesis reports.
 
+Placed cell count
+-----------------
+
+``flow/count_cells.py`` reads every component of the final DEF and sorts it
+by name, master and source (``TIMING`` for the cells that the flow adds) into
+one class: logic from synthesis (the synthesized netlist's instances, scan
+flops counted with their plain twins), logic resized or rebuilt by repair,
+hold buffers of the tree's repair and of the ECO stage, clock tree buffers,
+scan buffers, port buffers, other repair buffers, tie cells, taps, row ends
+and banks. Fill and decap are counted apart and are not placed cells. A cell
+that fits no class is a failure, so a new kind of cell from the flow must be
+given a class before the count passes.
+
 Results
 -------
 
-The checks were run on the final layout written on 2026-12-20 at 18:10 UTC
-(``build/flow/final/rop_blender.v`` and ``rop_blender.def``, with the chain
-report of the same run) and the synthesized netlist of 18:01 UTC
-(``build/flow/synth/rop_blender.v``), built from the working tree at commit
-``a3d5f82``.
+The checks were run with ``make own-checks`` on the final layout of the
+whole sign-off ``run-l`` (commit ``d63205a``) and its synthesized netlist.
 
 .. list-table::
    :header-rows: 1
@@ -136,17 +158,22 @@ report of the same run) and the synthesized netlist of 18:01 UTC
        in all. No miss at ``scan_out`` and none at any flop.
      - PASS
    * - Vt share
-     - 49,841 standard cells: LVT 13,240 (26.6%), RVT 35,699 (71.6%),
-       SLVT 902 (1.8%)
+     - 47,095 standard cells: LVT 12,796 (27.2%), RVT 33,412 (70.9%),
+       SLVT 887 (1.9%)
      - PASS
    * - Utilization, synthesized
      - Cells 6,334.1 um2, scan swap of 10,131 flops 738.5 um2, banks
        5,617.9 um2, core 23,581.8 um2: 53.8%
      - PASS
    * - Utilization, routed
-     - 49,841 cells 7,751.4 um2, 3,466 taps 101.1 um2, banks 5,617.9 um2:
-       57.1%
+     - 47,095 cells 7,552.9 um2, 3,466 taps 101.1 um2, banks 5,617.9 um2:
+       56.3%
      - not judged
+   * - Placed cells
+     - 50,569 in 12 classes (747 hold buffers, 528 clock tree buffers, 599
+       scan buffers, 914 taps, 2,552 row ends), 1.1% above the estimate of
+       50,000, with 66,204 fill and decap cells apart
+     - PASS
 
 Seen to fail
 ------------
@@ -165,11 +192,14 @@ of the files above.
    * - Netlist with the SI pins of flop 500 of chains 1 and 3 swapped
      - FAIL, chain 1 carries ``scan_in[3]`` and chain 3 ``scan_in[1]``, both
        after 1,332 clocks
-   * - Chain report without flop 700 of chain 3
-     - FAIL, the bits leave chain 3 after 1,332 clocks where 1,331 are
-       expected, 136 misses
-   * - Chain report with flops 400 and 401 of chain 5 exchanged
-     - FAIL, no miss at ``scan_out`` but 1,173 misses at the two flops
+   * - Scan chain view with two flops of one chain exchanged
+     - FAIL, 1,637 misses at the flops
+   * - Scan chain view with the polarity of one flop flipped
+     - FAIL, 1,488 misses at the flops
+   * - Scan chain view with another netlist's SHA-256
+     - FAIL before the simulation starts
+   * - Final DEF with a hold buffer renamed ``eco_buffer1``
+     - FAIL, the cell fits no class
    * - Final netlist with every RVT cell renamed to SLVT
      - FAIL, SLVT 36,601 of 49,841 cells (73.4%)
    * - Synthesized netlist at ``LANES`` = 6 against the same outline

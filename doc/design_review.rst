@@ -164,10 +164,12 @@ Findings
    * - 19
      - At ``LANES`` = 5 one fully covered quad on eight targets takes 8
        cycles against the requirements' ceil(32 / 5) = 7, because the last
-       row-1 word meets the write of the first group. ``LANES`` 3, 4 and 6
-       take 11, 8 and 6.
+       row-1 word meets the write of the first group. A later stream test
+       found that at ``LANES`` = 3 one beat in eight of a stream of such
+       quads takes 12 cycles against 11.
      - minor
-     - None at the hardened value of 4. Starting the row-1 pass at target 7
-       for ``LANES`` = 5 would give 7 but costs two cycles at 3, so it waits
-       for a design that chooses 5.
-     - Cycle-level count of the rules; not in the bench, which runs at 4
+     - Row 1 starts at target 7 at ``LANES`` = 5 and at target 3 at
+       ``LANES`` = 3 (specification, Issue order). The synthesized netlist
+       at the hardened value of 4 is unchanged, byte for byte.
+     - ``quad_rate`` at ``LANES`` 3 to 6 in the lane sweep, and at 4 in
+       sign-off

@@ -460,8 +460,15 @@ stage of a synchronizer. The chains of one clock are balanced within 10%. The
 ``apb_clk`` chain holds every scan flop of its clock (810 at ``LANES`` = 4),
 so it is shorter than the ``core_clk`` chains (about 1,330 each), which set
 the shift time. ``scan_en`` reaches the flops and the clock gates
-through a buffer tree of at most 24 loads a buffer. The order of every chain
-is written to ``scan_chains.rpt`` in the placement reports.
+through a buffer tree of at most 24 loads a buffer.
+
+Once the clock tree is built, each chain is reordered so that the flops of
+one clock net (a leaf buffer or a clock gate's tree) follow each other. The
+groups keep the order of their mean place in the strip, and the first and
+last flop of each chain stay. A hop between two flops of one clock net sees
+no skew, so only the hops between clock nets need hold buffers (run record
+Hold buffers by class). The order of every chain is traced from the final
+netlist into the scan chain view of the hand-off.
 
 Checks
 ~~~~~~

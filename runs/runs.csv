@@ -12,3 +12,8 @@ run-d,2026-12-20,6503645+,partial sign-off,35.9,0,4.1,0,0,7853,new synthesized n
 run-e,2026-12-20,3721a70,sign-off,35.9,0,4.1,0,0,7751,whole sign-off of the layout of run-d built from committed files; SIGNOFF PASS with 28 checks; recorded in signoff.csv (signoff-pass)
 ci-place,2026-12-20,598506b,placement,-16.1,-28.1,,,,,CI flow on a fresh clone: synthesis and placement at SS before the tree; worst path the BUSY_CYCLES counter (signoff-pass)
 run-f,2026-12-20,54e0f94,sign-off,35.9,0,4.1,0,0,7751,make signoff from a clean checkout: byte-identical DEF and netlist to run-e; SIGNOFF PASS with 29 checks (record compared); own checks and hand-off views pass (signoff-pass)
+run-g,2026-12-20,a242d26+,partial sign-off,31.8,0,5.9,0,,,scan chains reordered by clock net after the tree; tree's repair adds 614 hold buffers instead of 3324; slack and electrical pass (hold-buffers)
+run-h,2026-12-20,a242d26+,partial sign-off,31.8,0,7.0,0,,,first ECO stage on the routed database: both corners in one session and functional mode only; 32 hold buffers (routed-eco)
+run-j,2026-12-20,a242d26+,partial sign-off,31.8,0,6.4,0,,,ECO stage in each mode with both corners and a 13 ps margin; 268 hold buffers; port budgets counted from a reference that suits both corners (routed-eco)
+run-k,2026-12-20,a242d26+,partial sign-off,31.8,0,8.7,0,,,ECO stage with one mode and one corner per step and the 10 ps margin; 133 hold buffers (routed-eco)
+run-l,2026-12-20,d63205a,sign-off,31.8,0,8.7,0,0,7553,whole sign-off with --record of the run-k layout built from committed files; SIGNOFF PASS with 28 checks; 747 hold buffers in all (hold-buffers)
