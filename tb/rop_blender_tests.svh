@@ -495,11 +495,102 @@ endtask
 
 // Bank conflicts
 
+// Give the target at which row 1 of a beat starts
+static function automatic int row1_first();
+  if (lanes == 5) return 7;
+  if (lanes == 3) return 3;
+  return 0;
+endfunction
+
+// List the operations of a BLEND in issue order, each as its pixel {t, y, x}
+static function automatic void issue_order(input logic [287:0] beat, output int pixels [$]);
+  int t;
+  pixels.delete();
+  for (int dy = 0; dy < 2; dy++)
+    for (int step = 0; step < 8; step++) begin
+      t = ((dy == 1) ? row1_first() + step : step) % 8;
+      for (int dx = 0; dx < 2; dx++)
+        if (beat[256 + t] && beat[264 + 2*dy + dx] && in_footprint(beat[269:268], beat[270], beat[271], dx, dy))
+          pixels.push_back(t << 9 | (2 * int'(beat[278:276]) + dy) << 5 | (2 * int'(beat[275:272]) + dx));
+    end
+endfunction
+
+static function automatic int pixel_bank(input int pixel);
+  return ((pixel >> 9) + (pixel >> 5 & 15)) % 8;
+endfunction
+
+// Plan the groups of BLEND beats accepted at the given edges from the issue order, the bank skip and the
+// stall rule, and give the stall cycles and the read edge of the last group with operations
+static function automatic void plan_issue(input logic [287:0] beats [$], input longint accepts [$],
+                                          output int stalls, output longint last_read);
+  int remaining [$], group [$], kept [$], read_pixels [$];
+  longint read_edges [$];
+  longint formed, entered, issued, read_edge;
+  int written, bank, words, bank_word [8];
+  bit new_word, closed, blocked;
+
+  stalls = 0;
+  last_read = -1;
+  entered = -100;
+  issued = -100;
+  foreach (beats[index]) begin
+    issue_order(beats[index], remaining);
+    do begin
+      // Form the group two cycles ahead of its read, passing over the banks that W writes in that cycle and
+      // closing at the first operation that does not fit
+      formed = (accepts[index] + 1 > entered) ? accepts[index] + 1 : entered;
+      written = 0;
+      foreach (read_pixels[op])
+        if (read_edges[op] == formed - 4) written |= 1 << pixel_bank(read_pixels[op]);
+      group.delete();
+      kept.delete();
+      for (int b = 0; b < 8; b++) bank_word[b] = -1;
+      words = 0;
+      closed = 1'b0;
+      foreach (remaining[op]) begin
+        bank = pixel_bank(remaining[op]);
+        new_word = bank_word[bank] != remaining[op] >> 1;
+        if (!written[bank] && (group.size() == lanes || (new_word && (words == 4 || bank_word[bank] >= 0))))
+          closed = 1'b1;
+        if (closed || written[bank]) begin
+          kept.push_back(remaining[op]);
+          continue;
+        end
+        group.push_back(remaining[op]);
+        if (new_word) words++;
+        bank_word[bank] = remaining[op] >> 1;
+      end
+      remaining = kept;
+
+      // Hold it in X2 while a group in I to B3 writes one of its pixels or W writes one of its banks
+      entered = (formed + 1 > issued) ? formed + 1 : issued;
+      read_edge = entered + 1;
+      do begin
+        blocked = 1'b0;
+        foreach (group[op])
+          foreach (read_pixels[earlier])
+            if ((read_pixels[earlier] == group[op] && read_edges[earlier] >= read_edge - 5 &&
+                 read_edges[earlier] < read_edge) ||
+                (pixel_bank(read_pixels[earlier]) == pixel_bank(group[op]) && read_edges[earlier] == read_edge - 6))
+              blocked = 1'b1;
+        if (blocked) read_edge++;
+      end while (blocked);
+      stalls += int'(read_edge - entered - 1);
+      issued = read_edge;
+      foreach (group[op]) begin
+        read_pixels.push_back(group[op]);
+        read_edges.push_back(read_edge);
+      end
+      if (group.size() > 0) last_read = read_edge;
+    end while (remaining.size() > 0);
+  end
+endfunction
+
 static task automatic test_banks();
   logic [26:0] set0 [8], set1 [8];
   logic [287:0] beats [$];
-  longint first_transfer, expected_transfer, total;
-  int quad;
+  longint first_transfer, expected_transfer, last_read, total;
+  int quad, stalls, planned_stalls;
 
   // Make every target read its destination
   for (int t = 0; t < 8; t++) begin
@@ -513,10 +604,10 @@ static task automatic test_banks();
   queue_load(8'hFF);
   check_counters("start");
 
-  // Write bank 2 for target 0, then read bank 2 for target 1 behind 0 to 7 empty beats. The read is
-  // planned to issue spacing + 3 edges after the write's edge A, and the write is in W at A + 8. So at
-  // spacing 5 the expander sends a bubble instead of the read, which is written one edge late and moves
-  // the FLUSH behind it from A + 12 to A + 13 after the read's edge. Nothing stalls.
+  // Write bank 2 for target 0, then read bank 2 for target 1 behind 0 to 7 empty beats. At spacing 5 the
+  // read is planned for the cycle of the write, so the expander sends a bubble instead and the FLUSH behind
+  // moves from 12 to 13 edges after the read's beat. Nothing stalls.
+  planned_stalls = 0;
   for (int spacing = 0; spacing <= 7; spacing++) begin
     beats.delete();
     beats.push_back(make_blend(0, 1, 0, 0, 0, 15, 8'h01, 0, random_colors()));
@@ -528,13 +619,15 @@ static task automatic test_banks();
       if (accept_log[index] != accept_log[0] + index)
         error($sformatf("spacing %0d: beat %0d accepted at A+%0d, expected one beat a cycle", spacing, index,
                         accept_log[index] - accept_log[0]));
-    expected_transfer = accept_log[spacing + 1] + ((spacing == 5) ? 13 : 12);
+    plan_issue(beats, accept_log, stalls, last_read);
+    planned_stalls += stalls;
+    expected_transfer = last_read + 9;
     if (first_transfer != expected_transfer)
       error($sformatf("spacing %0d: first flush transfer %0d edges after the read, expected %0d", spacing,
                       first_transfer - accept_log[spacing + 1], expected_transfer - accept_log[spacing + 1]));
   end
-  expect_new_stalls(0, "read after a write in its bank");
-  $display("[%s] reads behind writes in their bank: no stall, one bubble at spacing 5", test_name);
+  expect_new_stalls(planned_stalls, "read after a write in its bank");
+  $display("[%s] reads behind writes in their bank: %0d stall cycles, as planned", test_name, planned_stalls);
 
   // Repeat the read behind a write in its bank for every target and row, so that every operation of a
   // beat's first group is once planned for the cycle of a write in its bank
@@ -547,11 +640,14 @@ static task automatic test_banks();
     end
   expect_new_stalls(0, "reads behind writes in every bank");
 
-  // Repeat one pixel behind 0 to 7 empty beats, on every bank. The second beat is held by the same-pixel
-  // hazard for 5 - k cycles and then by a bank conflict with the write that ends it, so it stalls 6 - k
-  // cycles and issues 9 edges after the first beat. At k = 5 it is planned for the cycle of that write
-  // and goes out one bubble later instead, and from k = 7 on it issues as planned at k + 3.
+  // Repeat one pixel behind 0 to 7 empty beats, on every bank. A group that reads the pixel is held by
+  // the same-pixel hazard and then by a bank conflict with the write that ends it, so it reads 10 edges
+  // after the first beat unless planned later. At odd gaps the second beat also takes the other pixel and
+  // a second target. At LANES 3 that needs two groups, and for t = 7 the first one holds target 0 and only
+  // the other pixel of target 7, which goes ahead, so the pixel's group comes one cycle later and stalls
+  // one cycle less. The plan gives 6 + 5 + 4 + 3 + 2 stall cycles at every other target and LANES.
   for (int t = 0; t < 8; t++) begin
+    planned_stalls = 0;
     for (int gap = 0; gap <= 7; gap++) begin
       beats.delete();
       beats.push_back(make_blend(5, 2, 0, 1, 0, 15, 1 << t, 0, random_colors()));
@@ -559,13 +655,16 @@ static task automatic test_banks();
         beats.push_back(make_blend(9, 6, 3, 0, 0, 15, 8'h00, 1, random_colors()));
       beats.push_back(make_blend(5, 2, 1, 0, 0, (gap % 2) ? 15 : 2, (1 << t) | (1 << ((t + 1) % 8)), gap % 2,
                                  random_colors()));
-      send_and_flush(beats, (t == 4) ? 8'h10 : 8'h00, first_transfer);
-      expected_transfer = accept_log[0] + ((gap <= 6) ? 9 : gap + 3) + 10;
-      if (t == 4 && first_transfer != expected_transfer)
-        error($sformatf("same pixel behind %0d empty beats: first flush transfer at A+%0d, expected A+%0d", gap,
+      send_and_flush(beats, 1 << t, first_transfer);
+      plan_issue(beats, accept_log, stalls, last_read);
+      planned_stalls += stalls;
+      expected_transfer = last_read + 9;
+      if (first_transfer != expected_transfer)
+        error($sformatf("target %0d behind %0d empty beats: first flush transfer at A+%0d, expected A+%0d", t, gap,
                         first_transfer - accept_log[0], expected_transfer - accept_log[0]));
     end
-    expect_new_stalls(6 + 5 + 4 + 3 + 2, $sformatf("same pixel of target %0d behind 0 to 7 empty beats", t));
+    expect_new_stalls(planned_stalls, $sformatf("same pixel of target %0d behind 0 to 7 empty beats", t));
+    $display("[%s] target %0d: %0d stall cycles planned over gaps 0 to 7", test_name, t, planned_stalls);
   end
   flush_check(8'hFF, "held groups that meet a write");
 
