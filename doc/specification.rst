@@ -133,16 +133,40 @@ Each row starts at target 0, except row 1 at ``LANES`` = 5, which starts at
 target 7 and continues with targets 0 to 6, and row 1 at ``LANES`` = 3, which
 starts at target 3 and continues with targets 4 to 7 and 0 to 2. Row dy of
 target t is one word, in bank (t + 2 ``quad_y`` + dy) mod 8 at address
-{t, ``quad_y``\[2], ``quad_x``}. The expander forms each group one cycle before
-it enters X2, so two cycles before it issues. It walks the remaining list in
-this order and takes each operation unless the operation's bank is written by
-W in the cycle in which the group will issue (the banks of the words that
-stand in B2 while the group is formed), the group already has ``LANES``
-operations, or the operation would add a fifth word or a second word in one
-bank. A group never holds operations of two beats. A skipped operation stays
-in the list for a later group, and a group in which every remaining operation
-is skipped is sent as a bubble. Within a beat no two operations touch the same
-pixel, so the order of issue changes cycles only.
+{t, ``quad_y``\[2], ``quad_x``}.
+
+The expander forms each group one cycle before it enters X2, so two cycles
+before it issues. The first group of a beat enters X1 at the edge at which the
+last group of the beat before enters X2, or at edge 1 if X1 is empty. It walks
+the operations that remain in the beat's list in this order. An operation
+whose bank is written by W in the cycle in which the group will issue (the
+banks of the words that stand in B2 while the group is formed) is skipped, and
+the walk goes on. The first other operation that does not fit closes the
+group, and no later operation joins it. An operation does not fit when the
+group already has ``LANES`` operations, or when its word is not yet in the
+group and the group already holds four words or another word in the same
+bank::
+
+    group = {}
+    for each remaining operation op, in issue order:
+      if W writes bank(op) in the cycle in which the group issues:
+        skip op
+      else if size(group) = LANES or
+              (word(op) not in group and
+               (words(group) = 4 or a word of group is in bank(op))):
+        stop
+      else:
+        add op to group
+
+Both operations of a word are in one bank, so they are skipped together.
+Within a beat only row-1 target t and row-0 target (t + 1) mod 8 share a bank,
+so the second word in one bank is always a row-1 word. When one lane is left
+for a word with both pixels, its dx = 0 operation is taken and the group
+closes, so the dx = 1 operation stays for a later group. A group never holds
+operations of two beats. A skipped operation stays in the list for a later
+group, and a group in which every remaining operation is skipped is sent as a
+bubble. Within a beat no two operations touch the same pixel, so the order of
+issue changes cycles only.
 
 With no writes in flight, a fully covered 2x2 BLEND on all eight targets
 takes ceil(32 / ``LANES``) cycles, which is 11, 8, 7 and 6 at ``LANES`` 3 to 6.

@@ -232,11 +232,20 @@ Verilator ran at ``LANES`` = 4 only. No
 netlist was simulated, and none was synthesized at ``LANES`` 3, 5 or 6, so the
 cell counts above stand from the RTL of ee95472.
 
-The ``banks`` run still times 2x2 beats whose quad row steps by one and by two
-exactly only at ``LANES`` = 4 and bounds them below elsewhere. A count of the
-rules, with a group closed at the first operation that does not fit, gives the
-RTL's cycles at every ``LANES`` but one: for a step of two at ``LANES`` = 5 it
-gives 85 cycles for 12 beats where the RTL takes 84. If a group instead passes
-over such an operation and takes later ones, as the wording of the Issue order
-allows, one beat of a stream along a row takes 9 cycles at ``LANES`` = 5, which
-the RTL does not show. Both points are open.
+The expander skips an operation whose bank W writes and goes on, and closes
+the group at the first other operation that does not fit, as the
+specification's Issue order now states. A cycle-level count of that rule in
+Python gave the expander's groups one for one over both 2x2 streams of the
+``banks`` run at ``LANES`` = 5, read from the simulator with seed 1, and it
+gives 89 and 84 cycles there. It also gives the figures of the final sweep
+(132 and 133, 96 and 102, 72 and 72). The count of 85 had started the step-two
+stream with an empty pipeline. The run offers that stream 16 cycles after the
+FLUSH behind the step-one stream is accepted, while the last groups of the
+step-one stream are still in flight, so the first group skips banks 2, 3 and
+4. From an empty pipeline the same rule gives 85. A walk that takes later
+operations past one that does not fit gives a 9-cycle beat along a row at
+``LANES`` = 5, which the RTL does not show. Two points stay open. The bench
+plan also starts from an empty pipeline and is not applied to these streams,
+so the ``banks`` run still times them exactly only at ``LANES`` = 4 and bounds
+them below elsewhere. The groups were compared one for one at ``LANES`` = 5
+only, and the totals alone at 3, 4 and 6.
