@@ -17,3 +17,4 @@ run-h,2026-12-20,a242d26+,partial sign-off,31.8,0,7.0,0,,,first ECO stage on the
 run-j,2026-12-20,a242d26+,partial sign-off,31.8,0,6.4,0,,,ECO stage in each mode with both corners and a 13 ps margin; 268 hold buffers; port budgets counted from a reference that suits both corners (routed-eco)
 run-k,2026-12-20,a242d26+,partial sign-off,31.8,0,8.7,0,,,ECO stage with one mode and one corner per step and the 10 ps margin; 133 hold buffers (routed-eco)
 run-l,2026-12-20,d63205a,sign-off,31.8,0,8.7,0,0,7553,whole sign-off with --record of the run-k layout built from committed files; SIGNOFF PASS with 28 checks; 747 hold buffers in all (hold-buffers)
+run-m,2026-12-20,5b71835,sign-off,31.8,0,8.7,0,0,7553,make signoff from a clean checkout of the release candidate: byte-identical synthesized and final netlists and DEF to run-l; SIGNOFF PASS with 29 checks (record compared); own checks and hand-off views pass; GDS differs from run-l in header dates only (release)
