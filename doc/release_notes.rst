@@ -112,9 +112,9 @@ Open
 - Figures that rest on the SRAM's typical-only Liberty view are estimates,
   and the IR drop is fed at the block's M9 pins, so the die's drop above the
   block comes on top of it.
-- ``LANES`` 3, 5 and 6 were simulated at RTL and 5 was synthesized, but none
-  of them was laid out. The ``banks`` run times its row-step streams exactly
-  at ``LANES`` = 4 only.
+- ``LANES`` 3, 5 and 6 were simulated at RTL, and none of them was laid out.
+  At 5 the synthesis estimate misses the period by 43 ps. The ``banks`` run
+  times its row-step streams exactly at ``LANES`` = 4 only.
 - The commit crossing relies on ``core_clk`` being much faster than
   ``apb_clk`` (specification, Configuration and clock crossing).
 - The shift-mode constraints of the hand-off were written by the router's

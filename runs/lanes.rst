@@ -228,9 +228,11 @@ Not checked
 ~~~~~~~~~~~
 
 The sweep and the bench runs at each ``LANES`` used seed 1 only, and
-Verilator ran at ``LANES`` = 4 only. No
-netlist was simulated, and none was synthesized at ``LANES`` 3, 5 or 6, so the
-cell counts above stand from the RTL of ee95472.
+Verilator ran at ``LANES`` = 4 only. No netlist was simulated. Synthesis with
+the row-1 start at target 7 ran at ``LANES`` = 5 alone (commit ac50d39): 47,108
+cells, against 47,301 with the old order, and its estimate missed the 941 ps
+period by 43 ps (41 ps with the old order). ``LANES`` 3 and 6 were not
+synthesized again, so their cell counts above stand from the RTL of ee95472.
 
 The expander skips an operation whose bank W writes and goes on, and closes
 the group at the first other operation that does not fit, as the
