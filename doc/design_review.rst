@@ -5,7 +5,10 @@ The first plan of the tile blender was reviewed against the requirements
 before any design work, and a second reading of it added five more cases.
 The change of the issue rule that followed the first workload runs (the
 expander skips banks that W will write) was reviewed in the same way, with a
-cycle-level model of the specification's rules, and gave cases 16 to 19. The table keeps each failing case, its severity, the
+cycle-level model of the specification's rules, and gave cases 16 to 19.
+The clock gates in front of the banks, added for power in release 1.1, were
+reviewed from the requirements and the changed sections of the
+specification alone, and gave cases 20 to 22. The table keeps each failing case, its severity, the
 fix taken into the specification or the reason for none, and the test or run
 that covers it. Bench runs are named as ``+test=NAME`` of the top-level
 testbench.
@@ -173,3 +176,30 @@ Findings
        at the hardened value of 4 is unchanged, byte for byte.
      - ``quad_rate`` at ``LANES`` 3 to 6 in the lane sweep, and at 4 in
        sign-off
+   * - 20
+     - At the release of a reset the second flop frees the handshake
+       outputs one edge before the third register releases the logic. A
+       ready output that reset high would accept a beat at that edge, and
+       the logic, still in reset, would drop it.
+     - serious
+     - No change to the design, because every handshake output comes from a
+       register that resets low and is first set at the edge after the
+       logic leaves reset. The specification (Resets) now says so.
+     - ``core_reset`` and ``apb_reset`` (a transfer offered from the
+       release on completes exactly at R5)
+   * - 21
+     - The specification asked for the bank request one cycle ahead of the
+       macro's own sampling of ``ce_in``, which the stall register cannot
+       give. The gate's latch closes at the same edge at which the macro
+       samples the request.
+     - minor
+     - The text now asks for the gate's setup at that same edge.
+     - Stall and broadcast record, setup at SS to the eight gate enables
+   * - 22
+     - After an idle cycle the read data was said to hold the last read
+       word. After a write it holds the old word at the written address.
+     - minor
+     - The text now says that read data holds the output of the last
+       access. Only a read in the cycle before uses it.
+     - Every bench run on the final netlist (gate-level simulation in
+       sign-off)

@@ -54,7 +54,8 @@ Units
        their snapshot (``core_clk``)
      - Centre south
    * - ``tile_bank`` (8 copies)
-     - Wrapper of one ``fakeram_256x64`` macro
+     - Wrapper of one ``fakeram_256x64`` macro and the clock gate that
+       follows its request
      - Bank rows
    * - ``clock_gate``, ``sync_2ff``, ``reset_sync``
      - Wrappers of the ICG cell, the two-flop synchronizer and the reset
@@ -222,8 +223,8 @@ bubble into I. R to W never stall, so every conflict clears within six cycles
 and the pipeline cannot deadlock.
 
 The stall register drives the skid buffer at the west edge, the enables of the
-X1 and X2 registers, and the request pins of all eight banks. These paths are
-timed with no exception.
+X1 and X2 registers, the request pins of all eight banks and the enables of
+their clock gates. These paths are timed with no exception.
 
 Write history
 ~~~~~~~~~~~~~
@@ -260,6 +261,21 @@ simulates the macro with its own model instead (overwrite on write, old data
 out on a write cycle, X out when ``ce_in`` is low), and names that model to
 sign-off.
 
+Each bank's clock passes through a clock gate in ``tile_bank`` whose enable is
+the bank's request (``ce_in``) and whose test enable is ``scan_en``. The macro's
+view charges its clock pin on every edge whether or not the bank is selected,
+and on the sustained workload each bank is idle on about 59% of the cycles, so
+the gate removes that share of the clock-pin energy (an estimate, because the
+view is typical only and does not split its clock energy by ``ce_in``). After
+an idle cycle a bank's read data holds the output of its last access (after a
+write, the old word at the written address), where the ungated macro gave X.
+The register that takes read data is still loaded in every cycle, and only a
+read in the cycle before uses it.
+
+The request must meet the gate's setup at the same rising edge at which the
+macro samples it. It comes from the scheduler's stall register, X2's word
+list, W's write enables and the command engine, as before.
+
 Configuration and clock crossing
 --------------------------------
 
@@ -288,7 +304,11 @@ Resets
 Each reset port feeds ``reset_sync``: two flops that synchronize assertion and
 release, then one more register. The second flop's output holds the port
 handshake outputs low. The third register resets every other flop
-synchronously, because the kit's scan flops have no asynchronous reset. With
+synchronously, because the kit's scan flops have no asynchronous reset.
+Every handshake output also comes from a register that resets low, so after
+the second flop releases the port, the output stays low until the edge after
+the third register releases the logic, and no transfer can complete in
+between. With
 ``test_mode`` high, the reset port drives both outputs directly. The reset
 flops are not scanned.
 
@@ -296,7 +316,9 @@ Every clock-gate wrapper enables its clock while its domain's reset is
 asserted, so that gated registers reset too. The shadow and snapshot
 registers are the exception: their gates take no reset term, and their write
 enables are forced low during reset, so that a reset never writes the data of
-a crossing.
+a crossing. The bank clock gates take no reset term either, because the macro
+holds nothing that a reset sets and its request is low while the scheduler and
+the command engine are in reset.
 
 Clocks and test
 ---------------
@@ -306,7 +328,7 @@ Clocks and test
 
 Clock gates (the kit's ICG, test enable from ``scan_en``) sit on every
 register group that has an enable: the skid buffer, X1 and X2, the lane
-stages, the configuration registers and the counters. Scan uses the kit's
+stages, the configuration registers and the counters. One more gate in front of each bank's clock pin follows the bank's request. Scan uses the kit's
 SDFH flops, whose Q output is inverted, in eight chains of one clock domain
 each (seven on ``core_clk``, one on ``apb_clk``). The seven ``core_clk``
 chains are balanced within 10%. The ``apb_clk`` chain holds every flop of that
@@ -541,10 +563,11 @@ stay within 350 ps at SS, so that the block balances with the rasterizer and
 the writeback unit. The tree is built from the north-centre pin with
 BUFx12f buffers alone, and its wires go on M4 and above, where the
 resistance per micron is a fraction of M2's. The tree builder would put the
-banks on a separate macro tree that arrives long before the flops. So their
-clock pins are taken off the net before the tree is built and then hung on
-copies of the nearest leaf buffer, which places the banks 2 to 17 ps after the
-latest flop.
+banks on a separate macro tree that arrives long before the flops. So the
+clock pins of the bank clock gates are taken off the net before the tree is
+built and then hung on copies of the nearest leaf buffer. Each bank is then
+clocked one gate delay after the flops around it, which the hold repair of
+the bank inputs absorbs.
 
 After the tree the constraints are read again with the clocks propagated,
 and timing is repaired once: setup at SS and hold at FF, with 10 ps of hold

@@ -332,7 +332,8 @@ module rop_blender
       .we_in(bank_write[bank]),
       .wd_in(bank_data[bank]),
       .clk(core_clk),
-      .ce_in(bank_enable[bank])
+      .ce_in(bank_enable[bank]),
+      .test_enable(scan_en)
     );
   end
 

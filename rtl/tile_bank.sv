@@ -6,15 +6,27 @@ module tile_bank (
   input  logic        we_in,
   input  logic [63:0] wd_in,
   input  logic        clk,
-  input  logic        ce_in
+  input  logic        ce_in,
+  input  logic        test_enable
 );
+
+  logic macro_clk;
+
+  // Clock the macro only on a request
+  // The macro's clock pin draws its energy on every edge, selected or not.
+  clock_gate request_gate (
+    .clk         (clk),
+    .enable      (ce_in),
+    .test_enable (test_enable),
+    .gated_clk   (macro_clk)
+  );
 
   fakeram_256x64 macro (
     .rd_out(rd_out),
     .addr_in(addr_in),
     .we_in(we_in),
     .wd_in(wd_in),
-    .clk(clk),
+    .clk(macro_clk),
     .ce_in(ce_in)
   );
 
