@@ -235,6 +235,13 @@ after the read. W therefore keeps the words written in the last five cycles
 (at most 20, each with its bank and address) and takes the other pixel from
 the newest matching entry, or from the read data if no entry matches.
 
+The valid bits of W and of the history load in every cycle. The address and
+data of an entry load through a clock gate only when its valid bit is loaded
+high, because nothing reads them while that bit is low, and a bank is written
+on about one cycle in five of the sustained workload. The write data at a
+bank's pins therefore holds the last word that W presented to it, unless a
+command owns the bank.
+
 Commands
 ~~~~~~~~
 
@@ -328,7 +335,9 @@ Clocks and test
 
 Clock gates (the kit's ICG, test enable from ``scan_en``) sit on every
 register group that has an enable: the skid buffer, X1 and X2, the lane
-stages, the configuration registers and the counters. One more gate in front of each bank's clock pin follows the bank's request. Scan uses the kit's
+stages, the configuration registers and the counters. W's words and the
+write history have one gate per bank and entry, which opens only for a write.
+One more gate in front of each bank's clock pin follows the bank's request. Scan uses the kit's
 SDFH flops, whose Q output is inverted, in eight chains of one clock domain
 each (seven on ``core_clk``, one on ``apb_clk``). The seven ``core_clk``
 chains are balanced within 10%. The ``apb_clk`` chain holds every flop of that

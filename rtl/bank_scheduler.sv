@@ -114,6 +114,8 @@ module bank_scheduler
   assign window_busy = ~drained | (|write_enable);
 
   // Bank pins, reads from X2 gated by the stall
+  // Write data follows W's word, which holds between writes, unless a command owns the bank. A command
+  // starts only once W is empty, so the two never meet.
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
       logic read;
@@ -127,7 +129,7 @@ module bank_scheduler
       end else begin
         bank_address[bank] = x2_address[bank];
       end
-      bank_data[bank] = write_enable[bank] ? write_data[bank] : command_data[bank];
+      bank_data[bank] = command_enable[bank] ? command_data[bank] : write_data[bank];
     end
   end
 

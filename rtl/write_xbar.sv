@@ -190,36 +190,91 @@ module write_xbar
     end
   end
 
-  // W registers
+  // W write enables
   always_ff @(posedge clk) begin
     if (reset) begin
       write_enable <= '0;
-      write_address <= '0;
-      write_data <= '0;
     end else begin
       for (int bank = 0; bank < BANKS; bank++) begin
         write_enable[bank] <= |b3_pixels[bank];
-        write_address[bank] <= b3_address[bank];
-        write_data[bank] <= assembled[bank];
       end
     end
   end
 
-  // History of the words written in the last four cycles before W
+  // W words and the history behind them
+  // An entry's address and data load only when its valid bit is loaded high, or during reset. Nothing
+  // reads them while that bit is low, and most cycles carry no write for a given bank.
+  for (genvar bank = 0; bank < BANKS; bank++) begin : words
+    logic                  w_clk;
+    logic [7:0]            w_address;
+    logic [WORD_WIDTH-1:0] w_data;
+
+    clock_gate w_gate (
+      .clk(clk),
+      .enable((|b3_pixels[bank]) | reset),
+      .test_enable(test_enable),
+      .gated_clk(w_clk)
+    );
+
+    always_ff @(posedge w_clk) begin
+      if (reset) begin
+        w_address <= '0;
+        w_data <= '0;
+      end else begin
+        w_address <= b3_address[bank];
+        w_data <= assembled[bank];
+      end
+    end
+
+    assign write_address[bank] = w_address;
+    assign write_data[bank] = w_data;
+
+    for (genvar age = 0; age < HISTORY; age++) begin : history_entries
+      logic                  entry_clk;
+      logic                  entry_load;
+      logic [7:0]            entry_address;
+      logic [WORD_WIDTH-1:0] entry_data;
+
+      if (age == HISTORY - 1) begin : newest
+        assign entry_load = write_enable[bank];
+      end else begin : older
+        assign entry_load = history_valid[age + 1][bank];
+      end
+
+      clock_gate entry_gate (
+        .clk(clk),
+        .enable(entry_load | reset),
+        .test_enable(test_enable),
+        .gated_clk(entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        if (reset) begin
+          entry_address <= '0;
+          entry_data <= '0;
+        end else if (age == HISTORY - 1) begin
+          entry_address <= write_address[bank];
+          entry_data <= write_data[bank];
+        end else begin
+          entry_address <= history_address[age + 1][bank];
+          entry_data <= history_data[age + 1][bank];
+        end
+      end
+
+      assign history_address[age][bank] = entry_address;
+      assign history_data[age][bank] = entry_data;
+    end
+  end
+
+  // History valid bits, entry 0 the oldest
   always_ff @(posedge clk) begin
     if (reset) begin
       history_valid <= '0;
-      history_address <= '0;
-      history_data <= '0;
     end else begin
       for (int age = 0; age < HISTORY - 1; age++) begin
         history_valid[age] <= history_valid[age + 1];
-        history_address[age] <= history_address[age + 1];
-        history_data[age] <= history_data[age + 1];
       end
       history_valid[HISTORY-1] <= write_enable;
-      history_address[HISTORY-1] <= write_address;
-      history_data[HISTORY-1] <= write_data;
     end
   end
 
