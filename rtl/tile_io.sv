@@ -85,6 +85,7 @@ module tile_io
   logic [1:0]                backlog_read;
   logic [1:0]                backlog_write;
   logic [BACKLOG-1:0][128:0] backlog;
+  logic [128:0]              backlog_head;
   logic [BACKLOG-1:0]        backlog_clk;
 
   // Request banks
@@ -258,6 +259,17 @@ module tile_io
     end
   end
 
+  // Select the oldest backlog entry
+  // The read pointer wraps at BACKLOG - 1, so it never reaches the unused code of its two bits.
+  always_comb begin
+    backlog_head = backlog[0];
+    for (int entry = 1; entry < BACKLOG; entry++) begin
+      if (backlog_read == 2'(entry)) begin
+        backlog_head = backlog[entry];
+      end
+    end
+  end
+
   clock_gate output_gate (
     .clk(clk),
     .enable(output_load | reset),
@@ -269,7 +281,7 @@ module tile_io
     if (reset) begin
       {fl_tlast, fl_tdata} <= '0;
     end else if (backlog_count != 2'd0) begin
-      {fl_tlast, fl_tdata} <= backlog[backlog_read];
+      {fl_tlast, fl_tdata} <= backlog_head;
     end else begin
       {fl_tlast, fl_tdata} <= flush_beat;
     end
