@@ -48,15 +48,18 @@ if {![llength $leaves]} {
 }
 puts "post_cts: [llength $leaves] leaf buffers on the ungated $clock_port tree"
 
-# Hang each bank on the register tree
-# Each bank gets a copy of the leaf buffer nearest its clock pin, driven from the same net as that leaf,
-# so that it is clocked at the depth of the flops around it. The copy stands just outside the halo on
-# the pin side, and detailed placement makes its place legal.
-set index 0
-foreach name $::bank_clock_pins {
-  set bank [$block findInst $name]
-  set pin [$bank findITerm clk]
-  set box [$pin getBBox]
+# Hang each bank clock gate on the register tree
+# Each gate is driven from the net that feeds the leaf buffer nearest its bank's clock pin, so it stands
+# at the depth of that leaf and its bank is clocked about one gate delay after the flops around it.
+# The gate moves just outside the halo on the pin side, and detailed placement makes its place legal.
+# The wrapper's ICGx1 in RVT took over 200 ps at SS into the macro's 25 fF clock pin, so each bank gate
+# is sized up to the LVT gate of the strength of a leaf buffer.
+set bank_gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
+foreach pair $::bank_clock_gates {
+  lassign $pair bank_name gate_name
+  set bank [$block findInst $bank_name]
+  set gate [$block findInst $gate_name]
+  set box [[$bank findITerm clk] getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set bank_box [$bank getBBox]
@@ -71,16 +74,12 @@ foreach name $::bank_clock_pins {
       set best $distance
     }
   }
-  set buffer [odb::dbInst_create $block [$nearest getMaster] "bank_clock_buffer_$index"]
-  set net [odb::dbNet_create $block "bank_clock_$index"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  $buffer setLocation [expr {$pin_x + $side * round(3.0 * $dbu)}] $pin_y
-  $buffer setPlacementStatus PLACED
-  puts [format "post_cts: %s hangs on the parent of %s, %.1f um away" $name [$nearest getName] [expr {double($best) / $dbu}]]
-  incr index
+  $gate swapMaster $bank_gate_master
+  [$gate findITerm CLK] connect [[$nearest findITerm A] getNet]
+  [[$gate findITerm GCLK] getNet] setSigType CLOCK
+  $gate setLocation [expr {$pin_x + $side * round(3.0 * $dbu)}] $pin_y
+  $gate setPlacementStatus PLACED
+  puts [format "post_cts: %s hangs on the parent of %s, %.1f um away" $gate_name [$nearest getName] [expr {double($best) / $dbu}]]
 }
 global_connect
 detailed_placement
