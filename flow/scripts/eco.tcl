@@ -163,6 +163,61 @@ if {$needed} {
   set after $before
   puts "eco: $step met on the routed wires, so nothing is changed"
 }
+
+# Recover leakage on paths with room
+# An LVT cell whose every pin keeps 200 ps of setup slack at SS moves to RVT, and an SLVT cell with
+# 300 ps. The flavours share their footprint and pins, so no wire changes. At SS an RVT cell is about
+# 1.25 times as slow as LVT and 1.5 times as slow as SLVT, so a path of at most 913 ps with that much
+# slack stays positive even if every cell on it moves. Cells that drive a clock net stay as they are,
+# to keep the tree's arrivals.
+set vt_swapped 0
+if {$repair eq "setup"} {
+  set vt_slack [dict create L 200 SL 300]
+  set leakage_before [lindex [sta::design_power [sta::cmd_scene]] 2]
+  set moves {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)(L|SL)$} $master -> base flavour]} continue
+    if {[string match {ICG*} $master]} continue
+    set rvt [[ord::get_db] findMaster ${base}R]
+    if {$rvt eq "NULL"} continue
+    set room 1
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm isSpecial]} continue
+      if {[$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"} {
+        set room 0
+        break
+      }
+      set slack [get_property [sta::db_to_sta_pin $iterm] slack_max]
+      if {$slack < [dict get $vt_slack $flavour]} {
+        set room 0
+        break
+      }
+    }
+    if {$room} {
+      lappend moves [list $inst $master [$rvt getName]]
+    }
+  }
+  foreach move $moves {
+    lassign $move inst master rvt
+    replace_cell [sta::db_to_sta_inst $inst] $rvt
+  }
+  set vt_setup [worst_slack -max]
+  if {$vt_setup < 0} {
+    foreach move $moves {
+      lassign $move inst master rvt
+      replace_cell [sta::db_to_sta_inst $inst] $master
+    }
+    puts [format "eco: %s, %d cells to RVT left setup at %.1f ps, so the swap is taken back" $step [llength $moves] $vt_setup]
+  } else {
+    set vt_swapped [llength $moves]
+    set leakage_after [lindex [sta::design_power [sta::cmd_scene]] 2]
+    puts [format "eco: %s, %d cells to RVT, leakage %.4f mW to %.4f mW, setup %.1f ps" $step $vt_swapped \
+      [expr {$leakage_before * 1e3}] [expr {$leakage_after * 1e3}] $vt_setup]
+    set after [eco_figures]
+  }
+}
 puts "eco: $step after $after"
 source [file join [file dirname [info script]] hold_classes.tcl]
 report_hold_buffers "after the $step ECO"
@@ -184,6 +239,7 @@ dict for {kind count} $added_by_kind {
   puts $report "cells_added_$kind $count"
 }
 puts $report "cells_resized [llength $resized]"
+puts $report "cells_to_rvt $vt_swapped"
 close $report
 puts "eco: wrote $report_path"
 
