@@ -323,7 +323,8 @@ if {$detail} {
     if {[get_cells -quiet $macro] eq ""} {
       report_fail "no bank $macro"
     }
-    lappend stall_targets "bank $bank ce_in" [get_pins $macro/ce_in] \
+    lappend stall_targets "bank $bank gate" [get_pins banks\[$bank\].memory.request_gate.u_icg/ENA] \
+      "bank $bank ce_in" [get_pins $macro/ce_in] \
       "bank $bank we_in" [get_pins $macro/we_in] \
       "bank $bank addr_in" [get_pins $macro/addr_in*]
   }
