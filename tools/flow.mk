@@ -33,7 +33,7 @@ FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(wildcard $(dir $(FLOW_SDC))*.sdc) /opt/sign
   $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/tools/flow.mk \
   $(FLOW_ROOT)/flow/scripts/pre_floorplan.tcl $(FLOW_ROOT)/flow/scripts/floorplan.tcl \
   $(FLOW_ROOT)/flow/scripts/scan_swap.tcl \
-  $(FLOW_ROOT)/flow/scripts/pdn.tcl
+  $(FLOW_ROOT)/flow/scripts/pdn.tcl $(FLOW_ROOT)/flow/scripts/fastroute.tcl
 PLACE_INPUTS = $(FLOW_STAMPS)/floorplan.sha $(FLOW_ROOT)/flow/scripts/scan_stitch.tcl
 DEF_INPUTS = $(FLOW_RESULTS)/3_place.odb $(FLOW_ROOT)/flow/scripts/write_placed_def.tcl
 PICTURE_INPUTS = $(PLACED_DEF) $(FLOW_ROOT)/flow/scripts/placed_picture.tcl
@@ -41,8 +41,7 @@ ROUTED_PICTURE_INPUTS = $(FINAL_DEF) $(FLOW_ROOT)/flow/scripts/routed_picture.py
 CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(FLOW_ROOT)/flow/scripts/parasitics.tcl \
   $(FLOW_ROOT)/flow/scripts/hold_classes.tcl $(FLOW_ROOT)/flow/scripts/scan_reorder.tcl \
   $(FLOW_ROOT)/flow/scripts/pre_cts.tcl $(FLOW_ROOT)/flow/scripts/post_cts.tcl
-GRT_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(FLOW_ROOT)/flow/scripts/fastroute.tcl \
-  $(FLOW_ROOT)/flow/scripts/post_global_route.tcl
+GRT_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(FLOW_ROOT)/flow/scripts/post_global_route.tcl
 ROUTE_INPUTS = $(FLOW_RESULTS)/5_1_grt.odb
 ECO_INPUTS = $(FLOW_RESULTS)/5_2_routed.odb $(FLOW_ROOT)/flow/scripts/eco.tcl $(FLOW_ROOT)/flow/scripts/hold_classes.tcl \
   $(wildcard $(dir $(FLOW_SDC))*.sdc)
