@@ -79,3 +79,10 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.3764]
 output_ns = [0.0, 0.3764]
+
+# Power at TT on the sustained workload
+# Release 1.1 gates the bank clocks and the write history for power. The figure holds the limits'
+# 3 mW per bank, and the banks' part rests on their typical-only view, so it is an estimate.
+[[goal]]
+figure = "power_mw"
+max = 62.0
