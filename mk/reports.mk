@@ -1,4 +1,4 @@
-# Timing records and integration figures
+# Timing records, integration figures and the power breakdown
 
 REPORTS_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_HOME       ?= /opt/orfs/flow
@@ -13,6 +13,10 @@ REPORT_NETLIST  ?= $(REPORT_LAYOUT)/rop_blender.v
 SIGNOFF_REPORT  ?= $(REPORTS_ROOT)/build/signoff/rop_blender/report.json
 LAYOUT_COMMIT   ?=
 LAYOUT_RUN      ?=
+POWER_RUN       ?= $(REPORTS_ROOT)/build/signoff/rop_blender
+POWER_FORMAT    ?= rst
+POWER_TABLES    ?= $(REPORT_DIR)/power_breakdown.$(if $(filter text,$(POWER_FORMAT)),txt,rst)
+POWER_SS_LEAKAGE ?=
 
 REPORT_SCRIPTS  := $(REPORTS_ROOT)/flow/reports
 REPORT_MODES    := $(REPORTS_ROOT)/flow/constraints
@@ -30,7 +34,7 @@ STALL_SESSIONS := SS-func SS-shift FF-func FF-shift
 ARRIVAL_SESSIONS := SS FF
 
 .PHONY: stall-report integration-figures $(addprefix stall-report-,$(STALL_SESSIONS)) \
-  $(addprefix clock-arrival-,$(ARRIVAL_SESSIONS)) report-inputs report-liberty
+  $(addprefix clock-arrival-,$(ARRIVAL_SESSIONS)) report-inputs report-liberty power-breakdown
 
 # Check the inputs before any session
 report-inputs:
@@ -122,3 +126,23 @@ integration-figures: $(addprefix clock-arrival-,$(ARRIVAL_SESSIONS))
 	  grep -h "^clock_arrival: " $(foreach corner,$(ARRIVAL_SESSIONS),$(REPORT_DIR)/clock_arrival_$(corner).log); \
 	  echo ""; cat $(REPORT_DIR)/integration_figures.log; } > $(REPORT_DIR)/integration_figures.rpt
 	@echo "integration-figures: PASS, record in $(REPORT_DIR)/integration_figures.rpt"
+
+# Power of a sign-off run by group and unit, banks, clock gates, idle clocks and leakage
+# The tables name the command that writes them again.
+POWER_REGENERATE = $(strip make $(if $(POWER_SS_LEAKAGE),leakage-report) power-breakdown POWER_RUN=$(POWER_RUN) \
+  $(if $(POWER_SS_LEAKAGE),LEAKAGE_TSV=$(POWER_SS_LEAKAGE) POWER_SS_LEAKAGE=$(POWER_SS_LEAKAGE)) \
+  $(if $(LAYOUT_COMMIT),LAYOUT_COMMIT=$(LAYOUT_COMMIT)) $(if $(LAYOUT_RUN),LAYOUT_RUN=$(LAYOUT_RUN)) POWER_FORMAT=$(POWER_FORMAT))
+
+# The run's own power table, activity, netlist and bank view are read; SS leakage comes from
+# make leakage-report (tools/power.mk) when POWER_SS_LEAKAGE names its table.
+power-breakdown:
+	@mkdir -p $(REPORT_DIR)
+	@$(PYTHON) $(REPORTS_ROOT)/flow/power_breakdown.py --run $(POWER_RUN) \
+	  $(if $(POWER_SS_LEAKAGE),--ss-leakage $(POWER_SS_LEAKAGE)) --tables $(POWER_TABLES) --format $(POWER_FORMAT) \
+	  --layout "commit $(or $(LAYOUT_COMMIT),not given), run $(or $(LAYOUT_RUN),not given)" \
+	  --regenerate "$(POWER_REGENERATE)" \
+	  > $(REPORT_DIR)/power_breakdown.log; \
+	status=$$?; cat $(REPORT_DIR)/power_breakdown.log; \
+	[ $$status -eq 0 ] || { echo "power-breakdown: FAIL, exit $$status"; exit 1; }
+	@echo "power-breakdown: PASS, tables in $(POWER_TABLES)"
+
