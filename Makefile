@@ -12,6 +12,7 @@ include tools/gate.mk
 include tools/handoff.mk
 include tools/scan.mk
 include tools/lanes.mk
+include tools/power.mk
 include mk/checks.mk
 include mk/reports.mk
 
