@@ -168,9 +168,9 @@ only when the content of its inputs changes. To build one view alone, use
      - ``rop_blender_func.sdc``, ``rop_blender_shift.sdc``
      - Each mode's constraints read on the final layout at the slow corner
        and written out again as one file
-     - Port budgets count from the register nearest the mean clock arrival,
-       which the file names as the reference pin. Times are in ps and loads
-       in fF.
+     - Port budgets count from one register near the mean clock arrival,
+       which the file names as the reference pin (see Reference registers
+       below). Times are in ps and loads in fF.
    * - Scan chains
      - ``rop_blender_scan.txt``
      - Traced in the final netlist from each ``scan_in`` port through the
@@ -229,6 +229,96 @@ typical only and is derated by 10% at the corners.
    * - Copies
      - The SPEF describes ``rop_blender`` and the GDS starts with a stream
        header.
+
+Reference registers
+~~~~~~~~~~~~~~~~~~~
+
+Every port delay of a clock names the same reference register, but the
+hand-off constraints and the sign-off's own constraints name different ones.
+The hand-off file of each mode is written in one session at SS on the DEF
+without parasitics, while the sign-off picks the register nearest the mean in
+a session of each corner on its own extraction, so it uses another register at
+SS, TT and FF. Both modes use the same registers, with the same arrivals. The
+table gives the arrival of each register in OpenROAD sessions on the router's
+SPEF, one corner and mode each, on the release 1.0 layout of commit
+``5b71835`` (run ``run-m``).
+
+.. list-table:: Reference registers and their clock arrival in ps, layout of 5b71835 (release 1.0, run-m)
+   :header-rows: 1
+   :widths: 12 18 46 12 12
+
+   * - Clock
+     - Constraints
+     - Register (clock pin ``CLK``)
+     - SS
+     - FF
+   * - ``core_clk``
+     - Hand-off
+     - ``fragment_port.head_data[167]$_SDFF_PP0_``
+     - 230.2
+     - 133.5
+   * - ``core_clk``
+     - Sign-off at SS
+     - ``lanes[0].blend.b2_bypass[0]$_DFF_P_``
+     - 234.1
+     - 135.2
+   * - ``core_clk``
+     - Sign-off at TT
+     - ``tile_streams.backlog_entries[0].stored[41]$_SDFF_PP0_``
+     - 238.4
+     - 134.9
+   * - ``core_clk``
+     - Sign-off at FF
+     - ``write_crossbar.history_data[1880]$_SDFF_PP0_``
+     - 230.2
+     - 136.0
+   * - ``core_clk``
+     - Mean of the flops
+     -
+     - 233.9
+     - 136.6
+   * - ``apb_clk``
+     - Hand-off
+     - ``registers.g_shadow_target[4].set0_target[10]$_DFF_P_``
+     - 158.9
+     - 88.2
+   * - ``apb_clk``
+     - Sign-off at SS
+     - ``registers.g_shadow_target[7].clear_color[27]$_DFF_P_``
+     - 159.0
+     - 88.1
+   * - ``apb_clk``
+     - Sign-off at TT
+     - ``registers.g_shadow_target[5].set0_target[24]$_DFF_P_``
+     - 160.1
+     - 88.1
+   * - ``apb_clk``
+     - Sign-off at FF
+     - ``registers.g_shadow_target[1].set0_target[15]$_DFF_P_``
+     - 160.4
+     - 88.6
+   * - ``apb_clk``
+     - Mean of the flops
+     -
+     - 159.2
+     - 88.4
+
+Against the sign-off's register of the same corner, the hand-off file counts
+the ``core_clk`` budgets from an arrival 3.9 ps earlier at SS and 2.5 ps
+earlier at FF, and the ``apb_clk`` budgets from one 0.1 ps earlier at SS and
+0.4 ps earlier at FF. When you time the block with the hand-off file, the
+``core_clk`` inputs therefore show 3.9 ps more setup slack and 2.5 ps less
+hold slack than at sign-off, and the ``core_clk`` outputs 3.9 ps less setup
+slack and 2.5 ps more hold slack. Use the hand-off file to time the block with the netlist and the SPEF
+at your top, in either mode. Where you need the port slacks exactly as signed
+off, read the sign-off's constraints of that mode and corner instead
+(``timing/<mode>/<corner>/effective.sdc`` in the sign-off run, times in ns).
+Count your own logic's budgets from the sign-off's mean arrivals under Clock
+arrival below, not from either register. ``make reference-pins`` compares the
+files, measures the registers again on the layout that ``REPORT_LAYOUT`` names
+and the sign-off run that ``REFERENCE_SIGNOFF`` names, and writes
+``build/reports/reference_pins.rpt``. Pass ``LAYOUT_COMMIT`` and
+``LAYOUT_RUN`` so that the record names the layout.
 
 Figures of the signed-off block
 -------------------------------

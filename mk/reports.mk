@@ -146,3 +146,57 @@ power-breakdown:
 	[ $$status -eq 0 ] || { echo "power-breakdown: FAIL, exit $$status"; exit 1; }
 	@echo "power-breakdown: PASS, tables in $(POWER_TABLES)"
 
+# Reference pins of the hand-off and sign-off constraints
+REFERENCE_HANDOFF ?= $(or $(HANDOFF_DIR),$(REPORTS_ROOT)/build/handoff)
+REFERENCE_SIGNOFF ?= $(REPORTS_ROOT)/build/signoff/rop_blender
+REFERENCE_LIST    := $(REPORT_DIR)/reference_pins.list
+REFERENCE_SESSIONS := SS-func SS-shift FF-func FF-shift
+REFERENCE_LOGS     = $(foreach session,$(REFERENCE_SESSIONS),$(REPORT_DIR)/reference_pins_$(subst -,_,$(session)).log)
+REFERENCE_REGENERATE = $(strip make reference-pins REPORT_LAYOUT=$(REPORT_LAYOUT) REFERENCE_HANDOFF=$(REFERENCE_HANDOFF) \
+  REFERENCE_SIGNOFF=$(REFERENCE_SIGNOFF) $(if $(LAYOUT_COMMIT),LAYOUT_COMMIT=$(LAYOUT_COMMIT)) \
+  $(if $(LAYOUT_RUN),LAYOUT_RUN=$(LAYOUT_RUN)))
+
+.PHONY: reference-pins reference-pins-list $(addprefix reference-pins-,$(REFERENCE_SESSIONS))
+
+# Compare the files and list the pins to measure
+reference-pins-list: report-inputs
+	@echo "reference-pins: hand-off $(REFERENCE_HANDOFF), sign-off run $(REFERENCE_SIGNOFF)"
+	@$(PYTHON) $(REPORT_SCRIPTS)/reference_pins.py --handoff $(REFERENCE_HANDOFF) --signoff $(REFERENCE_SIGNOFF) \
+	  --pins $(REFERENCE_LIST) > $(REPORT_DIR)/reference_pins_list.log; \
+	status=$$?; grep -E "DIFFER|differences|pins to measure|FAIL" $(REPORT_DIR)/reference_pins_list.log; \
+	[ $$status -eq 0 ] || { echo "reference-pins: FAIL, exit $$status"; exit 1; }
+
+# One timer session per corner and mode, each measuring every listed pin of its mode
+define reference_session
+reference-pins-$(1)-$(2): reference-pins-list $(if $(filter shift,$(2)),report-liberty)
+	@echo "reference-pins: mode $(2) at $(1), log in $(REPORT_DIR)/reference_pins_$(1)_$(2).log"
+	@rm -f $(REPORT_DIR)/reference_pins_$(1)_$(2).log
+	@status=0; \
+	PLATFORM_DIR=$(REPORT_PLATFORM) LAYOUT_DEF=$(REPORT_DEF) LAYOUT_SPEF=$(REPORT_SPEF) \
+	  MODE_SDC_FILE=$(REPORT_MODES)/rop_blender_$(2).sdc LIBERTY_FILES="$(call session_libs,$(1),$(2))" \
+	  REPORT_CORNER=$(1) REPORT_MODE=$(2) REFERENCE_PINS=$(REFERENCE_LIST) \
+	  $(OPENROAD) -no_init -threads $(REPORT_THREADS) -log $(REPORT_DIR)/reference_pins_$(1)_$(2).log \
+	  -exit $(REPORT_SCRIPTS)/reference_pins.tcl > $(REPORT_DIR)/reference_pins_$(1)_$(2).out 2>&1 || status=$$$$?; \
+	grep -h "^reference_pins: " $(REPORT_DIR)/reference_pins_$(1)_$(2).log; \
+	if [ $$$$status -ne 0 ] || ! grep -q "^reference_pins: PASS" $(REPORT_DIR)/reference_pins_$(1)_$(2).log; then \
+	  tail -n 5 $(REPORT_DIR)/reference_pins_$(1)_$(2).out; \
+	  echo "reference-pins: FAIL, mode $(2) at $(1), exit $$$$status"; exit 1; \
+	fi
+endef
+$(foreach session,$(REFERENCE_SESSIONS),$(eval $(call reference_session,$(word 1,$(subst -, ,$(session))),$(word 2,$(subst -, ,$(session))))))
+
+# Reference pin record
+# The sessions run one at a time, because each takes the report threads.
+reference-pins: reference-pins-SS-func .WAIT reference-pins-SS-shift .WAIT reference-pins-FF-func .WAIT \
+  reference-pins-FF-shift
+	@$(PYTHON) $(REPORT_SCRIPTS)/reference_pins.py --handoff $(REFERENCE_HANDOFF) --signoff $(REFERENCE_SIGNOFF) \
+	  --arrivals $(REFERENCE_LOGS) --commit "$(LAYOUT_COMMIT)" --run "$(LAYOUT_RUN)" \
+	  > $(REPORT_DIR)/reference_pins.log; \
+	status=$$?; [ $$status -eq 0 ] || { cat $(REPORT_DIR)/reference_pins.log; echo "reference-pins: FAIL, exit $$status"; exit 1; }
+	@{ echo "Reference pins of the port budgets, layout $(REPORT_DEF)"; \
+	  echo "layout commit $(or $(LAYOUT_COMMIT),not given), run $(or $(LAYOUT_RUN),not given)"; \
+	  echo "written by $(REFERENCE_REGENERATE)"; \
+	  echo "arrivals on $(REPORT_SPEF) with the derates of each mode; the sign-off command's own figures rule"; \
+	  echo ""; cat $(REPORT_DIR)/reference_pins.log; } > $(REPORT_DIR)/reference_pins.rpt
+	@sed -n '/^== /,$$p' $(REPORT_DIR)/reference_pins.rpt
+	@echo "reference-pins: PASS, record in $(REPORT_DIR)/reference_pins.rpt"
