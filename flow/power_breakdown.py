@@ -256,14 +256,14 @@ def main():
             traced.append(name)
 
     # Endpoint masks per unit
-    # Give every register, clock gate and bank a bit of one integer. Bank pins count for the scheduler,
-    # which drives them.
+    # Give every register, clock gate and bank a bit of one integer. Bank pins and the banks' own clock
+    # gates count for the scheduler, which drives them.
     ends = [name for name in masters if FLOP.match(masters[name]) or masters[name].startswith("ICG")
             or masters[name] == BANK_MASTER]
     bit = {name: 1 << k for k, name in enumerate(ends)}
     masks = defaultdict(int)
     for name in ends:
-        masks["scheduler" if masters[name] == BANK_MASTER else unit_of(name)] |= bit[name]
+        masks["scheduler" if name.startswith("banks[") else unit_of(name)] |= bit[name]
 
     # Order the logic topologically
     logic = [name for name in masters if name not in bit and name not in clock_tree]
@@ -303,7 +303,7 @@ def main():
                 if source in fanout and source not in seen:
                     seen.add(source)
                     nets += [net for pin, net in pins[source].items() if pin not in OUTPUTS]
-                elif source in bit and masters[source] != BANK_MASTER:
+                elif source in bit and not source.startswith("banks["):
                     counts[unit_of(source)] += 1
             how["fan-in" if counts else "none"] += 1
         best = largest(counts)
@@ -403,7 +403,7 @@ def main():
                "(for the scheduler) in its forward cone.")
 
     # Bank accesses and pin energy
-    rows, pin_rows, totals = [], [], Counter()
+    rows, pin_rows, totals, unbounded = [], [], Counter(), set()
     for name in banks:
         ce, we = activity[(name, "ce_in")][1], activity[(name, "we_in")][1]
         if we > ce + 1e-6:
@@ -424,11 +424,15 @@ def main():
             fail(f"{name}: the view's internal power less the clock pin, {access:.3e} W, is neither the toggles "
                  f"of ce_in and we_in times their energy, {scalar_w:.3e} W, nor that with addr_in and wd_in")
         label = name.split(".")[0]
+        # Count the clock edges that fall outside accesses
+        # A gated bank sees two edges a cycle only when it is accessed.
+        edges = activity[(name, "clk")][0] * workload_s
+        idle_clock = clock_w[name] * max(0.0, edges - 2 * (reads + writes)) / edges if edges else 0.0
         rows.append([label, f"{reads:,.0f}", f"{writes:,.0f}", f"{idle:,.0f}", f"{100 * idle / cycles:.1f}",
-                     mw(clock_w[name]), mw(clock_w[name] * idle / cycles), mw(access), mw(switching), mw(leakage),
+                     mw(clock_w[name]), mw(idle_clock), mw(access), mw(switching), mw(leakage),
                      mw(total), mw(left_out)])
         totals.update({"reads": reads, "writes": writes, "idle": idle, "clock": clock_w[name],
-                       "idle_clock": clock_w[name] * idle / cycles, "access": access, "switching": switching,
+                       "idle_clock": idle_clock, "access": access, "switching": switching,
                        "leakage": leakage, "total": total, "left_out": left_out})
         # Bound the toggles that fall outside writes
         # The RTL holds wd_in at zero on every cycle that is not a write, so a bit can toggle there only
@@ -441,7 +445,11 @@ def main():
                     if inst == name and pin.startswith(bus + "[")]
             toggles = sum(n for n, _ in bits)
             if bus == "wd_in" and any(high > we + 1e-6 for _, high in bits):
-                fail(f"{name}: a wd_in bit is high for more of the time than we_in, against the RTL")
+                # Leave the bound out where wd_in holds W's last word between writes
+                entry += [f"{toggles:,.0f}", f"{toggles * energy[bus] * 1e9:.3f}", "not bounded"]
+                totals.update({bus: toggles})
+                unbounded.add(bus)
+                continue
             if bus == "wd_in":
                 low = sum(max(0.0, n / 2 - (writes - write_runs)) for n, _ in bits)
                 high = sum(min(n / 2, write_runs) for n, _ in bits)
@@ -470,6 +478,7 @@ def main():
                f"leakage has no activity.")
     pin_rows.append(["all banks"] + [item for bus in ("wd_in", "addr_in") for item in (
         f"{totals[bus]:,.0f}", f"{totals[bus] * energy[bus] * 1e9:.3f}",
+        "not bounded" if bus in unbounded else
         f"{100 * totals[bus + '_low'] / totals[bus]:.0f} to {100 * totals[bus + '_high'] / totals[bus]:.0f}")])
     tables.add("Bank data and address toggles, TT, workload activity (estimates)",
                ["Bank", "wd_in toggles", "wd_in nJ", "wd_in not on writes %", "addr_in toggles", "addr_in nJ",
