@@ -49,12 +49,15 @@ if {![llength $leaves]} {
 puts "post_cts: [llength $leaves] leaf buffers on the ungated $clock_port tree"
 
 # Hang each bank clock gate on the register tree
-# Each gate is driven from the net that feeds the leaf buffer nearest its bank's clock pin, so it stands
-# at the depth of that leaf and its bank is clocked about one gate delay after the flops around it.
-# The gate moves just outside the halo on the pin side, and detailed placement makes its place legal.
+# Each gate is driven from the net one level above the leaf buffer nearest its bank's clock pin. The
+# gate then stands in place of that leaf's parent, and its bank is clocked about when the flops around
+# it are. Hung at the leaf's own depth, the banks came 50 ps after the W registers that feed them at
+# FF, and the macro's 50 ps of hold took 1,481 buffers. The gate moves just outside the halo on the pin
+# side, and detailed placement makes its place legal.
 # The wrapper's ICGx1 in RVT took over 200 ps at SS into the macro's 25 fF clock pin, so each bank gate
 # is sized up to the LVT gate of the strength of a leaf buffer.
 set bank_gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
+set bank_gate_levels 2
 foreach pair $::bank_clock_gates {
   lassign $pair bank_name gate_name
   set bank [$block findInst $bank_name]
@@ -74,12 +77,23 @@ foreach pair $::bank_clock_gates {
       set best $distance
     }
   }
+  set feed [[$nearest findITerm A] getNet]
+  for {set level 0} {$level < $bank_gate_levels} {incr level} {
+    foreach iterm [$feed getITerms] {
+      set parent [$iterm getInst]
+      if {[$iterm isOutputSignal] && [string match {BUF*} [[$parent getMaster] getName]]} {
+        set feed [[$parent findITerm A] getNet]
+        break
+      }
+    }
+  }
   $gate swapMaster $bank_gate_master
-  [$gate findITerm CLK] connect [[$nearest findITerm A] getNet]
+  [$gate findITerm CLK] connect $feed
   [[$gate findITerm GCLK] getNet] setSigType CLOCK
   $gate setLocation [expr {$pin_x + $side * round(3.0 * $dbu)}] $pin_y
   $gate setPlacementStatus PLACED
-  puts [format "post_cts: %s hangs on the parent of %s, %.1f um away" $gate_name [$nearest getName] [expr {double($best) / $dbu}]]
+  puts [format "post_cts: %s hangs on %s, above %s, %.1f um away" $gate_name [$feed getName] [$nearest getName] \
+    [expr {double($best) / $dbu}]]
 }
 global_connect
 detailed_placement
