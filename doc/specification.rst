@@ -574,9 +574,10 @@ BUFx12f buffers alone, and its wires go on M4 and above, where the
 resistance per micron is a fraction of M2's. The tree builder would put the
 banks on a separate macro tree that arrives long before the flops. So the
 clock pins of the bank clock gates are taken off the net before the tree is
-built and then hung on copies of the nearest leaf buffer. Each bank is then
-clocked one gate delay after the flops around it, which the hold repair of
-the bank inputs absorbs.
+built and then hung on the tree two levels above the leaf buffer nearest
+their bank, sized to ``ICGx5`` in LVT for the macro's 25 fF clock pin. The
+banks are then clocked near the W registers that feed them, so the macro's
+50 ps of hold time takes few buffers at the bank inputs.
 
 After the tree the constraints are read again with the clocks propagated,
 and timing is repaired once: setup at SS and hold at FF, with 10 ps of hold

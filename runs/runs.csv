@@ -18,3 +18,12 @@ run-j,2026-12-20,a242d26+,partial sign-off,31.8,0,6.4,0,,,ECO stage in each mode
 run-k,2026-12-20,a242d26+,partial sign-off,31.8,0,8.7,0,,,ECO stage with one mode and one corner per step and the 10 ps margin; 133 hold buffers (routed-eco)
 run-l,2026-12-20,d63205a,sign-off,31.8,0,8.7,0,0,7553,whole sign-off with --record of the run-k layout built from committed files; SIGNOFF PASS with 28 checks; 747 hold buffers in all (hold-buffers)
 run-m,2026-12-20,5b71835,sign-off,31.8,0,8.7,0,0,7553,make signoff from a clean checkout of the release candidate: byte-identical synthesized and final netlists and DEF to run-l; SIGNOFF PASS with 29 checks (record compared); own checks and hand-off views pass; GDS differs from run-l in header dates only (release)
+gate-icgx1,2026-12-20,f1330c2+,global route,2.4,,10.0,1,,,bank clock gates of the wrapper (RVT ICGx1) hung at leaf depth; banks clocked at 437 ps at SS; tree repair adds 5101 hold buffers; one M2 edge over at the read crossbar (power-recovery)
+gate-icgx5,2026-12-20,f1330c2+,global route,17.8,,10.1,3,,,bank gates sized to ICGx5 in LVT; 839 hold buffers; three M3 and M7 edges over at the read crossbar (power-recovery)
+gate-layers-unapplied,2026-12-20,f1330c2+,global route,,,,3,,,M3 adjustment 0.2 left the route unchanged: the adjustments are set at the floorplan and its stamp did not hash them (power-recovery)
+run-n,2026-12-20,2608c30+,partial sign-off,27.2,0,6.9,0,,,bank gates; M3 0.2 and M7 0.15 from the floorplan; ECO moves 12110 cells to RVT; power 54.67 mW; slack electrical clocks power ir pass (power-recovery)
+run-o,2026-12-20,20672ce,partial sign-off,30.3,0,8.0,0,,,W words and write history gated by their valid bits; power 49.49 mW; 2397 hold buffers (power-recovery)
+run-p,2026-12-20,20672ce,sign-off,30.3,0,8.0,0,0,7662,whole sign-off with --record of the run-o layout; SIGNOFF PASS with 28 checks (power-recovery)
+hang-one-level,2026-12-20,20672ce+,ECO,28.2,,10.1,0,,,bank gates hung one level above the nearest leaf; bank hold buffers 1481 to 1000 (power-recovery)
+hang-two-levels,2026-12-20,c37487a,partial sign-off,30.3,0,9.7,0,,,bank gates hung two levels above the nearest leaf; 552 bank and 1463 hold buffers in all; power 49.46 mW (power-recovery)
+run-q,2026-12-20,c37487a,sign-off,30.3,0,9.7,0,0,7604,whole sign-off with --record of the final release-1.1 layout; SIGNOFF PASS with 28 checks; power 49.46 mW; own checks and hand-off views pass (power-recovery)

@@ -267,3 +267,61 @@ Not checked here:
   10%, and are estimates.
 - The classes come from instance names, so a renamed module falls into
   ``other``.
+
+Release 1.1
+-----------
+
+Release 1.1 puts a clock gate in front of each bank, whose enable is the
+bank's request, so the stall now reaches eight more endpoints. The same
+``make stall-report`` on the final layout of commit ``c37487a`` (run
+``run-q``, ``SIGNOFF PASS``) gives the figures below. The stall register still
+drives a tree of three inverters and buffers, 3 levels deep, with 16 loads.
+Its setup paths reach 155 endpoints, 16 of them at the banks (eight gate
+enables and eight ``ce_in`` pins), and the stall reaches no ``we_in`` or
+``addr_in`` pin. The worst setup slack from the stall is +156.6 ps at
+``operation_expander.x1_last``, and its worst hold slack +20.1 ps.
+
+.. list-table:: Setup slack from the stall at SS, functional mode, layout of c37487a (run-q)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Target
+     - Gate enable, ps
+     - ``ce_in``, ps
+     - Cells
+   * - Skid buffer
+     - +282.7
+     -
+     - 6
+   * - X1 beat and group enables
+     - +293.1, +374.7
+     -
+     - 5, 5
+   * - X2 enable
+     - +437.4
+     -
+     - 2
+   * - Banks 0 and 1
+     - +415.1, +406.1
+     - +480.3, +464.3
+     - 4 to 5
+   * - Banks 2 and 3
+     - +316.3, +321.8
+     - +385.1, +319.6
+     - 4 to 6
+   * - Banks 4 and 5
+     - +221.8, +200.0
+     - +301.5, +282.3
+     - 6
+   * - Banks 6 and 7
+     - +222.7, +214.1
+     - +305.5, +297.1
+     - 5
+
+The gate enables have less slack than the ``ce_in`` pins behind them,
+because the gate's latch closes at the rising edge, when the macro samples
+its request (design review row 21). The six exceptions of each mode still
+cover 800 endpoints in func and 796 in shift, and none lies on a stall or
+broadcast path. The broadcast registers reach 1,564 endpoints, and their
+worst setup slack at SS is +151.7 ps, from ``read_crossbar.group_constant``
+to ``lanes[1].blend.r_source_factor``.
