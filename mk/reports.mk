@@ -200,3 +200,13 @@ reference-pins: reference-pins-SS-func .WAIT reference-pins-SS-shift .WAIT refer
 	  echo ""; cat $(REPORT_DIR)/reference_pins.log; } > $(REPORT_DIR)/reference_pins.rpt
 	@sed -n '/^== /,$$p' $(REPORT_DIR)/reference_pins.rpt
 	@echo "reference-pins: PASS, record in $(REPORT_DIR)/reference_pins.rpt"
+
+# Windows that sign-off's DRC draws have checked
+# Each draw is a run of the drc check alone with its own seed and folder, for example
+# signoff run signoff/rop_blender.toml --only drc --seed 3 --out build/signoff/drc-s3
+DRC_RUNS ?= $(REPORTS_ROOT)/build/signoff/rop_blender
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+.PHONY: drc-windows
+drc-windows:
+	$(KLAYOUT_PYTHON) $(REPORTS_ROOT)/flow/drc_windows.py $(DRC_RUNS)
