@@ -237,13 +237,13 @@ Every port delay of a clock names the same reference register, but the
 hand-off constraints and the sign-off's own constraints name different ones.
 The hand-off file of each mode is written in one session at SS on the DEF
 without parasitics, while the sign-off picks the register nearest the mean in
-a session of each corner on its own extraction, so it uses another register at
-SS, TT and FF. Both modes use the same registers, with the same arrivals. The
-table gives the arrival of each register in OpenROAD sessions on the router's
-SPEF, one corner and mode each, on the release 1.0 layout of commit
-``5b71835`` (run ``run-m``).
+a session of each corner on its own extraction, so at SS, TT and FF it names a
+register other than the hand-off's. Both modes use the same registers, with
+the same arrivals. The table gives the arrival of each register in OpenROAD
+sessions on the router's SPEF, one corner and mode each, on the release 1.1
+layout of commit ``c37487a`` (run ``run-q``).
 
-.. list-table:: Reference registers and their clock arrival in ps, layout of 5b71835 (release 1.0, run-m)
+.. list-table:: Reference registers and their clock arrival in ps, layout of c37487a (release 1.1, run-q)
    :header-rows: 1
    :widths: 12 18 46 12 12
 
@@ -254,64 +254,67 @@ SPEF, one corner and mode each, on the release 1.0 layout of commit
      - FF
    * - ``core_clk``
      - Hand-off
-     - ``fragment_port.head_data[167]$_SDFF_PP0_``
-     - 230.2
-     - 133.5
-   * - ``core_clk``
-     - Sign-off at SS
-     - ``lanes[0].blend.b2_bypass[0]$_DFF_P_``
-     - 234.1
+     - ``write_crossbar.words[0].w_address[0]$_SDFF_PP0_``
+     - 241.2
      - 135.2
    * - ``core_clk``
+     - Sign-off at SS
+     - ``fragment_port.spare_data[280]$_SDFF_PP0_``
+     - 235.5
+     - 135.8
+   * - ``core_clk``
      - Sign-off at TT
-     - ``tile_streams.backlog_entries[0].stored[41]$_SDFF_PP0_``
-     - 238.4
-     - 134.9
+     - ``lanes[2].blend.r_destination[18]$_DFF_P_``
+     - 235.7
+     - 133.3
    * - ``core_clk``
      - Sign-off at FF
-     - ``write_crossbar.history_data[1880]$_SDFF_PP0_``
-     - 230.2
-     - 136.0
+     - ``fragment_port.spare_data[178]$_SDFF_PP0_``
+     - 234.6
+     - 132.4
    * - ``core_clk``
      - Mean of the flops
      -
-     - 233.9
-     - 136.6
+     - 236.7
+     - 132.7
    * - ``apb_clk``
      - Hand-off
-     - ``registers.g_shadow_target[4].set0_target[10]$_DFF_P_``
-     - 158.9
-     - 88.2
+     - ``registers.g_shadow_target[3].set0_target[11]$_DFF_P_``
+     - 154.3
+     - 83.4
    * - ``apb_clk``
      - Sign-off at SS
-     - ``registers.g_shadow_target[7].clear_color[27]$_DFF_P_``
-     - 159.0
-     - 88.1
+     - ``registers.g_shadow_target[3].set0_target[22]$_DFF_P_``
+     - 153.1
+     - 82.1
    * - ``apb_clk``
      - Sign-off at TT
-     - ``registers.g_shadow_target[5].set0_target[24]$_DFF_P_``
-     - 160.1
-     - 88.1
+     - ``registers.g_shadow_target[3].set0_target[22]$_DFF_P_``
+     - 153.1
+     - 82.1
    * - ``apb_clk``
      - Sign-off at FF
-     - ``registers.g_shadow_target[1].set0_target[15]$_DFF_P_``
-     - 160.4
-     - 88.6
+     - ``registers.apb_prdata[13]$_DFF_P_``
+     - 144.0
+     - 82.3
    * - ``apb_clk``
      - Mean of the flops
      -
-     - 159.2
-     - 88.4
+     - 153.0
+     - 82.5
 
 Against the sign-off's register of the same corner, the hand-off file counts
-the ``core_clk`` budgets from an arrival 3.9 ps earlier at SS and 2.5 ps
-earlier at FF, and the ``apb_clk`` budgets from one 0.1 ps earlier at SS and
-0.4 ps earlier at FF. When you time the block with the hand-off file, the
-``core_clk`` inputs therefore show 3.9 ps more setup slack and 2.5 ps less
-hold slack than at sign-off, and the ``core_clk`` outputs 3.9 ps less setup
-slack and 2.5 ps more hold slack. Use the hand-off file to time the block with the netlist and the SPEF
-at your top, in either mode. Where you need the port slacks exactly as signed
-off, read the sign-off's constraints of that mode and corner instead
+the ``core_clk`` budgets from an arrival 5.8 ps later at SS and 2.8 ps later
+at FF, and the ``apb_clk`` budgets from one 1.2 ps later at SS and 1.1 ps
+later at FF. When you time the block with the hand-off file, the ``core_clk``
+inputs therefore show 5.8 ps less setup slack and 2.8 ps more hold slack than
+at sign-off, and the ``core_clk`` outputs 5.8 ps more setup slack and 2.8 ps
+less hold slack. Release 1.0 (run-m) showed the same kind of difference in the
+other direction, with the ``core_clk`` budgets counted from an arrival 3.9 ps
+earlier at SS and 2.5 ps earlier at FF. Use the hand-off file to time the
+block with the netlist and the SPEF at your top, in either mode. Where you
+need the port slacks exactly as signed off, read the sign-off's constraints
+of that mode and corner instead
 (``timing/<mode>/<corner>/effective.sdc`` in the sign-off run, times in ns).
 Count your own logic's budgets from the sign-off's mean arrivals under Clock
 arrival below, not from either register. ``make reference-pins`` compares the
@@ -323,12 +326,13 @@ and the sign-off run that ``REFERENCE_SIGNOFF`` names, and writes
 Figures of the signed-off block
 -------------------------------
 
-The figures in this section belong to the routed layout of commit
-``d63205a`` (run ``run-l``), which ended ``SIGNOFF PASS``, and the power,
-drop, throughput and clock means are those of the sign-off report of run-l.
+The figures in this section belong to the routed layout of release 1.1,
+commit ``c37487a`` (run ``run-q``), which ended ``SIGNOFF PASS``, and the
+power, drop, throughput and clock means are those of the sign-off report of
+run-q.
 ``make integration-figures`` rebuilds every table from the layout in
 ``build/flow/final`` and the sign-off report that ``SIGNOFF_REPORT`` names
-(here ``build/signoff/run-l/report.json``), writes
+(here ``build/signoff/run-q/report.json``), writes
 ``build/reports/integration_figures.rpt`` and fails if the report was made
 from another DEF. Where a figure here and the sign-off report differ, the
 sign-off report rules.
@@ -336,21 +340,23 @@ sign-off report rules.
 Clock arrival
 ~~~~~~~~~~~~~
 
-Balance ``core_clk`` to the sign-off's mean arrival of 234.0 ps at SS,
-171.3 ps at TT and 136.9 ps at FF, and ``apb_clk`` to 158.6 ps at SS,
-112.9 ps at TT and 88.2 ps at FF (run-l, functional mode). These are the
+Balance ``core_clk`` to the sign-off's mean arrival of 236.1 ps at SS,
+169.2 ps at TT and 132.8 ps at FF, and ``apb_clk`` to 152.1 ps at SS,
+106.9 ps at TT and 82.2 ps at FF (run-q, functional mode). These are the
 means that the port budgets count from.
 
 The table below gives the spread around those means. It comes from
 OpenROAD sessions on the router's SPEF, one corner each, under the
 functional constraints with their 5% OCV derates. A sink arrives at the
-midpoint of its early and late arrival. Clock gates are not sinks, and the
-banks are listed apart, because their clock pins hang on buffers of their
-own. The sign-off extracts its own parasitics, so the means differ
-slightly: for the ``core_clk`` flops at SS these sessions give 233.9 ps
-against the sign-off's 234.0 ps.
+midpoint of its early and late arrival. Clock gates are not sinks. The banks
+are listed apart, because each bank is clocked through its own clock gate in
+``tile_bank``, which hangs on the tree two levels above the leaf buffer
+nearest the bank. The banks therefore arrive on average 10.4 ps before the
+flops at SS and 0.4 ps after them at FF. The sign-off extracts its own
+parasitics, so the means differ slightly. For the ``core_clk`` flops at SS
+these sessions give 236.7 ps against the sign-off's 236.1 ps.
 
-.. list-table:: Clock arrival in ps, layout of d63205a (run-l)
+.. list-table:: Clock arrival in ps, layout of c37487a (run-q)
    :header-rows: 1
 
    * - Sinks
@@ -362,80 +368,80 @@ against the sign-off's 234.0 ps.
    * - ``core_clk`` flops
      - SS
      - 9,324
-     - 233.9
-     - 221.9
-     - 243.5
+     - 236.7
+     - 222.5
+     - 262.8
    * - ``core_clk`` banks
      - SS
      - 8
-     - 244.9
-     - 239.8
-     - 249.2
+     - 226.3
+     - 216.4
+     - 230.8
    * - ``apb_clk`` flops
      - SS
      - 813
-     - 159.2
-     - 156.4
-     - 162.7
+     - 153.0
+     - 142.7
+     - 159.8
    * - ``core_clk`` flops
      - FF
      - 9,324
-     - 136.6
-     - 126.9
-     - 143.5
+     - 132.7
+     - 123.6
+     - 152.7
    * - ``core_clk`` banks
      - FF
      - 8
-     - 145.7
-     - 141.8
-     - 148.6
+     - 133.1
+     - 123.2
+     - 137.2
    * - ``apb_clk`` flops
      - FF
      - 813
-     - 88.4
-     - 85.6
-     - 95.1
+     - 82.5
+     - 76.3
+     - 87.0
 
-.. list-table:: Clock arrival at each bank in ps, layout of d63205a (run-l)
+.. list-table:: Clock arrival at each bank in ps, layout of c37487a (run-q)
    :header-rows: 1
 
    * - Bank clock pin
      - SS
      - FF
    * - ``banks[0].memory.macro/clk``
-     - 247.7
-     - 148.0
+     - 230.3
+     - 137.2
    * - ``banks[1].memory.macro/clk``
-     - 246.8
-     - 147.2
+     - 230.1
+     - 137.0
    * - ``banks[2].memory.macro/clk``
-     - 240.5
-     - 142.9
+     - 216.4
+     - 123.2
    * - ``banks[3].memory.macro/clk``
-     - 246.3
-     - 146.8
+     - 216.4
+     - 123.3
    * - ``banks[4].memory.macro/clk``
-     - 249.2
-     - 148.6
+     - 228.0
+     - 134.8
    * - ``banks[5].memory.macro/clk``
-     - 248.6
-     - 148.1
+     - 228.0
+     - 134.7
    * - ``banks[6].memory.macro/clk``
-     - 240.2
-     - 142.2
+     - 230.8
+     - 137.2
    * - ``banks[7].memory.macro/clk``
-     - 239.8
-     - 141.8
+     - 230.6
+     - 137.2
 
 Power and supply
 ~~~~~~~~~~~~~~~~
 
-The block takes 69.37 mW at TT (0.70 V) on the sustained workload, as the
+The block takes 49.46 mW at TT (0.70 V) on the sustained workload, as the
 sign-off's power check measures it on the final netlist with its parasitics
-at the signed-off period (run-l). Your grid must therefore carry 99.1 mA
+at the signed-off period (run-q). Your grid must therefore carry 70.7 mA
 into ``VDD`` and out of ``VSS`` for each placed block, and four times that
-for the four blocks of the die. The banks take 48.74 mW of the total. Of
-that, 24.74 mW comes from the SRAM's Liberty view, which is typical only, and
+for the four blocks of the die. The banks take 34.91 mW of the total. Of
+that, 10.91 mW comes from the SRAM's Liberty view, which is typical only, and
 the rest is the 3.0 mW per bank that the requirements add for a bank at full
 activity. Both parts are estimates. Power at SS and FF was not measured.
 
@@ -445,7 +451,7 @@ the 21 M9 pin shapes of each rail, which lie on its seven straps, so whatever
 your grid drops above those straps comes on top of it and must stay within
 what is left.
 
-.. list-table:: Static drop per rail at TT, layout of d63205a (run-l)
+.. list-table:: Static drop per rail at TT, layout of c37487a (run-q)
    :header-rows: 1
 
    * - Rail
@@ -454,14 +460,14 @@ what is left.
      - Left for your grid
      - Worst point in the block
    * - ``VDD``
-     - 99.1 mA
-     - 9.43 mV (1.35%)
-     - 11.57 mV (1.65%)
-     - ``bank_clock_buffer_1``
+     - 70.7 mA
+     - 6.36 mV (0.91%)
+     - 14.64 mV (2.09%)
+     - ``banks[2].memory.macro``
    * - ``VSS``
-     - 99.1 mA
-     - 9.80 mV (1.40%)
-     - 11.20 mV (1.60%)
+     - 70.7 mA
+     - 6.94 mV (0.99%)
+     - 14.06 mV (2.01%)
      - ``banks[2].memory.macro``
 
 Throughput
@@ -470,7 +476,7 @@ Throughput
 On the sustained workload (the bench's ``workload`` test on the RTL at
 0.941 ns) the block completes 3.642 pixel-targets per cycle, 3.870 per ns,
 with 91.06% of the lanes busy. These figures are from the sign-off bench of
-run-l.
+run-q.
 
 Pin positions
 ~~~~~~~~~~~~~
@@ -482,7 +488,7 @@ east edges and from the west for the others. The pins of a bus are in bit
 order. The hand-off LEF (``build/handoff/rop_blender.lef``) holds every pin
 shape.
 
-.. list-table:: Pin groups, layout of d63205a (run-l)
+.. list-table:: Pin groups, layout of c37487a (run-q)
    :header-rows: 1
 
    * - Edge
