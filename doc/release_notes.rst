@@ -1,6 +1,133 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with its power cut from 69.37 mW to 49.46 mW at TT
+on the sustained workload, on the same outline, pins and views. It is tagged
+``v1.1``. The changes follow the run record Power of release 1.0 and are
+described in the run record Power recovery for release 1.1:
+
+- Each bank's clock passes through a clock gate in ``tile_bank`` that
+  follows the bank's request, with ``scan_en`` as its test enable. The gates
+  hang on the tree two levels above the leaf buffer nearest their bank. The
+  design review gained rows 20 to 22 for this change.
+- W's address and data and each write history entry load only for a write,
+  and an idle bank's write data holds W's last word.
+- The routed ECO stage moves every LVT cell with 200 ps of setup slack at SS,
+  and every SLVT cell with 300 ps, to RVT of the same footprint.
+- The flush backlog's head is selected explicitly, which removes the
+  synthesis warning on its read.
+- Global routing keeps back less of M3 and M7, and the build redoes the
+  floorplan when the routing layers change.
+
+The candidate, commit ``d9310fc``, was built with ``make signoff`` from a
+clean checkout (run ``run-r``), which ended ``SIGNOFF PASS`` with 29 checks,
+followed by every own check and the hand-off check. Its netlists, DEF, SPEF
+and hand-off views equal those of the whole sign-off of ``c37487a`` (run
+``run-q``) byte for byte, and its GDS differs in the header dates alone.
+``signoff run --release`` on the same checkout (run ``run-s``) ended
+``SIGNOFF PASS``. The tagged commit adds documents to the candidate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.0 (run-m)
+     - Release 1.1 (run-r)
+   * - Power at TT, workload (estimate)
+     - 69.37 mW
+     - 49.46 mW
+   * - Banks, of which 24.00 mW are the limits' (estimate)
+     - 48.74 mW
+     - 34.91 mW
+   * - Standard cells
+     - 20.63 mW
+     - 14.55 mW
+   * - Leakage at SS (banks' typical figure included)
+     - 1.427 mW
+     - 1.237 mW
+   * - Setup slack at SS
+     - +31.8 ps (func), +528.0 ps (shift)
+     - +30.3 ps (func), +534.0 ps (shift)
+   * - Hold slack at FF
+     - +8.7 ps
+     - +9.7 ps
+   * - Clock insertion at SS, latest sink
+     - 268.1 ps
+     - 286.4 ps
+   * - Static IR drop
+     - 1.40%
+     - 0.99%
+   * - Cells
+     - 42,398 synthesized, 50,569 placed, 747 hold buffers
+     - 42,007 synthesized, 50,957 placed, 1,463 hold buffers
+   * - Workload
+     - 91.06% of lanes busy
+     - 91.06% of lanes busy
+
+The leakage at SS is from ``make leakage-report`` on each layout. The other
+figures are the sign-off's and the own checks'.
+
+.. list-table:: Hand-off views of run-r (SHA-256)
+   :header-rows: 1
+   :widths: 28 72
+
+   * - View
+     - SHA-256
+   * - ``rop_blender.gds``
+     - ``4f73658e9b17a5bc310d551083ee29ca6e74d6221f2f8e63eff860620eae91f1``
+       (dates zeroed:
+       ``3ecd17944c6bad1ae5520cc54a0d56a63552be21edef26c64541d883b4fe7416``)
+   * - ``rop_blender.lef``
+     - ``ff1ef2c0d1e98de1d957f745fd27adbff379b0c2382e69a75fd41d670499cd9a``
+   * - ``rop_blender_ss.lib``
+     - ``f58b06e351d5483ec47080c700fd2d475f55d9cff9d998870bd4fb3fff6e96ad``
+   * - ``rop_blender_ff.lib``
+     - ``69ffd16298a5534a741909d83f5142efb9c3927d14f7d1894834ee499ce72714``
+   * - ``rop_blender.v``
+     - ``82fb8e296ae425b25449aae450e506bbbec2c9f4a11a5f7daa101e34b6b550cc``
+   * - ``rop_blender.spef``
+     - ``ea3057e5deab3c5ed9c72b3cde9a2e8188410b4543b3429650671ed8a9b7f17e``
+   * - ``rop_blender_func.sdc``
+     - ``c7d4297a099d82a6340dcebf9f7ecb628eea65471bd1e4f5a685a764beda2126``
+   * - ``rop_blender_shift.sdc``
+     - ``5da198decfb2653537000a28d2f3379389be8889a6e7c67fdfe3fd50aab6845b``
+   * - ``rop_blender_scan.txt``
+     - ``971386857743fccae1ac35cc053b5e98b73b14bfe15259a9cfa3054304d8417d``
+
+The LEF equals release 1.0's, because the outline and pins did not change.
+Release 1.0 stays buildable from its tag: check out ``v1.0`` in a clean
+folder and run ``make signoff`` and ``make handoff`` there.
+
+Closed in release 1.1
+~~~~~~~~~~~~~~~~~~~~~
+
+- Power at TT at most 62 mW, held by the sign-off as a goal, and leakage at
+  SS below release 1.0's, with every target of release 1.0 met again.
+- The bank clock gates and their enables, timed from the stall with no
+  exception (run record Stall and broadcast timing, Release 1.1).
+- The reference registers of the hand-off and sign-off constraints are
+  compared (Integration notes, Reference registers).
+- The synthesis warning on the flush backlog's read is gone.
+
+Open in release 1.1
+~~~~~~~~~~~~~~~~~~~
+
+- Hold at FF is +9.7 ps at sign-off, below the flow's own 10 ps margin.
+- The layout needs 1,463 hold buffers against 747, because the gated write
+  history sits in a shallow branch of the tree clocked before the banks.
+- The sign-off's DRC deck checks a fifth of the die's windows in a run. The
+  share that further draws covered is in the run record DRC windows.
+- The clock tree, the X2 gate and the placement of the crossbar slices were
+  not changed for power (run record Power recovery for release 1.1).
+- Power and IR drop rest on the banks' typical-only view and the limits' 3 mW
+  per bank, and are estimates. The view's ``addr_in`` and ``wd_in`` energy is
+  not charged by the sign-off's timer.
+- The open points of release 1.0 below that are not named above still hold.
+
 Release 1.0
 -----------
 
@@ -41,8 +168,8 @@ constraints, flow and sign-off configuration are those of ``5b71835``.
    * - DRC, LVS
      - 0 violations, 7 of 7
 
-Hand-off views
---------------
+Hand-off views of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make handoff`` writes the views into ``build/handoff``. The SHA-256 of each
 view of run-m is below. A rebuild from the tagged commit gives every view
@@ -83,8 +210,8 @@ assumes (Integration notes, Hand-off views), and give the clock arrivals,
 rail currents, drop budget and pin groups of this layout (Integration notes,
 Figures of the signed-off block).
 
-Closed
-------
+Closed in release 1.0
+~~~~~~~~~~~~~~~~~~~~~
 
 - Every target of the limits, at both corners and in both modes, in the whole
   sign-off of run-m.
@@ -100,8 +227,8 @@ Closed
 - The stall and broadcast paths meet setup with no timing exception in either
   mode (run record Stall and broadcast timing).
 
-Open
-----
+Open in release 1.0
+~~~~~~~~~~~~~~~~~~~
 
 - Hold at FF is +8.7 ps at sign-off, below the flow's own 10 ps margin, which
   the ECO stage meets on its own extraction.

@@ -27,3 +27,5 @@ run-p,2026-12-20,20672ce,sign-off,30.3,0,8.0,0,0,7662,whole sign-off with --reco
 hang-one-level,2026-12-20,20672ce+,ECO,28.2,,10.1,0,,,bank gates hung one level above the nearest leaf; bank hold buffers 1481 to 1000 (power-recovery)
 hang-two-levels,2026-12-20,c37487a,partial sign-off,30.3,0,9.7,0,,,bank gates hung two levels above the nearest leaf; 552 bank and 1463 hold buffers in all; power 49.46 mW (power-recovery)
 run-q,2026-12-20,c37487a,sign-off,30.3,0,9.7,0,0,7604,whole sign-off with --record of the final release-1.1 layout; SIGNOFF PASS with 28 checks; power 49.46 mW; own checks and hand-off views pass (power-recovery)
+run-r,2026-12-20,d9310fc,sign-off,30.3,0,9.7,0,0,7604,make signoff from a clean checkout of the release-1.1 candidate: byte-identical netlists DEF SPEF and views to run-q; SIGNOFF PASS with 29 checks (record compared); own checks and hand-off views pass (release-1.1)
+run-s,2026-12-20,d9310fc,sign-off,30.3,0,9.7,0,0,7604,signoff run --release on the candidate's checkout; SIGNOFF PASS with 29 checks (release-1.1)
