@@ -143,7 +143,9 @@ Results
 -------
 
 The checks were run with ``make own-checks`` on the final layout of the
-whole sign-off ``run-l`` (commit ``d63205a``) and its synthesized netlist.
+whole sign-off ``run-q`` (commit ``c37487a``, release 1.1) and its
+synthesized netlist, and again with the same figures in run-r from a clean
+checkout.
 
 .. list-table::
    :header-rows: 1
@@ -157,23 +159,31 @@ whole sign-off ``run-l`` (commit ``d63205a``) and its synthesized netlist.
        1,332 and 1,332 flops, chain 7 on ``apb_clk`` with 810, 10,131 flops
        in all. No miss at ``scan_out`` and none at any flop.
      - PASS
+   * - Insertion
+     - 286.4 ps at most, the banks at 233.5 to 248.9 ps
+     - PASS
    * - Vt share
-     - 47,095 standard cells: LVT 12,796 (27.2%), RVT 33,412 (70.9%),
-       SLVT 887 (1.9%)
+     - 47,483 standard cells: LVT 4,493 (9.5%), RVT 42,324 (89.1%),
+       SLVT 666 (1.4%)
      - PASS
    * - Utilization, synthesized
-     - Cells 6,334.1 um2, scan swap of 10,131 flops 738.5 um2, banks
-       5,617.9 um2, core 23,581.8 um2: 53.8%
+     - Cells 6,302.1 um2, scan swap of 10,131 flops 738.5 um2, banks
+       5,617.9 um2, core 23,581.8 um2: 53.7%
      - PASS
    * - Utilization, routed
-     - 47,095 cells 7,552.9 um2, 3,466 taps 101.1 um2, banks 5,617.9 um2:
-       56.3%
+     - 47,483 cells 7,603.6 um2, 3,466 taps 101.1 um2, banks 5,617.9 um2:
+       56.5%
      - not judged
    * - Placed cells
-     - 50,569 in 12 classes (747 hold buffers, 528 clock tree buffers, 599
-       scan buffers, 914 taps, 2,552 row ends), 1.1% above the estimate of
-       50,000, with 66,204 fill and decap cells apart
+     - 50,957 in 12 classes (1,463 hold buffers, 611 clock tree buffers, 589
+       scan buffers, 914 taps, 2,552 row ends), 1.9% above the estimate of
+       50,000, with 65,418 fill and decap cells apart
      - PASS
+
+Release 1.0 (run-l, commit ``d63205a``) had 47,095 standard cells with 1.9%
+SLVT, 53.8% synthesized utilization and 50,569 placed cells. The share of
+RVT rose in release 1.1 because the routed ECO moves cells with setup room
+from LVT to RVT.
 
 Seen to fail
 ------------
