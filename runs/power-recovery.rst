@@ -178,6 +178,9 @@ Not changed
   tried.
 - Placing the crossbar slices by bank row (finding U2) was not tried. The
   repair buffers fell from 1.22 to 0.99 mW with the gated history.
+- An idle bank's address is not held still. Its toggles cost 0.14 mW in
+  release 1.0 (finding B3, estimate), which the sign-off's timer does not
+  charge, against a hold register or select on every address bit.
 - The banks' ``addr_in`` and ``wd_in`` energy, which the sign-off's timer
   does not charge (finding B3), stays out of every figure here. With the held
   write data it is 0.79 mW on the workload, against 1.72 mW in release 1.0.
