@@ -99,8 +99,9 @@ figures are the sign-off's and the own checks'.
      - ``971386857743fccae1ac35cc053b5e98b73b14bfe15259a9cfa3054304d8417d``
 
 The LEF equals release 1.0's, because the outline and pins did not change.
-Release 1.0 stays buildable from its tag: check out ``v1.0`` in a clean
-folder and run ``make signoff`` and ``make handoff`` there.
+Release 1.0 stays buildable from its tag: check out ``v1.0`` (commit
+``1b8669a``) in a clean folder and run ``make signoff`` and ``make handoff``
+there.
 
 Closed in release 1.1
 ~~~~~~~~~~~~~~~~~~~~~
