@@ -101,7 +101,10 @@ figures are the sign-off's and the own checks'.
 The LEF equals release 1.0's, because the outline and pins did not change.
 Release 1.0 stays buildable from its tag: check out ``v1.0`` (commit
 ``1b8669a``) in a clean folder and run ``make signoff`` and ``make handoff``
-there.
+there. During release 1.1, ``make final handoff-netlist`` on such a checkout
+rebuilt the release-1.0 final netlist byte for byte (SHA-256 ``08af0bac``,
+as in the table of release 1.0 below). The whole sign-off of that rebuild was
+not run again.
 
 Closed in release 1.1
 ~~~~~~~~~~~~~~~~~~~~~
