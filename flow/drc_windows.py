@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
-"""Windows of the die that sign-off's DRC draws have checked"""
+# Windows that the sign-off's DRC draws have checked
 
 import argparse
 import json
+from collections import Counter
 import math
 import re
-import statistics
 import sys
 from pathlib import Path
 
@@ -29,22 +29,25 @@ def window_index(path, total):
     if columns * rows != total:
         fail(f"{path} spans {columns} x {rows} windows, not {total}")
 
-    # Take the window's centre from the layers clipped to it
-    # Shapes that touch the window are kept whole, so a layer whose box is no wider than a window gives
-    # the centre in that direction.
-    xs, ys = [], []
+    # Place the window by the layers clipped to it
+    # Shapes that touch the window are kept whole, so only a layer whose box is no wider than about a
+    # window tells where it lies. The column and row are those that overlap such boxes the most.
+    width, height = die.width() / columns, die.height() / rows
+    across, along = Counter(), Counter()
     for layer in layout.layer_indexes():
         box = top.dbbox_per_layer(layer)
         if box.empty():
             continue
-        if box.width() <= 1.2 * die.width() / columns:
-            xs.append(box.center().x)
-        if box.height() <= 1.2 * die.height() / rows:
-            ys.append(box.center().y)
-    if not xs or not ys:
+        if box.width() <= 1.2 * width:
+            for index in range(columns):
+                across[index] += max(0.0, min(box.right, (index + 1) * width) - max(box.left, index * width))
+        if box.height() <= 1.2 * height:
+            for index in range(rows):
+                along[index] += max(0.0, min(box.top, (index + 1) * height) - max(box.bottom, index * height))
+    if not across or not along or max(across.values()) == 0 or max(along.values()) == 0:
         fail(f"{path} has no layer clipped to its window")
-    column = int(statistics.median(xs) // (die.width() / columns))
-    row = int(statistics.median(ys) // (die.height() / rows))
+    column = max(sorted(across), key=lambda index: across[index])
+    row = max(sorted(along), key=lambda index: along[index])
     return (column, row)
 
 
