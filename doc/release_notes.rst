@@ -123,8 +123,11 @@ Open in release 1.1
 - Hold at FF is +9.7 ps at sign-off, below the flow's own 10 ps margin.
 - The layout needs 1,463 hold buffers against 747, because the gated write
   history sits in a shallow branch of the tree clocked before the banks.
-- The sign-off's DRC deck checks a fifth of the die's windows in a run. The
-  share that further draws covered is in the run record DRC windows.
+- The sign-off's DRC deck checks a fifth of the die's windows in a run, and
+  release 1.0's DRC figure covered the 54 windows of the default seed alone.
+  For release 1.1, 35 draws checked 219 of the 270 windows (81.1%) with no
+  violation, and the 51 left lie over the bank rows (run record DRC
+  windows).
 - The clock tree, the X2 gate and the placement of the crossbar slices were
   not changed for power (run record Power recovery for release 1.1).
 - Power and IR drop rest on the banks' typical-only view and the limits' 3 mW

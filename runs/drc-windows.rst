@@ -20,65 +20,61 @@ rules that stock blocks break.
 
 .. list-table:: Windows checked, final layout of c37487a
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 50 25 25
 
    * - Runs
-     - Windows drawn
-     - New windows
-     - Checked so far
+     - Windows checked
+     - Share of the die
    * - run-q (default seed)
      - 54
-     - 54
-     - 54
-   * - seed 1
-     - 54
-     - 37
+     - 20.0%
+   * - and seed 1
      - 91
-   * - seed 2
-     - 54
-     - 23
-     - 114
-   * - seed 3
-     - 54
-     - 18
-     - 132
-   * - seed 4
-     - 54
-     - 12
-     - 144
-   * - seed 5
-     - 54
-     - 10
-     - 154
-   * - seed 6
-     - 54
-     - 3
-     - 157
+     - 33.7%
+   * - and seeds 1 to 5
+     - 155
+     - 57.4%
+   * - and seeds 1 to 10
+     - 177
+     - 65.6%
+   * - and seeds 1 to 20
+     - 201
+     - 74.4%
+   * - and seeds 1 to 21 and 101 to 113 (35 runs)
+     - 219
+     - 81.1%
 
-The draws favour the windows of the middle band. Of the windows not yet
-checked, nearly all lie over the bank rows, where the macros are black boxes
-with their LEF pins alone and little of the die's own metal is drawn::
+All 35 runs passed, with no marker beyond the rules that stock blocks break.
+The draws favour the windows with the most of the die's own metal. Every
+window of the middle band, the nine rows between the bank rows, was checked.
+The 51 windows that no draw reached all lie in the bank rows, where the
+macros are black boxes with their LEF pins alone, and the last 14 draws added
+one window each or none::
 
-   ........#......
-   ..#..#.###.....
-   ......####..#..
-   .....#####.##..
-   ..#....######..
+   ##.#.#.##...#.#
+   .#..######.#...
+   ....######.####
+   #....########..
    .#############.
-   .###########.##
-   #############.#
-   ####.##########
-   ###.######.###.
-   ######.########
-   ###.##########.
-   ########.####..
-   ..#..######....
-   ...#.#####..#..
-   .....#####..#..
-   .....#####.....
-   .....#..#......
+   ###############
+   ###############
+   ###############
+   ###############
+   ###############
+   ###############
+   ###############
+   ###############
+   ###############
+   .#.########.#..
+   ....######..#..
+   #.##.#####.##..
+   .#...#####.##.#
 
 (``#`` is a checked window, north at the top.) The whole die was therefore not
-checked. ``flow/drc_windows.py`` was seen to fail on a run folder with one
-window file removed (``has 53 window files for 54 windows``) and on a folder
-without a report.
+checked: 219 of its 270 windows (81.1%) were, and 51 in the bank rows were
+not. ``flow/drc_windows.py`` places each window by the grid cell that its
+clipped layers overlap most, which agreed with the boxes of the clipped via
+layers on all 1,890 window files. It was seen to fail on a run folder with one
+window file removed (``has 53 window files for 54 windows``), on a folder
+without a report, and, before the placement was made robust, on the draw of
+seed 108, whose windows it had placed on 53 cells.

@@ -29,3 +29,4 @@ hang-two-levels,2026-12-20,c37487a,partial sign-off,30.3,0,9.7,0,,,bank gates hu
 run-q,2026-12-20,c37487a,sign-off,30.3,0,9.7,0,0,7604,whole sign-off with --record of the final release-1.1 layout; SIGNOFF PASS with 28 checks; power 49.46 mW; own checks and hand-off views pass (power-recovery)
 run-r,2026-12-20,d9310fc,sign-off,30.3,0,9.7,0,0,7604,make signoff from a clean checkout of the release-1.1 candidate: byte-identical netlists DEF SPEF and views to run-q; SIGNOFF PASS with 29 checks (record compared); own checks and hand-off views pass (release-1.1)
 run-s,2026-12-20,d9310fc,sign-off,30.3,0,9.7,0,0,7604,signoff run --release on the candidate's checkout; SIGNOFF PASS with 29 checks (release-1.1)
+drc-draws,2026-12-21,c37487a,drc,,,,,0,,drc check alone with seeds 1 to 21 and 101 to 113 on the final layout; with run-q 219 of 270 windows checked (81.1%); every run passed (drc-windows)
