@@ -28,7 +28,10 @@ followed by every own check and the hand-off check. Its netlists, DEF, SPEF
 and hand-off views equal those of the whole sign-off of ``c37487a`` (run
 ``run-q``) byte for byte, and its GDS differs in the header dates alone.
 ``signoff run --release`` on the same checkout (run ``run-s``) ended
-``SIGNOFF PASS``. The tagged commit adds documents to the candidate.
+``SIGNOFF PASS``. The tagged commit adds documents to the candidate and a
+fix of ``flow/drc_windows.py``, which the build does not run. The RTL,
+testbench, constraints, flow and sign-off configuration are those of the
+candidate.
 
 .. list-table::
    :header-rows: 1
