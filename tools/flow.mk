@@ -4,7 +4,14 @@ FLOW_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_HOME    ?= /opt/orfs/flow
 LAYPNR       ?= /usr/local/bin/laypnr
 OPENROAD     ?= openroad
-FLOW_WORK    ?= $(FLOW_ROOT)/build/flow
+OUTLINE      ?= block
+OUTLINE_SUFFIX_block   :=
+OUTLINE_SUFFIX_compact := -compact
+ifneq ($(filter-out block compact,$(OUTLINE)),)
+$(error OUTLINE must be block or compact, not $(OUTLINE))
+endif
+OUTLINE_SUFFIX := $(OUTLINE_SUFFIX_$(OUTLINE))
+FLOW_WORK    ?= $(FLOW_ROOT)/build/flow$(OUTLINE_SUFFIX)
 FLOW_NETLIST ?= $(FLOW_ROOT)/build/flow/synth/rop_blender.v
 FLOW_SDC     ?= $(FLOW_ROOT)/flow/constraints/rop_blender_func.sdc
 SHIFT_SDC    ?= $(FLOW_ROOT)/flow/constraints/rop_blender_shift.sdc
@@ -15,18 +22,22 @@ FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/rop_blender/base
 FLOW_STAMPS  := $(FLOW_WORK)/stamps
 PLACED_DEF   := $(FLOW_WORK)/placed/rop_blender.def
 PLACED_IMAGE := $(FLOW_WORK)/images/rop_blender_placed.png
-ROUTED_IMAGE := $(FLOW_ROOT)/doc/images/rop_blender_routed.png
+ROUTED_IMAGE_block   := $(FLOW_ROOT)/doc/images/rop_blender_routed.png
+ROUTED_IMAGE_compact := $(FLOW_ROOT)/runs/images/rop_blender_compact_routed.png
+ROUTED_IMAGE := $(ROUTED_IMAGE_$(OUTLINE))
 FINAL_DIR    := $(FLOW_WORK)/final
 FINAL_DEF    := $(FINAL_DIR)/rop_blender.def
 FINAL_GDS    := $(FINAL_DIR)/rop_blender.gds
 INSERTION_LIMIT_PS ?= 350
 
 # The stock flow runs on the router with the synthesized netlist. The -o options keep it from
-# synthesizing again, since the netlist comes from our own synthesis.
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# synthesizing again, since the netlist comes from our own synthesis. Its sub-make runs with -j1 whatever
+# -j the build was given, because its goals of one stage read each other's results in order (the route
+# stage copies the fill stage's database).
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
   OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST_FILES=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) \
-  NUM_CORES=$(FLOW_THREADS) \
+  NUM_CORES=$(FLOW_THREADS) OUTLINE=$(OUTLINE) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(wildcard $(dir $(FLOW_SDC))*.sdc) /opt/signoff/sdc.tcl \

@@ -5,7 +5,7 @@ FLOW_HOME       ?= /opt/orfs/flow
 LAYPNR          ?= /usr/local/bin/laypnr
 OPENROAD        ?= openroad
 PYTHON          ?= python3
-HANDOFF_DIR     ?= $(HANDOFF_ROOT)/build/handoff
+HANDOFF_DIR     ?= $(HANDOFF_ROOT)/build/handoff$(OUTLINE_SUFFIX)
 HANDOFF_LAYOUT  ?= $(or $(FINAL_DIR),$(HANDOFF_ROOT)/build/flow/final)
 HANDOFF_THREADS := 4
 
