@@ -3,7 +3,13 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := all
 PYTHON ?= python3
-SIGNOFF_CONFIG := signoff/rop_blender.toml
+
+# Outline: block (the 54% outline, default) or compact
+OUTLINE ?= block
+SIGNOFF_NAME_block   := rop_blender
+SIGNOFF_NAME_compact := rop_blender_compact
+SIGNOFF_NAME := $(SIGNOFF_NAME_$(OUTLINE))
+SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 
 include tools/tools.mk
 include tools/flow.mk
@@ -36,15 +42,16 @@ unit:
 
 # Bench, coverage, mutants and the lock, on the RTL alone
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function$(OUTLINE_SUFFIX)
 
 # Constraints and taps on the placed design
 early: placed-def
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early$(OUTLINE_SUFFIX)
 
 # Floorplan and scan targets on the placed design
 floorplan-check: placed-def
-	$(PYTHON) flow/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk
+	$(PYTHON) flow/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk --outline $(OUTLINE) \
+	  --synth-netlist $(FLOW_NETLIST)
 
 # Ordering models, outside CI
 model:
@@ -54,7 +61,7 @@ model:
 # A failing step does not stop the later ones, so that one run shows every miss.
 signoff: final
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/rop_blender || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/$(SIGNOFF_NAME) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 

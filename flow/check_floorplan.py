@@ -7,12 +7,16 @@ import re
 import sys
 from collections import defaultdict
 
+import check_utilization
+
 # Targets, as derived in the specification (Floorplan)
 BANK_MASTER = "fakeram_256x64"
 BANK_COUNT = 8
 CHANNEL_UM = 14.0
 MIN_GAP_UM = 14.0
-UTILIZATION_RANGE = (0.45, 0.70)
+ASPECT_RATIO = 1.2
+ASPECT_TOLERANCE = 0.01
+PLACED_UTILIZATION = {"block": (0.45, 0.70), "compact": (0.60, 0.75)}
 CHAIN_CLOCKS = {**{number: "core_clk" for number in range(7)}, 7: "apb_clk"}
 CHAIN_BALANCE = 0.10
 SCAN_ENABLE_FANOUT = 32
@@ -46,7 +50,7 @@ def read_settings(path):
     settings = {}
     text = open(path).read().replace("\\\n", " ")
     for line in text.splitlines():
-        match = re.match(r"\s*(?:export\s+|override\s+)?([A-Z0-9_]+)\s*[:?]?=\s*(.*?)\s*$", line)
+        match = re.match(r"\s*(?:export\s+|override\s+)?([A-Za-z0-9_]+)\s*[:?]?=\s*(.*?)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2)
     return settings
@@ -155,6 +159,8 @@ def main():
     parser.add_argument("def_file", nargs="?", help="placed DEF")
     parser.add_argument("--def", dest="def_option", help="placed DEF, in place of the argument")
     parser.add_argument("--config", default=os.path.join(os.path.dirname(__file__), "config.mk"))
+    parser.add_argument("--outline", choices=sorted(PLACED_UTILIZATION), default="block")
+    parser.add_argument("--synth-netlist", required=True, help="synthesized netlist, for the utilization at synthesis")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                            "platforms", "asap7"))
     arguments = parser.parse_args()
@@ -174,10 +180,17 @@ def main():
     print(f"check_floorplan: {len(design['components'])} components, {len(design['pins'])} pins, "
           f"{len(design['nets'])} nets")
 
+    for name in ("DIE_AREA", "CORE_AREA"):
+        if f"{name}_{arguments.outline}" not in settings:
+            print(f"check_floorplan: FAIL, the flow settings give no {name}_{arguments.outline}")
+            return 1
+        settings[name] = settings[f"{name}_{arguments.outline}"]
+    print(f"check_floorplan: {arguments.outline} outline")
     check_outline(settings, design, units)
     core = [float(value) for value in settings["CORE_AREA"].split()]
     banks = check_banks(settings, design, masters, units, core)
-    check_utilization(design, masters, units, core)
+    check_placed_utilization(design, masters, units, core, arguments.outline)
+    check_synthesized_utilization(design, arguments, core)
     check_keep_outs(settings, design, masters, units, banks)
     check_pins(design, units)
     check_layers(settings, design)
@@ -196,6 +209,9 @@ def check_outline(settings, design, units):
     same = all(abs(a - b) < TOLERANCE for a, b in zip(die, wanted))
     report("outline", same, f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, settings give "
            f"{wanted[2] - wanted[0]:.3f} x {wanted[3] - wanted[1]:.3f} um")
+    ratio = (die[3] - die[1]) / (die[2] - die[0])
+    report("aspect ratio", abs(ratio / ASPECT_RATIO - 1) <= ASPECT_TOLERANCE,
+           f"height to width {ratio:.4f}, target {ASPECT_RATIO} within {100 * ASPECT_TOLERANCE:.0f}%")
 
 
 def box_of(component, masters, units):
@@ -246,7 +262,7 @@ def check_banks(settings, design, masters, units, core):
     return boxes
 
 
-def check_utilization(design, masters, units, core):
+def check_placed_utilization(design, masters, units, core, outline):
     cell_area = 0.0
     missing = set()
     for component in design["components"].values():
@@ -259,10 +275,28 @@ def check_utilization(design, masters, units, core):
             cell_area += width * height
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = cell_area / core_area
-    low, high = UTILIZATION_RANGE
-    report("utilization", not missing and low <= utilization <= high,
+    low, high = PLACED_UTILIZATION[outline]
+    report("placed utilization", not missing and low <= utilization <= high,
            f"{100 * utilization:.1f}% of {core_area:.0f} um2 (cells and banks {cell_area:.0f} um2), "
            f"target {100 * low:.0f} to {100 * high:.0f}%" + (f", unknown masters {sorted(missing)}" if missing else ""))
+
+
+def check_synthesized_utilization(design, arguments, core):
+    # Take the netlist's area as the utilization check does
+    # Flops that are still plain in the placed design belong to reset synchronizers and keep their size.
+    lef_dir = os.path.join(arguments.platform, "lef")
+    lefs = [os.path.join(lef_dir, f"asap7sc7p5t_28_{flavour}_1x_220121a.lef") for flavour in ("L", "R", "SL")]
+    lefs.append(os.path.join(lef_dir, f"{BANK_MASTER}.lef"))
+    masters, _ = check_utilization.read_lef(lefs)
+    instances = check_utilization.read_verilog(arguments.synth_netlist)
+    plain_flops = {unescape(name) for name, component in design["components"].items()
+                   if check_utilization.FLOP.match(component["master"])}
+    area = check_utilization.synthesized_area(masters, instances, plain_flops)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    utilization = area / core_area
+    low, high = check_utilization.TARGETS[arguments.outline]
+    report("synthesized utilization", low <= utilization <= high,
+           f"{100 * utilization:.2f}% of {core_area:.0f} um2, target {check_utilization.range_text(low, high)}")
 
 
 def check_keep_outs(settings, design, masters, units, banks):

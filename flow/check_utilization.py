@@ -7,8 +7,9 @@ import re
 import sys
 from collections import Counter
 
-TARGET = 0.54
-TOLERANCE = 0.015
+# Utilization at synthesis of each outline, as a range
+# The block's outline was fixed at 54% within 1.5 points. The compact outline must hold at least 65%.
+TARGETS = {"block": (0.525, 0.555), "compact": (0.65, 1.0)}
 BANK_MASTER = "fakeram_256x64"
 FLOP = re.compile(r"^DFFHQN(x\d+)_ASAP7_75t_(L|R|SL)$")
 VERILOG_INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
@@ -97,6 +98,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF")
     parser.add_argument("--netlist", required=True, help="synthesized netlist")
+    parser.add_argument("--outline", choices=sorted(TARGETS), default="block", help="outline of the layout")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                            "platforms", "asap7"))
     args = parser.parse_args()
@@ -150,9 +152,26 @@ def main():
     routed = (areas["cells"] + areas["taps"] + areas["banks"]) / core_area
     print(f"check_utilization: routed utilization {100 * routed:.1f}% (cells, taps and banks over the core)")
 
-    # Sum the synthesized netlist with the area that the scan swap adds
-    # Every flop that is still a plain flop in the routed block belongs to a reset synchronizer and is not
-    # swapped.
+    # Judge the synthesized figure alone
+    # The outline was sized from it. The routed figure grows with scan, the clock tree and repair, and
+    # is printed for the record.
+    synthesized = synthesized_area(masters, instances, plain_flops) / core_area
+    low, high = TARGETS[args.outline]
+    print(f"check_utilization: synthesized utilization {100 * synthesized:.2f}%, "
+          f"{args.outline} outline target {range_text(low, high)}")
+    verdict = "PASS" if low <= synthesized <= high else "FAIL"
+    print(f"UTILIZATION {verdict}: synthesized {100 * synthesized:.2f}%, target {range_text(low, high)}, "
+          f"judged alone because the outline is fixed from it (routed {100 * routed:.1f}%, not judged)")
+    return 0 if verdict == "PASS" else 1
+
+
+def range_text(low, high):
+    return f"at least {100 * low:.1f}%" if high >= 1.0 else f"{100 * low:.1f}% to {100 * high:.1f}%"
+
+
+# Sum the synthesized netlist with the area that the scan swap adds
+# Every flop that is still a plain flop in the layout belongs to a reset synchronizer and is not swapped.
+def synthesized_area(masters, instances, plain_flops):
     synth = Counter()
     swapped = 0
     for name, master in instances:
@@ -167,18 +186,7 @@ def main():
             swapped += 1
     print(f"check_utilization: synthesized cells {synth['cells']:.1f} um2, scan swap of {swapped} flops "
           f"{synth['scan swap']:.1f} um2, banks {synth['banks']:.1f} um2")
-    synthesized = (synth["cells"] + synth["scan swap"] + synth["banks"]) / core_area
-    print(f"check_utilization: synthesized utilization {100 * synthesized:.1f}%, "
-          f"target {100 * TARGET:.0f}% +/- {100 * TOLERANCE:.1f} points")
-
-    # Judge the synthesized figure alone
-    # The outline was sized from it. The routed figure grows with scan, the clock tree and repair, and
-    # is printed for the record.
-    verdict = "PASS" if abs(synthesized - TARGET) <= TOLERANCE else "FAIL"
-    print(f"UTILIZATION {verdict}: synthesized {100 * synthesized:.1f}%, target {100 * TARGET:.0f}% +/- "
-          f"{100 * TOLERANCE:.1f} points, judged alone because the outline is fixed from it "
-          f"(routed {100 * routed:.1f}%, not judged)")
-    return 0 if verdict == "PASS" else 1
+    return synth["cells"] + synth["scan swap"] + synth["banks"]
 
 
 if __name__ == "__main__":

@@ -28,9 +28,20 @@ override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* DFFLQ*_AS
 export DONT_USE_CELLS
 
 # Floorplan
-# Outline and halos are derived in the specification (Floorplan).
-export DIE_AREA          = 0 0 144.288 172.800
-export CORE_AREA         = 2.160 2.160 142.128 170.640
+# The outline is chosen by OUTLINE. The block's outline holds 54% of the core at synthesis, the compact
+# outline 65%, both at height to width 1.2 to 1. Outlines and halos are derived in the specification
+# (Floorplan, and Compact outline).
+OUTLINE ?= block
+DIE_AREA_block     = 0 0 144.288 172.800
+CORE_AREA_block    = 2.160 2.160 142.128 170.640
+DIE_AREA_compact   = 0 0 130.896 157.680
+CORE_AREA_compact  = 2.160 2.160 128.736 155.520
+ifeq ($(DIE_AREA_$(OUTLINE)),)
+$(error OUTLINE must be block or compact, not $(OUTLINE))
+endif
+export OUTLINE
+export DIE_AREA          = $(DIE_AREA_$(OUTLINE))
+export CORE_AREA         = $(CORE_AREA_$(OUTLINE))
 export MACRO_PLACE_HALO  = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
@@ -41,8 +52,10 @@ export PDN_TCL              = $(FLOW_DIR)/scripts/pdn.tcl
 
 # Placement
 # The write crossbar packs its multiplexers at the east of the middle band. A target density of 0.55
-# spreads them enough that global routing ends with no edge over capacity.
-export PLACE_DENSITY         = 0.55
+# spreads them enough that global routing ends with no edge over capacity on the block's outline.
+PLACE_DENSITY_block   = 0.55
+PLACE_DENSITY_compact = 0.65
+export PLACE_DENSITY         = $(PLACE_DENSITY_$(OUTLINE))
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 
 # Estimates

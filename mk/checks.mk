@@ -1,7 +1,7 @@
 # Post-layout checks in Python
 
-CHECK_DEF ?= build/flow/final/rop_blender.def
-CHECK_NETLIST ?= build/flow/final/rop_blender.v
+CHECK_DEF ?= $(FINAL_DIR)/rop_blender.def
+CHECK_NETLIST ?= $(FINAL_DIR)/rop_blender.v
 CHECK_SYNTH_NETLIST ?= build/flow/synth/rop_blender.v
 
 .PHONY: vt-share utilization cell-count
@@ -12,7 +12,7 @@ vt-share:
 
 # Utilization of the final DEF and of the synthesized netlist
 utilization:
-	python3 flow/check_utilization.py --def $(CHECK_DEF) --netlist $(CHECK_SYNTH_NETLIST)
+	python3 flow/check_utilization.py --def $(CHECK_DEF) --netlist $(CHECK_SYNTH_NETLIST) --outline $(OUTLINE)
 
 # Placed cells of the final layout by class
 cell-count:

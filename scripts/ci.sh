@@ -34,6 +34,11 @@ step equivalence make equiv NETLIST=build/flow/placed/rop_blender.v EQUIV_DIR=bu
 step early make early
 step floorplan make floorplan-check
 
+# Compact outline through placement
+step placement-compact make place OUTLINE=compact
+step placement-gate-compact make place-gate OUTLINE=compact
+step floorplan-compact make floorplan-check OUTLINE=compact
+
 if [ ${failed} -gt 0 ]; then
   echo "ci: failed steps: ${failures[*]}"
 fi
