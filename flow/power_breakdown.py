@@ -50,8 +50,9 @@ GROUPS = ["banks, clock pins", "banks, access pins and leakage", "lane 0", "lane
           "repair buffers", "port buffers", "scan buffers", "fill, tap and decap"]
 
 
+# Prefix the name of the running script, which may import this one
 def fail(message):
-    print(f"power_breakdown: FAIL, {message}")
+    print(f"{Path(sys.argv[0]).stem}: FAIL, {message}")
     sys.exit(1)
 
 
@@ -104,67 +105,17 @@ class Tables:
             self.parts.append("\n".join(rst + (["", note] if note else [])))
 
 
-def main():
-    # Arguments
-    parser = argparse.ArgumentParser(description=(
-        "Power of a sign-off run by group and unit, banks, clock gates, idle clocks and leakage by Vt. Reads "
-        "from the run folder power/instances.tsv (TT, workload activity), activity/activity.tcl (the annotation "
-        "that the power was computed with), report.json, layout/final.v and power/macro0.lib, and, if given, a "
-        "table of leakage per instance at SS written by flow/scripts/leakage_report.tcl."))
-    parser.add_argument("--run", required=True, help="sign-off run folder")
-    parser.add_argument("--ss-leakage", help="leakage per instance at SS (flow/scripts/leakage_report.tcl)")
-    parser.add_argument("--tables", help="write the tables to this file")
-    parser.add_argument("--format", choices=["rst", "text"], default="rst", help="format of --tables")
-    parser.add_argument("--layout", default="not given", help="commit and run of the layout, for the header")
-    parser.add_argument("--regenerate", default="make power-breakdown", help="command named in the header")
-    args = parser.parse_args()
-
-    run = Path(args.run)
-    print(f"power_breakdown: run {run}, layout {args.layout}")
-
-    # Sign-off figures and workload
-    try:
-        figures = json.loads(text_of(run / "report.json"))["figures"]
-        workload_s = figures["workload_ns"] * 1e-9
-        cycles = figures["workload_ns"] / figures["period_core_clk_ns"]
-    except (KeyError, ValueError) as error:
-        fail(f"{run / 'report.json'} lacks a figure: {error}")
-    print(f"power_breakdown: workload {figures['workload_ns']} ns, {cycles:,.1f} core_clk cycles")
-
-    # Power per instance, TT, workload activity
-    power = {}
-    lines = text_of(run / "power/instances.tsv").splitlines()
-    if not lines or lines[0].split("\t") != ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]:
-        fail(f"{run / 'power/instances.tsv'} has no header of the expected columns")
-    for number, line in enumerate(lines[1:], 2):
-        words = line.split("\t")
-        try:
-            power[words[0]] = (words[1], *(float(word) for word in words[2:]))
-            assert len(words) == 6
-        except (ValueError, IndexError, AssertionError):
-            fail(f"{run / 'power/instances.tsv'} line {number} is not parsed: '{line[:80]}'")
-
-    # Toggle rate and static probability per pin
-    activity = {}
-    for number, line in enumerate(text_of(run / "activity/activity.tcl").splitlines(), 1):
-        match = ACTIVITY.match(line)
-        if match:
-            name = re.sub(r"\\(.)", r"\1", match[1])
-            key = tuple(name.rsplit(".", 1)) if "." in name else (None, name)
-            activity[key] = (float(match[2]), float(match[3]))
-        elif line.strip() not in APPLIER:
-            fail(f"{run / 'activity/activity.tcl'} line {number} is not parsed: '{line[:80]}'")
-
-    # Masters, pins, drivers and loads
+# Masters, pins, drivers and loads of a flat netlist
+def read_netlist(path):
     masters, pins, loads, driver = {}, {}, defaultdict(list), {}
-    body = text_of(run / "layout/final.v").split("endmodule")[0].partition(");")[2]
+    body = text_of(path).split("endmodule")[0].partition(");")[2]
     for statement in body.split(";"):
         words = statement.split()
         if not words or words[0] in ("input", "output", "wire"):
             continue
         match = STATEMENT.match(statement)
         if not match:
-            fail(f"{run / 'layout/final.v'}: statement not parsed: '{' '.join(words)[:80]}'")
+            fail(f"{path}: statement not parsed: '{' '.join(words)[:80]}'")
         name = match[2].lstrip("\\")
         masters[name], pins[name] = match[1], {}
         for pin, net in CONNECTION.findall(match[3]):
@@ -177,26 +128,11 @@ def main():
                 driver[net] = name
             else:
                 loads[net].append((name, pin))
+    return masters, pins, loads, driver
 
-    # Check the netlist against the power table
-    logical = {name for name, (cell, *_) in power.items() if not PHYSICAL.match(cell)}
-    if logical != set(masters) or any(power[name][0] != masters[name] for name in masters):
-        fail(f"instances.tsv and final.v differ in {len(logical ^ set(masters))} instances or their cells")
 
-    # Bank pin energies from the view
-    lib = text_of(run / "power/macro0.lib")
-    energy = {}
-    for pin in ("clk", "ce_in", "we_in", "addr_in", "wd_in"):
-        block = re.search(rf"(pin|bus)\({pin}\)\s*\{{(.*?)(?=\n\s*(pin|bus)\(|cell_leakage_power)", lib, re.S)
-        block = block[2].split("internal_power", 1) if block else []
-        values = set(re.findall(r"[\d.]+", " ".join(re.findall(r'values \("([^"]*)"\)', block[-1]))))
-        if len(block) != 2 or len(values) != 1:
-            fail(f"{run / 'power/macro0.lib'}: no single energy on pin {pin}")
-        energy[pin] = float(values.pop()) * 1e-12
-    print(f"power_breakdown: view energy clk {energy['clk'] * 1e12} pJ per edge, "
-          f"other input pins {energy['wd_in'] * 1e12} pJ per toggle")
-
-    # Clock nets to their sinks
+# Clock nets to their sinks
+def trace_clocks(masters, pins, loads):
     clock_tree, clock_of = set(), {}
     root = {clock: clock for clock in CLOCKS}
     nets = list(root)
@@ -216,7 +152,13 @@ def main():
             else:
                 fail(f"clock net {net} reaches {name}/{pin} ({master})")
             nets += [out] if out else []
+    return clock_tree, clock_of, root
 
+
+# Group of every netlist instance
+# Name the unit of a combinational cell without a unit name by the registers, clock gate enables and
+# bank pins in its forward cone, or else by the registers that drive it.
+def assign_groups(masters, pins, loads, driver, clock_tree):
     # Scan enable buffers
     scan_tree, nets = set(), ["scan_en"]
     while nets:
@@ -227,11 +169,9 @@ def main():
 
     # Instances into groups
     # Leave the combinational cells without a unit name for the trace below.
-    group, kind, traced = {}, {}, []
-    for name, (cell, *_) in power.items():
+    group, traced = {}, []
+    for name, cell in masters.items():
         unit = unit_of(name)
-        kind[name] = ("macro" if cell == BANK_MASTER else "sequential" if FLOP.match(cell) else
-                      "clock" if cell.startswith("ICG") or name in clock_tree else "combinational")
         if cell == BANK_MASTER:
             group[name] = "banks"
         elif PHYSICAL.match(cell):
@@ -311,9 +251,95 @@ def main():
             fail(f"combinational cell {name} reaches no register and is reached from none")
         group[name] = best
         how["majority"] += counts[best] / sum(counts.values())
-    print(f"power_breakdown: {len(traced):,} combinational cells without a unit name, attributed by their "
+    how["cells"] = len(traced)
+    return group, reach, masks, how
+
+
+def main():
+    # Arguments
+    parser = argparse.ArgumentParser(description=(
+        "Power of a sign-off run by group and unit, banks, clock gates, idle clocks and leakage by Vt. Reads "
+        "from the run folder power/instances.tsv (TT, workload activity), activity/activity.tcl (the annotation "
+        "that the power was computed with), report.json, layout/final.v and power/macro0.lib, and, if given, a "
+        "table of leakage per instance at SS written by flow/scripts/leakage_report.tcl."))
+    parser.add_argument("--run", required=True, help="sign-off run folder")
+    parser.add_argument("--ss-leakage", help="leakage per instance at SS (flow/scripts/leakage_report.tcl)")
+    parser.add_argument("--tables", help="write the tables to this file")
+    parser.add_argument("--format", choices=["rst", "text"], default="rst", help="format of --tables")
+    parser.add_argument("--layout", default="not given", help="commit and run of the layout, for the header")
+    parser.add_argument("--regenerate", default="make power-breakdown", help="command named in the header")
+    args = parser.parse_args()
+
+    run = Path(args.run)
+    print(f"power_breakdown: run {run}, layout {args.layout}")
+
+    # Sign-off figures and workload
+    try:
+        figures = json.loads(text_of(run / "report.json"))["figures"]
+        workload_s = figures["workload_ns"] * 1e-9
+        cycles = figures["workload_ns"] / figures["period_core_clk_ns"]
+    except (KeyError, ValueError) as error:
+        fail(f"{run / 'report.json'} lacks a figure: {error}")
+    print(f"power_breakdown: workload {figures['workload_ns']} ns, {cycles:,.1f} core_clk cycles")
+
+    # Power per instance, TT, workload activity
+    power = {}
+    lines = text_of(run / "power/instances.tsv").splitlines()
+    if not lines or lines[0].split("\t") != ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]:
+        fail(f"{run / 'power/instances.tsv'} has no header of the expected columns")
+    for number, line in enumerate(lines[1:], 2):
+        words = line.split("\t")
+        try:
+            power[words[0]] = (words[1], *(float(word) for word in words[2:]))
+            assert len(words) == 6
+        except (ValueError, IndexError, AssertionError):
+            fail(f"{run / 'power/instances.tsv'} line {number} is not parsed: '{line[:80]}'")
+
+    # Toggle rate and static probability per pin
+    activity = {}
+    for number, line in enumerate(text_of(run / "activity/activity.tcl").splitlines(), 1):
+        match = ACTIVITY.match(line)
+        if match:
+            name = re.sub(r"\\(.)", r"\1", match[1])
+            key = tuple(name.rsplit(".", 1)) if "." in name else (None, name)
+            activity[key] = (float(match[2]), float(match[3]))
+        elif line.strip() not in APPLIER:
+            fail(f"{run / 'activity/activity.tcl'} line {number} is not parsed: '{line[:80]}'")
+
+    # Netlist
+    masters, pins, loads, driver = read_netlist(run / "layout/final.v")
+
+    # Check the netlist against the power table
+    logical = {name for name, (cell, *_) in power.items() if not PHYSICAL.match(cell)}
+    if logical != set(masters) or any(power[name][0] != masters[name] for name in masters):
+        fail(f"instances.tsv and final.v differ in {len(logical ^ set(masters))} instances or their cells")
+
+    # Bank pin energies from the view
+    lib = text_of(run / "power/macro0.lib")
+    energy = {}
+    for pin in ("clk", "ce_in", "we_in", "addr_in", "wd_in"):
+        block = re.search(rf"(pin|bus)\({pin}\)\s*\{{(.*?)(?=\n\s*(pin|bus)\(|cell_leakage_power)", lib, re.S)
+        block = block[2].split("internal_power", 1) if block else []
+        values = set(re.findall(r"[\d.]+", " ".join(re.findall(r'values \("([^"]*)"\)', block[-1]))))
+        if len(block) != 2 or len(values) != 1:
+            fail(f"{run / 'power/macro0.lib'}: no single energy on pin {pin}")
+        energy[pin] = float(values.pop()) * 1e-12
+    print(f"power_breakdown: view energy clk {energy['clk'] * 1e12} pJ per edge, "
+          f"other input pins {energy['wd_in'] * 1e12} pJ per toggle")
+
+    # Clock tree and units
+    clock_tree, clock_of, root = trace_clocks(masters, pins, loads)
+    netlist_group, reach, masks, how = assign_groups(masters, pins, loads, driver, clock_tree)
+    print(f"power_breakdown: {how['cells']:,} combinational cells without a unit name, attributed by their "
           f"forward cone ({how['forward']:,}) or their fan-in ({how['fan-in']:,}); the unit taken holds "
-          f"{100 * how['majority'] / len(traced):.1f}% of the registers counted, on average")
+          f"{100 * how['majority'] / how['cells']:.1f}% of the registers counted, on average")
+
+    # Instances into groups
+    group, kind = {}, {}
+    for name, (cell, *_) in power.items():
+        group[name] = "fill, tap and decap" if PHYSICAL.match(cell) else netlist_group[name]
+        kind[name] = ("macro" if cell == BANK_MASTER else "sequential" if FLOP.match(cell) else
+                      "clock" if cell.startswith("ICG") or name in clock_tree else "combinational")
 
     # Sum the groups
     # Split each bank into its clock pin, from the clk toggle rate, and the rest of the view's power.

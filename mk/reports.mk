@@ -4,16 +4,16 @@ REPORTS_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_HOME       ?= /opt/orfs/flow
 OPENROAD        ?= openroad
 PYTHON          ?= python3
-REPORT_DIR      ?= $(REPORTS_ROOT)/build/reports
+REPORT_DIR      ?= $(REPORTS_ROOT)/build/reports$(OUTLINE_SUFFIX)
 REPORT_THREADS  := 4
 REPORT_LAYOUT   ?= $(or $(FINAL_DIR),$(REPORTS_ROOT)/build/flow/final)
 REPORT_DEF      ?= $(REPORT_LAYOUT)/rop_blender.def
 REPORT_SPEF     ?= $(REPORT_LAYOUT)/rop_blender.spef
 REPORT_NETLIST  ?= $(REPORT_LAYOUT)/rop_blender.v
-SIGNOFF_REPORT  ?= $(REPORTS_ROOT)/build/signoff/rop_blender/report.json
+SIGNOFF_REPORT  ?= $(REPORTS_ROOT)/build/signoff/$(SIGNOFF_NAME)/report.json
 LAYOUT_COMMIT   ?=
 LAYOUT_RUN      ?=
-POWER_RUN       ?= $(REPORTS_ROOT)/build/signoff/rop_blender
+POWER_RUN       ?= $(REPORTS_ROOT)/build/signoff/$(SIGNOFF_NAME)
 POWER_FORMAT    ?= rst
 POWER_TABLES    ?= $(REPORT_DIR)/power_breakdown.$(if $(filter text,$(POWER_FORMAT)),txt,rst)
 POWER_SS_LEAKAGE ?=
@@ -146,9 +146,24 @@ power-breakdown:
 	[ $$status -eq 0 ] || { echo "power-breakdown: FAIL, exit $$status"; exit 1; }
 	@echo "power-breakdown: PASS, tables in $(POWER_TABLES)"
 
+# Cell area and placement by unit, wires across the middle band and the cells on the bank nets
+UNIT_LAYOUT_DEF     ?= $(REPORT_DEF)
+UNIT_LAYOUT_NETLIST ?= $(REPORT_NETLIST)
+UNIT_LAYOUT_LEFS    ?= $(addprefix $(REPORT_PLATFORM)/lef/,asap7_tech_1x_201209.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+  fakeram_256x64.lef)
+
+.PHONY: unit-layout
+unit-layout:
+	@mkdir -p $(REPORT_DIR)
+	@set -o pipefail; \
+	$(PYTHON) $(REPORT_SCRIPTS)/unit_layout.py --def $(UNIT_LAYOUT_DEF) --netlist $(UNIT_LAYOUT_NETLIST) \
+	  --lef $(UNIT_LAYOUT_LEFS) | tee $(REPORT_DIR)/unit_layout.txt || { echo "unit-layout: FAIL"; exit 1; }
+	@echo "unit-layout: PASS, figures in $(REPORT_DIR)/unit_layout.txt"
+
 # Reference pins of the hand-off and sign-off constraints
 REFERENCE_HANDOFF ?= $(or $(HANDOFF_DIR),$(REPORTS_ROOT)/build/handoff)
-REFERENCE_SIGNOFF ?= $(REPORTS_ROOT)/build/signoff/rop_blender
+REFERENCE_SIGNOFF ?= $(REPORTS_ROOT)/build/signoff/$(SIGNOFF_NAME)
 REFERENCE_LIST    := $(REPORT_DIR)/reference_pins.list
 REFERENCE_SESSIONS := SS-func SS-shift FF-func FF-shift
 REFERENCE_LOGS     = $(foreach session,$(REFERENCE_SESSIONS),$(REPORT_DIR)/reference_pins_$(subst -,_,$(session)).log)
@@ -204,7 +219,7 @@ reference-pins: reference-pins-SS-func .WAIT reference-pins-SS-shift .WAIT refer
 # Windows that sign-off's DRC draws have checked
 # Each draw is a run of the drc check alone with its own seed and folder, for example
 # signoff run signoff/rop_blender.toml --only drc --seed 3 --out build/signoff/drc-s3
-DRC_RUNS ?= $(REPORTS_ROOT)/build/signoff/rop_blender
+DRC_RUNS ?= $(REPORTS_ROOT)/build/signoff/$(SIGNOFF_NAME)
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 .PHONY: drc-windows
