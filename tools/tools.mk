@@ -30,10 +30,12 @@ MACRO_LIBS := $(ASAP7_LIB_DIR)/fakeram_256x64.lib
 synth: $(SYNTH_DIR)/$(TOP).v
 
 # Hash the inputs, so that synthesis is redone for new content and never for a new date alone
+# Builds of both outlines share this folder and may check it at once, so each writes its own copy.
 $(SYNTH_DIR)/inputs.sha: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl design.json; echo "LANES=$(LANES)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "synth: inputs changed"; fi
+	@new=$$(mktemp $@.XXXXXX) && \
+	{ sha256sum $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl design.json; echo "LANES=$(LANES)"; } > $$new && \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "synth: inputs changed"; fi
 
 $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha
 	mkdir -p $(SYNTH_DIR)
