@@ -39,6 +39,31 @@ proc hold_clock_net {inst_name} {
   return [[$clock getNet] getName]
 }
 
+# Name the register group of a pin, two levels deep and without bit indices
+proc hold_group {pin_name} {
+  set name [string map {\\ ""} $pin_name]
+  if {[string first / $name] < 0} {
+    return "port [regsub -all {\[\d+\]} $name {[]}]"
+  }
+  set inst [lindex [split $name /] 0]
+  set inst [lindex [split $inst $] 0]
+  regsub -all {\[\d+\]} $inst {[]} inst
+  return [join [lrange [split $inst .] 0 1] .]
+}
+
+# Print the largest start and end groups of one class
+proc report_hold_groups {label pairs} {
+  set counts [dict create]
+  foreach pair $pairs {
+    dict incr counts $pair
+  }
+  set sorted [lsort -integer -decreasing -stride 2 -index 1 $counts]
+  puts "  $label, largest start and end groups:"
+  foreach {pair count} [lrange $sorted 0 15] {
+    puts [format "    %5d  %s" $count $pair]
+  }
+}
+
 # Report the hold endpoints below the margin
 # Every endpoint whose worst hold path is below the repair margin is counted by class, with the worst
 # slack of the class. Scan hops are split by whether both flops hang on one clock net, which tells
@@ -55,12 +80,16 @@ proc report_hold_endpoints {label margin} {
   }
   set ends [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
               -slack_max $margin]
+  set functional_pairs {}
   foreach end $ends {
     set endpoint [get_full_name [get_property $end endpoint]]
     set startpoint [get_full_name [get_property $end startpoint]]
     set slack [get_property $end slack]
     set class [hold_endpoint_class $endpoint $startpoint]
     incr count($class)
+    if {$class eq "functional"} {
+      lappend functional_pairs "[hold_group $startpoint] -> [hold_group $endpoint]"
+    }
     if {$worst($class) eq "" || $slack < $worst($class)} {
       set worst($class) $slack
     }
@@ -84,6 +113,7 @@ proc report_hold_endpoints {label margin} {
     set shown [expr {$hop_worst($kind) eq "" ? "-" : [format %.1f $hop_worst($kind)]}]
     puts [format "  scan hops on %s clock net: %d, worst %s ps" $kind $hops($kind) $shown]
   }
+  report_hold_groups "functional endpoints" $functional_pairs
 }
 
 # Count the hold buffers by the class that they serve
@@ -95,6 +125,7 @@ proc report_hold_buffers {label} {
     set count($class) 0
   }
   set total 0
+  set functional_pairs {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match hold* [$inst getName]] && ![string match eco_*_hold_* [$inst getName]]} continue
     incr total
@@ -104,13 +135,18 @@ proc report_hold_buffers {label} {
       utl::error FLW 34 "hold_classes: no hold path runs through [$inst getName]"
     }
     set path [lindex $paths 0]
-    set class [hold_endpoint_class [get_full_name [get_property $path endpoint]] \
-                 [get_full_name [get_property $path startpoint]]]
+    set endpoint [get_full_name [get_property $path endpoint]]
+    set startpoint [get_full_name [get_property $path startpoint]]
+    set class [hold_endpoint_class $endpoint $startpoint]
     incr count($class)
+    if {$class eq "functional"} {
+      lappend functional_pairs "[hold_group $startpoint] -> [hold_group $endpoint]"
+    }
   }
   puts "hold_classes: $label, $total hold buffers"
   puts [format "  %-14s %9s" class buffers]
   foreach class $classes {
     puts [format "  %-14s %9d" $class $count($class)]
   }
+  report_hold_groups "functional buffers" $functional_pairs
 }

@@ -48,16 +48,34 @@ if {![llength $leaves]} {
 }
 puts "post_cts: [llength $leaves] leaf buffers on the ungated $clock_port tree"
 
-# Hang each bank clock gate on the register tree
-# Each gate is driven from the net one level above the leaf buffer nearest its bank's clock pin. The
-# gate then stands in place of that leaf's parent, and its bank is clocked about when the flops around
-# it are. Hung at the leaf's own depth, the banks came 50 ps after the W registers that feed them at
-# FF, and the macro's 50 ps of hold took 1,481 buffers. The gate moves just outside the halo on the pin
-# side, and detailed placement makes its place legal.
-# The wrapper's ICGx1 in RVT took over 200 ps at SS into the macro's 25 fF clock pin, so each bank gate
-# is sized up to the LVT gate of the strength of a leaf buffer.
+# Hang a bank clock gate on a tap
+# Each gate stands at its bank and takes its clock from a buffer of its own, which stands beside the
+# cell that drives the tap. The tap then carries only a short stub, and the registers below it keep their
+# arrival. Gates wired straight to taps near the root put up to 60 um of wire on those nets, and every
+# register came about 7 ps later at FF. Gates placed at the tap instead drove that wire themselves, and
+# their banks came no earlier.
+proc hang_bank_gate {buffer net} {
+  set input [$buffer findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  $input connect $net
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+    }
+  }
+}
+
+# Find the taps of each bank clock gate
+# The nets from the input of the leaf buffer nearest the bank up to the root are the gate's taps, and the
+# tap is chosen below from the timing. The wrapper's ICGx1 in RVT took over 200 ps at SS into the macro's
+# 25 fF clock pin, so each bank gate is sized up to the LVT gate of the strength of a leaf buffer.
 set bank_gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
-set bank_gate_levels 2
+set bank_buffer_master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
+set bank_taps {}
 foreach pair $::bank_clock_gates {
   lassign $pair bank_name gate_name
   set bank [$block findInst $bank_name]
@@ -77,34 +95,45 @@ foreach pair $::bank_clock_gates {
       set best $distance
     }
   }
-  set feed [[$nearest findITerm A] getNet]
-  for {set level 0} {$level < $bank_gate_levels} {incr level} {
-    foreach iterm [$feed getITerms] {
-      set parent [$iterm getInst]
-      if {[$iterm isOutputSignal] && [string match {BUF*} [[$parent getMaster] getName]]} {
-        set feed [[$parent findITerm A] getNet]
-        break
+  set taps [list [[$nearest findITerm A] getNet]]
+  while {1} {
+    set parent ""
+    foreach iterm [[lindex $taps end] getITerms] {
+      if {[$iterm isOutputSignal] && [string match {BUF*} [[[$iterm getInst] getMaster] getName]]} {
+        set parent [$iterm getInst]
       }
     }
+    if {$parent eq ""} break
+    lappend taps [[$parent findITerm A] getNet]
   }
   $gate swapMaster $bank_gate_master
-  [$gate findITerm CLK] connect $feed
-  [[$gate findITerm GCLK] getNet] setSigType CLOCK
   $gate setLocation [expr {$pin_x + $side * round(3.0 * $dbu)}] $pin_y
   $gate setPlacementStatus PLACED
-  puts [format "post_cts: %s hangs on %s, above %s, %.1f um away" $gate_name [$feed getName] [$nearest getName] \
-    [expr {double($best) / $dbu}]]
+  [[$gate findITerm GCLK] getNet] setSigType CLOCK
+  if {![regexp {^banks\\?\[(\d+)\\?\]} $bank_name -> number]} {
+    utl::error FLW 25 "post_cts: no bank number in $bank_name"
+  }
+  set buffer_name "bank_clock_buffer_$number"
+  set buffer [odb::dbInst_create $block $bank_buffer_master $buffer_name]
+  set buffer_net [odb::dbNet_create $block "${buffer_name}_net"]
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm Y] connect $buffer_net
+  [$gate findITerm CLK] connect $buffer_net
+  hang_bank_gate $buffer [lindex $taps 0]
+  dict set bank_taps $gate_name [dict create bank $bank_name buffer $buffer taps $taps level 0]
+  puts [format "post_cts: %s under %s, %.1f um from its bank, %d taps up to the root" $gate_name \
+    [$nearest getName] [expr {double($best) / $dbu}] [llength $taps]]
 }
 global_connect
-detailed_placement
 
 # Order the chains by clock net
 source [file join [file dirname [info script]] scan_reorder.tcl]
 
 # Time with the tree's latencies
 # Port delays count from the mean arrival at the registers, which exists only now, so the constraints are
-# read again with the tree marked as built.
+# read again with the tree marked as built, on estimated wires as sign-off reads them on extracted ones.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 source $::env(MODE_SDC_FILE)
 set_propagated_clock [all_clocks]
 
@@ -113,6 +142,71 @@ set_propagated_clock [all_clocks]
 # domains' resets and keep the check. The waiver is taken back here, so that the repair covers the
 # synchronizers' first stages for both modes.
 unset_path_exceptions -hold -from [get_ports {core_rst_n apb_rst_n}]
+
+# Worst slack at a bank's inputs and at its gate's enable
+proc bank_slack {bank_name gate_name property} {
+  set pins [get_pins -of_objects [get_cells $bank_name] -filter "direction == input"]
+  lappend pins [get_pins $gate_name/ENA]
+  set worst ""
+  foreach pin $pins {
+    if {[get_full_name $pin] eq "$bank_name/clk"} continue
+    set slack [get_property $pin $property]
+    if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Choose the tap of each bank clock gate
+# The macro holds its inputs for 50 ps, so a bank that is clocked with the registers that drive it needs
+# hold buffers on nearly every input. Each gate moves one tap towards the root while the worst hold slack
+# at its bank is below the repair margin plus 10 ps, as long as the setup slack at the bank and at the
+# gate's enable, less the earlier arrival of the next tap at SS, keeps 2% of the clock period. The 10 ps
+# cover the bank's own clock wire, which sign-off's extraction read up to 3 ps slower than the router's,
+# so that the banks meet hold by their taps and take no hold buffers.
+set hold_target [expr {$::env(HOLD_SLACK_MARGIN) + 10}]
+set setup_floor [expr {0.02 * [get_property [get_clocks core_clk] period]}]
+for {set round 1} {$round <= 8} {incr round} {
+  estimate_parasitics -placement
+  set moved 0
+  dict for {gate_name tap} $bank_taps {
+    set bank_name [dict get $tap bank]
+    set level [dict get $tap level]
+    set taps [dict get $tap taps]
+    set hold [bank_slack $bank_name $gate_name slack_min]
+    set setup [bank_slack $bank_name $gate_name slack_max]
+    if {$hold eq "" || $setup eq ""} {
+      utl::error FLW 24 "post_cts: no timing at $bank_name"
+    }
+    if {$hold >= $hold_target || $level + 1 >= [llength $taps]} continue
+    set here [get_property [get_pins [[dict get $tap buffer] getName]/A] arrival_max_rise]
+    set next_net [lindex $taps [expr {$level + 1}]]
+    set next_arrival ""
+    foreach iterm [$next_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set next_arrival [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+      }
+    }
+    if {$next_arrival eq "" || $setup - ($here - $next_arrival) < $setup_floor} continue
+    hang_bank_gate [dict get $tap buffer] $next_net
+    dict set bank_taps $gate_name level [expr {$level + 1}]
+    puts [format "post_cts: round %d, %s to tap %d (%s), hold %.1f ps, setup %.1f ps, %.1f ps earlier at SS" \
+      $round $gate_name [expr {$level + 1}] [$next_net getName] $hold $setup [expr {$here - $next_arrival}]]
+    incr moved
+  }
+  if {!$moved} break
+}
+detailed_placement
+estimate_parasitics -placement
+dict for {gate_name tap} $bank_taps {
+  set bank_name [dict get $tap bank]
+  set clock_pin [get_pins $bank_name/clk]
+  puts [format "post_cts: %s on tap %d, clock at SS %.1f ps, at FF %.1f ps, hold %.1f ps, setup %.1f ps" \
+    $bank_name [dict get $tap level] [get_property $clock_pin arrival_max_rise] \
+    [get_property $clock_pin arrival_min_rise] [bank_slack $bank_name $gate_name slack_min] \
+    [bank_slack $bank_name $gate_name slack_max]]
+}
 
 # Report the timing ahead of repair
 estimate_parasitics -placement
