@@ -52,9 +52,14 @@ export PDN_TCL              = $(FLOW_DIR)/scripts/pdn.tcl
 
 # Placement
 # The write crossbar packs its multiplexers at the east of the middle band. A target density of 0.55
-# spreads them enough that global routing ends with no edge over capacity on the block's outline.
+# spreads them enough that global routing ends with no edge over capacity on the block's outline. On the
+# compact outline 0.70 gave the shortest wires and no edge over capacity, where 0.60 and 0.75 left three
+# and two (run record Compact outline).
 PLACE_DENSITY_block   = 0.55
-PLACE_DENSITY_compact = 0.65
+PLACE_DENSITY_compact = 0.70
+# CROSSBAR_SLICE_REACH, CROSSBAR_SLICE_DENSITY and CROSSBAR_SLICE_ROW hold the write crossbar's slices
+# in regions at their banks (flow/scripts/floorplan.tcl). They are off, because both forms tried
+# lengthened the wires by a fifth and left global routing over capacity (run record Compact outline).
 export PLACE_DENSITY         = $(PLACE_DENSITY_$(OUTLINE))
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 
@@ -81,7 +86,11 @@ export SKIP_INCREMENTAL_REPAIR = 1
 
 # Timing ECO
 # The routed database is extracted and timed for one mode and one corner at a time, and the hold
-# endpoints below HOLD_SLACK_MARGIN are padded before the filler cells go in.
+# endpoints below ECO_HOLD_MARGIN are padded before the filler cells go in. Sign-off extracts the layout
+# with its fill and picks its own register nearest the mean clock arrival for the port budgets, and read
+# up to 1.2 ps less hold slack than the ECO on padded paths, so the ECO pads to 2 ps beyond the tree's
+# margin, and sign-off then reads at least HOLD_SLACK_MARGIN.
+export ECO_HOLD_MARGIN = 12
 
 # Routing
 # Signals stay on M2 to M7. M1 carries cell pins and rails, and M8 and M9 carry only the supply mesh.

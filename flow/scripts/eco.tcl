@@ -10,27 +10,46 @@ set block [ord::get_db_block]
 set step $::env(ECO_STEP)
 set repair $::env(ECO_REPAIR)
 set report_path $::env(REPORTS_DIR)/5_eco_$step.rpt
-set hold_margin $::env(HOLD_SLACK_MARGIN)
+set hold_margin $::env(ECO_HOLD_MARGIN)
 set hold_cell BUFx2_ASAP7_75t_R
-
-# Time the mode with the tree's latencies
-# As after the tree, the constraints are read for the mean arrival, and hold from the reset ports is
-# timed into the synchronizers' first stages as well.
-set ::clock_tree_built 1
-source $::env(ECO_SDC)
-set_propagated_clock [all_clocks]
-unset_path_exceptions -hold -from [get_ports {core_rst_n apb_rst_n}]
 
 # Extract the routed wires for both corners
 define_process_corner -ext_model_index 0 X
 proc extract_routed {name} {
-  set spef $::env(RESULTS_DIR)/5_eco_$::step.$name.spef
+  set ::spef $::env(RESULTS_DIR)/5_eco_$::step.$name.spef
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+  write_spef $::spef
   file delete $::env(DESIGN_NAME).totCap
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
+    read_spef -corner $corner $::spef
   }
+}
+extract_routed before
+
+# Time the mode with the tree's latencies
+# As after the tree, the constraints are read for the mean arrival, and hold from the reset ports is
+# timed into the synchronizers' first stages as well. They are read on the extracted wires, as sign-off
+# reads them, because the port budgets count from the register nearest the mean clock arrival. Read
+# before the extraction, they took a register whose early arrival at FF lay 3 ps off sign-off's, and
+# sign-off found input ports 2.6 ps short of the margin. The parasitics are read again behind them,
+# because a load set after the parasitics is timed wrongly until then.
+set ::clock_tree_built 1
+source $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+unset_path_exceptions -hold -from [get_ports {core_rst_n apb_rst_n}]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::spef
+}
+
+# Keep slews 5% under the libraries' limit
+# The kit's libraries allow 320 ps. Sign-off's extraction read up to 1% more slew than this session on the
+# ten loads of one long net, which the repair had left just under the limit.
+set_max_transition 304 [current_design]
+
+# Find the hold endpoints below the margin
+proc hold_ends_below {} {
+  return [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+            -slack_max $::hold_margin]
 }
 
 # Collect the figures that the report compares
@@ -39,14 +58,12 @@ proc eco_figures {} {
     setup_wns [worst_slack -max] \
     setup_tns [total_negative_slack -max] \
     hold_wns [worst_slack -min] \
-    hold_below_margin [llength [find_timing_paths -path_delay min -group_path_count 100000 \
-                                  -endpoint_path_count 1 -slack_max $::hold_margin]] \
+    hold_below_margin [llength [hold_ends_below]] \
     slew [sta::max_slew_violation_count] \
     capacitance [sta::max_capacitance_violation_count] \
     fanout [sta::max_fanout_violation_count]]
 }
 
-extract_routed before
 set before [eco_figures]
 puts "eco: $step before $before"
 
@@ -81,8 +98,7 @@ if {$needed} {
   # than miss here, so it is left to the tree's stage.
   set padded 0
   for {set round 1} {$repair eq "hold" && $round <= 4} {incr round} {
-    set ends [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-                -slack_max $hold_margin]
+    set ends [hold_ends_below]
     if {![llength $ends]} break
     foreach end $ends {
       set pin [get_property $end endpoint]
@@ -199,10 +215,41 @@ if {$repair eq "setup"} {
       lappend moves [list $inst $master [$rvt getName]]
     }
   }
+  set limits_before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   foreach move $moves {
     lassign $move inst master rvt
     replace_cell [sta::db_to_sta_inst $inst] $rvt
   }
+
+  # Take back the moves that break a slew or load limit
+  # A weaker RVT driver on a long net broke the slew limit by up to 4 ps at 14 pins of one layout, so
+  # every moved cell that drives a net with a pin over its limit gets its own flavour back.
+  set moved [dict create]
+  foreach move $moves {
+    dict set moved [get_full_name [sta::db_to_sta_inst [lindex $move 0]]] $move
+  }
+  for {set round 1} {$round <= 3} {incr round} {
+    if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] <= $limits_before} break
+    with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+    set restored 0
+    foreach line [split $text "\n"] {
+      if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
+      set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
+      if {$net eq ""} continue
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        set name [get_full_name [get_cells -of_objects $driver]]
+        if {[dict exists $moved $name]} {
+          lassign [dict get $moved $name] inst master rvt
+          replace_cell [sta::db_to_sta_inst $inst] $master
+          dict unset moved $name
+          incr restored
+        }
+      }
+    }
+    puts "eco: $step, round $round of limits after the Vt moves, $restored cells take their flavour back"
+    if {!$restored} break
+  }
+  set moves [dict values $moved]
   set vt_setup [worst_slack -max]
   if {$vt_setup < 0} {
     foreach move $moves {

@@ -119,6 +119,126 @@ place_port_group $south M5 south $gap_low $gap_high
 set centre [expr {($core_x0 + $core_x1) / 2}]
 place_port_group [ports_matching {core_clk core_rst_n}] M5 north [expr {$centre - 1.0}] [expr {$centre + 1.0}]
 
+# Take in the logic that feeds a group of cells alone
+# A driver joins when every load of its outputs is already in the group, so the group grows backwards
+# through the logic cone that serves it and nothing else. Registers, clock gates and banks never join.
+proc exclusive_cone {members} {
+  set inside [dict create]
+  foreach inst $members {
+    dict set inside [$inst getName] 1
+  }
+  set queue $members
+  while {[llength $queue]} {
+    set inst [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach source [[$iterm getNet] getITerms] {
+        if {![$source isOutputSignal]} continue
+        set driver [$source getInst]
+        set master [$driver getMaster]
+        if {[dict exists $inside [$driver getName]] || [$master isBlock] || [$master isSequential] \
+            || [string match {ICG*} [$master getName]]} continue
+        set alone 1
+        foreach output [$driver getITerms] {
+          if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+          if {[llength [[$output getNet] getBTerms]]} {
+            set alone 0
+          }
+          foreach load [[$output getNet] getITerms] {
+            if {[$load isInputSignal] && ![dict exists $inside [[$load getInst] getName]]} {
+              set alone 0
+            }
+          }
+        }
+        if {$alone} {
+          dict set inside [$driver getName] 1
+          lappend members $driver
+          lappend queue $driver
+        }
+      }
+    }
+  }
+  return $members
+}
+
+# Keep each write crossbar slice at its bank's channel
+# A slice holds the W word and the write history of one bank, whose 72 bits run to that bank's pins
+# alone. Left free, the placer spread the slices of the west banks over the east half of the band and
+# the slices of the north and south banks over the whole band height at the east channel mouth. Each
+# slice, with the logic that feeds it alone, is held in a region at the band edge below (or above) its
+# bank, on its bank's half of the channel and CROSSBAR_SLICE_REACH um beyond, as deep as its cells need
+# at a density of CROSSBAR_SLICE_DENSITY. The placer keeps other cells out of these regions.
+set slice_reach [expr {[info exists ::env(CROSSBAR_SLICE_REACH)] ? $::env(CROSSBAR_SLICE_REACH) : 0}]
+if {$slice_reach > 0} {
+  set slice_density $::env(CROSSBAR_SLICE_DENSITY)
+  set slices [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^write_crossbar\.words\\?\[(\d+)\\?\]\.} [$inst getName] -> number]} {
+      dict lappend slices $number $inst
+    }
+  }
+  if {[dict size $slices] != 8} {
+    utl::error FLW 3 "floorplan: found write crossbar slices for [dict size $slices] banks, expected 8"
+  }
+  dict for {number members} $slices {
+    set bank ""
+    foreach name $banks {
+      if {[regexp {^banks\\?\[(\d+)\\?\]} $name -> bank_number] && $bank_number == $number} {
+        set bank [$block findInst $name]
+      }
+    }
+    if {$bank eq ""} {
+      utl::error FLW 4 "floorplan: no bank $number for its crossbar slice"
+    }
+    set members [exclusive_cone $members]
+    set area 0.0
+    foreach inst $members {
+      set master [$inst getMaster]
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+
+    # Size the region on the bank's half of its channel
+    set box [$bank getBBox]
+    set pins_east [expr {[$bank getOrient] eq "MY"}]
+    if {$pins_east} {
+      set x1 [expr {double([$box xMax]) / $dbu + $channel / 2}]
+      set x0 [expr {$x1 - $channel / 2 - $slice_reach}]
+    } else {
+      set x0 [expr {double([$box xMin]) / $dbu - $channel / 2}]
+      set x1 [expr {$x0 + $channel / 2 + $slice_reach}]
+    }
+    if {[info exists ::env(CROSSBAR_SLICE_ROW)] && $::env(CROSSBAR_SLICE_ROW)} {
+      set x0 [expr {$core_x0 + $bank_width}]
+      set x1 [expr {$core_x1 - $bank_width}]
+      set area [expr {4 * $area}]
+    }
+    set depth [expr {$area / $slice_density / ($x1 - $x0)}]
+    set north [expr {[$box yMin] > round($core_y0 * $dbu) + 1}]
+    if {$north} {
+      set y1 $band_high
+      set y0 [expr {$y1 - $depth}]
+    } else {
+      set y0 $band_low
+      set y1 [expr {$y0 + $depth}]
+    }
+    set region_name "crossbar_slice_[expr {[info exists ::env(CROSSBAR_SLICE_ROW)] && $::env(CROSSBAR_SLICE_ROW) ? ($north ? "north" : "south") : $number}]"
+    set region [$block findRegion $region_name]
+    if {$region eq "NULL"} {
+      set region [odb::dbRegion_create $block $region_name]
+      $region setRegionType INCLUSIVE
+      odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    }
+    set group [odb::dbGroup_create $region "crossbar_slice_$number"]
+    foreach inst $members {
+      $group addInst $inst
+    }
+    puts [format "floorplan: crossbar slice %s, %d cells, %.1f um2, region (%.2f, %.2f) to (%.2f, %.2f)" \
+      $number [llength $members] $area $x0 $y0 $x1 $y1]
+  }
+}
+
 # Check that every port is placed
 set missing {}
 foreach bterm [$block getBTerms] {
