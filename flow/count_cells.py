@@ -85,7 +85,9 @@ def read_synthesized(path):
 
 def function(master):
     match = KIT_CELL.match(master)
-    return match[1] if match else master
+    kind = match[1] if match else master
+    # The kit's CKINVDC cells are inverters, which repair may size an INV up to
+    return "INV" if kind == "CKINVDC" else kind
 
 
 def scan_twin(master):
