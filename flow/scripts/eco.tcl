@@ -185,7 +185,10 @@ if {$needed} {
 # 300 ps. The flavours share their footprint and pins, so no wire changes. At SS an RVT cell is about
 # 1.25 times as slow as LVT and 1.5 times as slow as SLVT, so a path of at most 913 ps with that much
 # slack stays positive even if every cell on it moves. Cells that drive a clock net stay as they are,
-# to keep the tree's arrivals.
+# to keep the tree's arrivals. So do cells whose output is untimed: the router's timer gives no slew to
+# nets that case analysis holds constant, such as the test_mode and scan_en trees, but sign-off checks
+# it, and a moved INVx1 there broke the 320 ps limit by 3 ps at sign-off. Untimed inputs, such as a
+# flop's clock and scan enable, are passed over.
 set vt_swapped 0
 if {$repair eq "setup"} {
   set vt_slack [dict create L 200 SL 300]
@@ -206,6 +209,13 @@ if {$repair eq "setup"} {
         break
       }
       set slack [get_property [sta::db_to_sta_pin $iterm] slack_max]
+      if {![string is double -strict $slack] || $slack > 1e6} {
+        if {[$iterm isOutputSignal]} {
+          set room 0
+          break
+        }
+        continue
+      }
       if {$slack < [dict get $vt_slack $flavour]} {
         set room 0
         break
