@@ -268,6 +268,21 @@ foreach iterm $loads {
   $iterm connect $root
 }
 
+# Keep repair off the scan enable tree below the port net
+# Case analysis holds scan_en constant in both modes, so the router's timer gives these nets no slew,
+# while sign-off checks it. A repair that rebuilt one group of the tree with INVx1 cells left nine pins
+# 11 ps over the 320 ps slew limit at SS. The groups hold their BUFx4f and 24 loads. The port net, which
+# spans the die to the top buffers, is left to repair, which must buffer it.
+set scan_enable_nets {}
+foreach net [$block getNets] {
+  if {[string match scan_enable_* [$net getName]]} {
+    lappend scan_enable_nets [$net getName]
+  }
+}
+set_dont_touch [get_nets $scan_enable_nets]
+set_dont_touch [get_cells scan_enable_buffer_*]
+puts "scan_stitch: [llength $scan_enable_nets] scan enable nets held from repair"
+
 # Write the chains' order
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 puts $report "# chain clock index instance x_um y_um"
