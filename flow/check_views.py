@@ -30,8 +30,11 @@ def report(ok, what):
     return ok
 
 
-def die_size(config):
-    match = re.search(r"^export\s+DIE_AREA\s*=\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", config.read_text(), re.M)
+def die_size(config, outline):
+    pattern = rf"^DIE_AREA_{outline}\s*=\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*$"
+    match = re.search(pattern, config.read_text(), re.M)
+    if match is None:
+        raise SystemExit(f"check_views: FAIL, {config} gives no DIE_AREA_{outline}")
     x0, y0, x1, y1 = (float(value) for value in match.groups())
     return x1 - x0, y1 - y0
 
@@ -347,6 +350,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--dir", type=Path, default=Path("build/handoff"))
     parser.add_argument("--config", type=Path, default=Path("flow/config.mk"))
+    parser.add_argument("--outline", choices=["block", "compact"], default="block")
     parser.add_argument("--modes", type=Path, default=Path("flow/constraints"))
     parser.add_argument("--openroad", default="openroad")
     parser.add_argument("--lef", type=Path)
@@ -359,7 +363,7 @@ def main():
     lib_ff = args.lib_ff or args.dir / f"{TOP}_ff.lib"
     netlist = args.dir / f"{TOP}.v"
 
-    die = die_size(args.config)
+    die = die_size(args.config, args.outline)
     ports = netlist_ports(netlist) if netlist.is_file() else {}
     print(f"check_views: die {die[0]:.3f} x {die[1]:.3f} um, {len(ports)} port bits in {netlist}")
 
