@@ -132,7 +132,7 @@ $(HANDOFF_DIR)/rop_blender_scan.txt: $(HANDOFF_STAMPS)/scan.sha
 
 # Check the views
 HANDOFF_CHECK = $(PYTHON) $(HANDOFF_ROOT)/flow/check_views.py --dir $(HANDOFF_DIR) \
-  --config $(HANDOFF_ROOT)/flow/config.mk --openroad $(OPENROAD)
+  --config $(HANDOFF_ROOT)/flow/config.mk --outline $(OUTLINE) --openroad $(OPENROAD)
 
 handoff-check:
 	$(HANDOFF_CHECK)
