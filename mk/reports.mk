@@ -115,7 +115,7 @@ $(foreach corner,$(ARRIVAL_SESSIONS),$(eval $(call arrival_session,$(corner))))
 # Integration record
 integration-figures: $(addprefix clock-arrival-,$(ARRIVAL_SESSIONS))
 	@$(PYTHON) $(REPORT_SCRIPTS)/integration_figures.py --def $(REPORT_DEF) --netlist $(REPORT_NETLIST) \
-	  --signoff-report $(SIGNOFF_REPORT) --limits $(REPORTS_ROOT)/signoff/rop_blender.limits.toml \
+	  --signoff-report $(SIGNOFF_REPORT) --limits $(REPORTS_ROOT)/signoff/$(SIGNOFF_NAME).limits.toml \
 	  --commit "$(LAYOUT_COMMIT)" --run "$(LAYOUT_RUN)" > $(REPORT_DIR)/integration_figures.log; \
 	status=$$?; cat $(REPORT_DIR)/integration_figures.log; \
 	[ $$status -eq 0 ] || { echo "integration-figures: FAIL"; exit 1; }
