@@ -2,16 +2,18 @@ Design review
 =============
 
 The first plan of the tile blender was reviewed against the requirements
-before any design work, and a second reading of it added five more cases.
-The change of the issue rule that followed the first workload runs (the
-expander skips banks that W will write) was reviewed in the same way, with a
-cycle-level model of the specification's rules, and gave cases 16 to 19.
-The clock gates in front of the banks, added for power in release 1.1, were
-reviewed from the requirements and the changed sections of the
-specification alone, and gave cases 20 to 22. The table keeps each failing case, its severity, the
-fix taken into the specification or the reason for none, and the test or run
-that covers it. Bench runs are named as ``+test=NAME`` of the top-level
-testbench.
+before any design work, and a second reading of it added five more cases. The
+change of the issue rule that followed the first workload runs (the expander
+skips banks that W will write) was reviewed in the same way, with a
+cycle-level model of the specification's rules, and gave cases 16 to 19. The
+clock gates in front of the banks, added for power in release 1.1, were
+reviewed from the requirements and the changed sections of the specification
+alone, and gave cases 20 to 22. The compact outline of release 1.2 is a new
+floorplan. Its plan (the specification's Compact outline and the sections it
+changes) was reviewed from the requirements and those sections alone, and gave
+cases 23 to 30. The table keeps each failing case, its severity, the fix taken
+into the specification or the reason for none, and the test or run that covers
+it. Bench runs are named as ``+test=NAME`` of the top-level testbench.
 
 Findings
 --------
@@ -203,3 +205,85 @@ Findings
        access. Only a read in the cycle before uses it.
      - Every bench run on the final netlist (gate-level simulation in
        sign-off)
+   * - 23
+     - The requirements fix the outline at 54% utilization at RTL freeze.
+       The compact outline fills 65.2% of its core, so it cannot meet that
+       target.
+     - serious
+     - No change. The 54% outline stays the outline of RTL freeze and the
+       primary hand-off, and its utilization check stays at 54% within 1.5
+       points. The compact outline is a second outline of the same design,
+       whose goal (at least 65% at synthesis and a die of at most
+       20,750 um2) is the specification's own, in the compact limits. The
+       utilization checks take the outline.
+     - ``make utilization`` and ``make floorplan-check`` of both outlines;
+       the die area goal of each sign-off configuration
+   * - 24
+     - The plan rounds the core width "as for the block", which rounds up,
+       but takes a narrower width. Rounded up, the core would fill 64.77%
+       and the die would be 20,776 um2, over the limit. The block's table
+       gave 6,334 um2 of cells, the compact derivation 6,302.1 um2.
+     - serious
+     - The compact rule is stated on its own: the widest multiple of
+       0.432 um whose core, with the height rounded up, holds 65%. The
+       block's table now gives the netlist of release 1.1 (42,007 cells,
+       6,302.1 um2, 53.7%).
+     - Floorplan check of the compact outline (65.21% at synthesis);
+       sign-off's die area (20,639.7 um2)
+   * - 25
+     - The band's wiring was shown to fit by a global route whose tightest
+       window is 107%, which reads as overflow, while the flow stops on any.
+     - serious
+     - The plan gives the count of edges over capacity (0) beside the
+       tightest window, which is the share of what detailed routing can
+       fill in one gcell.
+     - Global route of every compact run (run record Compact outline); the
+       routing readiness gate
+   * - 26
+     - The taps of a bank gate were "the tree nets from the nearest leaf to
+       the root". If that leaf lay behind a clock gate, a tap would be a
+       gated net, the bank would lose edges while that gate is closed, and
+       the rule would find no buffer above the gate.
+     - serious
+     - The hook takes only leaves of the ungated tree (a leaf that reaches
+       the clock port through buffers alone) and walks up through buffers
+       alone. The plan says so and names the corners of each slack.
+     - Tap lines of the clock tree stage's log; sign-off's clocks check and
+       the gate-level bench runs of both outlines
+   * - 27
+     - "18 M9 shapes of each net" cannot be straps: at the 21.6 um pitch at
+       most six fit across the compact core.
+     - minor
+     - The plan says six straps of each net (seven in the block), each
+       drawn as three pin shapes, which is what sign-off counts.
+     - IR drop check of both outlines
+   * - 28
+     - The band's track counts are those of 69.36 um, not of the 65.36 um
+       between the halos that the text names, and the nets add up to about
+       950, not 900.
+     - minor
+     - The text names the height and the layout's track grid and gives
+       about 950 nets. The margin stays wide.
+     - ``make unit-layout`` of both outlines
+   * - 29
+     - The block's M5 straps start 1.8 um from the core edge, which the
+       plan keeps. The east banks move with the outline, and a strap then
+       lies across the ends of their supply pins. In the first compact
+       layouts a VDD strap lay 0.028 um inside the pin ends of banks 3
+       and 7.
+     - serious
+     - The grid script computes the offset from the banks' places: the one
+       nearest 1.8 um, on the M5 track pitch, that keeps every strap 0.5 um
+       from every bank supply pin end. The block keeps 1.8 um (0.540 um
+       clear), the compact outline takes 1.128 um (0.524 um clear).
+     - Sign-off's grid, DRC and LVS checks of both outlines
+   * - 30
+     - Block figures disagree: 12,691 / 0.54 is 23,502 um2, not 23,530; the
+       block fills 53.8% in one table and 53.7% in another; the clock pins
+       are placed within 1 um but checked within 5 um; the utilization
+       check allows 1.5 points in one place and 45% to 70% in another.
+     - minor
+     - The figures are those of release 1.1's netlist. The ports table
+       names the check's 5 um, and the check table splits utilization at
+       synthesis from utilization after placement.
+     - Floorplan check of both outlines

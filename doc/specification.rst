@@ -366,16 +366,16 @@ area that the scan swap adds (SDFHx1 is 0.0729 um2 larger than DFFHQNx1).
 
    * - Quantity
      - Value
-   * - Standard cells after synthesis (``LANES`` = 4)
-     - 42,398 cells, 6,334 um2
+   * - Standard cells after synthesis (``LANES`` = 4, release 1.1)
+     - 42,007 cells, 6,302.1 um2
    * - Scan swap
-     - 10,131 flops, 739 um2
+     - 10,131 flops, 738.5 um2
    * - Banks
-     - 8 x 16.72 x 42.0 = 5,618 um2
+     - 8 x 16.72 x 42.0 = 5,617.9 um2
    * - Core area at 54%
-     - 23,530 um2
+     - 12,658.5 / 0.54 = 23,442 um2
    * - Core
-     - 139.968 x 168.480 um (23,582 um2, 53.8% filled)
+     - 139.968 x 168.480 um (23,582 um2, 53.7% filled)
    * - Die
      - 144.288 x 172.800 um (24,933 um2)
 
@@ -385,8 +385,9 @@ up to a multiple of 2.16 um (the row height of 0.27 um and the M4 pitch of
 0.048 um). Rows,
 tracks and the banks' M4 pins then line up at every edge. The core lies
 2.16 um inside the die on every side. The outline was first derived from an
-earlier netlist of 6,296 um2 of cells and has stayed, because the frozen RTL
-fills 53.8% of it, within the 1.5 points that the utilization check allows.
+earlier netlist of 6,296 um2 of cells and has stayed, because the netlist of
+release 1.1 fills 53.7% of it at synthesis, within the 1.5 points that the
+utilization check allows.
 When ``LANES`` or the RTL changes the cell area by more than about 5%, you
 should derive the outline again. The routed block fills 57.1%, since scan,
 the clock tree and timing repair add cells after synthesis.
@@ -447,7 +448,7 @@ Ports
    * - ``core_clk``, ``core_rst_n``
      - North
      - M5
-     - Within 1 um of the centre
+     - Within 1 um of the centre (the check allows 5 um)
 
 Signals are routed on M2 to M7. M1 carries cell pins and rails, and M8 and M9
 carry only the supply mesh.
@@ -546,9 +547,14 @@ targets:
        least 14 um
    * - Keep-outs
      - No cell within the 2 um halo of a bank
-   * - Utilization
-     - Cells, taps and banks fill 45% to 70% of the core after placement,
-       which leaves at least 15 points for the clock tree and repair
+   * - Aspect ratio
+     - Height to width of the die 1.2 within 1%
+   * - Utilization at synthesis
+     - Cells, scan swap and banks of the synthesized netlist fill 52.5% to
+       55.5% of the block's core, and at least 65% of the compact core
+   * - Utilization after placement
+     - Cells, taps and banks fill 45% to 70% of the block's core and 60% to
+       75% of the compact core, before the clock tree and repair
    * - Ports
      - Edges and layers as in the table above, ``core_clk`` and
        ``core_rst_n`` within 5 um of the north centre
@@ -561,36 +567,61 @@ targets:
        clock, no chain ending on a synchronizer, at most 32 scan enable loads
        on a net
 
-You run it with ``make floorplan-check``, which places the design first if
-needed.
+You run it with ``make floorplan-check`` (``OUTLINE=compact`` for the
+compact outline), which places the design first if needed.
 
 Clock tree and routing
 ----------------------
 
 The insertion delay from ``core_clk`` to every flop and bank clock pin must
 stay within 350 ps at SS, so that the block balances with the rasterizer and
-the writeback unit. The tree is built from the north-centre pin with
-BUFx12f buffers alone, and its wires go on M4 and above, where the
-resistance per micron is a fraction of M2's. The tree builder would put the
-banks on a separate macro tree that arrives long before the flops. So the
-clock pins of the bank clock gates are taken off the net before the tree is
-built and then hung on the tree two levels above the leaf buffer nearest
-their bank, sized to ``ICGx5`` in LVT for the macro's 25 fF clock pin. The
-banks are then clocked near the W registers that feed them, so the macro's
-50 ps of hold time takes few buffers at the bank inputs.
+the writeback unit. The tree is built from the north-centre pin with BUFx12f
+buffers alone, and its wires go on M4 and above, where the resistance per
+micron is a fraction of M2's. The tree builder would put the banks on a
+separate macro tree that arrives long before the flops. So the clock pins of
+the bank clock gates are taken off the net before the tree is built and then
+hung on the tree again, sized to ``ICGx5`` in LVT for the macro's 25 fF clock
+pin. Each gate stands at its bank and takes its clock from a BUFx12f of its
+own, which stands beside the driver of a tap. The taps are the nets of the
+ungated tree from the input of the leaf buffer nearest the bank up to the
+root. The leaf drives flops and reaches the clock port through buffers alone,
+and the walk up passes buffers alone, so no tap lies behind a clock gate. The
+buffer keeps the tap's own load to a short stub, so the registers below a tap
+near the root keep their arrival.
 
-After the tree the constraints are read again with the clocks propagated,
-and timing is repaired once: setup at SS and hold at FF, with 10 ps of hold
+The macro holds its inputs for 50 ps, so a bank that is clocked with the W
+registers that feed it needs a hold buffer on nearly every input. The tap is
+therefore chosen from the timing after the tree, with placement parasitics and
+both corners loaded. Starting at the leaf's input, each bank moves one tap
+towards the root while the worst hold slack at its inputs (in practice at FF)
+is below the repair margin plus 10 ps, as long as the worst setup slack at its
+inputs and at its gate's enable (at SS), less the earlier arrival of the next
+tap at SS, keeps 2% of the period. The 10 ps cover the bank's own clock wire,
+which sign-off's extraction reads up to 3 ps slower, so that the banks meet
+their hold by the tap and take no hold buffers. A bank stops at the root, and
+after eight rounds. The longest of these setup paths is the select of a bank's
+write data (a command's word or W's word) from the stream engine's target
+register.
+
+After the tree the constraints are read again with the clocks propagated, and
+timing is repaired once: setup at SS and hold at FF, with 10 ps of hold
 margin. The repair behind the tree also covers the hold of the reset ports
-into their synchronizers, which the functional constraints waive but the
-shift mode checks. Repair on the global routes is left out, because it added
-about 1,000 hold buffers for 3 ps of margin in the write crossbar and their
-routes overflowed.
+into their synchronizers, which the functional constraints waive but the shift
+mode checks. The timing ECO on the routed layout reads the constraints on its
+extracted wires and pads the hold endpoints below 12 ps, because sign-off,
+which extracts the layout with its fill and picks its own register for the
+port budgets, read up to 1.2 ps less hold slack than the ECO on padded paths.
+The scan enable tree that the scan stitch builds is held from repair below its
+port net, because case analysis holds ``scan_en`` constant and the router's
+timer then gives its nets no slew. Repair on the global routes is left out,
+because it added about 1,000 hold buffers for 3 ps of margin in the write
+crossbar and their routes overflowed.
 
-Signals are routed on M2 to M7. Global routing keeps back 20% of the M2
-tracks and 15% of M4 and M6. The write crossbar packs its multiplexers east
-of the lanes, so placement runs at a target density of 0.55, which spreads
-them enough for a global route with no edge over capacity. A gate stops the
+Signals are routed on M2 to M7. Global routing keeps back 20% of the M2 and
+M3 tracks, 15% of M4, M6 and M7, and 25% of M5. The write crossbar packs its
+multiplexers east of the lanes, so placement of the block runs at a target
+density of 0.55, which spreads them enough for a global route with no edge
+over capacity (0.70 on the compact outline, Compact outline). A gate stops the
 flow before detailed routing on any overflow or on a setup miss of more than
 5% of the period.
 
@@ -607,6 +638,189 @@ flow before detailed routing on any overflow or on a setup miss of more than
      - 21 ps
    * - Clock-pin slew at TT
      - 27 ps
+
+Compact outline
+---------------
+
+The block is placed four times on the die, so its outline counts four times.
+The compact outline is a derivative of the block for area: the same RTL,
+synthesized netlist, ports, clocks, modes, edges, layers and limits, on an
+outline that holds 65% of the core at synthesis instead of 54%. You build it
+with ``OUTLINE=compact`` (for example ``make final OUTLINE=compact``), which
+gives it its own build folders and the sign-off name ``rop_blender_compact``.
+The 54% outline stays the primary hand-off. The floorplan, bank, pin, grid
+and clock scripts are the block's, and every place in them is computed from
+the core and the design by query, so only the two areas below differ in the
+flow settings.
+
+Outline and core
+~~~~~~~~~~~~~~~~
+
+The cells and banks take 12,658.5 um2 at synthesis (6,302.1 um2 of cells,
+738.5 um2 of scan swap and 5,617.9 um2 of banks), so a core of at most
+19,474 um2 holds 65%. As for the block, the core width is a multiple of
+0.432 um and its height 1.2 times the width rounded up to a multiple of
+2.16 um. The width is the largest such multiple whose core still holds 65%.
+The exact width would be 127.39 um. At 127.008 um the rounded-up height gives
+a core of 19,478 um2 (64.99%), so the width is 126.576 um, one step
+narrower.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Quantity
+     - Block
+     - Compact
+   * - Core
+     - 139.968 x 168.480 um (23,582 um2)
+     - 126.576 x 153.360 um (19,412 um2)
+   * - Utilization at synthesis
+     - 53.7%
+     - 65.2%
+   * - Die
+     - 144.288 x 172.800 um (24,933 um2)
+     - 130.896 x 157.680 um (20,640 um2)
+   * - Height to width of the die
+     - 1.198
+     - 1.205
+   * - Centre gap of a bank row
+     - 45.088 um
+     - 126.576 - 4 x 16.72 - 2 x 14.0 = 31.696 um
+   * - Middle band (between halos)
+     - 84.48 um (80.48 um)
+     - 153.360 - 2 x 42.0 = 69.36 um (65.36 um)
+
+The die is 17.2% smaller than the block's and within the specification's
+20,750 um2. The banks keep their rows, pairs, mirroring, 14 um channels and
+2 um halos (Floorplan, Banks), so the bank rows lose only their centre gap,
+and the middle band loses 15.1 um, 18% of its height.
+
+Ports
+~~~~~
+
+The ports keep their edges and layers and are spread over the same spans,
+which are shorter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 26 20 20
+
+   * - Ports
+     - Count
+     - Span (compact)
+     - Pitch, block
+     - Pitch, compact
+   * - ``frag_*`` (west, M4)
+     - 290
+     - 46.16 to 111.52 um
+     - 0.278 um
+     - 0.225 um (4.7 M4 tracks)
+   * - ``ld_*``, ``fl_*`` (east, M4)
+     - 262
+     - 46.16 to 111.52 um
+     - 0.307 um
+     - 0.249 um (5.2 M4 tracks)
+   * - APB, scan and test (south, M5)
+     - 101
+     - 51.60 to 79.30 um
+     - 0.407 um
+     - 0.274 um (5.7 M5 tracks)
+   * - ``core_clk``, ``core_rst_n`` (north, M5)
+     - 2
+     - within 1 um of the centre
+     - 
+     - 
+
+Power grid
+~~~~~~~~~~
+
+The grid is the block's (Floorplan, Power grid), with the same layers, widths
+and pitches, started from the core's edge. The M9 straps, which are the
+block's supply pins, number six of each net at the 21.6 um pitch (seven in the
+block), each pin drawn as three shapes. The offset of the M5 straps is chosen
+from the banks' places (Floorplan, Power grid): 1.128 um here, because at 1.8
+um a VDD strap lay 0.028 um inside the end of the supply pins of the two
+eastmost banks. The banks draw the same current as in the block (the limits' 3
+mW each), and the cells nearly the same, through a grid that is about 9%
+narrower and 9% shorter with one M9 feed fewer on each rail, so the static
+drop rises from the block's 0.99% to 1.49% on the worse rail (sign-off run
+c6). The specification allows 3% per rail.
+
+Placement and the crossbars
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The standard cells take about 7,640 um2 routed (cells and taps), 61% of the
+rows outside the halos, against 46% in the block. Placement runs at a target
+density of 0.70 (0.55 in the block). The data flows west to east as in the
+block: the fragment port at the west pins, the expander north-west, the four
+lanes in the west half of the band (x 15 to 65 um), the scheduler north of the
+centre, the write crossbar and its history east of the centre, where the east
+channels open (x 75 to 115 um), the streams at the east pins, and the
+configuration at the south centre. These places are the placer's own (``make
+unit-layout``). The table gives the figures that decide whether the band's
+wires fit.
+
+.. list-table:: Wiring of the middle band (make unit-layout, layouts of commit 25dddef)
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Block
+     - Compact
+   * - Write crossbar, cells and area
+     - 11,356, 2,161 um2 (28%)
+     - 11,439, 2,166 um2 (28%)
+   * - Busiest vertical cut of the band
+     - x 107 um, M4 45%, M6 39%
+     - x 97 um, M4 61%, M6 52%
+   * - Busiest band edge window
+     - channel 2 and 3, M5 36%
+     - channel 6 and 7, M5 53%
+   * - Global route, edges over capacity
+     - 0
+     - 0
+   * - Global route, wire length
+     - 524,755 um
+     - 491,978 um
+
+Global routing ends with no edge over its capacity on either outline. Its
+tightest gcell (2.3 um square) holds 107% of what detailed routing can fill
+on the compact outline and 105% on the block's, and detailed routing
+finishes both without a violation.
+
+About 950 nets cross the middle of the band from east to west: the read
+data of the four east banks (256), the words of the write crossbar for the
+four west banks (288), the lane results and write masks (about 150) and the
+stream data to and from the banks (about 256). Between the bank rows
+(69.36 um) the layout's track grid holds 1,799 M2, 1,445 M4 and 1,084 M6
+tracks, of which global routing may fill 80%, 85% and 85%, less the M6
+supply straps (two of 0.288 um in every 5.4 um).
+The busiest cut of the compact layout takes 61% of M4 and 52% of M6, so the
+crossbar's east-west wires fit with room for detailed routing. Each channel
+must pass the 139 nets of each of its two banks (278) across the band edge,
+against 389 M3, 291 M5 and 219 M7 tracks in its 14 um, and takes at most 53%
+of a layer.
+
+The crossbar slices were also held at their banks by placement regions: at
+each bank's own channel, and in strips along each bank row. Both lengthened
+the wires by a fifth (the lanes' results then had to reach both ends of the
+band) and left global route over capacity, so the slices are left to the
+placer (run record Compact outline).
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built as in the block (Clock tree and routing): BUFx12f buffers
+from the north-centre pin, wires on M4 and above, and the bank clock gates
+hung after the tree on a tap chosen from the timing. The compact tree has
+388 leaf buffers against 436 and spans 205 to 239 ps at SS before the banks
+join it, against 231 to 249 ps (the tree builder's own figures on the
+layouts of commit 25dddef), so its insertion delay stays near the block's
+and well within 350 ps. Each bank's tap is chosen from its own timing, so
+the banks of the compact outline sit two to four taps above their nearest
+leaf, as those of the block do, and meet their hold without buffers (Clock
+tree and routing).
 
 Size and timing budget
 ----------------------
