@@ -30,3 +30,22 @@ run-q,2026-12-20,c37487a,sign-off,30.3,0,9.7,0,0,7604,whole sign-off with --reco
 run-r,2026-12-20,d9310fc,sign-off,30.3,0,9.7,0,0,7604,make signoff from a clean checkout of the release-1.1 candidate: byte-identical netlists DEF SPEF and views to run-q; SIGNOFF PASS with 29 checks (record compared); own checks and hand-off views pass (release-1.1)
 run-s,2026-12-20,d9310fc,sign-off,30.3,0,9.7,0,0,7604,signoff run --release on the candidate's checkout; SIGNOFF PASS with 29 checks (release-1.1)
 drc-draws,2026-12-21,c37487a,drc,,,,,0,,drc check alone with seeds 1 to 21 and 101 to 113 on the final layout; with run-q 219 of 270 windows checked (81.1%); every run passed (drc-windows)
+c1,2026-12-21,f6dd8ba,partial sign-off,25.2,0,9.1,0,,,compact outline: first layout with the release-1.1 flow at density 0.65; slack electrical clocks power and IR pass; 929 hold buffers; IR 1.58% (compact-outline)
+gr-x1,2026-12-21,b02ea70+,global route,,,,28,,,compact outline: each write crossbar slice in a region at its bank's channel; wire length 612161 um against 497707 (compact-outline)
+gr-x2,2026-12-21,b02ea70+,global route,,,,1,,,compact outline: the slices of each bank row in one strip along the row; wire length 586267 um (compact-outline)
+gr-x3,2026-12-21,b02ea70+,global route,,,,3,,,compact outline: density 0.60; wire length 509729 um (compact-outline)
+gr-x4,2026-12-21,b02ea70+,global route,22.1,,,0,,,compact outline: density 0.70; wire length 491198 um; taken (compact-outline)
+gr-x5,2026-12-21,b02ea70+,global route,-50.4,,,0,,,compact outline: bank gates placed beside their tap drivers; 1237 bank hold buffers after the tree; gate stops the flow (bank-clock-taps)
+gr-x6,2026-12-21,b02ea70+,global route,,,,2,,,compact outline: density 0.75 with gates beside their tap drivers; tightest gcell 114% (compact-outline)
+gr-x7,2026-12-21,b02ea70+,global route,7.5,,,0,,,compact outline: density 0.70 and a clock buffer of each bank gate beside its tap driver; 630 hold buffers after the tree (bank-clock-taps)
+taps-direct,2026-12-21,b02ea70+,final,22.1,0,10.0,0,,,block (the flow's own figures): bank gates wired to taps chosen by timing; every register 7 ps later at FF; ECO padded 501 port endpoints; 1495 hold buffers (bank-clock-taps)
+b2,2026-12-21,b02ea70+,partial sign-off,32.1,0,8.1,0,,,block: gates fed by their own buffer at the tap; hold target the margin alone; worst hold at banks 4 and 5 (bank-clock-taps)
+c2,2026-12-21,b02ea70+,partial sign-off,22.2,0,10.0,0,,,compact outline: as b2 at density 0.70 (bank-clock-taps)
+b3,2026-12-21,b02ea70+,partial sign-off,23.7,0,11.3,0,,,block: hold target the margin plus 10 ps and ECO margin 11 ps; bank class 29 hold buffers (bank-clock-taps)
+c3,2026-12-21,b02ea70+,partial sign-off,33.8,0,8.4,0,,,compact outline: as b3; hold 8.4 ps at ld_tdata inputs and 14 pins over the slew limit; FAIL electrical (bank-clock-taps)
+c4,2026-12-21,b02ea70+,partial sign-off,33.8,0,9.8,0,,,compact outline: ECO reads the constraints on extracted wires; 10 pins over the slew limit on the scan enable tree; FAIL electrical (bank-clock-taps)
+b4,2026-12-21,b02ea70+,partial sign-off,23.7,0,10.6,0,,,block: as c4 (bank-clock-taps)
+c5,2026-12-21,9d4a936,sign-off,33.8,0,11.4,0,0,7536,compact outline: whole sign-off; FAIL electrical (scan enable tree slew) and record (no row yet); 27 checks pass (compact-outline)
+b5p,2026-12-21,9d4a936,partial sign-off,23.7,0,10.9,0,,,block: slack and electrical pass (bank-clock-taps)
+c6,2026-12-21,25dddef,sign-off,28.7,0,11.3,0,0,7558,compact outline: whole sign-off with --record; SIGNOFF PASS with 28 checks; power 49.36 mW; IR 1.49%; die 20640 um2; own checks pass (compact-outline)
+b6,2026-12-21,25dddef,sign-off,26.2,0,10.8,0,0,7576,block: whole sign-off with --record of the release-1.2 layout; SIGNOFF PASS with 28 checks; power 49.51 mW; IR 0.99%; own checks pass (bank-clock-taps)
