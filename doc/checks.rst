@@ -142,48 +142,56 @@ given a class before the count passes.
 Results
 -------
 
-The checks were run with ``make own-checks`` on the final layout of the
-whole sign-off ``run-q`` (commit ``c37487a``, release 1.1) and its
-synthesized netlist, and again with the same figures in run-r from a clean
-checkout.
+The checks were run with ``make own-checks`` and ``make own-checks
+OUTLINE=compact`` on the final layouts of commit ``25dddef`` (release 1.2),
+whose whole sign-offs are runs b6 (block) and c6 (compact outline), and with
+the same figures after ``make signoff`` from a clean checkout of the release
+candidate.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 52 26
+   :widths: 20 34 34 12
 
    * - Check
-     - Figure
+     - Block
+     - Compact outline
      - Result
    * - Scan shift
-     - Chains 0 to 6 on ``core_clk`` with 1,331, 1,332, 1,331, 1,332, 1,331,
-       1,332 and 1,332 flops, chain 7 on ``apb_clk`` with 810, 10,131 flops
-       in all. No miss at ``scan_out`` and none at any flop.
+     - Chains 0 to 6 on ``core_clk`` with 1,331 or 1,332 flops, chain 7 on
+       ``apb_clk`` with 810, 10,131 flops in all, no miss at ``scan_out``
+       or at any flop
+     - The same chains and counts, no miss
      - PASS
    * - Insertion
-     - 286.4 ps at most, the banks at 233.5 to 248.9 ps
+     - 273.5 ps at most, the banks at 173.0 to 254.6 ps
+     - 266.1 ps at most, the banks at 169.9 to 217.0 ps
      - PASS
    * - Vt share
-     - 47,483 standard cells: LVT 4,493 (9.5%), RVT 42,324 (89.1%),
-       SLVT 666 (1.4%)
+     - 46,954 standard cells: LVT 4,985 (10.6%), RVT 41,378 (88.1%),
+       SLVT 591 (1.3%)
+     - 46,894 standard cells: LVT 4,803 (10.2%), RVT 41,715 (89.0%),
+       SLVT 376 (0.8%)
      - PASS
    * - Utilization, synthesized
-     - Cells 6,302.1 um2, scan swap of 10,131 flops 738.5 um2, banks
-       5,617.9 um2, core 23,581.8 um2: 53.7%
+     - Cells 6,302.1 um2, scan swap 738.5 um2, banks 5,617.9 um2, core
+       23,581.8 um2: 53.7% (52.5% to 55.5%)
+     - The same netlist over a core of 19,411.7 um2: 65.2% (at least 65%)
      - PASS
    * - Utilization, routed
-     - 47,483 cells 7,603.6 um2, 3,466 taps 101.1 um2, banks 5,617.9 um2:
-       56.5%
+     - 46,954 cells 7,576.5 um2, 3,466 taps 101.1 um2: 56.4%
+     - 46,894 cells 7,557.6 um2, 3,214 taps 93.7 um2: 68.4%
      - not judged
    * - Placed cells
-     - 50,957 in 12 classes (1,463 hold buffers, 611 clock tree buffers, 589
-       scan buffers, 914 taps, 2,552 row ends), 1.9% above the estimate of
-       50,000, with 65,418 fill and decap cells apart
+     - 50,428 in 12 classes, 1,177 hold buffers, 0.9% above the estimate of
+       50,000
+     - 50,116 in 12 classes, 1,108 hold buffers, 0.2% above the estimate
      - PASS
 
 Release 1.0 (run-l, commit ``d63205a``) had 47,095 standard cells with 1.9%
-SLVT, 53.8% synthesized utilization and 50,569 placed cells. The share of
-RVT rose in release 1.1 because the routed ECO moves cells with setup room
-from LVT to RVT.
+SLVT, 53.8% synthesized utilization and 50,569 placed cells. Release 1.1
+(run-q, commit ``c37487a``) had 47,483 standard cells with 1.4% SLVT and
+50,957 placed cells. The share of RVT rose in release 1.1 because the routed
+ECO moves cells with setup room from LVT to RVT.
 
 Seen to fail
 ------------
@@ -216,3 +224,11 @@ of the files above.
      - FAIL, synthesized utilization 60.2%
    * - A DEF or netlist that does not exist
      - FAIL, with the file named
+   * - The block's final DEF checked as the compact outline (``make
+       utilization`` with ``--outline compact``)
+     - FAIL, synthesized 53.68% against at least 65.0%
+   * - The block's placed DEF given to the floorplan check as the compact
+       outline
+     - FAIL on the outline, the bank rows and the south row pairs
+   * - The block's hand-off views checked as the compact outline's
+     - FAIL, 8 checks of the LEF and Liberty sizes

@@ -556,3 +556,177 @@ shape.
      - ``VSS``, seven straps 1.60 um wide over the full height
      - M9
      - x = 5.66 to 135.26, every 21.60
+
+Compact outline
+---------------
+
+Release 1.2 adds the same block on a smaller outline for area (specification,
+Compact outline). It has the same netlist, ports, edges, layers, clocks,
+modes and budgets, so everything above holds for it, but the die, the pin
+positions, the clock arrivals and the supply figures below. You build its
+views with ``make handoff OUTLINE=compact`` into ``build/handoff-compact``,
+under the same file names, and sign it off as ``rop_blender_compact``. The
+figures are those of the layout of commit ``25dddef`` and its whole sign-off
+(run ``c6``), which ended ``SIGNOFF PASS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Block
+     - Compact
+   * - Die
+     - 144.288 x 172.800 um (24,933 um2)
+     - 130.896 x 157.680 um (20,640 um2)
+   * - Core, 2.16 um inside the die
+     - 139.968 x 168.480 um
+     - 126.576 x 153.360 um
+   * - M9 straps of each rail
+     - seven
+     - six
+
+Balance ``core_clk`` to the sign-off's mean arrival of 229.2 ps at SS,
+165.3 ps at TT and 130.6 ps at FF, and ``apb_clk`` to 146.1 ps at SS,
+103.2 ps at TT and 80.0 ps at FF (run c6, functional mode).
+
+.. list-table:: Clock arrival in ps, compact layout of 25dddef (run c6)
+   :header-rows: 1
+
+   * - Sinks
+     - Corner
+     - Count
+     - Mean
+     - Earliest
+     - Latest
+   * - ``core_clk`` flops
+     - SS
+     - 9,324
+     - 229.0
+     - 210.3
+     - 243.8
+   * - ``core_clk`` banks
+     - SS
+     - 8
+     - 176.5
+     - 158.3
+     - 203.3
+   * - ``apb_clk`` flops
+     - SS
+     - 813
+     - 146.4
+     - 141.1
+     - 149.6
+   * - ``core_clk`` flops
+     - FF
+     - 9,324
+     - 130.2
+     - 118.4
+     - 140.3
+   * - ``core_clk`` banks
+     - FF
+     - 8
+     - 99.0
+     - 87.2
+     - 116.6
+   * - ``apb_clk`` flops
+     - FF
+     - 813
+     - 80.0
+     - 76.2
+     - 83.9
+
+The compact block takes 49.36 mW at TT on the sustained workload (run c6),
+70.5 mA on each rail, of which the banks take 34.87 mW (estimates, as for
+the block).
+
+.. list-table:: Static drop per rail at TT, compact layout of 25dddef (run c6)
+   :header-rows: 1
+
+   * - Rail
+     - Current
+     - Drop in the block
+     - Left for your grid
+     - Worst point in the block
+   * - ``VDD``
+     - 70.5 mA
+     - 8.55 mV (1.22%)
+     - 12.45 mV (1.78%)
+     - ``banks[3].memory.macro``
+   * - ``VSS``
+     - 70.5 mA
+     - 10.40 mV (1.49%)
+     - 10.56 mV (1.51%)
+     - ``banks[3].memory.macro``
+
+.. list-table:: Pin groups of the compact outline, layout of 25dddef (run c6)
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+     - Span (um)
+   * - West
+     - ``frag_data[287:0]``
+     - M4
+     - 46.236 to 110.940
+   * - West
+     - ``frag_ready``, ``frag_valid``
+     - M4
+     - 111.180 to 111.372
+   * - North
+     - ``core_clk``, ``core_rst_n``
+     - M5
+     - 64.908 and 65.916
+   * - East
+     - ``ld_tdata[127:0]``
+     - M4
+     - 46.284 to 77.964
+   * - East
+     - ``ld_tlast``, ``ld_tready``, ``ld_tvalid``
+     - M4
+     - 78.204 to 78.684
+   * - East
+     - ``fl_tdata[127:0]``
+     - M4
+     - 78.924 to 110.604
+   * - East
+     - ``fl_tlast``, ``fl_tready``, ``fl_tvalid``
+     - M4
+     - 110.892 to 111.372
+   * - South
+     - ``scan_in[7:0]``, ``test_mode``
+     - M5
+     - 51.708 to 53.916
+   * - South
+     - ``apb_pwdata[31:0]``
+     - M5
+     - 54.204 to 62.700
+   * - South
+     - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_rst_n``,
+       ``scan_en``, ``apb_clk``
+     - M5
+     - 62.940 to 64.332
+   * - South
+     - ``apb_paddr[11:0]``
+     - M5
+     - 64.620 to 67.596
+   * - South
+     - ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
+     - M5
+     - 67.884 to 76.956
+   * - South
+     - ``scan_out[7:0]``
+     - M5
+     - 77.196 to 79.116
+   * - Top
+     - ``VDD``, six straps 1.60 um wide over the full height
+     - M9
+     - x = 8.86 to 116.86, every 21.60
+   * - Top
+     - ``VSS``, six straps 1.60 um wide over the full height
+     - M9
+     - x = 5.66 to 113.66, every 21.60
+
+``make integration-figures OUTLINE=compact`` rebuilds these figures into
+``build/reports-compact``.
