@@ -239,78 +239,63 @@ The hand-off file of each mode is written in one session at SS on the DEF
 without parasitics, while the sign-off picks the register nearest the mean in
 a session of each corner on its own extraction, so at SS, TT and FF it names a
 register other than the hand-off's. Both modes use the same registers, with
-the same arrivals. The table gives the arrival of each register in OpenROAD
-sessions on the router's SPEF, one corner and mode each, on the release 1.1
-layout of commit ``c37487a`` (run ``run-q``).
+the same arrivals. The table gives the arrival of the reference register of
+each file in OpenROAD sessions on the router's SPEF, one corner and mode each,
+on the release 1.2 layout of commit ``25dddef`` (run ``b6``), with the
+functional mode's figures (shift mode's are the same).
 
-.. list-table:: Reference registers and their clock arrival in ps, layout of c37487a (release 1.1, run-q)
+.. list-table:: Reference registers and their clock arrival in ps, layout of 25dddef (release 1.2, run b6)
    :header-rows: 1
-   :widths: 12 18 46 12 12
+   :widths: 12 8 12 14 14 12 28
 
    * - Clock
-     - Constraints
-     - Register (clock pin ``CLK``)
+     - Corner
+     - Mean of the flops
+     - Hand-off register
+     - Sign-off register
+     - Shift
+     - Registers, hand-off and sign-off
+   * - ``core_clk``
      - SS
+     - 238.0
+     - 235.9
+     - 238.2
+     - -2.3
+     - ``lanes[2].blend.b1_bypass[21]``,
+       ``lanes[0].blend.b1_source_carry[2]``
+   * - ``core_clk``
      - FF
-   * - ``core_clk``
-     - Hand-off
-     - ``write_crossbar.words[0].w_address[0]$_SDFF_PP0_``
-     - 241.2
-     - 135.2
-   * - ``core_clk``
-     - Sign-off at SS
-     - ``fragment_port.spare_data[280]$_SDFF_PP0_``
-     - 235.5
-     - 135.8
-   * - ``core_clk``
-     - Sign-off at TT
-     - ``lanes[2].blend.r_destination[18]$_DFF_P_``
-     - 235.7
+     - 133.4
+     - 131.1
      - 133.3
-   * - ``core_clk``
-     - Sign-off at FF
-     - ``fragment_port.spare_data[178]$_SDFF_PP0_``
-     - 234.6
-     - 132.4
-   * - ``core_clk``
-     - Mean of the flops
-     -
-     - 236.7
-     - 132.7
+     - -2.2
+     - ``lanes[2].blend.b1_bypass[21]``,
+       ``configuration.active_clear[243]``
    * - ``apb_clk``
-     - Hand-off
-     - ``registers.g_shadow_target[3].set0_target[11]$_DFF_P_``
-     - 154.3
-     - 83.4
+     - SS
+     - 153.4
+     - 155.0
+     - 154.1
+     - +0.9
+     - ``registers.g_shadow_target[3].set0_target[11]``,
+       ``registers.g_shadow_target[3].set0_target[22]``
    * - ``apb_clk``
-     - Sign-off at SS
-     - ``registers.g_shadow_target[3].set0_target[22]$_DFF_P_``
-     - 153.1
-     - 82.1
-   * - ``apb_clk``
-     - Sign-off at TT
-     - ``registers.g_shadow_target[3].set0_target[22]$_DFF_P_``
-     - 153.1
-     - 82.1
-   * - ``apb_clk``
-     - Sign-off at FF
-     - ``registers.apb_prdata[13]$_DFF_P_``
-     - 144.0
-     - 82.3
-   * - ``apb_clk``
-     - Mean of the flops
-     -
-     - 153.0
-     - 82.5
+     - FF
+     - 83.1
+     - 83.9
+     - 82.9
+     - +1.1
+     - ``registers.g_shadow_target[3].set0_target[11]``,
+       ``registers.apb_prdata[19]``
 
 Against the sign-off's register of the same corner, the hand-off file counts
-the ``core_clk`` budgets from an arrival 5.8 ps later at SS and 2.8 ps later
-at FF, and the ``apb_clk`` budgets from one 1.2 ps later at SS and 1.1 ps
-later at FF. When you time the block with the hand-off file, the ``core_clk``
-inputs therefore show 5.8 ps less setup slack and 2.8 ps more hold slack than
-at sign-off, and the ``core_clk`` outputs 5.8 ps more setup slack and 2.8 ps
-less hold slack. Release 1.0 (run-m) showed the same kind of difference in the
-other direction, with the ``core_clk`` budgets counted from an arrival 3.9 ps
+the ``core_clk`` budgets from an arrival 2.3 ps earlier at SS and 2.2 ps
+earlier at FF, and the ``apb_clk`` budgets from one 0.9 ps later at SS and
+1.1 ps later at FF. When you time the block with the hand-off file, the
+``core_clk`` inputs therefore show 2.3 ps more setup slack and 2.2 ps less
+hold slack than at sign-off, and the ``core_clk`` outputs the reverse.
+Release 1.1 (run-q) counted the ``core_clk`` budgets from an arrival 5.8 ps
+later at SS and 2.8 ps later at FF, and release 1.0 (run-m) from one 3.9 ps
 earlier at SS and 2.5 ps earlier at FF. Use the hand-off file to time the
 block with the netlist and the SPEF at your top, in either mode. Where you
 need the port slacks exactly as signed off, read the sign-off's constraints
@@ -326,13 +311,12 @@ and the sign-off run that ``REFERENCE_SIGNOFF`` names, and writes
 Figures of the signed-off block
 -------------------------------
 
-The figures in this section belong to the routed layout of release 1.1,
-commit ``c37487a`` (run ``run-q``), which ended ``SIGNOFF PASS``, and the
+The figures in this section belong to the routed layout of release 1.2,
+commit ``25dddef`` (run ``b6``), which ended ``SIGNOFF PASS``, and the
 power, drop, throughput and clock means are those of the sign-off report of
-run-q.
-``make integration-figures`` rebuilds every table from the layout in
+run b6. ``make integration-figures`` rebuilds every table from the layout in
 ``build/flow/final`` and the sign-off report that ``SIGNOFF_REPORT`` names
-(here ``build/signoff/run-q/report.json``), writes
+(here ``build/signoff/b6/report.json``), writes
 ``build/reports/integration_figures.rpt`` and fails if the report was made
 from another DEF. Where a figure here and the sign-off report differ, the
 sign-off report rules.
@@ -340,9 +324,9 @@ sign-off report rules.
 Clock arrival
 ~~~~~~~~~~~~~
 
-Balance ``core_clk`` to the sign-off's mean arrival of 236.1 ps at SS,
-169.2 ps at TT and 132.8 ps at FF, and ``apb_clk`` to 152.1 ps at SS,
-106.9 ps at TT and 82.2 ps at FF (run-q, functional mode). These are the
+Balance ``core_clk`` to the sign-off's mean arrival of 238.7 ps at SS,
+170.9 ps at TT and 134.1 ps at FF, and ``apb_clk`` to 152.2 ps at SS,
+107.2 ps at TT and 82.5 ps at FF (run b6, functional mode). These are the
 means that the port budgets count from.
 
 The table below gives the spread around those means. It comes from
@@ -350,13 +334,15 @@ OpenROAD sessions on the router's SPEF, one corner each, under the
 functional constraints with their 5% OCV derates. A sink arrives at the
 midpoint of its early and late arrival. Clock gates are not sinks. The banks
 are listed apart, because each bank is clocked through its own clock gate in
-``tile_bank``, which hangs on the tree two levels above the leaf buffer
-nearest the bank. The banks therefore arrive on average 10.4 ps before the
-flops at SS and 0.4 ps after them at FF. The sign-off extracts its own
-parasitics, so the means differ slightly. For the ``core_clk`` flops at SS
-these sessions give 236.7 ps against the sign-off's 236.1 ps.
+``tile_bank``, which hangs on a tap of the tree chosen from the bank's timing
+(Tile blender specification, Clock tree and routing). The banks therefore
+arrive on average 42 ps before the flops at SS and 23 ps before them at FF,
+which the macro's 50 ps of hold time at its inputs asks for. The sign-off
+extracts its own parasitics, so the means differ slightly. For the
+``core_clk`` flops at SS these sessions give 238.0 ps against the sign-off's
+238.7 ps.
 
-.. list-table:: Clock arrival in ps, layout of c37487a (run-q)
+.. list-table:: Clock arrival in ps, layout of 25dddef (run b6)
    :header-rows: 1
 
    * - Sinks
@@ -368,77 +354,77 @@ these sessions give 236.7 ps against the sign-off's 236.1 ps.
    * - ``core_clk`` flops
      - SS
      - 9,324
-     - 236.7
-     - 222.5
-     - 262.8
+     - 238.0
+     - 223.6
+     - 250.1
    * - ``core_clk`` banks
      - SS
      - 8
-     - 226.3
-     - 216.4
-     - 230.8
+     - 195.7
+     - 163.1
+     - 236.2
    * - ``apb_clk`` flops
      - SS
      - 813
-     - 153.0
-     - 142.7
-     - 159.8
+     - 153.4
+     - 142.6
+     - 160.7
    * - ``core_clk`` flops
      - FF
      - 9,324
-     - 132.7
-     - 123.6
-     - 152.7
+     - 133.4
+     - 123.7
+     - 144.6
    * - ``core_clk`` banks
      - FF
      - 8
-     - 133.1
-     - 123.2
-     - 137.2
+     - 110.4
+     - 90.9
+     - 132.2
    * - ``apb_clk`` flops
      - FF
      - 813
-     - 82.5
-     - 76.3
-     - 87.0
+     - 83.1
+     - 76.9
+     - 87.7
 
-.. list-table:: Clock arrival at each bank in ps, layout of c37487a (run-q)
+.. list-table:: Clock arrival at each bank in ps, layout of 25dddef (run b6)
    :header-rows: 1
 
    * - Bank clock pin
      - SS
      - FF
    * - ``banks[0].memory.macro/clk``
-     - 230.3
-     - 137.2
+     - 201.4
+     - 114.7
    * - ``banks[1].memory.macro/clk``
-     - 230.1
-     - 137.0
+     - 199.7
+     - 113.1
    * - ``banks[2].memory.macro/clk``
-     - 216.4
-     - 123.2
+     - 198.3
+     - 111.7
    * - ``banks[3].memory.macro/clk``
-     - 216.4
-     - 123.3
+     - 200.8
+     - 113.8
    * - ``banks[4].memory.macro/clk``
-     - 228.0
-     - 134.8
+     - 236.2
+     - 132.2
    * - ``banks[5].memory.macro/clk``
-     - 228.0
-     - 134.7
+     - 202.9
+     - 115.8
    * - ``banks[6].memory.macro/clk``
-     - 230.8
-     - 137.2
+     - 163.2
+     - 90.9
    * - ``banks[7].memory.macro/clk``
-     - 230.6
-     - 137.2
+     - 163.1
+     - 91.3
 
 Power and supply
 ~~~~~~~~~~~~~~~~
 
-The block takes 49.46 mW at TT (0.70 V) on the sustained workload, as the
+The block takes 49.51 mW at TT (0.70 V) on the sustained workload, as the
 sign-off's power check measures it on the final netlist with its parasitics
-at the signed-off period (run-q). Your grid must therefore carry 70.7 mA
+at the signed-off period (run b6). Your grid must therefore carry 70.7 mA
 into ``VDD`` and out of ``VSS`` for each placed block, and four times that
 for the four blocks of the die. The banks take 34.91 mW of the total. Of
 that, 10.91 mW comes from the SRAM's Liberty view, which is typical only, and
@@ -451,7 +437,7 @@ the 21 M9 pin shapes of each rail, which lie on its seven straps, so whatever
 your grid drops above those straps comes on top of it and must stay within
 what is left.
 
-.. list-table:: Static drop per rail at TT, layout of c37487a (run-q)
+.. list-table:: Static drop per rail at TT, layout of 25dddef (run b6)
    :header-rows: 1
 
    * - Rail
@@ -467,7 +453,7 @@ what is left.
    * - ``VSS``
      - 70.7 mA
      - 6.94 mV (0.99%)
-     - 14.06 mV (2.01%)
+     - 14.07 mV (2.01%)
      - ``banks[2].memory.macro``
 
 Throughput
@@ -476,7 +462,7 @@ Throughput
 On the sustained workload (the bench's ``workload`` test on the RTL at
 0.941 ns) the block completes 3.642 pixel-targets per cycle, 3.870 per ns,
 with 91.06% of the lanes busy. These figures are from the sign-off bench of
-run-q.
+run b6.
 
 Pin positions
 ~~~~~~~~~~~~~
@@ -488,7 +474,7 @@ east edges and from the west for the others. The pins of a bus are in bit
 order. The hand-off LEF (``build/handoff/rop_blender.lef``) holds every pin
 shape.
 
-.. list-table:: Pin groups, layout of c37487a (run-q)
+.. list-table:: Pin groups, layout of 25dddef (run b6)
    :header-rows: 1
 
    * - Edge
