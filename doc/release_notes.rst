@@ -1,6 +1,200 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 adds a compact outline of the block, for area, and closes the
+hold margin of release 1.1. The RTL, testbench, synthesized netlist, ports,
+clocks, modes and limits are unchanged. It is tagged ``v1.2``. The changes
+are described in the run records Compact outline, and Bank clock taps and
+hold:
+
+- The flow takes the outline as one parameter, ``OUTLINE`` (``block`` or
+  ``compact``), with its own build and sign-off folders. The compact outline
+  is a die of 130.896 x 157.680 um (20,640 um2), 17.2% below the block's
+  24,933 um2, whose core the synthesized netlist fills to 65.2%. It places
+  at a target density of 0.70 and is signed off as ``rop_blender_compact``
+  under the specification's compact limits. The design review of its plan
+  gave rows 23 to 30.
+- The M5 strap offset of the grid is computed from the banks' places, so no
+  strap crosses the end of a bank's supply pin on either outline.
+- Each bank clock gate takes its clock from a buffer of its own at a tap of
+  the tree chosen from its timing, instead of two levels above the nearest
+  leaf. The hold buffers at the banks fall from 552 to 15 on the block and
+  to none on the compact outline.
+- The timing ECO reads the constraints on the extracted wires, pads hold to
+  12 ps, keeps slews under 304 ps, and keeps cells with an untimed output in
+  their flavour. The scan enable tree is held from repair below its port net.
+  Hold at FF reads +10.8 ps (block) and +11.3 ps (compact) at sign-off,
+  above the flow's 10 ps margin, against +9.7 ps in release 1.1.
+- The flow's own make runs with ``-j1``, so the build is safe under ``-j``,
+  and two builds that share the synthesis folder no longer race on its
+  stamp.
+- The floorplan, utilization and hand-off view checks take the outline, and
+  CI places the compact outline and runs its gate and floorplan check.
+
+Because these flow changes move the block's layout, the block was signed off
+again at this release. The candidate, commit ``b1d06e1``, holds the layouts of
+commit ``25dddef`` and the recorded figures of both outlines. From a clean
+checkout of it, ``make -j8 signoff OUTLINE=compact`` (run rel12-c) and ``make
+-j8 signoff`` (run rel12-b) ended ``SIGNOFF PASS`` with 29 checks each (record
+compared), followed by every own check, and ``make handoff`` of both outlines
+passed its view check. Their netlists, DEF, SPEF and views equal those of the
+whole sign-offs c6 and b6 byte for byte, their GDS equal them with the header
+dates zeroed, and every sign-off figure equals the README's. ``signoff run
+--release`` on the same checkout ended ``SIGNOFF PASS`` with 29 checks for
+each outline (runs rel12-cr and rel12-br), nothing open. The tagged commit
+adds documents and records to the candidate. The RTL, testbench, constraints,
+flow and sign-off configuration are the candidate's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Block, release 1.1 (run-r)
+     - Block, release 1.2 (b6)
+     - Compact, release 1.2 (c6)
+   * - Die
+     - 24,933 um2
+     - 24,933 um2
+     - 20,640 um2
+   * - Core, utilization at synthesis and routed
+     - 23,582 um2, 53.7%, 56.5%
+     - 23,582 um2, 53.7%, 56.4%
+     - 19,412 um2, 65.2%, 68.4%
+   * - Setup slack at SS
+     - +30.3 ps (func), +534.0 ps (shift)
+     - +26.2 ps (func), +488.5 ps (shift)
+     - +28.7 ps (func), +547.8 ps (shift)
+   * - Hold slack at FF
+     - +9.7 ps
+     - +10.8 ps
+     - +11.3 ps
+   * - Clock insertion at SS, latest sink
+     - 286.4 ps
+     - 273.5 ps
+     - 266.1 ps
+   * - Static IR drop (estimate)
+     - 0.99%
+     - 0.99%
+     - 1.49%
+   * - Power at TT, workload (estimate)
+     - 49.46 mW
+     - 49.51 mW
+     - 49.36 mW
+   * - Leakage at SS
+     - 1.237 mW
+     - 1.237 mW
+     - 1.226 mW
+   * - Cells
+     - 42,007 synthesized, 50,957 placed, 1,463 hold buffers
+     - 42,007 synthesized, 50,428 placed, 1,177 hold buffers
+     - 42,007 synthesized, 50,116 placed, 1,108 hold buffers
+   * - Wire length, sign-off
+     - 422,164 um
+     - 423,386 um
+     - 392,342 um
+   * - Workload
+     - 91.06% of lanes busy
+     - 91.06% of lanes busy
+     - 91.06% of lanes busy
+
+.. list-table:: Hand-off views of the block, run rel12-b (SHA-256)
+   :header-rows: 1
+   :widths: 28 72
+
+   * - View
+     - SHA-256
+   * - ``rop_blender.gds``
+     - ``3ba1f5f9b0a36ec033f5f7a5ee80de4a04c403030a46ba3be48ade8e4f07be2f``
+       (dates zeroed:
+       ``d5b3e44914ef72c5cdf36e14b161371cb6e6652cdb9203c393151a025eddbba6``)
+   * - ``rop_blender.lef``
+     - ``ff1ef2c0d1e98de1d957f745fd27adbff379b0c2382e69a75fd41d670499cd9a``
+   * - ``rop_blender_ss.lib``
+     - ``d27bab9e0a9e41f9e068ce684f1a587eff7c3b0fd446c52227b1cbb7bd0f24f4``
+   * - ``rop_blender_ff.lib``
+     - ``507776436e5d7aa229ef70f49c54485657fb09549efacb933daad7873b6080f4``
+   * - ``rop_blender.v``
+     - ``3cf773dcab08bbaf5121e022695f90547f96fe386a7937dd1a7158b84853eb7c``
+   * - ``rop_blender.spef``
+     - ``d788bfd6d47c10d599ba9625b6b97d2919e4ba119bb8868ef6d6c512c10f788f``
+   * - ``rop_blender_func.sdc``
+     - ``a82801d3b477f69cd180f2868163658dc8bdfa3bbb19f112724dc425f0b77f6c``
+   * - ``rop_blender_shift.sdc``
+     - ``e9677181b8da6d94d9bbcd461a310095973901a8b69485068cdd8e751a204d89``
+   * - ``rop_blender_scan.txt``
+     - ``95a793422e5421e502aab0c63d58707fe23979d5b4f8d53971a18a13d730cfea``
+
+.. list-table:: Hand-off views of the compact outline, run rel12-c, in build/handoff-compact (SHA-256)
+   :header-rows: 1
+   :widths: 28 72
+
+   * - View
+     - SHA-256
+   * - ``rop_blender.gds``
+     - ``f64e17a9c92754a954f2399a8a2a07cda7c029993130f9100f7ac8c25d4831a1``
+       (dates zeroed:
+       ``ea3dfd4fd93e2dd07e15579604752bffdf5ffde10a3e85dcd002a202d3515057``)
+   * - ``rop_blender.lef``
+     - ``100daa229212c7e969cd3100096465bffa3f9c44c983875ffc0e961663c8e31e``
+   * - ``rop_blender_ss.lib``
+     - ``3dd328d60cec13aa9ac097c0afd1ea40de67f4a283e6152459bb780a4ad47716``
+   * - ``rop_blender_ff.lib``
+     - ``55a0f3a467f7c65e5338e708a4bfc7a055424e17b83450d1fc0167d46246f084``
+   * - ``rop_blender.v``
+     - ``07ca0884cf442487d65f7751555abd0c9fd032ee13da56db0ee39af7959ca33e``
+   * - ``rop_blender.spef``
+     - ``d1e6e8d2db138050761fc3ce60fb2afac5c7ead45bae927e0f945c9c0529f86b``
+   * - ``rop_blender_func.sdc``
+     - ``116287eb89ac1b96e0561632f57eb1d40d1aefed793d2f0aaf04b433d86a9576``
+   * - ``rop_blender_shift.sdc``
+     - ``7ebb21298ee384142a1a1ddbfea1be7a6fb0cce376b8d619acf0ad77e1cea159``
+   * - ``rop_blender_scan.txt``
+     - ``c9bdd96e76d459455fe8e3d050cc6d7ea52e25c3c042214ca8f4683d6378b85b``
+
+The block's LEF equals that of releases 1.0 and 1.1, because its outline and
+pins did not change. The compact outline's views carry the same file and
+cell names, so a top takes one outline or the other.
+
+Closed in release 1.2
+~~~~~~~~~~~~~~~~~~~~~
+
+- The compact outline meets every target of the block and its die area goal
+  (20,640 um2 against at most 20,750 um2).
+- Hold at FF meets the flow's 10 ps margin at sign-off on both outlines.
+- The hold buffers at the banks, the cause of most of release 1.1's rise,
+  are gone (1,177 and 1,108 hold buffers in all, against 1,463).
+- ``make -j8 signoff`` builds and signs off from a clean checkout.
+
+Open in release 1.2
+~~~~~~~~~~~~~~~~~~~
+
+- DRC_OPEN
+- The functional hold class grew on both outlines: short paths between
+  registers behind different clock gates in the lanes and the write history,
+  padded for the margin alone.
+- The write crossbar's slices were tried in placement regions at their banks
+  and left to the placer, because both forms lengthened the wires and
+  overflowed.
+- Power and IR drop rest on the banks' typical-only view and the limits' 3 mW
+  per bank, and are estimates.
+- The open points of releases 1.1 and 1.0 below that are not named above
+  still hold.
+
+Rebuilds at the earlier tags
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+During release 1.2, clean checkouts of ``v1.0`` and ``v1.1`` were built with
+``make final handoff-netlist`` on this machine. ``v1.0`` (commit ``1b8669a``)
+gave the release-1.0 final netlist byte for byte (SHA-256 ``08af0bac``).
+``v1.1`` (commit ``d694718``) gave the release-1.1 netlist (SHA-256
+``82fb8e29``), DEF and SPEF byte for byte, and a GDS that differs in its
+header dates and equals it with them zeroed (``3ecd1794``). The whole
+sign-off of these rebuilds was not run again.
+
 Release 1.1
 -----------
 

@@ -644,14 +644,14 @@ Compact outline
 
 The block is placed four times on the die, so its outline counts four times.
 The compact outline is a derivative of the block for area: the same RTL,
-synthesized netlist, ports, clocks, modes, edges, layers and limits, on an
-outline that holds 65% of the core at synthesis instead of 54%. You build it
-with ``OUTLINE=compact`` (for example ``make final OUTLINE=compact``), which
-gives it its own build folders and the sign-off name ``rop_blender_compact``.
-The 54% outline stays the primary hand-off. The floorplan, bank, pin, grid
-and clock scripts are the block's, and every place in them is computed from
-the core and the design by query, so only the two areas below differ in the
-flow settings.
+synthesized netlist, ports, clocks, modes, edges, layers and limits, but for
+the outline goal (a die of at most 20,750 um2), on an outline that holds 65%
+of the core at synthesis instead of 54%. You build it with ``OUTLINE=compact``
+(for example ``make final OUTLINE=compact``), which gives it its own build
+folders and the sign-off name ``rop_blender_compact``. The 54% outline stays
+the primary hand-off. The floorplan, bank, pin, grid and clock scripts are the
+block's, and every place in them is computed from the core and the design by
+query, so only the two areas below differ in the flow settings.
 
 Outline and core
 ~~~~~~~~~~~~~~~~

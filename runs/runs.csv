@@ -49,3 +49,7 @@ c5,2026-12-21,9d4a936,sign-off,33.8,0,11.4,0,0,7536,compact outline: whole sign-
 b5p,2026-12-21,9d4a936,partial sign-off,23.7,0,10.9,0,,,block: slack and electrical pass (bank-clock-taps)
 c6,2026-12-21,25dddef,sign-off,28.7,0,11.3,0,0,7558,compact outline: whole sign-off with --record; SIGNOFF PASS with 28 checks; power 49.36 mW; IR 1.49%; die 20640 um2; own checks pass (compact-outline)
 b6,2026-12-21,25dddef,sign-off,26.2,0,10.8,0,0,7576,block: whole sign-off with --record of the release-1.2 layout; SIGNOFF PASS with 28 checks; power 49.51 mW; IR 0.99%; own checks pass (bank-clock-taps)
+rel12-c,2026-12-21,b1d06e1,sign-off,28.7,0,11.3,0,0,7558,compact outline: make -j8 signoff OUTLINE=compact from a clean checkout of the release-1.2 candidate; SIGNOFF PASS with 29 checks (record compared); own checks and hand-off views pass; netlist DEF SPEF and views equal c6 (compact-outline)
+rel12-b,2026-12-21,b1d06e1,sign-off,26.2,0,10.8,0,0,7576,block: make -j8 signoff from the same clean checkout; SIGNOFF PASS with 29 checks (record compared); own checks and hand-off views pass; netlist DEF SPEF and views equal b6 (compact-outline)
+rel12-cr,2026-12-21,b1d06e1,sign-off,28.7,0,11.3,0,0,7558,compact outline: signoff run --release on the candidate's checkout; SIGNOFF PASS with 29 checks (compact-outline)
+rel12-br,2026-12-21,b1d06e1,sign-off,26.2,0,10.8,0,0,7576,block: signoff run --release on the candidate's checkout; SIGNOFF PASS with 29 checks (compact-outline)
