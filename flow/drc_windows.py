@@ -89,6 +89,14 @@ for run in map(Path, arguments.runs):
         seen.setdefault(centre, run.name)
     print(f"drc_windows: {run.name}, {drawn} windows, {new} not drawn before, {len(seen)} of {total} so far")
 
-# Report the share
+# Report the share and draw the checked windows, north at the top
 share = 100.0 * len(seen) / total
 print(f"drc_windows: {len(seen)} of the die's {total} windows checked ({share:.1f}%) in {len(arguments.runs)} runs")
+layout = db.Layout()
+layout.read(str(files[0]))
+die = layout.top_cell().dbbox()
+columns = math.ceil(die.width() / WINDOW_UM - 1e-6)
+rows = math.ceil(die.height() / WINDOW_UM - 1e-6)
+print(f"drc_windows: {columns} x {rows} windows, # checked, . not checked, north at the top")
+for row in reversed(range(rows)):
+    print("   " + "".join("#" if (column, row) in seen else "." for column in range(columns)))
