@@ -172,7 +172,11 @@ Closed in release 1.2
 Open in release 1.2
 ~~~~~~~~~~~~~~~~~~~
 
-- DRC_OPEN
+- The sign-off's DRC deck checks a fifth of the die's windows in a run. For
+  release 1.2, 15 draws checked 189 of the block's 270 windows (70.0%) and
+  16 draws 163 of the compact outline's 224 (72.8%), with no violation. The
+  windows left overlap the bank rows, but for two inside the block's band at
+  its east edge (run record DRC windows).
 - The functional hold class grew on both outlines: short paths between
   registers behind different clock gates in the lanes and the write history,
   padded for the margin alone.

@@ -78,3 +78,86 @@ layers on all 1,890 window files. It was seen to fail on a run folder with one
 window file removed (``has 53 window files for 54 windows``), on a folder
 without a report, and, before the placement was made robust, on the draw of
 seed 108, whose windows it had placed on 53 cells.
+
+Release 1.2
+-----------
+
+Release 1.2 moved the block's layout and added the compact outline, so the
+draws were made again on the final layouts of commit ``25dddef`` of both
+outlines, the layouts of runs b6 and c6 and of the release runs, whose
+netlists, DEF and GDS contents they equal. Each draw is one run of the drc
+check alone at ``-j 3``, for example::
+
+   signoff run signoff/rop_blender_compact.toml --only drc --seed 3 -j 3 --out build/signoff/drcc-s3
+
+Seeds 1 to 11 and 101 to 104 were drawn on the compact outline, whose die of
+130.896 x 157.680 um holds 14 x 16 = 224 windows, 45 a draw, and seeds 1 to
+10 and 101 to 104 on the block. Every draw passed. The draws ended at the
+release, while each still added one to five windows.
+
+.. list-table:: Windows checked, final layouts of 25dddef
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Runs
+     - Block
+     - Compact
+   * - The whole sign-off alone (default seed)
+     - 54 of 270 (20.0%)
+     - 45 of 224 (20.1%)
+   * - and seeds 1 to 5
+     - 151 (55.9%)
+     - 124 (55.4%)
+   * - and seeds 1 to 10
+     - 175 (64.8%)
+     - 145 (64.7%)
+   * - and every draw (seeds 101 to 104, and 11 on the compact outline)
+     - 189 (70.0%)
+     - 163 (72.8%)
+
+``make drc-windows`` now also draws the checked windows (``#``), north at the
+top. Block, 15 x 18 windows::
+
+   ........#......
+   .#..#.####.....
+   .....#####.##.#
+   #....########..
+   .##...########.
+   .#############.
+   ###############
+   ###############
+   ###############
+   ###############
+   ###############
+   ###############
+   #############..
+   #.#.#########.#
+   .#.#.#####.....
+   ....######.....
+   .....#####.##..
+   .#...#.###.##..
+
+Compact outline, 14 x 16 windows::
+
+   ......####.#..
+   #....####.###.
+   .....####.##.#
+   ..#######.##..
+   ..###########.
+   ##############
+   ##############
+   ##############
+   ##############
+   ##############
+   ##############
+   #############.
+   .###.####.##..
+   ...######.....
+   .....####..##.
+   .....####...#.
+
+On the compact outline all 61 windows left overlap the bank rows. On the
+block 79 of the 81 left overlap the bank rows, and two lie inside the middle
+band at its east edge (x 130 to 144 um, y 50 to 60 um), which release 1.1's
+draws had checked on its own layout. The whole die of either outline was
+therefore not checked in this release.

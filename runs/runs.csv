@@ -53,3 +53,4 @@ rel12-c,2026-12-21,b1d06e1,sign-off,28.7,0,11.3,0,0,7558,compact outline: make -
 rel12-b,2026-12-21,b1d06e1,sign-off,26.2,0,10.8,0,0,7576,block: make -j8 signoff from the same clean checkout; SIGNOFF PASS with 29 checks (record compared); own checks and hand-off views pass; netlist DEF SPEF and views equal b6 (compact-outline)
 rel12-cr,2026-12-21,b1d06e1,sign-off,28.7,0,11.3,0,0,7558,compact outline: signoff run --release on the candidate's checkout; SIGNOFF PASS with 29 checks (compact-outline)
 rel12-br,2026-12-21,b1d06e1,sign-off,26.2,0,10.8,0,0,7576,block: signoff run --release on the candidate's checkout; SIGNOFF PASS with 29 checks (compact-outline)
+drc-draws-12,2026-12-21,25dddef,drc,,,,,0,,drc check alone on both outlines: compact seeds 1-11 and 101-104 with c6 give 163 of 224 windows (72.8%); block seeds 1-10 and 101-104 with b6 give 189 of 270 (70.0%); every draw passed (drc-windows)
