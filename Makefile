@@ -4,13 +4,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := all
 PYTHON ?= python3
 
-# Outline: block (the 54% outline, default) or compact
-OUTLINE ?= block
-SIGNOFF_NAME_block   := rop_blender
-SIGNOFF_NAME_compact := rop_blender_compact
-SIGNOFF_NAME := $(SIGNOFF_NAME_$(OUTLINE))
-SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
-
+include mk/level.mk
 include tools/tools.mk
 include tools/flow.mk
 include tools/xcheck.mk
@@ -42,11 +36,11 @@ unit:
 
 # Bench, coverage, mutants and the lock, on the RTL alone
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function$(OUTLINE_SUFFIX)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function$(LEVEL_SUFFIX)
 
 # Constraints and taps on the placed design
 early: placed-def
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early$(OUTLINE_SUFFIX)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early$(LEVEL_SUFFIX)
 
 # Floorplan and scan targets on the placed design
 floorplan-check: placed-def

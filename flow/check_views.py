@@ -72,7 +72,7 @@ def read_lef(path):
         elif key == "SIZE" and pin is None and not in_obs:
             macro["size"] = (float(words[1]), float(words[3]))
         elif key == "PIN":
-            pin = {"direction": None, "use": "SIGNAL", "layers": set()}
+            pin = {"direction": None, "use": "SIGNAL", "layers": set(), "shapes": []}
             macro["pins"][words[1]] = pin
         elif key == "OBS":
             in_obs = True
@@ -84,6 +84,8 @@ def read_lef(path):
             layer = words[1]
             if pin is not None:
                 pin["layers"].add(layer)
+        elif key == "RECT" and pin is not None:
+            pin["shapes"].append((layer, *(round(float(value), 4) for value in words[1:5])))
         elif key == "RECT" and in_obs:
             macro["obs"].setdefault(layer, []).append(tuple(float(value) for value in words[1:5]))
         elif key == "END" and len(words) > 1 and pin is not None and words[1] in macro["pins"]:
@@ -125,6 +127,23 @@ def check_lef(path, die, ports):
         report(covered, f"LEF obstruction covers the die on {layer}")
     report(bool(macro["obs"].get("M8")), f"LEF obstructs the M8 straps ({len(macro['obs'].get('M8', []))} shapes)")
     report("M9" not in macro["obs"], "LEF leaves M9 free for the supply pins")
+
+
+def check_pins_like(path, reference):
+    if not report(reference.is_file(), f"reference LEF {reference} exists"):
+        return
+    if not path.is_file():
+        return
+    pins = read_lef(path)["pins"]
+    wanted = read_lef(reference)["pins"]
+    missing = sorted(set(wanted) - set(pins))
+    extra = sorted(set(pins) - set(wanted))
+    report(not missing and not extra,
+           f"LEF pins are the reference's ({len(pins)} against {len(wanted)}; missing {missing[:4]}, extra {extra[:4]})")
+    moved = sorted(name for name in set(pins) & set(wanted)
+                   if sorted(pins[name]["shapes"]) != sorted(wanted[name]["shapes"])
+                   or pins[name]["direction"] != wanted[name]["direction"] or pins[name]["use"] != wanted[name]["use"])
+    report(not moved, f"LEF pin shapes, layers and directions equal the reference's ({len(moved)} differ {moved[:4]})")
 
 
 def lib_pins(path, openroad):
@@ -202,7 +221,7 @@ def check_copies(directory, ports):
     report(header == b"\x00\x06\x00\x02", f"GDS {gds} starts with a stream header")
 
 
-def check_sdc(directory, modes_dir):
+def check_sdc(directory, modes_dir, core_period):
     for mode in ["func", "shift"]:
         path = directory / f"{TOP}_{mode}.sdc"
         source = modes_dir / f"{TOP}_{mode}.sdc"
@@ -211,8 +230,11 @@ def check_sdc(directory, modes_dir):
         text = path.read_text()
         wanted = {}
         for clock, variable in [("core_clk", "core_period"), ("apb_clk", "apb_period")]:
-            match = re.search(rf"^set\s+{variable}\s+(\S+)", source.read_text(), re.M)
+            match = re.search(rf"^set\s+{variable}\s+([0-9.]+)\s*$", source.read_text(), re.M)
             wanted[clock] = float(match.group(1)) if match else None
+        # The functional period of core_clk is the speed grade's, given on the command line
+        if mode == "func":
+            wanted["core_clk"] = core_period
         for clock, period in wanted.items():
             match = re.search(rf"create_clock\s+-name\s+{clock}\s+-period\s+(\S+)", text)
             written = float(match.group(1)) if match else None
@@ -356,6 +378,8 @@ def main():
     parser.add_argument("--lef", type=Path)
     parser.add_argument("--lib-ss", type=Path)
     parser.add_argument("--lib-ff", type=Path)
+    parser.add_argument("--core-period-ps", type=float, required=True)
+    parser.add_argument("--pins-like", type=Path)
     args = parser.parse_args()
 
     lef = args.lef or args.dir / f"{TOP}.lef"
@@ -369,6 +393,8 @@ def main():
 
     check_copies(args.dir, ports)
     check_lef(lef, die, ports)
+    if args.pins_like:
+        check_pins_like(lef, args.pins_like)
     slow = check_lib(lib_ss, "SS", ports, args.openroad)
     fast = check_lib(lib_ff, "FF", ports, args.openroad)
     if slow and fast:
@@ -377,7 +403,7 @@ def main():
                f"exceeds FF ({min(fast):.1f} to {max(fast):.1f} ps)")
     else:
         report(False, "frag_ready clock-to-output compared between SS and FF")
-    check_sdc(args.dir, args.modes)
+    check_sdc(args.dir, args.modes, args.core_period_ps)
     check_scan(args.dir)
 
     if failures:

@@ -2,7 +2,7 @@
 
 CHECK_DEF ?= $(FINAL_DIR)/rop_blender.def
 CHECK_NETLIST ?= $(FINAL_DIR)/rop_blender.v
-CHECK_SYNTH_NETLIST ?= build/flow/synth/rop_blender.v
+CHECK_SYNTH_NETLIST ?= $(SYNTH_DIR)/rop_blender.v
 
 .PHONY: vt-share utilization cell-count
 

@@ -1,17 +1,9 @@
-# Tile blender sign-off settings of both outlines
+# Tile blender sign-off settings of every level
 design = "design.json"
 
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.v"]
-
-[[mode]]
-name = "func"
-sdc = ["flow/constraints/rop_blender_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["flow/constraints/rop_blender_shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -53,30 +45,3 @@ reason = "the snapshot changes only while its acknowledge is low, and APB reads 
 what = "unread_input"
 names = ["frag_data[282]", "frag_data[283]", "frag_data[284]", "frag_data[285]", "frag_data[286]", "frag_data[287]"]
 reason = "reserved bits of the fragment beat, which the interface says are ignored"
-
-# Scan ports in functional mode
-# The limits budget the scan ports in shift mode only. In functional mode scan_en is low, but the last
-# flop of each chain still drives its scan_out and scan_in still meets a scan pin, so the ports keep
-# 40% of their chain's clock period, the share that the tester has in shift mode.
-[[timing.port]]
-name = "scan_in[7]"
-modes = ["func"]
-input_ns = [0.0, 4.0]
-
-[[timing.port]]
-name = "scan_out[7]"
-modes = ["func"]
-output_ns = [0.0, 4.0]
-
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 0.3764]
-output_ns = [0.0, 0.3764]
-
-# Power at TT on the sustained workload
-# Release 1.1 gates the bank clocks and the write history for power. The figure holds the limits'
-# 3 mW per bank, and the banks' part rests on their typical-only view, so it is an estimate.
-[[goal]]
-figure = "power_mw"
-max = 62.0

@@ -1,7 +1,11 @@
 # Tile blender functional mode
 
 # Set the mode
-set core_period 941
+# core_clk's period is the speed grade's, so the build and the sign-off give it in CORE_PERIOD_PS.
+if {![info exists ::env(CORE_PERIOD_PS)]} {
+  error "rop_blender_func.sdc: CORE_PERIOD_PS is not set"
+}
+set core_period $::env(CORE_PERIOD_PS)
 set apb_period 10000
 set test_mode_value 0
 set scan_enable_value 0

@@ -1,0 +1,31 @@
+# Levels of the build
+
+# Outline: block (the 54% outline) or compact
+OUTLINE ?= block
+# Speed grade: standard (core_clk at 941 ps) or fast (833 ps, block outline only)
+GRADE ?= standard
+
+LEVEL := $(OUTLINE)-$(GRADE)
+SIGNOFF_NAME_block-standard   := rop_blender
+SIGNOFF_NAME_compact-standard := rop_blender_compact
+SIGNOFF_NAME_block-fast       := rop_blender_fast
+SIGNOFF_NAME := $(SIGNOFF_NAME_$(LEVEL))
+ifeq ($(SIGNOFF_NAME),)
+$(error no level for OUTLINE=$(OUTLINE) GRADE=$(GRADE): give OUTLINE=block or compact with GRADE=standard, or OUTLINE=block with GRADE=fast)
+endif
+SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
+
+# Build folders of the level
+LEVEL_SUFFIX_block-standard   :=
+LEVEL_SUFFIX_compact-standard := -compact
+LEVEL_SUFFIX_block-fast       := -fast
+LEVEL_SUFFIX := $(LEVEL_SUFFIX_$(LEVEL))
+
+# Period of core_clk in the functional constraints
+# Both outlines of the standard grade share one synthesis; the fast grade has its own at its own clock.
+CORE_PERIOD_PS_standard := 941
+CORE_PERIOD_PS_fast     := 833
+export CORE_PERIOD_PS := $(CORE_PERIOD_PS_$(GRADE))
+SYNTH_SUFFIX_standard :=
+SYNTH_SUFFIX_fast     := -fast
+SYNTH_DIR ?= build/flow$(SYNTH_SUFFIX_$(GRADE))/synth
