@@ -4,15 +4,8 @@ FLOW_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_HOME    ?= /opt/orfs/flow
 LAYPNR       ?= /usr/local/bin/laypnr
 OPENROAD     ?= openroad
-OUTLINE      ?= block
-OUTLINE_SUFFIX_block   :=
-OUTLINE_SUFFIX_compact := -compact
-ifneq ($(filter-out block compact,$(OUTLINE)),)
-$(error OUTLINE must be block or compact, not $(OUTLINE))
-endif
-OUTLINE_SUFFIX := $(OUTLINE_SUFFIX_$(OUTLINE))
-FLOW_WORK    ?= $(FLOW_ROOT)/build/flow$(OUTLINE_SUFFIX)
-FLOW_NETLIST ?= $(FLOW_ROOT)/build/flow/synth/rop_blender.v
+FLOW_WORK    ?= $(FLOW_ROOT)/build/flow$(LEVEL_SUFFIX)
+FLOW_NETLIST ?= $(FLOW_ROOT)/$(SYNTH_DIR)/rop_blender.v
 FLOW_SDC     ?= $(FLOW_ROOT)/flow/constraints/rop_blender_func.sdc
 SHIFT_SDC    ?= $(FLOW_ROOT)/flow/constraints/rop_blender_shift.sdc
 FLOW_THREADS := 8
@@ -22,9 +15,10 @@ FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/rop_blender/base
 FLOW_STAMPS  := $(FLOW_WORK)/stamps
 PLACED_DEF   := $(FLOW_WORK)/placed/rop_blender.def
 PLACED_IMAGE := $(FLOW_WORK)/images/rop_blender_placed.png
-ROUTED_IMAGE_block   := $(FLOW_ROOT)/doc/images/rop_blender_routed.png
-ROUTED_IMAGE_compact := $(FLOW_ROOT)/runs/images/rop_blender_compact_routed.png
-ROUTED_IMAGE := $(ROUTED_IMAGE_$(OUTLINE))
+ROUTED_IMAGE_block-standard   := $(FLOW_ROOT)/doc/images/rop_blender_routed.png
+ROUTED_IMAGE_compact-standard := $(FLOW_ROOT)/runs/images/rop_blender_compact_routed.png
+ROUTED_IMAGE_block-fast       := $(FLOW_ROOT)/runs/images/rop_blender_fast_routed.png
+ROUTED_IMAGE := $(ROUTED_IMAGE_$(LEVEL))
 FINAL_DIR    := $(FLOW_WORK)/final
 FINAL_DEF    := $(FINAL_DIR)/rop_blender.def
 FINAL_GDS    := $(FINAL_DIR)/rop_blender.gds
@@ -37,7 +31,7 @@ INSERTION_LIMIT_PS ?= 350
 ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
   OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST_FILES=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) \
-  NUM_CORES=$(FLOW_THREADS) OUTLINE=$(OUTLINE) \
+  NUM_CORES=$(FLOW_THREADS) OUTLINE=$(OUTLINE) GRADE=$(GRADE) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(wildcard $(dir $(FLOW_SDC))*.sdc) /opt/signoff/sdc.tcl \

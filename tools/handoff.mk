@@ -5,9 +5,14 @@ FLOW_HOME       ?= /opt/orfs/flow
 LAYPNR          ?= /usr/local/bin/laypnr
 OPENROAD        ?= openroad
 PYTHON          ?= python3
-HANDOFF_DIR     ?= $(HANDOFF_ROOT)/build/handoff$(OUTLINE_SUFFIX)
+HANDOFF_DIR     ?= $(HANDOFF_ROOT)/build/handoff$(LEVEL_SUFFIX)
 HANDOFF_LAYOUT  ?= $(or $(FINAL_DIR),$(HANDOFF_ROOT)/build/flow/final)
 HANDOFF_THREADS := 4
+
+# The fast grade takes the block's place on the die, so its pins are held to the block's LEF, which is
+# brought up to date first.
+HANDOFF_PINS_LIKE_fast := $(HANDOFF_ROOT)/build/handoff/rop_blender.lef
+HANDOFF_PINS_LIKE := $(HANDOFF_PINS_LIKE_$(GRADE))
 
 HANDOFF_PLATFORM := $(FLOW_HOME)/platforms/asap7
 HANDOFF_STAMPS   := $(HANDOFF_DIR)/stamps
@@ -36,8 +41,13 @@ HANDOFF_VIEWS := $(HANDOFF_DIR)/rop_blender.lef \
 .PHONY: handoff handoff-lef handoff-lib-ss handoff-lib-ff handoff-netlist handoff-spef handoff-gds \
   handoff-sdc handoff-scan handoff-check FORCE
 
-handoff: $(HANDOFF_VIEWS)
+handoff: $(HANDOFF_VIEWS) $(if $(HANDOFF_PINS_LIKE),handoff-reference)
 	$(HANDOFF_CHECK)
+
+
+.PHONY: handoff-reference
+handoff-reference:
+	$(MAKE) -C $(HANDOFF_ROOT) handoff-lef OUTLINE=block GRADE=standard
 
 handoff-lef: $(HANDOFF_DIR)/rop_blender.lef
 handoff-lib-ss: $(HANDOFF_DIR)/rop_blender_ss.lib
@@ -132,7 +142,8 @@ $(HANDOFF_DIR)/rop_blender_scan.txt: $(HANDOFF_STAMPS)/scan.sha
 
 # Check the views
 HANDOFF_CHECK = $(PYTHON) $(HANDOFF_ROOT)/flow/check_views.py --dir $(HANDOFF_DIR) \
-  --config $(HANDOFF_ROOT)/flow/config.mk --outline $(OUTLINE) --openroad $(OPENROAD)
+  --config $(HANDOFF_ROOT)/flow/config.mk --outline $(OUTLINE) --openroad $(OPENROAD) \
+  --core-period-ps $(CORE_PERIOD_PS) $(if $(HANDOFF_PINS_LIKE),--pins-like $(HANDOFF_PINS_LIKE))
 
 handoff-check:
 	$(HANDOFF_CHECK)

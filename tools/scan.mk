@@ -3,7 +3,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 SCAN_NETLIST ?= $(FINAL_DIR)/rop_blender.v
 SCAN_VIEW ?= $(or $(HANDOFF_DIR),build/handoff)/rop_blender_scan.txt
-SCAN_DIR ?= build/checks/scan$(OUTLINE_SUFFIX)
+SCAN_DIR ?= build/checks/scan$(LEVEL_SUFFIX)
 SCAN_SEED ?= 1
 SCAN_THREADS := 4
 SCAN_CELL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell

@@ -10,6 +10,14 @@ set out [dict get $options out]
 file mkdir $out
 puts "synth: $top at LANES = [dict get $options lanes] into $out"
 
+# Check the clock period
+# The functional constraints take core_clk's period from CORE_PERIOD_PS. An error in them is only a
+# warning here, so a missing period stops the run before they are read.
+if {![info exists ::env(CORE_PERIOD_PS)]} {
+    error "synth.tcl: CORE_PERIOD_PS is not set"
+}
+puts "synth: core_clk at $::env(CORE_PERIOD_PS) ps"
+
 # Read the libraries
 # LVT comes first and alone keeps its flops, so that the flops and the clock tree built on them share
 # one flavour. The macro comes last, because the first library sets the units.

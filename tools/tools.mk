@@ -3,7 +3,6 @@
 TOP ?= rop_blender
 LANES ?= 4
 TOOL_THREADS ?= 4
-SYNTH_DIR ?= build/flow/synth
 EQUIV_DIR ?= build/equiv
 NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 EQUIV_HINTS ?= $(SYNTH_DIR)/stages
@@ -34,7 +33,7 @@ synth: $(SYNTH_DIR)/$(TOP).v
 $(SYNTH_DIR)/inputs.sha: FORCE
 	@mkdir -p $(@D)
 	@new=$$(mktemp $@.XXXXXX) && \
-	{ sha256sum $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl design.json; echo "LANES=$(LANES)"; } > $$new && \
+	{ sha256sum $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl design.json; echo "LANES=$(LANES)"; echo "CORE_PERIOD_PS=$(CORE_PERIOD_PS)"; } > $$new && \
 	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "synth: inputs changed"; fi
 
 $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha
