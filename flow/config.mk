@@ -77,6 +77,17 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/scripts/post_cts.tcl
 export MODE_SDC_FILE          = $(SDC_FILE)
 
+# Bank clock taps
+# A bank clock gate moves up the tree towards the root while its bank misses hold by the tap, as long as
+# the setup slack at the bank and at the gate's enable, less the earlier arrival of the next tap, keeps
+# this share of the period in percent. At 941 ps the banks reach their hold with 2% kept. At 833 ps the
+# write data select of four banks had no room for one tap, and the repair behind the tree recovers the
+# setup that a tap takes (run record Speed grade at 1.2 GHz).
+GRADE ?= standard
+BANK_TAP_SETUP_FLOOR_standard = 2
+BANK_TAP_SETUP_FLOOR_fast     = -6
+export BANK_TAP_SETUP_FLOOR = $(BANK_TAP_SETUP_FLOOR_$(GRADE))
+
 # Timing repair
 # Setup is repaired at the slow corner and hold at the fast one, to 10 ps beyond zero. Timing is
 # repaired once, behind the tree. Repair on the global routes added about 1,000 hold buffers for 3 ps of

@@ -162,11 +162,12 @@ proc bank_slack {bank_name gate_name property} {
 # The macro holds its inputs for 50 ps, so a bank that is clocked with the registers that drive it needs
 # hold buffers on nearly every input. Each gate moves one tap towards the root while the worst hold slack
 # at its bank is below the repair margin plus 10 ps, as long as the setup slack at the bank and at the
-# gate's enable, less the earlier arrival of the next tap at SS, keeps 2% of the clock period. The 10 ps
+# gate's enable, less the earlier arrival of the next tap at SS, keeps BANK_TAP_SETUP_FLOOR percent of
+# the clock period, which may be below zero where the repair behind it recovers the rest. The 10 ps
 # cover the bank's own clock wire, which sign-off's extraction read up to 3 ps slower than the router's,
 # so that the banks meet hold by their taps and take no hold buffers.
 set hold_target [expr {$::env(HOLD_SLACK_MARGIN) + 10}]
-set setup_floor [expr {0.02 * [get_property [get_clocks core_clk] period]}]
+set setup_floor [expr {$::env(BANK_TAP_SETUP_FLOOR) / 100.0 * [get_property [get_clocks core_clk] period]}]
 for {set round 1} {$round <= 8} {incr round} {
   estimate_parasitics -placement
   set moved 0
