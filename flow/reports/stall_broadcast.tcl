@@ -151,6 +151,9 @@ proc path_class {end} {
   if {[string match banks* $start]} {
     return "bank read"
   }
+  if {[string match banks*/ENA $finish]} {
+    return "bank gate enable"
+  }
   if {[string match banks* $finish]} {
     return "bank request"
   }
