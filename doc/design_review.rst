@@ -11,7 +11,10 @@ reviewed from the requirements and the changed sections of the specification
 alone, and gave cases 20 to 22. The compact outline of release 1.2 is a new
 floorplan. Its plan (the specification's Compact outline and the sections it
 changes) was reviewed from the requirements and those sections alone, and gave
-cases 23 to 30. The table keeps each failing case, its severity, the fix taken
+cases 23 to 30. The 1.2 GHz speed grade of release 1.3 was reviewed from the
+requirements, its section of the specification and the floorplan and clock
+sections alone, and gave cases 35 to 41. Cases 31 to 34 are faults of the
+grade's first plan that were fixed before that review. The table keeps each failing case, its severity, the fix taken
 into the specification or the reason for none, and the test or run that covers
 it. Bench runs are named as ``+test=NAME`` of the top-level testbench.
 
@@ -287,3 +290,99 @@ Findings
        names the check's 5 um, and the check table splits utilization at
        synthesis from utilization after placement.
      - Floorplan check of both outlines
+   * - 31
+     - The grade's power goal scaled all of the 62 mW by 941/833, but kept
+       the limits' 3 mW per bank, which is 24 mW of it. At equal energy per
+       cycle the goal would then be 66.9 mW, and the drop would be computed
+       with less than the kit's own 3.23 mW per busy bank at 833 ps.
+     - serious
+     - The grade's limits give 3.39 mW per bank (3 mW scaled to 833 ps) and
+       a goal of at most 70 mW at TT.
+     - Sign-off power and IR drop of the grade
+   * - 32
+     - The plan's class slacks were release 1.0's. Release 1.1 put a clock
+       gate at each bank whose enable is the request, and release 1.2 moved
+       those gates up the tree, so a request path with 13 ps to spare at
+       833 ps could miss at its gate enable.
+     - serious
+     - The classes are measured again on the release-1.2 layout at 833 ps,
+       with the bank gate enables as a class of their own, and the taps are
+       chosen again at 833 ps.
+     - Class table of the grade's run record; stall record of every layout
+   * - 33
+     - The functional budget of the scan ports (40% of 941 ps) and the 62 mW
+       goal sat in the settings that both outlines share. Included by the
+       grade they bind ahead of its own and fail its constraints at 333 ps.
+       Left out, nothing budgets the scan ports in functional mode.
+     - serious
+     - Each level's configuration holds its modes, its scan-port budget (40%
+       of its period) and its power goal. The grade's goal is in its limits.
+     - Sign-off sdc and power checks of every level
+   * - 34
+     - The SLVT cap does not limit the Vt moves, leakage does. An RVT to SLVT
+       move costs about 53 nW at SS, so the four lanes in SLVT would take the
+       block's 1.24 mW to about 2 mW.
+     - serious
+     - Vt follows slack, RVT is kept where slack allows, and the grade's SS
+       leakage is reported against the block's. Release 1.1's leakage target
+       belongs to the 941 ps outlines.
+     - Leakage report and Vt shares of the grade (run record)
+   * - 35
+     - The tap rule does nothing at 833 ps. The bank requests and gate
+       enables keep about 13 to 16 ps at the leaf tap, below the 2% floor
+       (16.7 ps), so no bank moves up and its 50 ps of hold falls to buffers
+       on nearly every input, whose delay also lands on the write data
+       select.
+     - serious
+     - The floor of the tap rule is a setting of the grade. At 833 ps a tap
+       may take the setup at its bank down to -6% of the period, and the
+       repair behind the tree recovers it by sizing. Seen first: at 2%
+       banks 4 to 7 stayed at the leaf with 1,283 hold buffers.
+     - Tap lines and hold buffers by class of the grade's tree stage (banks
+       0); sign-off setup of the grade
+   * - 36
+     - The plan derates the bank's view by 10% but does not say whether its
+       setup and hold checks are derated, which moves its 50 ps of hold by
+       5 ps, half the tap rule's excess.
+     - minor
+     - The text says that the derate applies to the bank's delays, as the
+       constraints set it, and that its setup and hold checks are the
+       view's.
+     - Sign-off hold at FF of the grade
+   * - 37
+     - The block's share of a port path leaves out the 5% derate on the
+       clock path and the reference register's offset from the mean, which
+       take up to about 30 ps more.
+     - minor
+     - The text says that the shares are before derates, and that sign-off
+       times each port from its reference register with the derates.
+     - Sign-off port budgets of the grade
+   * - 38
+     - Every ``core_clk`` port was said to lose 108 ps, but the scan ports'
+       budget follows the period and they lose 64.8 ps. Their functional
+       budget is in no limits file.
+     - minor
+     - Reworded. The scan ports' functional budget is the project's own and
+       stands in each level's configuration, because the limits budget
+       them in shift mode only.
+     - Sign-off sdc check of every level
+   * - 39
+     - The stage budgets derate on two bases (45 ps is 5% of 913 ps, 42 ps is
+       5% of 833 ps).
+     - minor
+     - The derate is taken on the path: (P - 28) / 1.05, 869.5 ps at 941 ps
+       and 766.7 ps at 833 ps.
+     - None (document)
+   * - 40
+     - The four lanes whole in SLVT would be about 14,300 cells against a cap
+       of about 14,800, so the cap nearly binds too.
+     - minor
+     - Vt follows slack, and the SLVT share is counted on the routed netlist
+       of the grade.
+     - ``make vt-share`` of the grade
+   * - 41
+     - The size figures disagree (42,166 cells and 91.3% busy at RTL freeze
+       against 42,007 cells and 91.06% elsewhere) with no release named.
+     - minor
+     - The grade's section names the netlist and run of each figure.
+     - None (document)

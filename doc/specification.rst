@@ -822,6 +822,172 @@ the banks of the compact outline sit two to four taps above their nearest
 leaf, as those of the block do, and meet their hold without buffers (Clock
 tree and routing).
 
+Speed grade at 1.2 GHz
+----------------------
+
+The speed grade runs ``core_clk`` at 833 ps (1.2 GHz) at SS, 0.63 V, 100 C,
+and takes the block's place on the die. It is built from the same RTL at
+``LANES`` = 4 on the block's 54% outline (a die of 144.288 x 172.800 um),
+with the block's pins, layers, banks, grid and floorplan scripts. The
+uncertainty, the port budgets, the 5 ns scan shift, the 350 ps insertion
+limit and the 35% SLVT cap are those of the block. You build it with the
+parameter ``GRADE=fast`` beside ``OUTLINE`` (for example ``make final
+GRADE=fast``). ``GRADE=standard``, the default, gives the 941 ps block. The
+grade is synthesized at 833 ps and has its own build, sign-off and hand-off
+folders, with the sign-off name ``rop_blender_fast``. The functional
+constraints take the period of ``core_clk`` from the build parameter, so one
+constraint file serves both grades. The sustained workload keeps 91.06% of
+the lanes busy at 3.642 pixel-targets per cycle on both (the workload run of
+the release 1.2 sign-offs), which is 4.37 pixel-targets per ns at 1.2 GHz
+against 3.87 at 1.0625 GHz.
+
+Stage budget
+~~~~~~~~~~~~
+
+Each stage has the period less the setup uncertainty, divided by the 5% late
+derate of the path, for clock-to-output, logic, wire and setup at SS. The
+capture clock's skew takes up to 50 ps more from the worst lane paths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure at SS
+     - Block
+     - Grade
+   * - Period of ``core_clk``
+     - 941 ps
+     - 833 ps
+   * - Setup uncertainty
+     - 28 ps
+     - 28 ps
+   * - Late derate (5% of the path)
+     - 43.5 ps
+     - 38.3 ps
+   * - Left for a stage
+     - 869.5 ps
+     - 766.7 ps
+
+The R stage and the bank request stage rest on the banks' typical-only view,
+whose delays the constraints derate by 10% (twice the cells' 5%), so their
+figures are estimates. The derate applies to the bank's clock-to-output, not
+to its setup and hold checks, which are the view's 50 ps at every corner. R starts
+from the bank's clock-to-output of 218 ps (240 ps derated) and adds about 50
+ps of wire from the farthest bank and the read crossbar.
+
+The only list of path classes on record was measured on release 1.0 at 941
+ps. There the lane arithmetic kept 27.8 ps of slack on about 757 ps of data
+path, the issue, crossbar and port paths 62 to 68 ps, the streams 109 ps,
+the bank requests 121 ps, the clock gate enables 124 ps and the counters
+130 ps. At 833 ps the lane, issue, crossbar and port classes would miss by
+about 40 to 80 ps, and the streams, resets, bank requests, clock gate enables
+and counters come within 25 ps of zero. The bank clock gates of release 1.1
+and their taps of release 1.2 take setup slack from every bank input and
+request, which that list predates. Before any closure work the classes are
+therefore measured again on the release-1.2 layout at 833 ps, with the bank
+gate enables as a class of their own. The grade's run record (Speed grade at
+1.2 GHz) keeps that table and the closure of each class.
+
+A class is closed with the cells first (Threshold voltage and leakage). An
+RTL change for the grade is allowed only for a class that the cells cannot
+close, with a row in the design review. It must keep the six stages from I to
+W and the 11-cycle limit on the first write, and the 941 ps netlists must then
+stay byte for byte as they are or be signed off again. No timing exception is
+added on the stall or broadcast paths.
+
+Ports
+~~~~~
+
+The rasterizer and the writeback unit keep their budgets, counted as for the
+block from the mean clock arrival at the registers. The block's share of a
+port path is the period less the outside budget and the 28 ps uncertainty, so
+every fragment and stream port loses the full 108 ps. The shares in the table
+are before derates. Sign-off times each port from its own reference register,
+with the 5% derate on the clock path and the register's offset from the mean,
+which take up to about 30 ps more. APB keeps its 4.5 ns budget
+and its 5,472 ps share on its own 10 ns clock. In functional mode the scan
+ports of chains 0 to 6 keep 40% of the period as their outside budget, 333.2
+ps at the grade, so they lose 64.8 ps, and chain 7 keeps 4 ns of
+``apb_clk``. The limits budget the scan ports in shift mode only, so each
+level's sign-off configuration holds its own functional scan-port budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 31 21 24 24
+
+   * - Ports (functional mode)
+     - Outside budget
+     - Block's share at 941 ps
+     - Block's share at 833 ps
+   * - ``frag_*`` (west)
+     - 380 ps
+     - 533 ps
+     - 425 ps
+   * - ``ld_*``, ``fl_*`` (east)
+     - 470 ps
+     - 443 ps
+     - 335 ps
+   * - ``scan_*`` on ``core_clk``
+     - 40% of the period
+     - 536.6 ps
+     - 471.8 ps
+
+Threshold voltage and leakage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis at 833 ps maps with LVT, RVT and SLVT cells, while the flops and
+clock buffers stay LVT as in the block. Slack is bought first with the
+threshold voltage of the cells in the cones of the failing classes, then with
+sizing and placement. These cones are the lanes and crossbars, the stall
+fanout tree, the bank request and read paths, and the port registers, which
+are placed at their pins. SLVT is capped at 35% of the cells and LVT is not
+restricted, but leakage sets the real price. At SS a cell moved from RVT to
+SLVT leaks about 53 nW more, and one moved to LVT about 23 nW more. With the
+four lanes whole in SLVT the leakage at SS would rise from the block's 1.24
+mW to about 2 mW.
+
+The threshold voltage is therefore chosen by path class and slack, and RVT is
+kept wherever the slack allows. As on the block, the routed timing ECO moves
+back to RVT each LVT cell that keeps 200 ps and each SLVT cell that keeps
+300 ps of setup slack at SS. The grade's leakage at SS is reported against
+the block's 1.237 mW (releases 1.1 and 1.2). The leakage target of release
+1.1 (below 1.427 mW) belongs to the two 941 ps outlines.
+
+Clock tree and hold
+~~~~~~~~~~~~~~~~~~~
+
+The tree is the block's (Clock tree and routing), with BUFx12f buffers on M4
+and above and the bank clock gates hung on taps chosen from the timing, and
+its insertion delay must stay within 350 ps at SS. The tap rule runs again at
+833 ps, because each tap towards the root trades setup at the bank's inputs
+and at its gate's enable for hold buffers. At 941 ps a tap must leave 2% of
+the period. At 833 ps the write data select of four banks kept 17 to 35 ps
+at the leaf tap, so with 2% they stayed there and took over 1,200 hold
+buffers. A tap of the grade may therefore take the setup at its bank down to
+-6% of the period (-50 ps), and the repair behind the tree recovers it by
+sizing (``BANK_TAP_SETUP_FLOOR`` in the flow settings).
+
+Hold is met at FF with the same 8 ps of uncertainty. More LVT and SLVT cells
+also shorten the short paths at FF, so the grade's run record counts the hold
+buffers by class (banks, ports, scan, functional paths and synchronizers). The
+flow repairs hold with 10 ps of margin at FF, and the routed ECO pads to 12
+ps, as on the block.
+
+Power
+~~~~~
+
+The power goal of the grade is at most 70 mW at TT on the sustained workload.
+This is the 62 mW goal of the 941 ps outlines at the same energy per cycle
+(62 x 941 / 833 = 70.0 mW). The bank power that the limits add for static IR
+drop scales in the same way, because a bank's energy per access is fixed, so
+the 3 mW per bank at full activity at 941 ps becomes 3.39 mW at 833 ps. The
+kit's view alone charges 1.345 pJ on each rise and fall of a bank's clock,
+3.23 mW at 833 ps, so 3.0 mW would understate a busy bank. The static drop
+must stay within 3% per rail. The power and drop figures rest on the banks'
+typical-only view and are estimates. The grade's power goal stands in its
+limits, and the two 941 ps outlines keep 62 mW in their own sign-off
+configurations.
+
 Size and timing budget
 ----------------------
 
