@@ -37,7 +37,16 @@ step floorplan make floorplan-check
 # Compact outline through placement
 step placement-compact make place OUTLINE=compact
 step placement-gate-compact make place-gate OUTLINE=compact
+step placed-def-compact make placed-def OUTLINE=compact
+step early-compact make early OUTLINE=compact
 step floorplan-compact make floorplan-check OUTLINE=compact
+
+# Fast grade, synthesized at its own clock, through placement
+step placement-fast make place GRADE=fast
+step placement-gate-fast make place-gate GRADE=fast
+step placed-def-fast make placed-def GRADE=fast
+step early-fast make early GRADE=fast
+step floorplan-fast make floorplan-check GRADE=fast
 
 if [ ${failed} -gt 0 ]; then
   echo "ci: failed steps: ${failures[*]}"
