@@ -77,6 +77,15 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/scripts/post_cts.tcl
 export MODE_SDC_FILE          = $(SDC_FILE)
 
+# Clock gate families
+# The gates whose registers meet on short paths below the hold margin plus 10 ps join one family, and
+# each family's gates move onto the tree net that feeds most of them, if its driver stands within this
+# reach in microns. The gates of consecutive stages then share the tree down to that net, and the timer's
+# derates no longer hold their branches apart. At 30 um the functional hold buffers fell by 40 to 50% on
+# both 941 ps outlines. At 50 um the moved gates' own wires made them worse than before (run record
+# Speed grade at 1.2 GHz).
+export GATE_FAMILY_REACH = 30
+
 # Bank clock taps
 # A bank clock gate moves up the tree towards the root while its bank misses hold by the tap, as long as
 # the setup slack at the bank and at the gate's enable, less the earlier arrival of the next tap, keeps

@@ -158,6 +158,19 @@ proc bank_slack {bank_name gate_name property} {
   return $worst
 }
 
+# Hang the clock gates of each data path on one net
+# GATE_FAMILY_REACH of 0 leaves the tree as it was built.
+source [file join [file dirname [info script]] hold_classes.tcl]
+source [file join [file dirname [info script]] gate_families.tcl]
+if {$::env(GATE_FAMILY_REACH) > 0} {
+  estimate_parasitics -placement
+  report_hold_endpoints "before the gate families" $::env(HOLD_SLACK_MARGIN)
+  set families [find_gate_families [expr {$::env(HOLD_SLACK_MARGIN) + 10}]]
+  set moved [join_gate_families $families $::env(GATE_FAMILY_REACH)]
+  puts "post_cts: [dict size $families] gate families, $moved gates moved"
+  estimate_parasitics -placement
+}
+
 # Choose the tap of each bank clock gate
 # The macro holds its inputs for 50 ps, so a bank that is clocked with the registers that drive it needs
 # hold buffers on nearly every input. Each gate moves one tap towards the root while the worst hold slack
@@ -214,7 +227,6 @@ estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
-source [file join [file dirname [info script]] hold_classes.tcl]
 report_hold_endpoints "before repair" $::env(HOLD_SLACK_MARGIN)
 
 # Repair setup and hold at both corners
