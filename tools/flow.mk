@@ -45,7 +45,8 @@ PICTURE_INPUTS = $(PLACED_DEF) $(FLOW_ROOT)/flow/scripts/placed_picture.tcl
 ROUTED_PICTURE_INPUTS = $(FINAL_DEF) $(FLOW_ROOT)/flow/scripts/routed_picture.py
 CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(FLOW_ROOT)/flow/scripts/parasitics.tcl \
   $(FLOW_ROOT)/flow/scripts/hold_classes.tcl $(FLOW_ROOT)/flow/scripts/scan_reorder.tcl \
-  $(FLOW_ROOT)/flow/scripts/pre_cts.tcl $(FLOW_ROOT)/flow/scripts/post_cts.tcl
+  $(FLOW_ROOT)/flow/scripts/pre_cts.tcl $(FLOW_ROOT)/flow/scripts/post_cts.tcl \
+  $(FLOW_ROOT)/flow/scripts/gate_families.tcl
 GRT_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(FLOW_ROOT)/flow/scripts/post_global_route.tcl
 ROUTE_INPUTS = $(FLOW_RESULTS)/5_1_grt.odb
 ECO_INPUTS = $(FLOW_RESULTS)/5_2_routed.odb $(FLOW_ROOT)/flow/scripts/eco.tcl $(FLOW_ROOT)/flow/scripts/hold_classes.tcl \
