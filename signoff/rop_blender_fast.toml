@@ -36,3 +36,8 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.3332]
 output_ns = [0.0, 0.3332]
+
+# Power at TT on the sustained workload
+# The workload runs core_clk at the grade's period, which the bench takes as a plus argument.
+[power]
+workload = "test=workload +period_ns=0.833"
