@@ -3,14 +3,14 @@
 LEAKAGE_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_HOME       ?= /opt/orfs/flow
 LAYPNR          ?= /usr/local/bin/laypnr
-LEAKAGE_DIR     ?= $(LEAKAGE_ROOT)/build/reports
+LEAKAGE_DIR     ?= $(LEAKAGE_ROOT)/build/reports$(LEVEL_SUFFIX)
 LEAKAGE_TSV     ?= $(LEAKAGE_DIR)/leakage_ss.tsv
 LEAKAGE_THREADS := 4
 
 # Layout of the sign-off run (POWER_RUN)
 # Read the DEF with the LEFs. laypnr 0.25 refuses the sign-off's final.odb, which OpenROAD wrote in
 # an older schema. A database of laypnr's own schema can be given instead.
-LEAKAGE_LAYOUT  ?= $(or $(POWER_RUN),$(LEAKAGE_ROOT)/build/signoff/rop_blender)/layout/final.def
+LEAKAGE_LAYOUT  ?= $(or $(POWER_RUN),$(LEAKAGE_ROOT)/build/signoff/$(SIGNOFF_NAME))/layout/final.def
 
 # Slow libraries of the hand-off
 # The list holds the banks' view too, which is typical only.
