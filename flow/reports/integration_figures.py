@@ -58,12 +58,12 @@ def power_and_rails(args, report, limits):
     power = check_items(report, "power")
     total = None
     for item in power["items"]:
-        match = re.match(r"([0-9.]+) mW on the run test=(\S+), mode (\S+), corner (\S+)", item["text"])
+        match = re.match(r"([0-9.]+) mW on the run (.+?), mode (\S+), corner (\S+)$", item["text"])
         if item["name"] == "total" and match:
             total, workload, mode, corner = float(match[1]), match[2], match[3], match[4]
     if total is None:
         fail("no total power line in the sign-off report's power check")
-    print(f"  power {total:.2f} mW on the bench test {workload}, mode {mode}, corner {corner}, from the sign-off report")
+    print(f"  power {total:.2f} mW on the bench run {workload}, mode {mode}, corner {corner}, from the sign-off report")
     for name in ("internal", "switching", "leakage", "clock", "sequential", "combinational", "macro"):
         print(f"  {name:13s} {figure(report, name + '_power_mw'):7.2f} mW")
 
