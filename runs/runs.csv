@@ -54,3 +54,17 @@ rel12-b,2026-12-21,b1d06e1,sign-off,26.2,0,10.8,0,0,7576,block: make -j8 signoff
 rel12-cr,2026-12-21,b1d06e1,sign-off,28.7,0,11.3,0,0,7558,compact outline: signoff run --release on the candidate's checkout; SIGNOFF PASS with 29 checks (compact-outline)
 rel12-br,2026-12-21,b1d06e1,sign-off,26.2,0,10.8,0,0,7576,block: signoff run --release on the candidate's checkout; SIGNOFF PASS with 29 checks (compact-outline)
 drc-draws-12,2026-12-21,25dddef,drc,,,,,0,,drc check alone on both outlines: compact seeds 1-11 and 101-104 with c6 give 163 of 224 windows (72.8%); block seeds 1-10 and 101-104 with b6 give 189 of 270 (70.0%); every draw passed (drc-windows)
+class-12,2026-12-21,25dddef,timing,-89.4,,,,,,block layout of release 1.2 timed at 833 ps by make stall-report-SS-func; issue -89.4 lanes -88.2 ports -59.6 crossbar -38.7 bank gate enables -29.5 (speed-grade)
+fast-t1,2026-12-21,fe58894,global route,,,,1,,,fast grade with the 2% tap floor: banks 4-7 stay at their leaf; 1846 hold buffers after the tree with 1283 at the banks; gate stops on overflow (speed-grade)
+fast-t2,2026-12-21,f2bf59b,global route,-9.5,,-1.2,0,,,fast grade with the tap floor at -6%: every bank reaches hold by its tap; 581 hold buffers after the tree and none at the banks (speed-grade)
+fast-t2-eco,2026-12-21,f2bf59b,routed ECO,0.1,0,12.0,0,,,fast grade routed; ECO moves 10546 cells to RVT and pads 177 hold endpoints; 758 hold buffers (speed-grade)
+fast-a1,2026-12-21,f2bf59b,sign-off,8.8,0,11.1,0,,,fast-t2 layout: signoff --only slack and electrical; both pass (speed-grade)
+fast-s1,2026-12-21,f2bf59b,sign-off,,,,0,,,fast-t2 layout: whole sign-off fails power; the workload ran core_clk at 0.941 ns; stopped before DRC gate simulation and mutants (speed-grade)
+fast-skew10,2026-12-21,f2bf59b,global route,13.3,,,1,,,fast grade with clock_tree_synthesis -max_skew 10: tree skew stays 20.5 ps; functional hold buffers 102 to 209; overflow; not taken (speed-grade)
+fam-fast30,2026-12-21,f2bf59b+,global route,10.1,,-3.2,0,,,fast grade with clock gate families at 30 um: 7 gates moved; functional hold buffers after the tree 102 to 59 (speed-grade)
+fam-block30,2026-12-21,f2bf59b+,routed ECO,20.0,0,12.0,0,,,block with gate families at 30 um: 12 gates moved; hold buffers 1177 to 903 with functional 367 to 192; layout equal to b7 (speed-grade)
+fam-block50,2026-12-21,f2bf59b+,global route,11.7,,4.1,0,,,block with gate families at 50 um: 17 gates moved; functional hold buffers after the tree 438; not taken (speed-grade)
+fam-compact30,2026-12-21,f2bf59b+,routed ECO,19.9,0,12.0,0,,,compact outline with gate families at 30 um: 14 gates moved; hold buffers 1108 to 938 with functional 459 to 298; layout equal to c7 (speed-grade)
+fast-f2,2026-12-21,73fa7c6,sign-off,18.8,0,10.0,0,0,7598,fast grade: whole sign-off with --record; SIGNOFF PASS with 28 checks; power 56.18 mW against 70; IR 1.12%; 659 hold buffers; own checks and hand-off check pass (speed-grade)
+b7,2026-12-21,73fa7c6,sign-off,26.6,0,10.9,0,0,7566,block with gate families: whole sign-off with --record; SIGNOFF PASS with 28 checks; power 49.53 mW; IR 0.99%; 903 hold buffers; own checks and hand-off check pass (speed-grade)
+c7,2026-12-21,73fa7c6,sign-off,25.5,0,11.3,0,0,7524,compact outline with gate families: whole sign-off with --record; SIGNOFF PASS with 28 checks; power 49.28 mW; IR 1.49%; 938 hold buffers; own checks and hand-off check pass (speed-grade)

@@ -325,3 +325,121 @@ cover 800 endpoints in func and 796 in shift, and none lies on a stall or
 broadcast path. The broadcast registers reach 1,564 endpoints, and their
 worst setup slack at SS is +151.7 ps, from ``read_crossbar.group_constant``
 to ``lanes[1].blend.r_source_factor``.
+
+Release 1.3
+-----------
+
+Release 1.2 moved the bank clock gates onto taps chosen from the timing, and
+release 1.3 hangs the clock gates of each data path on one tree net and adds
+the 833 ps grade, so the record was made again on every layout that release
+1.3 ships: the block and the compact outline at 941 ps (runs b7 and c7) and
+the grade at 833 ps (run fast-f2), all from the flow of commit ``73fa7c6``.
+``make stall-report``, ``make stall-report OUTLINE=compact`` and ``make
+stall-report GRADE=fast`` each ran the four sessions on their layout. The stall
+register is still ``scheduler.stall``, with 15 or 16 loads below a tree of two
+to four inverters and buffers. Its setup paths reach 155 endpoints, 16 of
+them at the banks (eight gate enables and eight ``ce_in`` pins), and no
+``we_in`` or ``addr_in`` pin.
+
+.. list-table:: Setup slack from the stall at SS in ps, functional mode
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Target
+     - Block (b7)
+     - Compact (c7)
+     - Grade (fast-f2)
+   * - Worst from the stall
+     - +107.6
+     - +85.9
+     - +164.6
+   * - Skid buffer
+     - +269.1
+     - +265.3
+     - +180.8
+   * - X1 beat and group enables
+     - +279.6, +371.7
+     - +241.2, +335.8
+     - +251.4, +274.8
+   * - X2 enable
+     - +444.1
+     - +474.1
+     - +352.4
+   * - Bank gate enables
+     - +271.9 to +412.4
+     - +196.2 to +429.9
+     - +316.7 to +413.5
+   * - Bank ``ce_in``
+     - +332.6 to +460.3
+     - +254.9 to +481.6
+     - +379.3 to +476.9
+   * - Worst hold from the stall at FF
+     - +19.0
+     - +17.7
+     - +16.5
+   * - Blend-state broadcast, worst setup
+     - +191.3
+     - +249.0
+     - +142.8
+
+The worst from the stall is X1's last flag on every layout. On each, the six
+exceptions of each mode cover 800 endpoints in func and 796 in shift, and
+none of the 1,719 stall and broadcast endpoints. The worst setup slack by
+class, from the same sessions on the router's extraction:
+
+.. list-table:: Worst setup slack by class at SS in ps, functional mode
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Class
+     - Block (b7)
+     - Compact (c7)
+     - Grade (fast-f2)
+   * - Lane arithmetic
+     - +21.8
+     - +23.8
+     - +14.2
+   * - Issue
+     - +51.9
+     - +30.6
+     - +17.0
+   * - Port
+     - +47.5
+     - +49.7
+     - +19.7
+   * - Configuration
+     - +20.6
+     - +40.4
+     - +150.6
+   * - Counter
+     - +68.3
+     - +20.5
+     - +83.9
+   * - Bank request
+     - +88.5
+     - +74.9
+     - +76.1
+   * - Bank gate enable
+     - +78.9
+     - +93.3
+     - +112.9
+   * - Crossbar
+     - +92.2
+     - +62.0
+     - +107.2
+   * - Reset
+     - +84.8
+     - +133.9
+     - +84.6
+   * - Streams
+     - +118.2
+     - +111.4
+     - +105.5
+   * - Clock gate enable
+     - +103.2
+     - +137.0
+     - +109.5
+
+These sessions read the router's SPEF, and the sign-off extracts its own
+parasitics: its worst setup slack is +26.6 ps on the block (b7), +25.5 ps on the
+compact outline (c7) and +18.8 ps on the grade (fast-f2).
