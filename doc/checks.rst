@@ -142,50 +142,55 @@ given a class before the count passes.
 Results
 -------
 
-The checks were run with ``make own-checks`` and ``make own-checks
-OUTLINE=compact`` on the final layouts of commit ``25dddef`` (release 1.2),
-whose whole sign-offs are runs b6 (block) and c6 (compact outline), and with
-the same figures after ``make signoff`` from a clean checkout of the release
-candidate.
+The checks were run with ``make own-checks``, ``make own-checks
+OUTLINE=compact`` and ``make own-checks GRADE=fast`` on the final layouts of
+the flow of commit ``73fa7c6`` (release 1.3), whose whole sign-offs are runs
+b7 (block), c7 (compact outline) and fast-f2 (1.2 GHz grade).
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 34 34 12
+   :widths: 16 28 28 28
 
    * - Check
      - Block
      - Compact outline
-     - Result
+     - Grade
    * - Scan shift
      - Chains 0 to 6 on ``core_clk`` with 1,331 or 1,332 flops, chain 7 on
        ``apb_clk`` with 810, 10,131 flops in all, no miss at ``scan_out``
        or at any flop
      - The same chains and counts, no miss
-     - PASS
+     - The same chains and counts, no miss
    * - Insertion
-     - 273.5 ps at most, the banks at 173.0 to 254.6 ps
-     - 266.1 ps at most, the banks at 169.9 to 217.0 ps
-     - PASS
+     - 285.0 ps at most, the banks at 173.3 to 255.2 ps
+     - 278.1 ps at most, the banks at 167.2 to 216.8 ps
+     - 288.0 ps at most, the banks at 178.1 to 250.1 ps
    * - Vt share
-     - 46,954 standard cells: LVT 4,985 (10.6%), RVT 41,378 (88.1%),
-       SLVT 591 (1.3%)
-     - 46,894 standard cells: LVT 4,803 (10.2%), RVT 41,715 (89.0%),
-       SLVT 376 (0.8%)
-     - PASS
+     - 46,798 standard cells: LVT 5,063 (10.8%), RVT 41,045 (87.7%),
+       SLVT 690 (1.5%)
+     - 46,557 standard cells: LVT 4,857 (10.4%), RVT 40,928 (87.9%),
+       SLVT 772 (1.7%)
+     - 47,292 standard cells: LVT 8,382 (17.7%), RVT 36,740 (77.7%),
+       SLVT 2,170 (4.6%)
    * - Utilization, synthesized
      - Cells 6,302.1 um2, scan swap 738.5 um2, banks 5,617.9 um2, core
        23,581.8 um2: 53.7% (52.5% to 55.5%)
      - The same netlist over a core of 19,411.7 um2: 65.2% (at least 65%)
-     - PASS
-   * - Utilization, routed
-     - 46,954 cells 7,576.5 um2, 3,466 taps 101.1 um2: 56.4%
-     - 46,894 cells 7,557.6 um2, 3,214 taps 93.7 um2: 68.4%
-     - not judged
+     - Cells 6,326.3 um2 of the grade's netlist over the block's core:
+       53.8% (52.5% to 55.5%)
+   * - Utilization, routed (not judged)
+     - 46,798 cells 7,566.4 um2, 3,466 taps 101.1 um2: 56.3%
+     - 46,557 cells 7,524.4 um2, 3,214 taps 93.7 um2: 68.2%
+     - 47,292 cells 7,597.8 um2, 3,466 taps 101.1 um2: 56.5%
    * - Placed cells
-     - 50,428 in 12 classes, 1,177 hold buffers, 0.9% above the estimate of
+     - 50,272 in 12 classes, 903 hold buffers, 0.5% above the estimate of
        50,000
-     - 50,116 in 12 classes, 1,108 hold buffers, 0.2% above the estimate
-     - PASS
+     - 49,779 in 12 classes, 938 hold buffers, 0.4% below the estimate
+     - 50,766 in 12 classes, 659 hold buffers, 1.5% above the estimate
+
+Every check passed on every level. Release 1.2 (runs b6 and c6, commit
+``25dddef``) had 50,428 and 50,116 placed cells with 1,177 and 1,108 hold
+buffers, and 1.3% and 0.8% SLVT.
 
 Release 1.0 (run-l, commit ``d63205a``) had 47,095 standard cells with 1.9%
 SLVT, 53.8% synthesized utilization and 50,569 placed cells. Release 1.1
@@ -232,3 +237,7 @@ of the files above.
      - FAIL on the outline, the bank rows and the south row pairs
    * - The block's hand-off views checked as the compact outline's
      - FAIL, 8 checks of the LEF and Liberty sizes
+   * - The fast grade's LEF with ``frag_valid`` moved 0.864 um north,
+       checked against the block's LEF (``flow/check_views.py --pins-like``)
+     - FAIL, ``LEF pin shapes, layers and directions equal the
+       reference's (1 differ ['frag_valid'])``

@@ -213,6 +213,8 @@ typical only and is derated by 10% at the corners.
        west and east edges and on M5 at the others. ``VDD`` and ``VSS`` are
        supply pins on M9. M1 to M7 are blocked over
        the whole die, the M8 straps are blocked, and M9 holds no obstruction.
+       For the 1.2 GHz grade, every pin's shapes, layers and direction must
+       also equal those of the block's LEF, which is built first.
    * - Models
      - Each file is read by OpenROAD in a fresh session. Its pins equal the
        netlist's ports, ``core_clk`` and ``apb_clk`` are clock pins, and
@@ -220,8 +222,8 @@ typical only and is derated by 10% at the corners.
        clock-to-output delay of ``frag_ready`` at SS, from the smallest to
        the largest, is larger than the one at FF.
    * - Constraints
-     - Each mode's file holds the clock periods of its mode and sources no
-       other file.
+     - Each mode's file holds the clock periods of its mode (``core_clk``'s
+       functional period is the grade's) and sources no other file.
    * - Scan chains
      - The netlist is traced again, backwards from each ``scan_out``, and
        every chain's ports, clock, order and polarities must equal the
@@ -241,10 +243,10 @@ a session of each corner on its own extraction, so at SS, TT and FF it names a
 register other than the hand-off's. Both modes use the same registers, with
 the same arrivals. The table gives the arrival of the reference register of
 each file in OpenROAD sessions on the router's SPEF, one corner and mode each,
-on the release 1.2 layout of commit ``25dddef`` (run ``b6``), with the
+on the release 1.3 layout of commit ``73fa7c6`` (run ``b7``), with the
 functional mode's figures (shift mode's are the same).
 
-.. list-table:: Reference registers and their clock arrival in ps, layout of 25dddef (release 1.2, run b6)
+.. list-table:: Reference registers and their clock arrival in ps, layout of 73fa7c6 (release 1.3, run b7)
    :header-rows: 1
    :widths: 12 8 12 14 14 12 28
 
@@ -257,46 +259,48 @@ functional mode's figures (shift mode's are the same).
      - Registers, hand-off and sign-off
    * - ``core_clk``
      - SS
-     - 238.0
-     - 235.9
-     - 238.2
-     - -2.3
-     - ``lanes[2].blend.b1_bypass[21]``,
-       ``lanes[0].blend.b1_source_carry[2]``
+     - 239.6
+     - 234.0
+     - 240.1
+     - -6.2
+     - ``write_crossbar.words[2].history_entries[2].entry_address[0]``,
+       ``write_crossbar.words[6].history_entries[3].entry_data[28]``
    * - ``core_clk``
      - FF
-     - 133.4
-     - 131.1
-     - 133.3
-     - -2.2
-     - ``lanes[2].blend.b1_bypass[21]``,
-       ``configuration.active_clear[243]``
+     - 134.1
+     - 132.1
+     - 134.5
+     - -2.4
+     - ``write_crossbar.words[2].history_entries[2].entry_address[0]``,
+       ``write_crossbar.words[0].history_entries[2].entry_data[44]``
    * - ``apb_clk``
      - SS
-     - 153.4
-     - 155.0
-     - 154.1
-     - +0.9
+     - 153.8
+     - 155.8
+     - 154.3
+     - +1.5
      - ``registers.g_shadow_target[3].set0_target[11]``,
-       ``registers.g_shadow_target[3].set0_target[22]``
+       ``registers.g_shadow_target[4].set1_target[12]``
    * - ``apb_clk``
      - FF
+     - 83.3
+     - 84.5
      - 83.1
-     - 83.9
-     - 82.9
-     - +1.1
+     - +1.4
      - ``registers.g_shadow_target[3].set0_target[11]``,
-       ``registers.apb_prdata[19]``
+       ``registers.apb_prdata[17]``
 
 Against the sign-off's register of the same corner, the hand-off file counts
-the ``core_clk`` budgets from an arrival 2.3 ps earlier at SS and 2.2 ps
-earlier at FF, and the ``apb_clk`` budgets from one 0.9 ps later at SS and
-1.1 ps later at FF. When you time the block with the hand-off file, the
-``core_clk`` inputs therefore show 2.3 ps more setup slack and 2.2 ps less
+the ``core_clk`` budgets from an arrival 6.2 ps earlier at SS and 2.4 ps
+earlier at FF, and the ``apb_clk`` budgets from one 1.5 ps later at SS and
+1.4 ps later at FF. When you time the block with the hand-off file, the
+``core_clk`` inputs therefore show 6.2 ps more setup slack and 2.4 ps less
 hold slack than at sign-off, and the ``core_clk`` outputs the reverse.
-Release 1.1 (run-q) counted the ``core_clk`` budgets from an arrival 5.8 ps
+Release 1.2 (run b6) counted the ``core_clk`` budgets from an arrival 2.3 ps
+earlier at SS and 2.2 ps earlier at FF, release 1.1 (run-q) from one 5.8 ps
 later at SS and 2.8 ps later at FF, and release 1.0 (run-m) from one 3.9 ps
-earlier at SS and 2.5 ps earlier at FF. Use the hand-off file to time the
+earlier at SS and 2.5 ps earlier at FF. The grade's and the compact
+outline's registers were not compared. Use the hand-off file to time the
 block with the netlist and the SPEF at your top, in either mode. Where you
 need the port slacks exactly as signed off, read the sign-off's constraints
 of that mode and corner instead
@@ -311,12 +315,12 @@ and the sign-off run that ``REFERENCE_SIGNOFF`` names, and writes
 Figures of the signed-off block
 -------------------------------
 
-The figures in this section belong to the routed layout of release 1.2,
-commit ``25dddef`` (run ``b6``), which ended ``SIGNOFF PASS``, and the
+The figures in this section belong to the routed layout of release 1.3,
+commit ``73fa7c6`` (run ``b7``), which ended ``SIGNOFF PASS``, and the
 power, drop, throughput and clock means are those of the sign-off report of
-run b6. ``make integration-figures`` rebuilds every table from the layout in
+run b7. ``make integration-figures`` rebuilds every table from the layout in
 ``build/flow/final`` and the sign-off report that ``SIGNOFF_REPORT`` names
-(here ``build/signoff/b6/report.json``), writes
+(here ``build/signoff/block-b7/report.json``), writes
 ``build/reports/integration_figures.rpt`` and fails if the report was made
 from another DEF. Where a figure here and the sign-off report differ, the
 sign-off report rules.
@@ -324,9 +328,9 @@ sign-off report rules.
 Clock arrival
 ~~~~~~~~~~~~~
 
-Balance ``core_clk`` to the sign-off's mean arrival of 238.7 ps at SS,
-170.9 ps at TT and 134.1 ps at FF, and ``apb_clk`` to 152.2 ps at SS,
-107.2 ps at TT and 82.5 ps at FF (run b6, functional mode). These are the
+Balance ``core_clk`` to the sign-off's mean arrival of 240.4 ps at SS,
+172.0 ps at TT and 134.8 ps at FF, and ``apb_clk`` to 152.8 ps at SS,
+107.5 ps at TT and 82.8 ps at FF (run b7, functional mode). These are the
 means that the port budgets count from.
 
 The table below gives the spread around those means. It comes from
@@ -336,13 +340,13 @@ midpoint of its early and late arrival. Clock gates are not sinks. The banks
 are listed apart, because each bank is clocked through its own clock gate in
 ``tile_bank``, which hangs on a tap of the tree chosen from the bank's timing
 (Tile blender specification, Clock tree and routing). The banks therefore
-arrive on average 42 ps before the flops at SS and 23 ps before them at FF,
+arrive on average 44 ps before the flops at SS and 24 ps before them at FF,
 which the macro's 50 ps of hold time at its inputs asks for. The sign-off
 extracts its own parasitics, so the means differ slightly. For the
-``core_clk`` flops at SS these sessions give 238.0 ps against the sign-off's
-238.7 ps.
+``core_clk`` flops at SS these sessions give 239.6 ps against the sign-off's
+240.4 ps.
 
-.. list-table:: Clock arrival in ps, layout of 25dddef (run b6)
+.. list-table:: Clock arrival in ps, layout of 73fa7c6 (run b7)
    :header-rows: 1
 
    * - Sinks
@@ -354,77 +358,77 @@ extracts its own parasitics, so the means differ slightly. For the
    * - ``core_clk`` flops
      - SS
      - 9,324
-     - 238.0
-     - 223.6
-     - 250.1
+     - 239.6
+     - 222.2
+     - 260.8
    * - ``core_clk`` banks
      - SS
      - 8
-     - 195.7
-     - 163.1
-     - 236.2
+     - 195.3
+     - 162.7
+     - 236.9
    * - ``apb_clk`` flops
      - SS
      - 813
-     - 153.4
-     - 142.6
+     - 153.8
+     - 143.2
      - 160.7
    * - ``core_clk`` flops
      - FF
      - 9,324
-     - 133.4
-     - 123.7
-     - 144.6
+     - 134.1
+     - 123.6
+     - 145.0
    * - ``core_clk`` banks
      - FF
      - 8
-     - 110.4
-     - 90.9
-     - 132.2
+     - 110.3
+     - 91.0
+     - 132.6
    * - ``apb_clk`` flops
      - FF
      - 813
-     - 83.1
-     - 76.9
-     - 87.7
+     - 83.3
+     - 77.1
+     - 87.5
 
-.. list-table:: Clock arrival at each bank in ps, layout of 25dddef (run b6)
+.. list-table:: Clock arrival at each bank in ps, layout of 73fa7c6 (run b7)
    :header-rows: 1
 
    * - Bank clock pin
      - SS
      - FF
    * - ``banks[0].memory.macro/clk``
-     - 201.4
+     - 201.3
      - 114.7
    * - ``banks[1].memory.macro/clk``
-     - 199.7
-     - 113.1
+     - 199.6
+     - 113.2
    * - ``banks[2].memory.macro/clk``
-     - 198.3
-     - 111.7
+     - 196.6
+     - 110.5
    * - ``banks[3].memory.macro/clk``
-     - 200.8
-     - 113.8
+     - 198.5
+     - 112.3
    * - ``banks[4].memory.macro/clk``
-     - 236.2
-     - 132.2
+     - 236.9
+     - 132.6
    * - ``banks[5].memory.macro/clk``
-     - 202.9
-     - 115.8
+     - 203.0
+     - 116.0
    * - ``banks[6].memory.macro/clk``
-     - 163.2
-     - 90.9
+     - 162.7
+     - 91.0
    * - ``banks[7].memory.macro/clk``
-     - 163.1
-     - 91.3
+     - 163.9
+     - 92.0
 
 Power and supply
 ~~~~~~~~~~~~~~~~
 
-The block takes 49.51 mW at TT (0.70 V) on the sustained workload, as the
+The block takes 49.53 mW at TT (0.70 V) on the sustained workload, as the
 sign-off's power check measures it on the final netlist with its parasitics
-at the signed-off period (run b6). Your grid must therefore carry 70.7 mA
+at the signed-off period (run b7). Your grid must therefore carry 70.8 mA
 into ``VDD`` and out of ``VSS`` for each placed block, and four times that
 for the four blocks of the die. The banks take 34.91 mW of the total. Of
 that, 10.91 mW comes from the SRAM's Liberty view, which is typical only, and
@@ -437,7 +441,7 @@ the 21 M9 pin shapes of each rail, which lie on its seven straps, so whatever
 your grid drops above those straps comes on top of it and must stay within
 what is left.
 
-.. list-table:: Static drop per rail at TT, layout of 25dddef (run b6)
+.. list-table:: Static drop per rail at TT, layout of 73fa7c6 (run b7)
    :header-rows: 1
 
    * - Rail
@@ -446,14 +450,14 @@ what is left.
      - Left for your grid
      - Worst point in the block
    * - ``VDD``
-     - 70.7 mA
+     - 70.8 mA
      - 6.36 mV (0.91%)
      - 14.64 mV (2.09%)
      - ``banks[2].memory.macro``
    * - ``VSS``
-     - 70.7 mA
+     - 70.8 mA
      - 6.94 mV (0.99%)
-     - 14.07 mV (2.01%)
+     - 14.06 mV (2.01%)
      - ``banks[2].memory.macro``
 
 Throughput
@@ -462,7 +466,7 @@ Throughput
 On the sustained workload (the bench's ``workload`` test on the RTL at
 0.941 ns) the block completes 3.642 pixel-targets per cycle, 3.870 per ns,
 with 91.06% of the lanes busy. These figures are from the sign-off bench of
-run b6.
+run b7.
 
 Pin positions
 ~~~~~~~~~~~~~
@@ -474,7 +478,7 @@ east edges and from the west for the others. The pins of a bus are in bit
 order. The hand-off LEF (``build/handoff/rop_blender.lef``) holds every pin
 shape.
 
-.. list-table:: Pin groups, layout of 25dddef (run b6)
+.. list-table:: Pin groups, layout of 73fa7c6 (run b7)
    :header-rows: 1
 
    * - Edge
@@ -546,14 +550,14 @@ shape.
 Compact outline
 ---------------
 
-Release 1.2 adds the same block on a smaller outline for area (specification,
+Release 1.2 added the same block on a smaller outline for area (specification,
 Compact outline). It has the same netlist, ports, edges, layers, clocks,
 modes and budgets, so everything above holds for it, but the die, the pin
 positions, the clock arrivals and the supply figures below. You build its
 views with ``make handoff OUTLINE=compact`` into ``build/handoff-compact``,
 under the same file names, and sign it off as ``rop_blender_compact``. The
-figures are those of the layout of commit ``25dddef`` and its whole sign-off
-(run ``c6``), which ended ``SIGNOFF PASS``.
+figures are those of the release-1.3 layout of commit ``73fa7c6`` and its
+whole sign-off (run ``c7``), which ended ``SIGNOFF PASS``.
 
 .. list-table::
    :header-rows: 1
@@ -572,11 +576,11 @@ figures are those of the layout of commit ``25dddef`` and its whole sign-off
      - seven
      - six
 
-Balance ``core_clk`` to the sign-off's mean arrival of 229.2 ps at SS,
-165.3 ps at TT and 130.6 ps at FF, and ``apb_clk`` to 146.1 ps at SS,
-103.2 ps at TT and 80.0 ps at FF (run c6, functional mode).
+Balance ``core_clk`` to the sign-off's mean arrival of 230.3 ps at SS,
+165.9 ps at TT and 130.9 ps at FF, and ``apb_clk`` to 146.5 ps at SS,
+103.4 ps at TT and 80.0 ps at FF (run c7, functional mode).
 
-.. list-table:: Clock arrival in ps, compact layout of 25dddef (run c6)
+.. list-table:: Clock arrival in ps, compact layout of 73fa7c6 (run c7)
    :header-rows: 1
 
    * - Sinks
@@ -588,45 +592,45 @@ Balance ``core_clk`` to the sign-off's mean arrival of 229.2 ps at SS,
    * - ``core_clk`` flops
      - SS
      - 9,324
-     - 229.0
-     - 210.3
-     - 243.8
+     - 229.6
+     - 193.1
+     - 253.4
    * - ``core_clk`` banks
      - SS
      - 8
-     - 176.5
-     - 158.3
-     - 203.3
+     - 176.1
+     - 156.5
+     - 202.3
    * - ``apb_clk`` flops
      - SS
      - 813
      - 146.4
-     - 141.1
+     - 141.4
      - 149.6
    * - ``core_clk`` flops
      - FF
      - 9,324
      - 130.2
-     - 118.4
-     - 140.3
+     - 107.2
+     - 144.1
    * - ``core_clk`` banks
      - FF
      - 8
-     - 99.0
-     - 87.2
-     - 116.6
+     - 98.0
+     - 85.1
+     - 115.3
    * - ``apb_clk`` flops
      - FF
      - 813
-     - 80.0
+     - 79.9
      - 76.2
      - 83.9
 
-The compact block takes 49.36 mW at TT on the sustained workload (run c6),
-70.5 mA on each rail, of which the banks take 34.87 mW (estimates, as for
+The compact block takes 49.28 mW at TT on the sustained workload (run c7),
+70.4 mA on each rail, of which the banks take 34.87 mW (estimates, as for
 the block).
 
-.. list-table:: Static drop per rail at TT, compact layout of 25dddef (run c6)
+.. list-table:: Static drop per rail at TT, compact layout of 73fa7c6 (run c7)
    :header-rows: 1
 
    * - Rail
@@ -635,17 +639,17 @@ the block).
      - Left for your grid
      - Worst point in the block
    * - ``VDD``
-     - 70.5 mA
+     - 70.4 mA
      - 8.55 mV (1.22%)
      - 12.45 mV (1.78%)
      - ``banks[3].memory.macro``
    * - ``VSS``
-     - 70.5 mA
+     - 70.4 mA
      - 10.40 mV (1.49%)
-     - 10.56 mV (1.51%)
+     - 10.57 mV (1.51%)
      - ``banks[3].memory.macro``
 
-.. list-table:: Pin groups of the compact outline, layout of 25dddef (run c6)
+.. list-table:: Pin groups of the compact outline, layout of 73fa7c6 (run c7)
    :header-rows: 1
 
    * - Edge
@@ -716,3 +720,108 @@ the block).
 
 ``make integration-figures OUTLINE=compact`` rebuilds these figures into
 ``build/reports-compact``.
+
+Speed grade at 1.2 GHz
+----------------------
+
+Release 1.3 adds the block at 833 ps (1.2 GHz) at SS (specification, Speed
+grade at 1.2 GHz). It drops into the block's place on the die: the outline,
+the pins (their LEF shapes are checked equal to the block's), the layers, the
+supply straps, the ports, resets, modes, drivers and loads are the block's,
+and so are the outside budgets in picoseconds. You build its views with
+``make handoff GRADE=fast`` into ``build/handoff-fast``, under the same file
+names, and sign it off as ``rop_blender_fast``. The figures are those of the
+layout of commit ``73fa7c6`` and its whole sign-off (run ``fast-f2``), which
+ended ``SIGNOFF PASS``.
+
+What differs from the block:
+
+- ``core_clk`` runs at 833 ps, so your side of each port path keeps its
+  budget (380 ps west, 470 ps east), and the block's own share shrinks to
+  425 ps and 335 ps. APB and the 5 ns scan shift are unchanged. In
+  functional mode the scan ports of chains 0 to 6 keep 40% of the period
+  (333.2 ps).
+- The netlist is synthesized at 833 ps (42,207 cells against 42,007), so the
+  Liberty models and the SPEF are the grade's own. Take the grade's SS and
+  FF models, never the block's, for a top at 1.2 GHz.
+- Power and drop follow the clock: the limits charge each bank 3.39 mW at
+  full activity instead of 3.0 mW.
+
+Balance ``core_clk`` to the sign-off's mean arrival of 248.3 ps at SS,
+181.4 ps at TT and 144.5 ps at FF, and ``apb_clk`` to 159.0 ps at SS,
+113.2 ps at TT and 88.4 ps at FF (run fast-f2, functional mode).
+
+.. list-table:: Clock arrival in ps, grade layout of 73fa7c6 (run fast-f2)
+   :header-rows: 1
+
+   * - Sinks
+     - Corner
+     - Count
+     - Mean
+     - Earliest
+     - Latest
+   * - ``core_clk`` flops
+     - SS
+     - 9,324
+     - 247.9
+     - 212.6
+     - 262.9
+   * - ``core_clk`` banks
+     - SS
+     - 8
+     - 203.3
+     - 166.8
+     - 232.7
+   * - ``apb_clk`` flops
+     - SS
+     - 813
+     - 159.6
+     - 156.4
+     - 163.3
+   * - ``core_clk`` flops
+     - FF
+     - 9,324
+     - 143.7
+     - 121.1
+     - 154.9
+   * - ``core_clk`` banks
+     - FF
+     - 8
+     - 118.9
+     - 97.1
+     - 135.1
+   * - ``apb_clk`` flops
+     - FF
+     - 813
+     - 88.6
+     - 85.9
+     - 94.1
+
+The grade takes 56.18 mW at TT on the sustained workload at 833 ps (run
+fast-f2), 80.3 mA on each rail, of which the banks take 39.29 mW: 8 x
+3.39 mW of the limits and 12.17 mW from the typical-only view (estimates).
+Its leakage at SS is 1.377 mW (``make leakage-report GRADE=fast``), against
+the block's 1.245 mW. The sustained workload completes 3.642 pixel-targets
+per cycle, 4.372 per ns.
+
+.. list-table:: Static drop per rail at TT, grade layout of 73fa7c6 (run fast-f2)
+   :header-rows: 1
+
+   * - Rail
+     - Current
+     - Drop in the block
+     - Left for your grid
+     - Worst point in the block
+   * - ``VDD``
+     - 80.3 mA
+     - 7.18 mV (1.03%)
+     - 13.82 mV (1.97%)
+     - ``banks[2].memory.macro``
+   * - ``VSS``
+     - 80.3 mA
+     - 7.83 mV (1.12%)
+     - 13.17 mV (1.88%)
+     - ``banks[2].memory.macro``
+
+``make integration-figures GRADE=fast`` rebuilds these figures into
+``build/reports-fast``.

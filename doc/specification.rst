@@ -603,6 +603,17 @@ after eight rounds. The longest of these setup paths is the select of a bank's
 write data (a command's word or W's word) from the stream engine's target
 register.
 
+The registers of consecutive stages (the lane stages, the entries of a write
+history word, the write crossbar's B stages) sit behind different clock gates,
+and the tree builder hangs those gates on leaves that can part at the root
+buffer. The timer then derates the two branches apart over their whole depth,
+and every direct path between the stages needs hold buffers. So after the tree
+the gates whose registers meet on a functional path with less hold slack than
+the repair margin plus 10 ps join one family, and each family's gates move
+onto the tree net that feeds most of them, if that net's driver stands within
+30 um (``GATE_FAMILY_REACH``). Farther moves give the gate a clock wire of its
+own that costs more than the shared path gains.
+
 After the tree the constraints are read again with the clocks propagated, and
 timing is repaired once: setup at SS and hold at FF, with 10 ps of hold
 margin. The repair behind the tree also covers the hold of the reset ports
