@@ -241,3 +241,8 @@ of the files above.
        checked against the block's LEF (``flow/check_views.py --pins-like``)
      - FAIL, ``LEF pin shapes, layers and directions equal the
        reference's (1 differ ['frag_valid'])``
+   * - The grade's final DEF with every bank renamed, and with the banks
+       turned to E, given to the DRC window count (``flow/drc_windows.py
+       --def``), which lists the windows left between the bank rows
+     - FAIL, ``places no fakeram_256x64``, and FAIL, ``turns a
+       fakeram_256x64 to E, whose height is not the LEF's``

@@ -51,9 +51,35 @@ def window_index(path, total):
     return (column, row)
 
 
+def bank_rows(def_path, lef_path):
+    """Spans in y of the bank rows, from the banks' places in the DEF and their height in the LEF"""
+    size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", Path(lef_path).read_text(), re.M)
+    if not size:
+        fail(f"{lef_path} gives no SIZE")
+    macro = re.search(r"^MACRO\s+(\S+)", Path(lef_path).read_text(), re.M)
+    if not macro:
+        fail(f"{lef_path} names no MACRO")
+    height = float(size[2])
+    text = Path(def_path).read_text()
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    if not units:
+        fail(f"{def_path} gives no units")
+    places = re.findall(rf"\s{re.escape(macro[1])}\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", text)
+    if not places:
+        fail(f"{def_path} places no {macro[1]}")
+    for _, _, orient in places:
+        if orient not in ("N", "S", "FN", "FS"):
+            fail(f"{def_path} turns a {macro[1]} to {orient}, whose height is not the LEF's")
+    return sorted({(int(y) / int(units[1]), int(y) / int(units[1]) + height) for _, y, _ in places})
+
+
 parser = argparse.ArgumentParser()
 parser.add_argument("runs", nargs="+", help="sign-off run folders that ran the drc check")
+parser.add_argument("--def", dest="def_path", help="final DEF: list the windows left between the bank rows")
+parser.add_argument("--macro-lef", help="LEF of the banks, with --def")
 arguments = parser.parse_args()
+if bool(arguments.def_path) != bool(arguments.macro_lef):
+    fail("give --def and --macro-lef together")
 
 # Collect the windows of each run
 seen = {}
@@ -100,3 +126,16 @@ rows = math.ceil(die.height() / WINDOW_UM - 1e-6)
 print(f"drc_windows: {columns} x {rows} windows, # checked, . not checked, north at the top")
 for row in reversed(range(rows)):
     print("   " + "".join("#" if (column, row) in seen else "." for column in range(columns)))
+
+# Windows left between the bank rows, where the logic is
+if arguments.def_path:
+    spans = bank_rows(arguments.def_path, arguments.macro_lef)
+    width, height = die.width() / columns, die.height() / rows
+    left = [(column, row) for row in range(rows) for column in range(columns) if (column, row) not in seen]
+    band = [(column, row) for column, row in left
+            if not any(row * height < top and bottom < (row + 1) * height for bottom, top in spans)]
+    rows_text = ", ".join(f"{bottom:.2f} to {top:.2f}" for bottom, top in spans)
+    print(f"drc_windows: bank rows at y {rows_text} um; {len(band)} of the {len(left)} windows left lie between them")
+    for column, row in band:
+        print(f"drc_windows: left between the rows: x {column * width:.1f} to {(column + 1) * width:.1f} um, "
+              f"y {row * height:.1f} to {(row + 1) * height:.1f} um")

@@ -219,9 +219,11 @@ reference-pins: reference-pins-SS-func .WAIT reference-pins-SS-shift .WAIT refer
 # Windows that sign-off's DRC draws have checked
 # Each draw is a run of the drc check alone with its own seed and folder, for example
 # signoff run signoff/rop_blender.toml --only drc --seed 3 --out build/signoff/drc-s3
+# The final DEF of the level places the bank rows, so that the windows left between them are listed.
 DRC_RUNS ?= $(REPORTS_ROOT)/build/signoff/$(SIGNOFF_NAME)
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 .PHONY: drc-windows
 drc-windows:
-	$(KLAYOUT_PYTHON) $(REPORTS_ROOT)/flow/drc_windows.py $(DRC_RUNS)
+	$(KLAYOUT_PYTHON) $(REPORTS_ROOT)/flow/drc_windows.py $(DRC_RUNS) \
+	  --def $(REPORT_DEF) --macro-lef $(REPORT_PLATFORM)/lef/fakeram_256x64.lef
