@@ -161,3 +161,124 @@ block 79 of the 81 left overlap the bank rows, and two lie inside the middle
 band at its east edge (x 130 to 144 um, y 50 to 60 um), which release 1.1's
 draws had checked on its own layout. The whole die of either outline was
 therefore not checked in this release.
+
+Release 1.3
+-----------
+
+Release 1.3 moved the layouts of both 941 ps outlines (gate families) and
+added the 1.2 GHz grade on the block's outline, so the release-1.2 draws do
+not hold for the shipped layouts. The draws were made again on the release
+runs' layouts (rel13-b, rel13-c and rel13-f, from a clean checkout of commit
+``2e8df7e``), whose views equal those of b7, c7 and fast-f2 and whose GDS
+equal theirs with the dates zeroed. Each draw is one run of the drc check
+alone at ``-j 3`` with its own seed and folder, for example::
+
+   signoff run signoff/rop_blender_fast.toml --only drc --seed 3 -j 3 --out build/signoff/drcf-s3
+
+counted with ``make drc-windows GRADE=fast DRC_RUNS="..."`` and the same for
+each level. Seeds 1 to 12 were drawn on the block, 1 to 13 on the grade and 1
+to 10 on the compact outline (run drc-draws-13). Every draw passed with no
+marker beyond the rules that stock blocks break.
+
+.. list-table:: Windows checked, release-1.3 layouts
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Runs
+     - Block (270)
+     - Grade (270)
+     - Compact (224)
+   * - The release sign-off alone (default seed)
+     - 54 (20.0%)
+     - 54 (20.0%)
+     - 45 (20.1%)
+   * - and seeds 1 to 5
+     - 152 (56.3%)
+     - 150 (55.6%)
+     - 123 (54.9%)
+   * - and seeds 1 to 10
+     - 175 (64.8%)
+     - 176 (65.2%)
+     - 144 (64.3%)
+   * - and every draw (seeds to 12 on the block, to 13 on the grade)
+     - 182 (67.4%)
+     - 186 (68.9%)
+     - 144 (64.3%)
+
+The last draws added one to five windows each. Block, 15 x 18 windows, north
+at the top::
+
+   #.......#......
+   .#..#.####.....
+   .....#####.##.#
+   .....#####.##..
+   ..#...#######..
+   ##############.
+   ###############
+   ###############
+   ###############
+   ###############
+   ######.########
+   ##############.
+   ##############.
+   #.##.########..
+   ...#.#####.....
+   ....######.....
+   .....#####.##..
+   .#...#.##..#...
+
+Grade, 15 x 18 windows::
+
+   #.......#......
+   .#..#.###......
+   ....######.##.#
+   ..#..#####.##..
+   ..#..########..
+   ###############
+   ###############
+   ###############
+   ######.########
+   ###############
+   ###############
+   #######.######.
+   ##############.
+   #.##.########..
+   ...#.#####.....
+   ....######.....
+   .....#####.##..
+   .#...####..#..#
+
+Compact outline, 14 x 16 windows::
+
+   .......##.....
+   .....####..#..
+   .....####.##..
+   ..#######.##..
+   ..###########.
+   #############.
+   ##############
+   ##############
+   ######.#######
+   ##############
+   #############.
+   #.##.####.###.
+   ..##.####..#..
+   ...######.....
+   .....###....#.
+   .....###......
+
+``make drc-windows`` now also reads the level's final DEF and the banks'
+LEF, and lists the windows left that lie wholly between the bank rows, where
+the logic is. The others overlap a bank row (y 2.16 to 44.16 um, and 128.64
+to 170.64 um on the block and grade or 113.52 to 155.52 um on the compact
+outline). Left between the rows:
+
+- block: 4 of its 88 (x 134.7 to 144.3 um at y 115.2 to 124.8, 57.6 to 67.2
+  and 48.0 to 57.6 um, and x 57.7 to 67.3 um at y 67.2 to 76.8 um);
+- grade: 4 of its 84 (x 57.7 to 67.3 um at y 86.4 to 96.0 um, x 67.3 to
+  77.0 um at y 57.6 to 67.2 um, and x 134.7 to 144.3 um at y 57.6 to 67.2 and
+  48.0 to 57.6 um);
+- compact outline: 3 of its 80 (x 121.5 to 130.9 um at y 98.6 to 108.4 and
+  49.3 to 59.1 um, and x 56.1 to 65.4 um at y 69.0 to 78.8 um).
+
+No die of this release was checked whole.

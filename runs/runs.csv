@@ -68,3 +68,11 @@ fam-compact30,2026-12-21,f2bf59b+,routed ECO,19.9,0,12.0,0,,,compact outline wit
 fast-f2,2026-12-21,73fa7c6,sign-off,18.8,0,10.0,0,0,7598,fast grade: whole sign-off with --record; SIGNOFF PASS with 28 checks; power 56.18 mW against 70; IR 1.12%; 659 hold buffers; own checks and hand-off check pass (speed-grade)
 b7,2026-12-21,73fa7c6,sign-off,26.6,0,10.9,0,0,7566,block with gate families: whole sign-off with --record; SIGNOFF PASS with 28 checks; power 49.53 mW; IR 0.99%; 903 hold buffers; own checks and hand-off check pass (speed-grade)
 c7,2026-12-21,73fa7c6,sign-off,25.5,0,11.3,0,0,7524,compact outline with gate families: whole sign-off with --record; SIGNOFF PASS with 28 checks; power 49.28 mW; IR 1.49%; 938 hold buffers; own checks and hand-off check pass (speed-grade)
+rel13-b,2026-12-21,2e8df7e,sign-off,26.6,0,10.9,0,0,7566,block: make -j8 signoff from a clean checkout of the release-1.3 candidate with an empty build folder; SIGNOFF PASS with 29 checks (record compared); own checks and hand-off views pass; views equal b7 and the GDS with dates zeroed (release notes)
+rel13-c,2026-12-21,2e8df7e,sign-off,25.5,0,11.3,0,0,7524,compact outline: make -j8 signoff OUTLINE=compact from the same checkout; SIGNOFF PASS with 29 checks (record compared); own checks and hand-off views pass; views equal c7 and the GDS with dates zeroed (release notes)
+rel13-f,2026-12-21,2e8df7e,sign-off,18.8,0,9.95,0,0,7598,fast grade: make -j8 signoff GRADE=fast from the same checkout; SIGNOFF PASS with 29 checks (record compared); own checks and hand-off views pass; LEF pins equal the block's; views equal fast-f2 and the GDS with dates zeroed (release notes)
+rel13-br,2026-12-21,2e8df7e,sign-off,26.6,0,10.9,0,0,7566,block: signoff run --release on the candidate's checkout; SIGNOFF PASS with 29 checks (release notes)
+rel13-fr,2026-12-21,2e8df7e,sign-off,18.8,0,9.95,0,0,7598,fast grade: signoff run --release on the candidate's checkout; SIGNOFF PASS with 29 checks (release notes)
+rel13-cr,2026-12-21,2e8df7e,sign-off,25.5,0,11.3,0,0,7524,compact outline: signoff run --release on the candidate's checkout; SIGNOFF PASS with 29 checks (release notes)
+rebuild-13,2026-12-21,1b8669a d694718 c24cb1b,rebuild,,,,,,,clean checkouts of v1.0 v1.1 and v1.2 built with make final handoff-netlist: each final netlist and SPEF equal its release's and each GDS equal with dates zeroed; no sign-off run (release notes)
+drc-draws-13,2026-12-21,2e8df7e,drc,,,,,0,,drc check alone on the release runs' layouts: block seeds 1-12 with rel13-b give 182 of 270 windows (67.4%); grade seeds 1-13 with rel13-f 186 of 270 (68.9%); compact seeds 1-10 with rel13-c 144 of 224 (64.3%); every draw passed; 4 4 and 3 windows of the middle band left (drc-windows)

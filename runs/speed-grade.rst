@@ -3,9 +3,9 @@ Speed grade at 1.2 GHz
 
 Release 1.3 closes the block at 833 ps (``GRADE=fast``, sign-off name
 ``rop_blender_fast``) on the block's outline and pins, from the same RTL. The
-runs below decided how. Each names its layout, and the figures come from the
-flow's own reports (router's timer, placement or extracted parasitics) unless
-a sign-off run is named.
+runs below decided how. Each names its layout. The figures come from the
+flow's own reports and from ``make stall-report`` on the router's extraction,
+unless a sign-off run is named.
 
 Classes at 833 ps on the release-1.2 layout
 -------------------------------------------
@@ -212,7 +212,7 @@ Two ways were tried on the grade's tree (fast-t2 placement):
      - 15
      - 1,177
      - +16.4 ps
-   * - Block (fam-block30)
+   * - Block (fam-block30, the layout of b7)
      - 30 um
      - 12
      - 192
@@ -239,7 +239,7 @@ Two ways were tried on the grade's tree (fast-t2 placement):
      - 0
      - 1,108
      - +22.2 ps
-   * - Compact (fam-compact30)
+   * - Compact (fam-compact30, the layout of c7)
      - 30 um
      - 14
      - 298
@@ -272,7 +272,8 @@ past the tree's. At 30 um it fell by 35 to 48% on every layout, and the
 grade gained 14 ps of setup, because the lane and issue paths now share
 more of their clock too. The port class moves with the mean clock arrival,
 which the port budgets count from, and is not a measure of the change. The
-synchronizer class is 1 to 3 on every layout. Families are on for every
+synchronizer class is 1 to 3 on every layout (3 on the grade), and the banks
+take none on the grade. Families are on for every
 level (``GATE_FAMILY_REACH`` = 30), so both 941 ps outlines were routed and
 signed off again in this release.
 
@@ -397,5 +398,5 @@ Not checked
 
 - Clustering the gates of a family under a leaf of their own, and a tree
   with more than one buffer size, were not tried.
-- DRC draws beyond the sign-off's own windows were not run on the grade
-  (DRC windows).
+- DRC draws on the grade's layout left part of the die unchecked, four
+  windows of them in the middle band (DRC windows, Release 1.3).
