@@ -1,6 +1,266 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 adds a speed grade of the block at 1.2 GHz (833 ps at SS) that
+drops into the block's place on the die, and hangs the clock gates of each
+data path on one tree net on every level. The RTL, testbench, ports, pins,
+modes and the limits of the two 941 ps outlines are unchanged. It is tagged
+``v1.3``. The changes are described in the run record Speed grade at 1.2 GHz:
+
+- The flow takes the grade as a parameter beside the outline, ``GRADE``
+  (``standard`` or ``fast``). The fast grade is synthesized at 833 ps from
+  the same RTL, laid out on the block's outline with its own build, sign-off
+  and hand-off folders, and signed off as ``rop_blender_fast`` under the
+  specification's limits of the grade (power goal at most 70 mW, 3.39 mW per
+  bank). The functional constraints take ``core_clk``'s period from the
+  build (``CORE_PERIOD_PS``), so one constraint file serves both grades.
+- Each level's sign-off configuration holds its own modes, the functional
+  budget of the scan ports (40% of its period) and its power goal, instead
+  of the settings that every level shares (design review rows 31 to 34).
+- The bank tap rule's setup floor is a setting of the grade: 2% of the
+  period at 941 ps, -6% at 833 ps, where the repair behind the tree recovers
+  the setup that a tap takes (row 35). Without it, four banks of the grade
+  stayed at their leaf with 1,283 hold buffers.
+- After the tree, the clock gates whose registers meet on short paths join a
+  family and move onto one tree net within 30 um. The functional hold
+  buffers fall from 367 to 192 on the block and from 459 to 298 on the
+  compact outline, and the grade gains 14 ps of setup.
+- The hand-off view check of the grade holds its LEF pins to the block's;
+  the grade's LEF is byte-identical to the block's.
+- CI takes the grade through synthesis and placement with its gate, early
+  sign-off and floorplan check, and runs the early sign-off on the compact
+  outline too.
+
+The gate families move the layouts of both 941 ps outlines, so both were
+signed off again in this release. The netlist of the block at synthesis is
+byte-identical to release 1.2's.
+
+The candidate for the release runs, commit ``2e8df7e``, holds the layouts of
+commit ``73fa7c6`` (later commits change documents, records and the tools'
+README only). From a clean checkout of it with an empty build folder, ``make
+-j8 signoff`` of the block (run rel13-b), of the compact outline
+(``OUTLINE=compact``, rel13-c) and of the grade (``GRADE=fast``, rel13-f)
+ended ``SIGNOFF PASS`` with 29 checks each (record compared), followed by
+every own check, and ``make handoff`` of each level passed its view check.
+Every view equals the SHA-256 in the views' tables below, which are those of
+the whole sign-offs b7, c7 and fast-f2, and every sign-off figure equals
+theirs. The GDS differs from theirs only in its header dates: with the dates
+zeroed (``flow/gds_digest.py``) it gives the digest in those tables. ``signoff
+run --release`` on the same checkout ended ``SIGNOFF PASS`` with 29 checks for
+each level (runs rel13-br, rel13-cr and rel13-fr), nothing open. The tagged
+commit adds documents, records and the listing of the DRC windows left
+between the bank rows (``make drc-windows``, a report that no build stage
+reads) to the candidate; the RTL, testbench, constraints, flow and sign-off
+configuration are the candidate's. The release
+runs' GDS files have these SHA-256:
+
+.. list-table:: GDS of the release runs (SHA-256)
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Level
+     - SHA-256 of ``rop_blender.gds``
+   * - Block (rel13-b)
+     - ``c6d6dc66c7ae6959ffb15e041b6633f82ce25f067ff416ca9c601a47688bbd1c``
+   * - Compact (rel13-c)
+     - ``c3eb920d1df5753bf47912718a5815bc7147e23002827b8c21f6879d092eea94``
+   * - Grade (rel13-f)
+     - ``c9803aa303d1efc90cbedae9ad1685649aff85741f9ecf2d65cf718873c9d12b``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - Block, release 1.2 (b6)
+     - Block, release 1.3 (b7)
+     - Compact, release 1.3 (c7)
+     - Grade, release 1.3 (fast-f2)
+   * - Period of ``core_clk``
+     - 941 ps
+     - 941 ps
+     - 941 ps
+     - 833 ps
+   * - Setup slack at SS, func and shift
+     - +26.2 ps, +488.5 ps
+     - +26.6 ps, +521.2 ps
+     - +25.5 ps, +576.1 ps
+     - +18.8 ps, +613.6 ps
+   * - Hold slack at FF
+     - +10.8 ps
+     - +10.9 ps
+     - +11.3 ps
+     - +9.95 ps
+   * - Clock insertion at SS, latest sink
+     - 273.5 ps
+     - 285.0 ps
+     - 278.1 ps
+     - 288.0 ps
+   * - Static IR drop (estimate)
+     - 0.99%
+     - 0.99%
+     - 1.49%
+     - 1.12%
+   * - Power at TT, workload (estimate)
+     - 49.51 mW
+     - 49.53 mW
+     - 49.28 mW
+     - 56.18 mW (goal 70 mW)
+   * - Leakage at SS (estimate)
+     - 1.237 mW
+     - 1.245 mW
+     - 1.240 mW
+     - 1.377 mW
+   * - SLVT share
+     - 1.3%
+     - 1.5%
+     - 1.7%
+     - 4.6%
+   * - Cells
+     - 42,007 synthesized, 50,428 placed, 1,177 hold buffers
+     - 42,007 synthesized, 50,272 placed, 903 hold buffers
+     - 42,007 synthesized, 49,779 placed, 938 hold buffers
+     - 42,207 synthesized, 50,766 placed, 659 hold buffers
+   * - Throughput
+     - 3.642 per cycle, 3.870 per ns
+     - 3.642 per cycle, 3.870 per ns
+     - 3.642 per cycle, 3.870 per ns
+     - 3.642 per cycle, 4.372 per ns
+
+.. list-table:: Hand-off views of the block, in build/handoff (SHA-256)
+   :header-rows: 1
+   :widths: 28 72
+
+   * - View
+     - SHA-256
+   * - ``rop_blender.gds``
+     - ``2af946c18b1ee5511b4c6b2d1ee844bb0535519c0b05b010901ab4d2051aea6b``
+       (dates zeroed:
+       ``b1929aac8c0e84f040b4f12c4bd006e60f113bea46164d2518d93f607af77850``)
+   * - ``rop_blender.lef``
+     - ``ff1ef2c0d1e98de1d957f745fd27adbff379b0c2382e69a75fd41d670499cd9a``
+   * - ``rop_blender_ss.lib``
+     - ``6c332dc76bd7bd0ee747bb30194a78d031a5652ce6e64c505e026c0369c33dfa``
+   * - ``rop_blender_ff.lib``
+     - ``622edb4ab7aff26fd2881349a9d5f04086b37513885ad4dcf6ce5e1a55d0d882``
+   * - ``rop_blender.v``
+     - ``9951e1e3af3d79b7d811c92a225b5d1e02f4da6f8058f9513342b0c3c3e9f246``
+   * - ``rop_blender.spef``
+     - ``b307bc168cd6dace219ce7ef1125bc977608bbb4105b89bc8addd6cafa04fcee``
+   * - ``rop_blender_func.sdc``
+     - ``720f6231a511dcf4808b7c69f5cce850f852309e15376686f8c4893c34c9d5c4``
+   * - ``rop_blender_shift.sdc``
+     - ``29efb91a5d7f2fc5e0600671fea5a460054725d3426d6a88128db78da0ee4882``
+   * - ``rop_blender_scan.txt``
+     - ``6786dfe78140bd5ab1435037ccd1c5d672416b5fe8a0b6a990bb541a130d8627``
+
+.. list-table:: Hand-off views of the compact outline, in build/handoff-compact (SHA-256)
+   :header-rows: 1
+   :widths: 28 72
+
+   * - View
+     - SHA-256
+   * - ``rop_blender.gds``
+     - ``1cb5d865347c04b3bfedc9135ce01d88b72e2d45666c9c1ece6952de11bd1a89``
+       (dates zeroed:
+       ``1639cbb8d9c163fc46ed91376a714496d7379bb76e8598e4d5b6c857e82a7dbd``)
+   * - ``rop_blender.lef``
+     - ``100daa229212c7e969cd3100096465bffa3f9c44c983875ffc0e961663c8e31e``
+   * - ``rop_blender_ss.lib``
+     - ``bd6d5a6477ffbe83766c6fea3bbd3f08e5440536a3179ac35621ee8f5f6c6b47``
+   * - ``rop_blender_ff.lib``
+     - ``ee645f0f8503945286114f999d5cc58587d1373f867478002be1b04f472d1057``
+   * - ``rop_blender.v``
+     - ``0723bb6e968cc990ff78064e03e8c8a5525a58bfdf9592f8354f8182fc0f0edb``
+   * - ``rop_blender.spef``
+     - ``62217d05a0697f5bf98a43b50899e42c797217a0ffc70649a6171774b69a1944``
+   * - ``rop_blender_func.sdc``
+     - ``46bec736a3653b5d19da8a8b760636c77a05181894c2d1ec9f87772b42c558f4``
+   * - ``rop_blender_shift.sdc``
+     - ``18bfbe41672abe82f27881281e2b1c3f544ee14ceaac7108b3a16f79efe54c68``
+   * - ``rop_blender_scan.txt``
+     - ``093342aef2fb0fe5a47fc69faa7f6f0498c281a8bed89165e34d532f65c3d5ce``
+
+.. list-table:: Hand-off views of the 1.2 GHz grade, in build/handoff-fast (SHA-256)
+   :header-rows: 1
+   :widths: 28 72
+
+   * - View
+     - SHA-256
+   * - ``rop_blender.gds``
+     - ``1f75c8eb9475b2728e4e5b43b7ad5ce4a6105c12fc70f63654bac736b1df779d``
+       (dates zeroed:
+       ``511584e9e152130bcff74328314919f28e164f9d5c7c65f0d4224ce4300ae718``)
+   * - ``rop_blender.lef``
+     - ``ff1ef2c0d1e98de1d957f745fd27adbff379b0c2382e69a75fd41d670499cd9a``
+   * - ``rop_blender_ss.lib``
+     - ``d5236e05aafa0f9a620519a372f950ce36edd3cd0e1e56119022fd913c8e2ea7``
+   * - ``rop_blender_ff.lib``
+     - ``77cd015fe273c12397bf56536e04bd02ebf9d54cf6a7e539be053f0c7521509a``
+   * - ``rop_blender.v``
+     - ``7cde020e81039d98bd80623ce8aaa532d963017ff9d4ac910f1716c0c0550450``
+   * - ``rop_blender.spef``
+     - ``1918f1e56239949daaa4969fdde8070b4e89c6b365322d4e52677bcc821d7d9f``
+   * - ``rop_blender_func.sdc``
+     - ``3e4e55a81b24c89c75598328d69a89e077aba3437c5d0fb5fe81b892da4e5fe1``
+   * - ``rop_blender_shift.sdc``
+     - ``b37750c9981039443ddb1bf13d1ffdca575997631aa8200118e7c9f3c2854a7b``
+   * - ``rop_blender_scan.txt``
+     - ``b83cdac142387c61a23cc547c1bf8b5fc1f656d9458cfbb7f37bbf5378bf6686``
+
+The grade's LEF equals the block's, and both equal those of releases 1.0 to
+1.2, because the outline and pins did not change. The grade's views carry the
+same file and cell names as the block's, so a top takes one or the other.
+
+Closed in release 1.3
+~~~~~~~~~~~~~~~~~~~~~
+
+- The 1.2 GHz grade meets every target of its limits at sign-off, with
+  setup +18.8 ps at 833 ps, power 56.18 mW against 70 mW, and no timing
+  exception on the stall or broadcast paths.
+- Every path class closed with the cells: none needed an RTL change.
+- The functional hold class, open in release 1.2, fell by a third to a half
+  on the 941 ps outlines (gate families).
+
+Open in release 1.3
+~~~~~~~~~~~~~~~~~~~
+
+- The sign-off's DRC deck checks a fifth of the die's windows in a run.
+  Draws on the release runs' layouts checked 182 of the block's 270 windows
+  (67.4%), 186 of the grade's 270 (68.9%) and 144 of the compact outline's
+  224 (64.3%), all clean. Of the windows left, 4, 4 and 3 lie between the
+  bank rows, where the logic is (run record DRC windows, Release 1.3). None
+  of the three dies was checked whole.
+- Hold at FF on the grade reads +9.95 ps at sign-off, above 0 ps but 0.05 ps
+  under the flow's own 10 ps margin: the ECO pads to 12 ps on its own
+  extraction, and sign-off reads up to 2 ps less on padded paths.
+- The grade leaks 1.377 mW at SS against the block's 1.245 mW, in its 1,500
+  more SLVT and 3,300 more LVT cells.
+- The flop skew of the tree rose with the gate families (block 24.9 to
+  43.3 ps, compact 32.8 to 66.4 ps at SS by ``make insertion``), within the
+  sign-off's clocks check. Clustering a family's gates under a leaf of their
+  own, and a tree with more than one buffer size, were not tried.
+- The port class of hold buffers (381 to 446) stays the largest: the
+  limits' 0 ps minimum input delay counts from the mean clock arrival.
+- Power, leakage and IR drop rest on the banks' typical-only view and are
+  estimates, and IR drop is fed at the M9 pins.
+- ``LANES`` = 3, 5 and 6 were simulated at RTL only.
+
+Rebuilds at the earlier tags
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+During release 1.3, clean checkouts of ``v1.0``, ``v1.1`` and ``v1.2`` were
+built with ``make final handoff-netlist`` on this machine (run rebuild-13).
+Each gave its release's final netlist and SPEF byte for byte (SHA-256
+``08af0bac`` and ``8a90cd75`` for 1.0, ``82fb8e29`` and ``ea3057e5`` for 1.1,
+``3cf773dc`` and ``d788bfd6`` for 1.2, as in the tables below), and a GDS that
+equals its release's with the header dates zeroed (``1a291486``, ``3ecd1794``
+and ``d5b3e449``). Only the block was rebuilt at each tag, and the whole
+sign-off of these rebuilds was not run again.
+
 Release 1.2
 -----------
 
