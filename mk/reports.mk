@@ -33,7 +33,7 @@ session_libs = $(if $(filter shift,$(2)),$(call shift_libs,$(REPORT_$(1)_LIBS)),
 STALL_SESSIONS := SS-func SS-shift FF-func FF-shift
 ARRIVAL_SESSIONS := SS FF
 
-.PHONY: stall-report integration-figures $(addprefix stall-report-,$(STALL_SESSIONS)) \
+.PHONY: stall-report factor-report $(addprefix factor-report-,$(FACTOR_SESSIONS)) integration-figures $(addprefix stall-report-,$(STALL_SESSIONS)) \
   $(addprefix clock-arrival-,$(ARRIVAL_SESSIONS)) report-inputs report-liberty power-breakdown
 
 # Check the inputs before any session
@@ -92,6 +92,30 @@ stall-report: stall-report-SS-func stall-report-SS-shift .WAIT stall-report-FF-f
 	    sed -n '/^== /,$$p' $(REPORT_DIR)/stall_broadcast_$$(echo $$session | tr - _).log; \
 	  done; } > $(REPORT_DIR)/stall_broadcast.rpt
 	@echo "stall-report: PASS, record in $(REPORT_DIR)/stall_broadcast.rpt"
+
+# Stage R factor paths, setup at SS and hold at FF in functional mode
+FACTOR_SESSIONS := SS FF
+FACTOR_LABEL ?= $(SIGNOFF_NAME)
+
+define factor_session
+factor-report-$(1): report-inputs
+	@echo "factor-report: $(FACTOR_LABEL) at $(1), log in $(REPORT_DIR)/factor_paths_$(1).log"
+	@rm -f $(REPORT_DIR)/factor_paths_$(1).log
+	@status=0; \
+	PLATFORM_DIR=$(REPORT_PLATFORM) LAYOUT_DEF=$(REPORT_DEF) LAYOUT_SPEF=$(REPORT_SPEF) \
+	  MODE_SDC_FILE=$(REPORT_MODES)/rop_blender_func.sdc LIBERTY_FILES="$(REPORT_$(1)_LIBS)" \
+	  REPORT_CORNER=$(1) REPORT_MODE=func \
+	  $(OPENROAD) -no_init -threads $(REPORT_THREADS) -log $(REPORT_DIR)/factor_paths_$(1).log \
+	  -exit $(REPORT_SCRIPTS)/factor_paths.tcl > $(REPORT_DIR)/factor_paths_$(1).out 2>&1 || status=$$$$?; \
+	grep -h "^factor_paths: " $(REPORT_DIR)/factor_paths_$(1).log; \
+	if [ $$$$status -ne 0 ] || ! grep -q "^factor_paths: PASS" $(REPORT_DIR)/factor_paths_$(1).log; then \
+	  tail -n 5 $(REPORT_DIR)/factor_paths_$(1).out; \
+	  echo "factor-report: FAIL, $(1), exit $$$$status"; exit 1; \
+	fi
+endef
+$(foreach corner,$(FACTOR_SESSIONS),$(eval $(call factor_session,$(corner))))
+
+factor-report: $(addprefix factor-report-,$(FACTOR_SESSIONS))
 
 # Clock arrival, one session per corner in functional mode
 define arrival_session
@@ -227,3 +251,13 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 drc-windows:
 	$(KLAYOUT_PYTHON) $(REPORTS_ROOT)/flow/drc_windows.py $(DRC_RUNS) \
 	  --def $(REPORT_DEF) --macro-lef $(REPORT_PLATFORM)/lef/fakeram_256x64.lef
+
+# Port timing of the level's hand-off models against the block's
+LIBERTY_REFERENCE ?= $(REPORTS_ROOT)/build/handoff
+.PHONY: compare-liberty
+compare-liberty:
+	@for corner in ss ff; do \
+	  echo "compare-liberty: $(SIGNOFF_NAME) against the block at $$corner"; \
+	  $(PYTHON) flow/compare_liberty.py $(LIBERTY_REFERENCE)/rop_blender_$$corner.lib \
+	    $(HANDOFF_DIR)/rop_blender_$$corner.lib || exit 1; \
+	done

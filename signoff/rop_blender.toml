@@ -1,5 +1,6 @@
 # Tile blender sign-off configuration
 include = ["signoff/rop_blender.limits.toml", "signoff/rop_blender_design.toml"]
+design = "design.json"
 
 [files]
 synth = "build/flow/synth/rop_blender.v"

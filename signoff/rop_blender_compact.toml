@@ -1,5 +1,6 @@
 # Tile blender sign-off configuration, compact outline
 include = ["signoff/rop_blender_compact.limits.toml", "signoff/rop_blender_design.toml"]
+design = "design.json"
 
 [files]
 synth = "build/flow/synth/rop_blender.v"

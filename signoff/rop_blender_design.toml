@@ -1,6 +1,4 @@
 # Tile blender sign-off settings of every level
-design = "design.json"
-
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.v"]

@@ -1,5 +1,6 @@
 # Tile blender sign-off configuration, 1.2 GHz speed grade
 include = ["signoff/rop_blender_fast.limits.toml", "signoff/rop_blender_design.toml"]
+design = "design.json"
 
 [files]
 synth = "build/flow-fast/synth/rop_blender.v"

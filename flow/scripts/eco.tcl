@@ -67,6 +67,31 @@ proc eco_figures {} {
 set before [eco_figures]
 puts "eco: $step before $before"
 
+# Keep the start cells of a functional ECO
+# A functional ECO names the cells of its start database in ECO_KEEP_CELLS, one a line. Repair and the
+# Vt moves then change only the ECO's own cells and the buffers that repair adds.
+set keep_cells [dict create]
+if {[info exists ::env(ECO_KEEP_CELLS)] && $::env(ECO_KEEP_CELLS) ne ""} {
+  set stream [open $::env(ECO_KEEP_CELLS)]
+  foreach name [split [string trim [read $stream]] "\n"] {
+    if {[$block findInst $name] ne "NULL"} {
+      dict set keep_cells $name 1
+    }
+  }
+  close $stream
+  puts "eco: $step keeps [dict size $keep_cells] start cells as they are"
+}
+proc hold_start_cells {hold} {
+  dict for {name unused} $::keep_cells {
+    set inst [sta::db_to_sta_inst [$::block findInst $name]]
+    if {$hold} {
+      set_dont_touch $inst
+    } else {
+      unset_dont_touch $inst
+    }
+  }
+}
+
 # Remember each cell's master and place
 set cells [dict create]
 foreach inst [$block getInsts] {
@@ -85,12 +110,14 @@ if {$repair eq "setup"} {
 }
 if {$needed} {
   global_route -start_incremental
+  hold_start_cells 1
   if {$repair eq "setup" && $limits > 0} {
     repair_design
   }
   if {$repair eq "setup" && [dict get $before setup_wns] < 0} {
     repair_timing -setup -setup_margin 0
   }
+  hold_start_cells 0
 
   # Pad the hold endpoints below the margin
   # Each endpoint gets a buffer in front of its pin, and an output port one behind its driver, round by
@@ -198,6 +225,7 @@ if {$repair eq "setup"} {
     set master [[$inst getMaster] getName]
     if {![regexp {^(.*_ASAP7_75t_)(L|SL)$} $master -> base flavour]} continue
     if {[string match {ICG*} $master]} continue
+    if {[dict exists $keep_cells [$inst getName]]} continue
     set rvt [[ord::get_db] findMaster ${base}R]
     if {$rvt eq "NULL"} continue
     set room 1

@@ -1,0 +1,81 @@
+# Stage R factor and bank read paths
+
+set ::report_name factor_paths
+source [file join [file dirname [info script]] read_layout.tcl]
+switch $corner {
+  SS { set side max }
+  FF { set side min }
+  default { report_fail "corner $corner is neither SS nor FF" }
+}
+set check [expr {$side eq "max" ? "setup" : "hold"}]
+
+proc ps {seconds} {
+  format %.1f [expr {$seconds * 1e12}]
+}
+
+# Collect the data pins of the R registers of one kind
+# Flops only: a name pattern alone would also match the ECO's own cells, and the destination
+# registers' pattern the factor registers. The bit range, if given, is matched against the index.
+proc data_pins {pattern {low 0} {high 1000}} {
+  set pins {}
+  foreach cell [get_cells -quiet $pattern] {
+    if {![string match {*DF*} [get_property $cell ref_name]]} continue
+    if {[string match {*_factor*} [get_full_name $cell]] && ![string match {*_factor*} $pattern]} continue
+    regexp {\[([0-9]+)\][^\[]*$} [get_full_name $cell] -> bit
+    if {$bit < $low || $bit > $high} continue
+    lappend pins [get_pins [get_full_name $cell]/D]
+  }
+  if {![llength $pins]} {
+    report_fail "no register matches $pattern"
+  }
+  return $pins
+}
+
+# Report the worst path into one group
+proc worst_into {label pins {from {}}} {
+  set options [list -to $pins -path_delay $::side -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $from]} {
+    lappend options -from $from
+  }
+  set ends [find_timing_paths {*}$options]
+  if {![llength $ends]} {
+    report_fail "no constrained path into $label"
+  }
+  set end [lindex $ends 0]
+  set start [get_full_name [get_property $end startpoint]]
+  set stop [get_full_name [get_property $end endpoint]]
+  puts [format "factor_paths: %-34s %s %8s ps, %4d endpoints, from %s to %s" $label $::check \
+    [ps [$end slack]] [llength $pins] $start $stop]
+  return [$end slack]
+}
+
+# Find the bank read data pins
+set bank_outputs {}
+foreach cell [get_cells -quiet *] {
+  if {[get_property $cell ref_name] ne "fakeram_256x64"} continue
+  foreach pin [get_pins -quiet [get_full_name $cell]/rd_out*] {
+    lappend bank_outputs $pin
+  }
+}
+if {![llength $bank_outputs]} {
+  report_fail "no bank read data pin found"
+}
+
+# Time each lane's groups
+# Brackets of the RTL names are matched as any character.
+set worst_factor 1
+for {set lane 0} {$lane < 4} {incr lane} {
+  set prefix "lanes?${lane}?.blend"
+  set factors [concat [data_pins "${prefix}.r_source_factor?*"] [data_pins "${prefix}.r_destination_factor?*"]]
+  set destination [data_pins "${prefix}.r_destination?*"]
+  set alpha [data_pins "${prefix}.r_destination?*" 24 31]
+  set slack [worst_into "lane $lane factor registers" $factors]
+  set worst_factor [expr {min($worst_factor, $slack)}]
+  worst_into "lane $lane factor registers from banks" $factors $bank_outputs
+  worst_into "lane $lane destination registers" $destination
+  worst_into "lane $lane destination alpha registers" $alpha
+}
+
+# Close the report
+puts "factor_paths: worst factor register $check [ps $worst_factor] ps at $corner in mode $mode"
+puts "factor_paths: PASS, report complete"
