@@ -18,6 +18,7 @@ PLACED_IMAGE := $(FLOW_WORK)/images/rop_blender_placed.png
 ROUTED_IMAGE_block-standard   := $(FLOW_ROOT)/doc/images/rop_blender_routed.png
 ROUTED_IMAGE_compact-standard := $(FLOW_ROOT)/runs/images/rop_blender_compact_routed.png
 ROUTED_IMAGE_block-fast       := $(FLOW_ROOT)/runs/images/rop_blender_fast_routed.png
+ROUTED_IMAGE_block-standard-eco1 := $(FLOW_ROOT)/runs/images/rop_blender_eco1_routed.png
 ROUTED_IMAGE := $(ROUTED_IMAGE_$(LEVEL))
 FINAL_DIR    := $(FLOW_WORK)/final
 FINAL_DEF    := $(FINAL_DIR)/rop_blender.def
@@ -141,6 +142,7 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/grt.sha
 	@rm -f $@
 	$(ORFS) do-5_1_grt
 
+ifeq ($(ECO),)
 # Detailed route and antennas
 # The routed database is kept under its own name, so that the ECO stage can start again from it.
 $(FLOW_RESULTS)/5_2_routed.odb: $(FLOW_STAMPS)/route.sha
@@ -148,13 +150,36 @@ $(FLOW_RESULTS)/5_2_routed.odb: $(FLOW_STAMPS)/route.sha
 	@rm -f $@
 	$(ORFS) do-5_2_route
 	cp $(FLOW_RESULTS)/5_2_route.odb $@
+else
+# Functional ECO on the block's routed database
+# The block is brought up to date first and enters by the hash of its database. Its constraints files
+# come along, because the later stages copy them from stage to stage.
+ECO_START_RESULTS := $(FLOW_ROOT)/build/flow/results/asap7/rop_blender/base
+ECO_START_DB := $(ECO_START_RESULTS)/5_route.odb
+EDIT_INPUTS = $(ECO_START_DB) $(FLOW_ROOT)/eco/$(ECO)/$(ECO).tcl
+$(eval $(call hash_stamp,edit,$(EDIT_INPUTS),block-routed))
+
+.PHONY: block-routed
+block-routed:
+	$(MAKE) -C $(FLOW_ROOT) --no-print-directory eco OUTLINE=block GRADE=standard ECO=
+
+$(FLOW_RESULTS)/5_2_routed.odb: $(FLOW_STAMPS)/edit.sha
+	@echo "flow: functional $(ECO) on $(ECO_START_DB)"
+	@rm -f $@
+	@mkdir -p $(FLOW_RESULTS)
+	cp $(ECO_START_RESULTS)/5_1_grt.sdc $(ECO_START_RESULTS)/5_route.sdc $(FLOW_RESULTS)/
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/eco/$(ECO)/$(ECO).tcl RUN_LOG_NAME_STEM=5_2_$(ECO)_edit \
+	  ECO_START_DB=$(ECO_START_DB)
+	@test -s $@ || { echo "flow: FAIL, the $(ECO) edit wrote no database"; exit 1; }
+endif
 
 # Timing ECO on the extracted routed database, a mode and a corner at a time, then filler cells
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/eco.sha
 	@echo "flow: timing ECO"
 	@rm -f $@
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_setup CORNERS=slow \
-	  ECO_STEP=func_slow ECO_REPAIR=setup ECO_SDC=$(FLOW_SDC) ECO_FROM=5_2_routed.odb ECO_TO=5_2_eco_setup.odb
+	  ECO_STEP=func_slow ECO_REPAIR=setup ECO_SDC=$(FLOW_SDC) ECO_FROM=5_2_routed.odb ECO_TO=5_2_eco_setup.odb \
+	  $(if $(ECO),ECO_KEEP_CELLS=$(FLOW_RESULTS)/5_2_$(ECO)_start_cells.txt)
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_func CORNERS=fast \
 	  ECO_STEP=func_fast ECO_REPAIR=hold ECO_SDC=$(FLOW_SDC) ECO_FROM=5_2_eco_setup.odb ECO_TO=5_2_eco_func.odb
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_shift CORNERS=fast \

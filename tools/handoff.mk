@@ -9,10 +9,10 @@ HANDOFF_DIR     ?= $(HANDOFF_ROOT)/build/handoff$(LEVEL_SUFFIX)
 HANDOFF_LAYOUT  ?= $(or $(FINAL_DIR),$(HANDOFF_ROOT)/build/flow/final)
 HANDOFF_THREADS := 4
 
-# The fast grade takes the block's place on the die, so its pins are held to the block's LEF, which is
-# brought up to date first.
+# The fast grade and an ECO level take the block's place on the die, so their pins are held to the
+# block's LEF, which is brought up to date first.
 HANDOFF_PINS_LIKE_fast := $(HANDOFF_ROOT)/build/handoff/rop_blender.lef
-HANDOFF_PINS_LIKE := $(HANDOFF_PINS_LIKE_$(GRADE))
+HANDOFF_PINS_LIKE := $(if $(ECO),$(HANDOFF_ROOT)/build/handoff/rop_blender.lef,$(HANDOFF_PINS_LIKE_$(GRADE)))
 
 HANDOFF_PLATFORM := $(FLOW_HOME)/platforms/asap7
 HANDOFF_STAMPS   := $(HANDOFF_DIR)/stamps
@@ -47,7 +47,7 @@ handoff: $(HANDOFF_VIEWS) $(if $(HANDOFF_PINS_LIKE),handoff-reference)
 
 .PHONY: handoff-reference
 handoff-reference:
-	$(MAKE) -C $(HANDOFF_ROOT) handoff-lef OUTLINE=block GRADE=standard
+	$(MAKE) -C $(HANDOFF_ROOT) handoff-lef OUTLINE=block GRADE=standard ECO=
 
 handoff-lef: $(HANDOFF_DIR)/rop_blender.lef
 handoff-lib-ss: $(HANDOFF_DIR)/rop_blender_ss.lib

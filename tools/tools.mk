@@ -13,7 +13,7 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES := $(addprefix $(SOURCE_PREFIX),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 CONSTRAINTS := $(wildcard flow/constraints/$(TOP)_*.sdc)
 
 # Slow-corner libraries, in the order that synthesis reads them
@@ -30,10 +30,10 @@ synth: $(SYNTH_DIR)/$(TOP).v
 
 # Hash the inputs, so that synthesis is redone for new content and never for a new date alone
 # Builds of both outlines share this folder and may check it at once, so each writes its own copy.
-$(SYNTH_DIR)/inputs.sha: FORCE
+$(SYNTH_DIR)/inputs.sha: FORCE | $(ECO_COPY_STAMP)
 	@mkdir -p $(@D)
 	@new=$$(mktemp $@.XXXXXX) && \
-	{ sha256sum $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl design.json; echo "LANES=$(LANES)"; echo "CORE_PERIOD_PS=$(CORE_PERIOD_PS)"; } > $$new && \
+	{ sha256sum $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl $(SOURCE_PREFIX)design.json; echo "LANES=$(LANES)"; echo "CORE_PERIOD_PS=$(CORE_PERIOD_PS)"; } > $$new && \
 	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "synth: inputs changed"; fi
 
 $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha

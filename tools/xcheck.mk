@@ -1,7 +1,7 @@
 # Reset X check
 
-XCHECK_DIR ?= build/xcheck
-XCHECK_RTL_DIR ?= rtl
+XCHECK_DIR ?= build/xcheck$(LEVEL_SUFFIX)
+XCHECK_RTL_DIR ?= $(SOURCE_PREFIX)rtl
 XCHECK_SEED ?= 1
 # The power-up order of the interface: core_rst_n stays low until apb_rst_n has been low for five
 # apb_clk edges, which is 54 core_clk edges.
@@ -13,7 +13,7 @@ XCHECK_RTL := $(patsubst rtl/%,$(XCHECK_RTL_DIR)/%,$(shell python3 -c 'import js
 .PHONY: xcheck
 
 # Run the bench in four states with the kit's cell models, among them the clock gate, read where they lie
-xcheck:
+xcheck: | $(ECO_COPY_STAMP)
 	@test "$(words $(XCHECK_CELLS))" = 5 || { echo "xcheck: kit cell models missing in $(XCHECK_CELL_DIR)"; exit 1; }
 	mkdir -p $(XCHECK_DIR)
 	poppy sim --top rop_blender_xcheck_tb --seed $(XCHECK_SEED) --threads 2 --build-threads 2 -nospecify \
