@@ -5,6 +5,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 
 include mk/level.mk
+include mk/eco.mk
 include tools/tools.mk
 include tools/flow.mk
 include tools/xcheck.mk
@@ -31,16 +32,18 @@ ci:
 	bash scripts/ci.sh
 
 # Reference model tests
-unit:
-	$(PYTHON) -m pytest -q tests/model
+unit: $(ECO_COPY_STAMP)
+	cd $(or $(ECO_SRC),.) && $(PYTHON) -m pytest -q tests/model
 
 # Bench, coverage, mutants and the lock, on the RTL alone
-function:
+function: $(ECO_COPY_STAMP)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function$(LEVEL_SUFFIX)
 
 # Constraints and taps on the placed design
-early: placed-def
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early$(LEVEL_SUFFIX)
+# An ECO level is not placed from its own netlist, so its synthesized netlist stands in.
+EARLY_INPUT := $(if $(ECO),$(FLOW_NETLIST),$(PLACED_DEF))
+early: $(if $(ECO),$(FLOW_NETLIST),placed-def)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out build/signoff/early$(LEVEL_SUFFIX)
 
 # Floorplan and scan targets on the placed design
 floorplan-check: placed-def

@@ -4,14 +4,17 @@
 OUTLINE ?= block
 # Speed grade: standard (core_clk at 941 ps) or fast (833 ps, block outline only)
 GRADE ?= standard
+# Functional ECO on the block's routed database: empty for the released function, or eco1
+ECO ?=
 
-LEVEL := $(OUTLINE)-$(GRADE)
-SIGNOFF_NAME_block-standard   := rop_blender
-SIGNOFF_NAME_compact-standard := rop_blender_compact
-SIGNOFF_NAME_block-fast       := rop_blender_fast
+LEVEL := $(OUTLINE)-$(GRADE)$(if $(ECO),-$(ECO))
+SIGNOFF_NAME_block-standard      := rop_blender
+SIGNOFF_NAME_compact-standard    := rop_blender_compact
+SIGNOFF_NAME_block-fast          := rop_blender_fast
+SIGNOFF_NAME_block-standard-eco1 := rop_blender_eco1
 SIGNOFF_NAME := $(SIGNOFF_NAME_$(LEVEL))
 ifeq ($(SIGNOFF_NAME),)
-$(error no level for OUTLINE=$(OUTLINE) GRADE=$(GRADE): give OUTLINE=block or compact with GRADE=standard, or OUTLINE=block with GRADE=fast)
+$(error no level for OUTLINE=$(OUTLINE) GRADE=$(GRADE) ECO=$(ECO): give OUTLINE=block or compact with GRADE=standard, OUTLINE=block with GRADE=fast, or OUTLINE=block GRADE=standard with ECO=eco1)
 endif
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 
@@ -19,6 +22,7 @@ SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 LEVEL_SUFFIX_block-standard   :=
 LEVEL_SUFFIX_compact-standard := -compact
 LEVEL_SUFFIX_block-fast       := -fast
+LEVEL_SUFFIX_block-standard-eco1 := -eco1
 LEVEL_SUFFIX := $(LEVEL_SUFFIX_$(LEVEL))
 
 # Period of core_clk in the functional constraints
@@ -28,4 +32,11 @@ CORE_PERIOD_PS_fast     := 833
 export CORE_PERIOD_PS := $(CORE_PERIOD_PS_$(GRADE))
 SYNTH_SUFFIX_standard :=
 SYNTH_SUFFIX_fast     := -fast
-SYNTH_DIR ?= build/flow$(SYNTH_SUFFIX_$(GRADE))/synth
+SYNTH_DIR ?= build/flow$(if $(ECO),-$(ECO),$(SYNTH_SUFFIX_$(GRADE)))/synth
+
+# Sources of an ECO level
+# The block's sources stay as released. An ECO level reads a copy with the patches of eco/ECO applied,
+# in the order below, and synthesizes that copy with the block's settings.
+ECO_SRC := $(if $(ECO),build/$(ECO)/src)
+ECO_PATCHES := $(if $(ECO),$(wildcard $(addprefix eco/$(ECO)/,rtl.patch model.patch bench.patch design.patch)))
+SOURCE_PREFIX := $(if $(ECO),$(ECO_SRC)/)
