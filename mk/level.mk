@@ -38,5 +38,5 @@ SYNTH_DIR ?= build/flow$(if $(ECO),-$(ECO),$(SYNTH_SUFFIX_$(GRADE)))/synth
 # The block's sources stay as released. An ECO level reads a copy with the patches of eco/ECO applied,
 # in the order below, and synthesizes that copy with the block's settings.
 ECO_SRC := $(if $(ECO),build/$(ECO)/src)
-ECO_PATCHES := $(if $(ECO),$(wildcard $(addprefix eco/$(ECO)/,rtl.patch model.patch bench.patch design.patch)))
+ECO_PATCHES := $(if $(ECO),$(addprefix eco/$(ECO)/,rtl.patch model.patch bench.patch design.patch))
 SOURCE_PREFIX := $(if $(ECO),$(ECO_SRC)/)
