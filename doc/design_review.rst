@@ -14,9 +14,11 @@ changes) was reviewed from the requirements and those sections alone, and gave
 cases 23 to 30. The 1.2 GHz speed grade of release 1.3 was reviewed from the
 requirements, its section of the specification and the floorplan and clock
 sections alone, and gave cases 35 to 41. Cases 31 to 34 are faults of the
-grade's first plan that were fixed before that review. The table keeps each failing case, its severity, the fix taken
-into the specification or the reason for none, and the test or run that covers
-it. Bench runs are named as ``+test=NAME`` of the top-level testbench.
+grade's first plan that were fixed before that review. Functional ECO 1 of
+release 1.4 has a section of its own below. Each table keeps the failing
+case, its severity, the fix taken into the specification or the reason for
+none, and the test or run that covers it. Bench runs are named as
+``+test=NAME`` of the top-level testbench.
 
 Findings
 --------
@@ -386,3 +388,133 @@ Findings
      - minor
      - The grade's section names the netlist and run of each figure.
      - None (document)
+
+Functional ECO 1: source alpha saturate
+---------------------------------------
+
+Functional ECO 1 of release 1.4 turns factor code 14 into SRC_ALPHA_SATURATE
+on the block's routed database. Cases 42 to 44 are faults of the plan's
+first draft of the ECO, fixed before the work began. The specification's
+section Functional ECO 1: source alpha saturate was then reviewed once, from
+the requirements, the plan and that section alone, by a reviewer who had no
+part in it, and gave cases 45 to 51. The fixes are in that section and in
+the ECO's sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 29 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 42
+     - The first plan of the ECO copied the fan-in cones of the factor
+       registers from a new synthesis. Net and gate names differ between
+       the two netlists, so a copied cone stops only at registers, macros
+       and ports. The cone of lane 0's red source factor bit 0 then runs
+       back through ``read_xbar`` to the Q pins of all eight banks. The
+       copy adds a second crossbar slice of about a thousand cells, placed
+       in the lanes' region and wired across the bank channels, while the
+       old slice stays for the destination registers. The R-stage estimate
+       and the hold argument no longer hold.
+     - serious
+     - The edit is additive at the factor registers' D pins. Code 14 already
+       gives zero, so the new next state is the old one ORed with the
+       saturate term (255 for the alpha fields), whose inputs are the
+       factor-code and source-alpha registers and the net that drives the
+       destination-alpha R register. About 85 cells a lane were planned and
+       143 were built (case 50), none removed, so the [frozen] check keeps
+       the placement with an empty except list.
+     - Run record Functional ECO 1: cells added and removed by type, setup
+       of the bank read class before and after, the [frozen] figures, and
+       equivalence of the routed netlist with the patched RTL
+   * - 43
+     - The plan called SRC_ALPHA_SATURATE the one core factor of the
+       graphics APIs that the table lacks. The dual-source factors
+       (SRC1_COLOR and its kin) are core in Vulkan 1.0, OpenGL 3.3 and
+       Direct3D 11 as well.
+     - minor
+     - It is called the one single-source factor that the table lacks. The
+       dual-source factors stay out, because they need a second colour per
+       target that the beat does not carry.
+     - None (document)
+   * - 44
+     - The plan gave the ECO every item of the block's own configuration.
+       Read literally, that takes the block's RTL and bench lists, so
+       sign-off would check the ECO's netlist against sources in which code
+       14 reads as ZERO, and equivalence and the bench would fail.
+     - minor
+     - The ECO's configuration keeps the block's modes, scan-port budget and
+       power goal, and takes its design and bench sources from the patched
+       copy that make builds.
+     - Whole sign-off of ``rop_blender_eco1``
+   * - 45
+     - The kit's flops have QN only, so a register could store its value
+       inverted. A factor register stored inverted holds 1 at D under code
+       14, and ORing the term in would force its bit to 1: with s_a = 200
+       and d_a = 54 a factor of 200 would read 72. The section gave no rule
+       for the polarity of D pins and tapped nets.
+     - serious
+     - Synthesis keeps every register's name and polarity, so each D pin
+       carries the RTL's next state and QN its complement. The section
+       states this, and why the OR is right only because of it.
+     - Equivalence of the routed netlist with the patched RTL (``make equiv
+       ECO=eco1`` and the sign-off checks equiv and rtl of
+       ``rop_blender_eco1``); ``+test=blend_ops`` checks the pairs 200/54
+       and 200/56 in each field
+   * - 46
+     - The timing ECO pads every endpoint below the hold margin. A pad in
+       front of a factor register also delays the d_a path, and one pad on
+       each of the 256 factor pins would take the cells added past twice
+       the plan's estimate (680).
+     - serious
+     - The section gives the new short paths and where pads go. The ECO's
+       configuration bounds the cells added at 680. The run record lists
+       the endpoints that the stage padded and the factor registers' hold
+       at FF.
+     - Run record Functional ECO 1 (no pad at a factor register); goal on
+       cells_added in the ECO's sign-off
+   * - 47
+     - The [frozen] table is checked against the block's final layout,
+       which contains filler cells, and the timing ECO legalizes its new
+       buffers. With an empty except list, a removed filler or a start cell
+       that legalization moves would fail it.
+     - serious
+     - Every unchanged cell is locked while the edit and the timing ECO
+       legalize new cells. The [frozen] check counts no filler or decap
+       cell, and goals hold cells removed, resized and moved at zero.
+     - [frozen] check and goals of the ECO's sign-off
+   * - 48
+     - The d_a tap is walked back past repair buffers to the crossbar's
+       logic and placed at that driver, while the section said that the new
+       cells go beside their lane's R registers, and counted six gate levels
+       behind d_a where the tap inverter makes seven.
+     - minor
+     - The section says where the taps go and why, and counts seven levels.
+     - Run record Functional ECO 1 (path report of the d_a paths)
+   * - 49
+     - The worked example at a sum of 255 gives the same factor with the
+       carry taken at 255 or at 256, and mul(100, 199) equals mul(100, 200),
+       so it passes with a wrong carry.
+     - minor
+     - The section gives cases whose results differ by the candidate (78
+       against 79, 156 against 157).
+     - ``+test=blend_ops`` (pairs 200/54, 200/55 and 200/56 in each field)
+   * - 50
+     - The section explained the 58 cells a lane above the estimate by the
+       products alone, which account for 24.
+     - minor
+     - The section gives the count per group against the plan's estimate.
+     - None (document)
+   * - 51
+     - The section named the synthesized copy as the reference for
+       equivalence and gate-level simulation, while the routed netlist must
+       equal the patched RTL, and it dropped the plan's "same workload" for
+       the power goal and the ECO's own targets.
+     - minor
+     - The section names both proofs, the two netlists that the bench runs
+       on, the unchanged workload run and the ECO's own goals.
+     - Whole sign-off of ``rop_blender_eco1`` (equiv, rtl, gatesim, power,
+       goals)

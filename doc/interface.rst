@@ -269,9 +269,17 @@ component of the same colour.
    * - 13
      - ONE_MINUS_CONSTANT_ALPHA
      - 255 - k_a
-   * - 14, 15
+   * - 14
+     - SRC_ALPHA_SATURATE
+     - min(s_a, 255 - d_a) for R, G and B, 255 for A
+   * - 15
      - reserved
      - 0, as ZERO
+
+Code 14 is decoded only by the ECO level ``rop_blender_eco1`` of release 1.4.
+The block ``rop_blender``, the compact outline ``rop_blender_compact`` and the
+1.2 GHz grade ``rop_blender_fast`` keep the function of release 1.3 and read
+code 14 as ZERO, like code 15.
 
 Operation codes (3 bits): 0 ADD, 1 SUBTRACT, 2 REVERSE_SUBTRACT, 3 MIN, 4 MAX.
 Codes 5 to 7 act as ADD. k is the constant colour of the beat's state set.
