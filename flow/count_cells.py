@@ -20,6 +20,7 @@ CLASSES = [
     ("logic", "Logic from synthesis", "name in the synthesized netlist, same master or its SDFH scan twin"),
     ("resized", "Resized by repair", "name in the synthesized netlist, same function at another size or Vt"),
     ("rebuilt", "Logic rebuilt by repair", "remap<n>, any logic cell, source TIMING"),
+    ("eco", "Functional ECO cells", "eco<n>_lane<n>_*, any cell, added by a functional ECO's edit"),
     ("hold", "Hold buffers", "hold<n>, BUF, source TIMING, and the ECO's eco_<step>_hold_<n>, BUF"),
     ("clock", "Clock tree buffers", "clkbuf_*, source TIMING, and bank_clock_buffer_<n>, BUF"),
     ("scan", "Scan buffers", "scan_enable_buffer_*, scan_out_buffer_<n>, and repair buffers in the scan_en tree"),
@@ -141,6 +142,8 @@ def classify(name, master, source, synthesized, scan_tree):
         return None
     if re.fullmatch(r"remap\d+", name) and source == "TIMING":
         return "rebuilt"
+    if re.fullmatch(r"eco\d+_lane\d+_\w+", name):
+        return "eco"
     if not BUFFERS.match(master) and not (kind.startswith("TIE") and source == "TIMING"):
         return None
     if kind.startswith("TIE"):

@@ -3,6 +3,8 @@
 CHECK_DEF ?= $(FINAL_DIR)/rop_blender.def
 CHECK_NETLIST ?= $(FINAL_DIR)/rop_blender.v
 CHECK_SYNTH_NETLIST ?= $(SYNTH_DIR)/rop_blender.v
+# An ECO level's layout holds the block's synthesized cells and the ECO's own
+CHECK_START_NETLIST ?= $(if $(ECO),build/flow/synth/rop_blender.v,$(CHECK_SYNTH_NETLIST))
 
 .PHONY: vt-share utilization cell-count
 
@@ -16,4 +18,4 @@ utilization:
 
 # Placed cells of the final layout by class
 cell-count:
-	python3 flow/count_cells.py --def $(CHECK_DEF) --netlist $(CHECK_NETLIST) --synth-netlist $(CHECK_SYNTH_NETLIST)
+	python3 flow/count_cells.py --def $(CHECK_DEF) --netlist $(CHECK_NETLIST) --synth-netlist $(CHECK_START_NETLIST)

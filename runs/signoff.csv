@@ -33,6 +33,23 @@ rop_blender_compact,setup_slack_ns,0.025454
 rop_blender_compact,synth_cells,42007
 rop_blender_compact,timed_endpoints,42278
 rop_blender_compact,wire_length_um,390933
+rop_blender_eco1,bench_lane_busy_pct,91.06
+rop_blender_eco1,bench_pixel_targets_per_cycle,3.642
+rop_blender_eco1,bench_quad_cycles,8
+rop_blender_eco1,bench_quad_cycles_expected,8
+rop_blender_eco1,cell_area_um2,7634.03
+rop_blender_eco1,core_area_um2,23581.8
+rop_blender_eco1,die_area_um2,24933
+rop_blender_eco1,excepted_endpoints,3192
+rop_blender_eco1,exceptions,10
+rop_blender_eco1,hold_slack_ns,0.010992
+rop_blender_eco1,max_delays_ns,5.941
+rop_blender_eco1,period_ns,0.941
+rop_blender_eco1,power_mw,49.6673
+rop_blender_eco1,setup_slack_ns,0.012767
+rop_blender_eco1,synth_cells,42205
+rop_blender_eco1,timed_endpoints,42278
+rop_blender_eco1,wire_length_um,431553
 rop_blender_fast,bench_lane_busy_pct,91.06
 rop_blender_fast,bench_pixel_targets_per_cycle,3.642
 rop_blender_fast,bench_quad_cycles,8

@@ -1,0 +1,232 @@
+Functional ECO 1
+================
+
+Release 1.4 turns factor code 14 into SRC_ALPHA_SATURATE by an ECO on the
+block's routed database of release 1.3 (specification, Functional ECO 1:
+source alpha saturate). The level is ``rop_blender_eco1`` and builds with
+``make final ECO=eco1``. Its start is the block's ``5_route.odb``, which this
+machine rebuilt from the release-1.3 flow: the block's final netlist and DEF
+equal release 1.3's byte for byte, and its GDS with the dates zeroed
+(``b1929aac``).
+
+Bank read class before the edit
+-------------------------------
+
+``make factor-report`` times stage R's factor and destination registers on
+the block's final DEF and SPEF, one corner a session. On the release-1.3
+layout the factor registers had the least slack of the class. Their worst
+paths start at the lane's bank select register (``read_crossbar.lane_bank``)
+and run through the crossbar's word mux to the factor select::
+
+   factor_paths: lane 2 factor registers            setup    101.3 ps,   64 endpoints
+   factor_paths: lane 0 destination alpha registers setup    214.7 ps,    8 endpoints
+   factor_paths: worst factor register hold 40.1 ps at FF in mode func
+
+The plan expected about +220 ps for the class at 941 ps. That holds for the
+destination alpha registers, whose D net is where the edit reads d_a, but
+the saturate term is added behind d_a, so the room for the carry and its
+select is the +215 ps of the alpha registers less the factor pin's own cell.
+
+Edit, four layouts
+------------------
+
+Each layout below is ``make final ECO=eco1`` with one version of
+``eco/eco1/eco1.tcl``. "Before" is the flow's own timer at SS on the edited,
+routed database, ahead of the timing ECO stage. "After" is after that stage.
+
+.. list-table:: Edits tried, setup at SS in the flow's timer
+   :header-rows: 1
+   :widths: 34 10 14 14 28
+
+   * - Edit
+     - Cells
+     - Before
+     - After
+     - Start cells changed by the timing ECO
+   * - e1: RVT, eight shared saturate selects, d_a taken at the D net
+     - 464
+     - -277.7 ps
+     - -26.7 ps
+     - 125 resized
+   * - e2: LVT, d_a taken behind repair inverters, a buffer per tap, carry
+       buffered
+     - 500
+     - -28.0 ps
+     - +4.2 ps
+     - 13 resized, 85 moved to RVT
+   * - e3: LVT, products and an AO221 at each colour pin, a tap inverter per
+       bit
+     - 572
+     - -5.0 ps
+     - +4.4 ps
+     - 5 resized
+   * - e4: e3 with stronger pair propagates, start cells held by the timing
+       ECO
+     - 572
+     - -5.7 ps
+     - +2.1 ps
+     - none
+
+e1 missed by far. Its worst path (lane 0) reached d_a at 950 ps, behind two
+INVx1 of timing repair that drive five loads, and then spent 451 ps in the
+new cells: the carry's OAI21x1 drove nine loads at 188 ps slew (98 ps), the
+carry's complement 86 ps, the OAI22 select with six loads 96 ps and the AO21
+57 ps. e2 read d_a ahead of the repair inverters (809.8 ps instead of 950.4
+ps on the same path), moved every new cell to LVT and gave the carry its own
+drivers. The select stage then still cost 58 ps at 130 ps slew, so e3 folded
+it into the pins: each colour field ANDs its select with s_a and with the
+complement of d_a ahead of the carry, and the carry picks one product in the
+AO221 at the pin. The timing ECO closed e2 and e3, but by resizing start
+cells of the block, three to 125 of them. e4 holds every start cell from
+resizing and Vt moves in the timing ECO (``ECO_KEEP_CELLS``), so only the
+new cells are sized.
+
+The timers disagree on the new paths. On the e4 layout the flow's worst
+path, lane 2's ``r_source_factor[2]``, ends at +1.9 ps. ``make
+factor-report`` reads the router's SPEF in OpenROAD and gives +44.5 ps for
+the worst factor register, and ``signoff run --only slack`` on the same
+files kept the block's own worst path (+26.6 ps) as the design's worst. The
+whole sign-off extracts the layout itself and reads that same lane 2 path at
++12.8 ps, which is the figure that counts.
+
+The e4 layout
+-------------
+
+.. image:: images/rop_blender_eco1_routed.png
+   :width: 320
+   :alt: Routed ECO layout, the block's with the new cells in the lanes
+
+.. list-table:: Bank read class, release 1.3 against the ECO (make factor-report)
+   :header-rows: 1
+
+   * - Group, worst of the four lanes
+     - Release 1.3
+     - ECO (e4)
+   * - Factor registers, setup at SS
+     - +101.3 ps (lane 2)
+     - +44.5 ps (lane 2)
+   * - Factor registers from the banks' Q pins, setup at SS
+     - +165.3 ps (lane 2)
+     - +122.1 ps (lane 2)
+   * - Destination registers, setup at SS
+     - +214.7 ps (lane 0)
+     - +193.8 ps (lane 0)
+   * - Factor registers, hold at FF
+     - +40.1 ps (lane 0)
+     - +51.7 ps (lane 0)
+   * - Destination registers, hold at FF
+     - +66.8 ps (lane 0)
+     - +68.6 ps (lane 0)
+
+The sign-off's [frozen] check compares the final layout with the block's
+final DEF and keeps ports, pins, pin order, outline, clock tree and
+placement:
+
+.. list-table:: [frozen] figures (sign-off)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - cells_added
+     - 604: the edit's 572, 2 slew buffers of the timing ECO's setup step and
+       30 hold buffers
+   * - cells_removed, cells_resized, cells_moved
+     - 0, 0, 0
+   * - nets_rerouted
+     - 1,123
+
+.. list-table:: Cells of the edit by type (5_eco1_edit.rpt)
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - AO221x1
+     - 192
+     - colour factor pins
+   * - OR2x2
+     - 64
+     - alpha factor pins
+   * - NOR2x1
+     - 100
+     - generate (32), nibble propagate (4), products with s_a (64)
+   * - NAND2x1, NAND2x2
+     - 40, 12
+     - propagate (32), colour decodes inverted (8), pair propagate (12)
+   * - AND2x2, AND2x4
+     - 64, 16
+     - products with the complement of d_a, decodes
+   * - AOI21x1, OAI21x1
+     - 20, 8
+     - pairs and the carry, nibbles
+   * - NOR3x1
+     - 16
+     - decodes
+   * - INVx3
+     - 32
+     - d_a taps
+   * - INVx8, BUFx12f
+     - 4, 4
+     - carry drivers
+
+All 572 were placed as LVT. The timing ECO's Vt step moved 147 of them, on
+the early paths from the decodes and s_a, to RVT, and its setup repair sized
+one carry driver up to INVx6 SLVT. No filler counts in [frozen]: 645 filler
+and decap cells of the start layout are gone or changed in the final DEF,
+because the edit removes them all and the fill stage places them again.
+
+Hold
+----
+
+The timing ECO padded 17 endpoints in functional mode and 13 in shift mode,
+none at a factor register. Fifteen sit at ``tile_streams.load_data``
+registers behind ``ld_tdata``, the others at scan inputs and one
+``fragment_port`` register. These paths stood at the flow's 12 ps margin in
+the block, and the step found the design's worst hold at 11.3 ps before it
+padded. Which change of the edit moved them (the rerouted neighbours of the
+new nets, or the register from which the port budgets count) was not
+traced. The pads move the ECO's
+Liberty at those ports: against the block's models (``make compare-liberty
+ECO=eco1``) the largest change is 29.9 ps in the SS setup constraint of
+``ld_tdata[113]``, 26.4 ps in an SS hold constraint and 44.5 ps in the FF
+minimum period, which the new factor paths set.
+
+Sign-off
+--------
+
+The whole sign-off of the e4 layout (``signoff run
+signoff/rop_blender_eco1.toml -j 8 --record``, run eco1-w1) ended
+``SIGNOFF PASS`` with 29 checks passed, among them frozen (6 of 6), equiv,
+rtl, gatesim (24 of 24), bench (16 of 16), coverage and mutants, and every
+goal (10 of 10)::
+
+   PASS  slack        setup/func/SS 0.012767 ns, read_crossbar.lane_bank[6]$_SDFF_PP0_/QN
+                      to lanes[2].blend.r_source_factor[2]$_DFF_P_/D
+   PASS  slack        hold/func/FF 0.010992 ns, lanes[0].blend.b1_bypass[20]$_DFF_P_/QN
+                      to lanes[0].blend.b2_bypass[20]$_DFF_P_/D
+   SIGNOFF PASS rop_blender_eco1: 29 passed
+
+Setup at SS fell from the block's +26.6 ps to +12.8 ps, on a new path. Hold
+at FF stays on the block's own worst path. Power at TT on the workload is
+49.67 mW (block 49.53 mW) and the SS leakage 1.249 mW (block 1.245 mW),
+both estimates. The clock tree's cells, places and sinks are the block's,
+but its arrivals are not exactly: ``make insertion`` reads the latest sink
+at 285.4 ps against the block's 285.0 ps and the flop skew at 43.6 ps
+against 43.3 ps, because the router rerouted clock wires beside the new
+nets.
+
+Equivalence
+-----------
+
+``make equiv ECO=eco1 NETLIST=build/flow-eco1/final/rop_blender.v`` proved
+the routed netlist equal to the patched RTL (exit 0, registers free, scan_en
+held at 0). The whole sign-off's equiv check proved it equal to the copy's
+synthesized netlist.
+
+Not checked
+-----------
+
+The flow's timer and the sign-off's disagree by about 40 ps on the new
+paths, and the cause was not found. The timing ECO still sized the new cells
+against the flow's figure. No hand-made mutant of the routed netlist was
+simulated: the bench ran on it only as the sign-off's gate-level runs.
