@@ -188,6 +188,15 @@ b7 (block), c7 (compact outline) and fast-f2 (1.2 GHz grade).
      - 49,779 in 12 classes, 938 hold buffers, 0.4% below the estimate
      - 50,766 in 12 classes, 659 hold buffers, 1.5% above the estimate
 
+Functional ECO 1 (``make own-checks ECO=eco1``, the layout of run eco1-w1)
+passed every check: the same chains and counts with no miss, insertion
+285.4 ps at most with the banks at 173.4 to 255.6 ps, 47,402 standard cells
+with LVT 5,487 (11.6%), RVT 41,224 (87.0%) and SLVT 691 (1.5%), the ECO's
+synthesized netlist at 53.8% of the block's core (routed 56.6%), and 50,876
+placed cells in 13 classes, 572 of them the edit's and 933 hold buffers. Its
+cell count reads the block's synthesized netlist (``CHECK_START_NETLIST``),
+because the layout holds the block's cells under the block's names.
+
 Every check passed on every level. Release 1.2 (runs b6 and c6, commit
 ``25dddef``) had 50,428 and 50,116 placed cells with 1,177 and 1,108 hold
 buffers, and 1.3% and 0.8% SLVT.
@@ -246,3 +255,15 @@ of the files above.
        --def``), which lists the windows left between the bank rows
      - FAIL, ``places no fakeram_256x64``, and FAIL, ``turns a
        fakeram_256x64 to E, whose height is not the LEF's``
+   * - The ECO's final DEF counted against the ECO's own synthesized
+       netlist, before the count read the block's
+     - FAIL, ``24006 components fit no class``
+   * - A patch in the ECO's list whose hunk does not apply (``make
+       eco-sources ECO=eco1`` with ``ECO_PATCHES`` set to it)
+     - FAIL, the rejected hunk stops the copy
+   * - The ECO's SS timing model cut at 300,000 bytes, compared with the
+       block's (``flow/compare_liberty.py``)
+     - FAIL, ``unbalanced braces``
+   * - ``flow/reports/factor_paths.tcl`` with register patterns that the
+       layout's escaped names do not match
+     - FAIL, ``no register matches``

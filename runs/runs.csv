@@ -76,8 +76,8 @@ rel13-fr,2026-12-21,2e8df7e,sign-off,18.8,0,9.95,0,0,7598,fast grade: signoff ru
 rel13-cr,2026-12-21,2e8df7e,sign-off,25.5,0,11.3,0,0,7524,compact outline: signoff run --release on the candidate's checkout; SIGNOFF PASS with 29 checks (release notes)
 rebuild-13,2026-12-21,1b8669a d694718 c24cb1b,rebuild,,,,,,,clean checkouts of v1.0 v1.1 and v1.2 built with make final handoff-netlist: each final netlist and SPEF equal its release's and each GDS equal with dates zeroed; no sign-off run (release notes)
 drc-draws-13,2026-12-21,2e8df7e,drc,,,,,0,,drc check alone on the release runs' layouts: block seeds 1-12 with rel13-b give 182 of 270 windows (67.4%); grade seeds 1-13 with rel13-f 186 of 270 (68.9%); compact seeds 1-10 with rel13-c 144 of 224 (64.3%); every draw passed; 4 4 and 3 windows of the middle band left (drc-windows)
-eco1-e1,2026-12-21,33531a7~,timing ECO,-26.7,,12.0,0,,,functional ECO 1 edit e1: RVT cells and shared saturate selects; -277.7 ps before the timing ECO which resized 125 start cells (functional-eco1)
-eco1-e2,2026-12-21,33531a7~,timing ECO,4.2,0,12.0,0,,,edit e2: LVT and d_a ahead of the repair inverters; -28.0 ps before the timing ECO which resized 13 start cells and moved 85 cells to RVT (functional-eco1)
-eco1-e3,2026-12-21,33531a7~,timing ECO,4.4,0,12.0,0,,,edit e3: products and an AO221 at each colour pin; -5.0 ps before the timing ECO which resized 5 start cells (functional-eco1)
+eco1-e1,2026-12-21,22efb68+,timing ECO,-26.7,,12.0,0,,,functional ECO 1 edit e1: RVT cells and shared saturate selects; -277.7 ps before the timing ECO which resized 125 start cells (functional-eco1)
+eco1-e2,2026-12-21,22efb68+,timing ECO,4.2,0,12.0,0,,,edit e2: LVT and d_a ahead of the repair inverters; -28.0 ps before the timing ECO which resized 13 start cells and moved 85 cells to RVT (functional-eco1)
+eco1-e3,2026-12-21,22efb68+,timing ECO,4.4,0,12.0,0,,,edit e3: products and an AO221 at each colour pin; -5.0 ps before the timing ECO which resized 5 start cells (functional-eco1)
 eco1-e4,2026-12-21,33531a7,timing ECO,2.1,0,12.0,0,,,edit e4: the timing ECO holds every start cell; -5.7 ps before it; 604 cells added and none of the block's changed (functional-eco1)
 eco1-w1,2026-12-21,6103120,sign-off,12.8,0,10.99,0,0,7634,functional ECO 1: whole sign-off --record of the e4 layout; SIGNOFF PASS with 29 checks; frozen 604 added 0 removed resized or moved (functional-eco1)
