@@ -56,7 +56,7 @@ model:
 
 # Whole sign-off of the routed block, then the project's own checks
 # A failing step does not stop the later ones, so that one run shows every miss.
-signoff: final
+signoff: final $(if $(ECO),$(FLOW_NETLIST))
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/$(SIGNOFF_NAME) || status=1; \
 	$(MAKE) own-checks || status=1; \
