@@ -267,3 +267,6 @@ of the files above.
    * - ``flow/reports/factor_paths.tcl`` with register patterns that the
        layout's escaped names do not match
      - FAIL, ``no register matches``
+   * - The ECO's final DEF given to the DRC window count with a cell prefix
+       that names no cell (``--cells eco9_``)
+     - FAIL, ``places no cell named eco9_*``

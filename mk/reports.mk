@@ -250,7 +250,7 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 .PHONY: drc-windows
 drc-windows:
 	$(KLAYOUT_PYTHON) $(REPORTS_ROOT)/flow/drc_windows.py $(DRC_RUNS) \
-	  --def $(REPORT_DEF) --macro-lef $(REPORT_PLATFORM)/lef/fakeram_256x64.lef
+	  --def $(REPORT_DEF) --macro-lef $(REPORT_PLATFORM)/lef/fakeram_256x64.lef $(if $(ECO),--cells $(ECO)_)
 
 # Port timing of the level's hand-off models against the block's
 LIBERTY_REFERENCE ?= $(REPORTS_ROOT)/build/handoff
