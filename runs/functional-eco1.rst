@@ -81,13 +81,19 @@ cells of the block, three to 125 of them. e4 holds every start cell from
 resizing and Vt moves in the timing ECO (``ECO_KEEP_CELLS``), so only the
 new cells are sized.
 
-The timers disagree on the new paths. On the e4 layout the flow's worst
-path, lane 2's ``r_source_factor[2]``, ends at +1.9 ps. ``make
-factor-report`` reads the router's SPEF in OpenROAD and gives +44.5 ps for
-the worst factor register, and ``signoff run --only slack`` on the same
-files kept the block's own worst path (+26.6 ps) as the design's worst. The
-whole sign-off extracts the layout itself and reads that same lane 2 path at
-+12.8 ps, which is the figure that counts.
+On the e4 layout the flow's worst path, lane 2's ``r_source_factor[2]``,
+ends at +1.9 ps, and ``make factor-report`` (OpenROAD on the router's SPEF)
+reads it at +2.2 ps. The whole sign-off extracts the layout itself and reads
+the same path at +12.8 ps, which is the figure that counts. A first
+``signoff run --only slack`` on the e4 layout had read +26.6 ps, on the
+block's own worst path; why that partial run missed the new path was not
+traced.
+
+``make factor-report`` first built each D pin's name from the register's
+name, whose brackets the timer reads as a pattern. On the ECO it then missed
+the worst endpoints and read +44.5 ps for the factor registers. It now takes
+the pin from the cell's own pins; on the release-1.3 layout both versions
+give the same figures.
 
 The e4 layout
 -------------
@@ -104,19 +110,22 @@ The e4 layout
      - ECO (e4)
    * - Factor registers, setup at SS
      - +101.3 ps (lane 2)
-     - +44.5 ps (lane 2)
+     - +2.2 ps (lane 2)
    * - Factor registers from the banks' Q pins, setup at SS
      - +165.3 ps (lane 2)
-     - +122.1 ps (lane 2)
+     - +84.3 ps (lane 3)
    * - Destination registers, setup at SS
      - +214.7 ps (lane 0)
      - +193.8 ps (lane 0)
    * - Factor registers, hold at FF
      - +40.1 ps (lane 0)
-     - +51.7 ps (lane 0)
+     - +53.3 ps (lane 1)
    * - Destination registers, hold at FF
      - +66.8 ps (lane 0)
      - +68.6 ps (lane 0)
+
+These figures come from the router's SPEF. The sign-off's own extraction
+reads the worst factor path at +12.8 ps (below).
 
 The sign-off's [frozen] check compares the final layout with the block's
 final DEF and keeps ports, pins, pin order, outline, clock tree and
@@ -226,7 +235,6 @@ synthesized netlist.
 Not checked
 -----------
 
-The flow's timer and the sign-off's disagree by about 40 ps on the new
-paths, and the cause was not found. The timing ECO still sized the new cells
-against the flow's figure. No hand-made mutant of the routed netlist was
+The factor paths end 10.6 ps apart between the router's SPEF (+2.2 ps) and
+the sign-off's own extraction (+12.8 ps); the cause was not traced. No hand-made mutant of the routed netlist was
 simulated: the bench ran on it only as the sign-off's gate-level runs.

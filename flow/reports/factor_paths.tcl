@@ -16,6 +16,8 @@ proc ps {seconds} {
 # Collect the data pins of the R registers of one kind
 # Flops only: a name pattern alone would also match the ECO's own cells, and the destination
 # registers' pattern the factor registers. The bit range, if given, is matched against the index.
+# The D pin is found among the cell's pins, because a pin name built from the register's name would
+# read its brackets as a pattern.
 proc data_pins {pattern {low 0} {high 1000}} {
   set pins {}
   foreach cell [get_cells -quiet $pattern] {
@@ -23,7 +25,16 @@ proc data_pins {pattern {low 0} {high 1000}} {
     if {[string match {*_factor*} [get_full_name $cell]] && ![string match {*_factor*} $pattern]} continue
     regexp {\[([0-9]+)\][^\[]*$} [get_full_name $cell] -> bit
     if {$bit < $low || $bit > $high} continue
-    lappend pins [get_pins [get_full_name $cell]/D]
+    set found 0
+    foreach pin [get_pins -of_objects $cell] {
+      if {[string match */D [get_full_name $pin]]} {
+        lappend pins $pin
+        incr found
+      }
+    }
+    if {$found != 1} {
+      report_fail "register [get_full_name $cell] has $found D pins"
+    }
   }
   if {![llength $pins]} {
     report_fail "no register matches $pattern"
@@ -53,8 +64,10 @@ proc worst_into {label pins {from {}}} {
 set bank_outputs {}
 foreach cell [get_cells -quiet *] {
   if {[get_property $cell ref_name] ne "fakeram_256x64"} continue
-  foreach pin [get_pins -quiet [get_full_name $cell]/rd_out*] {
-    lappend bank_outputs $pin
+  foreach pin [get_pins -of_objects $cell] {
+    if {[string match */rd_out* [get_full_name $pin]]} {
+      lappend bank_outputs $pin
+    }
   }
 }
 if {![llength $bank_outputs]} {
