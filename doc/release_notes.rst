@@ -1,6 +1,190 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 adds functional ECO 1 as a level of its own, ``rop_blender_eco1``:
+factor code 14, reserved and read as ZERO until now, becomes
+SRC_ALPHA_SATURATE, min(s_a, 255 - d_a) for R, G and B and 255 for A, in all
+four factor fields. Code 15 stays ZERO. The ECO is an edit of the block's
+routed database of release 1.3 that keeps its ports, pins, pin order,
+outline, clock tree and placement. The block, the compact outline and the
+1.2 GHz grade keep release 1.3's function and views. It is tagged ``v1.4``.
+The changes are described in the run record Functional ECO 1:
+
+- The frozen sources stay as they are. ``eco/eco1`` holds four patches (RTL,
+  reference model, bench with its cases, design description), which make
+  applies to a copy of the sources in ``build/eco1/src`` (``ECO=eco1``), and
+  the edit script. The copy is synthesized at 941 ps with the block's
+  settings.
+- The edit adds 572 LVT cells at the D pins of the 256 factor registers of
+  stage R and removes none: per lane a four-level carry of s_a + d_a, the
+  code-14 decodes, a product of each colour field's select with s_a and with
+  the complement of d_a, an AO221 at each colour factor pin and an OR2 at
+  each alpha factor pin. Every start cell is locked while the new cells are
+  placed; the new and changed nets are routed; the block's timing ECO, fill
+  and GDS follow, with every start cell held from resizing and Vt moves. The
+  first edit in RVT missed setup by 278 ps; three more were judged on the
+  routed database before this one.
+- The specification gains the section Functional ECO 1: source alpha
+  saturate, the interface's factor table gives code 14 to the ECO level, and
+  the design review carries the plan's three cases on the ECO and seven from
+  one review of the new section (cases 42 to 51).
+- The bench gains code-14 checks in its existing runs, and the model and the
+  vectors are patched. On the patched RTL the bench passes, coverage is 100%
+  of lines and branches and the mutants are caught 30 of 30 and 20 of 20; the
+  patched bench fails 9 of its 12 runs on the block's RTL. No drawn mutant
+  fell in the new code; six of seven hand mutants of it were caught, and the
+seventh (the carry taken at a sum of 255 or more) changes no result.
+- The ECO's sign-off configuration includes its own locked limits (the
+  block's, line for line), the block's modes, scan-port budget and power goal,
+  its patched sources, a [frozen] table against the block's final layout and
+  goals on the cells added (at most 680), removed, resized and moved (none).
+- New reports: ``make factor-report`` (stage R's factor paths),
+  ``make compare-liberty`` (the ECO's timing models against the block's) and
+  the windows holding an ECO's cells in ``make drc-windows``.
+- CI prepares the ECO's sources and runs its model tests, the function
+  checks, synthesis, equivalence and the early sign-off on its netlist. It
+  passed 25 of 25 steps in 15 minutes on a fresh clone of ``837fca4`` with
+  an empty home folder.
+
+The candidate for the release runs is commit ``5e8f2de``; the commits after
+it change documents and records only. From a clean checkout of it with an
+empty build folder, ``make -j8 signoff`` of the block (run rel14-b), of the
+compact outline (``OUTLINE=compact``, rel14-c), of the grade
+(``GRADE=fast``, rel14-f) and of the ECO (``ECO=eco1``, rel14-e) ended
+``SIGNOFF PASS``, with 28 checks on each released level and 29 on the ECO
+(its frozen check), the record compared on each, followed by every own
+check, and ``make handoff`` of each level passed its view check. That
+checkout did not lie beside the folder of the specification's limits, so
+the lock check had nothing to compare there (not applicable); ``signoff run
+--only lock`` on a checkout of the same commit that did passed on all four
+levels. ``signoff run --release`` of the ECO on the first checkout (rel14-er)
+ended ``SIGNOFF PASS`` with 29 checks, nothing open.
+
+Every view of the block, the compact outline and the grade equals the
+SHA-256 in release 1.3's tables below, the GDS with its dates zeroed, so
+their function and views are release 1.3's. The ECO's netlist, DEF and SPEF
+from the clean checkout equal those of its whole sign-off eco1-w1 byte for
+byte, and its GDS with the dates zeroed.
+
+.. list-table:: Functional ECO 1 against the block (runs eco1-w1 and b7)
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Block (b7)
+     - ECO 1 (eco1-w1)
+   * - Setup at SS, func and shift
+     - +26.6 ps, +521.2 ps
+     - +12.8 ps, +521.3 ps
+   * - Hold at FF
+     - +10.9 ps
+     - +11.0 ps
+   * - Insertion delay at SS, flop skew
+     - 285.0 ps, 43.3 ps
+     - 285.4 ps, 43.6 ps
+   * - Power at TT, leakage at SS (estimates)
+     - 49.53 mW, 1.245 mW
+     - 49.67 mW, 1.249 mW
+   * - Static drop, VDD and VSS (estimates)
+     - 0.91%, 0.99%
+     - 0.91%, 0.99%
+   * - Placed cells, hold buffers
+     - 50,272, 903
+     - 50,876, 933
+   * - SLVT share, utilization at synthesis and routed
+     - 1.5%, 53.68% and 56.3%
+     - 1.5%, 53.78% and 56.6%
+   * - [frozen]
+     - not applicable
+     - 604 cells added, 0 removed, resized or moved, 1,123 nets rerouted
+   * - DRC windows checked
+     - 54 of 270 in the run (182 with 12 draws in release 1.3)
+     - 54 of 270 in the run, 185 (68.5%) with 14 draws, among them all 23
+       that hold the edit's cells
+
+The block's own build is unchanged: a clean build of this release gives the
+block's final netlist (SHA-256 ``9951e1e3af3d79b7d811c92a225b5d1e02f4da6f8058f9513342b0c3c3e9f246``) and
+DEF (``8e8b037670179fc96e9766e97095de7e9061d1e2cc740cb0bb7118bd703be715``)
+byte for byte, and its GDS with the dates zeroed
+(``b1929aac8c0e84f040b4f12c4bd006e60f113bea46164d2518d93f607af77850``), as
+release 1.3.
+
+.. list-table:: Hand-off views of functional ECO 1, in build/handoff-eco1 (SHA-256)
+   :header-rows: 1
+   :widths: 28 72
+
+   * - View
+     - SHA-256
+   * - ``rop_blender.gds``
+     - ``7cf33ee044888be4020205578bf189e46b4db104248c38609dd1897fe2cd52c7``
+       (dates zeroed:
+       ``5e6c9b0624783a90f2eaba90a34cabe8a509ca3cc162e91268d66e1071ef6c17``)
+   * - ``rop_blender.lef``
+     - ``ff1ef2c0d1e98de1d957f745fd27adbff379b0c2382e69a75fd41d670499cd9a``
+   * - ``rop_blender_ss.lib``
+     - ``a97eade0716cf5ec8843b61c7044cbf5ca92f1918fd0160a8d1e2e93d6c93123``
+   * - ``rop_blender_ff.lib``
+     - ``1f24ef94fe6833ec5057a750fafcd3f672dfca9bcfc1d453757889022d2e1767``
+   * - ``rop_blender.v``
+     - ``df2d6c5ec7971702a3a8c65b9761bad4ca90dbe923d3e07a6c8ac4490248a60e``
+   * - ``rop_blender.spef``
+     - ``b22cde760b0e775ac3b610bced64f63c2c2873656fee832408541592b34212ba``
+   * - ``rop_blender_func.sdc``
+     - ``720f6231a511dcf4808b7c69f5cce850f852309e15376686f8c4893c34c9d5c4``
+   * - ``rop_blender_shift.sdc``
+     - ``29efb91a5d7f2fc5e0600671fea5a460054725d3426d6a88128db78da0ee4882``
+   * - ``rop_blender_scan.txt``
+     - ``a80cd6a33c8a8f0e6212bedc8e4a1dd5126f332a2f88ac8a38a9f2f1cc1d982d``
+
+The ECO's LEF is byte-identical to the block's, and its two SDC files are the
+block's, because the constraints are unchanged and the ECO keeps every port.
+
+.. list-table:: GDS of the release-1.4 runs (SHA-256)
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Level
+     - SHA-256 of ``rop_blender.gds``
+   * - Block (rel14-b)
+     - ``934f93e1a74c05ba22087aebaee7f66ac9683791d0683b65047b3fce63a0c6a3``
+   * - Compact (rel14-c)
+     - ``b94b08e6d21815dac954e85ecfda536f38276ac57d4e6c0e8845f0dfd3ba6149``
+   * - Grade (rel14-f)
+     - ``8fdc4fcb4faecea76338dbae9a57585a5a1610e876ed30d9d83f1c6095764594``
+   * - ECO 1 (rel14-e)
+     - ``7cf33ee044888be4020205578bf189e46b4db104248c38609dd1897fe2cd52c7``
+
+Closed in this release: the function of code 14 on the ECO level, with every
+target of the block met again on its layout and its own goals held. Open:
+
+- The ECO's setup at SS is +12.8 ps against the block's +26.6 ps, on lane 2's
+  new factor path, and the router's SPEF reads that path at +2.2 ps. The
+  10.6 ps between the two extractions was not traced.
+- The ECO's timing ECO padded 30 hold paths that had stood at the flow's
+  margin in the block, 15 of them behind ``ld_tdata``, so the ECO's Liberty
+  moved at those ports by up to 29.9 ps (setup constraint at SS). The cause
+  of the shift below the margin was not traced.
+- The clock tree's cells and sinks are the block's, but the router rerouted
+  some of its wires: the latest sink is 0.4 ps later and the means 0.2 ps at
+  most.
+- No drawn mutant fell in the new code; the hand mutants are the only
+  evidence that the bench catches faults there. Extra draws at seeds 2 and
+  3 left one and two survivors in ``apb_regs`` and ``expander``, modules the
+  ECO does not change, which no new test answers yet.
+- DRC: as on every level, the deck checks a fifth of the windows in a run,
+  and no die was checked whole.
+- The open points of release 1.3 stand (grade hold 0.05 ps under the flow's
+  margin, power and IR as estimates, ``LANES`` = 3, 5 and 6 at RTL only).
+
+Releases and their commits: 1.0 ``1b8669a``, 1.1 ``d694718``, 1.2
+``c24cb1b``, 1.3 ``052be53``, and 1.4 the commit that adds these notes,
+tagged ``v1.4``, on the candidate ``5e8f2de``. Tags do not travel with every
+copy of the repository, so the commits are named here; ``git tag -a vX.Y
+COMMIT`` restores a tag.
+
 Release 1.3
 -----------
 

@@ -282,3 +282,54 @@ outline). Left between the rows:
   49.3 to 59.1 um, and x 56.1 to 65.4 um at y 69.0 to 78.8 um).
 
 No die of this release was checked whole.
+
+Release 1.4
+-----------
+
+Functional ECO 1 adds cells in the lanes and reroutes the nets around
+them, so the draws were made on its layout (run eco1-w1, equal to the release run rel14-e): seeds 1 to 14, one
+run of the drc check each at ``-j 3``. ``make drc-windows ECO=eco1`` also
+gives the windows that hold the edit's cells (``--cells eco1_``). Every draw
+passed.
+
+.. list-table:: Windows checked, ECO layout of run eco1-w1
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Runs
+     - Windows checked
+     - Share of the die
+   * - eco1-w1 (default seed)
+     - 54
+     - 20.0%
+   * - and seeds 1 to 8
+     - 164
+     - 60.7%
+   * - and seeds 1 to 14
+     - 185
+     - 68.5%
+
+The 572 cells of the edit lie in 23 windows, and all 23 were checked (13 of
+them by the first two draws). Three windows between the bank rows were left,
+all at the east edge (x 134.7 to 144.3 um)::
+
+   #.......#......
+   .#..#.####.....
+   ....######.##..
+   .....#####.##..
+   ..##..#######..
+   ##############.
+   ###############
+   ###############
+   ###############
+   ###############
+   ###############
+   ##############.
+   ##############.
+   #.##.########..
+   ...#.#####.....
+   ....######.....
+   .....#####.##..
+   .#...#.##..#..#
+
+The whole die was not checked: 185 of its 270 windows (68.5%) were.

@@ -232,9 +232,21 @@ the routed netlist equal to the patched RTL (exit 0, registers free, scan_en
 held at 0). The whole sign-off's equiv check proved it equal to the copy's
 synthesized netlist.
 
+DRC and release runs
+--------------------
+
+Fourteen draws of the drc check on this layout checked 185 of the die's 270
+windows, all 23 that hold the edit's cells among them, and every draw passed
+(run record DRC windows). From a clean checkout of commit ``5e8f2de``,
+``make -j8 signoff ECO=eco1`` (run rel14-e) rebuilt this layout byte for
+byte (netlist, DEF and SPEF, the GDS with its dates zeroed) and ended
+``SIGNOFF PASS`` with 29 checks, and ``signoff run --release`` (rel14-er)
+did too, nothing open.
+
 Not checked
 -----------
 
 The factor paths end 10.6 ps apart between the router's SPEF (+2.2 ps) and
 the sign-off's own extraction (+12.8 ps); the cause was not traced. No hand-made mutant of the routed netlist was
-simulated: the bench ran on it only as the sign-off's gate-level runs.
+simulated: the bench ran on it only as the sign-off's gate-level runs. The
+whole die was not checked for DRC.

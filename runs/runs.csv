@@ -81,3 +81,10 @@ eco1-e2,2026-12-21,22efb68+,timing ECO,4.2,0,12.0,0,,,edit e2: LVT and d_a ahead
 eco1-e3,2026-12-21,22efb68+,timing ECO,4.4,0,12.0,0,,,edit e3: products and an AO221 at each colour pin; -5.0 ps before the timing ECO which resized 5 start cells (functional-eco1)
 eco1-e4,2026-12-21,33531a7,timing ECO,2.1,0,12.0,0,,,edit e4: the timing ECO holds every start cell; -5.7 ps before it; 604 cells added and none of the block's changed (functional-eco1)
 eco1-w1,2026-12-21,6103120,sign-off,12.8,0,10.99,0,0,7634,functional ECO 1: whole sign-off --record of the e4 layout; SIGNOFF PASS with 29 checks; frozen 604 added 0 removed resized or moved (functional-eco1)
+rel14-b,2026-12-21,5e8f2de,sign-off,26.6,0,10.9,0,0,7566,block: make -j8 signoff from a clean checkout; SIGNOFF PASS with 28 checks (lock not applicable there) and every own check; views equal release 1.3 (release notes)
+rel14-c,2026-12-21,5e8f2de,sign-off,25.5,0,11.3,0,0,7524,compact outline: make -j8 signoff OUTLINE=compact from the same checkout; SIGNOFF PASS with 28 checks and every own check; views equal release 1.3 (release notes)
+rel14-f,2026-12-21,5e8f2de,sign-off,18.8,0,9.95,0,0,7598,fast grade: make -j8 signoff GRADE=fast from the same checkout; SIGNOFF PASS with 28 checks and every own check; views equal release 1.3 (release notes)
+rel14-e,2026-12-21,5e8f2de,sign-off,12.8,0,10.99,0,0,7634,functional ECO 1: make -j8 signoff ECO=eco1 from the same checkout; SIGNOFF PASS with 29 checks and every own check; layout equal to eco1-w1 (release notes)
+rel14-er,2026-12-21,5e8f2de,sign-off,12.8,0,10.99,0,0,7634,functional ECO 1: signoff run --release on the same checkout; SIGNOFF PASS with 29 checks and nothing open (release notes)
+rel14-lock,2026-12-21,5e8f2de,lock,,,,,,,signoff run --only lock of all four levels on a checkout beside the limits' folder; all pass (release notes)
+drc-draws-14,2026-12-21,5e8f2de,drc,,,,,0,,drc check alone on the ECO layout of eco1-w1 (equal to rel14-e): seeds 1-14 with eco1-w1 give 185 of 270 windows (68.5%) and all 23 windows that hold the edit's cells; every draw passed; 3 windows of the middle band left (drc-windows)

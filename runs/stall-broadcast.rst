@@ -443,3 +443,42 @@ class, from the same sessions on the router's extraction:
 These sessions read the router's SPEF, and the sign-off extracts its own
 parasitics: its worst setup slack is +26.6 ps on the block (b7), +25.5 ps on the
 compact outline (c7) and +18.8 ps on the grade (fast-f2).
+
+Release 1.4
+-----------
+
+Functional ECO 1 adds cells at the factor registers of stage R and reroutes
+the nets around them, so the record was made again on its layout (run
+eco1-w1) with ``make stall-report ECO=eco1``. The stall register, its tree
+and its 155 endpoints are the block's, and so are the six exceptions of each
+mode, which cover 800 endpoints in func and 796 in shift and none of the
+1,719 stall and broadcast endpoints.
+
+.. list-table:: Stall and broadcast at SS and FF in ps, block (b7) and ECO (eco1-w1)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Target
+     - Block (b7)
+     - ECO 1 (eco1-w1)
+   * - Worst from the stall, setup
+     - +107.6
+     - +107.7
+   * - Bank gate enables, setup
+     - +271.9 to +412.4
+     - +271.9 to +412.4
+   * - Bank ``ce_in``, setup
+     - +332.6 to +460.3
+     - +332.6 to +460.3
+   * - Worst hold from the stall at FF
+     - +19.0
+     - +19.0
+   * - Blend-state broadcast, worst setup
+     - +191.3
+     - +128.8, constant colour to lane 1's ``r_source_factor[1]``
+
+The broadcast's worst path now ends at a factor register, which the edit's
+AO221 delays by one gate. Over all classes the lane arithmetic is the worst,
++2.2 ps at lane 2's ``r_source_factor[2]`` on the router's SPEF (block
++21.8 ps), and every other class reads as on the block to within 0.2 ps. The
+sign-off's own extraction gives the ECO +12.8 ps.
