@@ -1127,8 +1127,8 @@ way, are walked back to the net that the crossbar's logic drives, so the
 tap sees d_a without their delay. Each tap inverter is placed at that
 driver and carries d_a to the lane's carry, so the crossbar's net sees one
 new pin. An inverter pair is walked back whatever else its middle net
-drives, because the edit only reads the pair's input. Every new cell is LVT
-(see Timing and hold).
+drives, because the edit only reads the pair's input. The edit places every
+new cell as LVT (see Timing and hold).
 
 The count of 143 a lane is 58 above the plan's estimate of about 85. The
 products take the place of eight shared selects (24 more cells), the carry
@@ -1155,8 +1155,10 @@ and the R registers. Its worst paths run from the lane's bank select
 register through the crossbar to d_a, and the factor registers had the least
 slack of the class on the release-1.3 layout. Behind d_a the edit puts seven
 gate levels: the tap inverter, the four levels of the carry, its driver and
-the AO221. The AO221 or OR2 adds one level to every existing factor path. In RVT the first edit missed setup by
-far, so every new cell is LVT and the late nets have drivers of their own.
+the AO221. The AO221 or OR2 adds one level to every existing factor path.
+In RVT the first edit missed setup by far, so every new cell is placed as
+LVT and the late nets have drivers of their own. The timing ECO's Vt step then moves the new cells that keep room
+on every pin, mostly on the early paths from the decodes and s_a, to RVT.
 No stage may be added, because the window from I to W is fixed (Blend
 pipeline). The run record Functional ECO 1 gives the class before and after
 the edit.
