@@ -180,8 +180,8 @@ target of the block met again on its layout and its own goals held. Open:
   margin, power and IR as estimates, ``LANES`` = 3, 5 and 6 at RTL only).
 
 Releases and their commits: 1.0 ``1b8669a``, 1.1 ``d694718``, 1.2
-``c24cb1b``, 1.3 ``052be53``, and 1.4 the commit that adds these notes,
-tagged ``v1.4``, on the candidate ``5e8f2de``. Tags do not travel with every
+``c24cb1b``, 1.3 ``052be53``, and 1.4 the commit tagged ``v1.4``, whose
+notes these are, on the candidate ``5e8f2de``. Tags do not travel with every
 copy of the repository, so the commits are named here; ``git tag -a vX.Y
 COMMIT`` restores a tag.
 
