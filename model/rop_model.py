@@ -38,6 +38,7 @@ CONSTANT_COLOR = 10
 ONE_MINUS_CONSTANT_COLOR = 11
 CONSTANT_ALPHA = 12
 ONE_MINUS_CONSTANT_ALPHA = 13
+SRC_ALPHA_SATURATE = 14
 
 # Operation codes
 OP_ADD, OP_SUBTRACT, OP_REVERSE_SUBTRACT, OP_MIN, OP_MAX = range(5)
@@ -153,6 +154,8 @@ def factor_value(code, channel, source, destination, constant):
         return constant[3]
     if code == ONE_MINUS_CONSTANT_ALPHA:
         return 255 - constant[3]
+    if code == SRC_ALPHA_SATURATE:
+        return 255 if channel == 3 else min(source[3], 255 - destination[3])
     return 0
 
 
@@ -659,6 +662,11 @@ def edge_pair_states():
                      color_op=OP_SUBTRACT, alpha_op=OP_REVERSE_SUBTRACT,
                      alpha_source=CONSTANT_ALPHA, alpha_destination=ONE_MINUS_CONSTANT_COLOR)
     yield BlendState(enable=1, color_op=OP_MIN, alpha_op=OP_MAX)
+    yield BlendState(enable=1, color_source=SRC_ALPHA_SATURATE, color_destination=ONE,
+                     alpha_source=SRC_ALPHA_SATURATE, alpha_destination=ONE_MINUS_SRC_ALPHA)
+    yield BlendState(enable=1, color_source=ONE_MINUS_DST_ALPHA,
+                     color_destination=SRC_ALPHA_SATURATE, color_op=OP_REVERSE_SUBTRACT,
+                     alpha_source=DST_ALPHA, alpha_destination=SRC_ALPHA_SATURATE)
 
 
 def generate_vectors(seed, count):

@@ -34,9 +34,18 @@ FACTOR_TABLE = {
     11: lambda c, s, d, k: 255 - k[c],
     12: lambda c, s, d, k: k[3],
     13: lambda c, s, d, k: 255 - k[3],
-    14: lambda c, s, d, k: 0,
+    14: lambda c, s, d, k: 255 if c == 3 else min(s[3], 255 - d[3]),
     15: lambda c, s, d, k: 0,
 }
+
+# Source alpha saturate at the edges: (s_a, d_a, colour factor)
+SATURATE_EDGES = [
+    (0, 0, 0), (0, 255, 0), (255, 0, 255), (255, 255, 0),
+    (127, 127, 127), (0, 254, 0), (254, 0, 254), (200, 54, 200),
+    (127, 128, 127), (128, 127, 128), (1, 254, 1), (254, 1, 254),
+    (128, 128, 127), (1, 255, 0), (255, 1, 254), (129, 127, 128),
+    (200, 55, 200), (200, 56, 199), (200, 100, 155), (60, 90, 60),
+]
 
 SOURCE = m.pack_color([200, 17, 128, 90])
 DESTINATION = m.pack_color([33, 254, 1, 170])
@@ -106,6 +115,61 @@ def test_factor_code(code, side):
     for c in range(4):
         operand = s[c] if side == "source" else d[c]
         assert result[c] == exact_divide(operand * FACTOR_TABLE[code](c, s, d, k)), c
+
+
+@pytest.mark.parametrize("source_alpha, destination_alpha, expected", SATURATE_EDGES)
+def test_source_alpha_saturate_edges(source_alpha, destination_alpha, expected):
+    s = [11, 22, 33, source_alpha]
+    d = [44, 55, 66, destination_alpha]
+    k = [255, 255, 255, 255]
+    colour = [m.factor_value(m.SRC_ALPHA_SATURATE, c, s, d, k) for c in range(3)]
+    assert colour == [expected] * 3
+    assert m.factor_value(m.SRC_ALPHA_SATURATE, 3, s, d, k) == 255
+    assert m.factor_value(15, 0, s, d, k) == m.factor_value(15, 3, s, d, k) == 0
+
+
+@pytest.mark.parametrize("field", ["color_source", "color_destination", "alpha_source",
+                                   "alpha_destination"])
+def test_source_alpha_saturate_in_each_field(field):
+    # White colour channels make the colour factor appear in the result.
+    for source_alpha, destination_alpha, expected in SATURATE_EDGES:
+        source = m.pack_color([255, 255, 255, source_alpha])
+        destination = m.pack_color([255, 255, 255, destination_alpha])
+        state = m.BlendState(enable=1, color_source=m.ZERO, color_destination=m.ZERO,
+                             alpha_source=m.ZERO, alpha_destination=m.ZERO)
+        setattr(state, field, m.SRC_ALPHA_SATURATE)
+        result = channels(m.blend_pixel(state.pack(), 0, source, destination))
+        operand_alpha = source_alpha if field.endswith("source") else destination_alpha
+        if field.startswith("color"):
+            assert result == [expected, expected, expected, 0]
+        else:
+            assert result == [0, 0, 0, operand_alpha]
+
+
+def test_source_alpha_saturate_terms():
+    state = m.BlendState(enable=1, color_source=m.SRC_ALPHA_SATURATE, color_destination=m.ZERO,
+                         alpha_source=m.SRC_ALPHA_SATURATE, alpha_destination=m.ZERO)
+    result = channels(m.blend_pixel(state.pack(), 0, m.pack_color([100, 0, 0, 200]),
+                                    m.pack_color([0, 0, 0, 56])))
+    assert result == [78, 0, 0, 200]
+
+
+def test_source_alpha_saturate_ignored_without_factors():
+    saturate = dict(color_source=m.SRC_ALPHA_SATURATE, color_destination=m.SRC_ALPHA_SATURATE,
+                    alpha_source=m.SRC_ALPHA_SATURATE, alpha_destination=m.SRC_ALPHA_SATURATE)
+    s, d = channels(SOURCE), channels(DESTINATION)
+    disabled = m.BlendState(enable=0, write_mask=0b0101, **saturate)
+    assert channels(m.blend_pixel(disabled.pack(), 0, SOURCE, DESTINATION)) == \
+        [s[0], d[1], s[2], d[3]]
+    extremes = m.BlendState(enable=1, color_op=m.OP_MIN, alpha_op=m.OP_MAX, **saturate)
+    assert channels(m.blend_pixel(extremes.pack(), 0, SOURCE, DESTINATION)) == \
+        [min(s[0], d[0]), min(s[1], d[1]), min(s[2], d[2]), max(s[3], d[3])]
+    masked = m.BlendState(enable=1, write_mask=0b1010, **saturate)
+    result = channels(m.blend_pixel(masked.pack(), 0, SOURCE, DESTINATION))
+    factor = min(s[3], 255 - d[3])
+    assert result[0] == d[0] and result[2] == d[2]
+    assert result[1] == min(255, exact_divide(s[1] * factor) + exact_divide(d[1] * factor))
+    assert result[3] == min(255, s[3] + d[3])
 
 
 @pytest.mark.parametrize("op", range(8))
@@ -511,6 +575,12 @@ def test_vector_file_expected_values():
         assert m.blend_pixel(state, constant, source, destination) == expected
 
 
+def factor_codes(state):
+    fields = m.BlendState.unpack(state)
+    return (fields.color_source, fields.color_destination, fields.alpha_source,
+            fields.alpha_destination)
+
+
 def test_vector_file_coverage():
     _, vectors = read_vector_file()
     enabled = [m.BlendState.unpack(v[0]) for v in vectors if v[0] & 1]
@@ -523,6 +593,11 @@ def test_vector_file_coverage():
         set(range(16))
     seen = {byte for v in vectors for word in v[2:4] for byte in m.unpack_color(word)}
     assert set(m.EDGE_VALUES) <= seen
+
+    # Source alpha saturate on both sides of its switch point
+    saturate = [v for v in vectors if v[0] & 1 and m.SRC_ALPHA_SATURATE in factor_codes(v[0])]
+    sums = {(source >> 24) + (destination >> 24) for _, _, source, destination, _ in saturate}
+    assert {0, 254, 255, 256, 510} <= sums
 
 
 # Sustained workload
