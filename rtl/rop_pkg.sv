@@ -54,6 +54,7 @@ package rop_pkg;
   localparam logic [3:0] FACTOR_ONE_MINUS_CONSTANT_COLOR = 4'd11;
   localparam logic [3:0] FACTOR_CONSTANT_ALPHA = 4'd12;
   localparam logic [3:0] FACTOR_ONE_MINUS_CONSTANT_ALPHA = 4'd13;
+  localparam logic [3:0] FACTOR_SRC_ALPHA_SATURATE = 4'd14;
 
   // Operation codes
   localparam logic [2:0] OPERATION_ADD = 3'd0;
