@@ -26,6 +26,10 @@ static function automatic logic [7:0] blend_factor(input logic [3:0] code, input
     4'd11: return 8'd255 - constant[8*channel +: 8];
     4'd12: return constant[31:24];
     4'd13: return 8'd255 - constant[31:24];
+    4'd14: begin
+      if (channel == 3) return 8'd255;
+      return (source[31:24] < 8'd255 - dest[31:24]) ? source[31:24] : 8'd255 - dest[31:24];
+    end
     default: return 8'd0;
   endcase
 endfunction
@@ -58,6 +62,11 @@ static function automatic logic [31:0] blend_pixel(input logic [26:0] state, inp
     result[8*channel +: 8] = r;
   end
   return result;
+endfunction
+
+static function automatic bit state_uses_saturate(input logic [26:0] state);
+  if (!state[0]) return 1'b0;
+  return state[4:1] == 4'd14 || state[8:5] == 4'd14 || state[12:9] == 4'd14 || state[16:13] == 4'd14;
 endfunction
 
 static function automatic bit state_reads_dest(input logic [26:0] state);
@@ -127,6 +136,7 @@ static function automatic void model_reset_state();
   active_constant[1] = 32'h0;
   model_fragments = 0;
   model_operations = 0;
+  model_saturate_operations = 0;
   model_load_error = 1'b0;
 endfunction
 
@@ -146,6 +156,7 @@ static function automatic void model_blend(input logic [287:0] beat);
         if (!beat[256 + t]) continue;
         state = active_state[set][t];
         if (!tile_known[t][32*y + x] && state_reads_dest(state)) continue;
+        if (state_uses_saturate(state)) model_saturate_operations++;
         tile_pixel[t][32*y + x] = blend_pixel(state, active_constant[set], beat[32*t +: 32],
                                               tile_pixel[t][32*y + x]);
         tile_known[t][32*y + x] = 1'b1;

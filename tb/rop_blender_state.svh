@@ -11,6 +11,7 @@ logic [31:0] active_constant [2];
 logic [31:0] active_clear [8];
 longint      model_fragments;
 longint      model_operations;
+longint      model_saturate_operations;
 bit          model_load_error;
 
 

@@ -693,10 +693,21 @@ module rop_blender_tb;
 
   static task automatic program_random_sets();
     logic [26:0] set0 [8], set1 [8];
+    int target, field;
     for (int t = 0; t < 8; t++) begin
       set0[t] = random_state();
       set1[t] = random_state();
     end
+
+    // Enable code 14 in one field of each set, so that every random run blends with it
+    target = $urandom_range(7, 0);
+    field = $urandom_range(3, 0);
+    set0[target][0] = 1'b1;
+    set0[target][4 * field + 1 +: 4] = 4'd14;
+    target = $urandom_range(7, 0);
+    field = $urandom_range(3, 0);
+    set1[target][0] = 1'b1;
+    set1[target][4 * field + 1 +: 4] = 4'd14;
     program_sets(set0, $urandom, set1, $urandom);
   endtask
 
