@@ -21,16 +21,6 @@ module blend_lane (
   localparam logic [2:0] MODE_SOURCE = 3'd5;
   localparam logic [2:0] MODE_DESTINATION = 3'd6;
 
-  // Source alpha saturate: min(source alpha, 255 - destination alpha)
-  function automatic logic [7:0] saturate_alpha(
-    input logic [7:0] source_alpha,
-    input logic [7:0] destination_alpha
-  );
-    logic [8:0] sum;
-    sum = {1'b0, source_alpha} + {1'b0, destination_alpha};
-    saturate_alpha = sum[8] ? ~destination_alpha : source_alpha;
-  endfunction
-
   function automatic logic [7:0] factor_value(
     input logic [3:0] code,
     input logic [7:0] source_channel,
@@ -55,7 +45,8 @@ module blend_lane (
       4'd11: factor_value = ~constant_channel;
       4'd12: factor_value = constant_alpha;
       4'd13: factor_value = ~constant_alpha;
-      4'd14: factor_value = alpha_channel ? 8'd255 : saturate_alpha(source_alpha, destination_alpha);
+      // Source alpha saturate: stage B1 replaces source alpha with 255 - destination alpha on a carry
+      4'd14: factor_value = alpha_channel ? 8'd255 : source_alpha;
       default: factor_value = 8'd0;
     endcase
   endfunction
@@ -182,11 +173,15 @@ module blend_lane (
   logic [31:0] r_source_factor;
   logic [31:0] r_destination_factor;
   logic [11:0] r_mode;
+  logic        r_saturate_carry;
+  logic        r_source_saturate;
+  logic        r_destination_saturate;
   logic        r_clk;
 
   logic [31:0] source_factor;
   logic [31:0] destination_factor;
   logic [11:0] mode;
+  logic [8:0]  alpha_sum;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
@@ -200,6 +195,7 @@ module blend_lane (
                                                   constant[8*c +: 8], constant[31:24], c == 3);
       mode[3*c +: 3] = channel_mode(state[0], state[23+c], c == 3 ? state[22:20] : state[19:17]);
     end
+    alpha_sum = {1'b0, source[31:24]} + {1'b0, destination[31:24]};
   end
 
   // Load each stage on an operation, and once more to clear its valid bit behind the last one.
@@ -218,6 +214,9 @@ module blend_lane (
     r_source_factor <= source_factor;
     r_destination_factor <= destination_factor;
     r_mode <= mode;
+    r_saturate_carry <= alpha_sum[8];
+    r_source_saturate <= state[4:1] == 4'd14;
+    r_destination_saturate <= state[8:5] == 4'd14;
   end
 
   // Stage B1: products to carry-save form, unweighted results
@@ -235,11 +234,29 @@ module blend_lane (
   logic [3:0][25:0]    destination_product;
   logic [31:0]         bypass;
   logic [7:0]          operation;
+  logic [31:0]         source_weight;
+  logic [31:0]         destination_weight;
+
+  // Complete the saturate factor
+  // For code 14 the colour factor registers hold source alpha. Where source alpha plus destination alpha
+  // carries, min(source alpha, 255 - destination alpha) is 255 - destination alpha instead.
+  always_comb begin
+    source_weight = r_source_factor;
+    destination_weight = r_destination_factor;
+    for (int c = 0; c < 3; c++) begin
+      if (r_source_saturate && r_saturate_carry) begin
+        source_weight[8*c +: 8] = ~r_destination[31:24];
+      end
+      if (r_destination_saturate && r_saturate_carry) begin
+        destination_weight[8*c +: 8] = ~r_destination[31:24];
+      end
+    end
+  end
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      source_product[c] = product_carry_save(r_source[8*c +: 8], r_source_factor[8*c +: 8]);
-      destination_product[c] = product_carry_save(r_destination[8*c +: 8], r_destination_factor[8*c +: 8]);
+      source_product[c] = product_carry_save(r_source[8*c +: 8], source_weight[8*c +: 8]);
+      destination_product[c] = product_carry_save(r_destination[8*c +: 8], destination_weight[8*c +: 8]);
       bypass[8*c +: 8] = unweighted(r_mode[3*c +: 3], r_source[8*c +: 8], r_destination[8*c +: 8]);
       operation[2*c +: 2] = final_operation(r_mode[3*c +: 3]);
     end
