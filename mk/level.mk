@@ -4,17 +4,17 @@
 OUTLINE ?= block
 # Speed grade: standard (core_clk at 941 ps) or fast (833 ps, block outline only)
 GRADE ?= standard
-# Functional ECO on the block's routed database: empty for the released function, or eco1
+# Functional ECO on the block's routed database: empty for the base, or the name of a folder in eco/
 ECO ?=
 
 LEVEL := $(OUTLINE)-$(GRADE)$(if $(ECO),-$(ECO))
 SIGNOFF_NAME_block-standard      := rop_blender
 SIGNOFF_NAME_compact-standard    := rop_blender_compact
 SIGNOFF_NAME_block-fast          := rop_blender_fast
-SIGNOFF_NAME_block-standard-eco1 := rop_blender_eco1
+# A later ECO adds its level here, as SIGNOFF_NAME_block-standard-NAME and LEVEL_SUFFIX_block-standard-NAME.
 SIGNOFF_NAME := $(SIGNOFF_NAME_$(LEVEL))
 ifeq ($(SIGNOFF_NAME),)
-$(error no level for OUTLINE=$(OUTLINE) GRADE=$(GRADE) ECO=$(ECO): give OUTLINE=block or compact with GRADE=standard, OUTLINE=block with GRADE=fast, or OUTLINE=block GRADE=standard with ECO=eco1)
+$(error no level for OUTLINE=$(OUTLINE) GRADE=$(GRADE) ECO=$(ECO): give OUTLINE=block or compact with GRADE=standard, OUTLINE=block with GRADE=fast)
 endif
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 
@@ -22,7 +22,6 @@ SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 LEVEL_SUFFIX_block-standard   :=
 LEVEL_SUFFIX_compact-standard := -compact
 LEVEL_SUFFIX_block-fast       := -fast
-LEVEL_SUFFIX_block-standard-eco1 := -eco1
 LEVEL_SUFFIX := $(LEVEL_SUFFIX_$(LEVEL))
 
 # Period of core_clk in the functional constraints

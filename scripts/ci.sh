@@ -48,14 +48,6 @@ step placed-def-fast make placed-def GRADE=fast
 step early-fast make early GRADE=fast
 step floorplan-fast make floorplan-check GRADE=fast
 
-# Functional ECO 1: patched sources, model, bench, synthesis and the early check on its netlist
-step eco1-sources make eco-sources ECO=eco1
-step eco1-model-tests make unit ECO=eco1
-step eco1-function make function ECO=eco1
-step eco1-synthesis make synth ECO=eco1
-step eco1-equivalence make equiv ECO=eco1 EQUIV_DIR=build/equiv-eco1
-step eco1-early make early ECO=eco1
-
 if [ ${failed} -gt 0 ]; then
   echo "ci: failed steps: ${failures[*]}"
 fi
