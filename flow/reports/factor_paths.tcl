@@ -1,4 +1,4 @@
-# Stage R factor and bank read paths
+# Stage R and B1 paths
 
 set ::report_name factor_paths
 source [file join [file dirname [info script]] read_layout.tcl]
@@ -14,15 +14,17 @@ proc ps {seconds} {
 }
 
 # Collect the data pins of the R registers of one kind
-# Flops only: a name pattern alone would also match the ECO's own cells, and the destination
-# registers' pattern the factor registers. The bit range, if given, is matched against the index.
-# The D pin is found among the cell's pins, because a pin name built from the register's name would
-# read its brackets as a pattern.
+# Flops only: a name pattern alone would also match an ECO's own cells, and the destination
+# registers' pattern the factor registers and the saturate flags. The bit range, if given, is matched
+# against the index. The D pin is found among the cell's pins, because a pin name built from the
+# register's name would read its brackets as a pattern.
 proc data_pins {pattern {low 0} {high 1000}} {
   set pins {}
   foreach cell [get_cells -quiet $pattern] {
     if {![string match {*DF*} [get_property $cell ref_name]]} continue
     if {[string match {*_factor*} [get_full_name $cell]] && ![string match {*_factor*} $pattern]} continue
+    if {[string match {*_saturate*} [get_full_name $cell]] && ![string match {*_saturate*} $pattern]} continue
+    set bit 0
     regexp {\[([0-9]+)\][^\[]*$} [get_full_name $cell] -> bit
     if {$bit < $low || $bit > $high} continue
     set found 0
@@ -77,18 +79,29 @@ if {![llength $bank_outputs]} {
 # Time each lane's groups
 # Brackets of the RTL names are matched as any character.
 set worst_factor 1
+set worst_saturate 1
+set worst_products 1
 for {set lane 0} {$lane < 4} {incr lane} {
   set prefix "lanes?${lane}?.blend"
   set factors [concat [data_pins "${prefix}.r_source_factor?*"] [data_pins "${prefix}.r_destination_factor?*"]]
   set destination [data_pins "${prefix}.r_destination?*"]
   set alpha [data_pins "${prefix}.r_destination?*" 24 31]
+  set saturate [concat [data_pins "${prefix}.r_saturate_carry*"] [data_pins "${prefix}.r_source_saturate*"] \
+    [data_pins "${prefix}.r_destination_saturate*"]]
+  set products [data_pins "${prefix}.b1_*"]
   set slack [worst_into "lane $lane factor registers" $factors]
   set worst_factor [expr {min($worst_factor, $slack)}]
   worst_into "lane $lane factor registers from banks" $factors $bank_outputs
+  set slack [worst_into "lane $lane saturate carry and flags" $saturate]
+  set worst_saturate [expr {min($worst_saturate, $slack)}]
   worst_into "lane $lane destination registers" $destination
   worst_into "lane $lane destination alpha registers" $alpha
+  set slack [worst_into "lane $lane B1 registers" $products]
+  set worst_products [expr {min($worst_products, $slack)}]
 }
 
 # Close the report
 puts "factor_paths: worst factor register $check [ps $worst_factor] ps at $corner in mode $mode"
+puts "factor_paths: worst saturate carry or flag $check [ps $worst_saturate] ps at $corner in mode $mode"
+puts "factor_paths: worst B1 register $check [ps $worst_products] ps at $corner in mode $mode"
 puts "factor_paths: PASS, report complete"
