@@ -53,7 +53,7 @@ ECO_INPUTS = $(FLOW_RESULTS)/5_2_routed.odb $(FLOW_ROOT)/flow/scripts/eco.tcl $(
   $(wildcard $(dir $(FLOW_SDC))*.sdc)
 FINAL_INPUTS = $(FLOW_RESULTS)/5_route.odb
 
-.PHONY: floorplan place placed-def picture routed-picture cts grt route eco final insertion FORCE
+.PHONY: floorplan place placed-def picture routed-picture cts grt route eco final insertion stage-report FORCE
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb
@@ -202,3 +202,14 @@ insertion: $(FINAL_DEF)
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MODE_SDC_FILE=$(FLOW_SDC) LAYOUT_DEF=$(FINAL_DEF) \
 	  LAYOUT_SPEF=$(FINAL_DIR)/rop_blender.spef INSERTION_LIMIT_PS=$(INSERTION_LIMIT_PS) \
 	  $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit $(FLOW_ROOT)/flow/check_insertion.tcl
+
+# Stage R and B1 classes after the clock tree, at the slow corner
+STAGE_REPORT := $(FLOW_ROOT)/build/reports$(LEVEL_SUFFIX)/stage_paths.log
+stage-report: $(FLOW_RESULTS)/4_cts.odb
+	@mkdir -p $(dir $(STAGE_REPORT))
+	LAYOUT_ODB=$(FLOW_RESULTS)/4_cts.odb LAYOUT_SDC=$(FLOW_RESULTS)/4_cts.sdc \
+	  PARASITICS_TCL=$(FLOW_ROOT)/flow/scripts/parasitics.tcl PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  LIBERTY_FILES="$(HANDOFF_SS_LIBS)" \
+	  $(LAYPNR) -no_init -threads 4 -exit $(FLOW_ROOT)/flow/reports/stage_paths.tcl > $(STAGE_REPORT) 2>&1
+	@grep "^stage_paths: " $(STAGE_REPORT) | grep -v "worst path into"
+	@grep -q "^stage_paths: PASS" $(STAGE_REPORT) || { echo "stage-report: FAIL, see $(STAGE_REPORT)"; exit 1; }
