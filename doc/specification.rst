@@ -94,10 +94,12 @@ Each stage is a register loaded at the edge given below, counted from the edge
        lane's target.
    * - R
      - 4
-     - Read data through ``read_xbar`` into the lanes, factor selection
+     - Read data through ``read_xbar`` into the lanes, factor selection,
+       the carry of source alpha plus destination alpha
    * - B1
      - 5
-     - The eight 8x8 products per lane, reduced to carry-save form
+     - The saturate select of code 14, then the eight 8x8 products per
+       lane, reduced to carry-save form
    * - B2
      - 6
      - Final additions and divide by 255
@@ -1214,6 +1216,147 @@ leaves ``+test=workload`` as it is, and that run draws no code 14), and
 takes its design and bench sources from the copy (Design review, case 44).
 Its own goals are the size bounds of the edit above.
 
+Revision B: code 14 in the base, and spare cells
+------------------------------------------------
+
+Release 1.5 is revision B, a new base for every level. The block, the
+compact outline and the 1.2 GHz grade are built again from one RTL in which
+factor code 14 is SRC_ALPHA_SATURATE, and each base carries spare cells, so
+that a later fix of a few dozen gates can be made in the metal and via
+layers alone. The block is placed four times on the die, so a fix that keeps
+the base layers saves a full mask set.
+
+Code 14 in the base
+~~~~~~~~~~~~~~~~~~~
+
+Every level decodes code 14 as release 1.4 specified it (Functional ECO 1:
+source alpha saturate, Factor). In all four factor fields its value is
+min(s_a, 255 - d_a) for R, G and B and 255 for A. Code 15 stays reserved and
+reads as ZERO. The ports, the register map, the window from I to W, the limit
+of 11 cycles on the first write and ``LANES`` = 4 are unchanged. The
+reference model, the testbench and its cases take code 14 on every level, so
+the saturate cases of release 1.4 are ordinary cases of the base.
+
+The RTL change reopens the frozen netlist. Every level is therefore
+synthesized, laid out and signed off again, each on its own outline, pins,
+modes and limits (see What the levels keep).
+
+Stage R and B1
+~~~~~~~~~~~~~~
+
+Code 14 is split between stages R and B1 of each lane (``blend_lane``). For
+the R, G and B bytes R selects s_a, as it does for code 6, and R loads three
+new registers beside the factor registers:
+
+.. list-table:: Stage R registers of code 14, per lane
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - Register
+     - Bits
+     - Loads for code 14
+   * - ``r_source_factor``, ``r_destination_factor``
+     - 32 each
+     - s_a in the R, G and B bytes when the colour field holds code 14, and
+       255 in the A byte when the alpha field does
+   * - ``r_saturate_carry``
+     - 1
+     - The carry out of the 8-bit sum s_a + d_a, which is set when s_a + d_a
+       is greater than 255
+   * - ``r_source_saturate``
+     - 1
+     - Set when the colour source factor field (state bits 4:1) holds code 14
+   * - ``r_destination_saturate``
+     - 1
+     - Set when the colour destination factor field (state bits 8:5) holds
+       code 14
+
+B1 takes each factor from its register, except that it puts ~d_a
+(255 - d_a) in place of the R, G and B bytes of a factor whose flag is set
+while ``r_saturate_carry`` is set. It takes d_a from the alpha byte of
+``r_destination``, which R already loads, and the select stands ahead of the
+partial products. The alpha factor of code 14 is 255 and needs no select.
+The three new flops a lane, twelve in all, load through stage R's clock gate
+with the other R registers, and like every flop but those of the reset
+synchronizers they are scan flops on the ``core_clk`` chains.
+
+The carry is kept out of R's factor select because of the timing of d_a.
+Every bit of min(s_a, 255 - d_a) depends on the carry of s_a + d_a, and the
+carry needs all eight bits of d_a, the latest input of stage R. About 290 ps
+of the path to d_a is the bank's clock-to-output (240 ps derated) and the
+wire from the farthest bank (about 50 ps), which a faster threshold voltage
+does not shorten. In release 1.4 the carry and its select in R took the
+block's factor registers from +101.3 ps to +2.2 ps at 941 ps (run record
+Functional ECO 1), and the grade's period is 108 ps shorter. With the carry
+in a flop of its own, the late d_a reaches one flop a lane through the adder
+alone, and the select moves to B1, whose inputs all come from registers.
+
+The structure was chosen on a trial of the grade. Each version of the RTL
+was synthesized at 833 ps and taken through placement and clock tree
+synthesis, then timed at SS after the tree with placement parasitics. The
+plain select in R (commit ``e07448a``) and the carry flop (commit
+``9f41769``) were compared with release 1.3's grade at the same stage. The
+table gives the worst setup slack of each class in lanes 0, 1, 2 and 3, and
+the run record Revision B trial keeps the path reports.
+
+.. list-table:: Worst setup slack at SS after the clock tree, grade at 833 ps, placement parasitics
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Class
+     - Release 1.3 grade
+     - Plain select in R (``e07448a``)
+     - Carry flop (``9f41769``)
+   * - R factor registers, lanes 0 / 1 / 2 / 3
+     - +107.8 / +92.7 / +91.9 / +95.1 ps
+     - +19.3 / +27.8 / +14.7 / -0.1 ps
+     - +50.6 / +29.8 / +45.0 / +41.6 ps
+   * - R carry and flags (three flops a lane), lanes 0 / 1 / 2 / 3
+     - none
+     - none
+     - +38.8 / +32.4 / +10.9 / +18.4 ps
+   * - B1 registers, lanes 0 / 1 / 2 / 3
+     - +111.1 / +120.7 / +143.3 / +112.0 ps
+     - +108.4 / +129.1 / +123.2 / +128.0 ps
+     - +50.8 / +57.0 / +29.5 / +40.7 ps
+   * - Whole design, worst setup path
+     - +3.9 ps
+     - -19.1 ps (stream port to a clock gate enable)
+     - -9.7 ps (fragment port clock gate enable)
+
+The plain select left the factor registers of lane 3 at -0.1 ps before
+routing, with no room for what routing adds, so the carry was taken out of
+series. With the carry flop the factor registers kept at least +29.8 ps, the
+new flops +10.9 ps and B1 +29.5 ps at 833 ps. Note that the select costs B1
+about 60 to 90 ps at this stage against the plain select, because the
+flag-and-carry select of each factor drives all 24 of its colour factor bits.
+B1 belongs to the lane arithmetic class, which the grade's sign-off times at
+833 ps (Design review, case 52). The worst path of the whole design lay
+outside the lanes in both trial builds. The trial did not close it, and it
+is left to the closure of the grade on the routed flow.
+
+Spare cells
+~~~~~~~~~~~
+
+SPARE CELLS TEXT
+
+What the levels keep
+~~~~~~~~~~~~~~~~~~~~
+
+Each level keeps its outline, die area goal, pins and pin order, modes,
+limits and sign-off configuration, and each is closed again at every target
+that release 1.3 met. The LEF pins of the grade must still equal the block's.
+The figures of every level move, because its netlist and layout are new, so
+the hand-off views get new digests, and the integration notes say which
+release's views an integrator holds (Integration notes, Releases and views).
+
+Utilization at synthesis, the figure that the 54% of the block's outline and
+the 65% of the compact outline refer to, still counts the synthesized cells,
+the scan swap and the banks over the core (Floorplan, Outline). The spare
+cells are not synthesized and do not enter it. The placed utilization with
+the spares is reported beside it, and cell counts are reported with and
+without the spares.
+
 Size and timing budget
 ----------------------
 
@@ -1259,7 +1402,9 @@ The RTL is frozen at commit ``a69b6cb``. ``LANES`` is 4, synthesis gives
 3.642 pixel-targets per cycle. The outline that 54% utilization gives at
 height to width 1.2 to 1 is a die of 144.288 x 172.800 um (24,933 um2), with
 the core 2.16 um inside it on every side (Floorplan, Outline). A later RTL
-change needs a reason from a report, a review or a failing test.
+change needs a reason from a report, a review or a failing test. Release
+1.5 changes the RTL for factor code 14, and every level is built again from
+it (Revision B: code 14 in the base, and spare cells).
 
 Module interfaces
 -----------------
