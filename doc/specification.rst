@@ -1004,15 +1004,23 @@ configurations.
 Functional ECO 1: source alpha saturate
 ---------------------------------------
 
-Release 1.4 adds the blend factor SRC_ALPHA_SATURATE by a functional ECO on
-the block's routed database of release 1.3, under the sign-off name
-``rop_blender_eco1``. Factor code 14, which release 1.3 reserves and reads as
-ZERO, becomes the new factor. Code 15 stays reserved and reads as ZERO. Of
-the single-source factors of the common graphics APIs, it is the one that the
-table lacked. The dual-source factors stay out, because they need a second
-colour per target that the beat does not carry. The factor fields keep their
-four bits, so the register map, the ports, the broadcast of the blend state,
-the pipeline and its latency are unchanged, and ``LANES`` stays 4.
+Release 1.4 added the blend factor SRC_ALPHA_SATURATE to the block alone, by
+a functional ECO on the block's routed database of release 1.3, under the
+sign-off name ``rop_blender_eco1``. Factor code 14, which release 1.3
+reserved and read as ZERO, became the new factor. Code 15 stayed reserved.
+Of the single-source factors of the common graphics APIs, it is the one that
+the table lacked. The dual-source factors stay out, because they need a
+second colour per target that the beat does not carry. The factor fields
+kept their four bits, so the register map, the ports, the broadcast of the
+blend state, the pipeline and its latency did not change, and ``LANES``
+stayed 4.
+
+Revision B (release 1.5) puts code 14 into the RTL of every level (Revision
+B: code 14 in the base, and spare cells). The ECO level, its patches and its
+edit script have left the head, and release 1.4's commit ``8231990`` still
+builds it. This section is kept as the record of how code 14 first shipped
+on the block. Its Factor subsection defines code 14 for every level, and the
+subsections after it describe release 1.4's method.
 
 Factor
 ~~~~~~
@@ -1055,25 +1063,25 @@ Under alpha source factor 14 a source alpha of 200 gives mul(200, 255) = 200.
 Netlist edit
 ~~~~~~~~~~~~
 
-The factors are selected in stage R of each lane (``factor_value`` in
-``blend_lane``). Only the next state of the 256 factor registers changes.
+The factors were selected in stage R of each lane (``factor_value`` in
+``blend_lane``). Only the next state of the 256 factor registers changed.
 These are ``r_source_factor`` and ``r_destination_factor``, 32 bits each, in
 each of the four lanes. Every other register, the read crossbar, the scan
-chains, the clock gates and their enables keep their logic.
+chains, the clock gates and their enables kept their logic.
 
-The edit is additive at the D pins of the factor registers. In the released
-netlist code 14 already drives every factor register to zero, so the new next
-state is the old one ORed with one term while the field holds code 14: the
+The edit was additive at the D pins of the factor registers. In the released
+netlist code 14 already drove every factor register to zero, so the new next
+state was the old one ORed with one term while the field held code 14: the
 saturate value for the colour fields and 255 for the alpha fields. The
-term's inputs are nets found through register names:
+term's inputs were nets found through register names:
 
 - the lane's factor codes and source alpha, from the I registers
   ``lane_state`` and ``lane_source`` in ``read_xbar``
 - d_a, from the net that drives the lane's R register
   ``r_destination[31:24]``, taken ahead of any hold buffer on it, so that the
-  saturate path does not carry that buffer's delay
+  saturate path did not carry that buffer's delay
 
-Each lane's edit contains these cells:
+Each lane's edit contained these cells:
 
 .. list-table:: Cells of the edit, per lane
    :header-rows: 1
@@ -1085,7 +1093,7 @@ Each lane's edit contains these cells:
    * - d_a taps
      - 8
      - an inverter on each bit of d_a, placed at its driver, so that the
-       crossbar's net sees one new pin
+       crossbar's net saw one new pin
    * - Carry
      - 27
      - generate and propagate of each bit, then pairs, nibbles and the
@@ -1103,118 +1111,126 @@ Each lane's edit contains these cells:
        the complement of d_a
    * - Factor pins
      - 64
-     - an AO221 at each colour factor D pin, which picks one product by the
-       carry and ORs it with the old next state, and an OR2 at each alpha
+     - an AO221 at each colour factor D pin, which picked one product by the
+       carry and ORed it with the old next state, and an OR2 at each alpha
        factor D pin
 
-That is 143 cells a lane, 572 in all, and no cell is removed. The carry
-selects between the products at the D pins, rather than in eight shared
-selects ahead of them. That takes one gate level off the path from d_a,
+That is 143 cells a lane, 572 in all, and no cell was removed. The carry
+selected between the products at the D pins, rather than in eight shared
+selects ahead of them. That took one gate level off the path from d_a,
 which arrives late from the crossbar, at the cost of the products. The
-timing ECO stage then adds hold and repair buffers of its own, and the
-ECO's sign-off holds the cells added, start cells and buffers together, to
+timing ECO stage then added hold and repair buffers of its own, and the
+ECO's sign-off held the cells added, start cells and buffers together, to
 at most 680 (twice the plan's estimate).
 
 The kit's flops have only an inverted output (QN). Synthesis keeps every
 register's name and polarity, so each flop stores its RTL value, its D pin
 carries the next state as the RTL gives it and QN its complement. The
-factor codes and s_a are therefore taken inverted from QN, and each new cell
-is chosen for that polarity. The OR at the D pin is right for every factor
-bit only because of this, and the equivalence of the routed netlist with
-the patched RTL proves it bit by bit.
+factor codes and s_a were therefore taken inverted from QN, and each new
+cell was chosen for that polarity. The OR at the D pin was right for every
+factor bit only because of this, and the equivalence of the routed netlist
+with the patched RTL proved it bit by bit.
 
-The net of d_a is found from the D pin of ``r_destination[31:24]``. Hold
-buffers, and the buffers and inverter pairs that timing repair placed on the
-way, are walked back to the net that the crossbar's logic drives, so the
-tap sees d_a without their delay. Each tap inverter is placed at that
-driver and carries d_a to the lane's carry, so the crossbar's net sees one
-new pin. An inverter pair is walked back whatever else its middle net
-drives, because the edit only reads the pair's input. The edit places every
+The net of d_a was found from the D pin of ``r_destination[31:24]``. Hold
+buffers, and the buffers and inverter pairs that timing repair had placed on
+the way, were walked back to the net that the crossbar's logic drives, so
+the tap saw d_a without their delay. Each tap inverter was placed at that
+driver and carried d_a to the lane's carry, so the crossbar's net saw one
+new pin. An inverter pair was walked back whatever else its middle net
+drove, because the edit only read the pair's input. The edit placed every
 new cell as LVT (see Timing and hold).
 
 The count of 143 a lane is 58 above the plan's estimate of about 85. The
-products take the place of eight shared selects (24 more cells), the carry
-as built has 27 cells where the estimate allowed about 10 (17 more), the
-tap inverters and the carry drivers add 10, and the decodes 10 where the
+products took the place of eight shared selects (24 more cells), the carry
+as built had 27 cells where the estimate allowed about 10 (17 more), the
+tap inverters and the carry drivers added 10, and the decodes 10 where the
 estimate allowed about 3.
 
-Copying the factor registers' cones from a new synthesis would not serve.
-Net names differ between two netlists, so a copied cone stops only at
-registers, macros and ports, and a factor register's cone runs back through
-``read_xbar`` to all eight banks. The copy would add a second crossbar slice
-of about a thousand cells on the bank channels (Design review, case 42).
+Copying the factor registers' cones from a new synthesis would not have
+served. Net names differ between two netlists, so a copied cone stops only
+at registers, macros and ports, and a factor register's cone runs back
+through ``read_xbar`` to all eight banks. The copy would have added a second
+crossbar slice of about a thousand cells on the bank channels (Design
+review, case 42).
 
-The new cells are placed beside their lane's R registers with every unchanged
-cell locked, and only the new and changed nets are routed. The block's routed
-timing ECO stage, fill and the GDS then follow as on the block (Clock tree and
-routing). The routed netlist must be proven equal to the patched RTL.
+The new cells were placed beside their lane's R registers with every
+unchanged cell locked, and only the new and changed nets were routed. The
+block's routed timing ECO stage, fill and the GDS then followed as on the
+block (Clock tree and routing). The routed netlist had to be proven equal to
+the patched RTL.
 
 Timing and hold
 ~~~~~~~~~~~~~~~
 
-R is the bank read class: the banks' Q pins, ``read_xbar``, the factor select
-and the R registers. Its worst paths run from the lane's bank select
+R is the bank read class: the banks' Q pins, ``read_xbar``, the factor
+select and the R registers. Its worst paths run from the lane's bank select
 register through the crossbar to d_a, and the factor registers had the least
-slack of the class on the release-1.3 layout. Behind d_a the edit puts seven
+slack of the class on the release-1.3 layout. Behind d_a the edit put seven
 gate levels: the tap inverter, the four levels of the carry, its driver and
-the AO221. The AO221 or OR2 adds one level to every existing factor path.
-In RVT the first edit missed setup by far, so every new cell is placed as
-LVT and the late nets have drivers of their own. The timing ECO's Vt step then moves the new cells that keep room
-on every pin, mostly on the early paths from the decodes and s_a, to RVT.
-No stage may be added, because the window from I to W is fixed (Blend
-pipeline). The run record Functional ECO 1 gives the class before and after
-the edit.
+the AO221. The AO221 or OR2 added one level to every existing factor path.
+In RVT the first edit missed setup by far, so every new cell was placed as
+LVT and the late nets got drivers of their own. The timing ECO's Vt step
+then moved the new cells that kept room on every pin, mostly on the early
+paths from the decodes and s_a, to RVT. No stage could be added, because
+the window from I to W is fixed (Blend pipeline). The run record Functional
+ECO 1 gives the class before and after the edit.
 
-The block's timing ECO stage runs on the edited database as on the block,
-with one difference: every cell of the start database is held from
-resizing and from Vt moves. Only the new cells are sized, and only new
-buffers are added. Every unchanged cell is locked while the stage legalizes
-its new cells, as in the edit, so the start cells keep their masters and
-places.
+The block's timing ECO stage ran on the edited database as on the block,
+with one difference: every cell of the start database was held from
+resizing and from Vt moves. Only the new cells were sized, and only new
+buffers were added. Every unchanged cell was locked while the stage
+legalized its new cells, as in the edit, so the start cells kept their
+masters and places.
 
-The banks already reach the factor registers on hold paths, because codes 8
-and 9 select d_a, and those paths keep their hold buffers. The new short
-paths run from the I registers (``lane_source`` and ``lane_state``) through
+The banks already reached the factor registers on hold paths, because codes
+8 and 9 select d_a, and those paths kept their hold buffers. The new short
+paths ran from the I registers (``lane_source`` and ``lane_state``) through
 two or three LVT cells to the factor D pins. The routed timing ECO stage
 pads any endpoint that falls below the flow's hold margin of 12 ps at FF,
 with a buffer in front of the endpoint's pin. A pad in front of a factor
-register would sit on the d_a path too, so the hold slack of the factor
-registers before the stage is part of the run record Functional ECO 1,
-which keeps the measured figures.
+register would have sat on the d_a path too, so the hold slack of the
+factor registers before the stage is part of the run record Functional
+ECO 1, which keeps the measured figures.
 
 Levels and sources
 ~~~~~~~~~~~~~~~~~~
 
-Only ``rop_blender_eco1`` decodes code 14. The block ``rop_blender`` as
-released in 1.3, the compact outline ``rop_blender_compact`` and the 1.2 GHz
-grade ``rop_blender_fast`` keep release 1.3's function, in which code 14 reads
-as ZERO.
+In release 1.4 only ``rop_blender_eco1`` decoded code 14. The block
+``rop_blender`` as released in 1.3, the compact outline
+``rop_blender_compact`` and the 1.2 GHz grade ``rop_blender_fast`` kept
+release 1.3's function, in which code 14 read as ZERO.
 
-The ECO keeps the block's ports, pins, pin order, outline, clock tree and
-placement. The [frozen] table of its sign-off configuration checks them
+The ECO kept the block's ports, pins, pin order, outline, clock tree and
+placement. The [frozen] table of its sign-off configuration checked them
 against the block's final layout, with an empty except list, because no
-start cell is removed, resized or moved. Filler and decap cells are taken
-out before the new cells are placed and placed again by the fill stage. The
-[frozen] check counts no filler or decap cell; its figures cells_added,
-cells_removed, cells_resized and cells_moved are held by goals of the ECO's
-configuration (at most 680 added, none removed, resized or moved). The base layers are not kept, because the released
-block has no spare cells. The ECO's hand-off views are a set of their own,
-and its LEF pins must equal the block's.
+start cell was removed, resized or moved. Filler and decap cells were taken
+out before the new cells were placed and placed again by the fill stage.
+The [frozen] check counted no filler or decap cell. Its figures
+cells_added, cells_removed, cells_resized and cells_moved were held by goals
+of the ECO's configuration (at most 680 added, none removed, resized or
+moved). The base layers were not kept, because the released block had no
+spare cells. The ECO's hand-off views were a set of their own, and its LEF
+pins had to equal the block's.
 
-The frozen design's RTL, model, testbench and cases stay as they are, so that
-``make`` still builds release 1.3. The change is a set of patches in
-``eco/eco1`` that make applies to a copy of the sources (RTL, model,
-testbench with its cases, and the design description) in ``build/eco1/src``.
-The copy is synthesized with the block's settings at 941 ps. Sign-off
-proves the routed netlist equal to that synthesized netlist and, register by
-register, to the patched RTL, and runs the patched bench on both netlists as
-gate-level simulations. The ECO's
-configuration includes its own locked limits, which equal the block's line
-for line. It holds the block's modes, the scan ports' functional budget of
-376.4 ps and the 62 mW power goal on the same workload (the patched bench
-leaves ``+test=workload`` as it is, and that run draws no code 14), and
-takes its design and bench sources from the copy (Design review, case 44).
-Its own goals are the size bounds of the edit above.
+The frozen design's RTL, model, testbench and cases stayed as they were, so
+that ``make`` still built release 1.3. The change was a set of patches in
+``eco/eco1`` that make applied to a copy of the sources (RTL, model,
+testbench with its cases, and the design description) in
+``build/eco1/src``. The copy was synthesized with the block's settings at
+941 ps. Sign-off proved the routed netlist equal to that synthesized netlist
+and, register by register, to the patched RTL, and ran the patched bench on
+both netlists as gate-level simulations. The ECO's configuration included
+its own locked limits, which equalled the block's line for line. It held the
+block's modes, the scan ports' functional budget of 376.4 ps and the 62 mW
+power goal on the same workload (the patched bench left ``+test=workload``
+as it was, and that run drew no code 14), and took its design and bench
+sources from the copy (Design review, case 44). Its own goals were the size
+bounds of the edit above.
+
+The flow keeps the means of such a level for a later ECO: the ``ECO`` build
+parameter, the patched copy of the sources, the edit on the routed database
+and the timing ECO stage that holds every start cell. A later ECO adds its
+own level beside the three levels of revision B.
 
 Revision B: code 14 in the base, and spare cells
 ------------------------------------------------
