@@ -276,10 +276,10 @@ component of the same colour.
      - reserved
      - 0, as ZERO
 
-Code 14 is decoded only by the ECO level ``rop_blender_eco1`` of release 1.4.
-The block ``rop_blender``, the compact outline ``rop_blender_compact`` and the
-1.2 GHz grade ``rop_blender_fast`` keep the function of release 1.3 and read
-code 14 as ZERO, like code 15.
+Every level decodes code 14 in all four factor fields. The views of release
+1.3 and earlier, which release 1.4 kept for the block, the compact outline
+and the 1.2 GHz grade, read code 14 as ZERO, so software must match the
+views that it runs on.
 
 Operation codes (3 bits): 0 ADD, 1 SUBTRACT, 2 REVERSE_SUBTRACT, 3 MIN, 4 MAX.
 Codes 5 to 7 act as ADD. k is the constant colour of the beat's state set.
