@@ -15,10 +15,10 @@ cases 23 to 30. The 1.2 GHz speed grade of release 1.3 was reviewed from the
 requirements, its section of the specification and the floorplan and clock
 sections alone, and gave cases 35 to 41. Cases 31 to 34 are faults of the
 grade's first plan that were fixed before that review. Functional ECO 1 of
-release 1.4 has a section of its own below. Each table keeps the failing
-case, its severity, the fix taken into the specification or the reason for
-none, and the test or run that covers it. Bench runs are named as
-``+test=NAME`` of the top-level testbench.
+release 1.4 and revision B of release 1.5 have sections of their own below.
+Each table keeps the failing case, its severity, the fix taken into the
+specification or the reason for none, and the test or run that covers it.
+Bench runs are named as ``+test=NAME`` of the top-level testbench.
 
 Findings
 --------
@@ -518,3 +518,108 @@ the ECO's sign-off configuration.
        on, the unchanged workload run and the ECO's own goals.
      - Whole sign-off of ``rop_blender_eco1`` (equiv, rtl, gatesim, power,
        goals)
+
+Revision B: code 14 in the base, and spare cells
+------------------------------------------------
+
+Revision B of release 1.5 builds every level again with code 14 in its RTL
+and spare cells in its base. The plan's section on revision B was reviewed
+before the work on it by one reviewer who had no part in that section and
+worked from the requirements and the plan alone. That review gave cases 52
+to 58, whose fixes are in the specification's section Revision B: code 14 in
+the base, and spare cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 29 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 52
+     - Stage R on the 1.2 GHz grade. The block's factor registers had
+       +101.3 ps at 941 ps, and release 1.4's carry and select took 99 ps of
+       it. At 833 ps R has about 108 ps less, so the same R on the grade
+       would end near -100 ps, and about 290 ps of the path is the bank's
+       clock-to-output and wire, which no Vt move shortens. The plan's first
+       restructure (a select per bit of d_a, prepared from s_a) still left
+       the 8-bit carry in series with the factor select.
+     - serious
+     - The carry leaves the factor select. For code 14 the colour factor
+       registers load s_a, one flop a lane loads the carry, one flag per
+       colour field marks code 14, and B1 puts ~d_a from the destination
+       register in place of the factor. The choice against the plain select
+       in R is made on a synthesized and placed trial of the grade at
+       833 ps before any level is rebuilt, and B1 is timed at 833 ps.
+     - Run record Revision B trial (R and B1 paths at 833 ps); whole
+       sign-off of each level
+   * - 53
+     - The plan's first draft put no spare cluster in the bank rows, which
+       hold about a third of the standard-cell area with the bank clock
+       gates, the request pins and the crossbar slices at the channels. It
+       gave the reach as a straight-line 12 um on a 16.8 um grid, whose
+       Manhattan reach is 16.8 um.
+     - serious
+     - About 48 clusters on a grid over the middle band, and about 16 small
+       clusters in the bank channels and at the row ends, outside the halos
+       and keep-outs. The reach is the largest Manhattan wire length from
+       any register to its nearest cluster, held by the floorplan check to
+       the specification's figure.
+     - Floorplan check in CI on every outline; run record Spare cells
+   * - 54
+     - A spare flop with its clock pin tied passes the gate on unconstrained
+       endpoints, but it is an unclocked register in the timing checks, has
+       no arrival in the insertion delay check, needs a clock edit when a
+       fix uses it, and then lies outside the scan chains.
+     - serious
+     - The spare flop's clock pin is a sink of the ungated ``core_clk`` tree
+       from the first build, and the spare flops are stitched into the
+       ``core_clk`` chains within their 10% balance, with D, SE and SI tied
+       low.
+     - Whole sign-off of each level (clocks, constrained endpoints);
+       insertion delay check and scan shift simulation through every chain,
+       with the spares present
+   * - 55
+     - One tie cell per cluster drives about 25 inputs. The flow's tie
+       fanout repair gives every tie load a tie cell of its own, which FIXED
+       placement does not stop, and buffer and dead-logic removal delete
+       cells that drive nothing.
+     - serious
+     - Two tie cells per cluster. Every spare instance and its tie nets are
+       dont_touch from insertion, and the check after placement counts the
+       spare cells by type, their FIXED status and their tie connections.
+     - Floorplan check in CI after placement; spare counts at every stage
+       that writes a database in run record Spare cells
+   * - 56
+     - Each netlist and GDS holds about 900 cells that no RTL line produces
+       and that drive nothing, against the requirements' rule that every
+       cell serves the function.
+     - serious
+     - The specification and this table give the reason. The spare cells
+       are the usual means of a metal-only fix, which saves a mask set on a
+       block placed four times on the die, and the rule is read as one
+       against padding. Cell counts are reported with and without the
+       spares.
+     - None (document)
+   * - 57
+     - The block had 0.32 points left below 54% at synthesis. A utilization
+       of the placed design with the spares would read about 54.2%.
+     - minor
+     - Utilization at synthesis counts the synthesized cells, the scan swap
+       and the banks over the core, and the placed figure with the spares is
+       reported beside it.
+     - Floorplan check in CI; run record Spare cells
+   * - 58
+     - The spares cannot carry a change of ECO 1's size (572 cells, one at
+       each of the 256 factor pins).
+     - minor
+     - The specification states the size of fix that the spares serve:
+       about 40 gates and 4 flops in one region.
+     - None (document)
+   * - FRESH REVIEW ROWS
+     -
+     -
+     -
+     -
