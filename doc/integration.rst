@@ -312,6 +312,26 @@ and the sign-off run that ``REFERENCE_SIGNOFF`` names, and writes
 ``build/reports/reference_pins.rpt``. Pass ``LAYOUT_COMMIT`` and
 ``LAYOUT_RUN`` so that the record names the layout.
 
+Releases and views
+------------------
+
+Release 1.5 (revision B) builds every level again from one RTL in which
+factor code 14 is SRC_ALPHA_SATURATE (Tile blender interface, Blend
+arithmetic), and each base carries spare cells for metal-only fixes (Tile
+blender specification, Revision B: code 14 in the base, and spare cells).
+The block, the compact outline and the 1.2 GHz grade keep their names,
+outlines, pins, pin order, modes and budgets, so each drops into the place of
+its earlier views. Their netlists, layouts and timing models are new, so
+every view has a new digest, and the grade's LEF pins are still checked equal
+to the block's.
+
+Check which release's views you hold before software programs code 14. The
+views of release 1.3, which release 1.4 kept for these three levels, read
+code 14 as ZERO. The views of release 1.5 decode it on every level. Take the
+netlist, SPEF and timing models of the release that you integrate, and time
+your top again when you move to release 1.5. The figures in the sections
+below belong to the release-1.3 layouts that their titles name.
+
 Figures of the signed-off block
 -------------------------------
 
@@ -826,50 +846,16 @@ per cycle, 4.372 per ns.
 ``make integration-figures GRADE=fast`` rebuilds these figures into
 ``build/reports-fast``.
 
-Functional ECO 1
-----------------
+Functional ECO 1 (release 1.4)
+------------------------------
 
-Release 1.4 adds ``rop_blender_eco1``, the block of release 1.3 with factor
-code 14 decoded as SRC_ALPHA_SATURATE (specification, Functional ECO 1:
-source alpha saturate). For R, G and B the factor is min(s_a, 255 - d_a), for
-A it is 255, and code 15 stays ZERO. Only this level decodes code 14. The
-block ``rop_blender``, the compact outline and the 1.2 GHz grade read it as
-ZERO, so software must not program code 14 on a die that carries them.
-
-The ECO was made on the block's routed database, so it drops into the
-block's place without a change to the floorplan: the outline, the pins
-(their LEF shapes are checked equal to the block's), the pin order, the clock
-tree's cells and sinks, the placement of every cell of release 1.3 but the
-filler and decap cells, the
-supply straps, ports, resets, modes, drivers and loads and the outside
-budgets are the block's. You build its views with ``make handoff ECO=eco1``
-into ``build/handoff-eco1``, under the same file names, and sign it off as
-``rop_blender_eco1``. The figures below are those of its whole sign-off (run
-eco1-w1), which ended ``SIGNOFF PASS``.
-
-What differs from the block:
-
-- 572 cells were added in the four lanes for the new factor and 32 buffers
-  by the timing ECO, and the wires around them were routed again. The
-  netlist, SPEF, GDS and both timing models are the ECO's own: take them,
-  never the block's, for a top with the ECO.
-- The timing ECO padded 30 hold paths, 15 of them from ``ld_tdata`` to its
-  registers, so the ports' timing in the models moved. Against the block's
-  models (``make compare-liberty ECO=eco1``) the largest change at SS is
-  29.9 ps in a setup constraint of ``ld_tdata`` and 26.4 ps in a hold
-  constraint, and at FF 13.8 ps and 12.2 ps. Clock-to-output delays moved by
-  at most 0.35 ps and the clock's own path delays by at most 0.37 ps. The
-  models' minimum period of ``core_clk`` at FF rose by 44.5 ps, on the new
-  factor paths. Time the top again with the ECO's models.
-- The clock tree's wires were partly rerouted, so its arrivals moved by
-  tenths of a picosecond: balance ``core_clk`` to the sign-off's mean
-  arrival of 240.6 ps at SS, 172.2 ps at TT and 134.9 ps at FF, and
-  ``apb_clk`` to 152.8 ps at SS, 107.5 ps at TT and 82.8 ps at FF (run
-  eco1-w1, functional mode), 0.2 ps later than the block's at most.
-
-The ECO takes 49.67 mW at TT on the sustained workload (run eco1-w1) and
-leaks 1.249 mW at SS (``make leakage-report ECO=eco1``), both estimates. The
-static drop is 0.91% on ``VDD`` and 0.99% on ``VSS``, as on the block, and
-the sustained workload completes 3.642 pixel-targets per cycle. ``make
-integration-figures ECO=eco1`` rebuilds the clock arrival and drop figures
-into ``build/reports-eco1``.
+Release 1.4 shipped code 14 on the block alone, as the level
+``rop_blender_eco1`` (specification, Functional ECO 1: source alpha
+saturate). It was an edit of the block's routed database of release 1.3 that
+kept the block's outline, pins, pin order, clock tree and placement, and its
+views were a set of their own. The level left the head with revision B, and
+release 1.4's commit ``8231990`` still builds it. In its whole sign-off (run
+eco1-w1) the edit added 572 cells in the lanes, the timing ECO added 32
+buffers and padded 30 hold paths, and the port timing of its models moved by
+up to 29.9 ps at SS against the block's. If your die carries release 1.4's
+ECO views, take their figures from the release notes of release 1.4.
