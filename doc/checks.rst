@@ -188,14 +188,17 @@ b7 (block), c7 (compact outline) and fast-f2 (1.2 GHz grade).
      - 49,779 in 12 classes, 938 hold buffers, 0.4% below the estimate
      - 50,766 in 12 classes, 659 hold buffers, 1.5% above the estimate
 
-Functional ECO 1 (``make own-checks ECO=eco1``, the layout of run eco1-w1)
-passed every check: the same chains and counts with no miss, insertion
+Release 1.4's ECO level, which decoded code 14 on the block alone and has
+since left the head, passed every check on the layout of run eco1-w1 (``make
+own-checks ECO=eco1``): the same chains and counts with no miss, insertion
 285.4 ps at most with the banks at 173.4 to 255.6 ps, 47,402 standard cells
 with LVT 5,487 (11.6%), RVT 41,224 (87.0%) and SLVT 691 (1.5%), the ECO's
 synthesized netlist at 53.8% of the block's core (routed 56.6%), and 50,876
-placed cells in 13 classes, 572 of them the edit's and 933 hold buffers. Its
-cell count reads the block's synthesized netlist (``CHECK_START_NETLIST``),
-because the layout holds the block's cells under the block's names.
+placed cells in 13 classes, 572 of them the edit's and 933 hold buffers. The
+cell count of an ECO level reads the block's synthesized netlist
+(``CHECK_START_NETLIST``), because its layout holds the block's cells under
+the block's names. In release 1.5 every level decodes code 14 from the
+common RTL, and the count of each level reads its own synthesized netlist.
 
 Every check passed on every level. Release 1.2 (runs b6 and c6, commit
 ``25dddef``) had 50,428 and 50,116 placed cells with 1,177 and 1,108 hold
@@ -211,7 +214,7 @@ Seen to fail
 ------------
 
 Each check was run once on a bad input, made in ``build/checks`` from copies
-of the files above.
+of the files above. The inputs of the ECO came from release 1.4's ECO level.
 
 .. list-table::
    :header-rows: 1
