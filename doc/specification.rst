@@ -1239,8 +1239,8 @@ Release 1.5 is revision B, a new base for every level. The block, the
 compact outline and the 1.2 GHz grade are built again from one RTL in which
 factor code 14 is SRC_ALPHA_SATURATE, and each base carries spare cells, so
 that a later fix of a few dozen gates can be made in the metal and via
-layers alone. The block is placed four times on the die, so a fix that keeps
-the base layers saves a full mask set.
+layers alone. Because the block is placed four times on the die, a fix that
+keeps the base layers saves a full mask set.
 
 Code 14 in the base
 ~~~~~~~~~~~~~~~~~~~
@@ -1298,14 +1298,15 @@ synchronizers they are scan flops on the ``core_clk`` chains.
 
 The carry is kept out of R's factor select because of the timing of d_a.
 Every bit of min(s_a, 255 - d_a) depends on the carry of s_a + d_a, and the
-carry needs all eight bits of d_a, the latest input of stage R. About 290 ps
-of the path to d_a is the bank's clock-to-output (240 ps derated) and the
-wire from the farthest bank (about 50 ps), which a faster threshold voltage
-does not shorten. In release 1.4 the carry and its select in R took the
-block's factor registers from +101.3 ps to +2.2 ps at 941 ps (run record
-Functional ECO 1), and the grade's period is 108 ps shorter. With the carry
-in a flop of its own, the late d_a reaches one flop a lane through the adder
-alone, and the select moves to B1, whose inputs all come from registers.
+carry needs all eight bits of d_a, which comes from the banks through the
+read crossbar, the latest path into stage R. About 290 ps of the path to d_a
+is the bank's clock-to-output (240 ps derated) and the wire from the farthest
+bank (about 50 ps), which a faster threshold voltage does not shorten. In
+release 1.4 the carry and its select in R took the block's factor registers
+from +101.3 ps to +2.2 ps at 941 ps (run record Functional ECO 1), and the
+grade's period is 108 ps shorter. With the carry in a flop of its own, the
+late d_a reaches one flop a lane through the adder alone, and the select
+moves to B1, whose inputs all come from registers.
 
 The structure was chosen on a trial of the grade. Each version of the RTL
 was synthesized at 833 ps and taken through placement and clock tree
