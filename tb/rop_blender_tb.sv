@@ -848,8 +848,10 @@ module rop_blender_tb;
   // APB reset window check
   initial forever begin
     @(negedge apb_clk);
-    if ((apb_rst_n !== 1'b1 && apb_reset_edges >= 3) || (apb_rst_n === 1'b1 && apb_release_edges <= 3))
+    if ((apb_rst_n !== 1'b1 && apb_reset_edges >= 3) || (apb_rst_n === 1'b1 && apb_release_edges <= 3)) begin
       if (apb_pready !== 1'b0) bench::error($sformatf("apb_pready is %b inside the APB reset window", apb_pready));
+      if (apb_pslverr !== 1'b0) bench::error($sformatf("apb_pslverr is %b inside the APB reset window", apb_pslverr));
+    end
   end
 
   initial begin
