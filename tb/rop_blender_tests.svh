@@ -32,6 +32,15 @@ static task automatic expect_new_stalls(input int expected, input string what);
     error($sformatf("%s: %0d stall cycles counted, expected %0d", what, last_stalls - stalls_before, expected));
 endtask
 
+// Snapshot the counters and compare the busy cycles added since the last snapshot
+static task automatic expect_new_busy(input longint expected, input string what);
+  logic [31:0] busy_before;
+  busy_before = last_busy;
+  check_counters(what);
+  if (last_busy - busy_before != 32'(expected))
+    error($sformatf("%s: %0d busy cycles counted, expected %0d", what, last_busy - busy_before, expected));
+endtask
+
 // Send the queued beats with a FLUSH right behind and return the edges of acceptance and first flush transfer
 static task automatic send_and_flush(input logic [287:0] beats [$], input int mask, output longint first_transfer);
   accept_log.delete();
@@ -1338,6 +1347,7 @@ static task automatic test_latency();
   // Start from the reset state and one cleared target
   send(make_command(OP_CLEAR, 8'h01));
   wait_idle();
+  check_counters("start");
   wait_cycles(20);
 
   // Send one BLEND and a FLUSH right behind it
@@ -1356,6 +1366,10 @@ static task automatic test_latency();
     error($sformatf("first flush transfer at A+%0d, expected A+12", flush_first_edge - blend_edge));
   if (flush_first_edge > blend_edge + 14) error("first write later than the required 11 edges");
 
+  // Count the beat busy from edge A in the skid buffer to the edge A + 9 at which its write is sampled.
+  // The FLUSH behind it adds no busy cycle.
+  expect_new_busy(9, "one BLEND of one group");
+
   // Send a LOAD right behind one BLEND
   accept_log.delete();
   load_ready_first_edge = -1;
@@ -1372,10 +1386,12 @@ static task automatic test_latency();
            load_ready_first_edge - blend_edge);
   if (load_ready_first_edge < blend_edge + 10)
     error($sformatf("ld_tready high at A+%0d, before W+1 = A+10", load_ready_first_edge - blend_edge));
+  expect_new_busy(9, "one BLEND of one group before a LOAD");
 
   // Send a 2x2 BLEND on eight targets and a FLUSH behind it
   queue_load(8'hFF);
   wait_idle();
+  check_counters("after the LOAD");
   wait_cycles(20);
   accept_log.delete();
   flush_first_edge = -1;
@@ -1390,6 +1406,7 @@ static task automatic test_latency();
   if (lanes == 4 && flush_first_edge != blend_edge + 19)
     error($sformatf("first flush transfer at A+%0d, expected A+19 (eight groups at LANES 4)",
                     flush_first_edge - blend_edge));
+  expect_new_busy(flush_first_edge - 3 - blend_edge, "2x2 BLEND on eight targets");
 endtask
 
 // Sustained workload
