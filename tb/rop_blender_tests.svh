@@ -203,6 +203,7 @@ endtask
 
 static task automatic test_blend_ops();
   blend_saturate();
+  saturate_lanes();
   for (int round = 0; round < 4; round++) blend_round(round);
   run_vectors();
 endtask
@@ -312,6 +313,182 @@ static task automatic blend_saturate();
     checked++;
   end
   $display("[%s] code 14 in each field and code 15 checked on %0d alpha pairs", test_name, checked);
+endtask
+
+// Code 14 in lane streams
+
+// Give the lane targets of a stream, one word each, so that every beat is one group
+static function automatic int stream_width();
+  return (lanes < 4) ? lanes : 4;
+endfunction
+
+// Give the pixel of one beat of a stream in pixel set 0 to 3. A beat and the beat six behind it fall in
+// banks four apart, so no group meets the write of the group issued six cycles before it.
+static function automatic int stream_pixel(input int index, input int pixel_set);
+  return 32 * (pixel_set + 4 * ((index / 6) % 2) + 8 * ((index / 32) % 2)) + index % 32;
+endfunction
+
+// Give the pixel of a 1x1 beat
+static function automatic int beat_pixel(input logic [287:0] beat);
+  return 32 * (2 * int'(beat[278:276]) + int'(beat[271])) + 2 * int'(beat[275:272]) + int'(beat[270]);
+endfunction
+
+// Give the carry of s_a + d_a wanted for a beat and lane. Lanes 1 and 2 run opposite to lanes 0 and 3,
+// and the phase turns over every 32 beats.
+static function automatic bit stream_carry(input int index, input int lane);
+  return 1'((index + int'(lane == 1 || lane == 2) + index / 32) % 2);
+endfunction
+
+// Give the blend-state set of a beat, mostly code 14 with single and paired beats of other codes
+static function automatic int stream_set(input int index);
+  logic [15:0] pattern;
+  pattern = 16'b0010_0110_0101_0000;
+  return pattern[index % 16];
+endfunction
+
+// Pick (s_a, d_a) with s_a + d_a above 255 or not, from the edges and a few ordinary values
+static function automatic void alpha_pair(input int index, input bit carry, output logic [7:0] source_alpha,
+                                          output logic [7:0] dest_alpha);
+  int above [12][2] = '{'{200, 56}, '{255, 255}, '{1, 255}, '{255, 1}, '{128, 128}, '{129, 127}, '{100, 156},
+                        '{56, 200}, '{254, 2}, '{200, 200}, '{156, 100}, '{127, 129}};
+  int below [12][2] = '{'{200, 55}, '{0, 0}, '{0, 255}, '{255, 0}, '{127, 128}, '{128, 127}, '{200, 54},
+                        '{1, 254}, '{100, 155}, '{55, 200}, '{0, 128}, '{254, 1}};
+  source_alpha = 8'(carry ? above[index % 12][0] : below[index % 12][0]);
+  dest_alpha = 8'(carry ? above[index % 12][1] : below[index % 12][1]);
+endfunction
+
+// Pick s_a for a known d_a, half the time at the edge sum of 256 or 255. A d_a of 0 cannot carry.
+static function automatic logic [7:0] source_alpha_for(input logic [7:0] dest_alpha, input bit carry);
+  if (carry && dest_alpha == 0) return 8'd255;
+  if (carry && $urandom_range(1, 0) == 0) return 8'(256 - int'(dest_alpha));
+  if (carry) return 8'(256 - int'(dest_alpha) + $urandom_range(int'(dest_alpha) - 1, 0));
+  if ($urandom_range(1, 0) == 0) return 8'(255 - int'(dest_alpha));
+  return 8'($urandom_range(255 - int'(dest_alpha), 0));
+endfunction
+
+// Build a 1x1 beat on the lane targets with a white red and a black green source channel
+static function automatic logic [287:0] lane_beat(input int pixel, input int set, input logic [7:0] source_alpha [4]);
+  logic [255:0] colors;
+  int x, y;
+  colors = random_colors();
+  for (int t = 0; t < stream_width(); t++) colors[32*t +: 32] = {source_alpha[t], 8'($urandom), 16'h00FF};
+  x = pixel % 32;
+  y = pixel / 32;
+  return make_blend(x / 2, y / 2, 0, x % 2, y % 2, $urandom_range(15, 0) | (1 << (2 * (y % 2) + x % 2)),
+                    (1 << stream_width()) - 1, set, colors);
+endfunction
+
+// Give a destination with a black red and a white green channel
+static function automatic logic [31:0] lane_destination(input logic [7:0] dest_alpha);
+  return {dest_alpha, 8'($urandom), 16'hFF00};
+endfunction
+
+// Program set 0 with code 14 in the colour fields of each lane target, alone and together, and set 1
+// with the codes that equal one candidate of the minimum (6 and 9) and with code 15
+static task automatic program_stream_sets(output logic [26:0] set0 [8], output logic [26:0] set1 [8],
+                                          output logic [31:0] constant);
+  for (int t = 0; t < 8; t++) begin
+    set0[t] = random_state();
+    set1[t] = random_state();
+  end
+  set0[0] = make_state(1, 14, 0, 14, 0, 0, 0, 15);
+  set0[1] = make_state(1, 0, 14, 0, 14, 0, 0, 15);
+  set0[2] = make_state(1, 14, 14, 14, 14, 0, 0, 15);
+  set0[3] = make_state(1, 14, 9, 1, 7, 2, 0, 15);
+  set1[0] = make_state(1, 6, 0, 1, 0, 0, 0, 15);
+  set1[1] = make_state(1, 0, 9, 0, 1, 0, 0, 15);
+  set1[2] = make_state(1, 9, 6, 1, 1, 0, 0, 15);
+  set1[3] = make_state(1, 15, 7, 15, 7, 0, 0, 15);
+  constant = $urandom;
+  program_sets(set0, constant, set1, constant);
+endtask
+
+// Load the lane targets from an image
+static task automatic load_image(input logic [31:0] image [4][512]);
+  stream_beat_t beat;
+  for (int t = 0; t < stream_width(); t++)
+    for (int index = 0; index < 128; index++) begin
+      for (int slot = 0; slot < 4; slot++) beat.data[32*slot +: 32] = image[t][quad_pixel(index, slot)];
+      beat.last = index == 127;
+      load_queue.push_back(beat);
+    end
+  send(make_command(OP_LOAD, (1 << stream_width()) - 1));
+  wait_idle();
+endtask
+
+// Fill the lane targets of an image with random pixels
+static function automatic void random_image(output logic [31:0] image [4][512]);
+  for (int t = 0; t < 4; t++)
+    for (int pixel = 0; pixel < 512; pixel++) image[t][pixel] = $urandom;
+endfunction
+
+// Draw the alpha pairs of stream beats first to first + count - 1 in one pixel set, and put their
+// destinations in the image
+static function automatic void draw_stream(input int first, input int count, input int pixel_set,
+                                           inout logic [31:0] image [4][512], output logic [287:0] beats [$]);
+  logic [7:0] source_alpha [4], dest_alpha;
+  int pixel;
+  beats.delete();
+  for (int index = first; index < first + count; index++) begin
+    pixel = stream_pixel(index, pixel_set);
+    for (int t = 0; t < 4; t++) begin
+      alpha_pair(index / 2 + 5 * t, stream_carry(index, t), source_alpha[t], dest_alpha);
+      image[t][pixel] = lane_destination(dest_alpha);
+    end
+    beats.push_back(lane_beat(pixel, stream_set(index), source_alpha));
+  end
+endfunction
+
+// Count the pairs of groups in one lane where a carry or flag left over from the first would spoil the
+// second: code 14 twice with the carry flipped, and a change of set with the carry set
+static function automatic void count_neighbours(input logic [287:0] beats [$], input logic [31:0] image [4][512],
+                                                output int flips, output int others);
+  bit carry, previous_carry;
+  int set, previous_set;
+  flips = 0;
+  others = 0;
+  for (int t = 0; t < stream_width(); t++)
+    foreach (beats[index]) begin
+      set = beats[index][279];
+      carry = (int'(beats[index][32*t + 24 +: 8]) + int'(image[t][beat_pixel(beats[index])][31:24])) > 255;
+      if (index > 0 && set == 0 && previous_set == 0 && carry != previous_carry) flips++;
+      if (index > 0 && set != previous_set && carry) others++;
+      previous_carry = carry;
+      previous_set = set;
+    end
+endfunction
+
+// Stream code-14 beats one group a cycle through the same lanes, with s_a + d_a above and at or below 255
+// in turn, and other codes in the neighbouring groups. The flush behind them is checked against the model
+// and timed against the issue plan, which must show no stall and no split group.
+static task automatic saturate_lanes();
+  logic [26:0] set0 [8], set1 [8];
+  logic [31:0] constant, image [4][512];
+  logic [287:0] beats [$];
+  longint first_transfer, last_read;
+  int stalls, flips, others;
+
+  program_stream_sets(set0, set1, constant);
+  random_image(image);
+  draw_stream(0, 64, 0, image, beats);
+  load_image(image);
+  count_neighbours(beats, image, flips, others);
+
+  // Stream the beats with a FLUSH of the lane targets behind them
+  send_and_flush(beats, (1 << stream_width()) - 1, first_transfer);
+  plan_issue(beats, accept_log, stalls, last_read);
+  for (int index = 1; index < beats.size(); index++)
+    if (accept_log[index] != accept_log[0] + index) begin
+      error($sformatf("lane stream: beat %0d accepted at A+%0d, expected one beat a cycle", index,
+                      accept_log[index] - accept_log[0]));
+      break;
+    end
+  if (stalls != 0) error($sformatf("lane stream: the plan has %0d stall cycles, expected none", stalls));
+  if (first_transfer != last_read + 9)
+    error($sformatf("lane stream: first flush transfer %0d edges after the last beat, expected %0d",
+                    first_transfer - accept_log[beats.size() - 1], last_read + 9 - accept_log[beats.size() - 1]));
+  $display("[%s] code 14 in %0d lanes flushed and checked: %0d pairs with the carry flipped, %0d changes of set %s",
+           test_name, stream_width(), flips, others, "with the carry set");
 endtask
 
 // Reference vectors from the model
