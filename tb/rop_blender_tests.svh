@@ -328,6 +328,15 @@ static function automatic int stream_pixel(input int index, input int pixel_set)
   return 32 * (pixel_set + 4 * ((index / 6) % 2) + 8 * ((index / 32) % 2)) + index % 32;
 endfunction
 
+// Give the pixel of one beat of a stream cut into bursts of ten, for a beat on a repeated pixel that
+// follows beat 5 of burst b and repeats beat 5 - b mod 6. That beat and the beats after it lie in banks
+// four away from the other beats of the burst, so the repeat meets no write but that of its own pixel.
+static function automatic int burst_pixel(input int index, input int pixel_set);
+  bit far;
+  far = index % 10 >= 6 || index % 10 == 5 - (index / 10) % 6;
+  return 32 * (pixel_set + 4 * int'(far) + 8 * ((index / 32) % 2)) + index % 32;
+endfunction
+
 // Give the pixel of a 1x1 beat
 static function automatic int beat_pixel(input logic [287:0] beat);
   return 32 * (2 * int'(beat[278:276]) + int'(beat[271])) + 2 * int'(beat[275:272]) + int'(beat[270]);
@@ -424,13 +433,13 @@ endfunction
 
 // Draw the alpha pairs of stream beats first to first + count - 1 in one pixel set, and put their
 // destinations in the image
-static function automatic void draw_stream(input int first, input int count, input int pixel_set,
+static function automatic void draw_stream(input int first, input int count, input int pixel_set, input bit bursts,
                                            inout logic [31:0] image [4][512], output logic [287:0] beats [$]);
   logic [7:0] source_alpha [4], dest_alpha;
   int pixel;
   beats.delete();
   for (int index = first; index < first + count; index++) begin
-    pixel = stream_pixel(index, pixel_set);
+    pixel = bursts ? burst_pixel(index, pixel_set) : stream_pixel(index, pixel_set);
     for (int t = 0; t < 4; t++) begin
       alpha_pair(index / 2 + 5 * t, stream_carry(index, t), source_alpha[t], dest_alpha);
       image[t][pixel] = lane_destination(dest_alpha);
@@ -470,7 +479,7 @@ static task automatic saturate_lanes();
 
   program_stream_sets(set0, set1, constant);
   random_image(image);
-  draw_stream(0, 64, 0, image, beats);
+  draw_stream(0, 64, 0, 1'b0, image, beats);
   load_image(image);
   count_neighbours(beats, image, flips, others);
 
@@ -792,6 +801,70 @@ static task automatic test_hazards();
     send(beat);
   end
   flush_check(8'hFF, "random beats on two quads");
+  saturate_stalls();
+endtask
+
+// Code 14 across stalls
+
+// Hold code-14 groups on a same-pixel hazard while the code-14 groups ahead of them stand in I to B3, and
+// let more code-14 groups follow in the same lanes once the stall ends. Each burst blends six beats on new
+// pixels, then one on the pixel of the beat d = 1 to 6 back, then four more on new pixels. Below 6 the
+// scheduler stalls for 6 - d cycles on the hazard and one more on the write that ends it, and at 6 the
+// expander sends a bubble. The beat on the repeated pixel takes the carry opposite to the group just
+// ahead of it in each lane.
+static task automatic saturate_stalls();
+  logic [26:0] set0 [8], set1 [8];
+  logic [31:0] constant, image [4][512], result;
+  logic [287:0] beats [$], more [$], burst [$];
+  logic [7:0] source_alpha [4];
+  longint first_transfer, last_read;
+  int first, pixel, ahead, stalls, planned_stalls, set;
+  bit carry;
+
+  program_stream_sets(set0, set1, constant);
+  random_image(image);
+  draw_stream(0, 60, 2, 1'b1, image, beats);
+  draw_stream(60, 60, 3, 1'b1, image, more);
+  foreach (more[index]) beats.push_back(more[index]);
+  load_image(image);
+  check_counters("before the code-14 bursts");
+
+  planned_stalls = 0;
+  for (int round = 0; round < 2; round++)
+    for (int distance = 1; distance <= 6; distance++) begin
+      first = 10 * (6 * round + distance - 1);
+
+      // Blend the repeated pixel on the result of the earlier beat
+      pixel = beat_pixel(beats[first + 6 - distance]);
+      set = beats[first + 6 - distance][279];
+      ahead = beat_pixel(beats[first + 5]);
+      for (int t = 0; t < stream_width(); t++) begin
+        result = blend_pixel((set == 0) ? set0[t] : set1[t], constant, beats[first + 6 - distance][32*t +: 32],
+                             image[t][pixel]);
+        carry = (int'(beats[first + 5][32*t + 24 +: 8]) + int'(image[t][ahead][31:24])) > 255;
+        source_alpha[t] = source_alpha_for(result[31:24], !carry);
+      end
+      burst.delete();
+      for (int index = 0; index < 10; index++) begin
+        burst.push_back(beats[first + index]);
+        if (index == 5) burst.push_back(lane_beat(pixel, 0, source_alpha));
+      end
+
+      // Send the burst with a FLUSH of target 0 behind it, and time it against the plan
+      send_and_flush(burst, 8'h01, first_transfer);
+      plan_issue(burst, accept_log, stalls, last_read);
+      planned_stalls += stalls;
+      if (first_transfer != last_read + 9)
+        error($sformatf("code 14 on a pixel %0d back: first flush transfer at A+%0d, expected A+%0d", distance,
+                        first_transfer - accept_log[0], last_read + 9 - accept_log[0]));
+      if (stalls != ((distance < 6) ? 7 - distance : 0))
+        error($sformatf("code 14 on a pixel %0d back: the plan has %0d stall cycles, expected %0d", distance, stalls,
+                        (distance < 6) ? 7 - distance : 0));
+      $display("[%s] code 14 on a pixel %0d back, round %0d: %0d stall cycles planned", test_name, distance,
+               round, stalls);
+    end
+  expect_new_stalls(planned_stalls, "code-14 bursts");
+  flush_check((1 << stream_width()) - 1, "code 14 across stalls and bubbles");
 endtask
 
 // Bank conflicts
