@@ -526,12 +526,15 @@ module rop_blender_tb;
     end
   endtask
 
-  // Commit groups, keeping the fragment port quiet around the point the core sees the request
-  static task automatic commit(input int groups, input bit expect_error = 1'b0);
+  // Commit groups, keeping the fragment port quiet around the point the core sees the request. In a
+  // stream the port stays open up to the end of the COMMIT write. A beat taken in the core cycle after
+  // the write still comes before the request reaches the core, so it keeps the old values.
+  static task automatic commit(input int groups, input bit expect_error = 1'b0, input bit in_stream = 1'b0);
     bit fell;
-    hold_frag = 1'b1;
+    hold_frag = !in_stream;
     @(negedge core_clk);
     apb_write(ADDR_COMMIT, groups, expect_error);
+    hold_frag = 1'b1;
     if (expect_error || (groups & 7) == 0) begin
       hold_frag = 1'b0;
       return;

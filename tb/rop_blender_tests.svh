@@ -1214,6 +1214,7 @@ static task automatic test_commit();
   for (int index = 0; index < 40; index++) send(random_blend());
   flush_check(8'hFF, "both sets committed under traffic");
   commit_saturate();
+  commit_saturate_stream();
 
   check_counters("snapshot");
   for (int index = 0; index < 10; index++) send(random_blend());
@@ -1270,6 +1271,56 @@ static task automatic commit_saturate();
                accepted - 16);
   end
   flush_check(8'hFF, "beats around the commits to and from code 14");
+endtask
+
+// Commit set 0 to and from code 14 in the middle of a lane stream of one group a cycle. The port stays
+// open until the COMMIT write ends, so beats that the core has taken but not finished when it sees the
+// request must keep the old state, and the beats behind the commit take the new one. Each colour factor
+// field of the lane targets goes once to code 14 and once away from it.
+static task automatic commit_saturate_stream();
+  logic [26:0] set0 [8], set1 [8], switched [8];
+  logic [31:0] constant, image [4][512];
+  logic [287:0] streams [2][$];
+  longint commit_edge;
+  int ahead, behind;
+  string change;
+
+  program_stream_sets(set0, set1, constant);
+  switched = set0;
+  switched[0] = make_state(1, 6, 0, 1, 0, 0, 0, 15);
+  switched[1] = make_state(1, 0, 9, 0, 14, 0, 0, 15);
+  switched[2] = make_state(1, 9, 14, 14, 1, 0, 0, 15);
+  switched[3] = make_state(1, 14, 14, 1, 7, 2, 0, 15);
+  random_image(image);
+  draw_stream(0, 64, 0, 1'b0, image, streams[0]);
+  draw_stream(0, 64, 1, 1'b0, image, streams[1]);
+  load_image(image);
+
+  for (int step = 0; step < 2; step++) begin
+    // Stream the beats and commit once a dozen are in
+    write_set(0, (step == 0) ? switched : set0, constant);
+    accept_log.delete();
+    log_accepts = 1'b1;
+    foreach (streams[step][index]) send(streams[step][index]);
+    wait (accept_log.size() >= 12);
+    commit(1 << GROUP_SET0, 1'b0, 1'b1);
+    commit_edge = apb_done_edge;
+    wait_not_pending(1 << GROUP_SET0);
+    wait_idle();
+    log_accepts = 1'b0;
+
+    // Count the beats on each side of the COMMIT write
+    ahead = 0;
+    foreach (accept_log[index]) if (accept_log[index] <= commit_edge) ahead++;
+    behind = accept_log.size() - ahead;
+    change = (step == 0) ? "moved between fields of" : "moved back to";
+    $display("[%s] set 0 %s code 14 with %0d beats of the stream before the COMMIT write and %0d after", test_name,
+             change, ahead, behind);
+    if (ahead == 0 || behind == 0 || accept_log[ahead - 1] < commit_edge - 2)
+      error($sformatf("the commit did not fall inside a stream of one beat a cycle (%0d before, %0d after)", ahead,
+                      behind));
+  end
+  flush_check((1 << stream_width()) - 1, "lane streams around commits to and from code 14");
 endtask
 
 // Request a snapshot in the middle of a stream of one-group beats on distinct pixels. The core sees the
