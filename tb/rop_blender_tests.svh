@@ -32,6 +32,15 @@ static task automatic expect_new_stalls(input int expected, input string what);
     error($sformatf("%s: %0d stall cycles counted, expected %0d", what, last_stalls - stalls_before, expected));
 endtask
 
+// Snapshot the counters and compare the busy cycles added since the last snapshot
+static task automatic expect_new_busy(input longint expected, input string what);
+  logic [31:0] busy_before;
+  busy_before = last_busy;
+  check_counters(what);
+  if (last_busy - busy_before != 32'(expected))
+    error($sformatf("%s: %0d busy cycles counted, expected %0d", what, last_busy - busy_before, expected));
+endtask
+
 // Send the queued beats with a FLUSH right behind and return the edges of acceptance and first flush transfer
 static task automatic send_and_flush(input logic [287:0] beats [$], input int mask, output longint first_transfer);
   accept_log.delete();
@@ -194,6 +203,7 @@ endtask
 
 static task automatic test_blend_ops();
   blend_saturate();
+  saturate_lanes();
   for (int round = 0; round < 4; round++) blend_round(round);
   run_vectors();
 endtask
@@ -303,6 +313,191 @@ static task automatic blend_saturate();
     checked++;
   end
   $display("[%s] code 14 in each field and code 15 checked on %0d alpha pairs", test_name, checked);
+endtask
+
+// Code 14 in lane streams
+
+// Give the lane targets of a stream, one word each, so that every beat is one group
+static function automatic int stream_width();
+  return (lanes < 4) ? lanes : 4;
+endfunction
+
+// Give the pixel of one beat of a stream in pixel set 0 to 3. A beat and the beat six behind it fall in
+// banks four apart, so no group meets the write of the group issued six cycles before it.
+static function automatic int stream_pixel(input int index, input int pixel_set);
+  return 32 * (pixel_set + 4 * ((index / 6) % 2) + 8 * ((index / 32) % 2)) + index % 32;
+endfunction
+
+// Give the pixel of one beat of a stream cut into bursts of ten, for a beat on a repeated pixel that
+// follows beat 5 of burst b and repeats beat 5 - b mod 6. That beat and the beats after it lie in banks
+// four away from the other beats of the burst, so the repeat meets no write but that of its own pixel.
+static function automatic int burst_pixel(input int index, input int pixel_set);
+  bit far;
+  far = index % 10 >= 6 || index % 10 == 5 - (index / 10) % 6;
+  return 32 * (pixel_set + 4 * int'(far) + 8 * ((index / 32) % 2)) + index % 32;
+endfunction
+
+// Give the pixel of a 1x1 beat
+static function automatic int beat_pixel(input logic [287:0] beat);
+  return 32 * (2 * int'(beat[278:276]) + int'(beat[271])) + 2 * int'(beat[275:272]) + int'(beat[270]);
+endfunction
+
+// Give the carry of s_a + d_a wanted for a beat and lane. Lanes 1 and 2 run opposite to lanes 0 and 3,
+// and the phase turns over every 32 beats.
+static function automatic bit stream_carry(input int index, input int lane);
+  return 1'((index + int'(lane == 1 || lane == 2) + index / 32) % 2);
+endfunction
+
+// Give the blend-state set of a beat, mostly code 14 with single and paired beats of other codes
+static function automatic int stream_set(input int index);
+  logic [15:0] pattern;
+  pattern = 16'b0010_0110_0101_0000;
+  return pattern[index % 16];
+endfunction
+
+// Pick (s_a, d_a) with s_a + d_a above 255 or not, from the edges and a few ordinary values
+static function automatic void alpha_pair(input int index, input bit carry, output logic [7:0] source_alpha,
+                                          output logic [7:0] dest_alpha);
+  int above [12][2] = '{'{200, 56}, '{255, 255}, '{1, 255}, '{255, 1}, '{128, 128}, '{129, 127}, '{100, 156},
+                        '{56, 200}, '{254, 2}, '{200, 200}, '{156, 100}, '{127, 129}};
+  int below [12][2] = '{'{200, 55}, '{0, 0}, '{0, 255}, '{255, 0}, '{127, 128}, '{128, 127}, '{200, 54},
+                        '{1, 254}, '{100, 155}, '{55, 200}, '{0, 128}, '{254, 1}};
+  source_alpha = 8'(carry ? above[index % 12][0] : below[index % 12][0]);
+  dest_alpha = 8'(carry ? above[index % 12][1] : below[index % 12][1]);
+endfunction
+
+// Pick s_a for a known d_a, half the time at the edge sum of 256 or 255. A d_a of 0 cannot carry.
+static function automatic logic [7:0] source_alpha_for(input logic [7:0] dest_alpha, input bit carry);
+  if (carry && dest_alpha == 0) return 8'd255;
+  if (carry && $urandom_range(1, 0) == 0) return 8'(256 - int'(dest_alpha));
+  if (carry) return 8'(256 - int'(dest_alpha) + $urandom_range(int'(dest_alpha) - 1, 0));
+  if ($urandom_range(1, 0) == 0) return 8'(255 - int'(dest_alpha));
+  return 8'($urandom_range(255 - int'(dest_alpha), 0));
+endfunction
+
+// Build a 1x1 beat on the lane targets with a white red and a black green source channel
+static function automatic logic [287:0] lane_beat(input int pixel, input int set, input logic [7:0] source_alpha [4]);
+  logic [255:0] colors;
+  int x, y;
+  colors = random_colors();
+  for (int t = 0; t < stream_width(); t++) colors[32*t +: 32] = {source_alpha[t], 8'($urandom), 16'h00FF};
+  x = pixel % 32;
+  y = pixel / 32;
+  return make_blend(x / 2, y / 2, 0, x % 2, y % 2, $urandom_range(15, 0) | (1 << (2 * (y % 2) + x % 2)),
+                    (1 << stream_width()) - 1, set, colors);
+endfunction
+
+// Give a destination with a black red and a white green channel
+static function automatic logic [31:0] lane_destination(input logic [7:0] dest_alpha);
+  return {dest_alpha, 8'($urandom), 16'hFF00};
+endfunction
+
+// Program set 0 with code 14 in the colour fields of each lane target, alone and together, and set 1
+// with the codes that equal one candidate of the minimum (6 and 9) and with code 15
+static task automatic program_stream_sets(output logic [26:0] set0 [8], output logic [26:0] set1 [8],
+                                          output logic [31:0] constant);
+  for (int t = 0; t < 8; t++) begin
+    set0[t] = random_state();
+    set1[t] = random_state();
+  end
+  set0[0] = make_state(1, 14, 0, 14, 0, 0, 0, 15);
+  set0[1] = make_state(1, 0, 14, 0, 14, 0, 0, 15);
+  set0[2] = make_state(1, 14, 14, 14, 14, 0, 0, 15);
+  set0[3] = make_state(1, 14, 9, 1, 7, 2, 0, 15);
+  set1[0] = make_state(1, 6, 0, 1, 0, 0, 0, 15);
+  set1[1] = make_state(1, 0, 9, 0, 1, 0, 0, 15);
+  set1[2] = make_state(1, 9, 6, 1, 1, 0, 0, 15);
+  set1[3] = make_state(1, 15, 7, 15, 7, 0, 0, 15);
+  constant = $urandom;
+  program_sets(set0, constant, set1, constant);
+endtask
+
+// Load the lane targets from an image
+static task automatic load_image(input logic [31:0] image [4][512]);
+  stream_beat_t beat;
+  for (int t = 0; t < stream_width(); t++)
+    for (int index = 0; index < 128; index++) begin
+      for (int slot = 0; slot < 4; slot++) beat.data[32*slot +: 32] = image[t][quad_pixel(index, slot)];
+      beat.last = index == 127;
+      load_queue.push_back(beat);
+    end
+  send(make_command(OP_LOAD, (1 << stream_width()) - 1));
+  wait_idle();
+endtask
+
+// Fill the lane targets of an image with random pixels
+static function automatic void random_image(output logic [31:0] image [4][512]);
+  for (int t = 0; t < 4; t++)
+    for (int pixel = 0; pixel < 512; pixel++) image[t][pixel] = $urandom;
+endfunction
+
+// Draw the alpha pairs of stream beats first to first + count - 1 in one pixel set, and put their
+// destinations in the image
+static function automatic void draw_stream(input int first, input int count, input int pixel_set, input bit bursts,
+                                           inout logic [31:0] image [4][512], output logic [287:0] beats [$]);
+  logic [7:0] source_alpha [4], dest_alpha;
+  int pixel;
+  beats.delete();
+  for (int index = first; index < first + count; index++) begin
+    pixel = bursts ? burst_pixel(index, pixel_set) : stream_pixel(index, pixel_set);
+    for (int t = 0; t < 4; t++) begin
+      alpha_pair(index / 2 + 5 * t, stream_carry(index, t), source_alpha[t], dest_alpha);
+      image[t][pixel] = lane_destination(dest_alpha);
+    end
+    beats.push_back(lane_beat(pixel, stream_set(index), source_alpha));
+  end
+endfunction
+
+// Count the pairs of groups in one lane where a carry or flag left over from the first would spoil the
+// second: code 14 twice with the carry flipped, and a change of set with the carry set
+static function automatic void count_neighbours(input logic [287:0] beats [$], input logic [31:0] image [4][512],
+                                                output int flips, output int others);
+  bit carry, previous_carry;
+  int set, previous_set;
+  flips = 0;
+  others = 0;
+  for (int t = 0; t < stream_width(); t++)
+    foreach (beats[index]) begin
+      set = beats[index][279];
+      carry = (int'(beats[index][32*t + 24 +: 8]) + int'(image[t][beat_pixel(beats[index])][31:24])) > 255;
+      if (index > 0 && set == 0 && previous_set == 0 && carry != previous_carry) flips++;
+      if (index > 0 && set != previous_set && carry) others++;
+      previous_carry = carry;
+      previous_set = set;
+    end
+endfunction
+
+// Stream code-14 beats one group a cycle through the same lanes, with s_a + d_a above and at or below 255
+// in turn, and other codes in the neighbouring groups. The flush behind them is checked against the model
+// and timed against the issue plan, which must show no stall and no split group.
+static task automatic saturate_lanes();
+  logic [26:0] set0 [8], set1 [8];
+  logic [31:0] constant, image [4][512];
+  logic [287:0] beats [$];
+  longint first_transfer, last_read;
+  int stalls, flips, others;
+
+  program_stream_sets(set0, set1, constant);
+  random_image(image);
+  draw_stream(0, 64, 0, 1'b0, image, beats);
+  load_image(image);
+  count_neighbours(beats, image, flips, others);
+
+  // Stream the beats with a FLUSH of the lane targets behind them
+  send_and_flush(beats, (1 << stream_width()) - 1, first_transfer);
+  plan_issue(beats, accept_log, stalls, last_read);
+  for (int index = 1; index < beats.size(); index++)
+    if (accept_log[index] != accept_log[0] + index) begin
+      error($sformatf("lane stream: beat %0d accepted at A+%0d, expected one beat a cycle", index,
+                      accept_log[index] - accept_log[0]));
+      break;
+    end
+  if (stalls != 0) error($sformatf("lane stream: the plan has %0d stall cycles, expected none", stalls));
+  if (first_transfer != last_read + 9)
+    error($sformatf("lane stream: first flush transfer %0d edges after the last beat, expected %0d",
+                    first_transfer - accept_log[beats.size() - 1], last_read + 9 - accept_log[beats.size() - 1]));
+  $display("[%s] code 14 in %0d lanes flushed and checked: %0d pairs with the carry flipped, %0d changes of set %s",
+           test_name, stream_width(), flips, others, "with the carry set");
 endtask
 
 // Reference vectors from the model
@@ -606,6 +801,70 @@ static task automatic test_hazards();
     send(beat);
   end
   flush_check(8'hFF, "random beats on two quads");
+  saturate_stalls();
+endtask
+
+// Code 14 across stalls
+
+// Hold code-14 groups on a same-pixel hazard while the code-14 groups ahead of them stand in I to B3, and
+// let more code-14 groups follow in the same lanes once the stall ends. Each burst blends six beats on new
+// pixels, then one on the pixel of the beat d = 1 to 6 back, then four more on new pixels. Below 6 the
+// scheduler stalls for 6 - d cycles on the hazard and one more on the write that ends it, and at 6 the
+// expander sends a bubble. The beat on the repeated pixel takes the carry opposite to the group just
+// ahead of it in each lane.
+static task automatic saturate_stalls();
+  logic [26:0] set0 [8], set1 [8];
+  logic [31:0] constant, image [4][512], result;
+  logic [287:0] beats [$], more [$], burst [$];
+  logic [7:0] source_alpha [4];
+  longint first_transfer, last_read;
+  int first, pixel, ahead, stalls, planned_stalls, set;
+  bit carry;
+
+  program_stream_sets(set0, set1, constant);
+  random_image(image);
+  draw_stream(0, 60, 2, 1'b1, image, beats);
+  draw_stream(60, 60, 3, 1'b1, image, more);
+  foreach (more[index]) beats.push_back(more[index]);
+  load_image(image);
+  check_counters("before the code-14 bursts");
+
+  planned_stalls = 0;
+  for (int round = 0; round < 2; round++)
+    for (int distance = 1; distance <= 6; distance++) begin
+      first = 10 * (6 * round + distance - 1);
+
+      // Blend the repeated pixel on the result of the earlier beat
+      pixel = beat_pixel(beats[first + 6 - distance]);
+      set = beats[first + 6 - distance][279];
+      ahead = beat_pixel(beats[first + 5]);
+      for (int t = 0; t < stream_width(); t++) begin
+        result = blend_pixel((set == 0) ? set0[t] : set1[t], constant, beats[first + 6 - distance][32*t +: 32],
+                             image[t][pixel]);
+        carry = (int'(beats[first + 5][32*t + 24 +: 8]) + int'(image[t][ahead][31:24])) > 255;
+        source_alpha[t] = source_alpha_for(result[31:24], !carry);
+      end
+      burst.delete();
+      for (int index = 0; index < 10; index++) begin
+        burst.push_back(beats[first + index]);
+        if (index == 5) burst.push_back(lane_beat(pixel, 0, source_alpha));
+      end
+
+      // Send the burst with a FLUSH of target 0 behind it, and time it against the plan
+      send_and_flush(burst, 8'h01, first_transfer);
+      plan_issue(burst, accept_log, stalls, last_read);
+      planned_stalls += stalls;
+      if (first_transfer != last_read + 9)
+        error($sformatf("code 14 on a pixel %0d back: first flush transfer at A+%0d, expected A+%0d", distance,
+                        first_transfer - accept_log[0], last_read + 9 - accept_log[0]));
+      if (stalls != ((distance < 6) ? 7 - distance : 0))
+        error($sformatf("code 14 on a pixel %0d back: the plan has %0d stall cycles, expected %0d", distance, stalls,
+                        (distance < 6) ? 7 - distance : 0));
+      $display("[%s] code 14 on a pixel %0d back, round %0d: %0d stall cycles planned", test_name, distance,
+               round, stalls);
+    end
+  expect_new_stalls(planned_stalls, "code-14 bursts");
+  flush_check((1 << stream_width()) - 1, "code 14 across stalls and bubbles");
 endtask
 
 // Bank conflicts
@@ -955,6 +1214,7 @@ static task automatic test_commit();
   for (int index = 0; index < 40; index++) send(random_blend());
   flush_check(8'hFF, "both sets committed under traffic");
   commit_saturate();
+  commit_saturate_stream();
 
   check_counters("snapshot");
   for (int index = 0; index < 10; index++) send(random_blend());
@@ -1011,6 +1271,56 @@ static task automatic commit_saturate();
                accepted - 16);
   end
   flush_check(8'hFF, "beats around the commits to and from code 14");
+endtask
+
+// Commit set 0 to and from code 14 in the middle of a lane stream of one group a cycle. The port stays
+// open until the COMMIT write ends, so beats that the core has taken but not finished when it sees the
+// request must keep the old state, and the beats behind the commit take the new one. Each colour factor
+// field of the lane targets goes once to code 14 and once away from it.
+static task automatic commit_saturate_stream();
+  logic [26:0] set0 [8], set1 [8], switched [8];
+  logic [31:0] constant, image [4][512];
+  logic [287:0] streams [2][$];
+  longint commit_edge;
+  int ahead, behind;
+  string change;
+
+  program_stream_sets(set0, set1, constant);
+  switched = set0;
+  switched[0] = make_state(1, 6, 0, 1, 0, 0, 0, 15);
+  switched[1] = make_state(1, 0, 9, 0, 14, 0, 0, 15);
+  switched[2] = make_state(1, 9, 14, 14, 1, 0, 0, 15);
+  switched[3] = make_state(1, 14, 14, 1, 7, 2, 0, 15);
+  random_image(image);
+  draw_stream(0, 64, 0, 1'b0, image, streams[0]);
+  draw_stream(0, 64, 1, 1'b0, image, streams[1]);
+  load_image(image);
+
+  for (int step = 0; step < 2; step++) begin
+    // Stream the beats and commit once a dozen are in
+    write_set(0, (step == 0) ? switched : set0, constant);
+    accept_log.delete();
+    log_accepts = 1'b1;
+    foreach (streams[step][index]) send(streams[step][index]);
+    wait (accept_log.size() >= 12);
+    commit(1 << GROUP_SET0, 1'b0, 1'b1);
+    commit_edge = apb_done_edge;
+    wait_not_pending(1 << GROUP_SET0);
+    wait_idle();
+    log_accepts = 1'b0;
+
+    // Count the beats on each side of the COMMIT write
+    ahead = 0;
+    foreach (accept_log[index]) if (accept_log[index] <= commit_edge) ahead++;
+    behind = accept_log.size() - ahead;
+    change = (step == 0) ? "moved between fields of" : "moved back to";
+    $display("[%s] set 0 %s code 14 with %0d beats of the stream before the COMMIT write and %0d after", test_name,
+             change, ahead, behind);
+    if (ahead == 0 || behind == 0 || accept_log[ahead - 1] < commit_edge - 2)
+      error($sformatf("the commit did not fall inside a stream of one beat a cycle (%0d before, %0d after)", ahead,
+                      behind));
+  end
+  flush_check((1 << stream_width()) - 1, "lane streams around commits to and from code 14");
 endtask
 
 // Request a snapshot in the middle of a stream of one-group beats on distinct pixels. The core sees the
@@ -1338,6 +1648,7 @@ static task automatic test_latency();
   // Start from the reset state and one cleared target
   send(make_command(OP_CLEAR, 8'h01));
   wait_idle();
+  check_counters("start");
   wait_cycles(20);
 
   // Send one BLEND and a FLUSH right behind it
@@ -1356,6 +1667,10 @@ static task automatic test_latency();
     error($sformatf("first flush transfer at A+%0d, expected A+12", flush_first_edge - blend_edge));
   if (flush_first_edge > blend_edge + 14) error("first write later than the required 11 edges");
 
+  // Count the beat busy from edge A in the skid buffer to the edge A + 9 at which its write is sampled.
+  // The FLUSH behind it adds no busy cycle.
+  expect_new_busy(9, "one BLEND of one group");
+
   // Send a LOAD right behind one BLEND
   accept_log.delete();
   load_ready_first_edge = -1;
@@ -1372,10 +1687,12 @@ static task automatic test_latency();
            load_ready_first_edge - blend_edge);
   if (load_ready_first_edge < blend_edge + 10)
     error($sformatf("ld_tready high at A+%0d, before W+1 = A+10", load_ready_first_edge - blend_edge));
+  expect_new_busy(9, "one BLEND of one group before a LOAD");
 
   // Send a 2x2 BLEND on eight targets and a FLUSH behind it
   queue_load(8'hFF);
   wait_idle();
+  check_counters("after the LOAD");
   wait_cycles(20);
   accept_log.delete();
   flush_first_edge = -1;
@@ -1390,6 +1707,7 @@ static task automatic test_latency();
   if (lanes == 4 && flush_first_edge != blend_edge + 19)
     error($sformatf("first flush transfer at A+%0d, expected A+19 (eight groups at LANES 4)",
                     flush_first_edge - blend_edge));
+  expect_new_busy(flush_first_edge - 3 - blend_edge, "2x2 BLEND on eight targets");
 endtask
 
 // Sustained workload
