@@ -31,6 +31,18 @@ proc scan_source_of {net} {
   return ""
 }
 
+# Move an SI pin to another net
+# A spare flop is held with dont_touch, which the database enforces on every connection, so it is
+# released for the move and held again.
+proc reconnect_scan_input {si net} {
+  set inst [$si getInst]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $si disconnect
+  $si connect $net
+  $inst setDoNotTouch $held
+}
+
 # Find each flop's predecessor in its chain
 set next [dict create]
 set heads [dict create]
@@ -111,35 +123,28 @@ dict for {port order} $chains {
   }
 
   # Connect each SI to the QN net of its new predecessor
-  for {set position 1} {$position < [llength $new_order] - 1} {incr position} {
+  for {set position 1} {$position < [llength $new_order]} {incr position} {
     set inst [lindex $new_order $position]
     set previous [lindex $new_order [expr {$position - 1}]]
     set si [$inst findITerm SI]
     set net [[$previous findITerm QN] getNet]
     if {[$si getNet] ne $net} {
-      $si disconnect
-      $si connect $net
+      reconnect_scan_input $si $net
       incr moved
     }
-  }
-  set si [$last findITerm SI]
-  set net [[[lindex $new_order end-1] findITerm QN] getNet]
-  if {[$si getNet] ne $net} {
-    $si disconnect
-    $si connect $net
-    incr moved
   }
   puts "scan_reorder: $port, [llength $order] flops, [dict size $groups] clock nets, hops between clock nets $before before and $after after"
 }
 
 # Remove buffers and inverters left driving nothing
+# Held cells stay, since the spare buffers and inverters drive nothing until a fix uses them.
 set removed 0
 set changed 1
 while {$changed} {
   set changed 0
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {![string match BUF* $master] && ![string match INV* $master]} continue
+    if {![string match BUF* $master] && ![string match INV* $master] || [$inst isDoNotTouch]} continue
     set output [[$inst findITerm Y] getNet]
     if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0)} continue
     if {[[$inst findITerm A] getNet] ne "NULL" && [[[$inst findITerm A] getNet] getSigType] eq "CLOCK"} continue

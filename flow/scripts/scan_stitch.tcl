@@ -108,6 +108,26 @@ proc output_net {iterm name} {
   return $net
 }
 
+# Release the spare flops
+# The spare flops and their tie nets are held with dont_touch, and the database refuses to rewire a held
+# cell or net. They are released while SE and SI move from the ties onto the chain, and held again once
+# the chains are stitched.
+set held_flops {}
+set held_nets [dict create]
+foreach inst [$block getInsts] {
+  if {![string match {SDF*} [[$inst getMaster] getName]] || ![$inst isDoNotTouch]} continue
+  lappend held_flops $inst
+  $inst setDoNotTouch 0
+  foreach pin {SE SI} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net ne "NULL" && [$net isDoNotTouch]} {
+      dict set held_nets [$net getName] 1
+      $net setDoNotTouch 0
+    }
+  }
+}
+puts "scan_stitch: [llength $held_flops] spare flops released for stitching"
+
 # Sort the scan flops by clock
 set flops [dict create]
 set first_stages {}
@@ -142,6 +162,7 @@ puts "scan_stitch: [llength $first_stages] synchronizer first stages found"
 # the west half of its strip and back south through the east half, so it starts and ends near the south
 # edge, where the scan ports are.
 set chains [dict create]
+set off_end [concat $first_stages $held_flops]
 dict for {clock members} $flops {
   set numbers [dict get $chain_plan $clock]
   set by_x [lsort -command {apply {{a b} {
@@ -158,8 +179,10 @@ dict for {clock members} $flops {
     set south [lreverse [lsort -command $by_y [lrange $members $half end]]]
     set order [concat $north $south]
 
-    # Keep a first stage off the end
-    for {set last [expr {[llength $order] - 1}]} {$last >= 0 && [lindex $order $last] in $first_stages} {incr last -1} {}
+    # Keep a first stage or a spare flop off the end
+    # A spare flop's D is tied low, so at the end of a chain it would hold scan_out constant in
+    # functional mode.
+    for {set last [expr {[llength $order] - 1}]} {$last >= 0 && [lindex $order $last] in $off_end} {incr last -1} {}
     if {$last < [llength $order] - 1} {
       set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
     }
@@ -266,6 +289,14 @@ while {[llength $loads] > $fanout} {
 }
 foreach iterm $loads {
   $iterm connect $root
+}
+
+# Hold the spare flops again
+foreach inst $held_flops {
+  $inst setDoNotTouch 1
+}
+foreach name [dict keys $held_nets] {
+  [$block findNet $name] setDoNotTouch 1
 }
 
 # Keep repair off the scan enable tree below the port net
