@@ -122,7 +122,8 @@ if {$needed} {
   # Pad the hold endpoints below the margin
   # Each endpoint gets a buffer in front of its pin, and an output port one behind its driver, round by
   # round until every one meets the margin. Hold repair of the whole design pads far more endpoints
-  # than miss here, so it is left to the tree's stage.
+  # than miss here, so it is left to the tree's stage. A spare flop is held with dont_touch, which the
+  # database enforces on its pins too, so it is released while its SI is padded.
   set padded 0
   for {set round 1} {$repair eq "hold" && $round <= 4} {incr round} {
     set ends [hold_ends_below]
@@ -133,8 +134,12 @@ if {$needed} {
         insert_buffer -buffer_cell $hold_cell -net [get_nets -of_objects $pin] -buffer_name eco_${step}_hold_$padded \
           -net_name eco_${step}_hold_net_$padded
       } else {
+        set load [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        set held [$load isDoNotTouch]
+        $load setDoNotTouch 0
         insert_buffer -buffer_cell $hold_cell -load_pins [list $pin] -buffer_name eco_${step}_hold_$padded \
           -net_name eco_${step}_hold_net_$padded
+        $load setDoNotTouch $held
       }
       incr padded
     }
@@ -215,7 +220,9 @@ if {$needed} {
 # to keep the tree's arrivals. So do cells whose output is untimed: the router's timer gives no slew to
 # nets that case analysis holds constant, such as the test_mode and scan_en trees, but sign-off checks
 # it, and a moved INVx1 there broke the 320 ps limit by 3 ps at sign-off. Untimed inputs, such as a
-# flop's clock and scan enable, are passed over.
+# flop's clock and scan enable, are passed over. Held cells keep their flavour, because the spare cells,
+# whose tied inputs and open outputs leave them untimed, must stay LVT for the paths a fix will put
+# them on.
 set vt_swapped 0
 if {$repair eq "setup"} {
   set vt_slack [dict create L 200 SL 300]
@@ -225,7 +232,7 @@ if {$repair eq "setup"} {
     set master [[$inst getMaster] getName]
     if {![regexp {^(.*_ASAP7_75t_)(L|SL)$} $master -> base flavour]} continue
     if {[string match {ICG*} $master]} continue
-    if {[dict exists $keep_cells [$inst getName]]} continue
+    if {[dict exists $keep_cells [$inst getName]] || [$inst isDoNotTouch]} continue
     set rvt [[ord::get_db] findMaster ${base}R]
     if {$rvt eq "NULL"} continue
     set room 1
