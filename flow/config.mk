@@ -50,6 +50,20 @@ export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/scripts/floorplan.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
 export PDN_TCL              = $(FLOW_DIR)/scripts/pdn.tcl
 
+# Spare cells
+# Clusters of spare cells for metal-only fixes are placed and fixed once the grid is built, ahead of
+# global placement. Each cluster holds the cells of SPARE_CELLS and SPARE_TIES tie cells, all in LVT.
+# The band between the bank rows holds SPARE_BAND_CLUSTERS clusters on a regular grid, and the bank rows
+# hold two clusters at each channel and gap column (specification, Spare cells).
+export SPARE_CELLS         = NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L \
+                             AOI22x1_ASAP7_75t_L OAI22x1_ASAP7_75t_L XOR2x2_ASAP7_75t_L INVx2_ASAP7_75t_L \
+                             INVx2_ASAP7_75t_L BUFx2_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+export SPARE_TIE_CELL      = TIELOx1_ASAP7_75t_L
+export SPARE_TIES          = 2
+export SPARE_BAND_CLUSTERS = 48
+export SPARE_PIN_KEEPOUT   = 5
+export POST_PDN_TCL        = $(FLOW_DIR)/scripts/spare_cells.tcl
+
 # Placement
 # The write crossbar packs its multiplexers at the east of the middle band. A target density of 0.55
 # spreads them enough that global routing ends with no edge over capacity on the block's outline. On the
