@@ -39,7 +39,7 @@ FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(wildcard $(dir $(FLOW_SDC))*.sdc) /opt/sign
   $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/tools/flow.mk \
   $(FLOW_ROOT)/flow/scripts/pre_floorplan.tcl $(FLOW_ROOT)/flow/scripts/floorplan.tcl \
   $(FLOW_ROOT)/flow/scripts/scan_swap.tcl \
-  $(FLOW_ROOT)/flow/scripts/pdn.tcl $(FLOW_ROOT)/flow/scripts/fastroute.tcl
+  $(FLOW_ROOT)/flow/scripts/pdn.tcl $(FLOW_ROOT)/flow/scripts/spare_cells.tcl $(FLOW_ROOT)/flow/scripts/fastroute.tcl
 PLACE_INPUTS = $(FLOW_STAMPS)/floorplan.sha $(FLOW_ROOT)/flow/scripts/scan_stitch.tcl
 DEF_INPUTS = $(FLOW_RESULTS)/3_place.odb $(FLOW_ROOT)/flow/scripts/write_placed_def.tcl
 PICTURE_INPUTS = $(PLACED_DEF) $(FLOW_ROOT)/flow/scripts/placed_picture.tcl
