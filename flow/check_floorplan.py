@@ -2,10 +2,11 @@
 """Floorplan and scan check of the placed tile blender."""
 
 import argparse
+import math
 import os
 import re
 import sys
-from collections import defaultdict
+from collections import Counter, defaultdict
 
 import check_utilization
 
@@ -37,6 +38,11 @@ MIRRORED = {"FN": "east", "FS": "east"}
 PASS_THROUGH = ("BUF", "INV", "HB")
 TOLERANCE = 0.005
 
+# Spare cells, as the specification plans them (Spare cells)
+SPARE_NAME = re.compile(r"^(spare_\d+_\d+)_([a-z0-9]+)_(\d+)$")
+SPARE_REACH_UM = 20.0
+SPARE_SCAN_PINS = ("SE", "SI")
+
 failures = []
 
 
@@ -66,7 +72,7 @@ def read_lef(paths):
             if not words:
                 continue
             if words[0] == "MACRO":
-                master = {"class": "", "size": (0.0, 0.0), "pins": {}}
+                master = {"class": "", "size": (0.0, 0.0), "pins": {}, "uses": {}}
                 masters[words[1]] = master
             elif master is None:
                 continue
@@ -78,13 +84,15 @@ def read_lef(paths):
                 pin = words[1]
             elif words[0] == "DIRECTION" and pin is not None:
                 master["pins"][pin] = words[1]
+            elif words[0] == "USE" and pin is not None:
+                master["uses"][pin] = words[1].rstrip(";")
             elif words[0] == "END" and len(words) > 1 and words[1] == pin:
                 pin = None
     return masters
 
 
 def read_def(path):
-    design = {"components": {}, "pins": {}, "nets": {}, "units": 1000}
+    design = {"components": {}, "pins": {}, "nets": {}, "blockages": [], "units": 1000}
     section = None
     statement = []
     for line in open(path):
@@ -97,7 +105,7 @@ def read_def(path):
             elif words[0] == "DIEAREA":
                 numbers = [int(word) for word in words if re.fullmatch(r"-?\d+", word)]
                 design["die"] = numbers[:4]
-            elif words[0] in ("COMPONENTS", "PINS", "NETS"):
+            elif words[0] in ("COMPONENTS", "PINS", "NETS", "BLOCKAGES"):
                 section = words[0]
             continue
         if words[0] == "END" and words[1:] == [section]:
@@ -110,6 +118,8 @@ def read_def(path):
             parse_component(design, statement)
         elif section == "PINS":
             parse_pin(design, statement)
+        elif section == "BLOCKAGES":
+            parse_blockage(design, statement)
         else:
             parse_net(design, statement)
         statement = []
@@ -120,11 +130,14 @@ def parse_component(design, words):
     name, master = words[1], words[2]
     location = None
     orientation = None
+    status = None
     for index, word in enumerate(words):
         if word in ("PLACED", "FIXED") and words[index + 1] == "(":
             location = (int(words[index + 2]), int(words[index + 3]))
             orientation = words[index + 5]
-    design["components"][name] = {"master": master, "location": location, "orientation": orientation}
+            status = word
+    design["components"][name] = {"master": master, "location": location, "orientation": orientation,
+                                  "status": status}
 
 
 def parse_pin(design, words):
@@ -135,9 +148,20 @@ def parse_pin(design, words):
             pin["shape"] = [int(words[index + offset]) for offset in (3, 4, 7, 8)]
         elif word == "DIRECTION":
             pin["direction"] = words[index + 1]
+        elif word == "USE":
+            pin["use"] = words[index + 1]
         elif word in ("PLACED", "FIXED") and words[index + 1] == "(":
             pin["location"] = (int(words[index + 2]), int(words[index + 3]))
     design["pins"][pin["name"]] = pin
+
+
+def parse_blockage(design, words):
+    # Only placement blockages keep cells out
+    if words[1] != "PLACEMENT":
+        return
+    numbers = [int(word) for word in words if re.fullmatch(r"-?\d+", word)]
+    for start in range(0, len(numbers) - 3, 4):
+        design["blockages"].append(tuple(numbers[start:start + 4]))
 
 
 def parse_net(design, words):
@@ -194,7 +218,9 @@ def main():
     check_keep_outs(settings, design, masters, units, banks)
     check_pins(design, units)
     check_layers(settings, design)
-    check_scan(design, masters)
+    links = connect(design, masters)
+    chains = check_scan(design, masters, links)
+    check_spares(settings, design, masters, units, core, banks, links, chains)
 
     if failures:
         print(f"check_floorplan: {len(failures)} checks failed: {', '.join(failures)}")
@@ -264,8 +290,9 @@ def check_banks(settings, design, masters, units, core):
 
 def check_placed_utilization(design, masters, units, core, outline):
     cell_area = 0.0
+    spare_area = 0.0
     missing = set()
-    for component in design["components"].values():
+    for name, component in design["components"].items():
         master = masters.get(component["master"])
         if master is None:
             missing.add(component["master"])
@@ -273,11 +300,14 @@ def check_placed_utilization(design, masters, units, core, outline):
         if master["class"].startswith("CORE") or master["class"].startswith("BLOCK"):
             width, height = master["size"]
             cell_area += width * height
+            if SPARE_NAME.match(unescape(name)):
+                spare_area += width * height
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = cell_area / core_area
     low, high = PLACED_UTILIZATION[outline]
     report("placed utilization", not missing and low <= utilization <= high,
-           f"{100 * utilization:.1f}% of {core_area:.0f} um2 (cells and banks {cell_area:.0f} um2), "
+           f"{100 * utilization:.1f}% of {core_area:.0f} um2 (cells and banks {cell_area:.0f} um2, "
+           f"of which spares {spare_area:.0f} um2, {100 * (cell_area - spare_area) / core_area:.1f}% without them), "
            f"target {100 * low:.0f} to {100 * high:.0f}%" + (f", unknown masters {sorted(missing)}" if missing else ""))
 
 
@@ -350,24 +380,42 @@ def check_layers(settings, design):
            f"signals on {low} to {high}, allowed {SIGNAL_LAYERS[0]} to {SIGNAL_LAYERS[-1]}")
 
 
-def check_scan(design, masters):
-    # Connections by pin
-    net_of = {}
-    loads = defaultdict(list)
-    driver = {}
-    port_of_net = defaultdict(list)
+def connect(design, masters):
+    """Map every pin to its net, and every net to its driver, loads and ports."""
+    links = {"net_of": {}, "loads": defaultdict(list), "driver": {}, "ports": defaultdict(list)}
     for net, connections in design["nets"].items():
         for instance, pin in connections:
             if instance == "PIN":
-                port_of_net[net].append(pin)
+                links["ports"][net].append(pin)
                 continue
-            net_of[(instance, pin)] = net
+            links["net_of"][(instance, pin)] = net
             master = design["components"].get(instance, {}).get("master")
             direction = masters.get(master, {}).get("pins", {}).get(pin)
             if direction == "OUTPUT":
-                driver[net] = (instance, pin)
+                links["driver"][net] = (instance, pin)
             else:
-                loads[net].append((instance, pin))
+                links["loads"][net].append((instance, pin))
+    return links
+
+
+def source_of(design, links, net):
+    """Follow a net back through buffers and inverters to a cell or to a port ("port:name")."""
+    for _ in range(20):
+        if net in links["driver"]:
+            instance, pin = links["driver"][net]
+            if design["components"][instance]["master"].startswith(PASS_THROUGH):
+                net = links["net_of"].get((instance, "A"), "")
+                continue
+            return instance
+        ports = links["ports"].get(net)
+        return f"port:{ports[0]}" if ports else ""
+    return ""
+
+
+def check_scan(design, masters, links):
+    net_of = links["net_of"]
+    loads = links["loads"]
+    port_of_net = links["ports"]
 
     def master_of(instance):
         return design["components"][instance]["master"]
@@ -385,22 +433,10 @@ def check_scan(design, masters):
                 ports += more_ports
         return found, ports
 
-    def source_of(net):
-        for _ in range(20):
-            if net in driver:
-                instance, pin = driver[net]
-                if passes(instance):
-                    net = net_of.get((instance, "A"), "")
-                    continue
-                return instance
-            ports = port_of_net.get(net)
-            return f"port:{ports[0]}" if ports else ""
-        return ""
-
     def clock_of(instance):
         net = net_of.get((instance, "CLK"), "")
         for _ in range(20):
-            source = source_of(net)
+            source = source_of(design, links, net)
             if source.startswith("port:") or not source:
                 return unescape(source[5:])
             if not master_of(source).startswith("ICG"):
@@ -412,6 +448,7 @@ def check_scan(design, masters):
     scan_flops = {name for name, component in design["components"].items() if component["master"].startswith("SDF")}
     chained = set()
     lengths = {}
+    chains = {}
     problems = []
     for number, wanted_clock in CHAIN_CLOCKS.items():
         port = f"scan_in[{number}]"
@@ -420,7 +457,6 @@ def check_scan(design, masters):
             problems.append(f"{port} is not connected")
             continue
         net = nets[0]
-        source = source_of(net)
         chain = []
         end = None
         while True:
@@ -440,6 +476,7 @@ def check_scan(design, masters):
             chained.add(flop)
             net = net_of.get((flop, "QN"), "")
         lengths[number] = len(chain)
+        chains[number] = chain
         if end is None:
             continue
         if end != f"scan_out[{number}]":
@@ -448,7 +485,7 @@ def check_scan(design, masters):
         if clocks != {wanted_clock}:
             problems.append(f"chain {number} on clocks {sorted(clocks)}, wanted {wanted_clock}")
         if chain:
-            last_source = source_of(net_of.get((chain[-1], "D"), ""))
+            last_source = source_of(design, links, net_of.get((chain[-1], "D"), ""))
             if last_source in design["components"] and "CLK" in masters.get(master_of(last_source), {}).get("pins", {}):
                 if clock_of(last_source) != clock_of(chain[-1]):
                     problems.append(f"chain {number} ends on the synchronizer stage {unescape(chain[-1])}")
@@ -477,6 +514,167 @@ def check_scan(design, masters):
     widest = max((len(sinks) for sinks in loads.values() if any(pin == "SE" for _, pin in sinks)), default=0)
     report("scan enable tree", bool(enable_nets) and 0 < widest <= SCAN_ENABLE_FANOUT,
            f"largest fanout to scan enables {widest}, limit {SCAN_ENABLE_FANOUT}")
+    return chains
+
+
+
+def planned_clusters(settings, design, banks, core):
+    """Derive the clusters of the plan from the bank rows, as the spare cell script does."""
+    halo_x = float(settings["MACRO_ROWS_HALO_X"])
+    rows = defaultdict(list)
+    for name, box in banks.items():
+        rows[round(box[1], 3)].append((box, name))
+    if len(rows) != 2:
+        return None, {}
+    south, north = sorted(rows)
+    band_width = core[2] - core[0]
+    band_height = north - rows[south][0][0][3]
+    band_clusters = int(settings["SPARE_BAND_CLUSTERS"])
+    pitch = math.sqrt(band_width * band_height / band_clusters)
+    band_rows = math.ceil(band_height / pitch - 1e-9)
+    plan = {"band": band_rows * math.floor(band_clusters / band_rows + 0.5), "channel": 0, "gap": 0}
+    for row in rows.values():
+        row.sort()
+        for (west, west_name), (east, east_name) in zip(row, row[1:]):
+            width = east[0] - west[2] - 2 * halo_x
+            facing = (MIRRORED.get(design["components"][west_name]["orientation"]) == "east"
+                      and UNMIRRORED.get(design["components"][east_name]["orientation"]) == "west")
+            if facing:
+                plan["channel"] += 2
+            else:
+                plan["gap"] += 2 * max(1, math.floor(width / pitch + 0.5))
+    return pitch, plan
+
+
+def check_spares(settings, design, masters, units, core, banks, links, chains):
+    # Group the spare cells by cluster
+    clusters = defaultdict(list)
+    for name, component in design["components"].items():
+        match = SPARE_NAME.match(unescape(name))
+        if match:
+            clusters[match[1]].append(name)
+    cluster_cells = settings["SPARE_CELLS"].split() + [settings["SPARE_TIE_CELL"]] * int(settings["SPARE_TIES"])
+    wanted = Counter(cluster_cells)
+    pitch, plan = planned_clusters(settings, design, banks, core)
+    planned = sum(plan.values())
+    wrong = [prefix for prefix, names in clusters.items()
+             if Counter(design["components"][name]["master"] for name in names) != wanted]
+    cells = sum(len(names) for names in clusters.values())
+    report("spare clusters", pitch is not None and len(clusters) == planned and not wrong,
+           f"{len(clusters)} clusters of {len(cluster_cells)} cells ({cells} cells), plan {planned} "
+           f"({', '.join(f'{region} {count}' for region, count in plan.items())}, band pitch "
+           f"{pitch or 0:.2f} um)" + (f", wrong cells in {', '.join(sorted(wrong)[:5])}" if wrong else ""))
+    types = Counter(design["components"][name]["master"] for names in clusters.values() for name in names)
+    print(f"note: spare cells by type {dict(sorted(types.items()))}")
+
+    # Status and keep-outs
+    spare_names = [name for names in clusters.values() for name in names]
+    loose = [unescape(name) for name in spare_names if design["components"][name]["status"] != "FIXED"]
+    report("spare placement", bool(spare_names) and not loose,
+           f"{len(spare_names)} spare cells fixed" if not loose
+           else f"{len(loose)} not fixed, such as {', '.join(loose[:5])}")
+    halo_x = float(settings["MACRO_ROWS_HALO_X"])
+    halo_y = float(settings["MACRO_ROWS_HALO_Y"])
+    pin_keep_out = float(settings["SPARE_PIN_KEEPOUT"])
+    keep_outs = [(box[0] - halo_x, box[1] - halo_y, box[2] + halo_x, box[3] + halo_y) for box in banks.values()]
+    keep_outs += [tuple(value / units for value in box) for box in design["blockages"]]
+    for pin in design["pins"].values():
+        if pin.get("use") in ("POWER", "GROUND") or pin["location"] is None:
+            continue
+        x, y = (value / units for value in pin["location"])
+        shape = [value / units for value in pin["shape"]]
+        keep_outs.append((x + shape[0] - pin_keep_out, y + shape[1] - pin_keep_out,
+                          x + shape[2] + pin_keep_out, y + shape[3] + pin_keep_out))
+    inside = []
+    boxes = {}
+    for name in spare_names:
+        component = design["components"][name]
+        if component["location"] is None:
+            continue
+        box = box_of(component, masters, units)
+        boxes[name] = box
+        if any(box[0] < keep[2] - TOLERANCE and box[2] > keep[0] + TOLERANCE
+               and box[1] < keep[3] - TOLERANCE and box[3] > keep[1] + TOLERANCE for keep in keep_outs):
+            inside.append(unescape(name))
+    report("spare keep-outs", not inside,
+           f"none in a halo, a placement blockage or within {pin_keep_out} um of a port pin" if not inside
+           else f"{len(inside)} inside, such as {', '.join(inside[:5])}")
+
+    # Ties, outputs, scan and clock
+    # Every signal input but the flop's SE and SI stays on a tie, and the ties share them evenly.
+    tie_master = settings["SPARE_TIE_CELL"]
+    tie_output = next(pin for pin, direction in masters[tie_master]["pins"].items() if direction == "OUTPUT")
+    tied_inputs = 0
+    for cell in cluster_cells:
+        for pin, direction in masters[cell]["pins"].items():
+            scan_pin = "CLK" in masters[cell]["pins"] and pin in SPARE_SCAN_PINS
+            if direction == "INPUT" and masters[cell]["uses"].get(pin) == "SIGNAL" and not scan_pin:
+                tied_inputs += 1
+    tie_limit = math.ceil(tied_inputs / int(settings["SPARE_TIES"]))
+    problems = []
+    chained = {flop for chain in chains.values() for flop in chain}
+    chain_ends = {chain[-1] for chain in chains.values() if chain}
+    for prefix, names in sorted(clusters.items()):
+        for name in names:
+            master = masters[design["components"][name]["master"]]
+            sequential = "CLK" in master["pins"]
+            if design["components"][name]["master"] == tie_master:
+                loads = links["loads"].get(links["net_of"].get((name, tie_output), ""), [])
+                foreign = [load for load, _ in loads if not unescape(load).startswith(prefix + "_")]
+                if not loads or foreign or len(loads) > tie_limit:
+                    problems.append(f"{unescape(name)} drives {len(loads)} pins, {len(foreign)} outside its cluster")
+                continue
+            for pin, direction in master["pins"].items():
+                use = master["uses"].get(pin)
+                net = links["net_of"].get((name, pin))
+                if use in ("POWER", "GROUND"):
+                    continue
+                if direction == "OUTPUT":
+                    if not sequential and net is not None:
+                        problems.append(f"{unescape(name)}/{pin} drives {net}")
+                    continue
+                driver = links["driver"].get(net, ("", ""))[0]
+                tied = (design["components"].get(driver, {}).get("master") == tie_master
+                        and unescape(driver).startswith(prefix + "_"))
+                if use == "CLOCK":
+                    if source_of(design, links, net) != "port:core_clk":
+                        problems.append(f"{unescape(name)}/{pin} is not on the ungated core_clk tree")
+                elif sequential and pin in SPARE_SCAN_PINS:
+                    if tied:
+                        problems.append(f"{unescape(name)}/{pin} is still tied")
+                elif not tied:
+                    problems.append(f"{unescape(name)}/{pin} is not on a tie of its cluster")
+            if sequential:
+                if name not in chained:
+                    problems.append(f"{unescape(name)} is on no chain")
+                elif name in chain_ends:
+                    problems.append(f"{unescape(name)} ends a chain")
+                elif source_of(design, links, links["net_of"].get((name, "SE"), "")) != "port:scan_en":
+                    problems.append(f"{unescape(name)}/SE is not on the scan enable tree")
+    report("spare connections", bool(clusters) and not problems,
+           f"inputs on their cluster's ties (at most {tie_limit} a tie), gate outputs open, flops on the "
+           f"chains and on core_clk" if not problems else f"{len(problems)} faults, such as {'; '.join(problems[:4])}")
+
+    # Reach from every register to its nearest cluster
+    centres = []
+    for prefix, names in clusters.items():
+        placed = [boxes[name] for name in names if name in boxes]
+        if placed:
+            centres.append(((min(box[0] for box in placed) + max(box[2] for box in placed)) / 2,
+                            (min(box[1] for box in placed) + max(box[3] for box in placed)) / 2))
+    reach = 0.0
+    farthest = None
+    for name, component in design["components"].items():
+        if not component["master"].startswith(("SDF", "DFF")) or name in boxes or not component["location"]:
+            continue
+        box = box_of(component, masters, units)
+        x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        nearest = min((abs(x - centre[0]) + abs(y - centre[1]) for centre in centres), default=math.inf)
+        if nearest > reach:
+            reach, farthest = nearest, name
+    report("spare reach", bool(centres) and reach <= SPARE_REACH_UM,
+           f"{reach:.2f} um from {unescape(farthest or 'no register')} to its nearest cluster, "
+           f"limit {SPARE_REACH_UM} um")
 
 
 if __name__ == "__main__":
