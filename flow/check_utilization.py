@@ -11,6 +11,7 @@ from collections import Counter
 # The block's outline was fixed at 54% within 1.5 points. The compact outline must hold at least 65%.
 TARGETS = {"block": (0.525, 0.555), "compact": (0.65, 1.0)}
 BANK_MASTER = "fakeram_256x64"
+SPARE = re.compile(r"^spare_\d+_\d+_[a-z0-9]+_\d+$")
 FLOP = re.compile(r"^DFFHQN(x\d+)_ASAP7_75t_(L|R|SL)$")
 VERILOG_INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
 VERILOG_KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule"}
@@ -139,6 +140,8 @@ def main():
             group = "taps"
         elif kind.startswith("BLOCK"):
             group = "banks"
+        elif kind.startswith("CORE") and SPARE.match(name):
+            group = "spares"
         elif kind.startswith("CORE"):
             group = "cells"
         else:
@@ -147,10 +150,11 @@ def main():
         counts[group] += 1
         if FLOP.match(master):
             plain_flops.add(name)
-    for group in ("cells", "taps", "banks", "fill and decap"):
+    for group in ("cells", "spares", "taps", "banks", "fill and decap"):
         print(f"check_utilization: routed {group:<14} {counts[group]:>6} instances, {areas[group]:9.1f} um2")
-    routed = (areas["cells"] + areas["taps"] + areas["banks"]) / core_area
-    print(f"check_utilization: routed utilization {100 * routed:.1f}% (cells, taps and banks over the core)")
+    routed = (areas["cells"] + areas["spares"] + areas["taps"] + areas["banks"]) / core_area
+    print(f"check_utilization: routed utilization {100 * routed:.1f}% (cells, spares, taps and banks over the core), "
+          f"{100 * (routed - areas['spares'] / core_area):.1f}% without the spares")
 
     # Judge the synthesized figure alone
     # The outline was sized from it. The routed figure grows with scan, the clock tree and repair, and

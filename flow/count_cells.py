@@ -14,6 +14,7 @@ KIT_CELL = re.compile(r"^([A-Z0-9]+?)(x\d+f?|xp\d+|x\d+p\d+)?_ASAP7_75t_(L|R|SL)
 VERILOG_INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
 VERILOG_KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule"}
 BUFFERS = re.compile(r"^(BUF|INV|CKINVDC)x")
+SPARE = re.compile(r"^spare_\d+_\d+_[a-z0-9]+_\d+$")
 
 # Classes in table order, with the rule that recognizes each
 CLASSES = [
@@ -27,6 +28,7 @@ CLASSES = [
     ("port", "Port buffers", "input<n> and output<n>, BUF, source TIMING"),
     ("repair", "Other repair buffers", "rebuffer<n> and load_slew<n>, BUF or INV, source TIMING"),
     ("tie", "Repair tie cells", "TIEHI or TIELO, source TIMING, named after their load"),
+    ("spare", "Spare cells", "spare_<column>_<row>_<cell>, fixed, for metal-only fixes"),
     ("tap", "Tap cells", "TAP_TAPCELL_ROW_*, TAPCELL"),
     ("end", "Row end cells", "PHY_EDGE_ROW_*, TAPCELL"),
     ("bank", "Banks", BANK_MASTER),
@@ -134,6 +136,8 @@ def classify(name, master, source, synthesized, scan_tree):
         return "tap"
     if kind == "TAPCELL" and name.startswith("PHY_EDGE_ROW_"):
         return "end"
+    if SPARE.match(name):
+        return "spare"
     if name in synthesized:
         if master in (synthesized[name], scan_twin(synthesized[name])):
             return "logic"
@@ -219,6 +223,9 @@ def main():
         print(f"{label:<{width}}  {counts[key]:>7,}  {rule}")
     print(f"{'Placed cells':<{width}}  {placed:>7,}  "
           f"{100 * (placed - ESTIMATE) / ESTIMATE:+.1f}% against the estimate of {ESTIMATE:,}")
+    print(f"{'Without spares':<{width}}  {placed - counts['spare']:>7,}  "
+          f"{100 * (placed - counts['spare'] - ESTIMATE) / ESTIMATE:+.1f}% against the estimate, "
+          f"spares {100 * counts['spare'] / placed:.1f}% of the placed cells")
     for key, label, rule in UNPLACED_CLASSES:
         print(f"{label:<{width}}  {counts[key]:>7,}  {rule}")
 
