@@ -27,6 +27,9 @@ proc save_placed_picture {} {
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::fit
 
+  # Mark the spare clusters
+  select -type Inst -name {spare_*} -highlight 0
+
   # Save at about 800 pixels across
   set block [ord::get_db_block]
   set width [expr {double([[$block getDieArea] dx]) / [$block getDbUnitsPerMicron]}]
