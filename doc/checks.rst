@@ -110,7 +110,9 @@ the DEF and the cell sizes from the kit's LEF. It prints two figures:
 
 - The routed utilization, with the definition of the sign-off placement
   check: cells, taps and banks over the core. Fill and decap (LEF class
-  ``CORE SPACER``) do not count.
+  ``CORE SPACER``) do not count. The spare cells (Tile blender
+  specification, Spare cells) count as cells, and the figure is printed once
+  more without them.
 - The synthesized utilization: the cells of the synthesized netlist, the area
   that the scan swap adds, and the banks, over the same core. The swap adds
   the area difference between each flop and its SDFH twin, for every flop
@@ -134,10 +136,12 @@ by name, master and source (``TIMING`` for the cells that the flow adds) into
 one class: logic from synthesis (the synthesized netlist's instances, scan
 flops counted with their plain twins), logic resized or rebuilt by repair,
 hold buffers of the tree's repair and of the ECO stage, clock tree buffers,
-scan buffers, port buffers, other repair buffers, tie cells, taps, row ends
-and banks. Fill and decap are counted apart and are not placed cells. A cell
-that fits no class is a failure, so a new kind of cell from the flow must be
-given a class before the count passes.
+scan buffers, port buffers, other repair buffers, tie cells, spare cells,
+taps, row ends and banks. Fill and decap are counted apart and are not placed
+cells. A cell that fits no class is a failure, so a new kind of cell from the
+flow must be given a class before the count passes. The total is printed
+with and without the spare cells, because the estimate of 50,000 was made
+before they were added.
 
 Results
 -------
@@ -258,6 +262,18 @@ of the files above.
    * - The ECO's final DEF counted against the ECO's own synthesized
        netlist, before the count read the block's
      - FAIL, ``24006 components fit no class``
+   * - The block's placed DEF given to the floorplan check with
+       ``spare_0_0_nand2_0`` moved 6.3 um west into the halo of bank 4
+     - FAIL, ``bank keep-outs`` and ``spare keep-outs``
+   * - The same DEF with ``spare_3_4_xor2_0`` placed, not fixed
+     - FAIL, ``spare placement: 1 not fixed``
+   * - The same DEF with input A of ``spare_5_4_nand2_0`` taken off its
+       tie net
+     - FAIL, ``spare_5_4_nand2_0/A is not on a tie of its cluster``
+   * - The same DEF with every cell of cluster ``spare_2_0`` (centre gap of
+       the south bank row) moved 40.5 um north
+     - FAIL, ``spare reach: 25.19 um`` from a reset synchronizer flop
+       against 20 um
    * - A patch in the ECO's list whose hunk does not apply (``make
        eco-sources ECO=eco1`` with ``ECO_PATCHES`` set to it)
      - FAIL, the rejected hunk stops the copy
