@@ -1355,7 +1355,302 @@ is left to the closure of the grade on the routed flow.
 Spare cells
 ~~~~~~~~~~~
 
-SPARE CELLS TEXT
+The block carries clusters of spare cells for metal-only fixes. The block is
+placed four times on the die, so a late logic fix that keeps the base layers
+costs new metal masks only, where a fix that places new cells costs a full
+mask set. The spares are sized for a fix of up to about 40 gates and 4 flops
+in one region of the block. A change on the scale of functional ECO 1, which
+placed 572 new cells (Functional ECO 1: source alpha saturate), is far beyond
+them and still needs new base layers. The spares carry no RTL function and
+synthesis never sees them. The flow adds them to every level in the
+floorplan stage, after the power grid and the taps and ahead of global
+placement.
+
+Cluster
+^^^^^^^
+
+Every cluster holds the same 13 cells from the kit's LVT library, because a
+late fix most likely lands on a path near its limit. The gates take the
+smallest size that the flow allows (it bars every ``xp`` and ``x1p`` size),
+except the inverters, which are x2 so that an inverter can drive a longer
+wire in a fix, and the XOR2, whose x2 size is both narrower and stronger
+than its x1 size. The flop is the block's own scan flop, the master of
+most of its scan flops after placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 34 10 14 18
+
+   * - Function
+     - Cell
+     - Count
+     - Width (um)
+     - Name in the cluster
+   * - 2-input NAND
+     - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     - 0.324
+     - ``nand2_0``, ``nand2_1``
+   * - 2-input NOR
+     - ``NOR2x1_ASAP7_75t_L``
+     - 2
+     - 0.324
+     - ``nor2_0``, ``nor2_1``
+   * - AND-OR-invert 2-2
+     - ``AOI22x1_ASAP7_75t_L``
+     - 1
+     - 0.540
+     - ``aoi22_0``
+   * - OR-AND-invert 2-2
+     - ``OAI22x1_ASAP7_75t_L``
+     - 1
+     - 0.540
+     - ``oai22_0``
+   * - 2-input XOR
+     - ``XOR2x2_ASAP7_75t_L``
+     - 1
+     - 0.594
+     - ``xor2_0``
+   * - Inverter
+     - ``INVx2_ASAP7_75t_L``
+     - 2
+     - 0.216
+     - ``inv_0``, ``inv_1``
+   * - Buffer
+     - ``BUFx2_ASAP7_75t_L``
+     - 1
+     - 0.270
+     - ``buf_0``
+   * - Scan flop
+     - ``SDFHx1_ASAP7_75t_L``
+     - 1
+     - 1.350
+     - ``sdfh_0``
+   * - Tie low
+     - ``TIELOx1_ASAP7_75t_L``
+     - 2
+     - 0.162
+     - ``tielo_0``, ``tielo_1``
+
+A cluster takes 5.346 um of row (1.443 um2), and its cells are placed on the
+free sites nearest the cluster's target point, the flop first, so that it
+covers five or six rows and no more than 1.7 um across. Every cell is fixed
+and is named ``spare_<column>_<row>_<cell>``, for example
+``spare_3_4_nand2_1``. Rows of clusters are numbered from the south over
+every height that holds clusters, and columns from the west within a row, so
+you can find every spare by name or by place.
+
+Every signal input of a cluster is tied low. The inputs alternate between
+the cluster's two ties, so each tie drives 11 inputs once the flop's scan
+pins are on the chain (12 before). The limits set no fanout limit, and the
+floorplan check holds each tie to half the tied inputs, rounded up. The tie
+nets are named ``spare_<column>_<row>_low_0`` and ``_low_1``. Every gate
+output is left open. The flop's D is tied low. Its SE and SI are tied low
+when the cluster is placed and are then taken onto the scan chains by the
+stitch, and its QN drives the next flop's SI.
+
+Grid over the band
+^^^^^^^^^^^^^^^^^^
+
+The middle band holds 48 clusters (``SPARE_BAND_CLUSTERS``) on a regular
+grid. The pitch is the side of a square that holds one cluster's share of
+the band, the grid takes as many rows as the band's height needs at that
+pitch, and as many columns as 48 clusters then ask for. The clusters sit at
+the centres of the tiles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Quantity
+     - Block and grade
+     - Compact
+   * - Band between the bank rows
+     - 139.968 x 84.48 um (11,824 um2)
+     - 126.576 x 69.36 um (8,779 um2)
+   * - Pitch, sqrt(area / 48)
+     - 15.70 um
+     - 13.52 um
+   * - Rows, height / pitch rounded up
+     - 6 (5.38)
+     - 6 (5.13)
+   * - Columns, 48 / rows
+     - 8
+     - 8
+   * - Tile
+     - 17.50 x 14.08 um
+     - 15.82 x 11.56 um
+
+Clusters in the bank rows
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The logic of the bank rows lies in the channels and in the centre gap, since
+the outer banks are flush with the core's edges. Each channel (10 um of rows
+between the halos) takes one column of clusters at its centre line. The
+centre gap takes columns at the band's pitch: round(41.088 / 15.70) = 3 on
+the block and round(27.696 / 13.52) = 2 on the compact outline. Every column
+holds two clusters. The upper one is level with the lowest request pin of
+the banks (``addr_in[0]``, 38.16 um above a bank's lower edge), beside the
+bank clock gates and the request pins. The lower one is at a third of that
+height (12.72 um), so that the outer edge of the bank row and the point
+halfway between the two clusters lie equally far from a cluster. Both rows
+keep the macro's vertical order (Floorplan, Banks), so the same heights hold
+in the north and the south row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Clusters
+     - Block and grade
+     - Compact
+   * - Band
+     - 48
+     - 48
+   * - Channels, 4 with 2 each
+     - 8
+     - 8
+   * - Centre gaps, 2 with 2 a column
+     - 12
+     - 8
+   * - All clusters
+     - 68
+     - 64
+   * - Spare cells
+     - 884 (98.2 um2)
+     - 832 (92.4 um2)
+
+No spare cell lies in a bank halo, in a placement blockage (the floorplan
+has none at present) or within 5 um of a signal port pin
+(``SPARE_PIN_KEEPOUT``), where the port buffers go. The M9 supply pins are
+no keep-out. Taps and row ends keep their sites.
+
+Reach
+^^^^^
+
+The reach is the largest Manhattan wire length from the centre of any
+register to the centre of its nearest cluster (the middle of the box around
+the cluster's cells). Within a region it is at most half the column width
+plus the largest distance in height to a cluster.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Reach, derived
+     - Block and grade
+     - Compact
+   * - Band, (17.50 + 14.08) / 2 and (15.82 + 11.56) / 2
+     - 15.79 um
+     - 13.69 um
+   * - Channel, 10 / 2 + 12.72
+     - 17.72 um
+     - 17.72 um
+   * - Centre gap, 41.088 / 3 / 2 + 12.72 and 27.696 / 2 / 2 + 12.72
+     - 19.57 um
+     - 19.64 um
+
+The reach must not exceed 20 um, which leaves a few tenths of a micron for
+the legalized clusters. The worst register lies in the south centre gap,
+about halfway between the two cluster heights, and the reach measured on
+each level is given in the run record Spare cells. Any point of the band has its four nearest clusters within 22.8 um
+on the block and 19.5 um on the compact outline, so a fix of 40 gates and 4
+flops in one region finds its cells within about one and a half pitches.
+
+Spare flops on the clock and the scan chains
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The flop's clock pin joins ``core_clk`` at its port before the clock tree is
+built, so the tree takes every spare flop as a sink of the ungated tree. A
+fix that uses a spare flop then needs no change to the tree, and the spare
+flops count in the insertion delay and the skew from the first build.
+
+The spare flops are stitched into the seven ``core_clk`` chains with the
+rest, so the block stays full scan and a flop that a fix uses is already on a
+chain. No spare flop ends a chain, because its D is tied low and it would
+hold ``scan_out`` constant in functional mode. The chains stay within their
+10% balance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ``core_clk`` chain lengths
+     - Without spares
+     - With spares
+   * - Block and grade
+     - 1,331 or 1,332
+     - 1,341 or 1,342
+   * - Compact
+     - 1,331 or 1,332
+     - 1,340 or 1,341
+
+The ``apb_clk`` chain keeps its 810 flops.
+
+Holding the spares
+^^^^^^^^^^^^^^^^^^
+
+Every spare cell and both tie nets of its cluster are held with
+``dont_touch`` when the cluster is placed. Without it, tie repair would give
+every tied input a tie of its own (the repair at placement and after the
+tree finds each spare tie driving too many pins), and the removal of
+buffers and of dead logic would delete the cells whose outputs are open. A
+fixed placement alone does not stop tie repair. The later steps treat held
+cells as follows:
+
+- Timing repair after placement, after the tree and in the routed timing ECO
+  leaves them as they are. The ECO's Vt moves pass over held cells, so the
+  spares stay LVT.
+- The scan stitch, the reorder by clock net and the ECO's hold padding
+  release a spare flop while they rewire its SE or SI pin, and hold it again.
+  The reorder's removal of buffers that drive nothing passes over held
+  cells.
+- The gate families move clock gates only, and fill only fills the free
+  sites around the fixed cells.
+
+What the checks see
+^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Check
+     - The spares in it
+   * - Floorplan check
+     - The count of every cluster by cell against the plan above, the fixed
+       status, the keep-outs, every input on a tie of its own cluster
+       except the flop's SE and SI, which must be on the chain and on the
+       scan enable tree, the flop's clock on the ungated ``core_clk``
+       tree, open gate outputs, and the reach within 20 um
+   * - Timing
+     - The gates have constant inputs and open outputs, so no path passes
+       them. The flop is timed on its chain in shift mode, and its SI can
+       get a hold buffer like any other hop of a chain
+   * - Insertion delay
+     - The spare flops are sinks and are held to the 350 ps limit with
+       every other ``core_clk`` flop
+   * - Scan shift simulation
+     - The spare flops shift with their chains, and every chain is checked
+       bit for bit
+   * - Reset X check
+     - It runs on the RTL, which holds no spares
+   * - Equivalence
+     - The placed netlist of every level is equal to the RTL with
+       ``scan_en`` held low. A spare flop feeds only the next flop's SI,
+       which ``scan_en`` low masks, and the gates drive nothing, so no
+       compared point sees them. Sign-off's comparisons of the final
+       netlist with the synthesized netlist and with the RTL see the same
+   * - Unconstrained endpoints
+     - None. The placement gate and the early sign-off check find every
+       endpoint constrained, the spare flops' D pins among them
+   * - LVS
+     - The spares are kit cells on nets of the database like any other. A
+       tie net is routed, and an open output is a pin on no net
+   * - Cell count and utilization
+     - The spares are a class of their own and are printed apart. The
+       utilization at synthesis, by which
+       the outline is judged, does not include them (Floorplan, Outline)
 
 What the levels keep
 ~~~~~~~~~~~~~~~~~~~~
