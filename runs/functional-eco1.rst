@@ -247,6 +247,230 @@ Not checked
 -----------
 
 The factor paths end 10.6 ps apart between the router's SPEF (+2.2 ps) and
-the sign-off's own extraction (+12.8 ps); the cause was not traced. No hand-made mutant of the routed netlist was
+the sign-off's own extraction (+12.8 ps); the cause was not traced in
+release 1.4 (run record Revision B closure compares the two extractions on
+revision B's block). No hand-made mutant of the routed netlist was
 simulated: the bench ran on it only as the sign-off's gate-level runs. The
 whole die was not checked for DRC.
+
+Port hold pads, traced in release 1.5
+-------------------------------------
+
+Release 1.4 left open why the ECO's timing ECO padded port paths far from
+the edit. Release 1.5 traced it on release 1.4's databases, which were still
+at hand.
+
+The timing ECO of the ECO 1 level padded 30 hold endpoints at FF. The functional step padded 17: the D
+pins of 16 ``tile_streams.load_data`` registers behind ``ld_tdata`` and the scan input of
+``read_crossbar.lane_source[57]``. The shift step padded 13: 7 more behind ``ld_tdata`` and 6
+``fragment_port`` registers behind ``frag_data``. So 23 of the 30 start at ``ld_tdata``, 6 at
+``frag_data`` and one is an internal scan hop. The ``load_data`` registers are placed at x 131 to
+139 um, at least 55 um east of the 572 new cells (x 21 to 77 um).
+
+The port paths themselves did not change. Between the end of the block's own timing ECO and the
+edited database, the data path delay of every padded port path changed by at most 0.001 ps and its
+capture clock arrival by 0.029 ps (``ld_tdata``) or 0.111 ps (``frag_data``). The launch time
+moved instead. The functional and shift constraints give every core_clk input a minimum input delay
+of 0 ps against a reference pin, which ``at_mean_arrival`` takes as the register whose mid clock
+arrival (midway between early and late) lies nearest the mean of all core_clk registers. The timer
+then launches the port data at that register's early arrival. Between 19 and 28 registers lie within
+0.01 ps of the mean, and their early arrivals span 1.27 to 1.29 ps, because their early to late
+spread differs (21.0 ps at ``operation_expander.x2_address[46]``, 23.5 ps at
+``tile_streams.load_data[8]``). A routing change that moves the mean by a femtosecond can therefore
+hand the reference to another register and move the launch of every core_clk input by up to 1.3 ps
+in one step.
+
+That happened three times. The fill stage moved the block's register arrivals by 0.012 ps on average
+(at most 0.042 ps), and the reference went from ``x2_address[46]`` (early 123.579 ps) to
+``load_data[8]`` (122.327 ps). The block's own ``5_route.odb`` therefore reads 32 endpoints under
+12 ps (worst 10.861 ps) with the set-up of ``eco.tcl``, although no stage times it that way after
+fill. The ECO edit removed the fill and routed 956 nets, which moved the mean 0.091 ps later and
+gave the reference to ``write_crossbar.words[4].history_entries[0].entry_data[38]`` (122.892 ps).
+That is 0.687 ps earlier than in the block's timing ECO, and it put the 16 ``ld_tdata`` endpoints
+that stood between 12.042 and 12.615 ps under the margin. The 17 functional pads then moved the mean
+by 0.0001 ps, the reference changed to ``tile_streams.load_data[3]`` (122.398 ps), and the 13
+endpoints padded in the shift step fell under 12 ps. Shift mode gives the same slack and the same
+parts as functional mode on all 30 endpoints, because both modes give these ports a minimum input
+delay of 0 ps from the same reference. The scan hop into ``lane_source[57]`` is the one real change:
+its capture clock arrives 0.334 ps later on the edited database, which took it from 12.115 to
+11.903 ps.
+
+Three other causes were checked. Clock arrivals did move with the edit (mean 0.091 ps, up to 0.742 ps
+in ``lanes[0].blend``), but the padded port registers' capture clocks moved by at most 0.112 ps, and a
+launch that followed the mean would have moved by 0.091 ps rather than 0.687 ps. The signal nets of
+the padded paths kept their delay to within 0.001 ps. The extraction and corner set-up are the same
+at both levels: one script that repeats the set-up of ``eco.tcl`` reproduces the logged figures of
+every step of both levels exactly (for example 5.978 ps and 88 endpoints, 11.966 ps and 1, 12.042 ps
+and 0 in the block, 11.327 ps and 17, 11.571 ps and 13, 12.063 ps and 0 at the ECO level). The
+block's hold repair did not pad to exactly 12.0 ps either. Its 99 padded endpoints end at 17.890 ps or
+more (median 26.07 ps). The endpoints just above the margin are unpadded port paths of one shape
+(input buffer, AND2, flop). At the end of the block's timing ECO, 16 core_clk input endpoints lay
+between 12.0 and 12.687 ps and 31 between 12.0 and 13.252 ps.
+
+.. list-table:: Reference pin of the port budgets, FF, functional mode
+   :header-rows: 1
+
+   * - Database
+     - Mean (ps)
+     - Reference register
+     - Early (ps)
+     - Late (ps)
+     - Hold WNS (ps)
+     - Under 12 ps
+   * - Block, routed (``5_2_routed.odb``)
+     - 134.20747
+     - ``operation_expander.x2_pixels[3]``
+     - 123.741
+     - 144.673
+     - 5.651
+     - 331
+   * - Block, timing ECO done, before fill (``5_2_route.odb``)
+     - 134.07250
+     - ``operation_expander.x2_address[46]``
+     - 123.579
+     - 144.566
+     - 12.042
+     - 0
+   * - Block, final (``5_route.odb``)
+     - 134.08422
+     - ``tile_streams.load_data[8]``
+     - 122.327
+     - 145.842
+     - 10.861
+     - 32
+   * - ECO 1, edited (``5_2_routed.odb``)
+     - 134.16305
+     - ``write_crossbar.words[4].history_entries[0].entry_data[38]``
+     - 122.892
+     - 145.434
+     - 11.327
+     - 17
+   * - ECO 1, after functional pads (``5_2_eco_func.odb``)
+     - 134.16297
+     - ``tile_streams.load_data[3]``
+     - 122.398
+     - 145.928
+     - 11.571
+     - 13
+   * - ECO 1, final (``5_route.odb``)
+     - 134.17434
+     - ``tile_streams.backlog_entries[1].stored[37]``
+     - 123.680
+     - 144.667
+     - 12.052
+     - 0
+
+The early arrival of the reference is the launch time of every core_clk input. The change in data
+path and capture clock is taken from the block before fill to the edited database. The hold time of
+these endpoints is the same on both databases.
+
+.. list-table:: Padded endpoints, hold slack at FF (ps)
+   :header-rows: 1
+
+   * - Endpoint
+     - Step
+     - Block before fill
+     - Block final
+     - ECO 1 edited
+     - After functional pads
+     - Data change
+     - Capture change
+   * - ``load_data[91]/D`` from ``ld_tdata[91]``
+     - functional
+     - 12.088
+     - 10.861
+     - 11.373
+     - 22.345
+     - +0.001
+     - +0.029
+   * - ``load_data[19]/D`` from ``ld_tdata[19]``
+     - functional
+     - 12.042
+     - 10.869
+     - 11.327
+     - 22.152
+     - +0.001
+     - +0.029
+   * - ``load_data[1]/D`` from ``ld_tdata[1]``
+     - functional
+     - 12.320
+     - 11.143
+     - 11.605
+     - 22.325
+     - 0.000
+     - +0.029
+   * - ``load_data[31]/D`` from ``ld_tdata[31]``
+     - functional
+     - 12.615
+     - 11.386
+     - 11.900
+     - 22.731
+     - +0.001
+     - +0.029
+   * - ``lane_source[57]/SI`` from ``x2_lane_source[76]``
+     - functional
+     - 12.115
+     - 12.119
+     - 11.903
+     - 25.490
+     - 0.000
+     - +0.334
+   * - ``load_data[104]/D`` from ``ld_tdata[104]``
+     - shift
+     - 12.993
+     - 11.684
+     - 12.278
+     - 11.753
+     - 0.000
+     - +0.029
+   * - ``load_data[127]/D`` from ``ld_tdata[127]``
+     - shift
+     - 13.166
+     - 11.947
+     - 12.451
+     - 11.957
+     - +0.001
+     - +0.029
+   * - ``spare_data[188]/D`` from ``frag_data[188]``
+     - shift
+     - 12.864
+     - 11.642
+     - 12.066
+     - 11.571
+     - +0.001
+     - +0.112
+   * - ``spare_data[182]/D`` from ``frag_data[182]``
+     - shift
+     - 13.252
+     - 11.997
+     - 12.455
+     - 11.960
+     - +0.001
+     - +0.111
+
+For ``ld_tdata[19]`` the 0.715 ps loss from the block before fill to the edited database is the
+reference's 0.687 ps earlier launch, 0.029 ps later capture and 0.001 ps more data delay. The port
+budgets, as the constraints define them, therefore decide which endpoints a metal-only fix on a new
+base will see under 12 ps, and no physical change is needed for that. Every database above reads
+at least 10.861 ps on these endpoints. With the earliest register within 0.01 ps of the mean as the
+reference, ``ld_tdata[19]`` would read 10.776 ps on the block before fill (computed from the table,
+not timed).
+
+The figures come from timing sessions that repeat the set-up of ``eco.tcl``
+at the fast corner on every database of both levels, in both modes, with
+four threads. Those sessions and their scripts were not kept in the
+repository.
+
+Not checked: the 29.9 ps change of the port timing models was not measured. Sign-off's own timing of
+these ports and its choice of reference were not run, nor was the SS corner. The apb_clk reference
+also changed at fill (``registers.apb_prdata[26]`` to ``registers.u_acknowledge_sync.q[1]``), but no
+apb_clk endpoint was padded and it was not examined further. Output port endpoints, whose hold
+budgets use the same reference, were not examined one by one. Why the early to late spread differs
+between registers with the same mid arrival was not traced.
+
+For revision B this means that a metal-only fix, which can add no hold
+buffer beyond the spare cells, must not judge port hold against a reference
+register that its own reroute may move. Such a fix times its ports with the
+base's reference register named in its constraints, or takes the roughly
+1.3 ps that a change of reference can move every core_clk input as part of
+the flow's 12 ps margin rather than padding it away.
