@@ -64,7 +64,7 @@ signoff: final $(if $(ECO),$(FLOW_NETLIST))
 
 own-checks: final
 	status=0; \
-	for check in scan-shift xcheck insertion vt-share utilization cell-count; do \
+	for check in scan-shift xcheck xcheck-netlist insertion vt-share utilization cell-count; do \
 	  echo "own-checks: $$check"; \
 	  $(MAKE) $$check || { echo "own-checks: $$check FAILED"; status=1; }; \
 	done; \
