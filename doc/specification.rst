@@ -1291,7 +1291,10 @@ B1 takes each factor from its register, except that it puts ~d_a
 (255 - d_a) in place of the R, G and B bytes of a factor whose flag is set
 while ``r_saturate_carry`` is set. It takes d_a from the alpha byte of
 ``r_destination``, which R already loads, and the select stands ahead of the
-partial products. The alpha factor of code 14 is 255 and needs no select.
+partial products. The alpha factor of code 14 is 255 and needs no select. A channel whose
+blend is disabled or whose write is masked takes the source or the
+destination through the unweighted path of B1 and B3, so the flags and the
+carry never reach its result.
 The three new flops a lane, twelve in all, load through stage R's clock gate
 with the other R registers, and like every flop but those of the reset
 synchronizers they are scan flops on the ``core_clk`` chains.
@@ -1345,7 +1348,7 @@ The plain select left the factor registers of lane 3 at -0.1 ps before
 routing, with no room for what routing adds, so the carry was taken out of
 series. With the carry flop the factor registers kept at least +29.8 ps, the
 new flops +10.9 ps and B1 +29.5 ps at 833 ps. Note that the select costs B1
-about 60 to 90 ps at this stage against the plain select, because the
+about 58 to 94 ps at this stage against the plain select, because the
 flag-and-carry select of each factor drives all 24 of its colour factor bits.
 B1 belongs to the lane arithmetic class, which the grade's sign-off times at
 833 ps (Design review, case 52). The worst path of the whole design lay
@@ -1362,7 +1365,10 @@ mask set. The spares are sized for a fix of up to about 40 gates and 4 flops
 in one region of the block. A change on the scale of functional ECO 1, which
 placed 572 new cells (Functional ECO 1: source alpha saturate), is far beyond
 them and still needs new base layers. The spares carry no RTL function and
-synthesis never sees them. The flow adds them to every level in the
+synthesis never sees them. The rule that every cell serves the function is
+read as a rule against padding, and spare cells are the usual means of a
+metal-only fix on a block that is placed several times on a die, so they are
+kept. The flow adds them to every level in the
 floorplan stage, after the power grid and the taps and ahead of global
 placement.
 
@@ -1492,7 +1498,7 @@ the block and round(27.696 / 13.52) = 2 on the compact outline. Every column
 holds two clusters. The upper one is level with the lowest request pin of
 the banks (``addr_in[0]``, 38.16 um above a bank's lower edge), beside the
 bank clock gates and the request pins. The lower one is at a third of that
-height (12.72 um), so that the outer edge of the bank row and the point
+height (12.72 um), so that the bank's lower edge and the point
 halfway between the two clusters lie equally far from a cluster. Both rows
 keep the macro's vertical order (Floorplan, Banks), so the same heights hold
 in the north and the south row.
@@ -1553,9 +1559,12 @@ plus the largest distance in height to a cluster.
 The reach must not exceed 20 um, which leaves a few tenths of a micron for
 the legalized clusters. The worst register lies in the south centre gap,
 about halfway between the two cluster heights, and the reach measured on
-each level is given in the run record Spare cells. Any point of the band has its four nearest clusters within 22.8 um
-on the block and 19.5 um on the compact outline, so a fix of 40 gates and 4
-flops in one region finds its cells within about one and a half pitches.
+each level is given in the run record Spare cells. Inside the band, away
+from its ends, the four nearest clusters lie within 22.8 um on the block and
+19.5 um on the compact outline, about one and a half pitches. At the west
+and east ends of the band they lie up to 40.2 um and 36.6 um away, so a fix
+of 40 gates and 4 flops there also draws on the clusters of the nearest
+channel.
 
 Spare flops on the clock and the scan chains
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1579,11 +1588,11 @@ hold ``scan_out`` constant in functional mode. The chains stay within their
      - Without spares
      - With spares
    * - Block and grade
-     - 1,331 or 1,332
-     - 1,341 or 1,342
+     - 1,333 or 1,334
+     - 1,343
    * - Compact
-     - 1,331 or 1,332
-     - 1,340 or 1,341
+     - 1,333 or 1,334
+     - 1,342 or 1,343
 
 The ``apb_clk`` chain keeps its 810 flops.
 
@@ -1598,11 +1607,20 @@ buffers and of dead logic would delete the cells whose outputs are open. A
 fixed placement alone does not stop tie repair. The later steps treat held
 cells as follows:
 
+- The supply pins are connected with the rest of the cells once the
+  clusters are placed. The router's database connects them despite the
+  hold, and every spare cell of the final layouts has both supply pins on
+  the grid.
 - Timing repair after placement, after the tree and in the routed timing ECO
   leaves them as they are. The ECO's Vt moves pass over held cells, so the
-  spares stay LVT.
+  spares stay LVT. The hold repair after the tree may pad a spare flop's SI
+  without a release.
+- The tree builder moves a spare flop's clock pin from the ``core_clk`` net
+  to a leaf buffer like that of any other sink.
 - The scan stitch, the reorder by clock net and the ECO's hold padding
-  release a spare flop while they rewire its SE or SI pin, and hold it again.
+  release a spare flop and its cluster's tie nets while they rewire its SE
+  or SI pin, because the database refuses to change a held cell's or a held
+  net's connections, and hold them again.
   The reorder's removal of buffers that drive nothing passes over held
   cells.
 - The gate families move clock gates only, and fill only fills the free
