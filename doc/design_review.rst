@@ -618,8 +618,72 @@ the base, and spare cells.
      - The specification states the size of fix that the spares serve:
        about 40 gates and 4 flops in one region.
      - None (document)
-   * - FRESH REVIEW ROWS
-     -
-     -
-     -
-     -
+   * - 59
+     - Holding the spares with dont_touch was read as stopping three steps of
+       the flow: the database refuses to connect a held cell's pin or to
+       change a held net's connections, so the tree builder could not move a
+       spare flop's clock pin to a leaf buffer, the scan stitch could not
+       take SE and SI off the held tie nets, and a hold taken before the
+       supply pins are connected would leave them open.
+     - serious
+     - The stitch, the reorder and the ECO's hold padding release the flop
+       and its cluster's tie nets while they rewire it. The router's tree
+       builder and its hold repair after the tree change held flops without a
+       release, and its global connection joins held cells' supply pins. The
+       specification lists every step that rewires a spare.
+     - Floorplan check in CI (ties, chains, clock); whole sign-off of each
+       level (clocks, LVS); run record Spare cells (spare flops on leaf
+       buffers, supply pins)
+   * - 60
+     - The flags were read as set whenever a colour field holds code 14, so a
+       disabled blend that forced ONE and ZERO factors in R would get 255 -
+       d_a in B1 and write 61 for a source red of 100 (s_a 200, d_a 100).
+     - minor
+     - A disabled or write-masked channel takes the source or destination
+       through the unweighted path, so the select never reaches its result.
+       The specification says so.
+     - Bench run blend_ops (disabled targets and write masks with code 14 in
+       random states)
+   * - 61
+     - The chain-length table left out code 14's twelve new flops: 9,321 core
+       flops were counted where revision B has 9,333.
+     - minor
+     - The table gives the chains of revision B's netlists: 1,343 flops on
+       each core_clk chain of the block and the grade, 1,342 or 1,343 on the
+       compact outline.
+     - Scan shift simulation on every level
+   * - 62
+     - The claim that any point of the band finds its four nearest clusters
+       within 22.8 um fails at the band's ends, where they lie up to 40.2 um
+       away on the block and 36.6 um on the compact outline.
+     - minor
+     - The specification bounds the interior and the band's ends apart.
+     - None (document)
+   * - 63
+     - The lower cluster of a bank-row column was said to balance the outer
+       edge of the bank row, which is wrong for the north row, whose banks
+       face the band with their lower edge.
+     - minor
+     - The text names the bank's lower edge. The reach figure is unaffected.
+     - None (document)
+   * - 64
+     - The B1 cost of the select was given as 60 to 90 ps, where the trial's
+       figures give 58 to 94 ps against the plain select.
+     - minor
+     - The specification gives 58 to 94 ps.
+     - Run record Revision B trial
+   * - 65
+     - The reset X check ran on the RTL only, so no netlist with the 68 spare
+       flops (no reset, unknown until the first clock edge) was simulated in
+       four states.
+     - minor
+     - The X check also runs on each level's final netlist with every spare
+       cell (make xcheck-netlist), and it was seen to fail on a netlist whose
+       frag_ready buffer was driven by an unknown.
+     - make xcheck-netlist on every level, in the own checks of make signoff
+   * - 66
+     - The section gave only the mask-set reason for the spares and not the
+       reading of the rule that every cell serves the function.
+     - minor
+     - The specification states that the rule is read as one against padding.
+     - None (document)

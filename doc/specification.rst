@@ -1652,7 +1652,9 @@ What the checks see
      - The spare flops shift with their chains, and every chain is checked
        bit for bit
    * - Reset X check
-     - It runs on the RTL, which holds no spares
+     - It runs on the RTL, which holds no spares, and on each level's final
+       netlist (``make xcheck-netlist``), in which the spare flops start
+       unknown and load their tied-low D at the first clock edge of reset
    * - Equivalence
      - The placed netlist of every level is equal to the RTL with
        ``scan_en`` held low. A spare flop feeds only the next flop's SI,
