@@ -642,8 +642,8 @@ the base, and spare cells.
      - A disabled or write-masked channel takes the source or destination
        through the unweighted path, so the select never reaches its result.
        The specification says so.
-     - Bench run blend_ops (disabled targets and write masks with code 14 in
-       random states)
+     - Bench run blend_ops: its saturate case blends code 14 with the
+       blend disabled and with write masks
    * - 61
      - The chain-length table left out code 14's twelve new flops: 9,321 core
        flops were counted where revision B has 9,333.
