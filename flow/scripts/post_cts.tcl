@@ -222,6 +222,25 @@ dict for {gate_name tap} $bank_taps {
     [bank_slack $bank_name $gate_name slack_max]]
 }
 
+# Hold the port buffers
+# Repair after the tree can fold an input's port buffer into the logic behind it, which on the grade left
+# frag_valid driving logic with no buffer, against sign-off's port buffer rule. The buffers keep the size
+# that placement gave them, and hold buffers can still go on their far side.
+set held_port_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  if {[lsearch -exact {core_clk apb_clk} [$bterm getName]] >= 0} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match {BUF*} [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr held_port_buffers
+    }
+  }
+}
+puts "post_cts: $held_port_buffers port buffers held"
+
 # Report the timing ahead of repair
 estimate_parasitics -placement
 report_clock_skew

@@ -235,12 +235,33 @@ dict for {number chain} $chains {
 # Loads are grouped by location, at most 24 to a buffer, level by level until the port net drives at most
 # 24. The clock gates' test enables join the tree too.
 set root [port_net scan_en]
-foreach iterm [$root getITerms] {
-  if {![$iterm isOutputSignal]} {
-    lappend scan_enable_loads $iterm
-    $iterm disconnect
+
+# Collect the sinks behind the buffers of earlier repair
+# Repair at the floorplan buffers the clock gates' test enables. Kept as leaves of the tree, those
+# buffers' nets stayed open to repair, which rebuilt them as chains of small buffers and left the gates'
+# SE pins up to 585 ps in slew at SS on the grade, so the buffers are removed and their loads join the tree.
+proc scan_enable_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match {BUF*} [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      lappend sinks {*}[scan_enable_sinks $output]
+      $iterm disconnect
+      [$inst findITerm Y] disconnect
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+    } else {
+      lappend sinks $iterm
+      $iterm disconnect
+    }
   }
+  return $sinks
 }
+set sinks [scan_enable_sinks $root]
+lappend scan_enable_loads {*}$sinks
+puts "scan_stitch: [llength $sinks] scan enable sinks found on the port's nets"
 
 proc group_by_location {loads size} {
   set by_x [lsort -command {apply {{a b} {
