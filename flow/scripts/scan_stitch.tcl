@@ -237,29 +237,36 @@ dict for {number chain} $chains {
 set root [port_net scan_en]
 
 # Collect the sinks behind the buffers of earlier repair
-# Repair at the floorplan buffers the clock gates' test enables. Kept as leaves of the tree, those
-# buffers' nets stayed open to repair, which rebuilt them as chains of small buffers and left the gates'
-# SE pins up to 585 ps in slew at SS on the grade, so the buffers are removed and their loads join the tree.
-proc scan_enable_sinks {net} {
+# Repair at the floorplan buffers the clock gates' test enables, with buffers or inverter pairs. Kept as
+# leaves of the tree, those cells' nets stayed open to repair, which rebuilt them as chains of small cells
+# and left the gates' SE pins up to 585 ps in slew at SS on the grade, so the cells are removed and their
+# loads join the tree. A sink behind an odd number of inverters would need the enable's complement, which
+# the tree does not carry, so it stops the stitch.
+proc scan_enable_sinks {net inverted} {
   set sinks {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
-    if {[string match {BUF*} [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[string match {BUF*} $master] || [string match {INV*} $master]} {
       set output [[$inst findITerm Y] getNet]
-      lappend sinks {*}[scan_enable_sinks $output]
+      set parity [expr {[string match {INV*} $master] ? !$inverted : $inverted}]
+      lappend sinks {*}[scan_enable_sinks $output $parity]
       $iterm disconnect
       [$inst findITerm Y] disconnect
       odb::dbInst_destroy $inst
       odb::dbNet_destroy $output
     } else {
+      if {$inverted} {
+        utl::error FLW 40 "scan_stitch: [$inst getName] takes the scan enable through an odd number of inverters"
+      }
       lappend sinks $iterm
       $iterm disconnect
     }
   }
   return $sinks
 }
-set sinks [scan_enable_sinks $root]
+set sinks [scan_enable_sinks $root 0]
 lappend scan_enable_loads {*}$sinks
 puts "scan_stitch: [llength $sinks] scan enable sinks found on the port's nets"
 
