@@ -88,3 +88,6 @@ rel14-e,2026-12-21,5e8f2de,sign-off,12.8,0,10.99,0,0,7634,functional ECO 1: make
 rel14-er,2026-12-21,5e8f2de,sign-off,12.8,0,10.99,0,0,7634,functional ECO 1: signoff run --release on the same checkout; SIGNOFF PASS with 29 checks and nothing open (release notes)
 rel14-lock,2026-12-21,5e8f2de,lock,,,,,,,signoff run --only lock of all four levels on a checkout beside the limits' folder; all pass (release notes)
 drc-draws-14,2026-12-21,5e8f2de,drc,,,,,0,,drc check alone on the ECO layout of eco1-w1 (equal to rel14-e): seeds 1-14 with eco1-w1 give 185 of 270 windows (68.5%) and all 23 windows that hold the edit's cells; every draw passed; 3 windows of the middle band left (drc-windows)
+trial-r1,2026-12-21,e07448a,clock tree,-19.1,,10.0,4,,,grade at 833 ps with code 14 as a plain select in stage R: lane 3's factor registers at -0.1 ps after the tree (make stage-report); the global route that followed left 4 edges over and the readiness check stopped (revision-b-trial)
+trial-r2,2026-12-21,9f41769,global route,-10.1,,0.2,0,,,grade at 833 ps with the saturate carry flop: factor registers at least +29.8 ps; carry and flags +10.9 ps; B1 +29.5 ps after the tree; chosen (revision-b-trial)
+rb14,2026-12-21,8231990,final,,,,,,,release 1.4's ECO level rebuilt at its commit (make final ECO=eco1): final netlist; DEF and SPEF byte for byte equal to release 1.4's and GDS equal with dates zeroed (release notes)
