@@ -14,6 +14,7 @@ include tools/handoff.mk
 include tools/scan.mk
 include tools/lanes.mk
 include tools/power.mk
+include tools/reports.mk
 include mk/checks.mk
 include mk/reports.mk
 
