@@ -18,7 +18,7 @@ proc ps {seconds} {
 # registers' pattern the factor registers and the saturate flags. The bit range, if given, is matched
 # against the index. The D pin is found among the cell's pins, because a pin name built from the
 # register's name would read its brackets as a pattern.
-proc data_pins {pattern {low 0} {high 1000}} {
+proc data_pins {pattern {low 0} {high 1000} {required 1}} {
   set pins {}
   foreach cell [get_cells -quiet $pattern] {
     if {![string match {*DF*} [get_property $cell ref_name]]} continue
@@ -38,7 +38,7 @@ proc data_pins {pattern {low 0} {high 1000}} {
       report_fail "register [get_full_name $cell] has $found D pins"
     }
   }
-  if {![llength $pins]} {
+  if {![llength $pins] && $required} {
     report_fail "no register matches $pattern"
   }
   return $pins
@@ -86,14 +86,17 @@ for {set lane 0} {$lane < 4} {incr lane} {
   set factors [concat [data_pins "${prefix}.r_source_factor?*"] [data_pins "${prefix}.r_destination_factor?*"]]
   set destination [data_pins "${prefix}.r_destination?*"]
   set alpha [data_pins "${prefix}.r_destination?*" 24 31]
-  set saturate [concat [data_pins "${prefix}.r_saturate_carry*"] [data_pins "${prefix}.r_source_saturate*"] \
-    [data_pins "${prefix}.r_destination_saturate*"]]
+  # Layouts before revision B have no saturate flops
+  set saturate [concat [data_pins "${prefix}.r_saturate_carry*" 0 1000 0] \
+    [data_pins "${prefix}.r_source_saturate*" 0 1000 0] [data_pins "${prefix}.r_destination_saturate*" 0 1000 0]]
   set products [data_pins "${prefix}.b1_*"]
   set slack [worst_into "lane $lane factor registers" $factors]
   set worst_factor [expr {min($worst_factor, $slack)}]
   worst_into "lane $lane factor registers from banks" $factors $bank_outputs
-  set slack [worst_into "lane $lane saturate carry and flags" $saturate]
-  set worst_saturate [expr {min($worst_saturate, $slack)}]
+  if {[llength $saturate]} {
+    set slack [worst_into "lane $lane saturate carry and flags" $saturate]
+    set worst_saturate [expr {min($worst_saturate, $slack)}]
+  }
   worst_into "lane $lane destination registers" $destination
   worst_into "lane $lane destination alpha registers" $alpha
   set slack [worst_into "lane $lane B1 registers" $products]
@@ -102,6 +105,10 @@ for {set lane 0} {$lane < 4} {incr lane} {
 
 # Close the report
 puts "factor_paths: worst factor register $check [ps $worst_factor] ps at $corner in mode $mode"
-puts "factor_paths: worst saturate carry or flag $check [ps $worst_saturate] ps at $corner in mode $mode"
+if {$worst_saturate < 1} {
+  puts "factor_paths: worst saturate carry or flag $check [ps $worst_saturate] ps at $corner in mode $mode"
+} else {
+  puts "factor_paths: no saturate carry or flag in this layout"
+}
 puts "factor_paths: worst B1 register $check [ps $worst_products] ps at $corner in mode $mode"
 puts "factor_paths: PASS, report complete"
