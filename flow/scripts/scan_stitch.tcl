@@ -232,8 +232,9 @@ dict for {number chain} $chains {
 }
 
 # Build the scan enable tree
-# Loads are grouped by location, at most 24 to a buffer, level by level until the port net drives at most
-# 24. The clock gates' test enables join the tree too.
+# Loads are grouped by location, at most 24 to a buffer, level by level, and the levels above the first
+# that leaves at most 24 group at most six, until the port net drives at most six. The clock gates' test
+# enables join the tree too.
 set root [port_net scan_en]
 
 # Collect the sinks behind the buffers of earlier repair
@@ -288,7 +289,11 @@ proc group_by_location {loads size} {
   return $groups
 }
 
+# Close the tree over a few buffers near the top
+# The buffers of the first levels span the die. Left on the port net, they were driven by one repair
+# buffer whose net reached 0.345 ns of slew at SS on the grade, so the top levels take at most six loads.
 set fanout 24
+set top_fanout 6
 set level 0
 set loads $scan_enable_loads
 while {[llength $loads] > $fanout} {
@@ -314,6 +319,9 @@ while {[llength $loads] > $fanout} {
   puts "scan_stitch: scan enable level $level, $index buffers"
   set loads $next
   incr level
+  if {[llength $loads] <= $fanout} {
+    set fanout $top_fanout
+  }
 }
 foreach iterm $loads {
   $iterm connect $root
