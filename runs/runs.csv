@@ -91,3 +91,13 @@ drc-draws-14,2026-12-21,5e8f2de,drc,,,,,0,,drc check alone on the ECO layout of 
 trial-r1,2026-12-21,e07448a,clock tree,-19.1,,10.0,4,,,grade at 833 ps with code 14 as a plain select in stage R: lane 3's factor registers at -0.1 ps after the tree (make stage-report); the global route that followed left 4 edges over and the readiness check stopped (revision-b-trial)
 trial-r2,2026-12-21,9f41769,global route,-10.1,,0.2,0,,,grade at 833 ps with the saturate carry flop: factor registers at least +29.8 ps; carry and flags +10.9 ps; B1 +29.5 ps after the tree; chosen (revision-b-trial)
 rb14,2026-12-21,8231990,final,,,,,,,release 1.4's ECO level rebuilt at its commit (make final ECO=eco1): final netlist; DEF and SPEF byte for byte equal to release 1.4's and GDS equal with dates zeroed (release notes)
+b-nospare,2026-12-21,09a7dc2,global route,,,,1,,,block with the carry flop and no spare cells: one M3 edge one track over in the middle band; readiness check stopped (revision-b-closure)
+b1,2026-12-21,6acb03a,final,19.0,,-1.9,0,,,block with spare cells; figures at global route; sign-off slack and electrical pass (revision-b-closure)
+f1,2026-12-21,6acb03a,final,-12.5,,4.1,0,,,grade with spare cells; sign-off electrical failed on 29 clock gate SE pins (0.585 ns) and on frag_valid without a port buffer (revision-b-closure)
+c1,2026-12-21,6acb03a,global route,,,,1,,,compact outline with spare cells: one M4 edge one track over in the write crossbar; readiness check stopped (revision-b-closure)
+b2,2026-12-21,8634310,final,27.2,,4.8,0,,,port buffers held after the tree; scan enable sinks taken through buffers; M4 keeps back 10% (revision-b-closure)
+f2,2026-12-21,8634310,final,7.9,,1.7,0,,,as b2 on the grade (revision-b-closure)
+c2,2026-12-21,8634310,global route,,,,3,,,as b2 on the compact outline: two M5 edges and one M3 edge one track over; readiness check stopped (revision-b-closure)
+b3,2026-12-21,ae1aaf4,sign-off,32.8,0,11.5,0,0,7721,scan enable sinks taken through inverter pairs; M5 keeps back 15%; whole sign-off: 28 checks pass and record fails against release 1.3's figures (revision-b-closure)
+f3,2026-12-21,ae1aaf4,final,10.6,,5.1,0,,,as b3 on the grade; sign-off electrical failed on 5 pins of the scan enable tree's first level (0.345 ns) behind one repair buffer on the port net (revision-b-closure)
+c3,2026-12-21,ae1aaf4,final,14.6,,-1.0,0,,,as b3 on the compact outline; sign-off slack and electrical pass (revision-b-closure)
