@@ -41,10 +41,15 @@ rebuild it.
      - ``CHECK_DEF``, ``CHECK_NETLIST`` and ``CHECK_SYNTH_NETLIST``
      - Every placed cell falls into exactly one class, and the count is
        printed against the estimate of 50,000
+   * - ``make xcheck-netlist``
+     - The final netlist, with the kit's cell models and the bank model
+     - The reset X check's bench, run on the netlist with its spare cells,
+       finds no control output unknown after reset
 
-``make scan-shift`` is defined in ``tools/scan.mk`` and needs the simulator.
-The others are plain Python 3 in ``mk/checks.mk``. ``make own-checks`` runs
-all four after the reset X check and the insertion delay check.
+``make scan-shift`` and ``make xcheck-netlist`` are defined in
+``tools/scan.mk`` and ``tools/xcheck.mk`` and need the simulator. The others
+are plain Python 3 in ``mk/checks.mk``. ``make own-checks`` runs them all
+with the reset X check of the RTL and the insertion delay check.
 
 Scan shift simulation
 ---------------------
