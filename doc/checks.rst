@@ -1,8 +1,9 @@
 Post-layout checks
 ==================
 
-Four short checks hold the routed tile blender to targets that the sign-off
+Five short checks hold the routed tile blender to targets that the sign-off
 command does not measure: the scan chains shift as the scan chain view says,
+no control output of the final netlist is unknown after reset,
 the share of SLVT cells stays within the requirements' limit, the synthesized
 netlist still fills the outline as the specification sized it (Tile blender
 specification, Floorplan, Outline), and the placed cells are counted by class
