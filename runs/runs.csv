@@ -101,3 +101,8 @@ c2,2026-12-21,8634310,global route,,,,3,,,as b2 on the compact outline: two M5 e
 b3,2026-12-21,ae1aaf4,sign-off,32.8,0,11.5,0,0,7721,scan enable sinks taken through inverter pairs; M5 keeps back 15%; whole sign-off: 28 checks pass and record fails against release 1.3's figures (revision-b-closure)
 f3,2026-12-21,ae1aaf4,final,10.6,,5.1,0,,,as b3 on the grade; sign-off electrical failed on 5 pins of the scan enable tree's first level (0.345 ns) behind one repair buffer on the port net (revision-b-closure)
 c3,2026-12-21,ae1aaf4,final,14.6,,-1.0,0,,,as b3 on the compact outline; sign-off slack and electrical pass (revision-b-closure)
+b4,2026-12-21,567cc03,sign-off,30.4,0,9.36,0,0,7692,scan enable tree closed over groups of six; whole sign-off --record: SIGNOFF PASS with 28 checks; own checks pass (revision-b-closure)
+c4,2026-12-21,567cc03,sign-off,35.4,0,10.67,0,0,7673,as b4 on the compact outline; whole sign-off --record: SIGNOFF PASS with 28 checks; own checks pass (revision-b-closure)
+f4,2026-12-21,567cc03,sign-off,12.4,0,10.51,0,0,7807,as b4 on the grade; whole sign-off --record: SIGNOFF PASS with 28 checks; own checks pass (revision-b-closure)
+b4-slack,2026-12-21,567cc03,sign-off,30.4,0,9.36,0,,,signoff run --only slack on the layout of b4: the same 14 slack figures and byte-identical setup and hold reports as the whole run (revision-b-closure)
+ci15,2026-12-21,0c2c684,placement,,,,,,,CI (.ci/run) on a fresh clone with an empty home folder: 19 of 19 steps passed in 8.8 min
