@@ -332,6 +332,68 @@ netlist, SPEF and timing models of the release that you integrate, and time
 your top again when you move to release 1.5. The figures in the sections
 below belong to the release-1.3 layouts that their titles name.
 
+Balance ``core_clk`` and ``apb_clk`` of release 1.5 to the sign-off's mean
+arrivals in functional mode (runs b4, c4 and f4, commit ``567cc03``):
+
+.. list-table:: Mean clock arrival at the registers, release 1.5, in ps
+   :header-rows: 1
+
+   * - Level
+     - core_clk SS, TT, FF
+     - apb_clk SS, TT, FF
+   * - Block
+     - 244.5, 176.3, 139.3
+     - 148.2, 104.7, 81.3
+   * - Compact outline
+     - 243.6, 175.2, 137.8
+     - 145.2, 102.6, 79.7
+   * - Grade
+     - 245.1, 178.3, 141.5
+     - 157.2, 110.9, 85.8
+
+The timing models moved from release 1.3's, as ``make compare-liberty``
+shows against the release-1.3 views of the same level. The largest changes
+lie at the far corners of the tables. The output transitions at the largest
+loads fell (``scan_out[5]`` on the block by 355 ps at 184 fF), the setup
+constraints of the APB inputs, whose budget is 4.5 ns, moved by up to
+225 ps, and the clock-to-output delays by up to 118 ps:
+
+.. list-table:: Largest change of the timing models against release 1.3, SS and FF, in ps
+   :header-rows: 1
+
+   * - Level
+     - Setup constraint
+     - Hold constraint
+     - Clock to output
+     - Minimum period
+   * - Block
+     - 224.9, 110.2
+     - 125.2, 55.9
+     - 108.1, 88.9
+     - 91.2, 43.8
+   * - Compact outline
+     - 224.1, 110.2
+     - 75.2, 33.5
+     - 117.7, 52.0
+     - 32.9, 24.1
+   * - Grade
+     - 225.1, 104.6
+     - 99.0, 48.6
+     - 86.4, 47.6
+     - 20.5, 27.0
+
+The port budgets of every level count from a reference register whose mid
+clock arrival is nearest the mean, and registers within 0.01 ps of the mean
+differ by about 1.3 ps in their early arrival (run record Functional ECO 1,
+Port hold pads, traced in release 1.5). A metal-only fix can therefore move
+the launch of every ``core_clk`` input by about 1.3 ps with no physical
+change. The spare cells carry no hold buffers for that, so judge the ports of
+such a fix against the base's reference register.
+
+Hold buffers by class, stage R and B1 slack against release 1.3, and the
+spare cells of each level are in the run records Revision B closure and
+Spare cells.
+
 Figures of the signed-off block
 -------------------------------
 
