@@ -353,10 +353,15 @@ arrivals in functional mode (runs b4, c4 and f4, commit ``567cc03``):
 
 The timing models moved from release 1.3's, as ``make compare-liberty``
 shows against the release-1.3 views of the same level. The largest changes
-lie at the far corners of the tables. The output transitions at the largest
-loads fell (``scan_out[5]`` on the block by 355 ps at 184 fF), the setup
-constraints of the APB inputs, whose budget is 4.5 ns, moved by up to
-225 ps, and the clock-to-output delays by up to 118 ps:
+lie at the far corners of the tables, and several output tables now span
+other loads, so the comparison reads them at points that one of the two
+models extrapolates (``scan_out[5]``'s output transition on the block reads
+355 ps apart at 184 fF). The setup constraints of the APB inputs, whose
+budget is 4.5 ns, moved by up to 225 ps, and the clock-to-output delays by up
+to 118 ps. The port buffers are held after the clock tree in release 1.5, so
+they keep the size that placement gave them: ``ld_tready`` on the grade is
+driven by a BUFx2 where release 1.3 had a BUFx6f, and its rising output
+transition at 46 fF rose from 112 to 130 ps.
 
 .. list-table:: Largest change of the timing models against release 1.3, SS and FF, in ps
    :header-rows: 1
