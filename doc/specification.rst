@@ -1291,10 +1291,11 @@ B1 takes each factor from its register, except that it puts ~d_a
 (255 - d_a) in place of the R, G and B bytes of a factor whose flag is set
 while ``r_saturate_carry`` is set. It takes d_a from the alpha byte of
 ``r_destination``, which R already loads, and the select stands ahead of the
-partial products. The alpha factor of code 14 is 255 and needs no select. A channel whose
-blend is disabled or whose write is masked takes the source or the
-destination through the unweighted path of B1 and B3, so the flags and the
-carry never reach its result.
+partial products. The alpha factor of code 14 is 255 and needs no select.
+A channel whose blend is disabled or whose write is masked takes the source
+or the destination through the unweighted path of B1 and B3, so the flags
+and the carry never reach its result.
+
 The three new flops a lane, twelve in all, load through stage R's clock gate
 with the other R registers, and like every flop but those of the reset
 synchronizers they are scan flops on the ``core_clk`` chains.
@@ -1304,7 +1305,7 @@ Every bit of min(s_a, 255 - d_a) depends on the carry of s_a + d_a, and the
 carry needs all eight bits of d_a, which comes from the banks through the
 read crossbar, the latest path into stage R. About 290 ps of the path to d_a
 is the bank's clock-to-output (240 ps derated) and the wire from the farthest
-bank (about 50 ps), which a faster threshold voltage does not shorten. In
+bank (about 50 ps), which a lower threshold voltage does not shorten. In
 release 1.4 the carry and its select in R took the block's factor registers
 from +101.3 ps to +2.2 ps at 941 ps (run record Functional ECO 1), and the
 grade's period is 108 ps shorter. With the carry in a flop of its own, the
@@ -1352,8 +1353,9 @@ about 58 to 94 ps at this stage against the plain select, because the
 flag-and-carry select of each factor drives all 24 of its colour factor bits.
 B1 belongs to the lane arithmetic class, which the grade's sign-off times at
 833 ps (Design review, case 52). The worst path of the whole design lay
-outside the lanes in both trial builds. The trial did not close it, and it
-is left to the closure of the grade on the routed flow.
+outside the lanes in both trial builds. The trial did not close it. The
+routed grade closed at +12.4 ps at SS, with B1 at +34.5 ps on the router's
+extraction (run record Revision B closure).
 
 Spare cells
 ~~~~~~~~~~~
