@@ -120,11 +120,11 @@ export SKIP_INCREMENTAL_REPAIR = 1
 
 # Timing ECO
 # The routed database is extracted and timed for one mode and one corner at a time, and the hold
-# endpoints below ECO_HOLD_MARGIN are padded before the filler cells go in. Sign-off extracts the layout
-# with its fill and picks its own register nearest the mean clock arrival for the port budgets, and read
-# up to 1.2 ps less hold slack than the ECO on padded paths, so the ECO pads to 2 ps beyond the tree's
-# margin, and sign-off then reads at least HOLD_SLACK_MARGIN.
-export ECO_HOLD_MARGIN = 12
+# endpoints below ECO_HOLD_MARGIN are padded before the filler cells go in. The router's extraction puts
+# up to 9% more capacitance on the lower layers than sign-off's, which makes the flow's hold at FF up to
+# 5.0 ps optimistic (bank write data, run record Extraction comparison), so the ECO pads to 6 ps beyond
+# the tree's margin, and sign-off then reads at least HOLD_SLACK_MARGIN.
+export ECO_HOLD_MARGIN = 16
 
 # Routing
 # Signals stay on M2 to M7. M1 carries cell pins and rails, and M8 and M9 carry only the supply mesh.

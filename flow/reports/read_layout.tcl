@@ -39,10 +39,12 @@ foreach library $::env(LIBERTY_FILES) {
 }
 read_def $::env(LAYOUT_DEF)
 
-# Read the mode's constraints behind the tree, then the parasitics
-# The mode file measures the mean clock arrival for its port budgets, which needs the clocks
-# propagated. The constraints come before read_spef, as the flow reads them, because a load set
-# after the parasitics is timed wrongly until the file is read again.
+# Read the parasitics, the mode's constraints behind the tree, then the parasitics again
+# The mode file picks the reference register of its port budgets from the clock arrivals, which need
+# the clock wires, so the parasitics come first. Read only after the constraints, they gave every core_clk
+# input 6.5 ps more hold slack than sign-off reads. A load set after the parasitics is timed wrongly
+# until the file is read again, so it is read once more.
+read_spef $::env(LAYOUT_SPEF)
 set ::clock_tree_built 1
 source $::env(MODE_SDC_FILE)
 set_propagated_clock [all_clocks]
