@@ -43,15 +43,17 @@ PLACE_INPUTS = $(FLOW_STAMPS)/floorplan.sha $(FLOW_ROOT)/flow/scripts/scan_stitc
 DEF_INPUTS = $(FLOW_RESULTS)/3_place.odb $(FLOW_ROOT)/flow/scripts/write_placed_def.tcl
 PICTURE_INPUTS = $(PLACED_DEF) $(FLOW_ROOT)/flow/scripts/placed_picture.tcl
 ROUTED_PICTURE_INPUTS = $(FINAL_DEF) $(FLOW_ROOT)/flow/scripts/routed_picture.py
-CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(FLOW_ROOT)/flow/scripts/parasitics.tcl \
+# Every stage from the clock tree on also hashes the settings, because a setting that only a later stage
+# reads (such as ECO_HOLD_MARGIN) leaves the earlier databases byte for byte the same.
+CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/scripts/parasitics.tcl \
   $(FLOW_ROOT)/flow/scripts/hold_classes.tcl $(FLOW_ROOT)/flow/scripts/scan_reorder.tcl \
   $(FLOW_ROOT)/flow/scripts/pre_cts.tcl $(FLOW_ROOT)/flow/scripts/post_cts.tcl \
   $(FLOW_ROOT)/flow/scripts/gate_families.tcl
-GRT_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(FLOW_ROOT)/flow/scripts/post_global_route.tcl
-ROUTE_INPUTS = $(FLOW_RESULTS)/5_1_grt.odb
-ECO_INPUTS = $(FLOW_RESULTS)/5_2_routed.odb $(FLOW_ROOT)/flow/scripts/eco.tcl $(FLOW_ROOT)/flow/scripts/hold_classes.tcl \
+GRT_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/scripts/post_global_route.tcl
+ROUTE_INPUTS = $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_ROOT)/flow/config.mk
+ECO_INPUTS = $(FLOW_RESULTS)/5_2_routed.odb $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/scripts/eco.tcl $(FLOW_ROOT)/flow/scripts/hold_classes.tcl \
   $(wildcard $(dir $(FLOW_SDC))*.sdc)
-FINAL_INPUTS = $(FLOW_RESULTS)/5_route.odb
+FINAL_INPUTS = $(FLOW_RESULTS)/5_route.odb $(FLOW_ROOT)/flow/config.mk
 
 .PHONY: floorplan place placed-def picture routed-picture cts grt route eco final insertion stage-report FORCE
 
