@@ -210,7 +210,7 @@ module rop_blender_tb;
 
   static function automatic bit core_ports_held();
     if (test_mode) return core_rst_n !== 1'b1 && core_reset_edges >= 1;
-    return (core_rst_n !== 1'b1 && core_reset_edges >= 3) || (core_rst_n === 1'b1 && core_release_edges <= 3);
+    return (core_rst_n !== 1'b1 && core_reset_edges >= 2) || (core_rst_n === 1'b1 && core_release_edges <= 3);
   endfunction
 
   static function automatic bit core_in_reset();
@@ -851,7 +851,7 @@ module rop_blender_tb;
   // APB reset window check
   initial forever begin
     @(negedge apb_clk);
-    if ((apb_rst_n !== 1'b1 && apb_reset_edges >= 3) || (apb_rst_n === 1'b1 && apb_release_edges <= 3)) begin
+    if ((apb_rst_n !== 1'b1 && apb_reset_edges >= 2) || (apb_rst_n === 1'b1 && apb_release_edges <= 3)) begin
       if (apb_pready !== 1'b0) bench::error($sformatf("apb_pready is %b inside the APB reset window", apb_pready));
       if (apb_pslverr !== 1'b0) bench::error($sformatf("apb_pslverr is %b inside the APB reset window", apb_pslverr));
     end

@@ -1466,6 +1466,8 @@ static task automatic test_core_reset();
   #(0.25 * period_ns);
   drive_core_rst_n = 1'b0;
   ->drive_update;
+  #(0.1 * period_ns);
+  if (frag_ready !== 1'b0) error($sformatf("frag_ready is %b before E1 with test_mode high", frag_ready));
   @(posedge core_clk);
   #(0.25 * period_ns);
   if (frag_ready !== 1'b0) error($sformatf("frag_ready is %b after E1 with test_mode high", frag_ready));
@@ -1638,6 +1640,37 @@ static task automatic test_apb_reset();
     send(make_blend($urandom_range(15, 0), $urandom_range(7, 0), $urandom_range(3, 0), $urandom_range(1, 0),
                     $urandom_range(1, 0), 15, 8'hFF, 1, random_colors()));
   flush_check(8'hFF, "set 1 kept after the cancelled commit");
+
+  // Open a read so that the slave answers its setup phase at E2 of an APB reset. The reset closes the port
+  // after E2, so apb_pready must stay low in the access phase. The read is then dropped inside the reset.
+  $display("[%s] asserting apb_rst_n under a read", test_name);
+  @(posedge apb_clk);
+  #2.5;
+  drive_apb_rst_n = 1'b0;
+  ->drive_update;
+  @(negedge apb_clk);
+  @(negedge apb_clk);
+  drive_apb_psel = 1'b1;
+  drive_apb_penable = 1'b0;
+  drive_apb_pwrite = 1'b0;
+  drive_apb_paddr = ADDR_STATUS;
+  ->drive_update;
+  @(negedge apb_clk);
+  drive_apb_penable = 1'b1;
+  ->drive_update;
+  #0.1;
+  if (apb_reset_edges != 2) error($sformatf("access phase opened after E%0d, expected E2", apb_reset_edges));
+  if (apb_pready !== 1'b0) error($sformatf("apb_pready is %b after E2 of an APB reset", apb_pready));
+  @(negedge apb_clk);
+  drive_apb_psel = 1'b0;
+  drive_apb_penable = 1'b0;
+  ->drive_update;
+  repeat (2) @(posedge apb_clk);
+  #2.5;
+  drive_apb_rst_n = 1'b1;
+  ->drive_update;
+  wait (apb_release_edges >= 4);
+  expect_status(32'h01E, 32'h000, "the APB reset under a read");
 endtask
 
 // Latency
