@@ -1487,6 +1487,34 @@ static task automatic test_core_reset();
   send(make_command(OP_CLEAR, 8'hFF));
   for (int index = 0; index < 12; index++) send(random_blend());
   flush_check(8'hFF, "traffic after the bypassed reset");
+
+  // Reset the core for three edges while 2x2 beats pass through X2. No BLEND is left after the reset,
+  // so every counter must snapshot as zero.
+  accept_log.delete();
+  log_accepts = 1'b1;
+  for (int index = 0; index < 8; index++)
+    send(make_blend(index, 2, 3, 0, 0, 15, 8'hFF, 0, random_colors()));
+  wait (accept_log.size() >= 2);
+  wait_cycles(3);
+  log_accepts = 1'b0;
+  $display("[%s] asserting core_rst_n for three edges among blends", test_name);
+  @(posedge core_clk);
+  #(0.25 * period_ns);
+  reset_drive = 1'b1;
+  drive_core_rst_n = 1'b0;
+  ->drive_update;
+  frag_queue.delete();
+  wait_cycles(3);
+  @(posedge core_clk);
+  #(0.25 * period_ns);
+  drive_core_rst_n = 1'b1;
+  ->drive_update;
+  wait (core_release_edges >= 4);
+  reset_drive = 1'b0;
+  check_counters("after a short reset among blends");
+  send(make_command(OP_CLEAR, 8'hFF));
+  for (int index = 0; index < 12; index++) send(random_blend());
+  flush_check(8'hFF, "traffic after the short reset");
 endtask
 
 // APB reset
