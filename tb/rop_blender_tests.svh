@@ -1144,6 +1144,38 @@ static task automatic test_commands();
   for (int quad = 0; quad < 32; quad++)
     send(make_blend(quad % 16, quad / 16, 3, 0, 0, 15, 8'hFF, quad / 16, '0));
   flush_check(8'hFF, "MIN and ADD of ZERO towards black");
+
+  // Blend one pixel column of a word in every bank, rewrite the words with a LOAD or CLEAR, then blend the
+  // other column. The other pixel must come from the bank, because the first write left the write history
+  // long before.
+  for (int t = 0; t < 8; t++) begin
+    set0[t] = make_state(0, 1, 0, 1, 0, 0, 0, 15);
+    set1[t] = make_state(0, 1, 0, 1, 0, 0, 0, 15);
+    colors[t] = $urandom;
+  end
+  program_sets(set0, 32'h0, set1, 32'h0);
+  program_clear(colors);
+  for (int round = 0; round < 2; round++) begin
+    int t, quad_x;
+    t = $urandom_range(7, 0);
+    quad_x = $urandom_range(15, 0);
+    for (int quad_y = 0; quad_y < 4; quad_y++)
+      send(make_blend(quad_x, quad_y, 3, 0, 0, (round == 0) ? 4'b0101 : 4'b1010, 1 << t, 0, random_colors()));
+    if (round == 0) queue_load(1 << t);
+    else send(make_command(OP_CLEAR, 1 << t));
+    for (int quad_y = 0; quad_y < 4; quad_y++)
+      send(make_blend(quad_x, quad_y, 3, 0, 0, (round == 0) ? 4'b1010 : 4'b0101, 1 << t, 1, random_colors()));
+    flush_check(1 << t, (round == 0) ? "other column after a LOAD" : "other column after a CLEAR");
+  end
+
+  // Queue three commands with no BLEND in the block, so that one runs, one waits at the head of the skid
+  // buffer and one behind it. The busy count must not move.
+  check_counters("before three queued commands");
+  send(make_command(OP_FLUSH, 8'h03));
+  send(make_command(OP_CLEAR, 8'h01));
+  send(make_command(OP_FLUSH, 8'h01));
+  wait_idle();
+  check_counters("after three queued commands");
   flush_ready_pct = 100;
   load_gap_pct = 0;
 endtask
