@@ -1764,6 +1764,25 @@ static task automatic test_latency();
   // The FLUSH behind it adds no busy cycle.
   expect_new_busy(9, "one BLEND of one group");
 
+  // Repeat the lone BLEND for every operation of a quad, since each one is the whole first group of its beat
+  for (int op = 0; op < 32; op++) begin
+    logic [287:0] beats [$];
+    longint first_transfer;
+    int t, dx, dy;
+    t = op / 4;
+    dy = op / 2 % 2;
+    dx = op % 2;
+    beats.delete();
+    beats.push_back(make_blend($urandom_range(15, 0), $urandom_range(7, 0), 0, dx, dy, 15, 1 << t, 0,
+                               random_colors()));
+    send_and_flush(beats, 1 << t, first_transfer);
+    if (first_transfer != accept_log[0] + 12)
+      error($sformatf("lone BLEND of target %0d, pixel (%0d, %0d): first flush transfer at A+%0d, expected A+12", t,
+                      dx, dy, first_transfer - accept_log[0]));
+  end
+  $display("[%s] lone BLEND of each of the 32 operations of a quad: first flush transfer at A+12", test_name);
+  expect_new_busy(32 * 9, "32 lone BLENDs of one operation");
+
   // Send a LOAD right behind one BLEND
   accept_log.delete();
   load_ready_first_edge = -1;
