@@ -863,7 +863,7 @@ module rop_blender_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($urandom(seed));
     case (test_name)
-      "workload", "blend_ops": watchdog_us = 300.0;
+      "workload", "blend_ops", "banks": watchdog_us = 300.0;
       default: watchdog_us = 120.0;
     endcase
     void'($value$plusargs("watchdog_us=%f", watchdog_us));

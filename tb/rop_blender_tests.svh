@@ -960,6 +960,16 @@ static function automatic void plan_issue(input logic [287:0] beats [$], input l
   end
 endfunction
 
+// Give a BLEND with a random shape, coverage and mask on one quad, with at least one operation
+static function automatic logic [287:0] shaped_blend(input int quad_x, input int quad_y);
+  logic [287:0] beat;
+  do
+    beat = make_blend(quad_x, quad_y, $urandom_range(3, 0), $urandom_range(1, 0), $urandom_range(1, 0),
+                      $urandom_range(15, 1), $urandom_range(255, 1), $urandom_range(1, 0), random_colors());
+  while (count_ops(beat) == 0);
+  return beat;
+endfunction
+
 static task automatic test_banks();
   logic [26:0] set0 [8], set1 [8];
   logic [287:0] beats [$];
@@ -1076,6 +1086,98 @@ static task automatic test_banks();
   for (int index = 0; index < 320; index++)
     send(random_blend(1, 7));
   flush_check(8'hFF, "two columns of quads");
+
+  // Time lone beats of random shape and mask against the plan, which checks how every group after the
+  // first is packed
+  for (int index = 0; index < 160; index++) begin
+    beats.delete();
+    beats.push_back(shaped_blend($urandom_range(15, 0), $urandom_range(7, 0)));
+    send_and_flush(beats, 8'h01, first_transfer);
+    plan_issue(beats, accept_log, stalls, last_read);
+    if (last_read >= 0 && first_transfer != last_read + 9)
+      error($sformatf("lone beat %0d (mask %b, rate %0d, coverage %b): first flush transfer at A+%0d, expected A+%0d",
+                      index, beats[0][263:256], beats[0][269:268], beats[0][267:264],
+                      first_transfer - accept_log[0], last_read + 9 - accept_log[0]));
+  end
+  $display("[%s] 160 lone beats of random shape timed as planned", test_name);
+
+  // Time one pixel column of a quad on every mask of five or more targets, where the groups after the first
+  // hold one-pixel words of both rows
+  for (int mask = 1; mask < 256; mask++) begin
+    if ($countones(mask[7:0]) < 5) continue;
+    for (int sub_x = 0; sub_x < 2; sub_x++) begin
+      beats.delete();
+      beats.push_back(make_blend($urandom_range(15, 0), $urandom_range(7, 0), 2, sub_x, 0, 15, mask, sub_x,
+                                 random_colors()));
+      send_and_flush(beats, 8'h01, first_transfer);
+      plan_issue(beats, accept_log, stalls, last_read);
+      if (first_transfer != last_read + 9)
+        error($sformatf("column %0d on mask %b: first flush transfer at A+%0d, expected A+%0d", sub_x, mask[7:0],
+                        first_transfer - accept_log[0], last_read + 9 - accept_log[0]));
+    end
+  end
+  $display("[%s] one pixel column on every mask of five or more targets timed as planned", test_name);
+
+  // Write the bank of one row-0 word of a full row four to six cycles before the beat's first group
+  // issues, so that the first group skips that word and a later group starts with it
+  for (int t = 0; t < 8; t++)
+    for (int spacing = 4; spacing <= 6; spacing++) begin
+      beats.delete();
+      beats.push_back(make_blend(0, 1, 0, 0, 0, 15, 1 << t, 0, random_colors()));
+      for (int index = 0; index < spacing; index++)
+        beats.push_back(make_blend(4, 4, 3, 0, 0, 15, 8'h00, 0, random_colors()));
+      beats.push_back(make_blend(5, 1, 0, 0, 0, 15, 8'hFF, 1, random_colors()));
+      send_and_flush(beats, 8'h01, first_transfer);
+      plan_issue(beats, accept_log, stalls, last_read);
+      if (first_transfer != last_read + 9)
+        error($sformatf("row skipping target %0d at spacing %0d: first flush transfer at A+%0d, expected A+%0d", t,
+                        spacing, first_transfer - accept_log[0], last_read + 9 - accept_log[0]));
+    end
+  $display("[%s] full rows behind a write to one of their banks timed as planned", test_name);
+
+  // Hold a group on a pixel of target t + 4 written just before, while a beat between them writes the bank
+  // and column of the group's word of target t at quad row 5. That beat is read two to five cycles after
+  // the first, so it stands in each of I to B2 when the hold ends. Only the same pixel may hold the group.
+  check_counters("before the held groups");
+  planned_stalls = 0;
+  for (int t = 0; t < 8; t++)
+    for (int gap = 1; gap <= 4; gap++)
+      for (int dx = 0; dx < 2; dx++) begin
+        beats.delete();
+        beats.push_back(make_blend(3, 1, 0, dx, 0, 15, 1 << ((t + 4) % 8), 0, random_colors()));
+        for (int index = 0; index < gap; index++)
+          beats.push_back(make_blend(4, 4, 3, 0, 0, 15, 8'h00, 0, random_colors()));
+        beats.push_back(make_blend(3, 5, 0, dx, 0, 15, 1 << t, 0, random_colors()));
+        beats.push_back(make_blend(3, 1, 0, dx, 0, 15, (1 << t) | (1 << ((t + 4) % 8)), 1, random_colors()));
+        send_and_flush(beats, 8'h01, first_transfer);
+        plan_issue(beats, accept_log, stalls, last_read);
+        planned_stalls += stalls;
+        if (first_transfer != last_read + 9)
+          error($sformatf("group held on target %0d behind a gap of %0d, column %0d: first flush transfer at A+%0d, expected A+%0d",
+                          (t + 4) % 8, gap, dx, first_transfer - accept_log[0], last_read + 9 - accept_log[0]));
+      end
+  expect_new_stalls(planned_stalls, "groups held on one pixel");
+  $display("[%s] groups held on one pixel next to writes at another address: %0d stall cycles planned", test_name,
+           planned_stalls);
+
+  // Send bursts on quad rows 1 and 5 of one column, which share every bank at other addresses, so that
+  // held groups meet writes of the same bank and pixel column at another address
+  check_counters("before the bursts");
+  planned_stalls = 0;
+  for (int burst = 0; burst < 120; burst++) begin
+    beats.delete();
+    for (int index = 0; index < 5; index++)
+      beats.push_back(shaped_blend(3 + $urandom_range(1, 0), ($urandom_range(1, 0) == 0) ? 1 : 5));
+    send_and_flush(beats, 8'h01, first_transfer);
+    plan_issue(beats, accept_log, stalls, last_read);
+    planned_stalls += stalls;
+    if (last_read >= 0 && first_transfer != last_read + 9)
+      error($sformatf("burst %0d: first flush transfer at A+%0d, expected A+%0d", burst,
+                      first_transfer - accept_log[0], last_read + 9 - accept_log[0]));
+  end
+  expect_new_stalls(planned_stalls, "bursts on rows that share banks");
+  $display("[%s] 120 bursts on rows 1 and 5: %0d stall cycles planned", test_name, planned_stalls);
+  flush_check(8'hFF, "lone beats and bursts");
   check_counters("end");
 endtask
 
