@@ -960,6 +960,16 @@ static function automatic void plan_issue(input logic [287:0] beats [$], input l
   end
 endfunction
 
+// Give a BLEND with a random shape, coverage and mask on one quad, with at least one operation
+static function automatic logic [287:0] shaped_blend(input int quad_x, input int quad_y);
+  logic [287:0] beat;
+  do
+    beat = make_blend(quad_x, quad_y, $urandom_range(3, 0), $urandom_range(1, 0), $urandom_range(1, 0),
+                      $urandom_range(15, 1), $urandom_range(255, 1), $urandom_range(1, 0), random_colors());
+  while (count_ops(beat) == 0);
+  return beat;
+endfunction
+
 static task automatic test_banks();
   logic [26:0] set0 [8], set1 [8];
   logic [287:0] beats [$];
@@ -1076,6 +1086,98 @@ static task automatic test_banks();
   for (int index = 0; index < 320; index++)
     send(random_blend(1, 7));
   flush_check(8'hFF, "two columns of quads");
+
+  // Time lone beats of random shape and mask against the plan, which checks how every group after the
+  // first is packed
+  for (int index = 0; index < 160; index++) begin
+    beats.delete();
+    beats.push_back(shaped_blend($urandom_range(15, 0), $urandom_range(7, 0)));
+    send_and_flush(beats, 8'h01, first_transfer);
+    plan_issue(beats, accept_log, stalls, last_read);
+    if (last_read >= 0 && first_transfer != last_read + 9)
+      error($sformatf("lone beat %0d (mask %b, rate %0d, coverage %b): first flush transfer at A+%0d, expected A+%0d",
+                      index, beats[0][263:256], beats[0][269:268], beats[0][267:264],
+                      first_transfer - accept_log[0], last_read + 9 - accept_log[0]));
+  end
+  $display("[%s] 160 lone beats of random shape timed as planned", test_name);
+
+  // Time one pixel column of a quad on every mask of five or more targets, where the groups after the first
+  // hold one-pixel words of both rows
+  for (int mask = 1; mask < 256; mask++) begin
+    if ($countones(mask[7:0]) < 5) continue;
+    for (int sub_x = 0; sub_x < 2; sub_x++) begin
+      beats.delete();
+      beats.push_back(make_blend($urandom_range(15, 0), $urandom_range(7, 0), 2, sub_x, 0, 15, mask, sub_x,
+                                 random_colors()));
+      send_and_flush(beats, 8'h01, first_transfer);
+      plan_issue(beats, accept_log, stalls, last_read);
+      if (first_transfer != last_read + 9)
+        error($sformatf("column %0d on mask %b: first flush transfer at A+%0d, expected A+%0d", sub_x, mask[7:0],
+                        first_transfer - accept_log[0], last_read + 9 - accept_log[0]));
+    end
+  end
+  $display("[%s] one pixel column on every mask of five or more targets timed as planned", test_name);
+
+  // Write the bank of one row-0 word of a full row four to six cycles before the beat's first group
+  // issues, so that the first group skips that word and a later group starts with it
+  for (int t = 0; t < 8; t++)
+    for (int spacing = 4; spacing <= 6; spacing++) begin
+      beats.delete();
+      beats.push_back(make_blend(0, 1, 0, 0, 0, 15, 1 << t, 0, random_colors()));
+      for (int index = 0; index < spacing; index++)
+        beats.push_back(make_blend(4, 4, 3, 0, 0, 15, 8'h00, 0, random_colors()));
+      beats.push_back(make_blend(5, 1, 0, 0, 0, 15, 8'hFF, 1, random_colors()));
+      send_and_flush(beats, 8'h01, first_transfer);
+      plan_issue(beats, accept_log, stalls, last_read);
+      if (first_transfer != last_read + 9)
+        error($sformatf("row skipping target %0d at spacing %0d: first flush transfer at A+%0d, expected A+%0d", t,
+                        spacing, first_transfer - accept_log[0], last_read + 9 - accept_log[0]));
+    end
+  $display("[%s] full rows behind a write to one of their banks timed as planned", test_name);
+
+  // Hold a group on a pixel of target t + 4 written just before, while a beat between them writes the bank
+  // and column of the group's word of target t at quad row 5. That beat is read two to five cycles after
+  // the first, so it stands in each of I to B2 when the hold ends. Only the same pixel may hold the group.
+  check_counters("before the held groups");
+  planned_stalls = 0;
+  for (int t = 0; t < 8; t++)
+    for (int gap = 1; gap <= 4; gap++)
+      for (int dx = 0; dx < 2; dx++) begin
+        beats.delete();
+        beats.push_back(make_blend(3, 1, 0, dx, 0, 15, 1 << ((t + 4) % 8), 0, random_colors()));
+        for (int index = 0; index < gap; index++)
+          beats.push_back(make_blend(4, 4, 3, 0, 0, 15, 8'h00, 0, random_colors()));
+        beats.push_back(make_blend(3, 5, 0, dx, 0, 15, 1 << t, 0, random_colors()));
+        beats.push_back(make_blend(3, 1, 0, dx, 0, 15, (1 << t) | (1 << ((t + 4) % 8)), 1, random_colors()));
+        send_and_flush(beats, 8'h01, first_transfer);
+        plan_issue(beats, accept_log, stalls, last_read);
+        planned_stalls += stalls;
+        if (first_transfer != last_read + 9)
+          error($sformatf("group held on target %0d behind a gap of %0d, column %0d: first flush transfer at A+%0d, expected A+%0d",
+                          (t + 4) % 8, gap, dx, first_transfer - accept_log[0], last_read + 9 - accept_log[0]));
+      end
+  expect_new_stalls(planned_stalls, "groups held on one pixel");
+  $display("[%s] groups held on one pixel next to writes at another address: %0d stall cycles planned", test_name,
+           planned_stalls);
+
+  // Send bursts on quad rows 1 and 5 of one column, which share every bank at other addresses, so that
+  // held groups meet writes of the same bank and pixel column at another address
+  check_counters("before the bursts");
+  planned_stalls = 0;
+  for (int burst = 0; burst < 120; burst++) begin
+    beats.delete();
+    for (int index = 0; index < 5; index++)
+      beats.push_back(shaped_blend(3 + $urandom_range(1, 0), ($urandom_range(1, 0) == 0) ? 1 : 5));
+    send_and_flush(beats, 8'h01, first_transfer);
+    plan_issue(beats, accept_log, stalls, last_read);
+    planned_stalls += stalls;
+    if (last_read >= 0 && first_transfer != last_read + 9)
+      error($sformatf("burst %0d: first flush transfer at A+%0d, expected A+%0d", burst,
+                      first_transfer - accept_log[0], last_read + 9 - accept_log[0]));
+  end
+  expect_new_stalls(planned_stalls, "bursts on rows that share banks");
+  $display("[%s] 120 bursts on rows 1 and 5: %0d stall cycles planned", test_name, planned_stalls);
+  flush_check(8'hFF, "lone beats and bursts");
   check_counters("end");
 endtask
 
@@ -1144,6 +1246,38 @@ static task automatic test_commands();
   for (int quad = 0; quad < 32; quad++)
     send(make_blend(quad % 16, quad / 16, 3, 0, 0, 15, 8'hFF, quad / 16, '0));
   flush_check(8'hFF, "MIN and ADD of ZERO towards black");
+
+  // Blend one pixel column of a word in every bank, rewrite the words with a LOAD or CLEAR, then blend the
+  // other column. The other pixel must come from the bank, because the first write left the write history
+  // long before.
+  for (int t = 0; t < 8; t++) begin
+    set0[t] = make_state(0, 1, 0, 1, 0, 0, 0, 15);
+    set1[t] = make_state(0, 1, 0, 1, 0, 0, 0, 15);
+    colors[t] = $urandom;
+  end
+  program_sets(set0, 32'h0, set1, 32'h0);
+  program_clear(colors);
+  for (int round = 0; round < 2; round++) begin
+    int t, quad_x;
+    t = $urandom_range(7, 0);
+    quad_x = $urandom_range(15, 0);
+    for (int quad_y = 0; quad_y < 4; quad_y++)
+      send(make_blend(quad_x, quad_y, 3, 0, 0, (round == 0) ? 4'b0101 : 4'b1010, 1 << t, 0, random_colors()));
+    if (round == 0) queue_load(1 << t);
+    else send(make_command(OP_CLEAR, 1 << t));
+    for (int quad_y = 0; quad_y < 4; quad_y++)
+      send(make_blend(quad_x, quad_y, 3, 0, 0, (round == 0) ? 4'b1010 : 4'b0101, 1 << t, 1, random_colors()));
+    flush_check(1 << t, (round == 0) ? "other column after a LOAD" : "other column after a CLEAR");
+  end
+
+  // Queue three commands with no BLEND in the block, so that one runs, one waits at the head of the skid
+  // buffer and one behind it. The busy count must not move.
+  check_counters("before three queued commands");
+  send(make_command(OP_FLUSH, 8'h03));
+  send(make_command(OP_CLEAR, 8'h01));
+  send(make_command(OP_FLUSH, 8'h01));
+  wait_idle();
+  check_counters("after three queued commands");
   flush_ready_pct = 100;
   load_gap_pct = 0;
 endtask
@@ -1466,6 +1600,8 @@ static task automatic test_core_reset();
   #(0.25 * period_ns);
   drive_core_rst_n = 1'b0;
   ->drive_update;
+  #(0.1 * period_ns);
+  if (frag_ready !== 1'b0) error($sformatf("frag_ready is %b before E1 with test_mode high", frag_ready));
   @(posedge core_clk);
   #(0.25 * period_ns);
   if (frag_ready !== 1'b0) error($sformatf("frag_ready is %b after E1 with test_mode high", frag_ready));
@@ -1485,6 +1621,34 @@ static task automatic test_core_reset();
   send(make_command(OP_CLEAR, 8'hFF));
   for (int index = 0; index < 12; index++) send(random_blend());
   flush_check(8'hFF, "traffic after the bypassed reset");
+
+  // Reset the core for three edges while 2x2 beats pass through X2. No BLEND is left after the reset,
+  // so every counter must snapshot as zero.
+  accept_log.delete();
+  log_accepts = 1'b1;
+  for (int index = 0; index < 8; index++)
+    send(make_blend(index, 2, 3, 0, 0, 15, 8'hFF, 0, random_colors()));
+  wait (accept_log.size() >= 2);
+  wait_cycles(3);
+  log_accepts = 1'b0;
+  $display("[%s] asserting core_rst_n for three edges among blends", test_name);
+  @(posedge core_clk);
+  #(0.25 * period_ns);
+  reset_drive = 1'b1;
+  drive_core_rst_n = 1'b0;
+  ->drive_update;
+  frag_queue.delete();
+  wait_cycles(3);
+  @(posedge core_clk);
+  #(0.25 * period_ns);
+  drive_core_rst_n = 1'b1;
+  ->drive_update;
+  wait (core_release_edges >= 4);
+  reset_drive = 1'b0;
+  check_counters("after a short reset among blends");
+  send(make_command(OP_CLEAR, 8'hFF));
+  for (int index = 0; index < 12; index++) send(random_blend());
+  flush_check(8'hFF, "traffic after the short reset");
 endtask
 
 // APB reset
@@ -1638,6 +1802,37 @@ static task automatic test_apb_reset();
     send(make_blend($urandom_range(15, 0), $urandom_range(7, 0), $urandom_range(3, 0), $urandom_range(1, 0),
                     $urandom_range(1, 0), 15, 8'hFF, 1, random_colors()));
   flush_check(8'hFF, "set 1 kept after the cancelled commit");
+
+  // Open a read so that the slave answers its setup phase at E2 of an APB reset. The reset closes the port
+  // after E2, so apb_pready must stay low in the access phase. The read is then dropped inside the reset.
+  $display("[%s] asserting apb_rst_n under a read", test_name);
+  @(posedge apb_clk);
+  #2.5;
+  drive_apb_rst_n = 1'b0;
+  ->drive_update;
+  @(negedge apb_clk);
+  @(negedge apb_clk);
+  drive_apb_psel = 1'b1;
+  drive_apb_penable = 1'b0;
+  drive_apb_pwrite = 1'b0;
+  drive_apb_paddr = ADDR_STATUS;
+  ->drive_update;
+  @(negedge apb_clk);
+  drive_apb_penable = 1'b1;
+  ->drive_update;
+  #0.1;
+  if (apb_reset_edges != 2) error($sformatf("access phase opened after E%0d, expected E2", apb_reset_edges));
+  if (apb_pready !== 1'b0) error($sformatf("apb_pready is %b after E2 of an APB reset", apb_pready));
+  @(negedge apb_clk);
+  drive_apb_psel = 1'b0;
+  drive_apb_penable = 1'b0;
+  ->drive_update;
+  repeat (2) @(posedge apb_clk);
+  #2.5;
+  drive_apb_rst_n = 1'b1;
+  ->drive_update;
+  wait (apb_release_edges >= 4);
+  expect_status(32'h01E, 32'h000, "the APB reset under a read");
 endtask
 
 // Latency
@@ -1670,6 +1865,25 @@ static task automatic test_latency();
   // Count the beat busy from edge A in the skid buffer to the edge A + 9 at which its write is sampled.
   // The FLUSH behind it adds no busy cycle.
   expect_new_busy(9, "one BLEND of one group");
+
+  // Repeat the lone BLEND for every operation of a quad, since each one is the whole first group of its beat
+  for (int op = 0; op < 32; op++) begin
+    logic [287:0] beats [$];
+    longint first_transfer;
+    int t, dx, dy;
+    t = op / 4;
+    dy = op / 2 % 2;
+    dx = op % 2;
+    beats.delete();
+    beats.push_back(make_blend($urandom_range(15, 0), $urandom_range(7, 0), 0, dx, dy, 15, 1 << t, 0,
+                               random_colors()));
+    send_and_flush(beats, 1 << t, first_transfer);
+    if (first_transfer != accept_log[0] + 12)
+      error($sformatf("lone BLEND of target %0d, pixel (%0d, %0d): first flush transfer at A+%0d, expected A+12", t,
+                      dx, dy, first_transfer - accept_log[0]));
+  end
+  $display("[%s] lone BLEND of each of the 32 operations of a quad: first flush transfer at A+12", test_name);
+  expect_new_busy(32 * 9, "32 lone BLENDs of one operation");
 
   // Send a LOAD right behind one BLEND
   accept_log.delete();
