@@ -621,12 +621,16 @@ timing is repaired once: setup at SS and hold at FF, with 10 ps of hold
 margin. The repair behind the tree also covers the hold of the reset ports
 into their synchronizers, which the functional constraints waive but the shift
 mode checks. The timing ECO on the routed layout reads the constraints on its
-extracted wires and pads the hold endpoints below 12 ps, because sign-off,
-which extracts the layout with its fill and picks its own register for the
-port budgets, read up to 1.2 ps less hold slack than the ECO on padded paths.
-The scan enable tree that the scan stitch builds is held from repair below its
-port net, because case analysis holds ``scan_en`` constant and the router's
-timer then gives its nets no slew. Repair on the global routes is left out,
+extracted wires and pads the hold endpoints below 16 ps, because the
+router's extraction puts up to 17% more capacitance on the lower layers than
+sign-off's, and sign-off read up to 5.0 ps less hold slack at FF on bank write
+data (run record Extraction comparison). The scan enable tree that the scan
+stitch builds reaches every scan enable and clock gate test enable and is
+held from repair below its port net, because case analysis holds ``scan_en``
+constant and the router's timer then gives its nets no slew. Its levels take
+24 loads, and the levels near the top six, so that the port net drives at
+most six buffers. The port buffers are held from the tree on, so that
+repair cannot fold them into the logic behind them. Repair on the global routes is left out,
 because it added about 1,000 hold buffers for 3 ps of margin in the write
 crossbar and their routes overflowed.
 
