@@ -333,7 +333,8 @@ your top again when you move to release 1.5. The figures in the sections
 below belong to the release-1.3 layouts that their titles name.
 
 Balance ``core_clk`` and ``apb_clk`` of release 1.5 to the sign-off's mean
-arrivals in functional mode (runs b4, c4 and f4, commit ``567cc03``):
+arrivals in functional mode (runs b5, c5 and f5, layouts of commit
+``a7d3c26``):
 
 .. list-table:: Mean clock arrival at the registers, release 1.5, in ps
    :header-rows: 1
@@ -361,7 +362,8 @@ budget is 4.5 ns, moved by up to 225 ps, and the clock-to-output delays by up
 to 118 ps. The port buffers are held after the clock tree in release 1.5, so
 they keep the size that placement gave them: ``ld_tready`` on the grade is
 driven by a BUFx2 where release 1.3 had a BUFx6f, and its rising output
-transition at 46 fF rose from 112 to 130 ps.
+transition at SS rose from 32 to 66 ps at 11.5 fF and from 112 to 257 ps at
+46 fF.
 
 .. list-table:: Largest change of the timing models against release 1.3, SS and FF, in ps
    :header-rows: 1
@@ -375,15 +377,15 @@ transition at 46 fF rose from 112 to 130 ps.
      - 224.9, 110.2
      - 125.2, 55.9
      - 108.1, 88.9
-     - 91.2, 43.8
+     - 91.1, 43.7
    * - Compact outline
-     - 224.1, 110.2
+     - 224.1, 110.0
      - 75.2, 33.5
      - 117.7, 52.0
-     - 32.9, 24.1
+     - 33.0, 24.1
    * - Grade
      - 225.1, 104.6
-     - 99.0, 48.6
+     - 98.8, 48.6
      - 86.4, 47.6
      - 20.5, 27.0
 
