@@ -44,7 +44,13 @@ Runs
    * - b4, f4, c4
      - ``567cc03``
      - The scan enable tree closes over groups of six
-     - Every level routed and signed off
+     - Every level routed and ended ``SIGNOFF PASS``. Sign-off read the
+       block's hold at +9.36 ps, under the flow's own 10 ps margin
+   * - b5, f5, c5
+     - ``a7d3c26``
+     - The timing ECO pads hold to 16 ps, and every stage from the tree on
+       hashes the flow settings
+     - Every level routed and ended ``SIGNOFF PASS``, the released layouts
 
 Faults found on the way
 -----------------------
@@ -91,79 +97,91 @@ points at synthesis. M4 and M5 carry no cell pins, so they now keep back
 10% and 15% of their tracks for detailed routing, where the platform keeps
 25%. No level left an edge over capacity after that.
 
+Sign-off read the block's hold at FF at +9.36 ps on the layout of b4, where
+the flow's timing ECO had padded every endpoint to 12 ps on the router's
+extraction. The run record Extraction comparison found the router's
+capacitance up to 17% high on the lower layers, which makes the flow's hold
+at FF up to 5.0 ps optimistic on bank write data. The timing ECO now pads to
+16 ps. The first rebuild with the new margin changed nothing, because the
+stages after placement hashed only their input database and not the
+settings, and those databases were byte for byte the same. Every stage from
+the clock tree on now hashes the flow settings too (b5, f5, c5).
+
 Sign-off
 --------
 
-The whole sign-off of each final layout, run with ``--record`` (runs b4, c4
-and f4), ended ``SIGNOFF PASS`` with 28 checks, and ``make own-checks``
+The whole sign-off of each released layout, run with ``--record`` (runs b5,
+c5 and f5), ended ``SIGNOFF PASS`` with 28 checks, and ``make own-checks``
 passed on the same layouts (scan shift through every chain, the reset X
 check on the RTL and on the final netlist, insertion delay, SLVT share,
 utilization and cell count).
 
-.. list-table:: Sign-off figures of revision B, commit ``567cc03``
+.. list-table:: Sign-off figures of revision B, layouts of commit ``a7d3c26``
    :header-rows: 1
    :widths: 28 24 24 24
 
    * - Figure
-     - Block (b4)
-     - Compact (c4)
-     - Grade (f4)
+     - Block (b5)
+     - Compact (c5)
+     - Grade (f5)
    * - Setup at SS, func and shift
      - +30.4 ps, +554.0 ps
-     - +35.4 ps, +567.7 ps
-     - +12.4 ps, +590.3 ps
+     - +35.5 ps, +567.8 ps
+     - +12.5 ps, +590.3 ps
    * - Hold at FF
-     - +9.36 ps
-     - +10.67 ps
-     - +10.51 ps
+     - +11.88 ps
+     - +14.62 ps
+     - +13.85 ps
    * - Insertion at SS, banks, flop skew
-     - 283.3 ps, 177.2 to 281.3 ps, 46.8 ps
-     - 304.0 ps, 174.3 to 229.1 ps, 53.0 ps
-     - 315.0 ps, 185.5 to 315.0 ps, 28.7 ps
+     - 283.3 ps, banks 177.2 to 281.3 ps, flop skew 46.8 ps
+     - 304.0 ps, banks 174.3 to 229.1 ps, flop skew 52.9 ps
+     - 315.0 ps, banks 185.5 to 315.0 ps, flop skew 28.7 ps
    * - Port skew, core_clk at SS
      - 29.7 ps
      - 34.5 ps
      - 13.1 ps
-   * - IR drop, VDD and VSS (estimate)
-     - 0.91%, 0.99%
-     - 1.22%, 1.49%
-     - 1.02%, 1.12%
+   * - IR drop (estimate)
+     - 0.91% VDD, 0.99% VSS
+     - 1.22% VDD, 1.49% VSS
+     - 1.02% VDD, 1.12% VSS
    * - Power at TT (estimate), leakage at SS
-     - 49.94 mW, 1.259 mW
-     - 49.83 mW, 1.260 mW
-     - 56.61 mW, 1.421 mW
+     - 49.98 mW, 1.260 mW
+     - 49.92 mW, 1.261 mW
+     - 56.69 mW, 1.422 mW
    * - Placed cells (without the spares), hold buffers
-     - 51,666 (50,782), 668
-     - 51,071 (50,239), 758
-     - 52,937 (52,053), 945
+     - 52,120 (51,236), 1,122
+     - 51,965 (51,133), 1,652
+     - 53,815 (52,931), 1,823
    * - SLVT share
+     - 1.6%
      - 1.7%
-     - 1.7%
-     - 4.8%
+     - 4.7%
    * - Utilization at synthesis, routed
-     - 53.99%, 56.9%
-     - 65.59%, 69.0%
-     - 54.09%, 57.4%
+     - 53.99%, 57.0%
+     - 65.59%, 69.3%
+     - 54.09%, 57.6%
    * - DRC, LVS, router
-     - 0, 0 of 50,196 nets open, 0
-     - 0, 0 of 49,894 nets open, 0
-     - 0, 0 of 51,451 nets open, 0
+     - 0, 0 of 50,650 nets open, 0
+     - 0, 0 of 50,788 nets open, 0
+     - 0, 0 of 52,329 nets open, 0
 
-Hold at FF on the block reads +9.36 ps at sign-off, above the 0 ps target but
-0.64 ps under the flow's own 10 ps margin; the flow's timing ECO had padded
-its endpoints to 12 ps on the router's extraction (run record Extraction
-comparison). A ``signoff run --only slack`` on the block's layout (run
-b4-slack) gave the same 14 slack figures as the whole run, and its setup
-and hold reports are byte for byte the whole run's. Release 1.4's partial
-run that read +26.6 ps on the ECO (eco1-slack-1) had timed another DEF
-(SHA-256 ``91add200...``) than the whole run eco1-w1 (``63c4e859...``), as
-the inputs of its report show, so the command is not at fault.
+On the layouts of b4, padded to 12 ps, sign-off had read hold at FF at
++9.36 ps on the block, +10.67 ps on the compact outline and +10.51 ps on the
+grade, with 668, 758 and 945 hold buffers. The 16 ps pad raised the hold
+buffers to 1,122, 1,652 and 1,823, most of them on port and scan paths, and
+left setup within 0.1 ps. A ``signoff run --only slack`` on the block's
+layout of b4 (run b4-slack) gave the same 14 slack figures as the whole run,
+and its setup and hold reports are byte for byte the whole run's. Release
+1.4's partial run that read +26.6 ps on the ECO (eco1-slack-1) had timed
+another DEF (SHA-256 ``91add200...``) than the whole run eco1-w1
+(``63c4e859...``), as the inputs of its report show, so the command is not
+at fault.
 
 Stage R and B1
 --------------
 
-``make factor-report`` on each final layout, against the release-1.3 layout
-of the same level, with the flow's timer on the router's extraction:
+``make factor-report`` on each released layout, against the release-1.3
+layout of the same level, with the flow's timer on the router's extraction:
 
 .. list-table:: Worst slack by class, setup at SS and hold at FF, in ps
    :header-rows: 1
@@ -194,9 +212,9 @@ of the same level, with the flow's timer on the router's extraction:
      - +156.5
      - +100.3
      - +160.3
-     - +92.3
+     - +91.3
      - +112.8
-     - +34.5
+     - +34.2
    * - Factor registers, hold
      - +40.1
      - +54.1
@@ -213,7 +231,7 @@ of the same level, with the flow's timer on the router's extraction:
      - +63.5
    * - B1 registers, hold
      - +24.2
-     - +24.6
+     - +24.5
      - +22.5
      - +26.0
      - +18.4
@@ -221,7 +239,7 @@ of the same level, with the flow's timer on the router's extraction:
 
 The factor registers stayed within 16 ps of release 1.3 on every level, and
 the new carry and flag flops have at least +61.3 ps. B1 paid for the select,
-56 ps on the block, 68 ps on the compact outline and 78 ps on the grade, and
+56 ps on the block, 69 ps on the compact outline and 79 ps on the grade, and
 on the grade it is now the lane class nearest its limit.
 
 Hold buffers
@@ -240,58 +258,122 @@ Hold buffers
      - Grade B
    * - Ports
      - 446
-     - 394
+     - 605
      - 432
-     - 339
+     - 876
      - 381
-     - 399
+     - 774
    * - Scan
      - 245
-     - 202
+     - 433
      - 205
-     - 235
+     - 561
      - 216
-     - 227
+     - 672
    * - Functional
      - 192
-     - 68
+     - 77
      - 298
-     - 180
+     - 210
      - 59
-     - 33
+     - 71
    * - Banks
      - 19
-     - 1
+     - 3
      - 0
      - 0
      - 0
-     - 283
+     - 303
    * - Synchronizers
      - 1
-     - 3
-     - 3
      - 4
+     - 3
+     - 5
      - 3
      - 3
    * - All
      - 903
-     - 668
+     - 1,122
      - 938
-     - 758
+     - 1,652
      - 659
-     - 945
+     - 1,823
 
-The grade's bank class rose from 0 to 283. The bank clock tap rule kept
-banks 4 and 5 on their leaf, because moving their gates up the tree would
-have cost setup at their inputs (-23.4 ps and -8.9 ps at the leaf on the
-clocked database), so their clocks arrive at 315 ps at SS, 35 ps after the
-latest flop, and their inputs need hold padding. Why the inputs of those two
-banks are tighter on revision B was not traced. The insertion stays within
-350 ps.
+The port and scan classes grew with the 16 ps pad. The functional class fell
+on every level against release 1.3, for a reason that was not traced. The
+grade's bank class rose from 0 to 303. The
+bank clock tap rule kept banks 4 and 5 on their leaf, because moving their
+gates up the tree would have cost setup at their inputs (-23.4 ps and
+-8.9 ps at the leaf on the clocked database), so their clocks arrive at
+315 ps at SS, 35 ps after the latest flop, and their inputs need hold
+padding. Why the inputs of those two banks are tighter on revision B was
+not traced. The insertion stays within 350 ps.
 
 Not checked
 -----------
 
 The compact outline's routing margin was not widened by a placement change,
-only by the routing reserve of M4 and M5. The hold margin of the block under
-the flow's own 10 ps was not repaired in this release.
+only by the routing reserve of M4 and M5. The router's extraction was not
+calibrated to sign-off's, so the 16 ps pad stands in for that calibration.
+
+Mutant draws
+------------
+
+The sign-off draws 30 mutants over all modules and 20 more in control
+logic, and ``--seed`` gives another draw. On the revision B RTL the default
+draw and the draws at seeds 2 to 9 were run. Code 14's new logic was drawn
+at seven of them (the B1 select, the carry flop, the flags and the adder's
+carry bit) and every such mutant was caught. The survivors of the extra
+draws got new checks in the existing runs: exact flush timing and stall
+counts against the bench's issue plan for lone beats, single pixel columns,
+rows, held groups and bursts (``banks``), the other column of a word after
+a LOAD or CLEAR and queued commands (``commands``), a lone BLEND of each of
+the 32 operations of a quad (``latency``), the counters after a short core
+reset (``core_reset``) and the ports from the second edge of each reset
+(``apb_reset``, ``core_reset``). The bench stays at 12 runs and about 30 s.
+
+.. list-table:: Mutants caught after the new checks, all and control
+   :header-rows: 1
+
+   * - Seed
+     - Caught
+     - Survivors left
+   * - default
+     - 30 of 30, 20 of 20
+     - none
+   * - 2
+     - 29 of 30, 20 of 20
+     - ``apb_regs.sv:140``, equivalent
+   * - 3
+     - 30 of 30, 20 of 20
+     - none
+   * - 4
+     - 28 of 30, 20 of 20
+     - ``read_xbar.sv:45`` and ``bank_scheduler.sv:122``, equivalent
+   * - 5
+     - 29 of 30, 20 of 20
+     - bit 21 of the fragment counter, not reached
+   * - 6
+     - 28 of 30, 19 of 20
+     - ``bank_scheduler.sv:122`` and ``:123`` and ``apb_regs.sv:188``,
+       equivalent
+   * - 7
+     - 30 of 30, 20 of 20
+     - none
+   * - 8
+     - 30 of 30, 20 of 20
+     - none
+   * - 9
+     - 30 of 30, 19 of 20
+     - bit 17 of the stall counter, not reached
+
+The equivalent mutants change nothing at the ports under the
+specification's rules: ``apb_regs.sv:140`` differs only for an APB reset
+one edge long, where the interface asks for at least three; the extra
+I-stage loads of ``read_xbar.sv:45`` and the extra bank reads of
+``bank_scheduler.sv:122`` and ``:123`` are never used; and ``pending[1]``
+stuck low at ``apb_regs.sv:188`` cannot change a commit, because the request
+has already risen with the COMMIT write and the core drops its acknowledge
+within one ``apb_clk`` period of an APB reset. The two counter bits need
+2^21 fragments or 2^17 stall cycles, and the interface gives no way to
+preset the counters, so no short run reaches them.

@@ -6,8 +6,8 @@ fixes (specification, Spare cells). The flow places them with status FIXED
 after the power grid and ahead of global placement, ties their inputs, holds
 them and their tie nets with dont_touch, joins the spare flops' clocks to
 ``core_clk`` and stitches the flops into the ``core_clk`` chains. The
-figures below come from the layouts of runs b3, c3 and f3 (commit
-``ae1aaf4``), which the whole sign-offs of the record Revision B closure
+figures below come from the released layouts of runs b5, c5 and f5 (commit
+``a7d3c26``), which the whole sign-offs of the record Revision B closure
 read.
 
 Clusters and reach
@@ -25,25 +25,25 @@ Clusters and reach
      - Reach, derived and measured
      - Placed utilization with and without spares
      - Utilization at synthesis
-   * - Block (b3)
+   * - Block (b5)
+     - 68 (48, 8, 12)
+     - 884
+     - 15.70 um
+     - 19.57 um, 19.33 um
+     - 56.0%, 55.6%
+     - 53.99%
+   * - Compact (c5)
+     - 64 (48, 8, 8)
+     - 832
+     - 13.52 um
+     - 19.64 um, 18.87 um
+     - 67.9%, 67.4%
+     - 65.59%
+   * - Grade (f5)
      - 68 (48, 8, 12)
      - 884
      - 15.70 um
      - 19.57 um, 19.36 um
-     - 56.0%, 55.6%
-     - 53.99%
-   * - Compact (c3)
-     - 64 (48, 8, 8)
-     - 832
-     - 13.52 um
-     - 19.64 um, 19.14 um
-     - 67.9%, 67.4%
-     - 65.59%
-   * - Grade (f3)
-     - 68 (48, 8, 12)
-     - 884
-     - 15.70 um
-     - 19.57 um, 19.04 um
      - 56.2%, 55.7%
      - 54.09%
 
@@ -53,11 +53,11 @@ Clusters and reach
    PASS spare placement: 884 spare cells fixed
    PASS spare keep-outs: none in a halo, a placement blockage or within 5.0 um of a port pin
    PASS spare connections: inputs on their cluster's ties (at most 11 a tie), gate outputs open, flops on the chains and on core_clk
-   PASS spare reach: 19.36 um from configuration.active_set1[230]$_SDFF_PP0_ to its nearest cluster, limit 20.0 um
+   PASS spare reach: 19.33 um from scheduler.table_address[69]$_SDFF_PP0_ to its nearest cluster, limit 20.0 um
 
-The worst register of every level is a register of the APB block in the
-south centre gap, halfway between the two cluster heights, as the
-derivation expects. The spares take 98.2 um2 on the block and the grade and
+The worst registers are ``scheduler.table_address[69]`` on the block and
+registers of the APB block on the compact outline and the grade, each
+within a few tenths of a micron of the derived worst case. The spares take 98.2 um2 on the block and the grade and
 92.4 um2 on the compact outline, 0.4 to 0.5 points of the placed
 utilization. Utilization at synthesis does not count them. It rose from
 release 1.3's 53.68% (block), 65.21% (compact) and 53.78% (grade) by code
@@ -73,16 +73,16 @@ block:
 
    spare_stages: 2_floorplan 884 cells, 884 fixed, 884 held, 884 LVT, 1496 of 1496 inputs tied, 0 clocks on tree buffers, 0 scan inputs padded
    spare_stages: 3_place     884 cells, 884 fixed, 884 held, 884 LVT, 1496 of 1496 inputs tied, 0 clocks on tree buffers, 0 scan inputs padded
-   spare_stages: 4_cts       884 cells, 884 fixed, 884 held, 884 LVT, 1496 of 1496 inputs tied, 68 clocks on tree buffers, 11 scan inputs padded
-   spare_stages: 5_1_grt     884 cells, 884 fixed, 884 held, 884 LVT, 1496 of 1496 inputs tied, 68 clocks on tree buffers, 11 scan inputs padded
-   spare_stages: 5_2_routed  884 cells, 884 fixed, 884 held, 884 LVT, 1496 of 1496 inputs tied, 68 clocks on tree buffers, 11 scan inputs padded
-   spare_stages: 5_route     884 cells, 884 fixed, 884 held, 884 LVT, 1496 of 1496 inputs tied, 68 clocks on tree buffers, 11 scan inputs padded
-   spare_stages: 6_final     884 cells, 884 fixed, 884 held, 884 LVT, 1496 of 1496 inputs tied, 68 clocks on tree buffers, 11 scan inputs padded
+   spare_stages: 4_cts       884 cells, 884 fixed, 884 held, 884 LVT, 1496 of 1496 inputs tied, 68 clocks on tree buffers, 20 scan inputs padded
+   spare_stages: 5_1_grt     884 cells, 884 fixed, 884 held, 884 LVT, 1496 of 1496 inputs tied, 68 clocks on tree buffers, 20 scan inputs padded
+   spare_stages: 5_2_routed  884 cells, 884 fixed, 884 held, 884 LVT, 1496 of 1496 inputs tied, 68 clocks on tree buffers, 20 scan inputs padded
+   spare_stages: 5_route     884 cells, 884 fixed, 884 held, 884 LVT, 1496 of 1496 inputs tied, 68 clocks on tree buffers, 20 scan inputs padded
+   spare_stages: 6_final     884 cells, 884 fixed, 884 held, 884 LVT, 1496 of 1496 inputs tied, 68 clocks on tree buffers, 20 scan inputs padded
 
 The compact outline keeps its 832 cells and 1,408 tied inputs at every
-stage, with 64 spare flops on tree buffers and 13 scan inputs padded from
+stage, with 64 spare flops on tree buffers and 15 scan inputs padded from
 the tree on. The grade keeps its 884 cells, with 68 flops on tree buffers
-and 13 padded scan inputs after the tree, 12 after the routed timing ECO.
+and 19 padded scan inputs from the tree on.
 Every spare cell of the three final layouts has both supply pins on the
 grid.
 
@@ -91,7 +91,7 @@ Holding the spares
 
 The repair at placement and after the tree finds every spare tie driving
 more pins than it would allow, and leaves the held ties whole (compact
-outline, run c3):
+outline):
 
 ::
 
