@@ -309,13 +309,6 @@ gates up the tree would have cost setup at their inputs (-23.4 ps and
 padding. Why the inputs of those two banks are tighter on revision B was
 not traced. The insertion stays within 350 ps.
 
-Not checked
------------
-
-The compact outline's routing margin was not widened by a placement change,
-only by the routing reserve of M4 and M5. The router's extraction was not
-calibrated to sign-off's, so the 16 ps pad stands in for that calibration.
-
 Mutant draws
 ------------
 
@@ -377,3 +370,10 @@ has already risen with the COMMIT write and the core drops its acknowledge
 within one ``apb_clk`` period of an APB reset. The two counter bits need
 2^21 fragments or 2^17 stall cycles, and the interface gives no way to
 preset the counters, so no short run reaches them.
+
+Not checked
+-----------
+
+The compact outline's routing margin was not widened by a placement change,
+only by the routing reserve of M4 and M5. The router's extraction was not
+calibrated to sign-off's, so the 16 ps pad stands in for that calibration.
