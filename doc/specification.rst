@@ -1358,7 +1358,7 @@ flag-and-carry select of each factor drives all 24 of its colour factor bits.
 B1 belongs to the lane arithmetic class, which the grade's sign-off times at
 833 ps (Design review, case 52). The worst path of the whole design lay
 outside the lanes in both trial builds. The trial did not close it. The
-routed grade closed at +12.4 ps at SS, with B1 at +34.5 ps on the router's
+routed grade closed at +12.5 ps at SS, with B1 at +34.2 ps on the router's
 extraction (run record Revision B closure).
 
 Spare cells
