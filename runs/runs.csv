@@ -106,3 +106,9 @@ c4,2026-12-21,567cc03,sign-off,35.4,0,10.67,0,0,7673,as b4 on the compact outlin
 f4,2026-12-21,567cc03,sign-off,12.4,0,10.51,0,0,7807,as b4 on the grade; whole sign-off --record: SIGNOFF PASS with 28 checks; own checks pass (revision-b-closure)
 b4-slack,2026-12-21,567cc03,sign-off,30.4,0,9.36,0,,,signoff run --only slack on the layout of b4: the same 14 slack figures and byte-identical setup and hold reports as the whole run (revision-b-closure)
 ci15,2026-12-21,0c2c684,placement,,,,,,,CI (.ci/run) on a fresh clone with an empty home folder: 19 of 19 steps passed in 8.8 min
+b5,2026-12-21,a7d3c26,sign-off,30.4,0,11.88,0,0,7725,timing ECO pads hold to 16 ps; whole sign-off --record: SIGNOFF PASS with 28 checks; own checks pass; released layout (revision-b-closure)
+c5,2026-12-21,a7d3c26,sign-off,35.5,0,14.62,0,0,7738,as b5 on the compact outline; SIGNOFF PASS with 28 checks; own checks pass; released layout (revision-b-closure)
+f5,2026-12-21,a7d3c26,sign-off,12.5,0,13.85,0,0,7871,as b5 on the grade; SIGNOFF PASS with 28 checks; own checks pass; released layout (revision-b-closure)
+extraction-b4,2026-12-21,567cc03,sign-off,30.4,,9.36,,,,router's SPEF against sign-off's extraction on the block of b4: flow setup pessimistic by 1.5 to 11.2 ps on the worst endpoints; hold at FF optimistic by up to 5.0 ps on bank write data (extraction-comparison)
+ci16,2026-12-21,c35785f,placement,,,,,,,CI (.ci/run) on a fresh clone of the release candidate with an empty home folder: 19 of 19 steps passed in 9.5 min
+rel15-lock,2026-12-21,c35785f,lock,,,,,,,signoff run --only lock of the three levels on a checkout beside the limits' folder; all pass (release notes)
