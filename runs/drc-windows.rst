@@ -333,3 +333,99 @@ all at the east edge (x 134.7 to 144.3 um)::
    .#...#.##..#..#
 
 The whole die was not checked: 185 of its 270 windows (68.5%) were.
+
+Release 1.5
+-----------
+
+Revision B gives every level a new layout, so the windows were drawn again
+on the released layouts of runs b5, c5 and f5 (run drc-draws-15): each
+level's whole sign-off and seeds 2 to 5, each with ``signoff run
+CONFIG --only drc --seed N``. Every draw passed.
+
+.. list-table:: Windows checked on the release-1.5 layouts
+   :header-rows: 1
+
+   * - Level
+     - Windows
+     - Checked with 5 draws
+     - Share
+     - Left between the bank rows
+   * - Block
+     - 270
+     - 140
+     - 51.9%
+     - 23
+   * - Compact outline
+     - 224
+     - 120
+     - 53.6%
+     - 12
+   * - Grade
+     - 270
+     - 143
+     - 53.0%
+     - 24
+
+Block, 15 x 18 windows, north at the top::
+
+   ........#......
+   .#.....###.....
+   ......###...#..
+   .....#####.##..
+   ..#....#.####..
+   .#########.###.
+   .###########..#
+   #####.#######.#
+   ####..#########
+   .##.######.###.
+   ######.#######.
+   ###.##########.
+   ###.####..###..
+   ..#..#.##.#....
+   .....####......
+   .....#####.....
+   .....#####.....
+   .....#..#......
+
+Compact outline, 14 x 16 windows::
+
+   .......##...#.
+   .....####..#..
+   .....###..##..
+   ..#.#.###..#..
+   ..######.#.#..
+   ##.##.#######.
+   ###.##########
+   .##.#########.
+   ######.#####.#
+   ###.##########
+   ########.####.
+   ..#..####.##..
+   ..#..####.....
+   ...#.####.....
+   .....###......
+   .....#........
+
+Grade, 15 x 18 windows::
+
+   ........#...#..
+   .#.....###.....
+   ......####..#..
+   .....#####.##..
+   ..#...##.####..
+   .#########.###.
+   .###########.##
+   ##.##.#######.#
+   ###..#.########
+   .##.######.##..
+   ######.#######.
+   ###.##########.
+   ###.####.####..
+   ..#..####.#....
+   .....####......
+   .....#####.....
+   .....#####.....
+   .....#..#......
+
+No die of release 1.5 was checked whole: about half of each level's
+windows were.

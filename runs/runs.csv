@@ -112,3 +112,9 @@ f5,2026-12-21,a7d3c26,sign-off,12.5,0,13.85,0,0,7871,as b5 on the grade; SIGNOFF
 extraction-b4,2026-12-21,567cc03,sign-off,30.4,,9.36,,,,router's SPEF against sign-off's extraction on the block of b4: flow setup pessimistic by 1.5 to 11.2 ps on the worst endpoints; hold at FF optimistic by up to 5.0 ps on bank write data (extraction-comparison)
 ci16,2026-12-21,c35785f,placement,,,,,,,CI (.ci/run) on a fresh clone of the release candidate with an empty home folder: 19 of 19 steps passed in 9.5 min
 rel15-lock,2026-12-21,c35785f,lock,,,,,,,signoff run --only lock of the three levels on a checkout beside the limits' folder; all pass (release notes)
+rel15-b,2026-12-21,c35785f,sign-off,30.4,0,11.88,0,0,7725,release: make -j8 signoff from a clean checkout with an empty build folder; SIGNOFF PASS with 28 checks and every own check; layout equal to b5 (release notes)
+rel15-c,2026-12-22,c35785f,sign-off,35.5,0,14.62,0,0,7738,release: make -j8 signoff OUTLINE=compact on the same checkout after a full disk stopped its first run; SIGNOFF PASS with 28 checks and every own check; layout equal to c5 (release notes)
+rel15-f,2026-12-22,c35785f,sign-off,12.5,0,13.85,0,0,7871,release: make -j8 signoff GRADE=fast on the same checkout; SIGNOFF PASS with 28 checks and every own check; layout equal to f5 (release notes)
+rel15-br,2026-12-22,c35785f,sign-off,30.4,0,11.88,0,0,7725,release: signoff run --release of the block on the same checkout; SIGNOFF PASS with 28 checks and nothing open (release notes)
+rel15-cr,2026-12-22,c35785f,sign-off,35.5,0,14.62,0,0,7738,release: signoff run --release of the compact outline; SIGNOFF PASS with 28 checks and nothing open (release notes)
+drc-draws-15,2026-12-22,a7d3c26,drc,,,,,0,,drc check alone on the layouts of b5 c5 and f5 at seeds 2 to 5: with each whole run 140 of 270 (block) 120 of 224 (compact) and 143 of 270 (grade) windows; every draw passed (drc-windows)
