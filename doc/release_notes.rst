@@ -1,6 +1,289 @@
 Release notes
 =============
 
+Release 1.5
+-----------
+
+Release 1.5 is revision B, a new base for the block, the compact outline and
+the 1.2 GHz grade. Factor code 14 (SRC_ALPHA_SATURATE, min(s_a, 255 - d_a)
+for R, G and B and 255 for A) is in the RTL of every level, and every level
+carries spare cells for metal-only fixes, because the block is placed four
+times on the die and a fix that keeps the base layers saves a full mask set.
+The levels keep their names, outlines, pins, pin order, modes, limits and
+configurations, and no target is relaxed. It is tagged ``v1.5``. The changes
+are described in the run records Revision B trial, Spare cells and Revision
+B closure:
+
+- Stage R keeps the saturate carry out of its factor select. For code 14 the
+  colour factor registers load s_a, one flop per lane loads the carry of
+  s_a + d_a and one flag per colour factor field marks code 14, and stage B1
+  puts 255 - d_a in place of the factor when flag and carry are set. A trial
+  on the grade at 833 ps chose this form: the plain select of release 1.4
+  left stage R at -0.1 ps after the clock tree, the carry flop at +10.9 ps,
+  with B1 at +29.5 ps. The window from I to W and the latency are unchanged.
+- The reference model, the bench and the test cases decode code 14 on every
+  level. The bench gained cases with code 14 in consecutive groups with the
+  carry set and clear, code-14 groups held by same-pixel stalls, and a
+  commit that moves a field to and from code 14 in mid-stream. New checks
+  answer the survivors of release 1.4's extra mutant draws: the two at seed
+  3 are caught, and the one at seed 2 (the APB error register with a reset
+  one edge long, where the interface asks for at least three) is equivalent
+  under the interface's rules and stays listed. Draws at seeds 4 to 9 left
+  15 survivors, 11 of which new checks now catch (exact flush timing and
+  stall counts against the bench's issue plan, the other column of a word
+  after a LOAD, queued commands, the counters after a short reset and the
+  ports from the second edge of each reset). Three are equivalent and two
+  are bits of long counters that no short run reaches (run record Revision B
+  closure, Mutant draws). Code 14's new logic was drawn at seven seeds, and
+  every such mutant was caught. Coverage stays at 100% of lines and
+  branches, and the 12 runs take about 30 s.
+- Spare cells: clusters of 13 LVT cells (two NAND2, two NOR2, AOI22, OAI22,
+  XOR2, two inverters, a buffer, a scan flop of the block's type and two
+  ties) on a grid of 48 over the middle band and in the bank channels and
+  centre gaps, 68 clusters and 884 cells on the block and the grade, 64 and
+  832 on the compact outline. They are placed FIXED before global placement,
+  tied, held with dont_touch, their flops clocked by the ungated
+  ``core_clk`` tree and stitched into the ``core_clk`` chains, and every
+  register lies within 20 um of a cluster. The CI floorplan check counts
+  them by type, their fixed status and their ties, keeps them out of the
+  halos and holds the reach.
+- The flow holds the port buffers after the clock tree, builds the scan
+  enable tree down to every SE pin and closes it over groups of six at the
+  top, and keeps back 10% of M4 and 15% of M5 for detailed routing (run
+  record Revision B closure).
+- The router's extraction puts up to 17% more capacitance on the lower
+  layers than sign-off's, so the flow's hold at FF was up to 5.0 ps
+  optimistic and sign-off read the block's hold at +9.36 ps, under the flow's
+  10 ps margin. The timing ECO now pads hold to 16 ps, and every stage from
+  the clock tree on hashes the flow settings, which it had not, so that a
+  changed setting is rebuilt (run record Extraction comparison). The flow's
+  setup on the router's extraction is pessimistic by 1.5 to 11.2 ps on the
+  worst endpoints, which costs repair effort but no sign-off risk.
+- A ``signoff run --only slack`` gives the same figures and reports as the
+  whole run on revision B's block. Release 1.4's partial run that read
+  +26.6 ps on the ECO had timed another DEF than the whole run, so the
+  command is not at fault and no ``tool:`` row was written.
+- New checks and reports: the reset X check on the final netlist (``make
+  xcheck-netlist``, in the own checks), ``make stage-report``, ``make
+  spare-report`` and the saturate and B1 classes in ``make factor-report``.
+- Release 1.4's ECO level, its patches, script, configuration, limits and CI
+  steps left the head. The ECO machinery stays for a later ECO. Release 1.4's
+  port hold pads were traced to the port budgets' reference register (run
+  record Functional ECO 1).
+- The specification gains the section Revision B: code 14 in the base, and
+  spare cells, and the design review the plan's seven cases on it and eight
+  from one fresh review of the section (cases 52 to 66).
+
+The layouts are those of commit ``a7d3c26``. Their whole sign-offs with
+``--record`` (runs b5, c5 and f5) ended ``SIGNOFF PASS`` with 28 checks each,
+and every own check passed on them.
+
+From a clean checkout of the candidate ``c35785f`` with an empty build
+folder, ``make -j8 signoff`` of the block (run rel15-b), of the compact
+outline (``OUTLINE=compact``, rel15-c) and of the grade (``GRADE=fast``,
+rel15-f) ended ``SIGNOFF PASS`` with 28 checks each, the record compared,
+followed by every own check, and ``make handoff`` of each level passed its
+view check. A full disk stopped the compact outline's first run in its
+gate-level simulation. After space was freed, the compact outline, the grade
+and the release runs ran again on the same checkout, whose block run had
+ended before. That checkout did not lie beside the folder of the
+specification's limits, so the lock check had nothing to compare there (not
+applicable). ``signoff run --only lock`` on a checkout of the same commit
+that did passed on all three levels (rel15-lock). ``signoff run --release``
+of each level on the same checkout (rel15-br, rel15-cr and rel15-fr) ended
+``SIGNOFF PASS`` with 28 checks, nothing open. Every view from the clean
+checkout equals the layouts of b5, c5 and f5 byte for byte, and the GDS with
+its dates zeroed.
+
+.. list-table:: Figures of release 1.5 (runs b5, c5 and f5)
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure
+     - Block
+     - Compact outline
+     - Grade
+   * - Setup at SS, func and shift
+     - +30.4 ps, +554.0 ps
+     - +35.5 ps, +567.8 ps
+     - +12.5 ps, +590.3 ps
+   * - Hold at FF
+     - +11.88 ps
+     - +14.62 ps
+     - +13.85 ps
+   * - Insertion at SS, banks, flop skew
+     - 283.3 ps, banks 177.2 to 281.3 ps, flop skew 46.8 ps
+     - 304.0 ps, banks 174.3 to 229.1 ps, flop skew 52.9 ps
+     - 315.0 ps, banks 185.5 to 315.0 ps, flop skew 28.7 ps
+   * - Port skew, core_clk at SS
+     - 29.7 ps
+     - 34.5 ps
+     - 13.1 ps
+   * - Power at TT, leakage at SS (estimates)
+     - 49.98 mW, 1.260 mW
+     - 49.92 mW, 1.261 mW
+     - 56.69 mW, 1.422 mW
+   * - Static drop (estimates)
+     - 0.91% VDD, 0.99% VSS
+     - 1.22% VDD, 1.49% VSS
+     - 1.02% VDD, 1.12% VSS
+   * - Placed cells (without the spares), hold buffers
+     - 52,120 (51,236), 1,122
+     - 51,965 (51,133), 1,652
+     - 53,815 (52,931), 1,823
+   * - Spare cells, clusters, reach
+     - 884, 68, 19.33 um
+     - 832, 64, 18.87 um
+     - 884, 68, 19.36 um
+   * - SLVT share, utilization at synthesis and routed
+     - 1.6%, 53.99% and 57.0%
+     - 1.7%, 65.59% and 69.3%
+     - 4.7%, 54.09% and 57.6%
+   * - Synthesized cells
+     - 42,841
+     - the block's netlist
+     - 43,104
+   * - Lanes busy, throughput
+     - 91.06%, 3.642 per cycle
+     - 91.06%, 3.642 per cycle
+     - 91.06%, 3.642 per cycle
+   * - DRC windows checked
+     - 54 of 270 in the run, 140 (51.9%) with 5 draws
+     - 45 of 224 in the run, 120 (53.6%) with 5 draws
+     - 54 of 270 in the run, 143 (53.0%) with 5 draws
+
+.. list-table:: Hand-off views of the block, in build/handoff of run rel15-b (SHA-256)
+   :header-rows: 1
+   :widths: 28 72
+
+   * - View
+     - SHA-256
+   * - ``rop_blender.gds``
+     - ``f8d560253e078ba85bb90048c5cf299a1b2260f8289bff8d65b059b980ce82f5``
+       (dates zeroed:
+       ``f198f25ac8e6ebd6bc67a063272312d1d8560416b9173518a260345a4319c258``)
+   * - ``rop_blender.lef``
+     - ``ff1ef2c0d1e98de1d957f745fd27adbff379b0c2382e69a75fd41d670499cd9a``
+   * - ``rop_blender_ss.lib``
+     - ``ba5d745958486e2c66be81c36e3adebaeb51d2b2349d2784048dbfe7f68446de``
+   * - ``rop_blender_ff.lib``
+     - ``4c9fbea21cda2756b81638f4ae2aeb96f963c9aed81501835f6a8e3bdad586c4``
+   * - ``rop_blender.v``
+     - ``706660cf6a2d05d9f3bff67607807143feb1b83cd838367eaa087797851d0c84``
+   * - ``rop_blender.spef``
+     - ``def247bee7b10101e05eb9832963c4b7a902967c965931086a7e3fdb8cac77f9``
+   * - ``rop_blender_func.sdc``
+     - ``9742b2768f130b1d25cef12b8d2b6a24d6c55dfcad01a5d018f8bc347d0bc88f``
+   * - ``rop_blender_shift.sdc``
+     - ``c76eb15a64c52bacbd2f379b8ead8b0f737ceb7659871254602090536c7cc3b7``
+   * - ``rop_blender_scan.txt``
+     - ``b26585e518ec9c4e82a3a739f091f37367963ee18c5fea3ac6f4a8c9365358a5``
+
+.. list-table:: Hand-off views of the compact outline, in build/handoff-compact of run rel15-c (SHA-256)
+   :header-rows: 1
+   :widths: 28 72
+
+   * - View
+     - SHA-256
+   * - ``rop_blender.gds``
+     - ``ddeed36454c1cf4196436959760a0abc49473fabab0b42b5a5f1ea9d0d108b19``
+       (dates zeroed:
+       ``de73669b8caeab77d60552b26b6f5c4e9bf4716c864218a3b041b1b9efaac38c``)
+   * - ``rop_blender.lef``
+     - ``100daa229212c7e969cd3100096465bffa3f9c44c983875ffc0e961663c8e31e``
+   * - ``rop_blender_ss.lib``
+     - ``e5f693116c1a103cea76e1de34ad49a42bfd7b898ad470b5b1ac7636992d3fa0``
+   * - ``rop_blender_ff.lib``
+     - ``b5584aad4c51855aa177819d77242de0f680de66add8cbae14731068d3dcad81``
+   * - ``rop_blender.v``
+     - ``795ffcac1fd063f024085a039cd2592bb5882298def3f37d82d3d4b53d116d1a``
+   * - ``rop_blender.spef``
+     - ``f7603d49fe7fbd37c9acce5e312189e9c51907705f988aa047b52221e51b23c6``
+   * - ``rop_blender_func.sdc``
+     - ``6a8e6b343be1aed8ad3f51ea5160460adde0209f4f188342b1642a22fa316676``
+   * - ``rop_blender_shift.sdc``
+     - ``d5d0f02a3ea94873a14ebe983558fc9237f6afdad367c054aa1f7531808695e9``
+   * - ``rop_blender_scan.txt``
+     - ``1de67e481d4daa8251907170faf14d490f7dff969b061d56aa23e9bb3065f285``
+
+.. list-table:: Hand-off views of the grade, in build/handoff-fast of run rel15-f (SHA-256)
+   :header-rows: 1
+   :widths: 28 72
+
+   * - View
+     - SHA-256
+   * - ``rop_blender.gds``
+     - ``877736682ca056e9064f66e435b49313ca4172cf4657561ffc054b3326c0dbe7``
+       (dates zeroed:
+       ``6511c6735e0f78148607ba1aff1feb32f76c584efb812d54b776104040e17aff``)
+   * - ``rop_blender.lef``
+     - ``ff1ef2c0d1e98de1d957f745fd27adbff379b0c2382e69a75fd41d670499cd9a``
+   * - ``rop_blender_ss.lib``
+     - ``8334261985d5b09b20ea5620597911260321a4facd21ac00abae061e55ec4ebd``
+   * - ``rop_blender_ff.lib``
+     - ``14e9045c1b2112d15efd468b5d17fe82d94638efa6dea6fad394cc95465bd0f5``
+   * - ``rop_blender.v``
+     - ``48e23c598af934c246ed2f0f9a4494c5bb433936af11c1e944aa1a78d702e661``
+   * - ``rop_blender.spef``
+     - ``561ff0d5b5694319f39ff85fe3b266b0e4472dca1991e7b0a49afe216e6f38d9``
+   * - ``rop_blender_func.sdc``
+     - ``4078a5c71040658fe0f27bc4df80fb456001b258d193b0dc1da3abf5e5ae7af1``
+   * - ``rop_blender_shift.sdc``
+     - ``fbcd44fd6bbc9519633937b7bbe5c600bf8b1bfaacc9b8b46b4fe7a9ed9c58f2``
+   * - ``rop_blender_scan.txt``
+     - ``da87b634982ca88f3d55867715c9729fa7a8d17b3a520de7a7939d7144427d2b``
+
+The grade's LEF is byte-identical to the block's, which equals release
+1.3's, so pins and outline are unchanged. The SDC files are written from each
+level's final layout and name its own reference registers, so they differ
+from release 1.3's with the same budgets.
+
+Release 1.4's ECO level still builds at its commit: ``make final ECO=eco1``
+on a checkout of ``8231990`` (run rb14) gave the final netlist (SHA-256
+``df2d6c5ec7971702a3a8c65b9761bad4ca90dbe923d3e07a6c8ac4490248a60e``), DEF
+(``63c4e85997329e1146d3b499dbae8eaf82fb2b45b1e48cfa8869108f586cb672``) and
+SPEF of release 1.4 byte for byte, and its GDS with the dates zeroed
+(``5e6c9b0624783a90f2eaba90a34cabe8a509ca3cc162e91268d66e1071ef6c17``).
+
+Closed in this release: code 14 on every level, with its trial, tests and
+review; spare cells on every level with their CI check; the extraction
+comparison and the flow's hold margin that follows from it; the trace of
+release 1.4's port hold pads and of its partial slack run; the survivors of
+release 1.4's extra mutant draws. CI passed 19 of 19 steps in 9.5 minutes on
+a fresh clone of the candidate with an empty home folder (run ci16).
+
+Open points:
+
+- DRC: the deck checks a fifth of the windows in a run. Five draws on each
+  released layout (the whole run and seeds 2 to 5) checked 140 of the
+  block's 270 windows, 120 of the compact outline's 224 and 143 of the
+  grade's 270, all clean (run record DRC windows). No die was
+  checked whole.
+- The grade's banks 4 and 5 stay on their clock leaf for setup at their
+  inputs, so they are clocked 35 ps after the latest flop and take 303 hold
+  buffers. Why their inputs are tighter than in release 1.3 was not traced.
+- The port buffers are held after the clock tree and keep their placement
+  size, so some outputs drive more slowly than in release 1.3 (Integration
+  notes, Releases and views).
+- The router's extraction was not calibrated to sign-off's. The 16 ps hold
+  pad stands in for it and added 454 to 894 hold buffers a level.
+- The timing models moved from release 1.3's by up to 225 ps in the APB
+  setup constraints and 118 ps in clock-to-output delays; integrators must
+  time their top again with the new views.
+- Four survivors of the extra mutant draws are equivalent under the
+  interface's rules and two are bits of long counters that no short run
+  reaches.
+- Power, leakage and IR rest on the banks' typical-only view (estimates),
+  and IR is fed at the M9 pins. ``LANES`` = 3, 5 and 6 were simulated at RTL
+  only.
+- No lock limit was found to misstate the requirements. Nothing is pending,
+  and no ``tool:`` row exists.
+
+Releases and their commits: 1.0 ``1b8669a``, 1.1 ``d694718``, 1.2
+``c24cb1b``, 1.3 ``052be53``, 1.4 ``8231990``, and 1.5 the commit tagged
+``v1.5``, whose notes these are, on the candidate ``c35785f``. Tags do not
+travel with every copy of the repository, so the commits are named here.
+
 Release 1.4
 -----------
 
@@ -36,7 +319,7 @@ The changes are described in the run record Functional ECO 1:
   of lines and branches and the mutants are caught 30 of 30 and 20 of 20; the
   patched bench fails 9 of its 12 runs on the block's RTL. No drawn mutant
   fell in the new code; six of seven hand mutants of it were caught, and the
-seventh (the carry taken at a sum of 255 or more) changes no result.
+  seventh (the carry taken at a sum of 255 or more) changes no result.
 - The ECO's sign-off configuration includes its own locked limits (the
   block's, line for line), the block's modes, scan-port budget and power goal,
   its patched sources, a [frozen] table against the block's final layout and
