@@ -39,6 +39,9 @@ SYNTH_DIR ?= build/flow$(if $(ECO),-$(ECO),$(SYNTH_SUFFIX_$(GRADE)))/synth
 # The block's sources stay as released. An ECO level reads a copy with the patches of eco/ECO applied,
 # in the order below, and synthesizes that copy with the block's settings.
 ECO_SRC := $(if $(ECO),build/$(ECO)/src)
+# A metal-only ECO wires spare cells on the block's final database and has a build path of its own.
+METAL_ECOS := eco2
+ECO_METAL := $(filter $(METAL_ECOS),$(ECO))
 # A patch that an ECO does not need is left out of its folder.
 ECO_PATCHES := $(if $(ECO),$(foreach part,rtl model bench design,$(wildcard eco/$(ECO)/$(part).patch)))
 SOURCE_PREFIX := $(if $(ECO),$(ECO_SRC)/)
