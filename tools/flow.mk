@@ -53,7 +53,7 @@ GRT_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/
 ROUTE_INPUTS = $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_ROOT)/flow/config.mk
 ECO_INPUTS = $(FLOW_RESULTS)/5_2_routed.odb $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/scripts/eco.tcl $(FLOW_ROOT)/flow/scripts/hold_classes.tcl \
   $(wildcard $(dir $(FLOW_SDC))*.sdc)
-FINAL_INPUTS = $(FLOW_RESULTS)/5_route.odb $(FLOW_ROOT)/flow/config.mk
+FINAL_INPUTS = $(FLOW_RESULTS)/$(if $(ECO_METAL),6_1_fill,5_route).odb $(FLOW_ROOT)/flow/config.mk
 
 .PHONY: floorplan place placed-def picture routed-picture cts grt route eco final insertion stage-report FORCE
 
@@ -87,7 +87,7 @@ $(eval $(call hash_stamp,cts,$(CTS_INPUTS),$(FLOW_RESULTS)/3_place.odb))
 $(eval $(call hash_stamp,grt,$(GRT_INPUTS),$(FLOW_RESULTS)/4_cts.odb))
 $(eval $(call hash_stamp,route,$(ROUTE_INPUTS),$(FLOW_RESULTS)/5_1_grt.odb))
 $(eval $(call hash_stamp,eco,$(ECO_INPUTS),$(FLOW_RESULTS)/5_2_routed.odb))
-$(eval $(call hash_stamp,final,$(FINAL_INPUTS),$(FLOW_RESULTS)/5_route.odb))
+$(eval $(call hash_stamp,final,$(FINAL_INPUTS),$(FLOW_RESULTS)/$(if $(ECO_METAL),6_1_fill,5_route).odb))
 
 # Floorplan, banks, scan swap, taps and grid
 # The flow reads the SDC through a copy of its own, so the file is sourced from its place and finds
@@ -151,6 +151,54 @@ $(FLOW_RESULTS)/5_2_routed.odb: $(FLOW_STAMPS)/route.sha
 	@rm -f $@
 	$(ORFS) do-5_2_route
 	cp $(FLOW_RESULTS)/5_2_route.odb $@
+else ifneq ($(ECO_METAL),)
+# Metal-only ECO on the block's final database
+# The block's final layout is brought up to date first, and its netlist, DEF and GDS (dates zeroed)
+# must equal release 1.5's recorded digests, or the build stops. The edit script in laypnr wires the
+# spare cells, a second laypnr session routes the changed nets with every other net held as special
+# wiring, and their wiring is spliced into the edited DEF, from which laypnr writes the database that
+# the final stage reads. No timing ECO and no fill follow.
+ECO_START_RESULTS := $(FLOW_ROOT)/build/flow/results/asap7/rop_blender/base
+ECO_START_DB := $(ECO_START_RESULTS)/6_final.odb
+ECO_START_FINAL := $(FLOW_ROOT)/build/flow/final
+ECO_ROUTING_LAYERS := M2-M3
+METAL_EDIT_INPUTS = $(ECO_START_DB) $(FLOW_ROOT)/eco/$(ECO)/$(ECO).tcl $(FLOW_ROOT)/eco/$(ECO)/start.sha256 \
+  $(FLOW_ROOT)/flow/scripts/eco_route.tcl $(FLOW_ROOT)/flow/scripts/splice_routes.py \
+  $(FLOW_ROOT)/flow/scripts/eco_load.tcl $(FLOW_ROOT)/flow/config.mk
+$(eval $(call hash_stamp,edit,$(METAL_EDIT_INPUTS),block-final))
+
+.PHONY: block-final
+block-final:
+	$(MAKE) -C $(FLOW_ROOT) --no-print-directory final OUTLINE=block GRADE=standard ECO=
+
+$(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_STAMPS)/edit.sha
+	@echo "flow: metal-only $(ECO) on $(ECO_START_DB)"
+	@rm -f $@ $(FLOW_RESULTS)/6_$(ECO)_edit.odb $(FLOW_RESULTS)/6_$(ECO)_routed.def
+	@mkdir -p $(FLOW_RESULTS) $(FLOW_REPORTS)
+	cd $(ECO_START_FINAL) && sha256sum rop_blender.v rop_blender.def | \
+	  diff - <(awk '$$2 ~ /rop_blender[.](v|def)$$/' $(FLOW_ROOT)/eco/$(ECO)/start.sha256) \
+	  || { echo "flow: FAIL, the start netlist or DEF differs from release 1.5's"; exit 1; }
+	python3 $(FLOW_ROOT)/flow/gds_digest.py $(ECO_START_FINAL)/rop_blender.gds | awk '{print $$1}' | \
+	  diff - <(awk '$$2 == "rop_blender.gds" {print $$1}' $(FLOW_ROOT)/eco/$(ECO)/start.sha256) \
+	  || { echo "flow: FAIL, the start GDS differs from release 1.5's"; exit 1; }
+	@echo "flow: the start netlist, DEF and GDS equal release 1.5's"
+	cp $(ECO_START_RESULTS)/5_route.sdc $(ECO_START_RESULTS)/6_1_fill.sdc $(FLOW_RESULTS)/
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/eco/$(ECO)/$(ECO).tcl RUN_LOG_NAME_STEM=6_$(ECO)_edit \
+	  ECO_START_DB=$(ECO_START_DB) ECO_REPORT=$(FLOW_REPORTS)/6_$(ECO)_edit.rpt \
+	  ECO_NETS=$(FLOW_RESULTS)/6_$(ECO)_nets.tcl ECO_EDIT_DB=$(FLOW_RESULTS)/6_$(ECO)_edit.odb \
+	  ECO_EDIT_DEF=$(FLOW_RESULTS)/6_$(ECO)_edit.def
+	@test -s $(FLOW_RESULTS)/6_$(ECO)_edit.odb || { echo "flow: FAIL, the $(ECO) edit wrote no database"; exit 1; }
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_$(ECO)_route \
+	  ECO_EDIT_DB=$(FLOW_RESULTS)/6_$(ECO)_edit.odb ECO_NETS=$(FLOW_RESULTS)/6_$(ECO)_nets.tcl \
+	  ECO_ROUTING_LAYERS=$(ECO_ROUTING_LAYERS) ECO_ROUTE_DRC=$(FLOW_REPORTS)/6_$(ECO)_route_drc.rpt \
+	  ECO_ROUTE_DEF=$(FLOW_RESULTS)/6_$(ECO)_routed.def
+	@test -s $(FLOW_RESULTS)/6_$(ECO)_routed.def || { echo "flow: FAIL, the $(ECO) nets did not route clean"; exit 1; }
+	python3 $(FLOW_ROOT)/flow/scripts/splice_routes.py --def $(FLOW_RESULTS)/6_$(ECO)_edit.def \
+	  --routed $(FLOW_RESULTS)/6_$(ECO)_routed.def --nets $(FLOW_RESULTS)/6_$(ECO)_routed.def.nets \
+	  --out $(FLOW_RESULTS)/6_$(ECO)_spliced.def
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_load.tcl RUN_LOG_NAME_STEM=6_$(ECO)_load \
+	  ECO_SPLICED_DEF=$(FLOW_RESULTS)/6_$(ECO)_spliced.def ECO_FINAL_DB=$@
+	@test -s $@ || { echo "flow: FAIL, no database from the spliced DEF"; exit 1; }
 else
 # Functional ECO on the block's routed database
 # The block is brought up to date first and enters by the hash of its database. Its constraints files
@@ -192,7 +240,7 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/eco.sha
 $(FINAL_DEF) $(FINAL_GDS) &: $(FLOW_STAMPS)/final.sha
 	@echo "flow: final database and GDS"
 	@rm -f $(FINAL_DEF) $(FINAL_GDS)
-	$(ORFS) do-finish do-gds
+	$(ORFS) $(if $(ECO_METAL),do-6_final.sdc do-6_report,do-finish) do-gds
 	@mkdir -p $(FINAL_DIR)
 	cp $(FLOW_RESULTS)/6_final.v $(FINAL_DIR)/rop_blender.v
 	cp $(FLOW_RESULTS)/6_final.spef $(FINAL_DIR)/rop_blender.spef
