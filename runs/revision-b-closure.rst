@@ -306,8 +306,8 @@ bank clock tap rule kept banks 4 and 5 on their leaf, because moving their
 gates up the tree would have cost setup at their inputs (-23.4 ps and
 -8.9 ps at the leaf on the clocked database), so their clocks arrive at
 315 ps at SS, 35 ps after the latest flop, and their inputs need hold
-padding. Why the inputs of those two banks are tighter on revision B was
-not traced. The insertion stays within 350 ps.
+padding. The run record Grade banks 4 and 5 traces this to the tree's
+coarser taps next to those banks. The insertion stays within 350 ps.
 
 Mutant draws
 ------------

@@ -119,3 +119,4 @@ rel15-br,2026-12-22,c35785f,sign-off,30.4,0,11.88,0,0,7725,release: signoff run 
 rel15-cr,2026-12-22,c35785f,sign-off,35.5,0,14.62,0,0,7738,release: signoff run --release of the compact outline; SIGNOFF PASS with 28 checks and nothing open (release notes)
 drc-draws-15,2026-12-22,a7d3c26,drc,,,,,0,,drc check alone on the layouts of b5 c5 and f5 at seeds 2 to 5: with each whole run 140 of 270 (block) 120 of 224 (compact) and 143 of 270 (grade) windows; every draw passed (drc-windows)
 rel15-fr,2026-12-22,c35785f,sign-off,12.5,0,13.85,0,0,7871,release: signoff run --release of the grade; SIGNOFF PASS with 28 checks and nothing open (release notes)
+grade-banks,2026-12-22,a7d3c26,clock tree,,,,,,,trace of the grade's banks 4 and 5 on f5's databases against release 1.3's grade: the tap next to their leaf is about 44 ps earlier (22 ps in release 1.3) and their setup at the leaf is -23.4 and -8.9 ps so the -50 ps floor keeps both gates on tap 0 (clock 315 ps at SS) and they take 112 and 189 hold buffers; fix described not built: judge each tap move on the bank and count the repair's recovery in the grade's floor (grade-banks)
