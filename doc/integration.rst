@@ -45,7 +45,7 @@ asynchronous to each other. The insertion delay from the ``core_clk`` pin to
 every flop and SRAM clock pin is at most 350 ps at the slow corner, so that
 the block balances with the rasterizer and the writeback unit. Balance your
 tree to the block's mean arrival, which is given for each corner under
-Figures of the signed-off block below.
+Figures of the signed-off levels below.
 
 Port budgets count from the mean clock arrival at the block's registers. The
 input and output delays below are the time your logic may use outside the
@@ -329,65 +329,9 @@ Check which release's views you hold before software programs code 14. The
 views of release 1.3, which release 1.4 kept for these three levels, read
 code 14 as ZERO. The views of release 1.5 decode it on every level. Take the
 netlist, SPEF and timing models of the release that you integrate, and time
-your top again when you move to release 1.5. The figures in the sections
-below belong to the release-1.3 layouts that their titles name.
-
-Balance ``core_clk`` and ``apb_clk`` of release 1.5 to the sign-off's mean
-arrivals in functional mode (runs b5, c5 and f5, layouts of commit
-``a7d3c26``):
-
-.. list-table:: Mean clock arrival at the registers, release 1.5, in ps
-   :header-rows: 1
-
-   * - Level
-     - core_clk SS, TT, FF
-     - apb_clk SS, TT, FF
-   * - Block
-     - 244.5, 176.3, 139.3
-     - 148.2, 104.7, 81.3
-   * - Compact outline
-     - 243.6, 175.2, 137.8
-     - 145.2, 102.6, 79.7
-   * - Grade
-     - 245.1, 178.3, 141.5
-     - 157.2, 110.9, 85.8
-
-The timing models moved from release 1.3's, as ``make compare-liberty``
-shows against the release-1.3 views of the same level. The largest changes
-lie at the far corners of the tables, and several output tables now span
-other loads, so the comparison reads them at points that one of the two
-models extrapolates (``scan_out[5]``'s output transition on the block reads
-355 ps apart at 184 fF). The setup constraints of the APB inputs, whose
-budget is 4.5 ns, moved by up to 225 ps, and the clock-to-output delays by up
-to 118 ps. The port buffers are held after the clock tree in release 1.5, so
-they keep the size that placement gave them: ``ld_tready`` on the grade is
-driven by a BUFx2 where release 1.3 had a BUFx6f, and its rising output
-transition at SS rose from 32 to 66 ps at 11.5 fF and from 112 to 257 ps at
-46 fF.
-
-.. list-table:: Largest change of the timing models against release 1.3, SS and FF, in ps
-   :header-rows: 1
-
-   * - Level
-     - Setup constraint
-     - Hold constraint
-     - Clock to output
-     - Minimum period
-   * - Block
-     - 224.9, 110.2
-     - 125.2, 55.9
-     - 108.1, 88.9
-     - 91.1, 43.7
-   * - Compact outline
-     - 224.1, 110.0
-     - 75.2, 33.5
-     - 117.7, 52.0
-     - 33.0, 24.1
-   * - Grade
-     - 225.1, 104.6
-     - 98.8, 48.6
-     - 86.4, 47.6
-     - 20.5, 27.0
+your top again when you move to release 1.5. The figures under Figures of
+the signed-off levels belong to release 1.5's layouts. The reference
+registers above were measured on release 1.3's block.
 
 The port budgets of every level count from a reference register whose mid
 clock arrival is nearest the mean, and registers within 0.01 ps of the mean
@@ -401,161 +345,323 @@ Hold buffers by class, stage R and B1 slack against release 1.3, and the
 spare cells of each level are in the run records Revision B closure and
 Spare cells.
 
-Figures of the signed-off block
--------------------------------
+Timing models against release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures in this section belong to the routed layout of release 1.3,
-commit ``73fa7c6`` (run ``b7``), which ended ``SIGNOFF PASS``, and the
-power, drop, throughput and clock means are those of the sign-off report of
-run b7. ``make integration-figures`` rebuilds every table from the layout in
-``build/flow/final`` and the sign-off report that ``SIGNOFF_REPORT`` names
-(here ``build/signoff/block-b7/report.json``), writes
-``build/reports/integration_figures.rpt`` and fails if the report was made
-from another DEF. Where a figure here and the sign-off report differ, the
-sign-off report rules.
+``make compare-liberty`` compares a level's SS and FF models with another
+set, table by table. The two models of one arc often have different index
+values, because each slew axis ends at the pin's own ``max_transition`` and
+each load axis starts at the port's own capacitance. Each table is therefore
+read at every index value of either model that lies inside both models'
+index ranges. There your timer interpolates each model between points that
+the model characterizes. A point outside one model's range would be that
+model's extrapolation, so it is left out of every figure. Reading only the
+index values that both tables share would leave out the ends of the ranges,
+where the largest changes lie. The check fails on a table that one model
+lacks, on a table whose ranges do not meet, and on a table that it cannot
+read.
+
+The table gives the largest movement of each arc class, the model of release
+1.5 minus that of release 1.3, at SS and then FF, with the port where it
+lies. The reference is each level's views of release 1.3 (commit
+``052be53``), as the release runs of release 1.4 rebuilt them with the
+SHA-256 of release 1.3's tables in the release notes, for example ``make
+compare-liberty GRADE=fast LIBERTY_REFERENCE=<views of release 1.3>``. The
+target prints the largest movement of each class for every port group and
+writes it to ``compare_liberty_ss.txt`` and ``compare_liberty_ff.txt`` in the
+level's report folder.
+
+.. list-table:: Largest movement of the timing models in ps, SS and FF
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Arc class
+     - Block, 1.5 against 1.3
+     - Compact outline, 1.5 against 1.3
+     - Grade, 1.5 against 1.3
+     - ECO 2 against the block of 1.5
+   * - Clock to output
+     - -109.3, -89.6 (``scan_out[5]``)
+     - -118.3 (``scan_out[6]``), +52.1 (``scan_out[4]``)
+     - +105.1 (``ld_tready``), -47.6 (``scan_out[1]``)
+     - [[fill: SS and FF of make compare-liberty ECO=eco2]]
+   * - Output transition
+     - -354.9, -297.1 (``scan_out[5]``)
+     - -188.3 (``scan_out[6]``), +302.6 (``scan_out[4]``)
+     - +290.6 (``ld_tready``), -133.2 (``scan_out[1]``)
+     - [[fill: SS and FF of make compare-liberty ECO=eco2]]
+   * - Setup
+     - -224.9, -110.2 (``apb_paddr[4]``)
+     - -224.1 (``apb_paddr[4]``), -110.0 (``apb_paddr[3]``)
+     - +225.1, +104.6 (``apb_pwdata[5]``)
+     - [[fill: SS and FF of make compare-liberty ECO=eco2]]
+   * - Hold
+     - -124.7, -55.9 (``scan_in[5]``)
+     - -75.2, -33.5 (``apb_pwdata[5]``)
+     - -98.8, -48.6 (``apb_paddr[10]``)
+     - [[fill: SS and FF of make compare-liberty ECO=eco2]]
+   * - Minimum period
+     - -91.1, -43.7 (``apb_clk``)
+     - -33.0 (``apb_clk``), +24.1 (``core_clk``)
+     - -20.5, -27.0 (``apb_clk``)
+     - [[fill: SS and FF of make compare-liberty ECO=eco2]]
+   * - Minimum pulse width
+     - +18.8 (``apb_clk``), +14.5 (``core_clk``)
+     - -8.9 (``apb_clk``), -4.6 (``core_clk``)
+     - -10.2 (``core_clk``), +12.7 (``apb_clk``)
+     - [[fill: SS and FF of make compare-liberty ECO=eco2]]
+   * - Clock insertion
+     - +12.4 (``apb_clk``), +6.4 (``core_clk``)
+     - +26.5, +14.9 (``core_clk``)
+     - +26.8, +12.5 (``core_clk``)
+     - [[fill: SS and FF of make compare-liberty ECO=eco2]]
+
+The setup constraints of the APB inputs moved by up to 225 ps at points that
+both models characterize, and every point of those tables moves by about as
+much: ``apb_paddr[4]`` on the block needs 891.9 ps against 1,114.9 ps at
+zero slews, and ``apb_pwdata[5]`` on the grade 232.0 ps against 7.4 ps. The
+paths behind these pins changed, not the comparison, and the 4.5 ns budget
+leaves the block 5.5 ns of the 10 ns period. The largest movements of the
+outputs lie at the largest loads of the tables, 92 and 184 fF, where at
+least one of the two models drives a transition beyond the pins' 320 ps
+limit, so a top that keeps that limit sees less. The port buffers are held
+after the clock tree in release 1.5, so they keep the size that placement
+gave them: ``ld_tready`` on the grade is driven by a BUFx2 where release 1.3
+had a BUFx6f, and its rising output transition at SS rose from 32 to 67 ps
+at 11.5 fF and from 112 to 257 ps at 46 fF.
+
+The ECO level of release 1.6 is compared with the block of release 1.5 by
+``make compare-liberty ECO=eco2``, which reads the ECO's views in
+``build/handoff-eco2`` against the block's in ``build/handoff``. Its largest
+movement of each class goes into the last column.
+
+Figures of the signed-off levels
+--------------------------------
+
+The figures in this section belong to the layouts of release 1.5, commit
+``a7d3c26``, whose whole sign-offs (runs b5, c5 and f5) ended ``SIGNOFF
+PASS``. The release runs rel15-b, rel15-c and rel15-f rebuilt the same
+layouts byte for byte. Each column names its level, run and commit. The
+clock means, power, drop and throughput come from each run's sign-off report,
+and the spread of the clock arrival from OpenROAD sessions on the router's
+SPEF. Where a figure here and the sign-off report differ, the sign-off report
+rules.
+
+The tables are written by ``make integration-figures``, which reads a level's
+layout in its ``build/flow*/final`` folder and the sign-off report that
+``SIGNOFF_REPORT`` names (by default the report of the level's sign-off name
+in ``build/signoff``), and fails if the report was made from another DEF.
+Give ``LAYOUT_COMMIT`` and ``LAYOUT_RUN`` so that the column names the
+layout, and ``OUTLINE``, ``GRADE`` or ``ECO`` for a level other than the
+block, for example ``make integration-figures GRADE=fast LAYOUT_COMMIT=a7d3c26
+LAYOUT_RUN=f5``. Each level keeps its figures in its own report folder
+(``integration_figures.json`` and ``integration_figures.rpt``), and
+``integration_tables.rst`` there holds one column for every level made so far.
+The target fails if a column's layout has changed since its figures were
+made. When the ECO level of release 1.6 is signed off, ``make
+integration-figures ECO=eco2`` with its commit and run reads
+``build/flow-eco2/final`` and ``build/signoff/rop_blender_eco2`` and adds its
+column to the tables below.
 
 Clock arrival
 ~~~~~~~~~~~~~
 
-Balance ``core_clk`` to the sign-off's mean arrival of 240.4 ps at SS,
-172.0 ps at TT and 134.8 ps at FF, and ``apb_clk`` to 152.8 ps at SS,
-107.5 ps at TT and 82.8 ps at FF (run b7, functional mode). These are the
-means that the port budgets count from.
+Balance ``core_clk`` and ``apb_clk`` to the sign-off's mean arrival of the
+level that you place, in functional mode. The port budgets count from these
+means.
 
-The table below gives the spread around those means. It comes from
-OpenROAD sessions on the router's SPEF, one corner each, under the
-functional constraints with their 5% OCV derates. A sink arrives at the
-midpoint of its early and late arrival. Clock gates are not sinks. The banks
-are listed apart, because each bank is clocked through its own clock gate in
-``tile_bank``, which hangs on a tap of the tree chosen from the bank's timing
-(Tile blender specification, Clock tree and routing). The banks therefore
-arrive on average 44 ps before the flops at SS and 24 ps before them at FF,
-which the macro's 50 ps of hold time at its inputs asks for. The sign-off
-extracts its own parasitics, so the means differ slightly. For the
-``core_clk`` flops at SS these sessions give 239.6 ps against the sign-off's
-240.4 ps.
+.. list-table:: Mean clock arrival by the sign-off in ps, mode func
+   :header-rows: 1
 
-.. list-table:: Clock arrival in ps, layout of 73fa7c6 (run b7)
+   * - Clock
+     - Block (run b5, ``a7d3c26``)
+     - Compact outline (run c5, ``a7d3c26``)
+     - Grade (run f5, ``a7d3c26``)
+   * - ``core_clk`` at SS, TT and FF
+     - 244.5, 176.3, 139.3
+     - 243.6, 175.2, 137.8
+     - 245.1, 178.3, 141.5
+   * - ``apb_clk`` at SS, TT and FF
+     - 148.2, 104.7, 81.3
+     - 145.2, 102.6, 79.7
+     - 157.2, 110.9, 85.8
+
+The spread comes from one session per corner under the functional
+constraints with their 5% OCV derates. A sink arrives at the midpoint of its
+early and late arrival, and clock gates are not sinks. The sessions'
+extraction differs from the sign-off's, so their means differ slightly (for
+the block's ``core_clk`` flops at SS, 246.7 ps against the sign-off's
+244.5 ps). The banks are listed apart, because each bank is clocked through
+its own clock gate, which hangs on a tap of the tree chosen from the bank's
+timing (Tile blender specification, Clock tree and routing). The macro holds
+its inputs for 50 ps, so most banks arrive before the flops that drive them.
+On the grade, banks 4 and 5 stay on their leaf and arrive about 35 ps after
+the latest flop (run record Grade banks 4 and 5).
+
+.. list-table:: Clock arrival at the sinks in ps, mode func: mean, earliest to latest
    :header-rows: 1
 
    * - Sinks
-     - Corner
-     - Count
-     - Mean
-     - Earliest
-     - Latest
-   * - ``core_clk`` flops
-     - SS
-     - 9,324
-     - 239.6
-     - 222.2
-     - 260.8
-   * - ``core_clk`` banks
-     - SS
-     - 8
-     - 195.3
-     - 162.7
-     - 236.9
-   * - ``apb_clk`` flops
-     - SS
+     - Block (run b5, ``a7d3c26``)
+     - Compact outline (run c5, ``a7d3c26``)
+     - Grade (run f5, ``a7d3c26``)
+   * - ``core_clk`` flops at SS
+     - 246.7, 217.0 to 260.1
+     - 242.5, 231.2 to 278.7
+     - 243.9, 231.2 to 257.1
+   * - ``core_clk`` banks at SS
+     - 213.6, 166.5 to 262.7
+     - 178.0, 162.9 to 213.3
+     - 217.3, 173.8 to 292.6
+   * - ``apb_clk`` flops at SS
+     - 148.9, 144.6 to 152.5
+     - 145.6, 141.6 to 149.8
+     - 158.0, 152.9 to 164.2
+   * - ``core_clk`` flops at FF
+     - 139.8, 120.4 to 150.1
+     - 137.1, 128.8 to 159.8
+     - 140.2, 130.6 to 150.0
+   * - ``core_clk`` banks at FF
+     - 122.7, 94.1 to 151.8
+     - 99.1, 88.6 to 122.4
+     - 126.1, 100.1 to 169.0
+   * - ``apb_clk`` flops at FF
+     - 81.6, 77.5 to 87.0
+     - 79.8, 76.1 to 83.6
+     - 86.2, 82.4 to 90.9
+   * - ``core_clk`` flops, count
+     - 9,404
+     - 9,400
+     - 9,404
+   * - ``apb_clk`` flops, count
      - 813
-     - 153.8
-     - 143.2
-     - 160.7
-   * - ``core_clk`` flops
-     - FF
-     - 9,324
-     - 134.1
-     - 123.6
-     - 145.0
-   * - ``core_clk`` banks
-     - FF
-     - 8
-     - 110.3
-     - 91.0
-     - 132.6
-   * - ``apb_clk`` flops
-     - FF
      - 813
-     - 83.3
-     - 77.1
-     - 87.5
+     - 813
 
-.. list-table:: Clock arrival at each bank in ps, layout of 73fa7c6 (run b7)
+.. list-table:: Clock arrival at each bank in ps, SS and FF
    :header-rows: 1
 
    * - Bank clock pin
-     - SS
-     - FF
+     - Block (run b5, ``a7d3c26``)
+     - Compact outline (run c5, ``a7d3c26``)
+     - Grade (run f5, ``a7d3c26``)
    * - ``banks[0].memory.macro/clk``
-     - 201.3
-     - 114.7
+     - 222.1, 128.3
+     - 163.2, 89.1
+     - 179.1, 105.0
    * - ``banks[1].memory.macro/clk``
-     - 199.6
-     - 113.2
+     - 191.1, 111.0
+     - 162.9, 88.7
+     - 215.3, 126.5
    * - ``banks[2].memory.macro/clk``
-     - 196.6
-     - 110.5
+     - 218.8, 125.8
+     - 162.9, 88.6
+     - 208.2, 120.6
    * - ``banks[3].memory.macro/clk``
-     - 198.5
-     - 112.3
+     - 218.0, 124.8
+     - 165.5, 91.1
+     - 178.2, 104.0
    * - ``banks[4].memory.macro/clk``
-     - 236.9
-     - 132.6
+     - 262.7, 151.8
+     - 213.3, 122.4
+     - 292.6, 169.0
    * - ``banks[5].memory.macro/clk``
-     - 203.0
-     - 116.0
+     - 220.1, 126.6
+     - 212.8, 122.1
+     - 291.4, 168.2
    * - ``banks[6].memory.macro/clk``
-     - 162.7
-     - 91.0
+     - 209.1, 119.3
+     - 169.7, 93.8
+     - 200.1, 115.6
    * - ``banks[7].memory.macro/clk``
-     - 163.9
-     - 92.0
+     - 166.5, 94.1
+     - 173.7, 97.2
+     - 173.8, 100.1
 
 Power and supply
 ~~~~~~~~~~~~~~~~
 
-The block takes 49.53 mW at TT (0.70 V) on the sustained workload, as the
-sign-off's power check measures it on the final netlist with its parasitics
-at the signed-off period (run b7). Your grid must therefore carry 70.8 mA
-into ``VDD`` and out of ``VSS`` for each placed block, and four times that
-for the four blocks of the die. The banks take 34.91 mW of the total. Of
-that, 10.91 mW comes from the SRAM's Liberty view, which is typical only, and
-the rest is the 3.0 mW per bank that the requirements add for a bank at full
-activity. Both parts are estimates. Power at SS and FF was not measured.
+Each level's power is the sign-off's power check on the sustained workload
+at TT (0.70 V), on the final netlist with its parasitics at the level's
+period. Your grid must carry the current in the table into ``VDD`` and out
+of ``VSS`` for each placed block, and four times that for the four blocks of
+the die. The banks' power is the SRAM's typical-only Liberty view plus the
+power that the limits add for a bank at full activity (3.0 mW, and 3.39 mW on
+the grade at 833 ps), so both parts are estimates. Power at SS and FF was not
+measured.
 
 The requirements allow a static drop of 3% of the supply (21.0 mV) on each
 rail. The sign-off solves the drop inside the block with ideal supplies at
-the 21 M9 pin shapes of each rail, which lie on its seven straps, so whatever
-your grid drops above those straps comes on top of it and must stay within
-what is left.
+the M9 pin shapes of each rail (21 on the seven straps of the block and the
+grade, 18 on the compact outline's six), so whatever your grid drops above
+those straps comes on top of it and must stay within what is left.
 
-.. list-table:: Static drop per rail at TT, layout of 73fa7c6 (run b7)
+.. list-table:: Power on the sustained workload and static drop per rail at TT (estimates)
    :header-rows: 1
 
-   * - Rail
-     - Current
-     - Drop in the block
-     - Left for your grid
-     - Worst point in the block
-   * - ``VDD``
-     - 70.8 mA
-     - 6.36 mV (0.91%)
-     - 14.64 mV (2.09%)
+   * - Figure
+     - Block (run b5, ``a7d3c26``)
+     - Compact outline (run c5, ``a7d3c26``)
+     - Grade (run f5, ``a7d3c26``)
+   * - Power
+     - 49.98 mW
+     - 49.92 mW
+     - 56.69 mW
+   * - Banks, of which the typical-only view
+     - 34.91 mW, 10.91 mW
+     - 34.87 mW, 10.87 mW
+     - 39.23 mW, 12.11 mW
+   * - Current into ``VDD`` and out of ``VSS``
+     - 71.4 mA
+     - 71.3 mA
+     - 81.0 mA
+   * - ``VDD`` drop in the block
+     - 6.37 mV (0.91%)
+     - 8.57 mV (1.22%)
+     - 7.16 mV (1.02%)
+   * - ``VDD`` left for your grid
+     - 14.63 mV (2.09%)
+     - 12.43 mV (1.78%)
+     - 13.84 mV (1.98%)
+   * - ``VSS`` drop in the block
+     - 6.95 mV (0.99%)
+     - 10.50 mV (1.49%)
+     - 7.82 mV (1.12%)
+   * - ``VSS`` left for your grid
+     - 14.05 mV (2.01%)
+     - 10.54 mV (1.51%)
+     - 13.18 mV (1.88%)
+   * - Worst point in the block
      - ``banks[2].memory.macro``
-   * - ``VSS``
-     - 70.8 mA
-     - 6.94 mV (0.99%)
-     - 14.06 mV (2.01%)
+     - ``banks[3].memory.macro``
      - ``banks[2].memory.macro``
 
 Throughput
 ~~~~~~~~~~
 
-On the sustained workload (the bench's ``workload`` test on the RTL at
-0.941 ns) the block completes 3.642 pixel-targets per cycle, 3.870 per ns,
-with 91.06% of the lanes busy. These figures are from the sign-off bench of
-run b7.
+The sustained workload is the bench's ``workload`` test on the RTL, run by
+each level's sign-off at the level's period. The RTL is the same on every
+level, so the count per cycle is too.
+
+.. list-table:: Sustained workload of the sign-off bench
+   :header-rows: 1
+
+   * - Figure
+     - Block (run b5, ``a7d3c26``)
+     - Compact outline (run c5, ``a7d3c26``)
+     - Grade (run f5, ``a7d3c26``)
+   * - Pixel-targets per cycle
+     - 3.642
+     - 3.642
+     - 3.642
+   * - Pixel-targets per ns
+     - 3.870 at 0.941 ns
+     - 3.870 at 0.941 ns
+     - 4.372 at 0.833 ns
+   * - Lanes busy
+     - 91.06%
+     - 91.06%
+     - 91.06%
 
 Pin positions
 ~~~~~~~~~~~~~
@@ -565,9 +671,9 @@ gives the centres of each group, measured along its edge from the south-west
 corner of the 144.288 x 172.800 um die, so from the south for the west and
 east edges and from the west for the others. The pins of a bus are in bit
 order. The hand-off LEF (``build/handoff/rop_blender.lef``) holds every pin
-shape.
+shape. The grade's pins are the block's, and both equal release 1.3's.
 
-.. list-table:: Pin groups, layout of 73fa7c6 (run b7)
+.. list-table:: Pin groups of the block and the grade, layouts of a7d3c26 (runs b5 and f5)
    :header-rows: 1
 
    * - Edge
@@ -641,12 +747,13 @@ Compact outline
 
 Release 1.2 added the same block on a smaller outline for area (specification,
 Compact outline). It has the same netlist, ports, edges, layers, clocks,
-modes and budgets, so everything above holds for it, but the die, the pin
-positions, the clock arrivals and the supply figures below. You build its
-views with ``make handoff OUTLINE=compact`` into ``build/handoff-compact``,
-under the same file names, and sign it off as ``rop_blender_compact``. The
-figures are those of the release-1.3 layout of commit ``73fa7c6`` and its
-whole sign-off (run ``c7``), which ended ``SIGNOFF PASS``.
+modes and budgets, so everything above holds for it, but the die and the pin
+positions below, and its own column under Figures of the signed-off levels.
+You build its views with ``make handoff OUTLINE=compact`` into
+``build/handoff-compact``, under the same file names, and sign it off as
+``rop_blender_compact``. The figures are those of release 1.5's layout of
+commit ``a7d3c26`` and its whole sign-off (run c5), which ended ``SIGNOFF
+PASS``.
 
 .. list-table::
    :header-rows: 1
@@ -665,80 +772,7 @@ whole sign-off (run ``c7``), which ended ``SIGNOFF PASS``.
      - seven
      - six
 
-Balance ``core_clk`` to the sign-off's mean arrival of 230.3 ps at SS,
-165.9 ps at TT and 130.9 ps at FF, and ``apb_clk`` to 146.5 ps at SS,
-103.4 ps at TT and 80.0 ps at FF (run c7, functional mode).
-
-.. list-table:: Clock arrival in ps, compact layout of 73fa7c6 (run c7)
-   :header-rows: 1
-
-   * - Sinks
-     - Corner
-     - Count
-     - Mean
-     - Earliest
-     - Latest
-   * - ``core_clk`` flops
-     - SS
-     - 9,324
-     - 229.6
-     - 193.1
-     - 253.4
-   * - ``core_clk`` banks
-     - SS
-     - 8
-     - 176.1
-     - 156.5
-     - 202.3
-   * - ``apb_clk`` flops
-     - SS
-     - 813
-     - 146.4
-     - 141.4
-     - 149.6
-   * - ``core_clk`` flops
-     - FF
-     - 9,324
-     - 130.2
-     - 107.2
-     - 144.1
-   * - ``core_clk`` banks
-     - FF
-     - 8
-     - 98.0
-     - 85.1
-     - 115.3
-   * - ``apb_clk`` flops
-     - FF
-     - 813
-     - 79.9
-     - 76.2
-     - 83.9
-
-The compact block takes 49.28 mW at TT on the sustained workload (run c7),
-70.4 mA on each rail, of which the banks take 34.87 mW (estimates, as for
-the block).
-
-.. list-table:: Static drop per rail at TT, compact layout of 73fa7c6 (run c7)
-   :header-rows: 1
-
-   * - Rail
-     - Current
-     - Drop in the block
-     - Left for your grid
-     - Worst point in the block
-   * - ``VDD``
-     - 70.4 mA
-     - 8.55 mV (1.22%)
-     - 12.45 mV (1.78%)
-     - ``banks[3].memory.macro``
-   * - ``VSS``
-     - 70.4 mA
-     - 10.40 mV (1.49%)
-     - 10.57 mV (1.51%)
-     - ``banks[3].memory.macro``
-
-.. list-table:: Pin groups of the compact outline, layout of 73fa7c6 (run c7)
+.. list-table:: Pin groups of the compact outline, layout of a7d3c26 (run c5)
    :header-rows: 1
 
    * - Edge
@@ -807,8 +841,8 @@ the block).
      - M9
      - x = 5.66 to 113.66, every 21.60
 
-``make integration-figures OUTLINE=compact`` rebuilds these figures into
-``build/reports-compact``.
+The pins equal release 1.3's. ``make integration-figures OUTLINE=compact``
+rebuilds its column and this table into ``build/reports-compact``.
 
 Speed grade at 1.2 GHz
 ----------------------
@@ -819,9 +853,10 @@ the pins (their LEF shapes are checked equal to the block's), the layers, the
 supply straps, the ports, resets, modes, drivers and loads are the block's,
 and so are the outside budgets in picoseconds. You build its views with
 ``make handoff GRADE=fast`` into ``build/handoff-fast``, under the same file
-names, and sign it off as ``rop_blender_fast``. The figures are those of the
-layout of commit ``73fa7c6`` and its whole sign-off (run ``fast-f2``), which
-ended ``SIGNOFF PASS``.
+names, and sign it off as ``rop_blender_fast``. Its figures are in its own
+column under Figures of the signed-off levels, from release 1.5's layout of
+commit ``a7d3c26`` and its whole sign-off (run f5), which ended ``SIGNOFF
+PASS``.
 
 What differs from the block:
 
@@ -830,89 +865,16 @@ What differs from the block:
   425 ps and 335 ps. APB and the 5 ns scan shift are unchanged. In
   functional mode the scan ports of chains 0 to 6 keep 40% of the period
   (333.2 ps).
-- The netlist is synthesized at 833 ps (42,207 cells against 42,007), so the
-  Liberty models and the SPEF are the grade's own. Take the grade's SS and
-  FF models, never the block's, for a top at 1.2 GHz.
+- The netlist is synthesized at 833 ps (43,104 cells against the block's
+  42,841), so the Liberty models and the SPEF are the grade's own. Take the
+  grade's SS and FF models, never the block's, for a top at 1.2 GHz.
 - Power and drop follow the clock: the limits charge each bank 3.39 mW at
-  full activity instead of 3.0 mW.
+  full activity instead of 3.0 mW. Its leakage at SS is 1.422 mW (``make
+  leakage-report GRADE=fast``), against the block's 1.260 mW.
+- Banks 4 and 5 are clocked after the latest flop and carry 303 hold
+  buffers on their inputs (run record Grade banks 4 and 5).
 
-Balance ``core_clk`` to the sign-off's mean arrival of 248.3 ps at SS,
-181.4 ps at TT and 144.5 ps at FF, and ``apb_clk`` to 159.0 ps at SS,
-113.2 ps at TT and 88.4 ps at FF (run fast-f2, functional mode).
-
-.. list-table:: Clock arrival in ps, grade layout of 73fa7c6 (run fast-f2)
-   :header-rows: 1
-
-   * - Sinks
-     - Corner
-     - Count
-     - Mean
-     - Earliest
-     - Latest
-   * - ``core_clk`` flops
-     - SS
-     - 9,324
-     - 247.9
-     - 212.6
-     - 262.9
-   * - ``core_clk`` banks
-     - SS
-     - 8
-     - 203.3
-     - 166.8
-     - 232.7
-   * - ``apb_clk`` flops
-     - SS
-     - 813
-     - 159.6
-     - 156.4
-     - 163.3
-   * - ``core_clk`` flops
-     - FF
-     - 9,324
-     - 143.7
-     - 121.1
-     - 154.9
-   * - ``core_clk`` banks
-     - FF
-     - 8
-     - 118.9
-     - 97.1
-     - 135.1
-   * - ``apb_clk`` flops
-     - FF
-     - 813
-     - 88.6
-     - 85.9
-     - 94.1
-
-The grade takes 56.18 mW at TT on the sustained workload at 833 ps (run
-fast-f2), 80.3 mA on each rail, of which the banks take 39.29 mW: 8 x
-3.39 mW of the limits and 12.17 mW from the typical-only view (estimates).
-Its leakage at SS is 1.377 mW (``make leakage-report GRADE=fast``), against
-the block's 1.245 mW. The sustained workload completes 3.642 pixel-targets
-per cycle, 4.372 per ns.
-
-.. list-table:: Static drop per rail at TT, grade layout of 73fa7c6 (run fast-f2)
-   :header-rows: 1
-
-   * - Rail
-     - Current
-     - Drop in the block
-     - Left for your grid
-     - Worst point in the block
-   * - ``VDD``
-     - 80.3 mA
-     - 7.18 mV (1.03%)
-     - 13.82 mV (1.97%)
-     - ``banks[2].memory.macro``
-   * - ``VSS``
-     - 80.3 mA
-     - 7.83 mV (1.12%)
-     - 13.17 mV (1.88%)
-     - ``banks[2].memory.macro``
-
-``make integration-figures GRADE=fast`` rebuilds these figures into
+``make integration-figures GRADE=fast`` rebuilds its column into
 ``build/reports-fast``.
 
 Functional ECO 1 (release 1.4)

@@ -136,11 +136,58 @@ clock-arrival-$(1): report-inputs
 endef
 $(foreach corner,$(ARRIVAL_SESSIONS),$(eval $(call arrival_session,$(corner))))
 
+# Paths of a metal-only ECO at one corner, on the start layout and on the ECO's
+# The start layout is the block's final one; paths through nets that the ECO added are missing there.
+ECO_PATH_NETS ?= $(REPORTS_ROOT)/build/flow$(LEVEL_SUFFIX)/results/asap7/rop_blender/base/6_$(ECO)_nets.tcl
+ECO_PATH_LAYOUTS := start eco
+ECO_PATH_start := $(REPORTS_ROOT)/build/flow/final
+ECO_PATH_eco := $(REPORT_LAYOUT)
+define eco_path_session
+eco-paths-$(1)-$(2): report-inputs
+	@status=0; \
+	PLATFORM_DIR=$(REPORT_PLATFORM) LAYOUT_DEF=$(ECO_PATH_$(1))/rop_blender.def LAYOUT_SPEF=$(ECO_PATH_$(1))/rop_blender.spef \
+	  MODE_SDC_FILE=$(REPORT_MODES)/rop_blender_func.sdc LIBERTY_FILES="$(REPORT_$(2)_LIBS)" \
+	  REPORT_CORNER=$(2) REPORT_MODE=func ECO_NETS=$(ECO_PATH_NETS) \
+	  $(OPENROAD) -no_init -threads $(REPORT_THREADS) -log $(REPORT_DIR)/eco_paths_$(1)_$(2).log \
+	  -exit $(REPORT_SCRIPTS)/eco_paths.tcl > $(REPORT_DIR)/eco_paths_$(1)_$(2).out 2>&1 || status=$$$$?; \
+	if [ $$$$status -ne 0 ] || ! grep -q "^eco_paths: PASS" $(REPORT_DIR)/eco_paths_$(1)_$(2).log; then \
+	  tail -n 5 $(REPORT_DIR)/eco_paths_$(1)_$(2).out; \
+	  echo "eco-paths: FAIL, $(1) layout at $(2), exit $$$$status"; exit 1; \
+	fi
+endef
+$(foreach layout,$(ECO_PATH_LAYOUTS),$(foreach corner,$(ARRIVAL_SESSIONS),$(eval $(call eco_path_session,$(layout),$(corner)))))
+
+.PHONY: eco-paths
+eco-paths: $(foreach layout,$(ECO_PATH_LAYOUTS),$(foreach corner,$(ARRIVAL_SESSIONS),eco-paths-$(layout)-$(corner)))
+	@test -n "$(ECO_METAL)" || { echo "eco-paths: FAIL, give a metal-only ECO, for example ECO=eco2"; exit 1; }
+	@{ echo "Paths of $(ECO) at the sign-off's bars, functional mode, written by make eco-paths"; \
+	  for corner in $(ARRIVAL_SESSIONS); do for layout in $(ECO_PATH_LAYOUTS); do \
+	    echo "== $$layout layout, $$corner"; grep -h "^eco_paths: " $(REPORT_DIR)/eco_paths_$${layout}_$${corner}.log; \
+	  done; done; } | tee $(REPORT_DIR)/eco_paths.rpt
+
+# Zoomed pictures of a metal-only ECO, one for each edit, from the ECO's final DEF
+ECO_PICTURE_EDITS_eco2 := load_error:eco2_leave_idle,eco2_load_error_* id_decode:eco2_id_*,eco2_revision_*
+.PHONY: eco-pictures
+eco-pictures:
+	@test -n "$(ECO_METAL)" || { echo "eco-pictures: FAIL, give a metal-only ECO, for example ECO=eco2"; exit 1; }
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(REPORT_PLATFORM) ECO_DEF=$(REPORT_DEF) ECO_NETS=$(ECO_PATH_NETS) \
+	  ECO_PICTURE_DIR=$(REPORTS_ROOT)/runs/images ECO_PICTURE_STEM=rop_blender_$(ECO) \
+	  ECO_PICTURE_EDITS="$(ECO_PICTURE_EDITS_$(ECO))" \
+	  $(OPENROAD) -no_init -threads $(REPORT_THREADS) -exit $(REPORTS_ROOT)/flow/scripts/eco_pictures.tcl \
+	  > $(REPORT_DIR)/eco_pictures.log 2>&1; status=$$?; grep "^eco_pictures: " $(REPORT_DIR)/eco_pictures.log; \
+	  [ $$status -eq 0 ] && ! grep -q "^eco_pictures: FAIL" $(REPORT_DIR)/eco_pictures.log
+
 # Integration record
+# Each level keeps its figures in its own report folder. The tables hold one column for every level
+# whose figures are there, so a later level, such as an ECO, adds its column by running this target.
 integration-figures: $(addprefix clock-arrival-,$(ARRIVAL_SESSIONS))
 	@$(PYTHON) $(REPORT_SCRIPTS)/integration_figures.py --def $(REPORT_DEF) --netlist $(REPORT_NETLIST) \
 	  --signoff-report $(SIGNOFF_REPORT) --limits $(REPORTS_ROOT)/signoff/$(SIGNOFF_NAME).limits.toml \
-	  --commit "$(LAYOUT_COMMIT)" --run "$(LAYOUT_RUN)" > $(REPORT_DIR)/integration_figures.log; \
+	  --commit "$(LAYOUT_COMMIT)" --run "$(LAYOUT_RUN)" --level $(SIGNOFF_NAME) \
+	  --arrival-logs $(foreach corner,$(ARRIVAL_SESSIONS),$(REPORT_DIR)/clock_arrival_$(corner).log) \
+	  --json $(REPORT_DIR)/integration_figures.json --tables $(REPORT_DIR)/integration_tables.rst \
+	  --levels '$(REPORTS_ROOT)/build/reports*/integration_figures.json' \
+	  > $(REPORT_DIR)/integration_figures.log; \
 	status=$$?; cat $(REPORT_DIR)/integration_figures.log; \
 	[ $$status -eq 0 ] || { echo "integration-figures: FAIL"; exit 1; }
 	@{ echo "Integration figures of $(REPORT_DEF)"; \
@@ -149,7 +196,7 @@ integration-figures: $(addprefix clock-arrival-,$(ARRIVAL_SESSIONS))
 	  echo ""; echo "== Clock arrival, mode func =="; \
 	  grep -h "^clock_arrival: " $(foreach corner,$(ARRIVAL_SESSIONS),$(REPORT_DIR)/clock_arrival_$(corner).log); \
 	  echo ""; cat $(REPORT_DIR)/integration_figures.log; } > $(REPORT_DIR)/integration_figures.rpt
-	@echo "integration-figures: PASS, record in $(REPORT_DIR)/integration_figures.rpt"
+	@echo "integration-figures: PASS, record in $(REPORT_DIR)/integration_figures.rpt, tables in $(REPORT_DIR)/integration_tables.rst"
 
 # Power of a sign-off run by group and unit, banks, clock gates, idle clocks and leakage
 # The tables name the command that writes them again.
@@ -252,12 +299,16 @@ drc-windows:
 	$(KLAYOUT_PYTHON) $(REPORTS_ROOT)/flow/drc_windows.py $(DRC_RUNS) \
 	  --def $(REPORT_DEF) --macro-lef $(REPORT_PLATFORM)/lef/fakeram_256x64.lef $(if $(ECO),--cells $(ECO)_)
 
-# Port timing of the level's hand-off models against the block's
+# Port timing of the level's hand-off models against a reference set
+# The reference is the block's views unless LIBERTY_REFERENCE names another folder, for example an
+# earlier release's views of the same level. The tables are compared inside both index ranges only.
 LIBERTY_REFERENCE ?= $(REPORTS_ROOT)/build/handoff
 .PHONY: compare-liberty
 compare-liberty:
-	@for corner in ss ff; do \
-	  echo "compare-liberty: $(SIGNOFF_NAME) against the block at $$corner"; \
-	  $(PYTHON) flow/compare_liberty.py $(LIBERTY_REFERENCE)/rop_blender_$$corner.lib \
-	    $(HANDOFF_DIR)/rop_blender_$$corner.lib || exit 1; \
+	@mkdir -p $(REPORT_DIR)
+	@set -o pipefail; for corner in ss ff; do \
+	  echo "compare-liberty: $(SIGNOFF_NAME) in $(HANDOFF_DIR) against $(LIBERTY_REFERENCE) at $$corner"; \
+	  $(PYTHON) $(REPORTS_ROOT)/flow/compare_liberty.py $(LIBERTY_REFERENCE)/rop_blender_$$corner.lib \
+	    $(HANDOFF_DIR)/rop_blender_$$corner.lib | tee $(REPORT_DIR)/compare_liberty_$$corner.txt || exit 1; \
 	done
+	@echo "compare-liberty: PASS, figures in $(REPORT_DIR)/compare_liberty_ss.txt and compare_liberty_ff.txt"

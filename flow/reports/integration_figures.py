@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import glob
 import hashlib
 import json
 import re
@@ -51,6 +52,8 @@ def layout_identity(args, report):
         fail(f"the sign-off report was made from another DEF ({recorded[0][:12]}), not {args.def_file} ({digest[:12]})")
     print(f"  DEF {args.def_file}, sha256 {digest[:12]}, the DEF of the sign-off report {args.signoff_report}")
     print(f"  layout commit {args.commit or 'not given'}, run {args.run or 'not given'}, sign-off verdict {report.get('verdict')}")
+    return {"def": str(Path(args.def_file).resolve()), "sha256": digest, "commit": args.commit, "run": args.run,
+            "verdict": report.get("verdict")}
 
 
 def power_and_rails(args, report, limits):
@@ -107,12 +110,18 @@ def power_and_rails(args, report, limits):
     print(f"  supply {supply:.2f} V at {corner}, drop budget {budget}% ({budget * supply * 10:.1f} mV) per rail")
     print(f"  sign-off drop note: {notes}")
     print(f"  {'rail':5s} {'current mA':>10s} {'drop %':>7s} {'drop mV':>8s} {'left %':>7s} {'left mV':>8s}  worst at")
+    figures = {"power_mw": total, "workload": workload, "corner": corner, "supply_v": supply, "budget_pct": budget,
+               "current_ma": total / supply, "banks_mw": macro_power, "bank_count": len(banks), "bank_added_mw": added,
+               "bank_liberty_mw": liberty, "rails": {}}
     for rail in ("VDD", "VSS"):
         percent, limit, millivolts, where = rails[rail]
         if abs(limit - budget) > 1e-6:
             fail(f"the IR check judged {rail} against {limit}%, the limits give {budget}%")
         left = budget - percent
         print(f"  {rail:5s} {total / supply:10.1f} {percent:7.2f} {millivolts:8.2f} {left:7.2f} {left * supply * 10:8.2f}  {where}")
+        figures["rails"][rail] = {"drop_pct": percent, "drop_mv": millivolts, "left_pct": left,
+                                  "left_mv": left * supply * 10, "worst": where.split(" (")[0]}
+    return figures
 
 
 def throughput(report):
@@ -125,14 +134,39 @@ def throughput(report):
     period = figure(report, "period_core_clk_ns")
     print(f"  test=workload of the sign-off bench (RTL): {pixels} pixel-targets per cycle, {busy}% of the lanes busy")
     print(f"  at {period} ns that is {pixels / period:.3f} pixel-targets per ns")
+    return {"per_cycle": pixels, "busy_pct": busy, "period_ns": period, "per_ns": pixels / period}
 
 
 def signoff_arrival(report):
     print("\n== Clock arrival by the sign-off ==")
+    means = {}
     for clock in ("core_clk", "apb_clk"):
-        means = [f"{corner} {figure(report, f'clock_arrival_{clock}_func_{corner}_ns') * 1e3:.1f} ps" for corner in ("SS", "TT", "FF")]
-        print(f"  {clock} mean, mode func: {', '.join(means)}")
+        means[clock] = {corner: figure(report, f"clock_arrival_{clock}_func_{corner}_ns") * 1e3 for corner in ("SS", "TT", "FF")}
+        print(f"  {clock} mean, mode func: {', '.join(f'{corner} {value:.1f} ps' for corner, value in means[clock].items())}")
     print(f"  skew {figure(report, 'clock_skew_ns') * 1e3:.1f} ps, port skew {figure(report, 'port_skew_ns') * 1e3:.1f} ps")
+    return means
+
+
+def arrival_spread(logs):
+    """Read the sinks' spread from the clock arrival sessions of each corner."""
+    spread = {}
+    for log in logs:
+        text = Path(log).read_text() if Path(log).is_file() else ""
+        if not re.search(r"^clock_arrival: PASS", text, re.M):
+            fail(f"no passing clock arrival session in {log}")
+        for corner, label, count, mean, earliest, latest in re.findall(
+                r"^clock_arrival: (\S+) (\S+ \S+)\s+(\d+) sinks, mean\s+([-0-9.]+) ps, earliest\s+([-0-9.]+), latest\s+([-0-9.]+)",
+                text, re.M):
+            spread.setdefault(corner, {})[label] = {"count": int(count), "mean": float(mean),
+                                                    "earliest": float(earliest), "latest": float(latest)}
+        for corner, bank, mid in re.findall(r"^clock_arrival: (\S+) bank (banks\[\d+\])\S*\s+([-0-9.]+) ps", text, re.M):
+            spread.setdefault(corner, {}).setdefault("banks", {})[bank] = float(mid)
+    for corner in ("SS", "FF"):
+        found = spread.get(corner, {})
+        missing = [label for label in ("core_clk flops", "core_clk banks", "apb_clk flops") if label not in found]
+        if missing or len(found.get("banks", {})) != 8:
+            fail(f"the clock arrival sessions give no {', '.join(missing) or 'eight banks'} at {corner}")
+    return spread
 
 
 def read_pins(def_file):
@@ -232,6 +266,80 @@ def pin_groups(args):
         print(f"  {rail}: {len(straps)} straps on {'/'.join(layers)}, {sorted(straps)[0][2]:.2f} um wide, full height, at x = {places} um")
 
 
+LEVEL_LABELS = {"rop_blender": "Block", "rop_blender_compact": "Compact outline", "rop_blender_fast": "Grade"}
+
+
+def level_order(level):
+    names = list(LEVEL_LABELS)
+    return (names.index(level["level"]) if level["level"] in names else len(names), level["level"])
+
+
+def collect_levels(pattern, current):
+    """Read the figures of every level made so far, checking that each still belongs to its layout."""
+    levels = {current["level"]: current}
+    for path in sorted(glob.glob(pattern)):
+        level = json.loads(Path(path).read_text())
+        if level["level"] == current["level"]:
+            continue
+        layout = level["layout"]
+        if not Path(layout["def"]).is_file() or sha256(layout["def"]) != layout["sha256"]:
+            fail(f"the figures in {path} belong to another DEF than {layout['def']}: run make integration-figures for {level['level']} again")
+        levels[level["level"]] = level
+    return sorted(levels.values(), key=level_order)
+
+
+def write_tables(levels, path, command):
+    lines = [f".. Written by {command}, one column per level", ""]
+
+    def table(title, first, rows):
+        lines.extend([f".. list-table:: {title}", "   :header-rows: 1", ""])
+        header = [first] + [f"{level['label']} (run {level['layout']['run'] or 'not given'}, "
+                            f"``{level['layout']['commit'] or 'commit not given'}``)" for level in levels]
+        for row in [header] + rows:
+            lines.append(f"   * - {row[0]}")
+            lines.extend(f"     - {cell}" for cell in row[1:])
+        lines.append("")
+
+    def row(name, cell):
+        return [name] + [cell(level) for level in levels]
+
+    def spread(corner, label):
+        return lambda level: "{mean:.1f}, {earliest:.1f} to {latest:.1f}".format(**level["spread"][corner][label])
+
+    table("Mean clock arrival by the sign-off in ps, mode func", "Clock", [
+        row(f"``{clock}`` at SS, TT and FF", lambda level, clock=clock: ", ".join(
+            f"{level['signoff_arrival'][clock][corner]:.1f}" for corner in ("SS", "TT", "FF")))
+        for clock in ("core_clk", "apb_clk")])
+    table("Clock arrival at the sinks in ps, mode func: mean, earliest to latest", "Sinks", [
+        row(f"``{label.split()[0]}`` {label.split()[1]} at {corner}", spread(corner, label))
+        for corner in ("SS", "FF") for label in ("core_clk flops", "core_clk banks", "apb_clk flops")] + [
+        row(f"``{clock}`` flops, count", lambda level, clock=clock: f"{level['spread']['SS'][clock + ' flops']['count']:,}")
+        for clock in ("core_clk", "apb_clk")])
+    table("Clock arrival at each bank in ps, SS and FF", "Bank clock pin", [
+        row(f"``{bank}.memory.macro/clk``", lambda level, bank=bank: ", ".join(
+            f"{level['spread'][corner]['banks'][bank]:.1f}" for corner in ("SS", "FF")))
+        for bank in (f"banks[{number}]" for number in range(8))])
+    rails = []
+    for rail in ("VDD", "VSS"):
+        rails.append(row(f"``{rail}`` drop in the block", lambda level, rail=rail: "{drop_mv:.2f} mV ({drop_pct:.2f}%)".format(
+            **level["power"]["rails"][rail])))
+        rails.append(row(f"``{rail}`` left for your grid", lambda level, rail=rail: "{left_mv:.2f} mV ({left_pct:.2f}%)".format(
+            **level["power"]["rails"][rail])))
+    table("Power on the sustained workload and static drop per rail at TT (estimates)", "Figure", [
+        row("Power", lambda level: f"{level['power']['power_mw']:.2f} mW"),
+        row("Banks, of which the typical-only view", lambda level: "{banks_mw:.2f} mW, {bank_liberty_mw:.2f} mW".format(
+            **level["power"])),
+        row("Current into ``VDD`` and out of ``VSS``", lambda level: f"{level['power']['current_ma']:.1f} mA"),
+        *rails,
+        row("Worst point in the block", lambda level: " and ".join(sorted(
+            {f"``{figures['worst']}``" for figures in level["power"]["rails"].values()})))])
+    table("Sustained workload of the sign-off bench", "Figure", [
+        row("Pixel-targets per cycle", lambda level: f"{level['workload']['per_cycle']:.3f}"),
+        row("Pixel-targets per ns", lambda level: "{per_ns:.3f} at {period_ns:g} ns".format(**level["workload"])),
+        row("Lanes busy", lambda level: f"{level['workload']['busy_pct']:.2f}%")])
+    Path(path).write_text("\n".join(lines))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Integration figures of a routed layout and its sign-off report")
     parser.add_argument("--def", dest="def_file", required=True)
@@ -240,6 +348,12 @@ def main():
     parser.add_argument("--limits", required=True)
     parser.add_argument("--commit", default="")
     parser.add_argument("--run", default="")
+    parser.add_argument("--level", required=True, help="sign-off name of the level")
+    parser.add_argument("--arrival-logs", nargs=2, required=True, help="clock arrival sessions at SS and FF")
+    parser.add_argument("--json", required=True, help="figures of this level, for the tables")
+    parser.add_argument("--tables", required=True, help="reStructuredText tables of every level made so far")
+    parser.add_argument("--levels", required=True, help="pattern of the figure files of the other levels")
+    parser.add_argument("--command", default="make integration-figures", help="command named in the tables")
     args = parser.parse_args()
 
     try:
@@ -249,11 +363,21 @@ def main():
         report = json.loads(Path(args.signoff_report).read_text())
         with open(args.limits, "rb") as stream:
             limits = tomllib.load(stream)
-        layout_identity(args, report)
-        power_and_rails(args, report, limits)
-        throughput(report)
-        signoff_arrival(report)
+        eco = re.match(r"rop_blender_eco(\d+)$", args.level)
+        level = {"level": args.level, "label": LEVEL_LABELS.get(args.level, f"ECO {eco[1]}" if eco else args.level)}
+        level["layout"] = layout_identity(args, report)
+        level["power"] = power_and_rails(args, report, limits)
+        level["workload"] = throughput(report)
+        level["signoff_arrival"] = signoff_arrival(report)
+        level["spread"] = arrival_spread(args.arrival_logs)
         pin_groups(args)
+
+        # Write this level's figures, then the tables of every level
+        Path(args.json).write_text(json.dumps(level, indent=1) + "\n")
+        levels = collect_levels(args.levels, level)
+        write_tables(levels, args.tables, args.command)
+        columns = ", ".join(f"{item['label']} (run {item['layout']['run'] or 'not given'})" for item in levels)
+        print(f"\n== Tables ==\n  {args.tables}: {columns}")
     except ReportError as error:
         print(f"integration_figures: FAIL, {error}")
         return 1
