@@ -18,7 +18,7 @@ include tools/reports.mk
 include mk/checks.mk
 include mk/reports.mk
 
-.PHONY: all test ci unit function early floorplan-check model signoff own-checks
+.PHONY: all test ci unit function bench early floorplan-check model signoff own-checks
 
 all: final routed-picture handoff
 
@@ -39,6 +39,10 @@ unit: $(ECO_COPY_STAMP)
 # Bench, coverage, mutants and the lock, on the RTL alone
 function: $(ECO_COPY_STAMP)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function$(LEVEL_SUFFIX)
+
+# Lock, design and bench alone, as CI runs them on an ECO level
+bench: $(ECO_COPY_STAMP)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j 8 --out build/signoff/bench$(LEVEL_SUFFIX)
 
 # Constraints and taps on the placed design
 # An ECO level is not placed from its own netlist, so its synthesized netlist stands in.

@@ -12,7 +12,7 @@ reason = "scan chains are stitched after global placement"
 [[crossing]]
 scheme = "synchroniser"
 from = ["registers.request", "configuration.acknowledge", "tile_streams.load_last_error", "idle_status"]
-reason = "commit requests and acknowledges, the sticky load error and the idle status, each from one flop through sync_2ff (Tile blender specification, Configuration and clock crossing)"
+reason = "commit requests and acknowledges, the load error and the idle status, each from one flop through sync_2ff (Tile blender specification, Configuration and clock crossing)"
 
 [[crossing]]
 scheme = "other"

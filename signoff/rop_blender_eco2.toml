@@ -72,3 +72,11 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# Nets rerouted
+# The edit routes 27 nets whole and adds a branch to 16, and its report names them. A count that
+# differs means that the routing session or the splice touched another net.
+[[goal]]
+figure = "nets_rerouted"
+min = 43
+max = 43

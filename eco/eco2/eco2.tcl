@@ -66,8 +66,10 @@ proc logic_net {net} {
 }
 
 # Find the nets of the load error rule
-# The next state of the load error flop is an AO32: reset and the set term on A1 to A3, reset and the
-# flop's own value on B1 and B2. The set term's two nets are taken from A2 and A3 as they stand, so the
+# The next state of the load error flop is an AO32: reset and the set term on the A inputs, reset and
+# the flop's own value on the B inputs. The nets are told apart by what they carry and not by pin name,
+# because timing repair may swap the inputs of a group: the reset is the net that both groups share, and
+# the own value is the inverter of the flop's QN. The set term's two nets are taken as they stand, so the
 # fix reads the same set condition as the flop.
 set error_flop [register tile_streams.load_last_error]
 set idle_flop [register idle_status]
@@ -77,16 +79,30 @@ set error_gate [driver_of $error_next]
 if {![string match {AO32*} [master_of $error_gate]]} {
   utl::error ECO 4 "eco2: the load error's next state comes from [master_of $error_gate], not an AO32"
 }
-set hold_inverter [driver_of [pin_net $error_gate B2]]
+set group_a [lmap pin {A1 A2 A3} {pin_net $error_gate $pin}]
+set group_b [lmap pin {B1 B2} {pin_net $error_gate $pin}]
+set reset_net {}
+set hold_net {}
+foreach net $group_b {
+  if {[lsearch -exact $group_a $net] >= 0} {
+    set reset_net $net
+  } else {
+    set hold_net $net
+  }
+}
+if {$reset_net eq {} || $hold_net eq {}} {
+  utl::error ECO 5 "eco2: the AO32's groups share no reset net, or its B group holds no other net"
+}
+set hold_inverter [driver_of $hold_net]
 if {![string match {INV*} [master_of $hold_inverter]] ||
     [pin_net $hold_inverter A] ne [pin_net $error_flop QN]} {
-  utl::error ECO 5 "eco2: the AO32's B2 input is not the load error flop's own value"
+  utl::error ECO 6 "eco2: the AO32's B group does not hold the load error flop's own value"
 }
-if {[pin_net $error_gate A1] ne [pin_net $error_gate B1]} {
-  utl::error ECO 6 "eco2: the AO32's A1 and B1 inputs differ, so they are not the reset term"
+set set_nets [lsearch -all -inline -exact -not $group_a $reset_net]
+if {[llength $set_nets] != 2} {
+  utl::error ECO 10 "eco2: the AO32's A group holds [llength $set_nets] set nets, not 2"
 }
-set set_mismatch [pin_net $error_gate A2]
-set set_loading [pin_net $error_gate A3]
+lassign $set_nets set_mismatch set_loading
 set idle_inverted [pin_net $idle_flop QN]
 set pipe_idle [logic_net [pin_net $idle_flop D]]
 note "load error: D [$error_next getName] from [$error_gate getName] ([master_of $error_gate]),\
