@@ -18,6 +18,7 @@ PLACED_IMAGE := $(FLOW_WORK)/images/rop_blender_placed.png
 ROUTED_IMAGE_block-standard   := $(FLOW_ROOT)/doc/images/rop_blender_routed.png
 ROUTED_IMAGE_compact-standard := $(FLOW_ROOT)/runs/images/rop_blender_compact_routed.png
 ROUTED_IMAGE_block-fast       := $(FLOW_ROOT)/runs/images/rop_blender_fast_routed.png
+ROUTED_IMAGE_block-standard-eco2 := $(FLOW_ROOT)/runs/images/rop_blender_eco2_routed.png
 ROUTED_IMAGE := $(ROUTED_IMAGE_$(LEVEL))
 FINAL_DIR    := $(FLOW_WORK)/final
 FINAL_DEF    := $(FINAL_DIR)/rop_blender.def
