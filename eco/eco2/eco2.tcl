@@ -198,6 +198,7 @@ proc move_pin {iterm net} {
 # The gate is put in the nearest cluster to its anchor, which is its sink for the last gate of a term
 # and the mean place of its inputs' drivers otherwise.
 set new_nets {}
+set placed {}
 proc place_gate {label function inputs anchor} {
   lassign [take_spare $function $anchor] inst pins
   $inst setDoNotTouch 0
@@ -214,6 +215,7 @@ proc place_gate {label function inputs anchor} {
     move_pin [$inst findITerm $pin] $input
     incr index
   }
+  lappend ::placed $label $inst
   lassign [center $inst] x y
   note [format "gate %-14s %-6s %-22s %-10s at (%.3f, %.3f) um, %.3f um from its anchor" $label $function \
     [$inst getName] [master_of $inst] [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}] \
@@ -232,6 +234,18 @@ proc driver_place {nets} {
   return [list [expr {$x / [llength $nets]}] [expr {$y / [llength $nets]}]]
 }
 
+# Note the sink pin and each gate's distance from it
+proc note_sink {iterm} {
+  lassign [center [$iterm getInst]] sx sy
+  note "sink [$iterm getName], now on [[$iterm getNet] getName]"
+  foreach {label inst} $::placed {
+    lassign [center $inst] x y
+    note [format "  %-18s %-22s %7.3f um from the sink" $label [$inst getName] \
+      [expr {double(abs($x - $sx) + abs($y - $sy)) / $::dbu}]]
+  }
+  set ::placed {}
+}
+
 proc sink_place {iterm} {
   return [center [$iterm getInst]]
 }
@@ -245,6 +259,7 @@ set next_inverted [place_gate load_error_held INV [list $error_next] [sink_place
 set error_new [place_gate load_error_next AOI22 [list $leave $no_set $next_inverted $next_inverted] [sink_place $error_sink]]
 move_pin $error_sink $error_new
 set sinks [list tile_streams.load_last_error]
+note_sink $error_sink
 
 # Build the ID decode and the revision bit
 # id = ~(paddr[11:0] != 0), in pairs, then the new read bit is the old one ORed with id.
@@ -264,6 +279,7 @@ set read_inverted [place_gate revision_inverted AOI22 [list $low_zero $high_zero
 set read_new [place_gate revision_next INV [list $read_inverted] [sink_place $read_sink]]
 move_pin $read_sink $read_new
 lappend sinks {registers.apb_prdata[4]}
+note_sink $read_sink
 
 # Sort the changed nets
 # A net that only gains pins keeps its wiring and gets a branch. Every other changed net is routed whole,
