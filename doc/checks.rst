@@ -210,6 +210,20 @@ cell count of an ECO level reads the block's synthesized netlist
 the block's names. In release 1.5 every level decodes code 14 from the
 common RTL, and the count of each level reads its own synthesized netlist.
 
+The ECO level of release 1.6 (``make own-checks ECO=eco2``, the
+specification's Metal-only ECO 2) wires spare cells and adds, removes, resizes
+or moves none. Its scan chains, Vt share, routed utilization and placed cell
+count by class must therefore equal those of the block's final layout of
+release 1.5, and the spare cells that the edit used still count as spare
+cells. Its count reads the block's synthesized netlist, as for every ECO
+level, and its synthesized utilization reads the patched copy's netlist. The
+checks on the ECO's layout of commit ``569c6d7`` (run e2-own) gave: scan
+shift through 8 chains and 10,211 flops bit for bit, the reset X check
+passing on the patched RTL and on the final netlist, an insertion delay of
+283.3 ps at most, SLVT 797 of 48,646 standard cells (1.6%), 53.97%
+utilization at synthesis (57.0% routed) and 52,120 placed cells, each the
+block's figure but the synthesized utilization.
+
 Every check passed on every level. Release 1.2 (runs b6 and c6, commit
 ``25dddef``) had 50,428 and 50,116 placed cells with 1,177 and 1,108 hold
 buffers, and 1.3% and 0.8% SLVT.
@@ -289,6 +303,21 @@ of the files above. The inputs of the ECO came from release 1.4's ECO level.
    * - The ECO's SS timing model cut at 300,000 bytes, compared with the
        block's (``flow/compare_liberty.py``)
      - FAIL, ``unbalanced braces``
+   * - A copy of the block's SS model of release 1.5 with one value taken
+       out of ``ld_tready``'s early rise transition, compared with the
+       block's (``flow/compare_liberty.py``)
+     - FAIL, ``rise_transition of ld_tready rising_edge early holds 5
+       values for 6 points``
+   * - A second copy with that table given its own load index of 400 to
+       900 fF
+     - FAIL, ``rise_transition of ld_tready from core_clk rising_edge early
+       cannot be compared: total_output_net_capacitance ranges 4.5089 to
+       92.16 and 400 to 900 do not meet``
+   * - ``flow/reports/integration_figures.py`` with the compact outline's
+       figure file given another DEF's SHA-256
+     - FAIL, ``the figures in .../integration_figures.json belong to another
+       DEF than .../flow-compact/final/rop_blender.def: run make
+       integration-figures for rop_blender_compact again``
    * - ``flow/reports/factor_paths.tcl`` with register patterns that the
        layout's escaped names do not match
      - FAIL, ``no register matches``

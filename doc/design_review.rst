@@ -15,10 +15,11 @@ cases 23 to 30. The 1.2 GHz speed grade of release 1.3 was reviewed from the
 requirements, its section of the specification and the floorplan and clock
 sections alone, and gave cases 35 to 41. Cases 31 to 34 are faults of the
 grade's first plan that were fixed before that review. Functional ECO 1 of
-release 1.4 and revision B of release 1.5 have sections of their own below.
-Each table keeps the failing case, its severity, the fix taken into the
-specification or the reason for none, and the test or run that covers it.
-Bench runs are named as ``+test=NAME`` of the top-level testbench.
+release 1.4, revision B of release 1.5 and metal-only ECO 2 of release 1.6
+have sections of their own below. Each table keeps the failing case, its
+severity, the fix taken into the specification or the reason for none, and
+the test or run that covers it. Bench runs are named as ``+test=NAME`` of
+the top-level testbench.
 
 Findings
 --------
@@ -687,3 +688,172 @@ the base, and spare cells.
      - minor
      - The specification states that the rule is read as one against padding.
      - None (document)
+
+Metal-only ECO 2: load error per batch, and a revision field
+------------------------------------------------------------
+
+Metal-only ECO 2 of release 1.6 changes when ``LOAD_LAST_ERROR`` clears and
+adds the ``REVISION`` field to ID, by wiring spare cells of the block of
+release 1.5. The plan's section on the ECO was reviewed before the work on it
+by one reviewer who had no part in that section and read the requirements,
+the whole plan and the released design. The review worked the change through
+a driver's use of STATUS, the resets and empty commands, the flow's ECO path,
+the [frozen] table and the spare cells. It gave cases 67 to 71, whose fixes
+are in the specification's section Metal-only ECO 2: load error per batch,
+and a revision field. A second reviewer, who had no part in that section and
+read only the requirements, the plan and the section with the interface's
+rules for the ECO level, worked it through a driver's use of STATUS, the
+resets, the gates one by one, the routing method, the timing and the checks.
+That review gave cases 72 to 79.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 29 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 67
+     - The plan's first draft cleared the bit when each LOAD starts. Take
+       back-to-back LOADs (masks 0x0F then 0xF0, or a tile's LOAD queued
+       behind its last FLUSH). The bad 128th beat sets the bit at edge
+       T + 2, ``command_done`` frees X1 at the same edge, and the next LOAD
+       starts at T + 3 and clears the bit at T + 4. The bit is high for
+       about 2 ns against the 10 ns of ``apb_clk`` while ``pipe_idle`` stays
+       low, so the driver reads ``IDLE`` = 1 with the error lost, where
+       release 1.5 reported it.
+     - serious
+     - The bit clears when the block leaves idle (``idle_status`` high,
+       ``pipe_idle`` low) and a misframed LOAD beat sets it as before, so a
+       read with ``IDLE`` = 1 covers every LOAD of the batch. Any beat
+       accepted by an idle block clears it.
+     - ``+test=commands`` of the ECO's bench: a bad LOAD followed at once by
+       a good one in one batch, two batches, and ``STATUS`` read as ``IDLE``
+       rises
+   * - 68
+     - The draft held the unused layers while the changed nets were routed
+       incrementally. The flow's ECO step takes the wiring off every changed
+       net and routes it whole, and the router moves neighbouring wires and
+       clock trunks whatever their wire type. Release 1.4 routed 956 nets,
+       [frozen] counted 1,123 rerouted, and the insertion delay went from
+       285.0 to 285.4 ps. A table holding M4 to M7 then fails, and one
+       written after the route holds nothing.
+     - serious
+     - The changed nets are routed in a session in which every other net is
+       held as special wiring, on layers chosen before routing, and their
+       wiring is spliced into the database. A route that needs a held layer
+       is routed again, and the table is not changed to fit it.
+     - [frozen] check of ``rop_blender_eco2`` with its held layers; run
+       record Metal-only ECO 2 (43 nets rerouted, only M1, V1, M2, V2 and
+       M3 changed)
+   * - 69
+     - The plan's rule of no timing repair contradicted the build path that
+       it reused. The functional ECO path runs the timing ECO with the 16 ps
+       hold pad and fill after the edit. Without any logic change, the move
+       of the ports' reference register at fill put 32 of the block's own
+       endpoints under the flow's margin in release 1.4, so ECO 2 would add
+       buffers far from the edit and fail the base layers.
+     - serious
+     - A metal-only build path runs from the edit straight to the final
+       views, with no timing ECO, repair or fill. The fix's setup and hold
+       are judged at the sign-off's bars against the base's reference
+       register.
+     - [frozen] figures of ``rop_blender_eco2`` (no cell added); whole
+       sign-off of ``rop_blender_eco2``
+   * - 70
+     - [frozen] compares the ECO with a rebuild of the base, not with the
+       released masks, so a tool or flow change that alters the rebuild
+       would pass unnoticed.
+     - minor
+     - The SHA-256 of the rebuilt start's netlist, DEF and GDS are compared
+       with release 1.5's before the edit, and a difference stops the
+       build.
+     - Digest comparison in run record Metal-only ECO 2 (netlist, DEF and
+       GDS equal release 1.5's; a changed digest stopped the build)
+   * - 71
+     - The ID compare in the read-only decode has no alignment bits. An edit
+       that takes its ID decode from that cone returns 0x10 with
+       ``apb_pslverr`` on a read of 0x001, where the interface says that an
+       unaligned read reads zero.
+     - minor
+     - The ID word is decoded as ``apb_paddr[11:0]`` equal to zero, rebuilt
+       from the twelve address input nets.
+     - ``+test=registers`` of the ECO's bench: ID read, read at 0x001 to
+       0x003, and written
+   * - 72
+     - The edit ORs the address decode into the D pin of
+       ``registers.apb_prdata[4]`` without a reset or read term. With the APB
+       reset asserted and the bus parked at 0x000, a reset read register
+       would load 1 where the RTL gives 0, and equivalence would fail.
+     - minor
+     - None needed in the logic: the read data register has no reset and
+       loads the read value in every cycle, so the OR is the patched RTL's bit
+       exactly. The specification now says so.
+     - Equivalence and RTL checks of ``rop_blender_eco2``
+   * - 73
+     - A bad LOAD ends, the block idles for one cycle because the next beat of
+       the driver's batch arrives a cycle late, and that beat clears the bit.
+       The bit was high for 2 to 4 ns and ``IDLE`` for 1 ns, so the driver's
+       read after the batch gives ``IDLE`` = 1 with the error lost.
+     - serious
+     - The rule stays the plan's, and the interface states the driver's side
+       of it: hold the next batch until a ``STATUS`` read has returned
+       ``IDLE`` = 1, because beats sent without that wait can fall into
+       several batches and the bit then reports only the last.
+     - ``+test=commands`` of the ECO's bench: two batches, and a batch read
+       as ``IDLE`` rises
+   * - 74
+     - An APB reset during a bad LOAD: the section does not say what the first
+       ``STATUS`` read after the reset returns, and a synchronizer that reset
+       to ``IDLE`` = 1 and error 0 would report a bad tile as good.
+     - minor
+     - The interface states that the two synchronizers have no reset, so the
+       first read after an APB reset returns both bits as the core gives
+       them, with the usual lag.
+     - ``+test=apb_reset`` of the ECO's bench
+   * - 75
+     - The timing section listed the QN of ``load_last_error`` as newly loaded,
+       which no gate reads, left out the set term's nets and the old D net,
+       and called the leave-idle path two NOR2 gates where it is a NOR2 and
+       the AOI22.
+     - minor
+     - The section lists the nets that the gate table loads and times every
+       path through them.
+     - ``make eco-paths ECO=eco2`` in run record Metal-only ECO 2
+   * - 76
+     - The edit took the set term from the AO32's A2 and A3 pins by name. If
+       timing repair had swapped the group's inputs and put the reset on A2,
+       the NAND2 would read the reset and the flop would clear when the rule
+       keeps it set.
+     - minor
+     - The edit tells the AO32's nets apart by what they carry: the reset is
+       the net that both groups share, the hold net is the inverter of the
+       flop's QN, and the build stops if either is not found.
+     - The edit's report in run record Metal-only ECO 2; equivalence of
+       ``rop_blender_eco2``
+   * - 77
+     - The section called rst_n the synchronized core reset inverted. The
+       synchronized reset falls with the port, so that reading gives a signal
+       that is 0 out of reset and a flop that can never be set.
+     - minor
+     - The section says that rst_n is high while the core is out of reset.
+     - None (document)
+   * - 78
+     - The [frozen] table names no nets, and the check gives only a count, so
+       a neighbouring net on M1 to M3 that the splice changed would pass.
+     - minor
+     - The level's goals hold ``nets_rerouted`` at the edit's 43, and the run
+       record names each of them.
+     - Goals of the whole sign-off of ``rop_blender_eco2``
+   * - 79
+     - The DEF is no hand-off view, so release 1.5 gives no DEF digest to
+       compare with; and the base's bench still expects ID = 0x00000004 and a
+       sticky error.
+     - minor
+     - The DEF digest is that of release run rel15-b, and the file says so.
+       The bench patch changes the base's ID check and the bench model's load
+       error, and says where.
+     - Digest comparison in run record Metal-only ECO 2; bench of
+       ``rop_blender_eco2``

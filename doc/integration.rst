@@ -384,37 +384,44 @@ level's report folder.
      - -109.3, -89.6 (``scan_out[5]``)
      - -118.3 (``scan_out[6]``), +52.1 (``scan_out[4]``)
      - +105.1 (``ld_tready``), -47.6 (``scan_out[1]``)
-     - [[fill: SS and FF of make compare-liberty ECO=eco2]]
+     - +2.25 (``apb_prdata[12]``), +0.96 (``apb_prdata[12]``)
    * - Output transition
      - -354.9, -297.1 (``scan_out[5]``)
      - -188.3 (``scan_out[6]``), +302.6 (``scan_out[4]``)
      - +290.6 (``ld_tready``), -133.2 (``scan_out[1]``)
-     - [[fill: SS and FF of make compare-liberty ECO=eco2]]
+     - +0.09, +0.03 (``apb_pslverr``)
    * - Setup
      - -224.9, -110.2 (``apb_paddr[4]``)
      - -224.1 (``apb_paddr[4]``), -110.0 (``apb_paddr[3]``)
      - +225.1, +104.6 (``apb_pwdata[5]``)
-     - [[fill: SS and FF of make compare-liberty ECO=eco2]]
+     - +88.7 (``apb_paddr[8]``), +41.5 (``apb_paddr[9]``)
    * - Hold
      - -124.7, -55.9 (``scan_in[5]``)
      - -75.2, -33.5 (``apb_pwdata[5]``)
      - -98.8, -48.6 (``apb_paddr[10]``)
-     - [[fill: SS and FF of make compare-liberty ECO=eco2]]
+     - +115.1 (``apb_paddr[11]``), +52.0 (``apb_paddr[5]``)
    * - Minimum period
      - -91.1, -43.7 (``apb_clk``)
      - -33.0 (``apb_clk``), +24.1 (``core_clk``)
      - -20.5, -27.0 (``apb_clk``)
-     - [[fill: SS and FF of make compare-liberty ECO=eco2]]
+     - +8.4, +3.6 (``apb_clk``)
    * - Minimum pulse width
      - +18.8 (``apb_clk``), +14.5 (``core_clk``)
      - -8.9 (``apb_clk``), -4.6 (``core_clk``)
      - -10.2 (``core_clk``), +12.7 (``apb_clk``)
-     - [[fill: SS and FF of make compare-liberty ECO=eco2]]
+     - +0.00, +0.02 (``apb_clk``)
    * - Clock insertion
      - +12.4 (``apb_clk``), +6.4 (``core_clk``)
      - +26.5, +14.9 (``core_clk``)
      - +26.8, +12.5 (``core_clk``)
-     - [[fill: SS and FF of make compare-liberty ECO=eco2]]
+     - +0.01, +0.00 (``apb_clk``)
+
+On the ECO level, the address decode of the ``REVISION`` field adds short
+paths from ``apb_paddr`` to a read data register, so the hold constraints of
+those inputs grow by up to 115 ps at SS and 52 ps at FF, and their setup
+constraints by up to 89 ps. The block's own hold from these ports, with the
+budget's minimum input delay of 0 ps, keeps 46.6 ps at FF (run record
+Metal-only ECO 2). Every other arc of the ECO level moves by 8.4 ps or less.
 
 The setup constraints of the APB inputs moved by up to 225 ps at points that
 both models characterize, and every point of those tables moves by about as

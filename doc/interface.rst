@@ -308,8 +308,9 @@ last beat of each target.
      - Takes 128 beats per selected target from the load stream and writes them.
        ``ld_tready`` is high only while a LOAD is running. A beat whose
        ``ld_tlast`` differs from the count (high on a beat other than the
-       128th, or low on the 128th) sets the sticky ``LOAD_LAST_ERROR`` status
-       bit. The count wins: the beat is written where the count puts it.
+       128th, or low on the 128th) sets the ``LOAD_LAST_ERROR`` status bit
+       (see Registers, Levels for when it clears). The count wins: the beat
+       is written where the count puts it.
    * - CLEAR
      - Writes each selected target's clear colour to all 512 of its pixels, in
        32 cycles per target.
@@ -383,7 +384,7 @@ Bits not named read zero and ignore writes.
    * - 0x000
      - ``ID``
      - RO
-     - 3:0 ``LANES``
+     - 3:0 ``LANES``, 7:4 ``REVISION`` (see Levels)
    * - 0x004
      - ``STATUS``
      - RO
@@ -470,8 +471,93 @@ reset, and then copies the cleared counters.
 
 ``IDLE`` is high when no beat is in the skid buffer, the pipeline or a command.
 ``IDLE`` and ``LOAD_LAST_ERROR`` pass through two-flop synchronizers, so they
-lag the core by two to three ``apb_clk`` cycles. ``LOAD_LAST_ERROR`` clears
-only on a core reset.
+lag the core by two to three ``apb_clk`` cycles. On the levels of release 1.5
+``LOAD_LAST_ERROR`` is sticky and clears only on a core reset. The ECO level
+also clears it when the block leaves idle (see Levels).
+
+Levels
+~~~~~~
+
+The block, the compact outline and the 1.2 GHz grade of release 1.5 share
+one function. The ECO level of release 1.6, a metal-only ECO of the block,
+differs from them in the two fields below and nowhere else. The ports, the
+register map, the commands, their timing and ``LANES`` are the same on every
+level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - 
+     - Block
+     - Compact outline
+     - 1.2 GHz grade
+     - ECO level
+   * - Sign-off name
+     - ``rop_blender``
+     - ``rop_blender_compact``
+     - ``rop_blender_fast``
+     - ``rop_blender_eco2``
+   * - Release
+     - 1.5
+     - 1.5
+     - 1.5
+     - 1.6
+   * - ``REVISION`` (ID bits 7:4)
+     - 0
+     - 0
+     - 0
+     - 1
+   * - ID at ``LANES`` = 4
+     - 0x00000004
+     - 0x00000004
+     - 0x00000004
+     - 0x00000014
+   * - ``LOAD_LAST_ERROR`` clears on
+     - a core reset
+     - a core reset
+     - a core reset
+     - a core reset, and the block leaving idle
+   * - A read with ``IDLE`` = 1 covers
+     - every LOAD since the last core reset
+     - every LOAD since the last core reset
+     - every LOAD since the last core reset
+     - every LOAD since the block last left idle
+
+On the ECO level the core's copy of ``LOAD_LAST_ERROR`` takes the first of
+these rules that applies at each ``core_clk`` edge:
+
+1. A core reset clears it.
+2. A LOAD beat whose ``ld_tlast`` disagrees with the count sets it.
+3. A beat accepted at edge A into an idle block clears it at edge A + 1.
+   The block is idle in the cycle before A when no beat is in the skid
+   buffer, the pipeline or a command.
+4. Otherwise it keeps its value.
+
+Any beat counts for rule 3: a BLEND, LOAD, CLEAR or FLUSH, a command with an
+empty mask, and a BLEND with nothing to update. A beat accepted while the
+block is busy leaves the bit alone. Rules 2 and 3 never apply at one edge,
+because a LOAD beat is checked only while its command runs. An APB reset
+leaves the bit as it is.
+
+On the ECO level, submit a batch of beats, wait until a ``STATUS`` read
+returns ``IDLE`` = 1, and take ``LOAD_LAST_ERROR`` from that same read. It
+then covers every LOAD of the batch however closely they follow each other,
+because the core sets the bit at least one edge before its idle bit rises.
+Start the first read at least three ``apb_clk`` cycles after the batch's
+first beat is accepted, because until then ``IDLE`` can still show the block
+idle from before the batch. A batch ends wherever the block becomes idle,
+and one idle cycle is enough, so a beat accepted after such a gap starts a
+new batch and clears the errors of the one before.
+
+The block cannot tell a gap that you meant from one that the stream left, so
+hold the next batch back until that read has returned. Beats that you send
+without the wait can fall into several batches wherever the block idles for
+a cycle, and the bit then reports only the last of them.
+
+The two-flop synchronizers that carry ``IDLE`` and ``LOAD_LAST_ERROR`` have
+no reset, so an APB reset leaves both bits as the core gives them, and the
+first ``STATUS`` read after an APB reset returns them with their usual lag.
 
 APB timing
 ~~~~~~~~~~

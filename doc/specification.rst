@@ -1695,6 +1695,457 @@ cells are not synthesized and do not enter it. The placed utilization with
 the spares is reported beside it, and cell counts are reported with and
 without the spares.
 
+Metal-only ECO 2: load error per batch, and a revision field
+------------------------------------------------------------
+
+Release 1.6 changes the behaviour of two register fields of the block of
+release 1.5 in its metal and via layers alone, by wiring spare cells
+(Revision B: code 14 in the base, and spare cells). The level is signed off
+as ``rop_blender_eco2`` and built with ``ECO=eco2``. Every cell keeps its
+master, place and Vt and the fill stays, so the four instances of the block
+on the die need new metal and via masks only. The ports, the register map,
+the pipeline, its latency and ``LANES`` = 4 are unchanged. The compact
+outline and the 1.2 GHz grade stay at release 1.5.
+
+Function
+~~~~~~~~
+
+On the levels of release 1.5 ``LOAD_LAST_ERROR`` (STATUS bit 8, the flop
+``load_last_error`` in ``tile_io``) is sticky until a core reset. A driver
+that has seen one misframed load stream can clear it only with a core reset,
+which also empties the tile and the active state, so every later LOAD reads
+as bad. On the ECO level the bit reports the work submitted since the block
+was last idle. Its next state is, in order of priority:
+
+1. 0 on a core reset
+2. 1 on a LOAD beat whose ``ld_tlast`` disagrees with the count, as before
+3. 0 when the block leaves idle, which is when the registered idle bit
+   ``idle_status`` is high and ``pipe_idle`` is low
+4. its present value otherwise
+
+Any beat accepted by an idle block therefore clears the bit, whether it is a
+BLEND, LOAD, CLEAR or FLUSH, a command with an empty mask or a BLEND with
+nothing to update. A beat accepted while the block is busy leaves it alone.
+A set and a clear cannot fall in one cycle, because a LOAD beat is checked
+only while its command runs and the block is then not idle, but the set
+would win. An APB reset does not reach the core flop. The bit still crosses
+to STATUS through the two-flop synchronizer that carries IDLE, so it lags the
+core by two to three ``apb_clk`` cycles, as IDLE does. A driver submits a
+batch, waits for IDLE = 1 and then reads the bit, which covers every LOAD of
+the batch however closely the LOADs follow each other.
+
+A clear at the start of each LOAD would lose errors. In a batch of
+back-to-back LOADs (masks 0x0F then 0xF0, or a LOAD queued behind the tile's
+last FLUSH) the next LOAD starts two cycles after a bad one ends. The bit
+would then be high for about 2 ns against the 10 ns period of ``apb_clk``,
+and the synchronizer would miss it. ``pipe_idle`` stays low throughout, so
+the driver would read IDLE = 1 without the error, which release 1.5 reports
+(Design review, case 67).
+
+ID bits 7:4 become ``REVISION``, which reads 1 on the ECO level and 0 on every
+level of release 1.5, so software can tell a block with the fix from one
+without it. Bits 3:0 still read ``LANES``, so ID reads 0x00000014 on the ECO
+level. The ID word is decoded as ``apb_paddr[11:0]`` equal to zero. An
+unaligned read of 0x001 to 0x003 therefore still reads zero with
+``apb_pslverr``, and a write to ID still completes with ``apb_pslverr`` and
+changes nothing. The read-only decode of ``apb_regs`` compares the word
+address without the two alignment bits, so the fix must not take its decode
+from that logic (Design review, case 71). The interface gives both fields for
+every level (Tile blender interface, Registers, Levels).
+
+Logic difference
+~~~~~~~~~~~~~~~~
+
+The netlist edit adds wires between existing cells and spare cells and
+nothing else. The register, port and cell names below are those of the
+block's final netlist of release 1.5. The kit's flops have only the inverted
+output QN, and synthesis keeps each register's name and polarity (Functional
+ECO 1: source alpha saturate, Netlist edit), so a register's D pin carries
+its RTL next state and its QN the complement.
+
+The next state of ``tile_streams.load_last_error`` is one AO32 gate in the
+netlist, D = rst_n & set_a & set_b | rst_n & Q. Here Q is the flop's QN
+through an inverter, rst_n is high while the core is out of reset, and
+set_a & set_b is the misframed-beat condition (``set_a`` compares
+``ld_tlast`` with the count, ``set_b`` is a running LOAD with a beat in
+hand). The edit builds the new next state at the flop's D pin as the old one
+ANDed with ~(leave & ~(set_a & set_b)): a NOR2 forms leave, a NAND2 on the
+AO32's A2 and A3 nets forms ~(set_a & set_b), an inverter inverts the old D
+net, and an AOI22 joins them. D is then rst_n & (set_a & set_b | Q &
+~leave), which is the patched RTL, with the set still winning.
+
+Moving the AO32's B2 input from Q to Q & ~leave would take two gates only,
+but it takes a pin off the Q net, which then has to be routed whole (Routing
+and held layers). That net runs to the first stage of the STATUS
+synchronizer in ``apb_regs`` on M4, a held layer, so the term is built at the
+D pin, whose old net runs on M1 to M3 between the AO32 and the flop.
+
+Synthesis merged the RTL's ID decode into other logic, so no net of the
+netlist carries it. The edit builds it again from the twelve nets that the
+``apb_paddr`` input buffers drive, and ORs it into the next state of
+``registers.apb_prdata[4]``. That register has no reset and loads the read
+value in every ``apb_clk`` cycle, whether or not a read is in progress, and
+its old next state is 0 at address 0x000. The OR is therefore the patched
+RTL's bit 4 exactly, in reset too.
+
+.. list-table:: Gates of the edit
+   :header-rows: 1
+   :widths: 16 12 40 32
+
+   * - Gate
+     - Function
+     - Inputs
+     - Output
+   * - ``leave_idle``
+     - NOR2
+     - QN of ``idle_status``, and the net at its D pin (``pipe_idle``),
+       taken ahead of any hold buffer
+     - ``idle_status`` & ~``pipe_idle``
+   * - ``load_error_no_set``
+     - NAND2
+     - The AO32's A2 and A3 nets (set_a, set_b)
+     - ~(set_a & set_b)
+   * - ``load_error_held``
+     - INV
+     - The net at the D pin of ``tile_streams.load_last_error`` before the
+       edit (the AO32's output)
+     - The old next state inverted
+   * - ``load_error_next``
+     - AOI22
+     - A1 = ``leave_idle``, A2 = ``load_error_no_set``, B1 = B2 =
+       ``load_error_held``
+     - The new next state, to the D pin of ``tile_streams.load_last_error``
+   * - ``id_zero_0`` to ``id_zero_5``
+     - NOR2
+     - ``apb_paddr[2k]`` and ``apb_paddr[2k+1]`` for pair k
+     - High when both bits are 0
+   * - ``id_busy_0`` to ``id_busy_2``
+     - NAND2
+     - ``id_zero_0`` and ``_1``, ``_2`` and ``_3``, ``_4`` and ``_5``
+     - High when any of the four bits is 1
+   * - ``id_low_zero``
+     - NOR2
+     - ``id_busy_0``, ``id_busy_1``
+     - ``apb_paddr[7:0]`` equal to zero
+   * - ``id_high_zero``
+     - INV
+     - ``id_busy_2``
+     - ``apb_paddr[11:8]`` equal to zero
+   * - ``revision_inverted``
+     - AOI22
+     - A1 = ``id_low_zero``, A2 = ``id_high_zero``, B1 = B2 = the net at
+       the D pin of ``registers.apb_prdata[4]`` before the edit (old)
+     - ~(id | old), where id is the two zero terms ANDed
+   * - ``revision_next``
+     - INV
+     - ``revision_inverted``
+     - old | id, to the D pin of ``registers.apb_prdata[4]``
+
+That is 17 gates and no flop,
+so the scan chains and the clock tree do not change.
+
+Spare cells used
+~~~~~~~~~~~~~~~~
+
+A cluster holds two NOR2, two NAND2, one AOI22, one OAI22, one XOR2, two
+inverters, one buffer and one flop (Revision B: code 14 in the base, and
+spare cells, Cluster). The ID decode needs seven NOR2 functions, where two
+clusters hold four NOR2 cells, so the complex gates stand in for the rest
+with their inputs joined:
+
+.. list-table:: Complex gates as 2-input gates
+   :header-rows: 1
+   :widths: 20 14 66
+
+   * - Function
+     - Cell
+     - Connection
+   * - NOR2 of a and b
+     - OAI22
+     - A1 and B1 on a, A2 and B2 on b, since (a | b) & (a | b) = a | b
+   * - NOR2 of a and b
+     - AOI22
+     - A1 and A2 on a, B1 and B2 on b, since a & a | b & b = a | b
+   * - NAND2 of a and b
+     - AOI22
+     - A1 on a, A2 on b, B1 and B2 left tied low
+
+Note that an OAI22 with A1 joined to A2 and B1 to B2 is a NAND2, not a NOR2.
+
+The load error takes a NOR2 of the cluster nearest ``idle_status``, whose two
+nets it reads, and a NAND2, an inverter and the AOI22 of the cluster nearest
+``tile_streams.load_last_error``. The ID decode's 13 gates fit in two
+clusters near ``registers.apb_prdata[4]``:
+
+.. list-table:: Cells of the two clusters near the APB read data
+   :header-rows: 1
+   :widths: 16 16 44 24
+
+   * - Cell
+     - In two clusters
+     - Used for
+     - Left
+   * - NOR2
+     - 4
+     - four of the seven NOR2 gates (pair0 to pair5, lower)
+     - 0
+   * - OAI22
+     - 2
+     - two more of them
+     - 0
+   * - AOI22
+     - 2
+     - merge, and the seventh NOR2 gate
+     - 0
+   * - NAND2
+     - 4
+     - quad0 to quad2
+     - 1
+   * - INV
+     - 4
+     - upper and output
+     - 2
+   * - BUF
+     - 2
+     - none
+     - 2
+   * - XOR2
+     - 2
+     - none
+     - 2
+
+Each gate comes from the nearest cluster with a free cell that serves it,
+found by query from the sink pin or from the drivers of the nets that the
+gate reads, because the new wires must stay short on the lower layers
+(Routing and held layers). In two clusters the ID decode leaves no cell that
+can serve as a NOR2, and a timing fix then draws on the buffers, inverters
+and NAND2 that are left, or on another cluster. The clusters used are
+``spare_4_2`` (``leave_idle``, beside ``idle_status``), ``spare_4_6`` (the
+load error's other three gates, 12.6 to 12.9 um from its sink) and
+``spare_2_0`` and ``spare_3_0`` (the ID decode, 5.4 to 8.9 um from its sink),
+as the run record Metal-only ECO 2 lists gate by gate.
+
+The tie connection of every used input is removed, and every unused input of
+a used spare stays tied low. The edit releases each used spare and its
+cluster's tie nets from ``dont_touch`` while it rewires them and holds them
+again after, because the database refuses to change a held cell's or a held
+net's connections (Spare cells, Holding the spares). It finds every net
+through the register and port names and every spare by its name and master,
+so it would serve the database of the compact outline or the grade as well,
+though only the block is built.
+
+Start database and build path
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The edit starts from the block's final database of release 1.5, after its
+timing ECO and fill, which make rebuilds from the frozen sources. The
+route-stage database would not serve, because the timing ECO and fill after
+it add cells to the base layers. Before the edit, the SHA-256 digests of the
+rebuilt netlist, DEF and GDS (its dates zeroed) are compared with release
+1.5's, and any difference stops the build. [frozen] compares the ECO with
+this rebuild and not with the masks that were made, so only this comparison
+ties the ECO to the released base (Design review, case 70). The build reads
+release 1.5's digests from ``eco/eco2/start.sha256``, whose netlist and GDS
+entries are those of the block's views (Release notes, Release 1.5). The DEF
+is no hand-off view, so its entry is the DEF of the release run rel15-b, the
+clean-checkout build whose views the release notes give. The rebuild gave
+each of the three digests (netlist ``706660cf``, DEF ``2dde62a0``, GDS
+``f198f25a``), and a netlist digest changed by one character stopped the
+build (run record Metal-only ECO 2).
+
+A metal-only ECO has a build path of its own, from the edit straight to the
+final views. No timing ECO, timing repair, Vt move, resizing, buffer or fill
+runs after the edit, and the start's fill stays where it is. The path of a
+functional ECO runs the timing ECO with its 16 ps hold pad and fill after the
+edit. In release 1.4 the move of the ports' reference register at fill alone
+put 32 of the block's own endpoints under the flow's margin (run record
+Functional ECO 1, Port hold pads, traced in release 1.5), so that path would
+add buffers far from the edit and change the base layers (Design review, case
+69).
+
+Routing and held layers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The router's ECO step takes the wiring off every changed net and routes it
+whole, and it moves neighbouring wires and clock trunks whatever their wire
+type. Release 1.4's edit routed 956 nets, and [frozen] counted 1,123 nets
+rerouted (run record Functional ECO 1). The changed nets are therefore routed
+in a session of their own, in which every other net of the database is held
+as special wiring, on layers chosen before routing. Their wiring is then
+spliced into the database. A route that needs a held layer is routed again,
+for example from another cluster, and the held layers are never changed to
+fit it (Design review, case 68).
+
+The fix is routed on M2 and M3, with V1 to reach the pins on M1 and V2
+between the two. V3 and every layer above it are held, M8 and M9 included.
+The clusters lie near their sinks, so short wires on the lower layers reach
+them.
+
+A net that only gains pins keeps its old wiring as it is and gets a branch
+from its driver's output pin to its new pins. In the routing session such a
+net holds its old wiring as special wiring of its own, and every pin but the
+driver and the new ones is set apart from it, so the router adds the branch
+alone, and the branch is then appended to the old wiring. The nets of
+``apb_paddr``, ``pipe_idle``, the QN of ``idle_status`` and the set term's
+two nets are branched this way, although some of them run up to M7, because
+their old wiring stays where it is. Setting the pins apart leaves shorts and
+small areas in the session where those pins meet the net's old shapes. They
+vanish once the pins join the net again, so the session fails only on a
+violation that touches new wiring.
+
+A net that loses a pin (a tie net of a used cluster, and the old D nets of
+the two sinks) is routed whole, so its old wiring must lie on M1 to M3. The
+edit stops if it does not. Moving the AO32's B2 input would have taken a pin
+off the Q net of ``tile_streams.load_last_error``, which runs on M4 (Logic
+difference). The edit routed 27 nets whole and added branches to 16, and the
+frozen check counted the same 43 nets rerouted, with no change on a held
+layer. The level's goals hold the count at 43, so a routing session or a
+splice that touched another net fails the sign-off.
+
+Frozen table
+~~~~~~~~~~~~
+
+.. list-table:: [frozen] table of ``rop_blender_eco2``
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Key
+     - Value
+   * - Start
+     - The block's final DEF of release 1.5, rebuilt and compared as above
+   * - Keep
+     - Ports, pins, pin order, outline, clock tree, placement and base
+       layers
+   * - Held layers
+     - V3, M4, V4, M5, V5, M6, V6, M7, V7, M8, V8 and M9
+   * - Goals
+     - cells_added, cells_removed, cells_resized and cells_moved at 0
+   * - Except
+     - None
+
+The base layers keep every cell in its place, fill included, which makes the
+check a metal-only one. The masks that change are those that the table leaves
+out: M1, V1, M2, V2 and M3. The fix draws no wire on M1, but each V1 on a cell
+pin carries its own M1 enclosure. The check also reports the nets rerouted.
+
+Timing of the fix
+~~~~~~~~~~~~~~~~~
+
+The fix's setup and hold are judged at the sign-off's bars, 0 ps at SS and
+FF on the sign-off's extraction. The flow's 16 ps hold pad does not apply,
+because no step of this build pads. A reroute can hand the ports' reference
+register to another register and move the launch of every ``core_clk`` input
+by about 1.3 ps (Integration notes, Releases and views). The spares carry no
+hold buffer for that, so the ports are judged against the base's reference
+register.
+
+The leave-idle term adds a NOR2, the AOI22 and their wires to the path from
+``pipe_idle``, which is late because it combines the skid buffer, X1, the
+window and ``tile_io``. The ID decode joins ``registers.apb_prdata[4]`` at its
+D pin, behind any hold buffer of the old read paths, so its hold at FF rests
+on the APB ports' minimum input delay of 0 ps and five gate levels alone. The
+new pins also load the set term's two nets, the old D net of
+``tile_streams.load_last_error``, the QN of ``idle_status``, the ``pipe_idle``
+net and the twelve address nets, whose drivers are not resized. ``make
+eco-paths ECO=eco2`` times the sinks and every path through a changed net on
+the start and the ECO layout:
+
+.. list-table:: Worst slack in ps, release 1.5 to the ECO level
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Path
+     - Setup at SS
+     - Hold at FF
+   * - Into ``tile_streams.load_last_error``
+     - 306.4 to 188.8
+     - 58.8 to 61.6
+   * - Into ``registers.apb_prdata[4]``
+     - 701.3 to 636.9
+     - 62.7 to 46.6
+   * - Worst through a net with a new load (setup: ``_10794_``, a set term
+       net that also feeds bank 6's address; hold: an ``apb_paddr`` net)
+     - 105.9 to 90.2
+     - 63.7 to 46.6
+
+A miss is fixed with other spares and never by the flow's repair. A hold
+miss takes spare buffers or inverter pairs as delay, and a setup miss takes
+a cluster nearer to the late input.
+
+Levels and sources
+~~~~~~~~~~~~~~~~~~
+
+``rop_blender_eco2`` is a level of its own. Its configuration includes its own
+locked limits, which equal the block's line for line, and holds the block's
+modes, the scan ports' functional budget of 376.4 ps and the 62 mW power goal
+on the same workload. Its own goals hold the cells added, removed, resized
+and moved at 0. Its design and bench sources are the patched copy that make
+builds in ``build/eco2/src`` from the patches in ``eco/eco2``. The block's own
+sources stay those of release 1.5, so that make still builds release 1.5. The
+copy is synthesized with the block's settings at 941 ps, and that netlist is
+the ECO's reference for equivalence and for gate-level simulation.
+
+The testbench and cases of the base stay locked, because the base does not
+change. The ECO's cases are a patch to the bench, in its runs
+``registers``, ``commands``, ``core_reset`` and ``apb_reset``:
+
+- a bad LOAD followed at once by a good one in one batch
+- two batches, the first with a bad LOAD and the second with a good one
+- a LOAD queued behind a BLEND
+- a command with an empty mask after a bad LOAD
+- a core reset during a bad LOAD, and an APB reset during a bad LOAD
+- a bad second target of a two-target LOAD
+- STATUS read as soon as IDLE rises
+- ID read, read at 0x001 to 0x003, and written
+
+The ECO's hand-off views are a set of their own, and its LEF pins must equal
+the block's.
+
+What each check sees
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Check
+     - On the ECO level
+   * - Equivalence
+     - The final netlist against the patched copy synthesized with the
+       block's settings at 941 ps, register by register. The used spares lie
+       in the cones of ``tile_streams.load_last_error`` and
+       ``registers.apb_prdata[4]``. No compared point sees the unused ones,
+       as on the base.
+   * - RTL check
+     - The final netlist against the patched sources
+   * - [frozen]
+     - The table above, with no cell added, removed, resized or moved and
+       no shape changed on a held layer
+   * - Gate-level simulation
+     - The patched bench on the synthesized copy and on the final netlist
+   * - Timing
+     - The sign-off's bars at every corner, the ports against the base's
+       reference register (Timing of the fix)
+   * - Scan shift simulation
+     - The block's chains, because no flop is used, shifted through the
+       ECO's final netlist with the chain view traced in it
+   * - Reset X check
+     - The patched RTL and the ECO's final netlist. ``load_last_error`` reads
+       0 after reset, because rst_n gates both terms of the AO32
+   * - Power and IR drop
+     - The same sustained workload as the block, which the bench patch
+       leaves as it is
+   * - Port models
+     - The ECO's SS and FF timing models compared with the block's of
+       release 1.5 at the points that both tables characterize (``make
+       compare-liberty`` with ``LIBERTY_REFERENCE``). The ``apb_paddr`` arcs
+       move most, because the decode adds short paths to a register: hold by
+       up to +115.1 ps at SS and +52.0 ps at FF, setup by up to +88.7 ps at
+       SS. Every other arc moves by 8.4 ps at most (``apb_clk`` minimum
+       period at SS).
+   * - LEF
+     - Pin shapes, layers and directions equal to the block's
+
 Size and timing budget
 ----------------------
 
