@@ -243,10 +243,10 @@ a session of each corner on its own extraction, so at SS, TT and FF it names a
 register other than the hand-off's. Both modes use the same registers, with
 the same arrivals. The table gives the arrival of the reference register of
 each file in OpenROAD sessions on the router's SPEF, one corner and mode each,
-on the release 1.3 layout of commit ``73fa7c6`` (run ``b7``), with the
+on the release 1.5 layout of commit ``a7d3c26`` (run ``b5``), with the
 functional mode's figures (shift mode's are the same).
 
-.. list-table:: Reference registers and their clock arrival in ps, layout of 73fa7c6 (release 1.3, run b7)
+.. list-table:: Reference registers and their clock arrival in ps, layout of a7d3c26 (release 1.5, run b5)
    :header-rows: 1
    :widths: 12 8 12 14 14 12 28
 
@@ -259,48 +259,48 @@ functional mode's figures (shift mode's are the same).
      - Registers, hand-off and sign-off
    * - ``core_clk``
      - SS
-     - 239.6
-     - 234.0
-     - 240.1
-     - -6.2
-     - ``write_crossbar.words[2].history_entries[2].entry_address[0]``,
-       ``write_crossbar.words[6].history_entries[3].entry_data[28]``
+     - 246.7
+     - 242.4
+     - 246.8
+     - -4.4
+     - ``write_crossbar.words[6].history_entries[1].entry_address[0]``,
+       ``configuration.active_set0[123]``
    * - ``core_clk``
      - FF
-     - 134.1
-     - 132.1
-     - 134.5
-     - -2.4
-     - ``write_crossbar.words[2].history_entries[2].entry_address[0]``,
-       ``write_crossbar.words[0].history_entries[2].entry_data[44]``
+     - 139.8
+     - 137.3
+     - 140.1
+     - -2.9
+     - ``write_crossbar.words[6].history_entries[1].entry_address[0]``,
+       ``write_crossbar.words[2].history_entries[2].entry_data[46]``
    * - ``apb_clk``
      - SS
-     - 153.8
-     - 155.8
-     - 154.3
-     - +1.5
-     - ``registers.g_shadow_target[3].set0_target[11]``,
-       ``registers.g_shadow_target[4].set1_target[12]``
+     - 148.9
+     - 147.6
+     - 149.1
+     - -1.5
+     - ``registers.g_shadow_target[0].clear_color[0]``,
+       ``registers.g_shadow_target[1].set0_target[24]``
    * - ``apb_clk``
      - FF
-     - 83.3
-     - 84.5
-     - 83.1
-     - +1.4
-     - ``registers.g_shadow_target[3].set0_target[11]``,
-       ``registers.apb_prdata[17]``
+     - 81.6
+     - 80.5
+     - 81.6
+     - -1.2
+     - ``registers.g_shadow_target[0].clear_color[0]``,
+       ``registers.g_shadow_target[5].set1_target[16]``
 
 Against the sign-off's register of the same corner, the hand-off file counts
-the ``core_clk`` budgets from an arrival 6.2 ps earlier at SS and 2.4 ps
-earlier at FF, and the ``apb_clk`` budgets from one 1.5 ps later at SS and
-1.4 ps later at FF. When you time the block with the hand-off file, the
-``core_clk`` inputs therefore show 6.2 ps more setup slack and 2.4 ps less
-hold slack than at sign-off, and the ``core_clk`` outputs the reverse.
-Release 1.2 (run b6) counted the ``core_clk`` budgets from an arrival 2.3 ps
-earlier at SS and 2.2 ps earlier at FF, release 1.1 (run-q) from one 5.8 ps
-later at SS and 2.8 ps later at FF, and release 1.0 (run-m) from one 3.9 ps
-earlier at SS and 2.5 ps earlier at FF. The grade's and the compact
-outline's registers were not compared. Use the hand-off file to time the
+the ``core_clk`` budgets from an arrival 4.4 ps earlier at SS and 2.9 ps
+earlier at FF, and the ``apb_clk`` budgets from one 1.5 ps earlier at SS and
+1.2 ps earlier at FF. When you time the block with the hand-off file, the
+inputs therefore show that much more setup slack and less hold slack than
+at sign-off, and the outputs the reverse. Release 1.3 (run b7) counted the
+``core_clk`` budgets from an arrival 6.2 ps earlier at SS and 2.4 ps earlier
+at FF, release 1.2 (run b6) from one 2.3 ps earlier at SS and 2.2 ps earlier
+at FF, release 1.1 (run-q) from one 5.8 ps later at SS and 2.8 ps later at
+FF, and release 1.0 (run-m) from one 3.9 ps earlier at SS and 2.5 ps earlier
+at FF. The grade's and the compact outline's registers were not compared. Use the hand-off file to time the
 block with the netlist and the SPEF at your top, in either mode. Where you
 need the port slacks exactly as signed off, read the sign-off's constraints
 of that mode and corner instead
@@ -330,8 +330,8 @@ views of release 1.3, which release 1.4 kept for these three levels, read
 code 14 as ZERO. The views of release 1.5 decode it on every level. Take the
 netlist, SPEF and timing models of the release that you integrate, and time
 your top again when you move to release 1.5. The figures under Figures of
-the signed-off levels belong to release 1.5's layouts. The reference
-registers above were measured on release 1.3's block.
+the signed-off levels belong to release 1.5's layouts, and so do the
+reference registers above.
 
 The port budgets of every level count from a reference register whose mid
 clock arrival is nearest the mean, and registers within 0.01 ps of the mean
