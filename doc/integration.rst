@@ -300,7 +300,12 @@ at sign-off, and the outputs the reverse. Release 1.3 (run b7) counted the
 at FF, release 1.2 (run b6) from one 2.3 ps earlier at SS and 2.2 ps earlier
 at FF, release 1.1 (run-q) from one 5.8 ps later at SS and 2.8 ps later at
 FF, and release 1.0 (run-m) from one 3.9 ps earlier at SS and 2.5 ps earlier
-at FF. The grade's and the compact outline's registers were not compared. Use the hand-off file to time the
+at FF. On the ECO level (run e2-s1) the hand-off files name the block's
+registers, and the sign-off picks other registers whose arrivals lie within
+0.2 ps of the block's sign-off registers at every corner. The clock nets are
+the block's, so the shift comes from the extraction around them, which was
+not traced. The grade's and the compact outline's
+registers were not compared. Use the hand-off file to time the
 block with the netlist and the SPEF at your top, in either mode. Where you
 need the port slacks exactly as signed off, read the sign-off's constraints
 of that mode and corner instead
@@ -445,11 +450,12 @@ movement of each class goes into the last column.
 Figures of the signed-off levels
 --------------------------------
 
-The figures in this section belong to the layouts of release 1.5, commit
-``a7d3c26``, whose whole sign-offs (runs b5, c5 and f5) ended ``SIGNOFF
-PASS``. The release runs rel15-b, rel15-c and rel15-f rebuilt the same
-layouts byte for byte. Each column names its level, run and commit. The
-clock means, power, drop and throughput come from each run's sign-off report,
+The figures in this section belong to the layouts that release 1.6 ships:
+the three levels of release 1.5, commit ``a7d3c26``, whose whole sign-offs
+(runs b5, c5 and f5) ended ``SIGNOFF PASS`` and whose release runs rebuilt
+them byte for byte, and the ECO level, whose layout of commit ``569c6d7``
+ended ``SIGNOFF PASS`` in its whole sign-off (run e2-s1). Each column names
+its level, run and commit. The clock means, power, drop and throughput come from each run's sign-off report,
 and the spread of the clock arrival from OpenROAD sessions on the router's
 SPEF. Where a figure here and the sign-off report differ, the sign-off report
 rules.
@@ -465,10 +471,9 @@ LAYOUT_RUN=f5``. Each level keeps its figures in its own report folder
 (``integration_figures.json`` and ``integration_figures.rpt``), and
 ``integration_tables.rst`` there holds one column for every level made so far.
 The target fails if a column's layout has changed since its figures were
-made. When the ECO level of release 1.6 is signed off, ``make
-integration-figures ECO=eco2`` with its commit and run reads
-``build/flow-eco2/final`` and ``build/signoff/rop_blender_eco2`` and adds its
-column to the tables below.
+made. The ECO level's column comes from ``make integration-figures
+ECO=eco2``, which read ``build/flow-eco2/final`` and its whole sign-off (run
+e2-s1).
 
 Clock arrival
 ~~~~~~~~~~~~~
@@ -484,14 +489,17 @@ means.
      - Block (run b5, ``a7d3c26``)
      - Compact outline (run c5, ``a7d3c26``)
      - Grade (run f5, ``a7d3c26``)
+     - ECO 2 (run e2-s1, ``569c6d7``)
    * - ``core_clk`` at SS, TT and FF
      - 244.5, 176.3, 139.3
      - 243.6, 175.2, 137.8
      - 245.1, 178.3, 141.5
+     - 244.5, 176.3, 139.3
    * - ``apb_clk`` at SS, TT and FF
      - 148.2, 104.7, 81.3
      - 145.2, 102.6, 79.7
      - 157.2, 110.9, 85.8
+     - 148.2, 104.7, 81.3
 
 The spread comes from one session per corner under the functional
 constraints with their 5% OCV derates. A sink arrives at the midpoint of its
@@ -512,35 +520,44 @@ the latest flop (run record Grade banks 4 and 5).
      - Block (run b5, ``a7d3c26``)
      - Compact outline (run c5, ``a7d3c26``)
      - Grade (run f5, ``a7d3c26``)
+     - ECO 2 (run e2-s1, ``569c6d7``)
    * - ``core_clk`` flops at SS
      - 246.7, 217.0 to 260.1
      - 242.5, 231.2 to 278.7
      - 243.9, 231.2 to 257.1
+     - 246.7, 217.0 to 260.1
    * - ``core_clk`` banks at SS
      - 213.6, 166.5 to 262.7
      - 178.0, 162.9 to 213.3
      - 217.3, 173.8 to 292.6
+     - 213.6, 166.5 to 262.7
    * - ``apb_clk`` flops at SS
      - 148.9, 144.6 to 152.5
      - 145.6, 141.6 to 149.8
      - 158.0, 152.9 to 164.2
+     - 148.9, 144.6 to 152.5
    * - ``core_clk`` flops at FF
      - 139.8, 120.4 to 150.1
      - 137.1, 128.8 to 159.8
      - 140.2, 130.6 to 150.0
+     - 139.8, 120.4 to 150.1
    * - ``core_clk`` banks at FF
      - 122.7, 94.1 to 151.8
      - 99.1, 88.6 to 122.4
      - 126.1, 100.1 to 169.0
+     - 122.7, 94.1 to 151.8
    * - ``apb_clk`` flops at FF
      - 81.6, 77.5 to 87.0
      - 79.8, 76.1 to 83.6
      - 86.2, 82.4 to 90.9
+     - 81.6, 77.5 to 87.0
    * - ``core_clk`` flops, count
      - 9,404
      - 9,400
      - 9,404
+     - 9,404
    * - ``apb_clk`` flops, count
+     - 813
      - 813
      - 813
      - 813
@@ -552,38 +569,47 @@ the latest flop (run record Grade banks 4 and 5).
      - Block (run b5, ``a7d3c26``)
      - Compact outline (run c5, ``a7d3c26``)
      - Grade (run f5, ``a7d3c26``)
+     - ECO 2 (run e2-s1, ``569c6d7``)
    * - ``banks[0].memory.macro/clk``
      - 222.1, 128.3
      - 163.2, 89.1
      - 179.1, 105.0
+     - 222.1, 128.3
    * - ``banks[1].memory.macro/clk``
      - 191.1, 111.0
      - 162.9, 88.7
      - 215.3, 126.5
+     - 191.1, 111.0
    * - ``banks[2].memory.macro/clk``
      - 218.8, 125.8
      - 162.9, 88.6
      - 208.2, 120.6
+     - 218.8, 125.8
    * - ``banks[3].memory.macro/clk``
      - 218.0, 124.8
      - 165.5, 91.1
      - 178.2, 104.0
+     - 218.0, 124.8
    * - ``banks[4].memory.macro/clk``
      - 262.7, 151.8
      - 213.3, 122.4
      - 292.6, 169.0
+     - 262.7, 151.8
    * - ``banks[5].memory.macro/clk``
      - 220.1, 126.6
      - 212.8, 122.1
      - 291.4, 168.2
+     - 220.1, 126.6
    * - ``banks[6].memory.macro/clk``
      - 209.1, 119.3
      - 169.7, 93.8
      - 200.1, 115.6
+     - 209.1, 119.3
    * - ``banks[7].memory.macro/clk``
      - 166.5, 94.1
      - 173.7, 97.2
      - 173.8, 100.1
+     - 166.5, 94.1
 
 Power and supply
 ~~~~~~~~~~~~~~~~
@@ -610,37 +636,46 @@ those straps comes on top of it and must stay within what is left.
      - Block (run b5, ``a7d3c26``)
      - Compact outline (run c5, ``a7d3c26``)
      - Grade (run f5, ``a7d3c26``)
+     - ECO 2 (run e2-s1, ``569c6d7``)
    * - Power
      - 49.98 mW
      - 49.92 mW
      - 56.69 mW
+     - 49.98 mW
    * - Banks, of which the typical-only view
      - 34.91 mW, 10.91 mW
      - 34.87 mW, 10.87 mW
      - 39.23 mW, 12.11 mW
+     - 34.91 mW, 10.91 mW
    * - Current into ``VDD`` and out of ``VSS``
      - 71.4 mA
      - 71.3 mA
      - 81.0 mA
+     - 71.4 mA
    * - ``VDD`` drop in the block
      - 6.37 mV (0.91%)
      - 8.57 mV (1.22%)
      - 7.16 mV (1.02%)
+     - 6.37 mV (0.91%)
    * - ``VDD`` left for your grid
      - 14.63 mV (2.09%)
      - 12.43 mV (1.78%)
      - 13.84 mV (1.98%)
+     - 14.63 mV (2.09%)
    * - ``VSS`` drop in the block
      - 6.95 mV (0.99%)
      - 10.50 mV (1.49%)
      - 7.82 mV (1.12%)
+     - 6.95 mV (0.99%)
    * - ``VSS`` left for your grid
      - 14.05 mV (2.01%)
      - 10.54 mV (1.51%)
      - 13.18 mV (1.88%)
+     - 14.05 mV (2.01%)
    * - Worst point in the block
      - ``banks[2].memory.macro``
      - ``banks[3].memory.macro``
+     - ``banks[2].memory.macro``
      - ``banks[2].memory.macro``
 
 Throughput
@@ -657,7 +692,9 @@ level, so the count per cycle is too.
      - Block (run b5, ``a7d3c26``)
      - Compact outline (run c5, ``a7d3c26``)
      - Grade (run f5, ``a7d3c26``)
+     - ECO 2 (run e2-s1, ``569c6d7``)
    * - Pixel-targets per cycle
+     - 3.642
      - 3.642
      - 3.642
      - 3.642
@@ -665,7 +702,9 @@ level, so the count per cycle is too.
      - 3.870 at 0.941 ns
      - 3.870 at 0.941 ns
      - 4.372 at 0.833 ns
+     - 3.870 at 0.941 ns
    * - Lanes busy
+     - 91.06%
      - 91.06%
      - 91.06%
      - 91.06%

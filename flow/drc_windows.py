@@ -78,11 +78,13 @@ parser.add_argument("runs", nargs="+", help="sign-off run folders that ran the d
 parser.add_argument("--def", dest="def_path", help="final DEF: list the windows left between the bank rows")
 parser.add_argument("--macro-lef", help="LEF of the banks, with --def")
 parser.add_argument("--cells", help="name prefix of cells, with --def: count the windows that hold them")
+parser.add_argument("--cell-names", help="cell or register names, comma-separated, with --def: count the windows "
+                    "that hold them, as for --cells")
 arguments = parser.parse_args()
 if bool(arguments.def_path) != bool(arguments.macro_lef):
     fail("give --def and --macro-lef together")
-if arguments.cells and not arguments.def_path:
-    fail("give --cells with --def")
+if (arguments.cells or arguments.cell_names) and not arguments.def_path:
+    fail("give --cells and --cell-names with --def")
 
 # Collect the windows of each run
 seen = {}
@@ -144,17 +146,29 @@ if arguments.def_path:
               f"y {row * height:.1f} to {(row + 1) * height:.1f} um")
 
     # Windows that hold the named cells, such as those of a functional ECO
-    if arguments.cells:
-        units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", Path(arguments.def_path).read_text())[1])
-        places = re.findall(rf"^\s*-\s+{re.escape(arguments.cells)}\S*\s+\S+.*?\+\s+(?:FIXED|PLACED)\s+"
-                            r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", Path(arguments.def_path).read_text(), re.M)
-        if not places:
-            fail(f"{arguments.def_path} places no cell named {arguments.cells}*")
+    if arguments.cells or arguments.cell_names:
+        def_text = Path(arguments.def_path).read_text()
+        units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", def_text)[1])
+        components = re.findall(r"^\s*-\s+(\S+)\s+\S+.*?\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                                def_text, re.M)
+        places = []
+        if arguments.cells:
+            places = [(x, y) for name, x, y in components if name.startswith(arguments.cells)]
+            if not places:
+                fail(f"{arguments.def_path} places no cell named {arguments.cells}*")
+        names = [name for name in (arguments.cell_names or "").split(",") if name]
+        for wanted in names:
+            found = [(x, y) for name, x, y in components
+                     if re.sub(r"\$_[A-Z0-9_]+$", "", name.replace("\\", "")) == wanted]
+            if not found:
+                fail(f"{arguments.def_path} places no cell named {wanted}")
+            places += found
+        label = arguments.cells + "*" if arguments.cells else f"{len(names)} names"
         holding = {(min(int(int(x) / units / width), columns - 1), min(int(int(y) / units / height), rows - 1))
                    for x, y in places}
         checked = holding & set(seen)
-        print(f"drc_windows: {len(places)} cells named {arguments.cells}* lie in {len(holding)} windows, "
+        print(f"drc_windows: {len(places)} cells of {label} lie in {len(holding)} windows, "
               f"{len(checked)} of them checked")
         for column, row in sorted(holding - checked, key=lambda cell: (cell[1], cell[0])):
-            print(f"drc_windows: not checked with {arguments.cells}* cells: x {column * width:.1f} to "
+            print(f"drc_windows: not checked with named cells: x {column * width:.1f} to "
                   f"{(column + 1) * width:.1f} um, y {row * height:.1f} to {(row + 1) * height:.1f} um")

@@ -236,8 +236,15 @@ hold:
 Every path of the fix meets the sign-off's bars with room, and none needed
 another spare. The new hold path from the APB address through five gates
 has 46.6 ps at FF against the ports' minimum input delay of 0 ps. The
-clock nets were held in the session, so the clock arrivals and the ports'
-reference register are the block's.
+clock nets were held in the session and are the block's, yet on the ECO
+layout the sign-off counts the port budgets from other reference registers
+than on the block. Registers within femtoseconds of the mean trade places
+when the extraction around the clock wires moves, which was not traced
+further. ``make reference-pins ECO=eco2``
+(run e2-s1) found their arrivals within 0.2 ps of the block's registers at
+SS and FF for both clocks (``core_clk`` at SS 246.6 against 246.8 ps). The
+fix's paths are therefore judged against the base's reference register to
+within 0.2 ps, far inside their slack.
 
 Pictures
 --------

@@ -50,6 +50,23 @@ rop_blender_eco1,setup_slack_ns,0.012767
 rop_blender_eco1,synth_cells,42205
 rop_blender_eco1,timed_endpoints,42278
 rop_blender_eco1,wire_length_um,431553
+rop_blender_eco2,bench_lane_busy_pct,91.06
+rop_blender_eco2,bench_pixel_targets_per_cycle,3.642
+rop_blender_eco2,bench_quad_cycles,8
+rop_blender_eco2,bench_quad_cycles_expected,8
+rop_blender_eco2,cell_area_um2,7725.01
+rop_blender_eco2,core_area_um2,23581.8
+rop_blender_eco2,die_area_um2,24933
+rop_blender_eco2,excepted_endpoints,3192
+rop_blender_eco2,exceptions,10
+rop_blender_eco2,hold_slack_ns,0.011881
+rop_blender_eco2,max_delays_ns,5.941
+rop_blender_eco2,period_ns,0.941
+rop_blender_eco2,power_mw,49.9845
+rop_blender_eco2,setup_slack_ns,0.030352
+rop_blender_eco2,synth_cells,42757
+rop_blender_eco2,timed_endpoints,42462
+rop_blender_eco2,wire_length_um,440353
 rop_blender_fast,bench_lane_busy_pct,91.06
 rop_blender_fast,bench_pixel_targets_per_cycle,3.642
 rop_blender_fast,bench_quad_cycles,8
