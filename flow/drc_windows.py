@@ -78,6 +78,8 @@ parser.add_argument("runs", nargs="+", help="sign-off run folders that ran the d
 parser.add_argument("--def", dest="def_path", help="final DEF: list the windows left between the bank rows")
 parser.add_argument("--macro-lef", help="LEF of the banks, with --def")
 parser.add_argument("--cells", help="name prefix of cells, with --def: count the windows that hold them")
+parser.add_argument("--routes", help="DEF of a routing session and its list of nets, as DEF:LIST, with --def: "
+                    "count the windows that the wiring of those nets crosses")
 parser.add_argument("--cell-names", help="cell or register names, comma-separated, with --def: count the windows "
                     "that hold them, as for --cells")
 arguments = parser.parse_args()
@@ -171,4 +173,40 @@ if arguments.def_path:
               f"{len(checked)} of them checked")
         for column, row in sorted(holding - checked, key=lambda cell: (cell[1], cell[0])):
             print(f"drc_windows: not checked with named cells: x {column * width:.1f} to "
+                  f"{(column + 1) * width:.1f} um, y {row * height:.1f} to {(row + 1) * height:.1f} um")
+
+    # Windows that the new wiring crosses, as a metal-only ECO's routing session gives it
+    if arguments.routes:
+        route_def, route_list = arguments.routes.split(":", 1)
+        names = {line.split()[1] for line in Path(route_list).read_text().splitlines() if line.strip()}
+        route_text = Path(route_def).read_text()
+        start = re.search(r"^NETS \d+ ;\n", route_text, re.M)
+        if not start:
+            fail(f"{route_def} has no NETS section")
+        body = route_text[start.end():route_text.index("\nEND NETS", start.end())]
+        units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", route_text)[1])
+        crossed = set()
+        routed = set()
+        for record in re.split(r"(?m)^(?=    - )", body):
+            if not record.strip() or record.split(None, 2)[1] not in names or "+ ROUTED" not in record:
+                continue
+            routed.add(record.split(None, 2)[1])
+            for element in re.split(r"\s(?:\+ ROUTED|NEW)\s", " " + record[record.index("+ ROUTED"):]):
+                last = None
+                for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)", element.split("RECT")[0]):
+                    point = (last[0] if x == "*" else int(x), last[1] if y == "*" else int(y))
+                    start_point = last or point
+                    steps = max(1, int(max(abs(point[0] - start_point[0]), abs(point[1] - start_point[1])) / units))
+                    for step in range(steps + 1):
+                        px = start_point[0] + (point[0] - start_point[0]) * step / steps
+                        py = start_point[1] + (point[1] - start_point[1]) * step / steps
+                        crossed.add((min(int(px / units / width), columns - 1), min(int(py / units / height), rows - 1)))
+                    last = point
+        if routed != names:
+            fail(f"{route_def} holds no wiring of {', '.join(sorted(names - routed))}")
+        checked = crossed & set(seen)
+        print(f"drc_windows: the new wiring of {len(routed)} nets crosses {len(crossed)} windows, "
+              f"{len(checked)} of them checked")
+        for column, row in sorted(crossed - checked, key=lambda cell: (cell[1], cell[0])):
+            print(f"drc_windows: not checked with new wiring: x {column * width:.1f} to "
                   f"{(column + 1) * width:.1f} um, y {row * height:.1f} to {(row + 1) * height:.1f} um")

@@ -296,6 +296,7 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # Cells of an ECO whose windows are counted: a functional ECO's own cells, or a metal-only ECO's spares,
 # sinks and branch drivers as its edit report names them
+DRC_ECO_ROUTES = $(REPORTS_ROOT)/build/flow$(LEVEL_SUFFIX)/results/asap7/rop_blender/base/6_$(ECO)_routed.def:$(REPORTS_ROOT)/build/flow$(LEVEL_SUFFIX)/results/asap7/rop_blender/base/6_$(ECO)_routed.def.nets
 DRC_ECO_REPORT = $(REPORTS_ROOT)/build/flow$(LEVEL_SUFFIX)/reports/asap7/rop_blender/base/6_$(ECO)_edit.rpt
 DRC_ECO_CELLS = $(if $(ECO_METAL),$(shell awk '$$1 == "gate" {print $$4} $$1 == "sink" || $$1 == "branch" {sub("/[^/]*$$", "", $$($$1 == "sink" ? 2 : 5)); print $$($$1 == "sink" ? 2 : 5)}' \
   $(DRC_ECO_REPORT) | sed 's/[$$].*//; s/\\//g' | sort -u | paste -sd, -))
@@ -304,7 +305,7 @@ DRC_ECO_CELLS = $(if $(ECO_METAL),$(shell awk '$$1 == "gate" {print $$4} $$1 == 
 drc-windows:
 	$(KLAYOUT_PYTHON) $(REPORTS_ROOT)/flow/drc_windows.py $(DRC_RUNS) \
 	  --def $(REPORT_DEF) --macro-lef $(REPORT_PLATFORM)/lef/fakeram_256x64.lef \
-	  $(if $(ECO_METAL),--cell-names '$(DRC_ECO_CELLS)',$(if $(ECO),--cells $(ECO)_))
+	  $(if $(ECO_METAL),--cell-names '$(DRC_ECO_CELLS)' --routes $(DRC_ECO_ROUTES),$(if $(ECO),--cells $(ECO)_))
 
 # Port timing of the level's hand-off models against a reference set
 # The reference is the block's views unless LIBERTY_REFERENCE names another folder, for example an
