@@ -246,6 +246,25 @@ of the files above. The inputs of the ECO came from release 1.4's ECO level.
 
    * - Bad input
      - Result
+   * - ECO 2's start digests with the netlist's digest changed in one
+       character (``eco/eco2/start.sha256``), then ``make final ECO=eco2``
+     - FAIL, ``the start netlist or DEF differs from release 1.5's``, and
+       the build stopped before the edit
+   * - ECO 2's routing session with its branches anchored on the nearest old
+       pin (``flow/scripts/eco_route.tcl``)
+     - FAIL, ``the changed nets did not route clean``, three violations on
+       new wiring (run record Metal-only ECO 2)
+   * - The routing session's list of nets with a net that it did not route,
+       given to ``flow/scripts/splice_routes.py``
+     - FAIL, ``no routed record of no_such_net``
+   * - The same list given to ``flow/drc_windows.py --routes``
+     - FAIL, ``... holds no wiring of no_such_net``
+   * - A DEF without a NETS section given to
+       ``flow/reports/layer_changes.py``
+     - FAIL, ``no NETS section``
+   * - ``flow/reports/eco_paths.tcl`` with sink names that the layout's
+       escaped register names do not match
+     - FAIL, ``sink tile_streams.load_last_error has 0 D pins``
    * - Netlist with the SI pins of chain 2's flops 100 and 900 swapped
      - FAIL, ``scan_out carries scan_in[2] after 531 clocks, inverted``
    * - Netlist with the SI pins of flop 500 of chains 1 and 3 swapped
