@@ -120,3 +120,10 @@ rel15-cr,2026-12-22,c35785f,sign-off,35.5,0,14.62,0,0,7738,release: signoff run 
 drc-draws-15,2026-12-22,a7d3c26,drc,,,,,0,,drc check alone on the layouts of b5 c5 and f5 at seeds 2 to 5: with each whole run 140 of 270 (block) 120 of 224 (compact) and 143 of 270 (grade) windows; every draw passed (drc-windows)
 rel15-fr,2026-12-22,c35785f,sign-off,12.5,0,13.85,0,0,7871,release: signoff run --release of the grade; SIGNOFF PASS with 28 checks and nothing open (release notes)
 grade-banks,2026-12-22,a7d3c26,clock tree,,,,,,,trace of the grade's banks 4 and 5 on f5's databases against release 1.3's grade: the tap next to their leaf is about 44 ps earlier (22 ps in release 1.3) and their setup at the leaf is -23.4 and -8.9 ps so the -50 ps floor keeps both gates on tap 0 (clock 315 ps at SS) and they take 112 and 189 hold buffers; fix described not built: judge each tap move on the bank and count the repair's recovery in the grade's floor (grade-banks)
+e2-route-1,2026-12-22,dcb49d5+,eco routing,,,,,3,,metal-only ECO 2 routing session with branches anchored on the nearest old pin: 87 violations left of which 3 on new wiring (end-of-line on M2 by _10794_); session failed its own check (metal-eco2)
+e2-route-2,2026-12-22,dcb49d5+,eco routing,,,,,6,,branches anchored on their drivers: 6 violations on new wiring all at set-apart pins of the address nets; violations at set-apart pins' places then counted as the session's own (metal-eco2)
+e2-edit,2026-12-22,569c6d7,final,30.4,0,11.88,,0,7725,make final ECO=eco2: start digests equal release 1.5's; 17 spare gates in 4 clusters; 27 nets routed whole and 16 branches on M2-M3 with 0 violations on new wiring; final netlist d6358e1e DEF 6a2461db (metal-eco2)
+e2-frozen,2026-12-22,569c6d7,sign-off,,,,,,,signoff --only frozen: 19 of 19 items; 0 cells added removed resized or moved; 43 nets rerouted; V3 to M9 unchanged (metal-eco2)
+e2-s1,2026-12-22,569c6d7,sign-off,30.4,0,11.88,0,0,7725,whole sign-off of rop_blender_eco2 with --record: SIGNOFF PASS 29 checks; power 49.98 mW; IR 0.91/0.99%; coverage 100/100; mutants 30/30 and 20/20 (eco2-signoff)
+e2-own,2026-12-22,569c6d7,own checks,,,,,,,make own-checks ECO=eco2: scan shift 10211 flops bit-exact; reset X check RTL and netlist pass; insertion 283.3 ps; SLVT 1.6%; utilization 53.97% at synthesis; 52120 placed cells (eco2-signoff)
+drc16-e,2026-12-22,569c6d7,drc,,,,,0,,drc check alone on the ECO layout at seeds 2 to 9: with the whole run 168 of 270 windows checked including all 9 with the fix's cells and all 18 that its wiring crosses; every draw passed (eco2-signoff)
