@@ -1926,10 +1926,11 @@ load error's other three gates, 12.6 to 12.9 um from its sink) and
 as the run record Metal-only ECO 2 lists gate by gate.
 
 The tie connection of every used input is removed, and every unused input of
-a used spare stays tied low. The edit releases each used spare and its
-cluster's tie nets from ``dont_touch`` while it rewires them and holds them
-again after, because the database refuses to change a held cell's or a held
-net's connections (Spare cells, Holding the spares). It finds every net
+a used spare stays tied low. The edit releases each used spare and the tie
+nets that it rewires from ``dont_touch``, because the database refuses to
+change a held cell's or a held net's connections (Spare cells, Holding the
+spares). The final database is read from the spliced DEF, which carries no
+``dont_touch``, but no step after the edit repairs, sizes or removes a cell. It finds every net
 through the register and port names and every spare by its name and master,
 so it would serve the database of the compact outline or the grade as well,
 though only the block is built.
