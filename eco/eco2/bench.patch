@@ -1,47 +1,62 @@
 diff -ruN a/tb/rop_blender_model.svh b/tb/rop_blender_model.svh
 --- a/tb/rop_blender_model.svh	2026-12-22 01:38:21.300125724 +0000
-+++ b/tb/rop_blender_model.svh	2026-12-22 01:40:28.731213944 +0000
-@@ -138,6 +138,24 @@
++++ b/tb/rop_blender_model.svh	2026-12-22 03:49:29.010967732 +0000
+@@ -138,6 +138,38 @@
    model_operations = 0;
    model_saturate_operations = 0;
    model_load_error = 1'b0;
 +  model_load_error_known = 1'b1;
 +  model_idle_seen = 1'b1;
-+  model_last_accept_edge = -2;
++  model_busy_edge = -1;
++  model_blend_behind_load = 1'b0;
 +endfunction
 +
 +// Clear the load error when a beat is accepted by an idle block. Release 1.5 kept the bit until a core
 +// reset. The bench knows that the block is idle once a settled STATUS read has shown IDLE since the last
-+// beat, and that it is busy while a LOAD or FLUSH has beats left or a beat went in at the edge before.
-+// Between the two a set bit becomes unknown, and no check may read it then.
-+static function automatic void model_leave_idle(input longint accept_edge, input bit stream_busy);
++// beat. It knows that the block is busy while a LOAD or FLUSH has beats left, at the edge after any beat,
++// and up to the write of a BLEND, which comes nine edges after it enters X1 at the earliest. Between the
++// two a set bit becomes unknown, and no check may read it then.
++static function automatic void model_leave_idle(input longint accept_edge, input int opcode, input bit blend_ops,
++                                                input bit stream_busy, input bit load_busy);
 +  if (model_idle_seen) begin
 +    model_load_error = 1'b0;
 +    model_load_error_known = 1'b1;
-+  end else if (!stream_busy && accept_edge > model_last_accept_edge + 1 && model_load_error) begin
++  end else if (!stream_busy && accept_edge > model_busy_edge && model_load_error) begin
 +    model_load_error_known = 1'b0;
 +  end
 +  model_idle_seen = 1'b0;
-+  model_last_accept_edge = accept_edge;
++
++  // Extend the busy time
++  if (accept_edge + 1 > model_busy_edge) model_busy_edge = accept_edge + 1;
++  if (opcode == OP_LOAD) model_blend_behind_load = 1'b0;
++  if (blend_ops && load_busy) model_blend_behind_load = 1'b1;
++  else if (blend_ops && accept_edge + 9 > model_busy_edge) model_busy_edge = accept_edge + 9;
++endfunction
++
++// Note the last load beat. A BLEND queued right behind the LOAD enters X1 after that edge.
++static function automatic void model_load_end(input longint end_edge);
++  if (model_blend_behind_load && end_edge + 9 > model_busy_edge) model_busy_edge = end_edge + 9;
++  model_blend_behind_load = 1'b0;
  endfunction
  
  static function automatic void model_blend(input logic [287:0] beat);
 diff -ruN a/tb/rop_blender_state.svh b/tb/rop_blender_state.svh
 --- a/tb/rop_blender_state.svh	2026-12-22 01:38:21.300184103 +0000
-+++ b/tb/rop_blender_state.svh	2026-12-22 01:40:28.730791432 +0000
-@@ -13,6 +13,9 @@
++++ b/tb/rop_blender_state.svh	2026-12-22 03:49:24.337402951 +0000
+@@ -13,6 +13,10 @@
  longint      model_operations;
  longint      model_saturate_operations;
  bit          model_load_error;
 +bit          model_load_error_known;
 +bit          model_idle_seen;
-+longint      model_last_accept_edge;
++longint      model_busy_edge;
++bit          model_blend_behind_load;
  
  
  // Reference vectors
 diff -ruN a/tb/rop_blender_tb.sv b/tb/rop_blender_tb.sv
 --- a/tb/rop_blender_tb.sv	2026-12-22 01:38:21.300221443 +0000
-+++ b/tb/rop_blender_tb.sv	2026-12-22 02:53:44.655633225 +0000
++++ b/tb/rop_blender_tb.sv	2026-12-22 03:49:29.011439908 +0000
 @@ -25,6 +25,12 @@
    localparam int OP_CLEAR = 2;
    localparam int OP_FLUSH = 3;
@@ -64,7 +79,15 @@ diff -ruN a/tb/rop_blender_tb.sv b/tb/rop_blender_tb.sv
    longint       accept_log [$];
  
    int  load_assigned = 0;
-@@ -176,6 +184,7 @@
+@@ -153,6 +161,7 @@
+   bit  flush_error_shown = 1'b0;
+   longint flush_first_edge = -1;
+   longint load_first_edge = -1;
++  longint load_last_edge = -1;
+   longint load_ready_first_edge = -1;
+   longint flush_valid_first_edge = -1;
+   longint blend_accepts = 0;
+@@ -176,6 +185,7 @@
  
    // Last APB completion and counter snapshot
    real         apb_done_time;
@@ -72,7 +95,7 @@ diff -ruN a/tb/rop_blender_tb.sv b/tb/rop_blender_tb.sv
    longint      apb_done_edge;
    logic [31:0] last_stalls;
    logic [31:0] last_busy;
-@@ -233,6 +242,8 @@
+@@ -233,6 +243,8 @@
      model_reset_state();
      load_queue.delete();
      flush_expected.delete();
@@ -81,7 +104,7 @@ diff -ruN a/tb/rop_blender_tb.sv b/tb/rop_blender_tb.sv
      load_assigned = 0;
      flush_pending_hold = 1'b0;
      for (int group = 0; group < 3; group++) switch_pending[group] = 1'b0;
-@@ -257,7 +268,10 @@
+@@ -257,7 +269,10 @@
          while (!mask[target]) target++;
        end
        beat = load_queue[load_assigned + index];
@@ -93,7 +116,7 @@ diff -ruN a/tb/rop_blender_tb.sv b/tb/rop_blender_tb.sv
        for (int slot = 0; slot < 4; slot++) begin
          tile_pixel[target][quad_pixel(position, slot)] = beat.data[32*slot +: 32];
          tile_known[target][quad_pixel(position, slot)] = 1'b1;
-@@ -279,11 +293,14 @@
+@@ -279,11 +294,15 @@
          flush_expected.push_back(beat);
        end
      end
@@ -103,12 +126,22 @@ diff -ruN a/tb/rop_blender_tb.sv b/tb/rop_blender_tb.sv
    static function automatic void model_accept(input logic [287:0] beat, input longint accept_edge);
      apply_switches();
      if (log_accepts) accept_log.push_back(accept_edge);
-+    model_leave_idle(accept_edge, load_assigned > 0 || flush_expected.size() != 0);
++    model_leave_idle(accept_edge, beat[281:280], beat[281:280] == OP_BLEND && count_ops(beat) != 0,
++                     load_assigned > 0 || flush_expected.size() != 0, load_assigned > 0);
 +    status_settle_time = $realtime;
      case (int'(beat[281:280]))
        OP_BLEND: begin
          model_blend(beat);
-@@ -430,6 +447,15 @@
+@@ -413,6 +432,8 @@
+       if (load_first_edge < 0) load_first_edge = next_edge;
+       void'(load_queue.pop_front());
+       load_assigned--;
++      load_last_edge = next_edge;
++      if (load_assigned == 0) model_load_end(next_edge);
+       load_offer_real = 1'b0;
+     end
+     if (load_ready === 1'b1 && load_ready_first_edge < 0) load_ready_first_edge = edge_count;
+@@ -430,6 +451,15 @@
        flush_valid_first_edge = edge_count;
      end
  
@@ -124,7 +157,7 @@ diff -ruN a/tb/rop_blender_tb.sv b/tb/rop_blender_tb.sv
      // Flush transfer
      if (flush_took) begin
        flush_seen.push_back({flush_last, flush_data});
-@@ -492,12 +518,20 @@
+@@ -492,12 +522,20 @@
        error($sformatf("write %h to %h: pslverr %b, expected %b", wdata, address, slverr, expect_error));
    endtask
  
@@ -145,7 +178,7 @@ diff -ruN a/tb/rop_blender_tb.sv b/tb/rop_blender_tb.sv
    endtask
  
    static task automatic apb_expect(input logic [11:0] address, input logic [31:0] expected, input string what);
-@@ -658,6 +692,8 @@
+@@ -658,6 +696,8 @@
          frag_queue.delete();
          load_queue.delete();
          flush_expected.delete();
@@ -154,7 +187,7 @@ diff -ruN a/tb/rop_blender_tb.sv b/tb/rop_blender_tb.sv
          load_assigned = 0;
          return;
        end
-@@ -763,7 +799,8 @@
+@@ -763,7 +803,8 @@
      apb_read(ADDR_ID, id);
      lanes = id[3:0];
      $display("[%s] seed %0d, core_clk period %0.3f ns, ID %h, LANES %0d", test_name, seed, period_ns, id, lanes);
@@ -164,7 +197,7 @@ diff -ruN a/tb/rop_blender_tb.sv b/tb/rop_blender_tb.sv
  
      // Check the ID against the lane count of the build, where +lanes gives it
      if ($value$plusargs("lanes=%d", built_lanes) && lanes != built_lanes)
-@@ -825,6 +862,9 @@
+@@ -825,6 +866,9 @@
        core_reset_edges = 0;
        if (core_release_edges < 1000) core_release_edges++;
      end
@@ -176,7 +209,7 @@ diff -ruN a/tb/rop_blender_tb.sv b/tb/rop_blender_tb.sv
    always @(posedge apb_clk) begin
 diff -ruN a/tb/rop_blender_tests.svh b/tb/rop_blender_tests.svh
 --- a/tb/rop_blender_tests.svh	2026-12-22 01:38:21.300275344 +0000
-+++ b/tb/rop_blender_tests.svh	2026-12-22 02:58:00.122295197 +0000
++++ b/tb/rop_blender_tests.svh	2026-12-22 03:49:29.012453639 +0000
 @@ -18,6 +18,9 @@
  
  static task automatic expect_status(input int mask, input int value, input string what);
@@ -216,15 +249,16 @@ diff -ruN a/tb/rop_blender_tests.svh b/tb/rop_blender_tests.svh
  endtask
  
  // Configuration commits
-@@ -1355,6 +1362,7 @@
+@@ -1355,6 +1362,8 @@
    wait_idle();
    check_counters("second snapshot");
    snapshot_under_traffic();
 +  commit_pending_span();
++  writes_beside_pending();
  endtask
  
  // Switch factor fields of set 0 to code 14 and back in the middle of a stream of beats, each time with beats
-@@ -1649,6 +1657,8 @@
+@@ -1649,6 +1658,8 @@
    send(make_command(OP_CLEAR, 8'hFF));
    for (int index = 0; index < 12; index++) send(random_blend());
    flush_check(8'hFF, "traffic after the short reset");
@@ -233,7 +267,7 @@ diff -ruN a/tb/rop_blender_tests.svh b/tb/rop_blender_tests.svh
  endtask
  
  // APB reset
-@@ -1833,6 +1843,9 @@
+@@ -1833,6 +1844,9 @@
    ->drive_update;
    wait (apb_release_edges >= 4);
    expect_status(32'h01E, 32'h000, "the APB reset under a read");
@@ -243,7 +277,7 @@ diff -ruN a/tb/rop_blender_tests.svh b/tb/rop_blender_tests.svh
  endtask
  
  // Latency
-@@ -2033,3 +2046,428 @@
+@@ -2033,3 +2047,476 @@
    check_counters("quad stream");
    flush_check(8'hFF, "quad stream");
  endtask
@@ -388,6 +422,22 @@ diff -ruN a/tb/rop_blender_tests.svh b/tb/rop_blender_tests.svh
 +    wait_cycles(5 * round + 2);
 +    queue_bad_load(1 << (round + 4), round + 4, 127);
 +    expect_batch_error(1'b1, $sformatf("a bad LOAD of round %0d", round), 1'b0, 1'b1);
++  end
++
++  // Queue a BLEND behind a bad LOAD and send a second BLEND a few edges after the last load beat, while
++  // the first is still in the pipeline. The block never goes idle, so the bit stays.
++  for (int gap = 2; gap <= 8; gap += 2) begin
++    queue_bad_load(8'h10, 4, 5);
++    send(make_blend(2, 3, 0, 0, 0, 15, 8'h01, 0, random_colors()));
++    while (load_queue.size() != 0 || frag_queue.size() != 0) @(negedge core_clk);
++    while (edge_count < load_last_edge + gap - 1) @(negedge core_clk);
++    accept_log.delete();
++    log_accepts = 1'b1;
++    send(make_blend(7, 3, 0, 1, 0, 15, 8'h01, 0, random_colors()));
++    expect_batch_error(1'b1, $sformatf("a BLEND sent %0d edges after a bad LOAD and a BLEND", gap));
++    log_accepts = 1'b0;
++    $display("[%s] second BLEND accepted %0d edges after the last load beat", test_name,
++             accept_log[0] - load_last_edge);
 +  end
 +
 +  // Flush the tile as a batch of its own
@@ -671,4 +721,36 @@ diff -ruN a/tb/rop_blender_tests.svh b/tb/rop_blender_tests.svh
 +  if (last_busy - busy_before < 32'(held_until - held_from))
 +    error($sformatf("BUSY_CYCLES rose by %0d while a BLEND waited %0d cycles in the skid buffer",
 +                    last_busy - busy_before, held_until - held_from));
++endtask
++
++// Hold a commit of set 1 and then of the clear colours behind a blocked FLUSH. Writes to the pending
++// group fail, and writes of the same values to the other groups complete.
++static task automatic writes_beside_pending();
++  int groups [2] = '{GROUP_SET1, GROUP_CLEAR};
++  foreach (groups[index]) begin
++    int group;
++    group = groups[index];
++    block_pipeline(0);
++    apb_write(ADDR_COMMIT, 1 << group);
++    wait_cycles(20);
++    expect_status(32'h00E, 32'(1 << (group + 1)), $sformatf("a commit of group %0d behind a blocked FLUSH", group));
++
++    // Write every group at target 5 and at the constant or colour 7
++    apb_write(ADDR_SET0 + 12'h14, {5'($urandom), shadow_state[0][5]}, group == GROUP_SET0);
++    apb_write(ADDR_SET0 + 12'h20, shadow_constant[0], group == GROUP_SET0);
++    apb_write(ADDR_SET1 + 12'h14, {5'($urandom), shadow_state[1][5]}, group == GROUP_SET1);
++    apb_write(ADDR_SET1 + 12'h20, shadow_constant[1], group == GROUP_SET1);
++    apb_write(ADDR_CLEAR + 12'h1C, shadow_clear[7], group == GROUP_CLEAR);
++    check_shadows($sformatf("beside a pending group %0d", group));
++
++    flush_stop = 1'b0;
++    wait_not_pending(1 << group);
++    if (group == GROUP_CLEAR) active_clear = shadow_clear;
++    else begin
++      active_state[group] = shadow_state[group];
++      active_constant[group] = shadow_constant[group];
++    end
++    wait_idle();
++  end
++  $display("[%s] writes beside pending set 1 and clear colour commits checked", test_name);
 +endtask
