@@ -72,6 +72,73 @@ failed the RTL check on exactly the two changed registers
 the level's design file still named the base's sources. ``eco/eco2/design.patch``
 now points it at the patched copy, and the check passes.
 
+Bench, coverage and mutants
+---------------------------
+
+The ECO's bench patch (``eco/eco2/bench.patch``) was written from the
+specification by another engineer than the RTL patch's, before that patch
+was read. It changes the base's start-up ID check, its ID read and its
+model of the load error, each with a comment, and adds the ECO's cases to
+the runs ``registers``, ``commands``, ``core_reset`` and ``apb_reset``. Each
+batch test polls ``STATUS`` and checks ``LOAD_LAST_ERROR`` in the first read
+that shows ``IDLE`` and ends at least 50 ns after the last beat, against the
+bench's model and the outcome that the specification gives. On the
+unpatched RTL the ID checks and the batch tests fail, and so does a version
+of the RTL that clears the bit at the start of each LOAD (the plan's
+rejected draft) on the back-to-back, FLUSH-then-LOAD, BLEND-then-bad-LOAD
+and empty-command cases. A version that delays the bit by one ``apb_clk``
+cycle fails the rounds that catch ``IDLE`` as it rises in three of four
+phases.
+
+``signoff run signoff/rop_blender_eco2.toml --only
+lock,design,bench,coverage,mutants`` on the final patch: all 12 runs pass
+in 2.7 s of simulation, coverage is 100% of 803 lines and 222 branches, and
+the default draw catches 30 of 30 mutants and 20 of 20 in control logic. The
+base level's lock, design and bench still pass on the unchanged base.
+
+The changed logic in the draws:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Changed logic
+     - Drawn and caught
+   * - ``leave_idle`` in ``rop_blender``
+     - at seeds 3, 6, 10, 11, 12, 13, 18, 19, 21, 30, 32 and 41, in six
+       forms, every one caught
+   * - The clear in ``tile_io``
+     - at seed 23, caught
+   * - The ``REVISION`` read in ``apb_regs``
+     - not drawn in the default draw nor at seeds 2 to 43. By hand, each of
+       its four bits inverted fails the start-up ID check, and a
+       ``REVISION`` read without the alignment check fails the registers run
+       (0x001 reads 0x10)
+
+Extra draws at seeds 2 to 43 each met both bars (lowest 26 of 30 and 16 of
+20). Survivors at seeds 10, 13, 16, 17, 22, 23, 35 and 42 were answered by
+new checks in the patch (the BLEND-after-LOAD timing of the idle bit, held
+beats in the skid buffer, CLEAR timing by target count, a commit pending
+across a core reset, reads held across an APB reset's release and a
+monitor that ``fl_tvalid`` stays high within a FLUSH). Others change no
+port under the interface's rules, as argued in the run record Revision B
+closure, or are bits 17 to 21 of long counters. These survivors of base
+logic stay open, without an answering test:
+
+- out-of-range select indices in ``expander`` (line 246) and ``tile_io``
+  (line 207), and one adder term in ``expander`` (line 467);
+- one pixel, bank or history age in ``bank_scheduler`` (lines 72 and 139)
+  and ``write_xbar`` (lines 167 and 251), because the bench has no
+  hazard-distance sweep in every bank and no split-word case at every
+  history age;
+- ``frag_ready`` not held while a set-1 commit waits (``config_sync``, line
+  58), because no check holds that no beat is accepted between
+  ``frag_ready`` falling and the copy;
+- a delayed release of the resets with ``test_mode`` high (``reset_sync``,
+  lines 29 and 31);
+- a LOAD taken at half rate (``tile_io``, line 160), which no test can
+  reject because the interface states no load rate.
+
 Own checks
 ----------
 
