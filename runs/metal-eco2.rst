@@ -168,8 +168,21 @@ e2-frozen)::
            pass layer/V3 ... layer/M9: 0 changes
    figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=43
 
-The 43 nets rerouted are the edit's own. ``flow/reports/layer_changes.py``
-on the start and final DEFs counts the routing elements that changed:
+The 43 nets rerouted are the edit's own:
+
+- routed whole: the 17 new nets ``eco2_leave_idle``,
+  ``eco2_load_error_no_set``, ``eco2_load_error_held``,
+  ``eco2_load_error_next``, ``eco2_id_zero_0`` to ``_5``, ``eco2_id_busy_0``
+  to ``_2``, ``eco2_id_low_zero``, ``eco2_id_high_zero``,
+  ``eco2_revision_inverted`` and ``eco2_revision_next``; the old D nets
+  ``_44248_`` and ``_13179_``; the tie nets ``spare_2_0_low_0`` and ``_1``,
+  ``spare_3_0_low_0`` and ``_1``, ``spare_4_2_low_0`` and ``_1``,
+  ``spare_4_6_low_0`` and ``_1``
+- given a branch: the address nets ``net18`` to ``net29``, ``pipe_idle``
+  (``_12748_``), the QN of ``idle_status`` (``_10084_``) and the set term's
+  ``_44247_`` and ``_10794_``
+
+``flow/reports/layer_changes.py`` on the start and final DEFs counts the routing elements that changed:
 
 .. list-table::
    :header-rows: 1
