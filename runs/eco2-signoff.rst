@@ -72,6 +72,17 @@ failed the RTL check on exactly the two changed registers
 the level's design file still named the base's sources. ``eco/eco2/design.patch``
 now points it at the patched copy, and the check passes.
 
+Equivalence
+-----------
+
+Besides the sign-off's checks (equivalence of the final netlist with the
+patched copy synthesized at 941 ps, and the RTL check against the patched
+sources, both passed), the team's equivalence checker proved the routed
+netlist equal to the patched RTL with ``make equiv ECO=eco2
+NETLIST=build/flow-eco2/final/rop_blender.v EQUIV_DIR=build/equiv-eco2``
+in 7 s (exit 0, ``EQUIVALENT``). The same netlist against the unpatched RTL
+of release 1.5 gave ``NOT-EQUIVALENT`` (exit 1).
+
 Bench, coverage and mutants
 ---------------------------
 
