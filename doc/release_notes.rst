@@ -1,6 +1,185 @@
 Release notes
 =============
 
+Release 1.6
+-----------
+
+Release 1.6 adds the level ``rop_blender_eco2`` (``ECO=eco2``): the block of
+release 1.5 with a function change made in its metal and via layers alone,
+from the spare cells that revision B put in the base. The block is placed
+four times on the die, so keeping every cell, its place, its Vt and the fill
+keeps the base masks, and only M1, V1, M2, V2 and M3 change. The block, the
+compact outline and the 1.2 GHz grade stay at release 1.5, and their views
+are release 1.5's byte for byte. It is tagged ``v1.6``. The change is
+described in the specification's section Metal-only ECO 2: load error per
+batch, and a revision field, and in the run record Metal-only ECO 2:
+
+- ``LOAD_LAST_ERROR`` reports the work submitted since the block was last
+  idle. It clears in the cycle in which the block leaves idle, a misframed
+  LOAD beat sets it as before and wins, and a core reset clears it. A driver
+  submits a batch, waits for ``IDLE`` and reads the bit, which covers every
+  LOAD of the batch. On the three base levels it stays sticky until a core
+  reset.
+- ID bits 7:4 read ``REVISION``: 1 on the ECO level, 0 on every level of
+  release 1.5, so ID reads 0x00000014 on the ECO level and 0x00000004 on the
+  others. The ID word is decoded as ``apb_paddr[11:0]`` equal to zero.
+- The reference model, the RTL, the bench and its cases change by patches in
+  ``eco/eco2`` that make applies to a copy of the sources. The base's bench
+  and cases stay locked and unchanged. The bench patch adds the ECO's cases
+  to the runs ``registers``, ``commands``, ``core_reset`` and ``apb_reset``
+  and changes the base's ID check and its model of the load error.
+- The edit (``eco/eco2/eco2.tcl``) wires 17 spare gates of four clusters on
+  the block's final database of release 1.5, after the rebuilt start's
+  netlist, DEF and GDS equal release 1.5's digests. A routing session holds
+  every other net as special wiring and routes the fix on M2 and M3, and its
+  wiring is spliced into the database. No timing ECO, repair, Vt move,
+  buffer or fill follows. [frozen] counts no cell added, removed, resized or
+  moved, 43 nets rerouted and no change on V3 to M9.
+- CI runs the ECO level's model tests, its lock, design and bench checks on
+  the patched copy and the early check of its synthesized netlist.
+- Findings of the release-1.5 review: the integration notes give the clock
+  spread, power, current per rail, drop and throughput of the layouts that
+  ship (b5, c5, f5 and the ECO level) and their reference registers;
+  ``make compare-liberty`` compares two models only inside both tables'
+  ranges, and the APB setup movement of about 225 ps against release 1.3
+  proves real; the grade's banks 4 and 5 are traced to the coarse clock taps
+  beside them (run record Grade banks 4 and 5), whose fix a later base would
+  take.
+- The specification gains the ECO 2 section, and the design review the
+  plan's cases on it and eight from one fresh review of the section (cases
+  67 to 79).
+
+The ECO level's layout was built from commit ``569c6d7`` (run e2-edit) and
+every later build gave the same final netlist and DEF. Its whole sign-off
+with ``--record`` (run e2-s1) ended ``SIGNOFF PASS`` with 29 checks, and
+every own check passed on it (run records Metal-only ECO 2 and ECO 2
+sign-off).
+
+From a clean checkout of the candidate ``0766414`` beside the folder of the
+specification's limits, with an empty build folder, ``make -j8 signoff`` of
+the block (run rel16-b), the compact outline (rel16-c) and the grade
+(rel16-f) ended ``SIGNOFF PASS`` with 29 checks each, the lock and the
+record compared, followed by every own check, and ``make handoff`` of each
+passed its view check. Every view of the three levels equals release 1.5's
+(the tables of release 1.5 below) byte for byte, the GDS with its dates
+zeroed. ``signoff run --release`` of each (rel16-br, rel16-cr and rel16-fr)
+ended ``SIGNOFF PASS`` with 29 checks, nothing open. The ECO's bench patch
+gained its last checks after that candidate, so the ECO level ran again from
+a clean checkout of ``d5e6ecf``, which differs from ``0766414`` in that
+patch alone: ``make -j8 signoff ECO=eco2`` (rel16-e2) ended ``SIGNOFF PASS``
+with 30 checks, the record compared, followed by every own check, and
+``signoff run --release`` (rel16-e2r) ended ``SIGNOFF PASS`` with 30 checks,
+nothing open. The ECO's
+views equal those of run e2-s1, the GDS with its dates zeroed, and the run
+on the first candidate (rel16-e) gave the same views and ``SIGNOFF PASS``
+with the earlier bench patch.
+
+.. list-table:: Figures of the ECO level (runs e2-s1 and rel16-e2) against the block (b5)
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Block (b5)
+     - ECO level
+   * - Setup at SS, func and shift; hold at FF
+     - +30.4 ps, +554.0 ps; +11.88 ps
+     - +30.4 ps, +554.0 ps; +11.88 ps
+   * - Insertion at SS, flop skew, port skew
+     - 283.3 ps, 46.8 ps, 29.7 ps
+     - 283.3 ps, 46.8 ps, 29.7 ps
+   * - Power at TT, leakage at SS, drop (estimates)
+     - 49.98 mW, 1.260 mW, 0.91% VDD and 0.99% VSS
+     - 49.98 mW, 1.260 mW, 0.91% VDD and 0.99% VSS
+   * - Placed cells, SLVT share, utilization at synthesis and routed
+     - 52,120, 1.6%, 53.99% and 57.0%
+     - 52,120 (17 spares used), 1.6%, 53.97% and 57.0%
+   * - Frozen: cells added, removed, resized, moved; nets rerouted
+     - none
+     - 0, 0, 0, 0; 43, with V3 to M9 unchanged
+   * - The fix's worst slack (``make eco-paths``)
+     - none
+     - setup +90.2 ps at SS, hold +46.6 ps at FF
+   * - DRC, LVS
+     - 0 in 54 of 270 windows (140 with 5 draws), 50,650 nets
+     - 0 in 54 of 270 windows (168 with 9 draws, every window of the fix),
+       50,667 nets
+   * - Lanes busy, throughput, coverage, mutants
+     - 91.06%, 3.642 per cycle, 100% and 100%, 30 of 30 and 20 of 20
+     - 91.06%, 3.642 per cycle, 100% and 100%, 30 of 30 and 20 of 20
+
+.. list-table:: Hand-off views of the ECO level, in build/handoff-eco2 of run rel16-e2 (SHA-256)
+   :header-rows: 1
+   :widths: 28 72
+
+   * - View
+     - SHA-256
+   * - ``rop_blender.gds``
+     - dates zeroed:
+       ``db1d2d5c81bf444fc14876390463aa4bae81f50e8fdb35029e9aaa2b7a0f03c8``
+   * - ``rop_blender.lef``
+     - ``ff1ef2c0d1e98de1d957f745fd27adbff379b0c2382e69a75fd41d670499cd9a``
+       (the block's)
+   * - ``rop_blender_ss.lib``
+     - ``68ad68793216ef36b9acf1c1d851715e4c0402740b8225594ef1fdc9def48ad6``
+   * - ``rop_blender_ff.lib``
+     - ``b7787be9e94806c1feb41b55c457a1aafa3849a2ff9b531bdb6bb8b0fb754c40``
+   * - ``rop_blender.v``
+     - ``d6358e1edad736965d0ee134f278068f5a31a1c00c52e28a17b289f66ae354ba``
+   * - ``rop_blender.spef``
+     - ``1d6b1315df2446edf15bb066d88844f5daa76b01a5c586cd1cfe76a7e643de0a``
+   * - ``rop_blender_func.sdc``
+     - ``9742b2768f130b1d25cef12b8d2b6a24d6c55dfcad01a5d018f8bc347d0bc88f``
+       (the block's)
+   * - ``rop_blender_shift.sdc``
+     - ``c76eb15a64c52bacbd2f379b8ead8b0f737ceb7659871254602090536c7cc3b7``
+       (the block's)
+   * - ``rop_blender_scan.txt``
+     - ``ed38a455cabf9cfb796ef03ac8de04a210874352616deaad07391836a8d40adf``
+
+The block's, the compact outline's and the grade's views are release 1.5's,
+whose tables follow under Release 1.5. The ECO level's LEF and SDC files
+equal the block's, and its scan chain view differs only in the netlist
+digest that it names. Its timing models move against the block's only on
+the ``apb_paddr`` arcs (hold by up to +115.1 ps at SS and +52.0 ps at FF,
+setup by up to +88.7 ps), and by 8.4 ps at most elsewhere (Integration
+notes, Timing models against release 1.3).
+
+Closed in this release: the ECO level with its specification, review,
+patches, edit, build path, sign-off and views; the integration figures of
+the shipping layouts; the comparison of timing models inside both tables'
+ranges; the trace of the grade's banks 4 and 5. CI passed 22 of 22 steps in
+9 minutes on a fresh clone with an empty home folder (run ci16).
+
+Open points:
+
+- DRC: the deck checks a fifth of the windows in a run. On the ECO level
+  nine draws checked 168 of 270 windows, every window with the fix's cells
+  or wiring among them; no die was checked whole.
+- The mutant draws never drew the ``REVISION`` read of the ECO's RTL in 43
+  seeds; hand mutations of it fail the bench. Survivors of base logic at
+  extra seeds stay without an answering test (run record ECO 2 sign-off):
+  out-of-range select indices, one hazard distance or history age, a
+  ``frag_ready`` hold during a set-1 commit, reset release with
+  ``test_mode`` high, and a half-rate LOAD, which the interface does not
+  exclude because it states no load rate.
+- The driver's rule for ``LOAD_LAST_ERROR`` relies on software holding each
+  batch until its ``STATUS`` read (design review case 73); beats sent
+  without the wait can fall into several batches.
+- The grade's banks 4 and 5 are clocked 35 ps after its latest flop and take
+  303 hold buffers; the cause is traced and the fix described for a later
+  base (run record Grade banks 4 and 5).
+- Release-1.5 open points that stand: the port buffers' size, the router's
+  extraction against sign-off's, power, leakage and IR as estimates on the
+  banks' typical-only view with IR fed at the M9 pins, ``LANES`` = 3, 5 and
+  6 at RTL only.
+- Nothing is pending and no ``tool:`` row was written. No lock limit was
+  found to misstate the requirements.
+
+Each release's commit: 1.6 is the commit tagged ``v1.6``, which adds records
+and documents to the candidate ``d5e6ecf``; 1.5 is ``3afbfa9``, 1.4
+``8231990``, 1.3 ``052be53``, 1.2 ``c24cb1b``, 1.1 ``d694718`` and 1.0
+``1b8669a``.
+
 Release 1.5
 -----------
 

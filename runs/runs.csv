@@ -127,3 +127,13 @@ e2-frozen,2026-12-22,569c6d7,sign-off,,,,,,,signoff --only frozen: 19 of 19 item
 e2-s1,2026-12-22,569c6d7,sign-off,30.4,0,11.88,0,0,7725,whole sign-off of rop_blender_eco2 with --record: SIGNOFF PASS 29 checks; power 49.98 mW; IR 0.91/0.99%; coverage 100/100; mutants 30/30 and 20/20 (eco2-signoff)
 e2-own,2026-12-22,569c6d7,own checks,,,,,,,make own-checks ECO=eco2: scan shift 10211 flops bit-exact; reset X check RTL and netlist pass; insertion 283.3 ps; SLVT 1.6%; utilization 53.97% at synthesis; 52120 placed cells (eco2-signoff)
 drc16-e,2026-12-22,569c6d7,drc,,,,,0,,drc check alone on the ECO layout at seeds 2 to 9: with the whole run 168 of 270 windows checked including all 9 with the fix's cells and all 18 that its wiring crosses; every draw passed (eco2-signoff)
+rel16-b,2026-12-22,0766414,sign-off,30.4,0,11.88,0,0,7725,release: make -j8 signoff of the block from a clean checkout beside the limits with an empty build folder; SIGNOFF PASS with 29 checks (lock and record compared) and every own check; every view equal to release 1.5's (release notes)
+rel16-c,2026-12-22,0766414,sign-off,35.5,0,14.62,0,0,7738,release: make -j8 signoff OUTLINE=compact; SIGNOFF PASS with 29 checks and every own check; every view equal to release 1.5's (release notes)
+rel16-f,2026-12-22,0766414,sign-off,12.5,0,13.85,0,0,7871,release: make -j8 signoff GRADE=fast; SIGNOFF PASS with 29 checks and every own check; every view equal to release 1.5's (release notes)
+rel16-e,2026-12-22,0766414,sign-off,30.4,0,11.88,0,0,7725,release: make -j8 signoff ECO=eco2 with the earlier bench patch; start digests equal release 1.5's; SIGNOFF PASS with 30 checks and every own check; views equal e2-s1 (release notes)
+rel16-br,2026-12-22,0766414,sign-off,30.4,0,11.88,0,0,7725,release: signoff run --release of the block; SIGNOFF PASS with 29 checks and nothing open (release notes)
+rel16-er,2026-12-22,0766414,sign-off,30.4,0,11.88,0,0,7725,release: signoff run --release of the ECO level with the earlier bench patch; SIGNOFF PASS with 30 checks and nothing open (release notes)
+rel16-cr,2026-12-22,0766414,sign-off,35.5,0,14.62,0,0,7738,release: signoff run --release of the compact outline; SIGNOFF PASS with 29 checks and nothing open (release notes)
+rel16-fr,2026-12-22,0766414,sign-off,12.5,0,13.85,0,0,7871,release: signoff run --release of the grade; SIGNOFF PASS with 29 checks and nothing open (release notes)
+rel16-e2,2026-12-22,d5e6ecf,sign-off,30.4,0,11.88,0,0,7725,release: make -j8 signoff ECO=eco2 with the final bench patch from a clean checkout; start digests equal release 1.5's; SIGNOFF PASS with 30 checks and every own check; coverage 100/100; mutants 30/30 and 20/20; views equal e2-s1 (release notes)
+rel16-e2r,2026-12-22,d5e6ecf,sign-off,30.4,0,11.88,0,0,7725,release: signoff run --release of the ECO level with the final bench patch; SIGNOFF PASS with 30 checks and nothing open (release notes)
