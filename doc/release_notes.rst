@@ -148,7 +148,8 @@ Closed in this release: the ECO level with its specification, review,
 patches, edit, build path, sign-off and views; the integration figures of
 the shipping layouts; the comparison of timing models inside both tables'
 ranges; the trace of the grade's banks 4 and 5. CI passed 22 of 22 steps in
-9 minutes on a fresh clone with an empty home folder (run ci16).
+9 minutes on a fresh clone of ``4fb386d`` with an empty home folder (run
+ci16).
 
 Open points:
 

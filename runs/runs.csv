@@ -137,3 +137,4 @@ rel16-cr,2026-12-22,0766414,sign-off,35.5,0,14.62,0,0,7738,release: signoff run 
 rel16-fr,2026-12-22,0766414,sign-off,12.5,0,13.85,0,0,7871,release: signoff run --release of the grade; SIGNOFF PASS with 29 checks and nothing open (release notes)
 rel16-e2,2026-12-22,d5e6ecf,sign-off,30.4,0,11.88,0,0,7725,release: make -j8 signoff ECO=eco2 with the final bench patch from a clean checkout; start digests equal release 1.5's; SIGNOFF PASS with 30 checks and every own check; coverage 100/100; mutants 30/30 and 20/20; views equal e2-s1 (release notes)
 rel16-e2r,2026-12-22,d5e6ecf,sign-off,30.4,0,11.88,0,0,7725,release: signoff run --release of the ECO level with the final bench patch; SIGNOFF PASS with 30 checks and nothing open (release notes)
+ci16,2026-12-22,4fb386d,ci,,,,,,,bash .ci/run on a fresh clone with an empty home folder: 22 passed 0 failed in 531 s including the ECO level's model tests bench and early check (release notes)
