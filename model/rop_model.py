@@ -58,6 +58,11 @@ REG_BUSY_CYCLES = 0x30C
 # Commit groups, in COMMIT bit order
 GROUP_SET0, GROUP_SET1, GROUP_CLEAR, GROUP_SNAPSHOT = range(4)
 
+# ID fields
+ID_LANES = 0
+ID_REVISION = 4
+REVISION = 2
+
 # Status bits
 STATUS_IDLE = 0
 STATUS_PENDING = 1
@@ -394,7 +399,11 @@ def beat_quads():
 
 
 class RopModel:
-    """Transaction-level model of the block: beats in acceptance order."""
+    """Transaction-level model of the block: beats in acceptance order.
+
+    The model does not time the pipeline. It leaves idle when it accepts a beat, and is idle again
+    when the caller has seen the block drain and calls wait_idle().
+    """
 
     def __init__(self, lanes=4):
         if lanes not in LANES_RANGE:
@@ -419,10 +428,23 @@ class RopModel:
         self.stall_cycles = 0
         self.busy_cycles = 0
         self.load_last_error = 0
+        self.idle = True
         self.tile.invalidate()
 
     def apb_reset(self):
         self.pending = [False] * 4
+
+    # Batches
+
+    def wait_idle(self):
+        """The block has finished every accepted beat, and STATUS reads IDLE."""
+        self.idle = True
+
+    def _accept(self):
+        """Leave idle for a new beat, which starts a batch and clears LOAD_LAST_ERROR."""
+        if self.idle:
+            self.load_last_error = 0
+            self.idle = False
 
     # APB access
 
@@ -451,7 +473,7 @@ class RopModel:
         return None
 
     def status(self):
-        value = 1 << STATUS_IDLE
+        value = int(self.idle) << STATUS_IDLE
         for group in range(4):
             value |= self.pending[group] << (STATUS_PENDING + group)
         value |= self.load_last_error << STATUS_LOAD_LAST_ERROR
@@ -464,7 +486,7 @@ class RopModel:
             return 0, 1
         kind = register[0]
         if kind == "id":
-            return self.lanes, 0
+            return self.lanes << ID_LANES | REVISION << ID_REVISION, 0
         if kind == "status":
             return self.status(), 0
         if kind == "commit":
@@ -535,6 +557,7 @@ class RopModel:
     # Beats
 
     def blend(self, fragment):
+        self._accept()
         self.fragments += 1
         state = self.active_state[fragment.state_set]
         constant = self.active_constant[fragment.state_set]
@@ -552,6 +575,7 @@ class RopModel:
 
     def load(self, target_mask, stream):
         """Take 128 beats of (data, tlast) per selected target from an iterator."""
+        self._accept()
         stream = iter(stream)
         for t in range(TARGETS):
             if not target_mask >> t & 1:
@@ -564,6 +588,7 @@ class RopModel:
                     self.tile.write_pixel(t, x, y, data >> (32 * index))
 
     def clear(self, target_mask):
+        self._accept()
         for t in range(TARGETS):
             if target_mask >> t & 1:
                 for y in range(TILE_HEIGHT):
@@ -572,6 +597,7 @@ class RopModel:
 
     def flush(self, target_mask):
         """Flush beats as a list of (data, tlast). An undefined pixel raises."""
+        self._accept()
         beats = []
         for t in range(TARGETS):
             if not target_mask >> t & 1:

@@ -27,6 +27,9 @@ module apb_regs #(
 
   localparam int SNAPSHOT = 3;
 
+  // Revision in ID bits 7:4
+  localparam logic [3:0] REVISION = 4'd2;
+
   // Word addresses
   localparam logic [9:0] ID = 10'h000;
   localparam logic [9:0] STATUS = 10'h001;
@@ -97,6 +100,7 @@ module apb_regs #(
     if (apb_paddr[1:0] == 2'b00) begin
       if (word == ID) begin
         read_value[3:0] = 4'(LANES);
+        read_value[7:4] = REVISION;
       end
       if (word == STATUS) begin
         read_value[0] = idle_seen;

@@ -110,6 +110,7 @@ module rop_blender
   logic [BANKS-1:0][WORD_WIDTH-1:0]  bank_data;
   logic [BANKS-1:0][WORD_WIDTH-1:0]  read_data;
   logic                              tile_io_idle;
+  logic                              leave_idle;
   logic                              load_last_error;
 
   // Configuration
@@ -320,6 +321,7 @@ module rop_blender
     .bank_address(command_address),
     .bank_data(command_data),
     .read_data(read_data),
+    .leave_idle(leave_idle),
     .load_last_error(load_last_error),
     .idle(tile_io_idle)
   );
@@ -351,6 +353,9 @@ module rop_blender
   always_ff @(posedge core_clk) begin
     idle_status <= pipe_idle;
   end
+
+  // Start a new batch in the first busy cycle after idle
+  assign leave_idle = idle_status & ~pipe_idle;
 
   // Active state, commits and counters
   config_sync configuration (

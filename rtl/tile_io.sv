@@ -37,6 +37,7 @@ module tile_io
   input  logic [BANKS-1:0][WORD_WIDTH-1:0] read_data,
 
   // Status
+  input  logic                             leave_idle,
   output logic                             load_last_error,
   output logic                             idle
 );
@@ -162,11 +163,15 @@ module tile_io
   end
 
   // Check ld_tlast against the count, which wins
+  // The error covers the work since the block was last idle, so it clears as the block leaves idle.
+  // A LOAD beat is checked some cycles after that, so a set and a clear never meet, and a set wins.
   always_ff @(posedge clk) begin
     if (reset) begin
       load_last_error <= 1'b0;
     end else if (loading & load_valid & (load_last != (beat == 7'd127))) begin
       load_last_error <= 1'b1;
+    end else if (leave_idle) begin
+      load_last_error <= 1'b0;
     end
   end
 

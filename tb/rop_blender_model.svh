@@ -138,6 +138,38 @@ static function automatic void model_reset_state();
   model_operations = 0;
   model_saturate_operations = 0;
   model_load_error = 1'b0;
+  model_load_error_known = 1'b1;
+  model_idle_seen = 1'b1;
+  model_busy_edge = -1;
+  model_blend_behind_load = 1'b0;
+endfunction
+
+// Clear the load error when a beat is accepted by an idle block. Before revision C the bit stayed until a core
+// reset. The bench knows that the block is idle once a settled STATUS read has shown IDLE since the last
+// beat. It knows that the block is busy while a LOAD or FLUSH has beats left, at the edge after any beat,
+// and up to the write of a BLEND, which comes nine edges after it enters X1 at the earliest. Between the
+// two a set bit becomes unknown, and no check may read it then.
+static function automatic void model_leave_idle(input longint accept_edge, input int opcode, input bit blend_ops,
+                                                input bit stream_busy, input bit load_busy);
+  if (model_idle_seen) begin
+    model_load_error = 1'b0;
+    model_load_error_known = 1'b1;
+  end else if (!stream_busy && accept_edge > model_busy_edge && model_load_error) begin
+    model_load_error_known = 1'b0;
+  end
+  model_idle_seen = 1'b0;
+
+  // Extend the busy time
+  if (accept_edge + 1 > model_busy_edge) model_busy_edge = accept_edge + 1;
+  if (opcode == OP_LOAD) model_blend_behind_load = 1'b0;
+  if (blend_ops && load_busy) model_blend_behind_load = 1'b1;
+  else if (blend_ops && accept_edge + 9 > model_busy_edge) model_busy_edge = accept_edge + 9;
+endfunction
+
+// Note the last load beat. A BLEND queued right behind the LOAD enters X1 after that edge.
+static function automatic void model_load_end(input longint end_edge);
+  if (model_blend_behind_load && end_edge + 9 > model_busy_edge) model_busy_edge = end_edge + 9;
+  model_blend_behind_load = 1'b0;
 endfunction
 
 static function automatic void model_blend(input logic [287:0] beat);

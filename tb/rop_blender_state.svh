@@ -13,6 +13,10 @@ longint      model_fragments;
 longint      model_operations;
 longint      model_saturate_operations;
 bit          model_load_error;
+bit          model_load_error_known;
+bit          model_idle_seen;
+longint      model_busy_edge;
+bit          model_blend_behind_load;
 
 
 // Reference vectors

@@ -25,6 +25,12 @@ module rop_blender_tb;
   localparam int OP_CLEAR = 2;
   localparam int OP_FLUSH = 3;
 
+  localparam logic [3:0] REVISION = 4'd2;
+
+  // Trust IDLE and LOAD_LAST_ERROR only in a STATUS read that ends this long after the last beat or reset.
+  // Both lag the core by up to three apb_clk cycles, and the access itself takes two.
+  localparam real STATUS_SETTLE_NS = 50.0;
+
   // Ports
 
   logic         core_clk = 1'b0;
@@ -138,6 +144,8 @@ module rop_blender_tb;
   stream_beat_t load_queue [$];
   flush_beat_t  flush_expected [$];
   logic [128:0] flush_seen [$];
+  int           flush_beats_left [$];
+  bit           flush_running = 1'b0;
   longint       accept_log [$];
 
   int  load_assigned = 0;
@@ -153,6 +161,7 @@ module rop_blender_tb;
   bit  flush_error_shown = 1'b0;
   longint flush_first_edge = -1;
   longint load_first_edge = -1;
+  longint load_last_edge = -1;
   longint load_ready_first_edge = -1;
   longint flush_valid_first_edge = -1;
   longint blend_accepts = 0;
@@ -176,6 +185,7 @@ module rop_blender_tb;
 
   // Last APB completion and counter snapshot
   real         apb_done_time;
+  real         status_settle_time = 0.0;
   longint      apb_done_edge;
   logic [31:0] last_stalls;
   logic [31:0] last_busy;
@@ -233,6 +243,8 @@ module rop_blender_tb;
     model_reset_state();
     load_queue.delete();
     flush_expected.delete();
+    flush_beats_left.delete();
+    flush_running = 1'b0;
     load_assigned = 0;
     flush_pending_hold = 1'b0;
     for (int group = 0; group < 3; group++) switch_pending[group] = 1'b0;
@@ -257,7 +269,10 @@ module rop_blender_tb;
         while (!mask[target]) target++;
       end
       beat = load_queue[load_assigned + index];
-      if (beat.last !== (position == 127)) model_load_error = 1'b1;
+      if (beat.last !== (position == 127)) begin
+        model_load_error = 1'b1;
+        model_load_error_known = 1'b1;
+      end
       for (int slot = 0; slot < 4; slot++) begin
         tile_pixel[target][quad_pixel(position, slot)] = beat.data[32*slot +: 32];
         tile_known[target][quad_pixel(position, slot)] = 1'b1;
@@ -279,11 +294,15 @@ module rop_blender_tb;
         flush_expected.push_back(beat);
       end
     end
+    if (mask[7:0] != 0) flush_beats_left.push_back(128 * $countones(mask[7:0]));
   endfunction
 
   static function automatic void model_accept(input logic [287:0] beat, input longint accept_edge);
     apply_switches();
     if (log_accepts) accept_log.push_back(accept_edge);
+    model_leave_idle(accept_edge, beat[281:280], beat[281:280] == OP_BLEND && count_ops(beat) != 0,
+                     load_assigned > 0 || flush_expected.size() != 0, load_assigned > 0);
+    status_settle_time = $realtime;
     case (int'(beat[281:280]))
       OP_BLEND: begin
         model_blend(beat);
@@ -413,6 +432,8 @@ module rop_blender_tb;
       if (load_first_edge < 0) load_first_edge = next_edge;
       void'(load_queue.pop_front());
       load_assigned--;
+      load_last_edge = next_edge;
+      if (load_assigned == 0) model_load_end(next_edge);
       load_offer_real = 1'b0;
     end
     if (load_ready === 1'b1 && load_ready_first_edge < 0) load_ready_first_edge = edge_count;
@@ -428,6 +449,15 @@ module rop_blender_tb;
     if (flush_valid === 1'b1 && flush_waiting) begin
       flush_waiting = 1'b0;
       flush_valid_first_edge = edge_count;
+    end
+
+    // Check that a FLUSH offers a beat in every cycle from its first transfer to its last
+    if (flush_running && flush_valid !== 1'b1)
+      error($sformatf("fl_tvalid is %b inside a FLUSH, %0d beats before its end", flush_valid, flush_beats_left[0]));
+    if (flush_took && flush_beats_left.size() != 0) begin
+      flush_beats_left[0]--;
+      flush_running = flush_beats_left[0] != 0;
+      if (!flush_running) void'(flush_beats_left.pop_front());
     end
 
     // Flush transfer
@@ -492,12 +522,20 @@ module rop_blender_tb;
       error($sformatf("write %h to %h: pslverr %b, expected %b", wdata, address, slverr, expect_error));
   endtask
 
+  static function automatic bit status_settled();
+    return core_rst_n === 1'b1 && apb_rst_n === 1'b1 && apb_release_edges >= 8
+           && apb_done_time - status_settle_time >= STATUS_SETTLE_NS;
+  endfunction
+
   static task automatic apb_read(input logic [11:0] address, output logic [31:0] rdata, input bit expect_error = 1'b0);
     logic slverr;
     apb_access(1'b0, address, 32'h0, rdata, slverr);
     if (slverr !== expect_error)
       error($sformatf("read of %h: pslverr %b, expected %b", address, slverr, expect_error));
     if (expect_error && rdata !== 32'h0) error($sformatf("read of %h with pslverr returned %h", address, rdata));
+
+    // Note a settled IDLE for the load error model
+    if (address == ADDR_STATUS && slverr === 1'b0 && rdata[0] === 1'b1 && status_settled()) model_idle_seen = 1'b1;
   endtask
 
   static task automatic apb_expect(input logic [11:0] address, input logic [31:0] expected, input string what);
@@ -658,6 +696,8 @@ module rop_blender_tb;
         frag_queue.delete();
         load_queue.delete();
         flush_expected.delete();
+        flush_beats_left.delete();
+        flush_running = 1'b0;
         load_assigned = 0;
         return;
       end
@@ -763,7 +803,8 @@ module rop_blender_tb;
     apb_read(ADDR_ID, id);
     lanes = id[3:0];
     $display("[%s] seed %0d, core_clk period %0.3f ns, ID %h, LANES %0d", test_name, seed, period_ns, id, lanes);
-    if (id[31:4] !== 28'h0 || lanes < 3 || lanes > 6) error($sformatf("ID reads %h", id));
+    // Revision C reads REVISION 2 in bits 7:4, where release 1.5 read zero and the ECO 2 level 1
+    if (id[31:8] !== 24'h0 || id[7:4] !== REVISION || lanes < 3 || lanes > 6) error($sformatf("ID reads %h", id));
 
     // Check the ID against the lane count of the build, where +lanes gives it
     if ($value$plusargs("lanes=%d", built_lanes) && lanes != built_lanes)
@@ -825,6 +866,9 @@ module rop_blender_tb;
       core_reset_edges = 0;
       if (core_release_edges < 1000) core_release_edges++;
     end
+
+    // Restart the settling time of STATUS until the core runs again after a reset
+    if (bench::core_in_reset()) status_settle_time = $realtime;
   end
 
   always @(posedge apb_clk) begin
