@@ -11,7 +11,6 @@ LEVEL := $(OUTLINE)-$(GRADE)$(if $(ECO),-$(ECO))
 SIGNOFF_NAME_block-standard      := rop_blender
 SIGNOFF_NAME_compact-standard    := rop_blender_compact
 SIGNOFF_NAME_block-fast          := rop_blender_fast
-SIGNOFF_NAME_block-standard-eco2 := rop_blender_eco2
 # A later ECO adds its level here, as SIGNOFF_NAME_block-standard-NAME and LEVEL_SUFFIX_block-standard-NAME.
 SIGNOFF_NAME := $(SIGNOFF_NAME_$(LEVEL))
 ifeq ($(SIGNOFF_NAME),)
@@ -23,7 +22,6 @@ SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 LEVEL_SUFFIX_block-standard   :=
 LEVEL_SUFFIX_compact-standard := -compact
 LEVEL_SUFFIX_block-fast       := -fast
-LEVEL_SUFFIX_block-standard-eco2 := -eco2
 LEVEL_SUFFIX := $(LEVEL_SUFFIX_$(LEVEL))
 
 # Period of core_clk in the functional constraints
@@ -40,7 +38,8 @@ SYNTH_DIR ?= build/flow$(if $(ECO),-$(ECO),$(SYNTH_SUFFIX_$(GRADE)))/synth
 # in the order below, and synthesizes that copy with the block's settings.
 ECO_SRC := $(if $(ECO),build/$(ECO)/src)
 # A metal-only ECO wires spare cells on the block's final database and has a build path of its own.
-METAL_ECOS := eco2
+# It is listed here by its folder name. Revision C has none; release 1.6 builds metal-only ECO 2.
+METAL_ECOS :=
 ECO_METAL := $(filter $(METAL_ECOS),$(ECO))
 # A patch that an ECO does not need is left out of its folder.
 ECO_PATCHES := $(if $(ECO),$(foreach part,rtl model bench design,$(wildcard eco/$(ECO)/$(part).patch)))

@@ -159,17 +159,17 @@ $(foreach layout,$(ECO_PATH_LAYOUTS),$(foreach corner,$(ARRIVAL_SESSIONS),$(eval
 
 .PHONY: eco-paths
 eco-paths: $(foreach layout,$(ECO_PATH_LAYOUTS),$(foreach corner,$(ARRIVAL_SESSIONS),eco-paths-$(layout)-$(corner)))
-	@test -n "$(ECO_METAL)" || { echo "eco-paths: FAIL, give a metal-only ECO, for example ECO=eco2"; exit 1; }
+	@test -n "$(ECO_METAL)" || { echo "eco-paths: FAIL, give a metal-only ECO level"; exit 1; }
 	@{ echo "Paths of $(ECO) at the sign-off's bars, functional mode, written by make eco-paths"; \
 	  for corner in $(ARRIVAL_SESSIONS); do for layout in $(ECO_PATH_LAYOUTS); do \
 	    echo "== $$layout layout, $$corner"; grep -h "^eco_paths: " $(REPORT_DIR)/eco_paths_$${layout}_$${corner}.log; \
 	  done; done; } | tee $(REPORT_DIR)/eco_paths.rpt
 
 # Zoomed pictures of a metal-only ECO, one for each edit, from the ECO's final DEF
-ECO_PICTURE_EDITS_eco2 := load_error:eco2_leave_idle,eco2_load_error_* id_decode:eco2_id_*,eco2_revision_*
+# A metal-only ECO names its edits as ECO_PICTURE_EDITS_NAME, each a picture name and its cell patterns.
 .PHONY: eco-pictures
 eco-pictures:
-	@test -n "$(ECO_METAL)" || { echo "eco-pictures: FAIL, give a metal-only ECO, for example ECO=eco2"; exit 1; }
+	@test -n "$(ECO_METAL)" || { echo "eco-pictures: FAIL, give a metal-only ECO level"; exit 1; }
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(REPORT_PLATFORM) ECO_DEF=$(REPORT_DEF) ECO_NETS=$(ECO_PATH_NETS) \
 	  ECO_PICTURE_DIR=$(REPORTS_ROOT)/runs/images ECO_PICTURE_STEM=rop_blender_$(ECO) \
 	  ECO_PICTURE_EDITS="$(ECO_PICTURE_EDITS_$(ECO))" \

@@ -48,11 +48,6 @@ step placed-def-fast make placed-def GRADE=fast
 step early-fast make early GRADE=fast
 step floorplan-fast make floorplan-check GRADE=fast
 
-# Metal-only ECO 2 on its patched copy of the sources, with the early check of its synthesized netlist
-step model-tests-eco2 make unit ECO=eco2
-step bench-eco2 make bench ECO=eco2
-step early-eco2 make early ECO=eco2
-
 if [ ${failed} -gt 0 ]; then
   echo "ci: failed steps: ${failures[*]}"
 fi
