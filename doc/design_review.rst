@@ -15,8 +15,8 @@ cases 23 to 30. The 1.2 GHz speed grade of release 1.3 was reviewed from the
 requirements, its section of the specification and the floorplan and clock
 sections alone, and gave cases 35 to 41. Cases 31 to 34 are faults of the
 grade's first plan that were fixed before that review. Functional ECO 1 of
-release 1.4, revision B of release 1.5 and metal-only ECO 2 of release 1.6
-have sections of their own below. Each table keeps the failing case, its
+release 1.4, revision B of release 1.5, metal-only ECO 2 of release 1.6 and
+revision C of release 1.7 have sections of their own below. Each table keeps the failing case, its
 severity, the fix taken into the specification or the reason for none, and
 the test or run that covers it. Bench runs are named as ``+test=NAME`` of
 the top-level testbench.
@@ -857,3 +857,90 @@ That review gave cases 72 to 79.
        error, and says where.
      - Digest comparison in run record Metal-only ECO 2; bench of
        ``rop_blender_eco2``
+
+Revision C: ECO 2 in the base, and hold recovery at its cause
+-------------------------------------------------------------
+
+Revision C of release 1.7 builds every level again with ECO 2's function in
+its RTL, and replaces the hold pad, the port buffers left at their placement
+size and the grade's banks on their leaf with fixes at their causes. The
+plan's section on revision C was reviewed before the work on it by one
+reviewer who had no part in that section and read the requirements, the
+whole plan and the released flow and records. The review worked the section
+through the hold and setup margins, the grade's bank taps, the port buffers
+and the wire model before routing. It gave cases 80 to 84, whose fixes are in
+the specification's section Revision C: ECO 2 in the base, and hold recovery
+at its cause.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 29 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 80
+     - The draft's hold margin was the remaining difference between the two
+       extractions plus one measured move of the ports' reference register.
+       The timing ECO runs before fill, and fill moved the reference register
+       by 0.69 ps in release 1.4, while registers within 0.01 ps of the mean
+       differ by about 1.3 ps in early arrival. With a remaining difference
+       of 0.5 ps the margin rounds to 2 ps, and a port endpoint padded to
+       2.0 ps reads about -0.5 ps at sign-off.
+     - serious
+     - On top of the flow's own margin, the hold margin adds the worst
+       remaining difference, the spread of early arrival among the registers
+       that either side can take as the reference, and the reference
+       register's move from the timing ECO's database to the final layout.
+       Padding hold after fill is the alternative.
+     - Extraction agreement record (margin derivation); sign-off hold at FF
+       of every level
+   * - 81
+     - On the grade, moving bank 4 one tap up costs 33.7 ps of setup, and on
+       release 1.5's layout the bank reads -3.0 ps after repair at tap 1. A floor on
+       the tap then either breaks setup or leaves the bank clocked at 315 ps
+       with 112 hold buffers. At one tap bank 5 still has about 0 ps of hold
+       slack against the 20 ps target, and both banks arrive 0.4 to 0.9 ps
+       after the latest flop.
+     - serious
+     - Bank 4's request path (12 cells and 284 um, its last driver 80 um from
+       the bank) is shortened in placement first. Each tap move is judged on
+       the bank itself after a trial repair. The aim counts any bank hold
+       buffers that remain, and the goal for both banks is about the latest
+       flop's arrival.
+     - Grade run record with tap lines and bank hold buffers before and
+       after; insertion on every level
+   * - 82
+     - Calibration removes the flow's setup guard band. The flow reads
+       6.35 ps less setup than sign-off on the block's worst endpoint
+       (5.44 ps on average, 21.68 ps at most), and setup repair stops at
+       0 ps. After calibration the error goes both ways (a trial with one
+       scale factor left 19.52 ps of optimism on bank write data), so the
+       grade's +12.5 ps could fall to about +1.3 ps, and an endpoint where
+       the flow is optimistic fails at sign-off.
+     - serious
+     - A setup margin, derived from the worst optimistic setup difference at
+       SS, is applied to the flow's setup repair and to the timing ECO.
+     - Extraction agreement record; sign-off setup at SS of every level
+   * - 83
+     - The timing ECO pads an output port with a BUFx2 between the port
+       buffer and the pin. If the grade's ``ld_tready`` is sized to a BUFx6f
+       and then falls under the margin, its final driver is a BUFx2 again
+       (257 ps of transition at 46 fF against 112 ps), which moves the port
+       model and breaks the rule of one cell on every level.
+     - minor
+     - Hold pads on an output path go on the register side of the port
+       buffer, and the flow checks the final driver cell of every output.
+     - Flow check of output drivers; port model comparison with release 1.5
+   * - 84
+     - The placement estimate takes one signal and one clock wire RC, so a
+       fit per layer cannot reach the bank tap rule or the repair after the
+       clock tree. An 80 um request wire gives about 18 ps at the platform's
+       signal value and about 8.5 ps at the sign-off's M4 values.
+     - minor
+     - The placement values are fitted by wire length. The tap rule, the hold
+       checks and the repair after the tree are timed on global-route
+       parasitics with RC per layer.
+     - Extraction agreement record; tap lines of every level

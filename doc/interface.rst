@@ -298,6 +298,12 @@ with even x is in the low 32 bits. Beats follow quad raster order (``quad_x``
 0 to 15, then ``quad_y`` 0 to 7), 128 beats per target, and ``tlast`` marks the
 last beat of each target.
 
+Both streams take beats at any rate. As AXI4-Stream allows, the source of the
+load stream can pause between beats (``ld_tvalid`` low) and the sink of the
+flush stream can hold off (``fl_tready`` low) for any number of cycles. The
+beat count, the tile that a LOAD writes and the beats that a FLUSH sends do
+not depend on these gaps.
+
 .. list-table::
    :header-rows: 1
    :widths: 15 85
@@ -471,61 +477,86 @@ reset, and then copies the cleared counters.
 
 ``IDLE`` is high when no beat is in the skid buffer, the pipeline or a command.
 ``IDLE`` and ``LOAD_LAST_ERROR`` pass through two-flop synchronizers, so they
-lag the core by two to three ``apb_clk`` cycles. On the levels of release 1.5
-``LOAD_LAST_ERROR`` is sticky and clears only on a core reset. The ECO level
-also clears it when the block leaves idle (see Levels).
+lag the core by two to three ``apb_clk`` cycles. On the levels of release 1.7
+and on the ECO level of release 1.6, ``LOAD_LAST_ERROR`` clears when the block
+leaves idle as well as on a core reset. On the levels of release 1.5 it is
+sticky and clears only on a core reset (see Levels).
 
 Levels
 ~~~~~~
 
-The block, the compact outline and the 1.2 GHz grade of release 1.5 share
-one function. The ECO level of release 1.6, a metal-only ECO of the block,
-differs from them in the two fields below and nowhere else. The ports, the
-register map, the commands, their timing and ``LANES`` are the same on every
-level.
+Release 1.7 is revision C. Its block, compact outline and 1.2 GHz grade share
+one function, in which ``LOAD_LAST_ERROR`` clears when the block leaves idle
+and ``REVISION`` reads 2. Software can also meet two earlier functions. The
+block, compact outline and grade of release 1.5, which release 1.6 ships
+unchanged, read ``REVISION`` 0 and keep the error bit until a core reset. The
+ECO level of release 1.6, a metal-only ECO of the block of release 1.5, reads
+``REVISION`` 1 and clears the bit as revision C does. The ports, the register
+map, the commands, their timing and ``LANES`` are the same on every level.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 19 19 19 19
+   :widths: 16 12 12 12 12 12 12 12
 
    * - 
      - Block
      - Compact outline
      - 1.2 GHz grade
      - ECO level
+     - Block
+     - Compact outline
+     - 1.2 GHz grade
    * - Sign-off name
      - ``rop_blender``
      - ``rop_blender_compact``
      - ``rop_blender_fast``
      - ``rop_blender_eco2``
+     - ``rop_blender``
+     - ``rop_blender_compact``
+     - ``rop_blender_fast``
    * - Release
      - 1.5
      - 1.5
      - 1.5
      - 1.6
+     - 1.7
+     - 1.7
+     - 1.7
    * - ``REVISION`` (ID bits 7:4)
      - 0
      - 0
      - 0
      - 1
+     - 2
+     - 2
+     - 2
    * - ID at ``LANES`` = 4
      - 0x00000004
      - 0x00000004
      - 0x00000004
      - 0x00000014
+     - 0x00000024
+     - 0x00000024
+     - 0x00000024
    * - ``LOAD_LAST_ERROR`` clears on
      - a core reset
      - a core reset
      - a core reset
+     - a core reset, and the block leaving idle
+     - a core reset, and the block leaving idle
+     - a core reset, and the block leaving idle
      - a core reset, and the block leaving idle
    * - A read with ``IDLE`` = 1 covers
      - every LOAD since the last core reset
      - every LOAD since the last core reset
      - every LOAD since the last core reset
      - every LOAD since the block last left idle
+     - every LOAD since the block last left idle
+     - every LOAD since the block last left idle
+     - every LOAD since the block last left idle
 
-On the ECO level the core's copy of ``LOAD_LAST_ERROR`` takes the first of
-these rules that applies at each ``core_clk`` edge:
+Where ``REVISION`` is at least 1, the core's copy of ``LOAD_LAST_ERROR`` takes
+the first of these rules that applies at each ``core_clk`` edge:
 
 1. A core reset clears it.
 2. A LOAD beat whose ``ld_tlast`` disagrees with the count sets it.
@@ -540,15 +571,17 @@ block is busy leaves the bit alone. Rules 2 and 3 never apply at one edge,
 because a LOAD beat is checked only while its command runs. An APB reset
 leaves the bit as it is.
 
-On the ECO level, submit a batch of beats, wait until a ``STATUS`` read
-returns ``IDLE`` = 1, and take ``LOAD_LAST_ERROR`` from that same read. It
-then covers every LOAD of the batch however closely they follow each other,
-because the core sets the bit at least one edge before its idle bit rises.
-Start the first read at least three ``apb_clk`` cycles after the batch's
-first beat is accepted, because until then ``IDLE`` can still show the block
-idle from before the batch. A batch ends wherever the block becomes idle,
-and one idle cycle is enough, so a beat accepted after such a gap starts a
-new batch and clears the errors of the one before.
+Where ``REVISION`` is at least 1, submit a batch of beats, wait until a
+``STATUS`` read returns ``IDLE`` = 1, and take ``LOAD_LAST_ERROR`` from that
+same read. It then covers every LOAD of the batch however closely they follow
+each other, because the core sets the bit at least one edge before its idle
+bit rises. Start the first read at least three ``apb_clk`` cycles after the
+batch's first beat is accepted, because until then ``IDLE`` can still show
+the block idle from before the batch. A batch ends wherever the block becomes
+idle, and one idle cycle is enough, so a beat accepted after such a gap starts
+a new batch and clears the errors of the one before. A driver that needs this
+per-batch rule reads ``REVISION`` first and relies on the rule only where it
+reads at least 1.
 
 The block cannot tell a gap that you meant from one that the stream left, so
 hold the next batch back until that read has returned. Beats that you send

@@ -2147,6 +2147,77 @@ What each check sees
    * - LEF
      - Pin shapes, layers and directions equal to the block's
 
+Revision C: ECO 2 in the base, and hold recovery at its cause
+-------------------------------------------------------------
+
+Release 1.7 is revision C, a new base for every level. The block, the
+compact outline and the 1.2 GHz grade are built again from one RTL that
+carries the function of metal-only ECO 2. The flow also gives up three
+stand-ins that release 1.5 left in place:
+
+- the 16 ps hold pad of the timing ECO, which stood in for an extraction
+  that agrees with the sign-off's
+- port buffers held at the size that placement gave them
+- the grade's banks 4 and 5, left on their leaf of the clock tree
+
+The ECO 2 level leaves the head. Release 1.6's commit (``e4ccad4``) still
+builds it.
+
+ECO 2 in the RTL
+~~~~~~~~~~~~~~~~
+
+``LOAD_LAST_ERROR`` (STATUS bit 8) behaves on every level as it did on the
+ECO level of release 1.6 (Metal-only ECO 2: load error per batch, and a
+revision field, Function). It clears in the cycle after a beat is accepted by
+an idle block, which is when ``leave_idle`` (``idle_status`` & ~``pipe_idle``
+in ``rop_blender``) is high. A misframed LOAD beat sets it, a set wins over a
+clear, and a core reset clears it. The bit reaches STATUS through the
+synchronizer that carries IDLE and lags the core as IDLE does. The driver's
+side stays as the interface states it.
+
+``REVISION`` (ID bits 7:4) reads 2 on every level of revision C. It reads 0
+on the levels of release 1.5, which release 1.6 ships unchanged, and 1 on the
+ECO level of release 1.6, so software can tell the three functions apart. A
+driver that needs the per-batch rule tests for a ``REVISION`` of at least 1
+(Tile blender interface, Registers, Levels). The ID word is still decoded as
+``apb_paddr[11:0]`` equal to zero, so an unaligned read of ID reads zero with
+``apb_pslverr``. The ports, the register map, the pipeline, its latency and
+``LANES`` = 4 are unchanged.
+
+The reference model and the testbench take the new function on every level,
+so the ECO's cases become ordinary cases of the base. Their expected values
+differ from those of the ECO level's bench only in ``REVISION``. The
+testbench is unlocked for this release, because ``REVISION`` changes and the
+function enters the base. The blend vectors and the limits of the three
+levels stay locked, and the testbench returns to the lock for the next job
+that pushes speed, power or area.
+
+Port buffers
+~~~~~~~~~~~~
+
+The port buffers are still held after the clock tree, so that a late timing
+ECO cannot move the port models, but each is now sized before it is held. An
+output buffer must drive the load that the constraints put on its pin within
+the transition limit that the integration notes give the top. An output
+keeps the same buffer cell on every level, and no output drives more weakly
+than it did in release 1.3. An input buffer is sized for its fanout.
+
+A hold pad on an output path is placed on the register side of the port
+buffer and never between the buffer and the pin, because a pad there would
+become the output's driver and change its model. The flow checks the final
+driver cell of every output. The port models of each level are compared
+with release 1.5's at the points that both tables characterize.
+
+What stays
+~~~~~~~~~~
+
+Each level keeps its outline, die area goal, pins, pin order, modes, limits,
+sign-off configuration, spare-cell grid and reach, and each is closed again
+at every target of release 1.5. The LEF pins of the grade must still
+equal the block's. Sign-off setup on each level should stay near release
+1.5's, because a derived setup margin takes the place of the pessimism that
+the calibrated extraction removes. The run record states any fall.
+
 Size and timing budget
 ----------------------
 
