@@ -18,12 +18,18 @@ PLACED_IMAGE := $(FLOW_WORK)/images/rop_blender_placed.png
 ROUTED_IMAGE_block-standard   := $(FLOW_ROOT)/doc/images/rop_blender_routed.png
 ROUTED_IMAGE_compact-standard := $(FLOW_ROOT)/runs/images/rop_blender_compact_routed.png
 ROUTED_IMAGE_block-fast       := $(FLOW_ROOT)/runs/images/rop_blender_fast_routed.png
-ROUTED_IMAGE_block-standard-eco2 := $(FLOW_ROOT)/runs/images/rop_blender_eco2_routed.png
 ROUTED_IMAGE := $(ROUTED_IMAGE_$(LEVEL))
 FINAL_DIR    := $(FLOW_WORK)/final
 FINAL_DEF    := $(FINAL_DIR)/rop_blender.def
 FINAL_GDS    := $(FINAL_DIR)/rop_blender.gds
 INSERTION_LIMIT_PS ?= 350
+
+# Calibrated extraction rules
+# The timing ECO and the final report extract with a copy of the platform's rules whose layer
+# capacitance is scaled by the factors of flow/extraction.mk, and with the engine setting of
+# tools/extraction.tcl.
+include $(FLOW_ROOT)/flow/extraction.mk
+SCALED_RULES := $(FLOW_WORK)/rcx/rcx_scaled.rules
 
 # The stock flow runs on the router with the synthesized netlist. The -o options keep it from
 # synthesizing again, since the netlist comes from our own synthesis. Its sub-make runs with -j1 whatever
@@ -32,7 +38,7 @@ INSERTION_LIMIT_PS ?= 350
 ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
   OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST_FILES=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) \
-  NUM_CORES=$(FLOW_THREADS) OUTLINE=$(OUTLINE) GRADE=$(GRADE) \
+  NUM_CORES=$(FLOW_THREADS) OUTLINE=$(OUTLINE) GRADE=$(GRADE) RCX_RULES=$(SCALED_RULES) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(wildcard $(dir $(FLOW_SDC))*.sdc) /opt/signoff/sdc.tcl \
@@ -49,12 +55,13 @@ ROUTED_PICTURE_INPUTS = $(FINAL_DEF) $(FLOW_ROOT)/flow/scripts/routed_picture.py
 CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/scripts/parasitics.tcl \
   $(FLOW_ROOT)/flow/scripts/hold_classes.tcl $(FLOW_ROOT)/flow/scripts/scan_reorder.tcl \
   $(FLOW_ROOT)/flow/scripts/pre_cts.tcl $(FLOW_ROOT)/flow/scripts/post_cts.tcl \
-  $(FLOW_ROOT)/flow/scripts/gate_families.tcl
+  $(FLOW_ROOT)/flow/scripts/gate_families.tcl $(FLOW_ROOT)/flow/scripts/fastroute.tcl
 GRT_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/scripts/post_global_route.tcl
 ROUTE_INPUTS = $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_ROOT)/flow/config.mk
 ECO_INPUTS = $(FLOW_RESULTS)/5_2_routed.odb $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/scripts/eco.tcl $(FLOW_ROOT)/flow/scripts/hold_classes.tcl \
-  $(wildcard $(dir $(FLOW_SDC))*.sdc)
-FINAL_INPUTS = $(FLOW_RESULTS)/$(if $(ECO_METAL),6_1_fill,5_route).odb $(FLOW_ROOT)/flow/config.mk
+  $(wildcard $(dir $(FLOW_SDC))*.sdc) $(SCALED_RULES) $(FLOW_ROOT)/tools/extraction.tcl
+FINAL_INPUTS = $(FLOW_RESULTS)/$(if $(ECO_METAL),6_1_fill,5_route).odb $(FLOW_ROOT)/flow/config.mk $(SCALED_RULES) \
+  $(FLOW_ROOT)/tools/extraction.tcl
 
 .PHONY: floorplan place placed-def picture routed-picture cts grt route eco final insertion stage-report FORCE
 
@@ -87,8 +94,15 @@ $(eval $(call hash_stamp,routed_picture,$(ROUTED_PICTURE_INPUTS),$(FINAL_DEF)))
 $(eval $(call hash_stamp,cts,$(CTS_INPUTS),$(FLOW_RESULTS)/3_place.odb))
 $(eval $(call hash_stamp,grt,$(GRT_INPUTS),$(FLOW_RESULTS)/4_cts.odb))
 $(eval $(call hash_stamp,route,$(ROUTE_INPUTS),$(FLOW_RESULTS)/5_1_grt.odb))
-$(eval $(call hash_stamp,eco,$(ECO_INPUTS),$(FLOW_RESULTS)/5_2_routed.odb))
-$(eval $(call hash_stamp,final,$(FINAL_INPUTS),$(FLOW_RESULTS)/$(if $(ECO_METAL),6_1_fill,5_route).odb))
+$(eval $(call hash_stamp,eco,$(ECO_INPUTS),$(FLOW_RESULTS)/5_2_routed.odb $(SCALED_RULES)))
+$(eval $(call hash_stamp,final,$(FINAL_INPUTS),$(FLOW_RESULTS)/$(if $(ECO_METAL),6_1_fill,5_route).odb $(SCALED_RULES)))
+$(eval $(call hash_stamp,rules,$(FLOW_ROOT)/flow/extraction.mk $(FLOW_ROOT)/flow/scripts/scaled_rules.py \
+  $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules))
+
+# Scale the platform's extraction rules
+$(SCALED_RULES): $(FLOW_STAMPS)/rules.sha
+	@mkdir -p $(@D)
+	python3 $(FLOW_ROOT)/flow/scripts/scaled_rules.py $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules $@ $(RCX_CAP_FACTORS)
 
 # Floorplan, banks, scan swap, taps and grid
 # The flow reads the SDC through a copy of its own, so the file is sourced from its place and finds
