@@ -68,9 +68,11 @@ export POST_PDN_TCL        = $(FLOW_DIR)/scripts/spare_cells.tcl
 # The write crossbar packs its multiplexers at the east of the middle band. A target density of 0.55
 # spreads them enough that global routing ends with no edge over capacity on the block's outline. On the
 # compact outline 0.70 gave the shortest wires and no edge over capacity, where 0.60 and 0.75 left three
-# and two (run record Compact outline).
+# and two (run record Compact outline). Revision C's scan chains, ordered by clock arrival, take about 2%
+# more wire, and at 0.70 two single-track edges in the write crossbar stayed over capacity, so the
+# compact outline spreads to 0.65, which left none (run record Revision C closure).
 PLACE_DENSITY_block   = 0.55
-PLACE_DENSITY_compact = 0.70
+PLACE_DENSITY_compact = 0.65
 # CROSSBAR_SLICE_REACH, CROSSBAR_SLICE_DENSITY and CROSSBAR_SLICE_ROW hold the write crossbar's slices
 # in regions at their banks (flow/scripts/floorplan.tcl). They are off, because both forms tried
 # lengthened the wires by a fifth and left global routing over capacity (run record Compact outline).
@@ -90,6 +92,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/scripts/post_cts.tcl
 export MODE_SDC_FILE          = $(SDC_FILE)
+
+# Scan chain order
+# After the tree each chain is ordered by falling clock arrival at FF, in steps of this many ps, and by
+# height within a step. On the block, steps of 2, 1 and 0.5 ps left 144, 132 and 112 hold buffers on
+# scan hops for 546 to 550 mm of wire, and an order by arrival alone left 60 for 559 mm with no routing
+# edge over capacity, so the chains follow the arrival alone.
+export SCAN_ARRIVAL_STEP = 0
 
 # Clock gate families
 # The gates whose registers meet on short paths below the hold margin plus 10 ps join one family, and
@@ -111,25 +120,50 @@ BANK_TAP_SETUP_FLOOR_standard = 2
 BANK_TAP_SETUP_FLOOR_fast     = -6
 export BANK_TAP_SETUP_FLOOR = $(BANK_TAP_SETUP_FLOOR_$(GRADE))
 
+# Port buffers
+# Each output's buffer takes the cell of the first pattern that matches its port, on every level. Each
+# cell drives its pin's load in the constraints (4 fF, 10 fF on the load and flush ports) far inside the
+# 320 ps transition limit, and none is weaker than the strongest of release 1.3's three levels at that
+# port: the grade had a BUFx6f in SLVT at ld_tready, SLVT at fl_tvalid, LVT at frag_ready and one
+# fl_tdata bit, and BUFx3 or BUFx4f at the scan outputs. A bus takes one cell for every bit.
+export OUTPUT_PORT_BUFFERS = scan_out* BUFx4f_ASAP7_75t_L ld_tready BUFx6f_ASAP7_75t_SL \
+                             fl_tvalid BUFx2_ASAP7_75t_SL frag_ready BUFx2_ASAP7_75t_L \
+                             fl_tdata* BUFx2_ASAP7_75t_L * BUFx2_ASAP7_75t_R
+
 # Timing repair
-# Setup is repaired at the slow corner and hold at the fast one, to 10 ps beyond zero. Timing is
-# repaired once, behind the tree. Repair on the global routes added about 1,000 hold buffers for 3 ps of
-# margin in the write crossbar, and their routes left edges there over capacity.
-export HOLD_SLACK_MARGIN       = 10
+# Setup is repaired at the slow corner and hold at the fast one, once, behind the tree, on global-route
+# parasitics. The margins are derived in the specification (Revision C, Margins). Setup keeps the worst
+# setup optimism that the calibrated extraction leaves at SS (1.44 ps). Hold is repaired to the timing
+# ECO's register margin, and the ECO pads whatever the routes leave below its margins.
+export SETUP_SLACK_MARGIN      = 1.5
+export HOLD_SLACK_MARGIN       = 5
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# Extraction
+# The timing ECO and the final report extract with the router's older engine and with rules whose layer
+# capacitance is scaled (flow/extraction.mk), so that they read what sign-off reads (run record
+# Extraction agreement). The make include passes the scaled copy as RCX_RULES.
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/../tools/extraction.tcl
 
 # Timing ECO
 # The routed database is extracted and timed for one mode and one corner at a time, and the hold
-# endpoints below ECO_HOLD_MARGIN are padded before the filler cells go in. The router's extraction puts
-# up to 9% more capacitance on the lower layers than sign-off's, which makes the flow's hold at FF up to
-# 5.0 ps optimistic (bank write data, run record Extraction comparison), so the ECO pads to 6 ps beyond
-# the tree's margin, and sign-off then reads at least HOLD_SLACK_MARGIN.
-export ECO_HOLD_MARGIN = 16
+# endpoints below their margin are padded before the filler cells go in. The register margin is the
+# worst hold optimism that the calibrated extraction leaves at FF (2.21 ps), and as much again so that
+# sign-off keeps it to spare, rounded up. A port path also moves with the register that the constraints
+# take as the reference of the budgets, so its margin adds the spread of early arrival among the
+# registers that either extraction can take (4.21 ps) and that register's move from the ECO's database
+# to the final layout (0.69 ps).
+export ECO_HOLD_MARGIN      = 5
+export ECO_PORT_HOLD_MARGIN = 10
 
 # Routing
 # Signals stay on M2 to M7. M1 carries cell pins and rails, and M8 and M9 carry only the supply mesh.
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
+# The hook after the tree routes globally as well, and the flow hides the layer settings of other stages
+# from it, so both stages read the layers under these names.
+export SIGNAL_ROUTING_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
+export CLOCK_ROUTING_LAYERS  = $(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 export FASTROUTE_TCL         = $(FLOW_DIR)/scripts/fastroute.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/post_global_route.tcl
 

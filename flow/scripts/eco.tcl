@@ -11,13 +11,16 @@ set step $::env(ECO_STEP)
 set repair $::env(ECO_REPAIR)
 set report_path $::env(REPORTS_DIR)/5_eco_$step.rpt
 set hold_margin $::env(ECO_HOLD_MARGIN)
+set port_hold_margin $::env(ECO_PORT_HOLD_MARGIN)
 set hold_cell BUFx2_ASAP7_75t_R
 
 # Extract the routed wires for both corners
+# The extraction runs with the calibrated settings and rules, as the final report does.
+source [file join [file dirname [info script]] .. .. tools extraction.tcl]
 define_process_corner -ext_model_index 0 X
 proc extract_routed {name} {
   set ::spef $::env(RESULTS_DIR)/5_eco_$::step.$name.spef
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$::extraction_options
   write_spef $::spef
   file delete $::env(DESIGN_NAME).totCap
   foreach corner $::env(CORNERS) {
@@ -41,6 +44,21 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::spef
 }
 
+# Name the reference register of the port budgets
+# The register that the constraints take as each clock's reference may differ between this database
+# and the final layout, which moves every port path by the difference of their early arrivals.
+foreach outside {core_outside apb_outside} {
+  set words [set ::$outside]
+  set index [lsearch -exact $words -reference_pin]
+  if {$index < 0} {
+    utl::error FLW 44 "eco: the constraints name no reference register in $outside"
+  }
+  set pin [lindex $words [expr {$index + 1}]]
+  puts [format "eco: %s reference of %s at %s, early arrival %.3f ps, late %.3f ps" $step \
+    [lindex $words [expr {[lsearch -exact $words -clock] + 1}]] [get_full_name $pin] \
+    [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+}
+
 # Keep slews 5% under the libraries' limit
 # The kit's libraries allow 320 ps. Sign-off's extraction read up to 1% more slew than this session on the
 # ten loads of one long net, which the repair had left just under the limit.
@@ -48,8 +66,29 @@ set_max_transition 304 [current_design]
 
 # Find the hold endpoints below the margin
 proc hold_ends_below {} {
-  return [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-            -slack_max $::hold_margin]
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                  -slack_max $::port_hold_margin] {
+    set port_path [expr {[get_property [get_property $path startpoint] is_port] || \
+                         [get_property [get_property $path endpoint] is_port]}]
+    if {$port_path || [get_property $path slack] < $::hold_margin} {
+      lappend ends $path
+    }
+  }
+  return $ends
+}
+
+# Find the buffer that drives an output port
+proc port_buffer_of {port} {
+  set bterm [$::block findBTerm $port]
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      if {![string match {BUF*} [[$inst getMaster] getName]]} break
+      return $inst
+    }
+  }
+  utl::error FLW 41 "eco: $port is not driven by a port buffer"
 }
 
 # Collect the figures that the report compares
@@ -104,7 +143,7 @@ foreach inst [$block getInsts] {
 # mean clock arrival, which a session of several corners takes from a register that suits them all.
 set limits [expr {[dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout]}]
 if {$repair eq "setup"} {
-  set needed [expr {[dict get $before setup_wns] < 0 || $limits > 0}]
+  set needed [expr {[dict get $before setup_wns] < $::env(SETUP_SLACK_MARGIN) || $limits > 0}]
 } else {
   set needed [expr {[dict get $before hold_below_margin] > 0}]
 }
@@ -114,14 +153,14 @@ if {$needed} {
   if {$repair eq "setup" && $limits > 0} {
     repair_design
   }
-  if {$repair eq "setup" && [dict get $before setup_wns] < 0} {
-    repair_timing -setup -setup_margin 0
+  if {$repair eq "setup" && [dict get $before setup_wns] < $::env(SETUP_SLACK_MARGIN)} {
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
   }
   hold_start_cells 0
 
   # Pad the hold endpoints below the margin
-  # Each endpoint gets a buffer in front of its pin, and an output port one behind its driver, round by
-  # round until every one meets the margin. Hold repair of the whole design pads far more endpoints
+  # Each endpoint gets a buffer in front of its pin, and an output port one in front of its port buffer,
+  # so that the port keeps its sized driver, round by round until every one meets the margin. Hold repair of the whole design pads far more endpoints
   # than miss here, so it is left to the tree's stage. A spare flop is held with dont_touch, which the
   # database enforces on its pins too, so it is released while its SI is padded.
   set padded 0
@@ -131,8 +170,11 @@ if {$needed} {
     foreach end $ends {
       set pin [get_property $end endpoint]
       if {[get_property $pin is_port]} {
-        insert_buffer -buffer_cell $hold_cell -net [get_nets -of_objects $pin] -buffer_name eco_${step}_hold_$padded \
-          -net_name eco_${step}_hold_net_$padded
+        set port_buffer [port_buffer_of [get_full_name $pin]]
+        $port_buffer setDoNotTouch 0
+        insert_buffer -buffer_cell $hold_cell -load_pins [list [get_pins [$port_buffer getName]/A]] \
+          -buffer_name eco_${step}_hold_$padded -net_name eco_${step}_hold_net_$padded
+        $port_buffer setDoNotTouch 1
       } else {
         set load [$block findInst [get_full_name [get_cells -of_objects $pin]]]
         set held [$load isDoNotTouch]
@@ -311,6 +353,36 @@ if {$repair eq "setup"} {
   }
 }
 puts "eco: $step after $after"
+
+# Check the driver of every output
+# Each output must still be driven by its sized port buffer, the cell of the first OUTPUT_PORT_BUFFERS
+# pattern that matches it, so that the port models stay those of the sized buffers.
+set wrong_drivers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} continue
+  set expected ""
+  foreach {pattern name} $::env(OUTPUT_PORT_BUFFERS) {
+    if {[string match $pattern [$bterm getName]]} {
+      set expected $name
+      break
+    }
+  }
+  set driver ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [[[$iterm getInst] getMaster] getName]
+    }
+  }
+  if {$driver ne $expected} {
+    puts "eco: [$bterm getName] is driven by a $driver cell, not $expected"
+    incr wrong_drivers
+  }
+}
+if {$wrong_drivers} {
+  utl::error FLW 43 "eco: $wrong_drivers outputs are not driven by their port buffer cell"
+}
+puts "eco: $step, every output driven by its port buffer cell"
+
 source [file join [file dirname [info script]] hold_classes.tcl]
 report_hold_buffers "after the $step ECO"
 

@@ -9,12 +9,12 @@
 # spare cells the compact outline left one M4 edge one track over in the write crossbar, where M4 is the
 # most used layer (34%), so M4 keeps back a tenth. The next layout there left two M5 edges and one M3 edge
 # one track over. M5 carries no cell pins, so it keeps back as little as M6 and M7.
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+set_global_routing_layer_adjustment $::env(SIGNAL_ROUTING_LAYERS) 0.25
 set_global_routing_layer_adjustment M2 0.2
 set_global_routing_layer_adjustment M3 0.2
 set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M5 0.15
 set_global_routing_layer_adjustment M6 0.15
 set_global_routing_layer_adjustment M7 0.15
-set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock $::env(CLOCK_ROUTING_LAYERS)
+set_routing_layers -signal $::env(SIGNAL_ROUTING_LAYERS)

@@ -10,7 +10,7 @@ proc hold_endpoint_class {endpoint startpoint} {
   if {[string first / $endpoint] < 0} {
     return ports
   }
-  if {$pin eq "SI"} {
+  if {$pin eq "SI" && [string first / $startpoint] >= 0} {
     return scan
   }
   set db_inst [$block findInst $inst]
@@ -81,6 +81,7 @@ proc report_hold_endpoints {label margin} {
   set ends [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
               -slack_max $margin]
   set functional_pairs {}
+  set scan_hops {}
   foreach end $ends {
     set endpoint [get_full_name [get_property $end endpoint]]
     set startpoint [get_full_name [get_property $end startpoint]]
@@ -101,6 +102,7 @@ proc report_hold_endpoints {label margin} {
       if {$hop_worst($kind) eq "" || $slack < $hop_worst($kind)} {
         set hop_worst($kind) $slack
       }
+      lappend scan_hops [list $slack $startpoint $endpoint]
     }
   }
   puts "hold_classes: $label, [llength $ends] endpoints below $margin ps"
@@ -113,12 +115,26 @@ proc report_hold_endpoints {label margin} {
     set shown [expr {$hop_worst($kind) eq "" ? "-" : [format %.1f $hop_worst($kind)]}]
     puts [format "  scan hops on %s clock net: %d, worst %s ps" $kind $hops($kind) $shown]
   }
+
+  # List the worst scan hops with the early clock arrival at both flops
+  foreach hop [lrange [lsort -real -index 0 $scan_hops] 0 7] {
+    lassign $hop slack startpoint endpoint
+    set arrivals {}
+    foreach pin [list $startpoint $endpoint] {
+      set inst [join [lrange [split $pin /] 0 end-1] /]
+      set clock [get_pins -quiet [string map {\\ "" [ \\[ ] \\]} $inst]/CLK]
+      lappend arrivals [expr {$clock eq "" ? "-" : [format %.1f [get_property $clock arrival_min_rise]]}]
+    }
+    puts [format "    %7.1f ps  %s (clock %s) -> %s (clock %s)" $slack $startpoint [lindex $arrivals 0] \
+      $endpoint [lindex $arrivals 1]]
+  }
   report_hold_groups "functional endpoints" $functional_pairs
 }
 
 # Count the hold buffers by the class that they serve
 # A buffer serves the endpoint of the worst hold path through it, since repair often places it ahead
-# of the logic in front of the endpoint.
+# of the logic in front of the endpoint. A flop's output feeds both its functional loads and the next
+# flop's SI, so a buffer counts as scan only if every endpoint behind it is an SI pin.
 proc report_hold_buffers {label} {
   set classes {scan banks synchronizers ports functional}
   foreach class $classes {
@@ -130,11 +146,18 @@ proc report_hold_buffers {label} {
     if {![string match hold* [$inst getName]] && ![string match eco_*_hold_* [$inst getName]]} continue
     incr total
     set name [string map {\\ "" [ \\[ ] \\]} [$inst getName]]
-    set paths [find_timing_paths -path_delay min -through [get_pins $name/Y]]
+    set paths [find_timing_paths -path_delay min -through [get_pins $name/Y] -group_path_count 1000 \
+      -endpoint_path_count 1]
     if {![llength $paths]} {
       utl::error FLW 34 "hold_classes: no hold path runs through [$inst getName]"
     }
     set path [lindex $paths 0]
+    foreach candidate $paths {
+      if {[lindex [split [get_full_name [get_property $candidate endpoint]] /] end] ne "SI"} {
+        set path $candidate
+        break
+      }
+    }
     set endpoint [get_full_name [get_property $path endpoint]]
     set startpoint [get_full_name [get_property $path startpoint]]
     set class [hold_endpoint_class $endpoint $startpoint]

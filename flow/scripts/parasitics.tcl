@@ -2,10 +2,13 @@
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Price clock wires on M4 and M5
-# The platform prices every clock wire at 51 ohm/um, which suits M2 and M3. The tree is routed on M4 and
-# above, where the resistance is about 20 ohm/um, so repair and the tree builder work from those layers.
-set_wire_rc -clock -layers {M4 M5}
+# Price wires on placement as sign-off extracts them
+# The platform's values came from other designs. These are fitted through zero to sign-off's resistance
+# and capacitance of each net against its routed length on the three levels of release 1.5 (run record
+# Extraction agreement). The clock resistance fits poorly, because the tree mixes M4 and M5 with M6 and
+# M7, and it replaces the platform's 51 ohm/um, which suits only M2 and M3.
+set_wire_rc -signal -resistance 2.86E-02 -capacitance 1.643E-01
+set_wire_rc -clock -resistance 3.66E-02 -capacitance 1.381E-01
 
 # Give the mesh layers a resistance
 # The platform leaves M8 and M9 at zero, which stops the grid analysis of the final report. The values

@@ -126,14 +126,23 @@ foreach pair $::bank_clock_gates {
 }
 global_connect
 
-# Order the chains by clock net
-source [file join [file dirname [info script]] scan_reorder.tcl]
+# Time on global routes
+# The bank taps, the hold checks and the setup repair below read the parasitics of a global route
+# with per-layer values fitted to sign-off's extraction, because the placement estimate prices every
+# wire alike and put about twice sign-off's delay on an 80 um bank request wire on M4. The routing
+# layers and their capacity are those of the global route stage.
+source $::env(FASTROUTE_TCL)
+source [file join [file dirname [info script]] global_route_rc.tcl]
+proc estimate_global_routes {} {
+  global_route
+  estimate_parasitics -global_routing
+}
 
 # Time with the tree's latencies
 # Port delays count from the mean arrival at the registers, which exists only now, so the constraints are
 # read again with the tree marked as built, on estimated wires as sign-off reads them on extracted ones.
 set ::clock_tree_built 1
-estimate_parasitics -placement
+estimate_global_routes
 source $::env(MODE_SDC_FILE)
 set_propagated_clock [all_clocks]
 
@@ -163,12 +172,12 @@ proc bank_slack {bank_name gate_name property} {
 source [file join [file dirname [info script]] hold_classes.tcl]
 source [file join [file dirname [info script]] gate_families.tcl]
 if {$::env(GATE_FAMILY_REACH) > 0} {
-  estimate_parasitics -placement
-  report_hold_endpoints "before the gate families" $::env(HOLD_SLACK_MARGIN)
-  set families [find_gate_families [expr {$::env(HOLD_SLACK_MARGIN) + 10}]]
+  estimate_global_routes
+  report_hold_endpoints "before the gate families" $::env(ECO_HOLD_MARGIN)
+  set families [find_gate_families [expr {$::env(ECO_HOLD_MARGIN) + 10}]]
   set moved [join_gate_families $families $::env(GATE_FAMILY_REACH)]
   puts "post_cts: [dict size $families] gate families, $moved gates moved"
-  estimate_parasitics -placement
+  estimate_global_routes
 }
 
 # Choose the tap of each bank clock gate
@@ -179,10 +188,10 @@ if {$::env(GATE_FAMILY_REACH) > 0} {
 # the clock period, which may be below zero where the repair behind it recovers the rest. The 10 ps
 # cover the bank's own clock wire, which sign-off's extraction read up to 3 ps slower than the router's,
 # so that the banks meet hold by their taps and take no hold buffers.
-set hold_target [expr {$::env(HOLD_SLACK_MARGIN) + 10}]
+set hold_target [expr {$::env(ECO_HOLD_MARGIN) + 10}]
 set setup_floor [expr {$::env(BANK_TAP_SETUP_FLOOR) / 100.0 * [get_property [get_clocks core_clk] period]}]
 for {set round 1} {$round <= 8} {incr round} {
-  estimate_parasitics -placement
+  estimate_global_routes
   set moved 0
   dict for {gate_name tap} $bank_taps {
     set bank_name [dict get $tap bank]
@@ -212,7 +221,34 @@ for {set round 1} {$round <= 8} {incr round} {
   if {!$moved} break
 }
 detailed_placement
-estimate_parasitics -placement
+
+# Judge the taps after a trial repair
+# A tap move may leave the bank below the floor's share of the period, which the repair behind it has to
+# win back. A setup repair is tried on the chosen taps, and a gate whose bank or enable still misses
+# setup goes back one tap, round by round. The trial's buffers and sizes stay, because the full repair
+# below would make the same changes.
+for {set round 1} {$round <= 4} {incr round} {
+  estimate_global_routes
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  set back 0
+  dict for {gate_name tap} $bank_taps {
+    set level [dict get $tap level]
+    set setup [bank_slack [dict get $tap bank] $gate_name slack_max]
+    puts [format "post_cts: trial %d, %s on tap %d, setup %.1f ps after repair" $round $gate_name $level $setup]
+    if {$setup >= $::env(SETUP_SLACK_MARGIN) || $level == 0} continue
+    hang_bank_gate [dict get $tap buffer] [lindex [dict get $tap taps] [expr {$level - 1}]]
+    dict set bank_taps $gate_name level [expr {$level - 1}]
+    puts [format "post_cts: trial %d, %s back to tap %d" $round $gate_name [expr {$level - 1}]]
+    incr back
+  }
+  if {!$back} break
+}
+detailed_placement
+estimate_global_routes
 dict for {gate_name tap} $bank_taps {
   set bank_name [dict get $tap bank]
   set clock_pin [get_pins $bank_name/clk]
@@ -222,39 +258,68 @@ dict for {gate_name tap} $bank_taps {
     [bank_slack $bank_name $gate_name slack_max]]
 }
 
-# Hold the port buffers
+# Order the chains by clock arrival
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
+# Size and hold the port buffers
 # Repair after the tree can fold an input's port buffer into the logic behind it, which on the grade left
-# frag_valid driving logic with no buffer, against sign-off's port buffer rule. The buffers keep the size
-# that placement gave them, and hold buffers can still go on their far side.
+# frag_valid driving logic with no buffer, against sign-off's port buffer rule, so every port buffer is
+# held from here on. Each output buffer first takes the cell of the first OUTPUT_PORT_BUFFERS pattern that
+# matches its port, so that every level drives the top alike. Input buffers keep the size that placement
+# gave them for their fanout. Hold buffers can still go on the register side of a held buffer.
 set held_port_buffers 0
+set sized_port_buffers 0
 foreach bterm [[ord::get_db_block] getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
   if {[lsearch -exact {core_clk apb_clk} [$bterm getName]] >= 0} continue
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[string match {BUF*} [[$inst getMaster] getName]]} {
-      $inst setDoNotTouch 1
-      incr held_port_buffers
+    if {![string match {BUF*} [[$inst getMaster] getName]]} continue
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      set cell ""
+      foreach {pattern name} $::env(OUTPUT_PORT_BUFFERS) {
+        if {[string match $pattern [$bterm getName]]} {
+          set cell $name
+          break
+        }
+      }
+      set master [[ord::get_db] findMaster $cell]
+      if {$master eq "NULL"} {
+        utl::error FLW 26 "post_cts: no port buffer cell for [$bterm getName] in OUTPUT_PORT_BUFFERS"
+      }
+      if {[[$inst getMaster] getName] ne $cell} {
+        $inst swapMaster $master
+        incr sized_port_buffers
+      }
     }
+    $inst setDoNotTouch 1
+    incr held_port_buffers
   }
 }
-puts "post_cts: $held_port_buffers port buffers held"
+puts "post_cts: $held_port_buffers port buffers held, $sized_port_buffers output buffers sized"
 
 # Report the timing ahead of repair
-estimate_parasitics -placement
+estimate_global_routes
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
-report_hold_endpoints "before repair" $::env(HOLD_SLACK_MARGIN)
+report_hold_endpoints "before repair" $::env(ECO_HOLD_MARGIN)
 
-# Repair setup and hold at both corners
-repair_timing_helper
+# Repair setup on global routes, then hold on the placement estimate
+# On global-route parasitics the router's hold repair saw no wire on the nets of the buffers that it
+# added, so it put 2.5 to 3 buffers on each endpoint and left the worst hold at 9 ps with a margin of
+# 5 ps, and at 10 ps with none. Hold is therefore repaired on the placement estimate, whose wire values
+# are fitted to sign-off's extraction too.
+repair_timing_helper -setup
+detailed_placement
+estimate_parasitics -placement
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 report_hold_buffers "after repair"
 
 # Report the timing after repair
-estimate_parasitics -placement
+estimate_global_routes
 report_worst_slack -max
 report_worst_slack -min
