@@ -70,7 +70,9 @@ export POST_PDN_TCL        = $(FLOW_DIR)/scripts/spare_cells.tcl
 # compact outline 0.70 gave the shortest wires and no edge over capacity, where 0.60 and 0.75 left three
 # and two (run record Compact outline). Revision C's scan chains, ordered by clock arrival, take about 2%
 # more wire, and at 0.70 two single-track edges in the write crossbar stayed over capacity, so the
-# compact outline spreads to 0.65, which left none (run record Revision C closure).
+# compact outline spreads to 0.65. There, as at 0.62 and 0.68, one edge in the write crossbar ends one
+# track into the reserve of detailed routing, which routes with no violation (run record Revision C
+# closure).
 PLACE_DENSITY_block   = 0.55
 PLACE_DENSITY_compact = 0.65
 # CROSSBAR_SLICE_REACH, CROSSBAR_SLICE_DENSITY and CROSSBAR_SLICE_ROW hold the write crossbar's slices
@@ -101,13 +103,15 @@ export MODE_SDC_FILE          = $(SDC_FILE)
 export SCAN_ARRIVAL_STEP = 0
 
 # Clock gate families
-# The gates whose registers meet on short paths below the hold margin plus 10 ps join one family, and
+# The gates whose registers meet on short paths below GATE_FAMILY_SLACK ps join one family, and
 # each family's gates move onto the tree net that feeds most of them, if its driver stands within this
 # reach in microns. The gates of consecutive stages then share the tree down to that net, and the timer's
 # derates no longer hold their branches apart. At 30 um the functional hold buffers fell by 40 to 50% on
 # both 941 ps outlines. At 50 um the moved gates' own wires made them worse than before (run record
-# Speed grade at 1.2 GHz).
+# Speed grade at 1.2 GHz). The 20 ps are release 1.5's repair margin plus 10 ps. At 15 ps the grade kept
+# 17 more hold buffers (run record Revision C closure).
 export GATE_FAMILY_REACH = 30
+export GATE_FAMILY_SLACK = 20
 
 # Bank clock taps
 # A bank clock gate moves up the tree towards the root while its bank misses hold by the tap, as long as
@@ -131,12 +135,16 @@ export OUTPUT_PORT_BUFFERS = scan_out* BUFx4f_ASAP7_75t_L ld_tready BUFx6f_ASAP7
                              fl_tdata* BUFx2_ASAP7_75t_L * BUFx2_ASAP7_75t_R
 
 # Timing repair
-# Setup is repaired at the slow corner and hold at the fast one, once, behind the tree, on global-route
-# parasitics. The margins are derived in the specification (Revision C, Margins). Setup keeps the worst
-# setup optimism that the calibrated extraction leaves at SS (1.44 ps). Hold is repaired to the timing
-# ECO's register margin, and the ECO pads whatever the routes leave below its margins.
-export SETUP_SLACK_MARGIN      = 1.5
-export HOLD_SLACK_MARGIN       = 5
+# Setup is repaired at the slow corner and hold at the fast one, once, behind the tree. Setup keeps the
+# worst optimistic setup difference at SS that the calibrated extraction leaves on any level of revision C
+# among endpoints under 60 ps of sign-off slack (5.52 ps, a lane register of the compact outline), rounded
+# up, here and in the timing ECO. On release 1.6's layouts the same term was 1.44 ps. Port endpoints are
+# among those measured, so the term covers the register that each side takes as the port reference. Hold
+# is repaired to the sign-off's bar on the placement estimate, and the timing ECO pads every endpoint
+# that the routes leave below its margin on the calibrated extraction. Repaired to the register margin
+# there, the grade took 798 hold buffers in a trial, and to the bar 671 (run record Revision C closure).
+export SETUP_SLACK_MARGIN      = 6
+export HOLD_SLACK_MARGIN       = 0
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # Extraction
@@ -148,13 +156,17 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/../tools/extraction.tcl
 # Timing ECO
 # The routed database is extracted and timed for one mode and one corner at a time, and the hold
 # endpoints below their margin are padded before the filler cells go in. The register margin is the
-# worst hold optimism that the calibrated extraction leaves at FF (2.21 ps), and as much again so that
-# sign-off keeps it to spare, rounded up. A port path also moves with the register that the constraints
-# take as the reference of the budgets, so its margin adds the spread of early arrival among the
-# registers that either extraction can take (4.21 ps) and that register's move from the ECO's database
-# to the final layout (0.69 ps).
-export ECO_HOLD_MARGIN      = 5
-export ECO_PORT_HOLD_MARGIN = 10
+# worst optimistic hold difference at FF that the calibrated extraction leaves on any level, among the
+# worst 100 endpoints and among those under 20 ps of sign-off slack, on release 1.6's layouts and on
+# revision C's (2.83 ps, on the grade), and as much again so that sign-off keeps it to spare, rounded up.
+# A port path also moves with the register that the constraints take as the reference of the budgets.
+# Registers within reach of the mean differ by up to 5.50 ps in early arrival, but on the six layouts
+# measured the flow's pick arrived at most 1.51 ps from sign-off's. The port margin adds that difference
+# and the largest move of the register from the ECO's database to the final layout on record (0.69 ps),
+# rounded up to half a picosecond. With the full spread in its place (10.5 ps) the grade took 813 hold
+# buffers, 784 of them on its ports (run record Revision C closure).
+export ECO_HOLD_MARGIN      = 6
+export ECO_PORT_HOLD_MARGIN = 8.5
 
 # Routing
 # Signals stay on M2 to M7. M1 carries cell pins and rails, and M8 and M9 carry only the supply mesh.

@@ -128,6 +128,7 @@ def main():
     # Compare the reference registers and the early arrival of the registers either side can take
     print("\nPort reference registers of core_clk (offset from the mean in ps; early arrival on the sign-off's SPEF)")
     spread_terms = []
+    late_terms = []
     for label in labels:
         for level in levels:
             for corner in CHECKS:
@@ -142,6 +143,13 @@ def main():
                 picked = theirs.early[mine.reference] - theirs.early[theirs.reference]
                 if corner == "FF":
                     spread_terms.append((spread, label, level))
+                else:
+                    # Port setup at SS moves with the late arrival of the register that each side picks
+                    late = np.array([theirs.late[pin] for pin in candidates])
+                    late_terms.append((late.max() - late.min(), label, level))
+                    print(f"{level} SS {label}: late arrival of the same registers spreads"
+                          f" {late.max() - late.min():.3f} ps, the flow's pick"
+                          f" {theirs.late[mine.reference] - theirs.late[theirs.reference]:+.3f} ps against the sign-off's")
                 print(f"{level} {corner} {label}: flow picks {mine.reference} ({mine.offset[mine.reference]:+.3f}),"
                       f" sign-off picks {theirs.reference} ({theirs.offset[theirs.reference]:+.3f});"
                       f" the flow's pick lies {theirs.offset[mine.reference]:+.3f} off the sign-off's mean"
@@ -176,6 +184,9 @@ def main():
         print(f"{label}: worst hold optimism at FF {hold[0]:+.2f} ps ({hold[2]}, {hold[1]});"
               f" worst setup optimism at SS {setup[0]:+.2f} ps ({setup[2]}, {setup[1]});"
               f" early arrival spread of the reference candidates at FF {spread[0]:.2f} ps ({spread[2]})")
+        for level in levels:
+            late = [term for term in late_terms if term[1] == label and term[2] == level]
+            print(f"{label}: late arrival spread of the reference candidates at SS on {level} {late[0][0]:.2f} ps")
     print("\nextraction_compare: PASS")
 
 

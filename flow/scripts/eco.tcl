@@ -6,6 +6,11 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ECO_FROM)
 source $::env(LAYER_PARASITICS_FILE)
+
+# Bar the cells that the flow bars
+# The database does not keep the list, and without it the slew repair of the compact outline took five
+# HB1xp67 delay cells, which no other stage may use.
+set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set step $::env(ECO_STEP)
 set repair $::env(ECO_REPAIR)
@@ -59,10 +64,11 @@ foreach outside {core_outside apb_outside} {
     [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
 }
 
-# Keep slews 5% under the libraries' limit
-# The kit's libraries allow 320 ps. Sign-off's extraction read up to 1% more slew than this session on the
-# ten loads of one long net, which the repair had left just under the limit.
-set_max_transition 304 [current_design]
+# Keep slews 11% under the libraries' limit
+# The kit's libraries allow 320 ps. On the layouts of revision C, sign-off's extraction read up to 12.5%
+# more capacitance than this session's on single nets above 10 fF, and a scan hop that this session held
+# under 304 ps reached 321 ps at sign-off. The limit here is 320 ps over 1.125.
+set_max_transition 284 [current_design]
 
 # Find the hold endpoints below the margin
 proc hold_ends_below {} {
@@ -131,27 +137,53 @@ proc hold_start_cells {hold} {
   }
 }
 
-# Remember each cell's master and place
-set cells [dict create]
-foreach inst [$block getInsts] {
-  dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
 # Repair limits, setup and hold on the extracted wires
 # The setup step repairs limits and setup at the slow corner, and the hold steps pad hold at the fast
 # corner. Each step loads its one corner, as sign-off does, because the port budgets count from the
 # mean clock arrival, which a session of several corners takes from a register that suits them all.
+# A hold step pads, routes and extracts again until no endpoint stays below its margin, for at most
+# three passes, because the padding judges each buffer before its wires exist.
 set limits [expr {[dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout]}]
+
+# Count the limits with the test inputs free
+# Case analysis holds test_mode and scan_en constant, and the timer then gives their trees no slew, but
+# sign-off checks it. An INVx1 from test_mode to both reset synchronizers reached 409 ps at SS on the
+# block of revision C, so the setup step counts and repairs the limits with both inputs free.
+proc free_limit_count {} {
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  set_case_analysis $::test_mode_value [get_ports test_mode]
+  set_case_analysis $::scan_enable_value [get_ports scan_en]
+  return $count
+}
+if {$repair eq "setup"} {
+  set limits [expr {$limits + [free_limit_count]}]
+}
 if {$repair eq "setup"} {
   set needed [expr {[dict get $before setup_wns] < $::env(SETUP_SLACK_MARGIN) || $limits > 0}]
 } else {
   set needed [expr {[dict get $before hold_below_margin] > 0}]
 }
-if {$needed} {
+set changed $needed
+set added {}
+set resized {}
+set padded 0
+set after $before
+for {set pass 1} {$needed && $pass <= 3} {incr pass} {
+
+  # Remember each cell's master and place
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+
   global_route -start_incremental
   hold_start_cells 1
   if {$repair eq "setup" && $limits > 0} {
+    unset_case_analysis [get_ports {test_mode scan_en}]
     repair_design
+    set_case_analysis $::test_mode_value [get_ports test_mode]
+    set_case_analysis $::scan_enable_value [get_ports scan_en]
   }
   if {$repair eq "setup" && [dict get $before setup_wns] < $::env(SETUP_SLACK_MARGIN)} {
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
@@ -160,10 +192,9 @@ if {$needed} {
 
   # Pad the hold endpoints below the margin
   # Each endpoint gets a buffer in front of its pin, and an output port one in front of its port buffer,
-  # so that the port keeps its sized driver, round by round until every one meets the margin. Hold repair of the whole design pads far more endpoints
-  # than miss here, so it is left to the tree's stage. A spare flop is held with dont_touch, which the
-  # database enforces on its pins too, so it is released while its SI is padded.
-  set padded 0
+  # so that the port keeps its sized driver, round by round until every one meets its margin. A spare
+  # flop is held with dont_touch, which the database enforces on its pins too, so it is released while
+  # its SI is padded.
   for {set round 1} {$repair eq "hold" && $round <= 4} {incr round} {
     set ends [hold_ends_below]
     if {![llength $ends]} break
@@ -185,16 +216,16 @@ if {$needed} {
       }
       incr padded
     }
-    puts "eco: $step, hold round $round padded [llength $ends] endpoints"
+    puts "eco: $step, pass $pass, hold round $round padded [llength $ends] endpoints"
   }
 
   # Legalize only the new and resized cells
-  set added {}
-  set resized {}
+  set pass_added 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $cells $name]} {
       lappend added $inst
+      incr pass_added
     } elseif {[lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} {
       lappend resized $inst
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
@@ -243,11 +274,13 @@ if {$needed} {
     utl::error FLW 42 "eco: detailed routing left violations, see $drc_report"
   }
   global_connect
-  puts "eco: [llength $added] cells added, [llength $resized] resized, [dict size $touched] nets routed again"
+  puts "eco: pass $pass, $pass_added cells added, [llength $resized] resized, [dict size $touched] nets routed again"
 
   extract_routed after
   set after [eco_figures]
-} else {
+  set needed [expr {$repair eq "hold" && [dict get $after hold_below_margin] > 0}]
+}
+if {!$changed} {
   set added {}
   set resized {}
   set after $before

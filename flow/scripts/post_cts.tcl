@@ -174,7 +174,7 @@ source [file join [file dirname [info script]] gate_families.tcl]
 if {$::env(GATE_FAMILY_REACH) > 0} {
   estimate_global_routes
   report_hold_endpoints "before the gate families" $::env(ECO_HOLD_MARGIN)
-  set families [find_gate_families [expr {$::env(ECO_HOLD_MARGIN) + 10}]]
+  set families [find_gate_families $::env(GATE_FAMILY_SLACK)]
   set moved [join_gate_families $families $::env(GATE_FAMILY_REACH)]
   puts "post_cts: [dict size $families] gate families, $moved gates moved"
   estimate_global_routes
@@ -260,6 +260,25 @@ dict for {gate_name tap} $bank_taps {
 
 # Order the chains by clock arrival
 source [file join [file dirname [info script]] scan_reorder.tcl]
+
+# Buffer every input that meets logic directly
+# The scan chains start at their scan_in ports, which reached their first flop through a hold buffer
+# alone, so a chain whose new first flop needs no hold buffer leaves its port on a flop.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![string match {BUF*} [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    insert_buffer -net [get_nets [string map {[ \\[ ] \\]} [$net getName]]] -buffer_cell BUFx2_ASAP7_75t_R \
+      -buffer_name port_buffer_[regsub -all {\W} [$bterm getName] _]
+    puts "post_cts: [$bterm getName] takes a port buffer"
+  }
+}
 
 # Size and hold the port buffers
 # Repair after the tree can fold an input's port buffer into the logic behind it, which on the grade left
