@@ -944,3 +944,104 @@ at its cause.
        checks and the repair after the tree are timed on global-route
        parasitics with RC per layer.
      - Extraction agreement record; tap lines of every level
+
+A fresh review of the specification's section Revision C: ECO 2 in the base,
+and hold recovery at its cause, by a reviewer who had no part in it and read
+only the requirements, the plan and the section, gave cases 85 to 92. The
+section was then changed as the table states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 29 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 85
+     - The setup margin of 1.5 ps covered only the extraction difference
+       (1.44 ps). A stream input of the grade repaired to +1.5 ps keeps
+       +0.06 ps at sign-off, and if sign-off takes a reference register that
+       differs by the grade's spread of 3.71 ps and moves 0.26 ps in fill,
+       the port reads about -3.9 ps at SS. On the first revision C layout
+       of the grade, ``ld_tvalid`` read 2.5 ps less at sign-off than in the
+       flow.
+     - serious
+     - The setup margin is measured again on the revision C layouts over
+       every endpoint under 60 ps of sign-off slack, ports included, whose
+       difference holds the reference register's effect. It is 6 ps.
+     - Extraction agreement record; sign-off setup at SS of every level
+   * - 86
+     - Both margins came from the worst 100 endpoints of release 1.6's
+       layouts, on which the factors were fitted, and a new layout brings
+       other endpoints down to the margins. The block's mean setup
+       difference (+0.45 ps) exceeded the most optimistic of its worst 100
+       (+0.26 ps). The plan's rule that sign-off hold keeps the remaining
+       difference to spare was not stated.
+     - serious
+     - The terms are measured again on the revision C layouts, among the
+       worst 100 and among all endpoints near the limits, and the larger
+       value is used (hold 2.83 ps, setup 5.52 ps). The section states the
+       rule on sign-off hold.
+     - Extraction agreement record; sign-off hold at FF of every level
+   * - 87
+     - The section dropped the plan's step that shortens the grade's bank 4
+       request path in placement. With the rule alone, a tap move that
+       reads -3.0 ps after the trial repair is taken back and the bank stays
+       on its leaf with about 300 hold buffers. The rule also seemed to judge
+       the bank alone, not its gate's enable.
+     - serious
+     - No placement change, because on global-route parasitics bank 4 kept
+       45.6 ps of setup one tap up and 51.0 ps after the trial repair four
+       taps up. The section states that the rule judges the bank and its
+       gate's enable.
+     - Tap lines of the grade in run record Revision C closure; bank class
+       of every level
+   * - 88
+     - The gate family move has no setup judgement. Two gates on nets an
+       arrival D apart lose D of setup on their long paths when they share a
+       net, and a gate moved to a later net adds D to its flops' insertion.
+     - serious
+     - None in the move. The setup repair behind the tree runs after it, and
+       sign-off setup in both modes and the insertion check of 350 ps hold
+       every level.
+     - Sign-off setup; insertion check of every level
+   * - 89
+     - The plan times the hold repair after the tree on global-route
+       parasitics, and the section runs it on the placement estimate, so an
+       endpoint left at 0 ps there can fail the hold check on global routes.
+     - minor
+     - None. On global-route parasitics the repair saw no wire on the nets of
+       the buffers that it added and stacked two to three buffers on each
+       endpoint. The section states that the timing ECO on the routed
+       extraction decides hold.
+     - Sign-off hold at FF of every level
+   * - 90
+     - The counts did not reconcile. The grade took 671 hold buffers at the
+       bar, above its aim of 659, yet the table gave 637, and the block's
+       port count read 358 in the text and 357 in the table.
+     - serious
+     - The 798 and 671 are totals of earlier whole-flow trials with other
+       settings, and 358 is a trial's count. The section says so, and its
+       table names the runs.
+     - Run record Revision C closure
+   * - 91
+     - The port margin took 0.26 ps as the reference register's move, but
+       the plan records 0.69 ps in release 1.4. With 0.69 ps the sums give
+       9.90, 7.93 and 9.40 ps against the 9.5, 7.5 and 9 ps set.
+     - minor
+     - The largest move on record (0.69 ps) is used. The spread term is now
+       the largest difference between the two sides' picks on six layouts
+       (1.51 ps), because the full spread (5.50 ps on the block) gave the
+       grade 813 hold buffers against its aim of 659. The port margin is
+       8.5 ps on every level.
+     - Sign-off hold at FF of every level
+   * - 92
+     - The section said that port registers clocked earlier than the mean
+       need hold delay on their inputs. An input path needs it where the
+       capture register is clocked later than the reference, and an output
+       path where the launch register is clocked earlier.
+     - minor
+     - The section is corrected.
+     - Port class of the hold buffer table

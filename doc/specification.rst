@@ -2192,6 +2192,336 @@ function enters the base. The blend vectors and the limits of the three
 levels stay locked, and the testbench returns to the lock for the next job
 that pushes speed, power or area.
 
+Extraction
+~~~~~~~~~~
+
+The timing ECO and the final report of the flow extract the routed layout
+with the router's own extractor, and sign-off extracts the same DEF in
+OpenROAD. Both read the platform's rules with one process corner and the
+same cut resistances, and the router's default options equal OpenROAD's at
+normal effort. On the three layouts of release 1.6 the router still read
+8.9% more capacitance in total, 18% more per micron on M2, 7% more on M3 to
+M5, the same on M6 and 6 to 7% less on M7. Context depth, coupling reach,
+coupling threshold, the resistance limit, effort and thread count either
+change nothing or lower the router's figure unevenly across the layers. The
+one setting that moves towards sign-off at sign-off's own options is the
+router's older extraction engine, which takes a fifth to a third of the
+excess off M2 to M5, so the flow extracts with it.
+
+What remains is taken up by a copy of the rules whose coupling and fringe
+capacitance is scaled per layer. The factors were fitted by least squares
+on the nets of all three layouts at once, relative to each net's sign-off
+capacitance (run record Extraction agreement).
+
+.. list-table:: Capacitance factor per layer
+   :header-rows: 1
+
+   * - Layer
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+   * - Factor
+     - 0.874
+     - 0.951
+     - 0.944
+     - 0.935
+     - 0.963
+     - 1.022
+
+With the older engine and the factors, the flow reads 0.998 of sign-off's
+total capacitance, and the per-net rms difference over nets above 1 fF falls
+from 11.3% to 2.4%. Resistance agrees within 0.5% per micron on every layer
+and takes no factor.
+
+The estimates ahead of detailed routing are fitted to the same sign-off
+extraction. On placement the wire RC per micron is 0.0286 kohm and
+0.1643 fF for signals and 0.0366 kohm and 0.1381 fF for clocks. After the
+tree the bank tap rule, the hold checks and the setup repair time global
+routes with resistance and capacitance per layer, which read 1.008 of
+sign-off's signal capacitance where the platform's values read 1.084. The
+hold repair after the tree runs on the placement estimate, because on
+global-route parasitics the repair saw no wire on the nets of the buffers
+that it added and stacked two to three buffers on each endpoint.
+
+Each layout was timed with the functional constraints, setup at SS and hold
+at FF, on each SPEF in a session of its own. The difference is the flow's
+slack less sign-off's, so a positive difference is optimistic.
+
+.. list-table:: Flow against sign-off per endpoint, release 1.6 layouts, in ps
+   :header-rows: 1
+
+   * - Level
+     - Setup mean, before
+     - Setup mean, after
+     - Setup most optimistic, after
+     - Hold mean, before
+     - Hold mean, after
+     - Hold most optimistic, before
+     - Hold most optimistic, after
+   * - Block
+     - -3.95
+     - +0.45
+     - +0.26
+     - +0.94
+     - -0.04
+     - +5.03
+     - +2.21
+   * - Compact outline
+     - -3.90
+     - -0.00
+     - +1.08
+     - +0.89
+     - +0.02
+     - +1.72
+     - +0.98
+   * - Grade
+     - -3.24
+     - +0.50
+     - +1.44
+     - +0.87
+     - +0.01
+     - +3.90
+     - +1.38
+
+The most optimistic figures are those of the worst 100 endpoints of each
+side. The record names the register that each side takes as the reference
+of the port budgets.
+
+The same comparison on the first layouts of revision C, which the calibrated
+flow made, shows no mean offset left, but a wider tail among endpoints near
+the limits. The flow's SPEF there is the calibrated one.
+
+.. list-table:: Flow against sign-off per endpoint, first revision C layouts, in ps
+   :header-rows: 1
+
+   * - Level
+     - Setup mean
+     - Setup most optimistic, worst 100
+     - Setup most optimistic, under 60 ps
+     - Hold mean
+     - Hold most optimistic, worst 100
+     - Hold most optimistic, under 20 ps
+   * - Block
+     - +0.14
+     - +3.71
+     - +3.71
+     - +0.00
+     - +0.66
+     - +1.80
+   * - Compact outline
+     - +0.47
+     - +9.39
+     - +5.52
+     - -0.02
+     - +0.56
+     - +1.74
+   * - Grade
+     - +0.41
+     - +3.81
+     - +5.45
+     - -0.03
+     - +0.45
+     - +2.83
+
+The compact outline's +9.39 ps lies at an endpoint with over 60 ps of
+sign-off slack.
+
+Margins
+~~~~~~~
+
+Calibration removes the pessimism that the router's extra capacitance used
+to give, so both margins of the flow are derived from the difference that
+remains. Each term was measured on release 1.6's layouts and again on the
+layouts of revision C that the calibrated flow made, and the larger value is
+used (run record Extraction agreement).
+
+The setup margin is the worst optimistic setup difference at SS among the
+endpoints under 60 ps of sign-off slack on any level. It was 1.44 ps on
+release 1.6's layouts and 5.52 ps on revision C's, at a lane register of the
+compact outline, so the margin is 6 ps. Port endpoints are among those
+measured, and their difference already holds the effect of the register that
+each side takes as the reference of the port budgets (3.71 ps at the load
+stream's clock gate enable on the block). The repair after the tree and the
+timing ECO both keep the margin.
+
+The timing ECO pads every hold endpoint below its margin at FF. A register
+endpoint keeps twice the worst optimistic hold difference, so that sign-off
+still has that difference to spare. The worst difference is 2.83 ps, on the
+grade among the endpoints under 20 ps of sign-off slack, so the register
+margin is 6 ps.
+
+A port endpoint also moves with the register that the constraints take as
+the reference of the port budgets, because each side picks the register
+nearest the mean clock arrival. Registers within reach of the mean differ by
+up to 5.50 ps in early arrival (the block's first revision C layout), but on
+the six layouts measured the flow's pick arrived at most 1.51 ps from
+sign-off's (release 1.6's grade). The port margin adds that difference and
+the largest move of the register from the ECO's database to the final
+layout on record (0.69 ps, in release 1.4), so it is 6 + 1.51 + 0.69 ps,
+rounded up to 8.5 ps on every level. With the full spread in place of the
+observed difference, the margins would be 12.5, 9 and 10.5 ps, and the
+grade took 813 hold buffers with them, 784 of them on its ports, against the
+aim of 659 (run rc2-f).
+
+.. list-table:: Margins of the flow, in ps
+   :header-rows: 1
+
+   * - Margin
+     - Terms
+     - Value
+   * - Setup, repair after the tree and timing ECO
+     - 5.52
+     - 6
+   * - Hold, register endpoints in the timing ECO
+     - 2 x 2.83
+     - 6
+   * - Hold, port endpoints in the timing ECO
+     - 6 + 1.51 + 0.69
+     - 8.5
+   * - Hold, repair after the tree
+     - sign-off's bar
+     - 0
+
+Sign-off hold at FF must stay at or above the worst remaining difference
+(2.83 ps) on every level, and sign-off setup at SS at or above 0 ps.
+
+The repair after the tree holds to sign-off's bar of 0 ps on the placement
+estimate and leaves the margins to the timing ECO, which sees the routed
+wires and decides hold. In a trial on the grade with the register margin
+there, the flow ended with 798 hold buffers, against 671 with the bar.
+
+Hold buffers by class
+~~~~~~~~~~~~~~~~~~~~~
+
+Each hold buffer is counted once, in the class of the endpoint of the worst
+hold path through it. Every class is fixed at its cause.
+
+Scan
+  A shift hop is a bare wire with more than 4 ns of setup slack, so it
+  needs a hold buffer only where it runs into a flop clocked later than its
+  source. After the tree each chain is ordered by falling clock arrival of
+  its clock nets, so that every hop between nets runs from a later clock to
+  an earlier one. The order keeps each chain's flops and length, so the
+  balance is unchanged, and the last flop stays off synchronizer first
+  stages and spare flops. The buffers that remain sit on hops between nets
+  whose mean arrivals differ by less than the spread of their flops' own
+  arrivals, so the aim of no hold buffer on a shift hop is not reached (39,
+  10 and 12 remain on the block, the compact outline and the grade).
+
+Banks
+  Each bank clock gate moves up the tree while its bank misses hold by the
+  tap, as long as the setup slack at the bank and at the gate's enable, less
+  the earlier arrival of the next tap, keeps the level's share of the
+  period. Each move is then judged on the bank and on the gate's enable after
+  a trial setup repair, which takes the move back where either still misses.
+  The same rule runs on every level. Timed on global-route parasitics, the
+  grade's bank 4 kept 39.5 ps of setup as it moved one tap up and 91.8 ps
+  after the trial repair three taps up. Release 1.5's flow, on the placement estimate, had
+  read -3.0 ps after repair one tap up, so the request path needed no change
+  in placement once the wire was priced as sign-off prices it. Banks 4 and 5
+  of the grade now take their clock at 229.3 and 230.3 ps at SS, where
+  release 1.5 clocked them at 315 ps, 35 ps after its latest flop. One bank
+  hold buffer remains on the grade.
+
+Ports
+  The port budgets count from the reference register, and the minimum input
+  and output delays are zero. An input path needs hold delay where its
+  capture register is clocked later than the reference, and an output path
+  where its launch register is clocked earlier. The count therefore follows
+  from where the port registers sit on the tree against the reference, and
+  from the margin. Many port registers lie in a narrow band of hold slack
+  before padding, so the count moves in steps with the margin. On the grade,
+  a port margin of 8.5 ps left 597 port buffers and 10.5 ps left 784, and on
+  the block 8.5 ps left 361 and 12.5 ps left 468 (runs rc3 and rc2 of the
+  run record Revision C closure).
+
+Synchronizers and functional paths
+  These are short paths between registers whose clocks differ by more than
+  the path's delay. The gates of consecutive stages that meet on short
+  paths below 20 ps of hold slack are moved onto the tree net that feeds
+  most of them, within 30 um.
+
+.. list-table:: Hold buffers after the timing ECO (B is release 1.5, C revision C)
+   :header-rows: 1
+
+   * - Class
+     - Block 1.3
+     - Block B
+     - Block C
+     - Compact 1.3
+     - Compact B
+     - Compact C
+     - Grade 1.3
+     - Grade B
+     - Grade C
+   * - Ports
+     - 446
+     - 605
+     - 361
+     - 432
+     - 876
+     - 457
+     - 381
+     - 774
+     - 597
+   * - Scan
+     - 245
+     - 433
+     - 39
+     - 205
+     - 561
+     - 10
+     - 216
+     - 672
+     - 12
+   * - Functional
+     - 192
+     - 77
+     - 207
+     - 298
+     - 210
+     - 6
+     - 59
+     - 71
+     - 14
+   * - Banks
+     - 19
+     - 3
+     - 39
+     - 0
+     - 0
+     - 0
+     - 0
+     - 303
+     - 1
+   * - Synchronizers
+     - 1
+     - 4
+     - 3
+     - 3
+     - 5
+     - 3
+     - 3
+     - 3
+     - 1
+   * - All
+     - 903
+     - 1,122
+     - 649
+     - 938
+     - 1,652
+     - 476
+     - 659
+     - 1,823
+     - 625
+
+Every level meets the aim of release 1.3's count or fewer with the spare
+cells in. The figures come from runs rc3-b, rc3-c and rc3-f of the run
+record Revision C closure.
+
 Port buffers
 ~~~~~~~~~~~~
 
@@ -2205,8 +2535,38 @@ than it did in release 1.3. An input buffer is sized for its fanout.
 A hold pad on an output path is placed on the register side of the port
 buffer and never between the buffer and the pin, because a pad there would
 become the output's driver and change its model. The flow checks the final
-driver cell of every output. The port models of each level are compared
-with release 1.5's at the points that both tables characterize.
+driver cell of every output after each mode of the timing ECO and stops on
+any other cell. The port models of each level are compared with release
+1.5's at the points that both tables characterize.
+
+.. list-table:: Output port buffers on every level
+   :header-rows: 1
+
+   * - Outputs
+     - Cell
+     - Load in the constraints
+   * - ``scan_out[7:0]``
+     - BUFx4f_ASAP7_75t_L
+     - 4 fF
+   * - ``ld_tready``
+     - BUFx6f_ASAP7_75t_SL
+     - 10 fF
+   * - ``fl_tvalid``
+     - BUFx2_ASAP7_75t_SL
+     - 10 fF
+   * - ``frag_ready``
+     - BUFx2_ASAP7_75t_L
+     - 4 fF
+   * - ``fl_tdata[127:0]``
+     - BUFx2_ASAP7_75t_L
+     - 10 fF
+   * - Every other output
+     - BUFx2_ASAP7_75t_R
+     - 4 fF, 10 fF on the east ports
+
+Each cell is at least as strong as the strongest that release 1.3 had at the
+port on any of its three levels, and drives its load far inside the 320 ps
+transition limit of the integration notes.
 
 What stays
 ~~~~~~~~~~

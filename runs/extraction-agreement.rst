@@ -630,11 +630,86 @@ report folders. On b5 the per-level targets wrote the same SPEF files and the sa
 those behind the tables above, and the two targets over all levels printed the same factors, fits and
 terms.
 
+Revision C layouts
+------------------
+
+The first layouts that the calibrated flow made (rc1-b, rc1-c and rc1-f of the run record Revision C
+closure) were compared in the same way with ``make extraction-agreement``, with
+``AGREEMENT_SIGNOFF`` naming the SS SPEF of each layout's ``signoff run --only slack,electrical``.
+The flow's SPEF there is already the calibrated one, so the two flow sessions agree. The comparison
+now also gives the spread of late arrival at SS among the reference candidates.
+
+.. list-table:: Flow less sign-off on the rc1 layouts, in ps
+   :header-rows: 1
+
+   * - Level
+     - Setup mean
+     - Setup most optimistic, worst 100
+     - Setup most optimistic, under 60 ps
+     - Hold mean
+     - Hold most optimistic, worst 100
+     - Hold most optimistic, under 20 ps
+   * - rc1-b
+     - +0.14
+     - +3.71
+     - +3.71
+     - +0.00
+     - +0.66
+     - +1.80
+   * - rc1-c
+     - +0.47
+     - +9.39
+     - +5.52
+     - -0.02
+     - +0.56
+     - +1.74
+   * - rc1-f
+     - +0.41
+     - +3.81
+     - +5.45
+     - -0.03
+     - +0.45
+     - +2.83
+
+.. list-table:: Reference candidates on the rc1 layouts
+   :header-rows: 1
+
+   * - Level
+     - Early spread at FF (ps)
+     - Flow's pick against sign-off's, early at FF (ps)
+     - Late spread at SS (ps)
+     - Flow's pick against sign-off's, late at SS (ps)
+   * - rc1-b
+     - 5.50
+     - -0.41
+     - 5.58
+     - +0.94
+   * - rc1-c
+     - 1.64
+     - -0.39
+     - 5.71
+     - -2.97
+   * - rc1-f
+     - 3.41
+     - -0.14
+     - 2.48
+     - +0.28
+
+The most optimistic setup endpoints near the limit are the load stream's clock gate enable on rc1-b
+(+3.71 ps), a lane register on rc1-c (``lanes[0].blend.b2_source_term[31]``, +5.52 ps) and the
+fragment port's clock gate enable on rc1-f (+5.45 ps). The compact outline's +9.39 ps lies at
+``write_crossbar.words[1].w_data[40]``, which has 88.5 ps of sign-off slack. The most optimistic
+hold endpoint under 20 ps is ``write_crossbar.words[1].history_entries[3].entry_data[47]`` on rc1-f
+(+2.83 ps). The mean has no offset left, but near the limits the tail is wider than on release 1.6's
+layouts, and the margins were derived again from these figures (specification, Revision C, Margins).
+
+Over the 1,789 to 1,921 nets above 10 fF of each rc1 layout, sign-off read 0.92 to 1.125 times the
+flow's capacitance, and 4 to 16 nets per level more than 8% over it.
+
 Not checked
 -----------
 
-No layout was routed with the calibrated extraction in its ECO, so the margin terms rest on the
-released layouts only. The double-spaced clock nets and the bank clock nets stay up to 12% under
+The margin terms rest on the released layouts and on the rc1 layouts. The double-spaced clock nets and the bank clock nets stay up to 12% under
 sign-off's capacitance, and no factor by spacing or by net was tried. Why the router's engines differ
 was not traced below the settings. The TT corner and shift mode were not timed, and the apb_clk
 reference was recorded but not compared. The placement wire values were not tried in a placement, and

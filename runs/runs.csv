@@ -138,3 +138,19 @@ rel16-fr,2026-12-22,0766414,sign-off,12.5,0,13.85,0,0,7871,release: signoff run 
 rel16-e2,2026-12-22,d5e6ecf,sign-off,30.4,0,11.88,0,0,7725,release: make -j8 signoff ECO=eco2 with the final bench patch from a clean checkout; start digests equal release 1.5's; SIGNOFF PASS with 30 checks and every own check; coverage 100/100; mutants 30/30 and 20/20; views equal e2-s1 (release notes)
 rel16-e2r,2026-12-22,d5e6ecf,sign-off,30.4,0,11.88,0,0,7725,release: signoff run --release of the ECO level with the final bench patch; SIGNOFF PASS with 30 checks and nothing open (release notes)
 ci16,2026-12-22,4fb386d,ci,,,,,,,bash .ci/run on a fresh clone with an empty home folder: 22 passed 0 failed in 531 s including the ECO level's model tests bench and early check (release notes)
+rc1-b,2026-12-22,a72b8ab+,final,23.1,0,5.86,0,0,7805,calibrated extraction in the ECO; setup margin 1.5 ps; hold margins 5 and 9.5 ps; 638 hold buffers (revision-c-closure)
+rc1-c,2026-12-22,a72b8ab+,final,44.5,0,5.18,0,0,7775,as rc1-b with port margin 7.5 ps; 445 hold buffers; one global-route edge one track into the reserve (revision-c-closure)
+rc1-f,2026-12-22,a72b8ab+,final,6.2,0,6.39,0,0,7824,as rc1-b with port margin 9 ps; 637 hold buffers; banks 4 and 5 off their leaf (revision-c-closure)
+rc1-bs,2026-12-22,a72b8ab+,sign-off,24.6,0,6.49,,,,signoff --only slack electrical on rc1-b: both pass (revision-c-closure)
+rc1-cs,2026-12-22,a72b8ab+,sign-off,45.5,0,5.26,,,,signoff --only slack electrical on rc1-c: electrical fails on one scan hop at 321 ps of slew (revision-c-closure)
+rc1-fs,2026-12-22,a72b8ab+,sign-off,3.7,0,6.13,,,,signoff --only slack electrical on rc1-f: both pass; worst setup ld_tvalid read 2.5 ps lower than the flow (revision-c-closure)
+rc1-agree,2026-12-22,a72b8ab+,extraction,,,,,,,make extraction-agreement on the rc1 layouts: setup optimism up to 5.52 ps under 60 ps of slack and hold up to 2.83 ps under 20 ps (extraction-agreement)
+rc2-b,2026-12-22,a72b8ab+,final,32.2,0,6.04,0,0,,setup margin 6 ps; hold margins 6 and 12.5 ps; ECO slew limit 284 ps; 756 hold buffers (revision-c-closure)
+rc2-c,2026-12-22,a72b8ab+,final,44.5,0,6.53,0,0,,as rc2-b with port margin 9 ps; 502 hold buffers (revision-c-closure)
+rc2-f,2026-12-22,a72b8ab+,final,16.6,0,6.90,0,0,,as rc2-b with port margin 10.5 ps; 813 hold buffers of which 784 on ports; misses the aim of 659 (revision-c-closure)
+rc3-b,2026-12-22,a5dddbc,final,32.2,0,6.04,0,0,7811,port margin 8.5 ps on every level; 649 hold buffers; one global-route edge one track into the reserve (revision-c-closure)
+rc3-c,2026-12-22,a5dddbc,final,44.5,0,6.53,0,0,7770,476 hold buffers (revision-c-closure)
+rc3-f,2026-12-22,a5dddbc,final,16.6,0,6.90,0,0,7841,625 hold buffers; one global-route edge one track into the reserve (revision-c-closure)
+rc3-bs,2026-12-22,a5dddbc,sign-off,32.3,0,5.80,,,,signoff --only slack electrical on rc3-b: both pass (revision-c-closure)
+rc3-cs,2026-12-22,a5dddbc,sign-off,45.6,0,6.62,,,,signoff --only slack electrical on rc3-c: both pass (revision-c-closure)
+rc3-fs,2026-12-22,a5dddbc,sign-off,18.0,0,6.90,,,,signoff --only slack electrical on rc3-f: both pass (revision-c-closure)
