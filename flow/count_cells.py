@@ -25,7 +25,7 @@ CLASSES = [
     ("hold", "Hold buffers", "hold<n>, BUF, source TIMING, and the ECO's eco_<step>_hold_<n>, BUF"),
     ("clock", "Clock tree buffers", "clkbuf_*, source TIMING, and bank_clock_buffer_<n>, BUF"),
     ("scan", "Scan buffers", "scan_enable_buffer_*, scan_out_buffer_<n>, and repair buffers in the scan_en tree"),
-    ("port", "Port buffers", "input<n> and output<n>, BUF, source TIMING"),
+    ("port", "Port buffers", "input<n>, output<n> and port_buffer_<port><n>, BUF, source TIMING"),
     ("repair", "Other repair buffers", "rebuffer<n> and load_slew<n>, BUF or INV, source TIMING"),
     ("tie", "Repair tie cells", "TIEHI or TIELO, source TIMING, named after their load"),
     ("spare", "Spare cells", "spare_<column>_<row>_<cell>, fixed, for metal-only fixes"),
@@ -162,7 +162,7 @@ def classify(name, master, source, synthesized, scan_tree):
         return None
     if re.fullmatch(r"hold\d+", name) and kind == "BUF":
         return "hold"
-    if re.fullmatch(r"(input|output)\d+", name) and kind == "BUF":
+    if re.fullmatch(r"(input|output)\d+|port_buffer_\w+", name) and kind == "BUF":
         return "port"
     if re.fullmatch(r"(rebuffer|load_slew)\d+", name):
         return "repair"
