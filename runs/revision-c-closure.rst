@@ -188,8 +188,55 @@ Port buffers and drivers
 Every output buffer takes the cell of the specification's table on every
 level. The timing ECO checked the final driver of every output after each
 step, and each rc3 log holds ``every output driven by its port buffer cell``
-three times. The port models of the release are compared with release 1.5's
-in the release notes.
+three times.
+
+``make compare-liberty`` compared each level's models of rc3 with release
+1.5's models of the same level, rebuilt byte for byte at release 1.5's commit,
+inside the index ranges of both tables. A negative change is faster or
+earlier.
+
+.. list-table:: Largest movement of each arc class against release 1.5, SS, in ps
+   :header-rows: 1
+
+   * - Arc class
+     - Block
+     - Compact outline
+     - Grade
+   * - Output transition
+     - -376.9 (``ld_tready``)
+     - -366.2 (``ld_tready``)
+     - -426.1 (``scan_out[0]``)
+   * - Clock to output
+     - -176.7 (``ld_tready``)
+     - -205.1 (``ld_tready``)
+     - -154.6 (``ld_tready``)
+   * - Setup
+     - -111.5 (``apb_pwdata[3]``)
+     - +192.0 (``apb_pwdata[13]``)
+     - -236.8 (``apb_pwdata[5]``)
+   * - Hold
+     - -69.6 (``frag_valid``)
+     - +88.7 (``scan_in[6]``)
+     - -61.6 (``scan_in[0]``)
+   * - Minimum period
+     - -8.6 (``core_clk``)
+     - -100.2 (``apb_clk``)
+     - -92.7 (``apb_clk``)
+   * - Minimum pulse width
+     - -34.0 (``apb_clk``)
+     - -17.4 (``apb_clk``)
+     - -12.1 (``apb_clk``)
+   * - Clock insertion
+     - +23.0 (``core_clk``)
+     - -21.1 (``core_clk``)
+     - -21.9 (``core_clk``)
+
+At FF the same classes moved by at most 142.8, 216.9 and 426.0 ps of output
+transition and 58.3, 77.7 and 98.9 ps of setup. The sized output buffers
+drive the largest loads of the tables (92 and 184 fF) up to 426 ps faster.
+The APB setup arcs move most among the inputs, because the 4.5 ns budget
+leaves those paths to placement and repair, which placed them anew. The
+scan inputs move with the new chain order and their new port buffers.
 
 Sign-off setup against release 1.5
 ----------------------------------

@@ -154,3 +154,9 @@ rc3-f,2026-12-22,a5dddbc,final,16.6,0,6.90,0,0,7841,625 hold buffers; one global
 rc3-bs,2026-12-22,a5dddbc,sign-off,32.3,0,5.80,,,,signoff --only slack electrical on rc3-b: both pass (revision-c-closure)
 rc3-cs,2026-12-22,a5dddbc,sign-off,45.6,0,6.62,,,,signoff --only slack electrical on rc3-c: both pass (revision-c-closure)
 rc3-fs,2026-12-22,a5dddbc,sign-off,18.0,0,6.90,,,,signoff --only slack electrical on rc3-f: both pass (revision-c-closure)
+rel17-b0,2026-12-22,a5dddbc,sign-off,32.3,0,5.80,0,0,7710,make signoff of the block from a clean checkout with an empty build folder: SIGNOFF FAIL on record alone (wire length 452856 against release 1.5's 439864) and the cell-count own check failed on 9 port buffers that no class knew; every other check and own check passed (revision-c-closure)
+rec-b,2026-12-22,8d2640d,sign-off,32.3,0,5.80,0,0,7710,whole sign-off of rc3-b with --record: SIGNOFF PASS with 28 checks; power 50.01 mW; IR 0.91/1.00%; port skew 42.7 ps (revision-c-closure)
+rb15-views,2026-12-22,3afbfa9,handoff,,,,,,,make final and make handoff of the three levels at release 1.5's commit: every view equal to release 1.5's tables and the GDS with its dates zeroed; reference for make compare-liberty (revision-c-closure)
+rb16-e2,2026-12-22,e4ccad4,handoff,,,,,,,make final ECO=eco2 and make handoff ECO=eco2 at release 1.6's commit: every view equal to release 1.6's tables and the GDS with its dates zeroed (release notes)
+rec-c,2026-12-22,8d2640d,sign-off,45.6,0,6.62,0,0,7677,whole sign-off of rc3-c with --record: SIGNOFF PASS with 28 checks; power 49.83 mW; IR 1.23/1.50% (revision-c-closure)
+rec-f,2026-12-22,8d2640d,sign-off,18.0,0,6.90,0,0,7740,whole sign-off of rc3-f with --record: SIGNOFF PASS with 28 checks; power 56.56 mW (revision-c-closure)
