@@ -160,3 +160,6 @@ rb15-views,2026-12-22,3afbfa9,handoff,,,,,,,make final and make handoff of the t
 rb16-e2,2026-12-22,e4ccad4,handoff,,,,,,,make final ECO=eco2 and make handoff ECO=eco2 at release 1.6's commit: every view equal to release 1.6's tables and the GDS with its dates zeroed (release notes)
 rec-c,2026-12-22,8d2640d,sign-off,45.6,0,6.62,0,0,7677,whole sign-off of rc3-c with --record: SIGNOFF PASS with 28 checks; power 49.83 mW; IR 1.23/1.50% (revision-c-closure)
 rec-f,2026-12-22,8d2640d,sign-off,18.0,0,6.90,0,0,7740,whole sign-off of rc3-f with --record: SIGNOFF PASS with 28 checks; power 56.56 mW (revision-c-closure)
+bench-c,2026-12-22,1ed86ea+,function,,,,,,,signoff --only lock design bench coverage mutants with the revision C cases: every step passes; coverage 803 of 803 lines and 222 of 222 branches; mutants 30 of 30 and 20 of 20 (revision-c-bench)
+mut-c2-9,2026-12-22,1ed86ea+,function,,,,,,,mutant draws at seeds 2 to 9 on the final bench: lowest 28 of 30 and 19 of 20; survivors answered or listed (revision-c-bench)
+gs-b,2026-12-22,1ed86ea+,sign-off,,,,,,,signoff --only gatesim on rc3-b with the revision C bench: 24 of 24 items in 218 s (revision-c-bench)

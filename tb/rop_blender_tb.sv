@@ -892,10 +892,11 @@ module rop_blender_tb;
   end
 
 
-  // APB reset window check
+  // APB reset window check, which test_mode shortens to the time the pin is low
   initial forever begin
     @(negedge apb_clk);
-    if ((apb_rst_n !== 1'b1 && apb_reset_edges >= 2) || (apb_rst_n === 1'b1 && apb_release_edges <= 3)) begin
+    if (test_mode ? (apb_rst_n !== 1'b1 && apb_reset_edges >= 1)
+                  : ((apb_rst_n !== 1'b1 && apb_reset_edges >= 2) || (apb_rst_n === 1'b1 && apb_release_edges <= 3))) begin
       if (apb_pready !== 1'b0) bench::error($sformatf("apb_pready is %b inside the APB reset window", apb_pready));
       if (apb_pslverr !== 1'b0) bench::error($sformatf("apb_pslverr is %b inside the APB reset window", apb_pslverr));
     end
@@ -907,7 +908,7 @@ module rop_blender_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($urandom(seed));
     case (test_name)
-      "workload", "blend_ops", "banks": watchdog_us = 300.0;
+      "workload", "blend_ops", "banks", "hazards": watchdog_us = 300.0;
       default: watchdog_us = 120.0;
     endcase
     void'($value$plusargs("watchdog_us=%f", watchdog_us));

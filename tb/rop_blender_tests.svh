@@ -806,6 +806,88 @@ static task automatic test_hazards();
   end
   flush_check(8'hFF, "random beats on two quads");
   saturate_stalls();
+  split_word_ages();
+  long_stall_count();
+endtask
+
+// Stall count past bit 17
+
+// Send batches of 1x1 beats on one pixel, in which each beat stalls behind the one ahead, until the plan
+// has added more than 2^17 stall cycles. STALL_CYCLES then has bit 17 set, which no other case reaches.
+static task automatic long_stall_count();
+  logic [287:0] beats [$];
+  longint last_read;
+  int stalls, planned_stalls, batches;
+
+  check_counters("before the long run of stalls");
+  planned_stalls = 0;
+  batches = 0;
+  while (planned_stalls <= 32'h20000) begin
+    beats.delete();
+    for (int index = 0; index < 64; index++)
+      beats.push_back(make_blend(7, 3, 0, 1, 0, 15, 8'h10, index % 2, random_colors()));
+    accept_log.delete();
+    log_accepts = 1'b1;
+    foreach (beats[index]) send(beats[index]);
+    wait_idle();
+    log_accepts = 1'b0;
+
+    // Let the last two beats write, since the next batch would stall behind them
+    wait_cycles(16);
+    plan_issue(beats, accept_log, stalls, last_read);
+    planned_stalls += stalls;
+    batches++;
+  end
+  $display("[%s] %0d batches of 64 beats on one pixel: %0d stall cycles planned", test_name, batches, planned_stalls);
+  expect_new_stalls(planned_stalls, "beats on one pixel past bit 17 of STALL_CYCLES");
+  flush_check(8'h10, "one pixel blended on itself");
+endtask
+
+// Split words at every history age
+
+// Blend one pixel of a word and the other pixel of the same word 1 to 5 cycles later, in every bank and with
+// either pixel first. The second write reads the word before the first one lands, so W takes the first pixel
+// from its own word at distance 1 and from history entries 1 to 4 at distances 2 to 5. Blending is off, so
+// the first pixel is its source colour, which the second round inverts to show every bit at 0 and at 1.
+static task automatic split_word_ages();
+  logic [26:0] copy [8];
+  logic [255:0] first_colors [8][2][6];
+  logic [287:0] beats [$];
+  int t, y;
+
+  for (int target = 0; target < 8; target++) copy[target] = make_state(0, 1, 0, 1, 0, 0, 0, 15);
+  program_sets(copy, $urandom, copy, $urandom);
+  for (int bank = 0; bank < 8; bank++)
+    for (int first = 0; first < 2; first++)
+      for (int distance = 1; distance <= 5; distance++) first_colors[bank][first][distance] = random_colors();
+
+  for (int round = 0; round < 2; round++) begin
+    for (int bank = 0; bank < 8; bank++)
+      for (int first = 0; first < 2; first++)
+        for (int distance = 1; distance <= 5; distance++) begin
+          // Pick a word of the bank
+          t = (bank + distance) % 8;
+          y = (bank - t + 8) % 8 + 8 * first;
+          beats.delete();
+          beats.push_back(make_blend(bank, y / 2, 0, first, y % 2, 15, 1 << t, 0,
+                                     (round == 0) ? first_colors[bank][first][distance]
+                                                  : ~first_colors[bank][first][distance]));
+          for (int index = 1; index < distance; index++)
+            beats.push_back(make_blend(12, 7, 3, 0, 0, 15, 8'h00, 0, random_colors()));
+          beats.push_back(make_blend(bank, y / 2, 0, 1 - first, y % 2, 15, 1 << t, 1, random_colors()));
+
+          // Send the case and check the distance
+          accept_log.delete();
+          log_accepts = 1'b1;
+          foreach (beats[index]) send(beats[index]);
+          wait_idle();
+          log_accepts = 1'b0;
+          if (accept_log.size() != distance + 1 || accept_log[distance] - accept_log[0] != distance)
+            error($sformatf("split word in bank %0d at distance %0d: the second pixel was not accepted %0d edges after the first",
+                            bank, distance, distance));
+        end
+    flush_check(8'hFF, $sformatf("split words at every history age, round %0d", round));
+  end
 endtask
 
 // Code 14 across stalls
@@ -1183,6 +1265,110 @@ static task automatic test_banks();
   $display("[%s] 120 bursts on rows 1 and 5: %0d stall cycles planned", test_name, planned_stalls);
   flush_check(8'hFF, "lone beats and bursts");
   check_counters("end");
+  column_sweeps();
+endtask
+
+// Hazards and bank skips swept over every bank, column and mask
+
+static task automatic column_sweeps();
+  logic [287:0] beats [$];
+  longint first_transfer, last_read;
+  int stalls, planned_stalls, reopen;
+  bit measured;
+
+  // Repeat the same pixel on the even column, where the second beat takes the pixel alone at even gaps
+  for (int t = 0; t < 8; t++) begin
+    planned_stalls = 0;
+    for (int gap = 0; gap <= 7; gap++) begin
+      beats.delete();
+      beats.push_back(make_blend(5, 2, 0, 0, 0, 15, 1 << t, 0, random_colors()));
+      for (int index = 0; index < gap; index++)
+        beats.push_back(make_blend(9, 6, 3, 0, 0, 15, 8'h00, 1, random_colors()));
+      beats.push_back(make_blend(5, 2, 1, 0, 0, (gap % 2) ? 15 : 1, (1 << t) | (1 << ((t + 1) % 8)), gap % 2,
+                                 random_colors()));
+      send_and_flush(beats, 1 << t, first_transfer);
+      plan_issue(beats, accept_log, stalls, last_read);
+      planned_stalls += stalls;
+      if (first_transfer != last_read + 9)
+        error($sformatf("even pixel of target %0d behind %0d empty beats: first flush transfer at A+%0d, expected A+%0d",
+                        t, gap, first_transfer - accept_log[0], last_read + 9 - accept_log[0]));
+    end
+    expect_new_stalls(planned_stalls, $sformatf("even pixel of target %0d behind 0 to 7 empty beats", t));
+  end
+  $display("[%s] even pixel column repeated behind 0 to 7 empty beats on every bank", test_name);
+
+  // Hold a group in X1 for two to four cycles behind a group on a same-pixel hazard, while a write to its
+  // bank at another address reaches W. The group was formed before that write was planned, so the scheduler
+  // must stall it one cycle. Each bank and pixel column is tried, once with the group ahead in another bank
+  // and once with the group ahead also writing the held group's bank and column at another address, which
+  // must not hold it longer.
+  check_counters("before the groups held in X1");
+  planned_stalls = 0;
+  for (int bank = 0; bank < 8; bank++)
+    for (int column = 0; column < 2; column++)
+      for (int ahead = 0; ahead < 2; ahead++)
+        for (int hold = 2; hold <= 4; hold++) begin
+          beats.delete();
+          beats.push_back(make_blend(10, 0, 0, 1 - column, 0, 15, 1 << ((bank + 4) % 8), 0, random_colors()));
+          beats.push_back(make_blend(12, 7, 3, 0, 0, 15, 8'h00, 0, random_colors()));
+          beats.push_back(make_blend(2, 0, 0, column, 0, 15, 1 << bank, 1, random_colors()));
+          for (int index = 0; index < 4 - hold; index++)
+            beats.push_back(make_blend(12, 7, 3, 0, 0, 15, 8'h00, 0, random_colors()));
+          beats.push_back(make_blend(10, 0, ahead, 1 - column, 0, 15, (1 << ((bank + 4) % 8)) | (ahead << bank), 1,
+                                     random_colors()));
+          beats.push_back(make_blend(6, 0, 0, column, 0, 15, 1 << bank, 0, random_colors()));
+          send_and_flush(beats, 1 << bank, first_transfer);
+          plan_issue(beats, accept_log, stalls, last_read);
+          planned_stalls += stalls;
+          if (stalls != hold + 1)
+            error($sformatf("group held %0d cycles in X1 on bank %0d: the plan has %0d stall cycles, expected %0d", hold,
+                            bank, stalls, hold + 1));
+          if (first_transfer != last_read + 9)
+            error($sformatf("group held %0d cycles in X1 on bank %0d, column %0d, bank shared ahead %0d: first flush transfer at A+%0d, expected A+%0d",
+                            hold, bank, column, ahead, first_transfer - accept_log[0], last_read + 9 - accept_log[0]));
+        end
+  expect_new_stalls(planned_stalls, "groups held in X1 that meet a write in their bank");
+  $display("[%s] groups held in X1 meet a write in their bank on every bank and column: %0d stall cycles planned",
+           test_name, planned_stalls);
+  flush_check(8'hFF, "even pixels and held groups");
+
+  // Write the row-0 banks of up to four targets of a column beat as its first group forms, for every mask
+  // of the column and every such set of its targets. The first group passes over those words, and the
+  // later groups start with them and the words that are left. Empty beats keep the cases apart.
+  // The port takes the third empty beat behind the column a fixed number of edges after the column's last
+  // group reads. The interface gives no such edge, so the first case measures the offset and every later
+  // case must keep it, which times each case against the plan without a flush.
+  check_counters("before the column beats behind writes");
+  planned_stalls = 0;
+  measured = 1'b0;
+  for (int mask = 1; mask < 256; mask++)
+    for (int skip = 1; skip < 256; skip++) begin
+      if ((skip & ~mask) != 0 || $countones(skip[7:0]) > 4) continue;
+      beats.delete();
+      beats.push_back(make_blend(1, 2, 0, 0, 0, 15, skip, 0, random_colors()));
+      for (int index = 0; index < 5; index++)
+        beats.push_back(make_blend(12, 7, 3, 0, 0, 15, 8'h00, 0, random_colors()));
+      beats.push_back(make_blend(9, 2, 2, 0, 0, 15, mask, 1, random_colors()));
+      for (int index = 0; index < 6; index++)
+        beats.push_back(make_blend(12, 7, 3, 0, 0, 15, 8'h00, 0, random_colors()));
+      accept_log.delete();
+      log_accepts = 1'b1;
+      foreach (beats[index]) send(beats[index]);
+      while (accept_log.size() < beats.size()) @(negedge core_clk);
+      log_accepts = 1'b0;
+      plan_issue(beats, accept_log, stalls, last_read);
+      planned_stalls += stalls;
+      if (!measured) begin
+        reopen = int'(accept_log[9] - last_read);
+        measured = 1'b1;
+        $display("[%s] third empty beat behind a column accepted %0d edges after its last read", test_name, reopen);
+      end else if (accept_log[9] != last_read + reopen)
+        error($sformatf("column of mask %b behind writes to targets %b: third empty beat accepted at A+%0d, expected A+%0d",
+                        mask[7:0], skip[7:0], accept_log[9] - accept_log[0], last_read + reopen - accept_log[0]));
+    end
+  wait_idle();
+  expect_new_stalls(planned_stalls, "column beats behind writes to their banks");
+  flush_check(8'hFF, "column beats behind writes to their banks");
 endtask
 
 // Tile commands
@@ -1287,6 +1473,35 @@ static task automatic test_commands();
   load_error_batches();
   clear_duration();
   busy_behind_commands();
+  load_with_gaps();
+endtask
+
+// Load two targets from a source that never pauses, which must have a beat taken at every edge. Then load
+// four targets from a source that sends its first beat 40 cycles after ld_tready rises and then pauses at
+// random, and flush the tile while fl_tready drops on three cycles in four.
+static task automatic load_with_gaps();
+  // Load at full rate
+  load_first_edge = -1;
+  queue_load(8'h81);
+  wait_idle();
+  $display("[%s] 256 load beats from a source that never pauses taken in %0d edges", test_name,
+           load_last_edge - load_first_edge + 1);
+  if (load_last_edge - load_first_edge != 255)
+    error($sformatf("a LOAD of two targets took its 256 beats in %0d edges from a source that never pauses",
+                    load_last_edge - load_first_edge + 1));
+
+  // Load with gaps
+  load_gap_pct = 100;
+  load_ready_first_edge = -1;
+  queue_load(8'h5A);
+  wait (load_ready_first_edge >= 0);
+  wait_cycles(40);
+  load_gap_pct = 85;
+  while (load_queue.size() != 0) @(negedge core_clk);
+  load_gap_pct = 0;
+  flush_ready_pct = 25;
+  flush_check(8'hFF, "tile loaded with gaps");
+  flush_ready_pct = 100;
 endtask
 
 // Configuration commits
@@ -1364,6 +1579,48 @@ static task automatic test_commit();
   snapshot_under_traffic();
   commit_pending_span();
   writes_beside_pending();
+  commit_holds_port();
+endtask
+
+// Commit each group behind a FLUSH that cannot drain, with the skid buffer empty, and offer beats from the
+// sixth cycle after the COMMIT write. frag_ready has fallen by then, and the copy waits for the FLUSH, so
+// the port must take no beat until the FLUSH is released.
+static task automatic commit_holds_port();
+  logic [26:0] states [8];
+  logic [31:0] colors [8];
+
+  for (int group = 0; group < 3; group++) begin
+    // Block the pipeline and write the group's shadows
+    block_pipeline(0);
+    if (group == GROUP_CLEAR) begin
+      for (int t = 0; t < 8; t++) colors[t] = $urandom;
+      write_clear(colors);
+    end else begin
+      for (int t = 0; t < 8; t++) states[t] = random_state();
+      write_set(group, states, $urandom);
+    end
+
+    // Commit and offer beats on the group
+    commit(1 << group);
+    accept_log.delete();
+    log_accepts = 1'b1;
+    if (group == GROUP_CLEAR) send(make_command(OP_CLEAR, 8'h10));
+    for (int index = 0; index < 6; index++)
+      send(make_blend($urandom_range(15, 0), $urandom_range(7, 0), 3, 0, 0, 15, 8'hFF, group % 2, random_colors()));
+    wait_cycles(60);
+    log_accepts = 1'b0;
+    if (accept_log.size() != 0)
+      error($sformatf("%0d beats accepted while the commit of group %0d waited behind a FLUSH", accept_log.size(),
+                      group));
+    expect_status(32'h00E, 32'(1 << (group + 1)), $sformatf("a commit of group %0d held behind a FLUSH", group));
+
+    // Release the FLUSH
+    flush_stop = 1'b0;
+    wait_not_pending(1 << group);
+    wait_idle();
+  end
+  flush_check(8'hFF, "beats held back by commits");
+  $display("[%s] no beat accepted while a commit of each group waited", test_name);
 endtask
 
 // Switch factor fields of set 0 to code 14 and back in the middle of a stream of beats, each time with beats
@@ -1599,8 +1856,8 @@ static task automatic test_core_reset();
   for (int index = 0; index < 24; index++) send(random_blend());
   flush_check(8'hFF, "traffic after recommit");
 
-  // Pulse the core reset with test_mode high, which bypasses the synchronizers. The port is closed after
-  // E1, one edge before the synchronized reset would close it, and can reopen after R1.
+  // Pulse the core reset with test_mode high, which bypasses the synchronizers. The port closes as the pin
+  // falls, and the logic runs again from R1, so the port is open after R1.
   hold_frag = 1'b1;
   wait_cycles(4);
   drive_test_mode = 1'b1;
@@ -1619,7 +1876,10 @@ static task automatic test_core_reset();
   #(0.25 * period_ns);
   drive_core_rst_n = 1'b1;
   ->drive_update;
-  repeat (2) @(posedge core_clk);
+  @(posedge core_clk);
+  #(0.25 * period_ns);
+  if (frag_ready !== 1'b1) error($sformatf("frag_ready is %b after R1 with test_mode high", frag_ready));
+  @(posedge core_clk);
   #(0.25 * period_ns);
   if (frag_ready !== 1'b1) error($sformatf("frag_ready is %b after R2 with test_mode high", frag_ready));
   else $display("[%s] reset synchronizers bypassed with test_mode high", test_name);
@@ -1660,6 +1920,36 @@ static task automatic test_core_reset();
   flush_check(8'hFF, "traffic after the short reset");
   load_error_core_reset();
   clear_commit_across_reset();
+  core_reset_between_edges();
+endtask
+
+// Drop core_rst_n between edges while the port is open and the block idle. The reset acts at an edge of
+// core_clk and closes the port after E2, so frag_ready stays high until then.
+static task automatic core_reset_between_edges();
+  $display("[%s] asserting core_rst_n between edges with the port open", test_name);
+  hold_frag = 1'b1;
+  wait_idle();
+  @(posedge core_clk);
+  #(0.6 * period_ns);
+  drive_core_rst_n = 1'b0;
+  ->drive_update;
+  #(0.1 * period_ns);
+  if (frag_ready !== 1'b1) error($sformatf("frag_ready is %b between the fall of core_rst_n and E1", frag_ready));
+  @(posedge core_clk);
+  #(0.25 * period_ns);
+  if (frag_ready !== 1'b1) error($sformatf("frag_ready is %b after E1", frag_ready));
+
+  // Release and run traffic
+  wait_cycles(4);
+  @(posedge core_clk);
+  #(0.25 * period_ns);
+  drive_core_rst_n = 1'b1;
+  ->drive_update;
+  wait (core_release_edges >= 4);
+  hold_frag = 1'b0;
+  send(make_command(OP_CLEAR, 8'hFF));
+  for (int index = 0; index < 12; index++) send(random_blend());
+  flush_check(8'hFF, "traffic after a reset between edges");
 endtask
 
 // APB reset
@@ -1847,6 +2137,8 @@ static task automatic test_apb_reset();
   load_error_apb_reset();
   apb_reset_under_error();
   apb_read_in_test_mode();
+  apb_release_in_test_mode();
+  apb_reset_between_edges();
 endtask
 
 // Latency
@@ -2462,6 +2754,108 @@ static task automatic apb_read_in_test_mode();
   expect_status(32'h01E, 32'h000, "an APB reset with test_mode still high");
   drive_test_mode = 1'b0;
   ->drive_update;
+endtask
+
+// Pulse the APB reset with test_mode high and read ID at once. The bypassed synchronizers let the
+// setup phase be taken at R1, so the access phase ends at R2 without a wait state.
+static task automatic apb_release_in_test_mode();
+  $display("[%s] reading ID at R2 of an APB reset with test_mode high", test_name);
+  drive_test_mode = 1'b1;
+  ->drive_update;
+  @(posedge apb_clk);
+  #2.5;
+  drive_apb_rst_n = 1'b0;
+  ->drive_update;
+  repeat (3) @(posedge apb_clk);
+  #2.5;
+  drive_apb_rst_n = 1'b1;
+  ->drive_update;
+  apb_expect(ADDR_ID, {24'h0, REVISION, 4'(lanes)}, "ID read right after an APB reset with test_mode high");
+  if (apb_release_edges != 2)
+    error($sformatf("the first access after an APB reset with test_mode high ended at R%0d, expected R2",
+                    apb_release_edges));
+  wait (apb_release_edges >= 4);
+  drive_test_mode = 1'b0;
+  ->drive_update;
+endtask
+
+// Drop apb_rst_n between edges in the access phase of an ID read. The reset acts at an edge of apb_clk,
+// so apb_pready and the data hold until E1, where the read completes. With test_mode high the pin drives
+// the gate of apb_pready directly.
+static task automatic apb_reset_between_edges();
+  logic [31:0] value;
+  logic ready, slverr;
+  $display("[%s] asserting apb_rst_n between edges in an access phase", test_name);
+  @(negedge apb_clk);
+  drive_apb_psel = 1'b1;
+  drive_apb_penable = 1'b0;
+  drive_apb_pwrite = 1'b0;
+  drive_apb_paddr = ADDR_ID;
+  ->drive_update;
+  @(negedge apb_clk);
+  drive_apb_penable = 1'b1;
+  ->drive_update;
+  #1.0;
+  drive_apb_rst_n = 1'b0;
+  ->drive_update;
+  #3.0;
+  ready = apb_pready;
+  slverr = apb_pslverr;
+  value = apb_prdata;
+  @(posedge apb_clk);
+  #1.0;
+  drive_apb_psel = 1'b0;
+  drive_apb_penable = 1'b0;
+  ->drive_update;
+  if (ready !== 1'b1 || slverr !== 1'b0 || value !== {24'h0, REVISION, 4'(lanes)})
+    error($sformatf("ID read under a falling apb_rst_n before E1: pready %b, pslverr %b, data %h", ready, slverr,
+                    value));
+
+  // Release and read ID again
+  repeat (3) @(posedge apb_clk);
+  #2.5;
+  drive_apb_rst_n = 1'b1;
+  ->drive_update;
+  wait (apb_release_edges >= 4);
+  apb_expect(ADDR_ID, {24'h0, REVISION, 4'(lanes)}, "ID after an APB reset between edges");
+
+  // Repeat with test_mode high, where the pin itself takes apb_pready low before E1. The access is then
+  // left unanswered, and the bench drops it after E1.
+  $display("[%s] asserting apb_rst_n between edges in an access phase with test_mode high", test_name);
+  drive_test_mode = 1'b1;
+  ->drive_update;
+  @(negedge apb_clk);
+  drive_apb_psel = 1'b1;
+  drive_apb_penable = 1'b0;
+  drive_apb_pwrite = 1'b0;
+  drive_apb_paddr = ADDR_ID;
+  ->drive_update;
+  @(negedge apb_clk);
+  drive_apb_penable = 1'b1;
+  ->drive_update;
+  #1.0;
+  ready = apb_pready;
+  drive_apb_rst_n = 1'b0;
+  ->drive_update;
+  #3.0;
+  if (ready !== 1'b1 || apb_pready !== 1'b0)
+    error($sformatf("apb_pready is %b in the access phase and %b after apb_rst_n falls with test_mode high", ready,
+                    apb_pready));
+  @(posedge apb_clk);
+  #1.0;
+  drive_apb_psel = 1'b0;
+  drive_apb_penable = 1'b0;
+  ->drive_update;
+
+  // Release and read ID with test_mode low
+  repeat (3) @(posedge apb_clk);
+  #2.5;
+  drive_apb_rst_n = 1'b1;
+  ->drive_update;
+  wait (apb_release_edges >= 4);
+  drive_test_mode = 1'b0;
+  ->drive_update;
+  apb_expect(ADDR_ID, {24'h0, REVISION, 4'(lanes)}, "ID after an APB reset between edges with test_mode high");
 endtask
 
 // Hold a BLEND in the second skid entry, behind a CLEAR that waits for a blocked FLUSH. BUSY_CYCLES
