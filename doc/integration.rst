@@ -243,10 +243,11 @@ a session of each corner on its own extraction, so at SS, TT and FF it names a
 register other than the hand-off's. Both modes use the same registers, with
 the same arrivals. The table gives the arrival of the reference register of
 each file in OpenROAD sessions on the router's SPEF, one corner and mode each,
-on the release 1.5 layout of commit ``a7d3c26`` (run ``b5``), with the
-functional mode's figures (shift mode's are the same).
+on the revision C layout of commit ``a5dddbc`` (run ``rec-b``, ``make
+reference-pins``), with the functional mode's figures (shift mode's are the
+same).
 
-.. list-table:: Reference registers and their clock arrival in ps, layout of a7d3c26 (release 1.5, run b5)
+.. list-table:: Reference registers and their clock arrival in ps, layout of a5dddbc (revision C, run rec-b)
    :header-rows: 1
    :widths: 12 8 12 14 14 12 28
 
@@ -259,53 +260,49 @@ functional mode's figures (shift mode's are the same).
      - Registers, hand-off and sign-off
    * - ``core_clk``
      - SS
-     - 246.7
-     - 242.4
-     - 246.8
-     - -4.4
-     - ``write_crossbar.words[6].history_entries[1].entry_address[0]``,
-       ``configuration.active_set0[123]``
+     - 241.7
+     - 236.2
+     - 242.0
+     - -5.8
+     - ``write_crossbar.words[3].history_entries[3].entry_data[0]``,
+       ``lanes[0].blend.r_source_factor[5]``
    * - ``core_clk``
      - FF
-     - 139.8
-     - 137.3
-     - 140.1
-     - -2.9
-     - ``write_crossbar.words[6].history_entries[1].entry_address[0]``,
-       ``write_crossbar.words[2].history_entries[2].entry_data[46]``
+     - 135.7
+     - 132.0
+     - 135.8
+     - -3.8
+     - ``write_crossbar.words[3].history_entries[3].entry_data[0]``,
+       ``write_crossbar.words[6].history_entries[2].entry_data[34]``
    * - ``apb_clk``
      - SS
-     - 148.9
-     - 147.6
-     - 149.1
-     - -1.5
-     - ``registers.g_shadow_target[0].clear_color[0]``,
-       ``registers.g_shadow_target[1].set0_target[24]``
+     - 143.6
+     - 141.8
+     - 143.9
+     - -2.0
+     - ``registers.g_shadow_target[1].set1_target[0]``,
+       ``registers.g_shadow_target[5].clear_color[8]``
    * - ``apb_clk``
      - FF
-     - 81.6
-     - 80.5
-     - 81.6
+     - 78.9
+     - 77.6
+     - 78.8
      - -1.2
-     - ``registers.g_shadow_target[0].clear_color[0]``,
-       ``registers.g_shadow_target[5].set1_target[16]``
+     - ``registers.g_shadow_target[1].set1_target[0]``,
+       ``registers.g_shadow_target[3].set0_target[5]``
 
 Against the sign-off's register of the same corner, the hand-off file counts
-the ``core_clk`` budgets from an arrival 4.4 ps earlier at SS and 2.9 ps
-earlier at FF, and the ``apb_clk`` budgets from one 1.5 ps earlier at SS and
+the ``core_clk`` budgets from an arrival 5.8 ps earlier at SS and 3.8 ps
+earlier at FF, and the ``apb_clk`` budgets from one 2.0 ps earlier at SS and
 1.2 ps earlier at FF. When you time the block with the hand-off file, the
 inputs therefore show that much more setup slack and less hold slack than
-at sign-off, and the outputs the reverse. Release 1.3 (run b7) counted the
-``core_clk`` budgets from an arrival 6.2 ps earlier at SS and 2.4 ps earlier
+at sign-off, and the outputs the reverse. Release 1.5 (run b5) counted the
+``core_clk`` budgets from an arrival 4.4 ps earlier at SS and 2.9 ps earlier
+at FF, release 1.3 (run b7) from one 6.2 ps earlier at SS and 2.4 ps earlier
 at FF, release 1.2 (run b6) from one 2.3 ps earlier at SS and 2.2 ps earlier
 at FF, release 1.1 (run-q) from one 5.8 ps later at SS and 2.8 ps later at
 FF, and release 1.0 (run-m) from one 3.9 ps earlier at SS and 2.5 ps earlier
-at FF. On the ECO level (run e2-s1) the hand-off files name the block's
-registers, and the sign-off picks other registers whose arrivals lie within
-0.2 ps of the block's sign-off registers at every corner. The clock nets are
-the block's, so the shift comes from the extraction around them, which was
-not traced. The grade's and the compact outline's
-registers were not compared. Use the hand-off file to time the
+at FF. The grade's and the compact outline's registers were not compared. Use the hand-off file to time the
 block with the netlist and the SPEF at your top, in either mode. Where you
 need the port slacks exactly as signed off, read the sign-off's constraints
 of that mode and corner instead
@@ -334,9 +331,17 @@ Check which release's views you hold before software programs code 14. The
 views of release 1.3, which release 1.4 kept for these three levels, read
 code 14 as ZERO. The views of release 1.5 decode it on every level. Take the
 netlist, SPEF and timing models of the release that you integrate, and time
-your top again when you move to release 1.5. The figures under Figures of
-the signed-off levels belong to release 1.5's layouts, and so do the
-reference registers above.
+your top again when you move to release 1.5.
+
+Release 1.7 (revision C) builds every level again from one RTL that carries
+ECO 2's load error rule, with ``REVISION`` = 2 in the ID register (Tile
+blender specification, Revision C: ECO 2 in the base, and hold recovery at
+its cause). The LEF of every level is release 1.5's byte for byte, so the
+pins, layers and budgets stay, but the netlists, layouts and timing models
+are new. Each output buffer now has one cell on every level, and the outputs
+drive faster (Timing models against release 1.5 below). Time your top again
+with revision C's views. The figures under Figures of the signed-off levels
+belong to revision C's layouts, and so do the reference registers above.
 
 The port budgets of every level count from a reference register whose mid
 clock arrival is nearest the mean, and registers within 0.01 ps of the mean
@@ -348,9 +353,10 @@ such a fix against the base's reference register.
 
 Hold buffers by class, stage R and B1 slack against release 1.3, and the
 spare cells of each level are in the run records Revision B closure and
-Spare cells.
+Spare cells, and revision C's hold buffers and margins in the run record
+Revision C closure.
 
-Timing models against release 1.3
+Timing models against release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make compare-liberty`` compares a level's SS and FF models with another
@@ -366,99 +372,77 @@ where the largest changes lie. The check fails on a table that one model
 lacks, on a table whose ranges do not meet, and on a table that it cannot
 read.
 
-The table gives the largest movement of each arc class, the model of release
-1.5 minus that of release 1.3, at SS and then FF, with the port where it
-lies. The reference is each level's views of release 1.3 (commit
-``052be53``), as the release runs of release 1.4 rebuilt them with the
-SHA-256 of release 1.3's tables in the release notes, for example ``make
-compare-liberty GRADE=fast LIBERTY_REFERENCE=<views of release 1.3>``. The
-target prints the largest movement of each class for every port group and
-writes it to ``compare_liberty_ss.txt`` and ``compare_liberty_ff.txt`` in the
-level's report folder.
+The table gives the largest movement of each arc class, the model of
+revision C minus that of release 1.5, at SS and then FF, with the port where
+it lies. The reference is each level's views of release 1.5 (commit
+``3afbfa9``), rebuilt with the SHA-256 of release 1.5's tables in the release
+notes, for example ``make compare-liberty GRADE=fast LIBERTY_REFERENCE=<views
+of release 1.5>``. The target prints the largest movement of each class for
+every port group and writes it to ``compare_liberty_ss.txt`` and
+``compare_liberty_ff.txt`` in the level's report folder. Release 1.6's ECO 2
+level is release 1.6's own, and its comparison with release 1.5's block
+stands in release 1.6's notes.
 
-.. list-table:: Largest movement of the timing models in ps, SS and FF
+.. list-table:: Largest movement of the timing models in ps, SS and FF, revision C against release 1.5
    :header-rows: 1
-   :widths: 16 21 21 21 21
+   :widths: 16 28 28 28
 
    * - Arc class
-     - Block, 1.5 against 1.3
-     - Compact outline, 1.5 against 1.3
-     - Grade, 1.5 against 1.3
-     - ECO 2 against the block of 1.5
+     - Block
+     - Compact outline
+     - Grade
    * - Clock to output
-     - -109.3, -89.6 (``scan_out[5]``)
-     - -118.3 (``scan_out[6]``), +52.1 (``scan_out[4]``)
-     - +105.1 (``ld_tready``), -47.6 (``scan_out[1]``)
-     - +2.25 (``apb_prdata[12]``), +0.96 (``apb_prdata[12]``)
+     - -176.7, -68.5 (``ld_tready``)
+     - -205.1 (``ld_tready``), -91.9 (``scan_out[1]``)
+     - -154.6 (``ld_tready``), -109.6 (``scan_out[0]``)
    * - Output transition
-     - -354.9, -297.1 (``scan_out[5]``)
-     - -188.3 (``scan_out[6]``), +302.6 (``scan_out[4]``)
-     - +290.6 (``ld_tready``), -133.2 (``scan_out[1]``)
-     - +0.09, +0.03 (``apb_pslverr``)
+     - -376.9, -142.8 (``ld_tready``)
+     - -366.2 (``ld_tready``), -216.9 (``scan_out[5]``)
+     - -426.1, -426.0 (``scan_out[0]``)
    * - Setup
-     - -224.9, -110.2 (``apb_paddr[4]``)
-     - -224.1 (``apb_paddr[4]``), -110.0 (``apb_paddr[3]``)
-     - +225.1, +104.6 (``apb_pwdata[5]``)
-     - +88.7 (``apb_paddr[8]``), +41.5 (``apb_paddr[9]``)
+     - -111.5, -58.3 (``apb_pwdata[3]``)
+     - +192.0, +77.7 (``apb_pwdata[13]``)
+     - -236.8, -98.9 (``apb_pwdata[5]``)
    * - Hold
-     - -124.7, -55.9 (``scan_in[5]``)
-     - -75.2, -33.5 (``apb_pwdata[5]``)
-     - -98.8, -48.6 (``apb_paddr[10]``)
-     - +115.1 (``apb_paddr[11]``), +52.0 (``apb_paddr[5]``)
+     - -69.6, -30.0 (``frag_valid``)
+     - +88.7, +48.0 (``scan_in[6]``)
+     - -61.6 (``scan_in[0]``), -25.6 (``apb_pwrite``)
    * - Minimum period
-     - -91.1, -43.7 (``apb_clk``)
-     - -33.0 (``apb_clk``), +24.1 (``core_clk``)
-     - -20.5, -27.0 (``apb_clk``)
-     - +8.4, +3.6 (``apb_clk``)
+     - -8.6, -6.8 (``core_clk``)
+     - -100.2, -48.0 (``apb_clk``)
+     - -92.7, -31.6 (``apb_clk``)
    * - Minimum pulse width
-     - +18.8 (``apb_clk``), +14.5 (``core_clk``)
-     - -8.9 (``apb_clk``), -4.6 (``core_clk``)
-     - -10.2 (``core_clk``), +12.7 (``apb_clk``)
-     - +0.00, +0.02 (``apb_clk``)
+     - -34.0 (``apb_clk``), -13.3 (``core_clk``)
+     - -17.4, -6.2 (``apb_clk``)
+     - -12.1, -12.6 (``apb_clk``)
    * - Clock insertion
-     - +12.4 (``apb_clk``), +6.4 (``core_clk``)
-     - +26.5, +14.9 (``core_clk``)
-     - +26.8, +12.5 (``core_clk``)
-     - +0.01, +0.00 (``apb_clk``)
+     - +23.0, +11.2 (``core_clk``)
+     - -21.1, -12.8 (``core_clk``)
+     - -21.9, -12.7 (``core_clk``)
 
-On the ECO level, the address decode of the ``REVISION`` field adds short
-paths from ``apb_paddr`` to a read data register, so the hold constraints of
-those inputs grow by up to 115 ps at SS and 52 ps at FF, and their setup
-constraints by up to 89 ps. The block's own hold from these ports, with the
-budget's minimum input delay of 0 ps, keeps 46.6 ps at FF (run record
-Metal-only ECO 2). Every other arc of the ECO level moves by 8.4 ps or less.
-
-The setup constraints of the APB inputs moved by up to 225 ps at points that
-both models characterize, and every point of those tables moves by about as
-much: ``apb_paddr[4]`` on the block needs 891.9 ps against 1,114.9 ps at
-zero slews, and ``apb_pwdata[5]`` on the grade 232.0 ps against 7.4 ps. The
-paths behind these pins changed, not the comparison, and the 4.5 ns budget
-leaves the block 5.5 ns of the 10 ns period. The largest movements of the
-outputs lie at the largest loads of the tables, 92 and 184 fF, where at
-least one of the two models drives a transition beyond the pins' 320 ps
-limit, so a top that keeps that limit sees less. The port buffers are held
-after the clock tree in release 1.5, so they keep the size that placement
-gave them: ``ld_tready`` on the grade is driven by a BUFx2 where release 1.3
-had a BUFx6f, and its rising output transition at SS rose from 32 to 67 ps
-at 11.5 fF and from 112 to 257 ps at 46 fF.
-
-The ECO level of release 1.6 is compared with the block of release 1.5 by
-``make compare-liberty ECO=eco2``, which reads the ECO's views in
-``build/handoff-eco2`` against the block's in ``build/handoff``. Its largest
-movement of each class goes into the last column.
+Every output buffer now takes the cell of the specification's table on every
+level (Revision C, Port buffers), so the outputs drive faster than in release
+1.5, most at the largest loads of the tables (92 and 184 fF), where at least
+one of the two models drives beyond the pins' 320 ps limit. ``ld_tready`` is
+driven by a BUFx6f in SLVT on every level. The setup constraints of the APB
+inputs move by up to 237 ps, because placement and repair built the paths
+behind them anew, and the 4.5 ns budget leaves the block 5.5 ns of the 10 ns
+period. The scan inputs move with the new chain order and their port buffers.
+The hold constraints of ``scan_in[6]`` on the compact outline grow by up to
+89 ps at SS, and the block's own hold from those pins is met in shift mode.
 
 Figures of the signed-off levels
 --------------------------------
 
-The figures in this section belong to the layouts that release 1.6 ships:
-the three levels of release 1.5, commit ``a7d3c26``, whose whole sign-offs
-(runs b5, c5 and f5) ended ``SIGNOFF PASS`` and whose release runs rebuilt
-them byte for byte, and the ECO level, whose layout of commit ``569c6d7``
-ended ``SIGNOFF PASS`` in its whole sign-off (run e2-s1). Each column names
-its level, run and commit. The clock means, power, drop and throughput come from each run's sign-off report,
-and the spread of the clock arrival from OpenROAD sessions on the router's
-SPEF. Where a figure here and the sign-off report differ, the sign-off report
-rules.
+The figures in this section belong to the layouts that release 1.7 ships,
+the three levels of revision C, commit ``a5dddbc``, whose whole sign-offs
+(runs rec-b, rec-c and rec-f) ended ``SIGNOFF PASS`` and whose release runs
+rebuilt them byte for byte. Each column names its level, run and commit.
+The clock means, power, drop and throughput come from each run's sign-off
+report, and the spread of the clock arrival from OpenROAD sessions on the
+router's SPEF. Where a figure here and the sign-off report differ, the
+sign-off report rules. Release 1.6's figures of its ECO 2 level stand in
+release 1.6's notes.
 
 The tables are written by ``make integration-figures``, which reads a level's
 layout in its ``build/flow*/final`` folder and the sign-off report that
@@ -466,14 +450,12 @@ layout in its ``build/flow*/final`` folder and the sign-off report that
 in ``build/signoff``), and fails if the report was made from another DEF.
 Give ``LAYOUT_COMMIT`` and ``LAYOUT_RUN`` so that the column names the
 layout, and ``OUTLINE``, ``GRADE`` or ``ECO`` for a level other than the
-block, for example ``make integration-figures GRADE=fast LAYOUT_COMMIT=a7d3c26
-LAYOUT_RUN=f5``. Each level keeps its figures in its own report folder
+block, for example ``make integration-figures GRADE=fast LAYOUT_COMMIT=a5dddbc
+LAYOUT_RUN=rec-f``. Each level keeps its figures in its own report folder
 (``integration_figures.json`` and ``integration_figures.rpt``), and
 ``integration_tables.rst`` there holds one column for every level made so far.
 The target fails if a column's layout has changed since its figures were
-made. The ECO level's column comes from ``make integration-figures
-ECO=eco2``, which read ``build/flow-eco2/final`` and its whole sign-off (run
-e2-s1).
+made.
 
 Clock arrival
 ~~~~~~~~~~~~~
@@ -486,78 +468,66 @@ means.
    :header-rows: 1
 
    * - Clock
-     - Block (run b5, ``a7d3c26``)
-     - Compact outline (run c5, ``a7d3c26``)
-     - Grade (run f5, ``a7d3c26``)
-     - ECO 2 (run e2-s1, ``569c6d7``)
+     - Block (run rec-b, ``a5dddbc``)
+     - Compact outline (run rec-c, ``a5dddbc``)
+     - Grade (run rec-f, ``a5dddbc``)
    * - ``core_clk`` at SS, TT and FF
-     - 244.5, 176.3, 139.3
-     - 243.6, 175.2, 137.8
-     - 245.1, 178.3, 141.5
-     - 244.5, 176.3, 139.3
+     - 243.8, 174.8, 137.0
+     - 232.6, 166.9, 130.9
+     - 242.8, 176.7, 140.1
    * - ``apb_clk`` at SS, TT and FF
-     - 148.2, 104.7, 81.3
-     - 145.2, 102.6, 79.7
-     - 157.2, 110.9, 85.8
-     - 148.2, 104.7, 81.3
+     - 143.7, 101.7, 79.0
+     - 145.9, 103.0, 79.8
+     - 146.7, 103.5, 80.4
 
 The spread comes from one session per corner under the functional
 constraints with their 5% OCV derates. A sink arrives at the midpoint of its
 early and late arrival, and clock gates are not sinks. The sessions'
 extraction differs from the sign-off's, so their means differ slightly (for
-the block's ``core_clk`` flops at SS, 246.7 ps against the sign-off's
-244.5 ps). The banks are listed apart, because each bank is clocked through
+the compact outline's ``core_clk`` flops at SS, 229.1 ps against the
+sign-off's 232.6 ps). The banks are listed apart, because each bank is clocked through
 its own clock gate, which hangs on a tap of the tree chosen from the bank's
 timing (Tile blender specification, Clock tree and routing). The macro holds
-its inputs for 50 ps, so most banks arrive before the flops that drive them.
-On the grade, banks 4 and 5 stay on their leaf and arrive about 35 ps after
-the latest flop (run record Grade banks 4 and 5).
+its inputs for 50 ps, so every bank arrives before most of the flops that
+drive it. On the grade, banks 4 and 5 now hang three taps up the tree and
+arrive about 63 ps before its latest flop (run record Revision C closure).
 
 .. list-table:: Clock arrival at the sinks in ps, mode func: mean, earliest to latest
    :header-rows: 1
 
    * - Sinks
-     - Block (run b5, ``a7d3c26``)
-     - Compact outline (run c5, ``a7d3c26``)
-     - Grade (run f5, ``a7d3c26``)
-     - ECO 2 (run e2-s1, ``569c6d7``)
+     - Block (run rec-b, ``a5dddbc``)
+     - Compact outline (run rec-c, ``a5dddbc``)
+     - Grade (run rec-f, ``a5dddbc``)
    * - ``core_clk`` flops at SS
-     - 246.7, 217.0 to 260.1
-     - 242.5, 231.2 to 278.7
-     - 243.9, 231.2 to 257.1
-     - 246.7, 217.0 to 260.1
+     - 241.7, 220.4 to 283.4
+     - 229.1, 207.5 to 259.8
+     - 241.2, 231.3 to 269.9
    * - ``core_clk`` banks at SS
-     - 213.6, 166.5 to 262.7
-     - 178.0, 162.9 to 213.3
-     - 217.3, 173.8 to 292.6
-     - 213.6, 166.5 to 262.7
+     - 207.4, 178.7 to 237.1
+     - 193.7, 176.9 to 212.2
+     - 191.6, 174.6 to 213.1
    * - ``apb_clk`` flops at SS
-     - 148.9, 144.6 to 152.5
-     - 145.6, 141.6 to 149.8
-     - 158.0, 152.9 to 164.2
-     - 148.9, 144.6 to 152.5
+     - 143.6, 139.9 to 148.7
+     - 145.5, 140.7 to 148.0
+     - 146.9, 143.7 to 150.1
    * - ``core_clk`` flops at FF
-     - 139.8, 120.4 to 150.1
-     - 137.1, 128.8 to 159.8
-     - 140.2, 130.6 to 150.0
-     - 139.8, 120.4 to 150.1
+     - 135.7, 123.2 to 160.8
+     - 128.8, 116.8 to 147.6
+     - 139.0, 130.3 to 155.1
    * - ``core_clk`` banks at FF
-     - 122.7, 94.1 to 151.8
-     - 99.1, 88.6 to 122.4
-     - 126.1, 100.1 to 169.0
-     - 122.7, 94.1 to 151.8
+     - 116.0, 99.9 to 132.8
+     - 109.6, 98.4 to 121.0
+     - 110.2, 100.5 to 122.3
    * - ``apb_clk`` flops at FF
-     - 81.6, 77.5 to 87.0
-     - 79.8, 76.1 to 83.6
-     - 86.2, 82.4 to 90.9
-     - 81.6, 77.5 to 87.0
+     - 78.9, 75.1 to 83.4
+     - 79.6, 75.9 to 85.2
+     - 80.5, 77.7 to 85.6
    * - ``core_clk`` flops, count
      - 9,404
      - 9,400
      - 9,404
-     - 9,404
    * - ``apb_clk`` flops, count
-     - 813
      - 813
      - 813
      - 813
@@ -566,50 +536,41 @@ the latest flop (run record Grade banks 4 and 5).
    :header-rows: 1
 
    * - Bank clock pin
-     - Block (run b5, ``a7d3c26``)
-     - Compact outline (run c5, ``a7d3c26``)
-     - Grade (run f5, ``a7d3c26``)
-     - ECO 2 (run e2-s1, ``569c6d7``)
+     - Block (run rec-b, ``a5dddbc``)
+     - Compact outline (run rec-c, ``a5dddbc``)
+     - Grade (run rec-f, ``a5dddbc``)
    * - ``banks[0].memory.macro/clk``
-     - 222.1, 128.3
-     - 163.2, 89.1
-     - 179.1, 105.0
-     - 222.1, 128.3
+     - 237.1, 132.8
+     - 194.2, 111.6
+     - 197.4, 114.0
    * - ``banks[1].memory.macro/clk``
-     - 191.1, 111.0
-     - 162.9, 88.7
-     - 215.3, 126.5
-     - 191.1, 111.0
+     - 206.9, 117.1
+     - 190.2, 108.4
+     - 176.0, 101.8
    * - ``banks[2].memory.macro/clk``
-     - 218.8, 125.8
-     - 162.9, 88.6
-     - 208.2, 120.6
-     - 218.8, 125.8
+     - 205.7, 115.7
+     - 204.2, 115.1
+     - 182.3, 106.7
    * - ``banks[3].memory.macro/clk``
-     - 218.0, 124.8
-     - 165.5, 91.1
-     - 178.2, 104.0
-     - 218.0, 124.8
+     - 178.7, 99.9
+     - 183.0, 102.7
+     - 175.9, 101.7
    * - ``banks[4].memory.macro/clk``
-     - 262.7, 151.8
-     - 213.3, 122.4
-     - 292.6, 169.0
-     - 262.7, 151.8
+     - 226.6, 127.2
+     - 212.2, 121.0
+     - 206.8, 117.0
    * - ``banks[5].memory.macro/clk``
-     - 220.1, 126.6
-     - 212.8, 122.1
-     - 291.4, 168.2
-     - 220.1, 126.6
+     - 196.7, 109.5
+     - 186.1, 105.5
+     - 206.9, 117.3
    * - ``banks[6].memory.macro/clk``
-     - 209.1, 119.3
-     - 169.7, 93.8
-     - 200.1, 115.6
-     - 209.1, 119.3
+     - 216.2, 119.7
+     - 203.1, 113.8
+     - 213.1, 122.3
    * - ``banks[7].memory.macro/clk``
-     - 166.5, 94.1
-     - 173.7, 97.2
-     - 173.8, 100.1
-     - 166.5, 94.1
+     - 191.3, 106.4
+     - 176.9, 98.4
+     - 174.6, 100.5
 
 Power and supply
 ~~~~~~~~~~~~~~~~
@@ -633,49 +594,40 @@ those straps comes on top of it and must stay within what is left.
    :header-rows: 1
 
    * - Figure
-     - Block (run b5, ``a7d3c26``)
-     - Compact outline (run c5, ``a7d3c26``)
-     - Grade (run f5, ``a7d3c26``)
-     - ECO 2 (run e2-s1, ``569c6d7``)
+     - Block (run rec-b, ``a5dddbc``)
+     - Compact outline (run rec-c, ``a5dddbc``)
+     - Grade (run rec-f, ``a5dddbc``)
    * - Power
-     - 49.98 mW
-     - 49.92 mW
-     - 56.69 mW
-     - 49.98 mW
+     - 50.01 mW
+     - 49.83 mW
+     - 56.55 mW
    * - Banks, of which the typical-only view
      - 34.91 mW, 10.91 mW
-     - 34.87 mW, 10.87 mW
-     - 39.23 mW, 12.11 mW
-     - 34.91 mW, 10.91 mW
+     - 34.90 mW, 10.90 mW
+     - 39.31 mW, 12.19 mW
    * - Current into ``VDD`` and out of ``VSS``
      - 71.4 mA
-     - 71.3 mA
-     - 81.0 mA
-     - 71.4 mA
+     - 71.2 mA
+     - 80.8 mA
    * - ``VDD`` drop in the block
-     - 6.37 mV (0.91%)
-     - 8.57 mV (1.22%)
-     - 7.16 mV (1.02%)
-     - 6.37 mV (0.91%)
+     - 6.39 mV (0.91%)
+     - 8.60 mV (1.23%)
+     - 7.19 mV (1.03%)
    * - ``VDD`` left for your grid
-     - 14.63 mV (2.09%)
-     - 12.43 mV (1.78%)
-     - 13.84 mV (1.98%)
-     - 14.63 mV (2.09%)
+     - 14.61 mV (2.09%)
+     - 12.39 mV (1.77%)
+     - 13.81 mV (1.97%)
    * - ``VSS`` drop in the block
-     - 6.95 mV (0.99%)
-     - 10.50 mV (1.49%)
-     - 7.82 mV (1.12%)
-     - 6.95 mV (0.99%)
+     - 6.97 mV (1.00%)
+     - 10.50 mV (1.50%)
+     - 7.85 mV (1.12%)
    * - ``VSS`` left for your grid
-     - 14.05 mV (2.01%)
-     - 10.54 mV (1.51%)
-     - 13.18 mV (1.88%)
-     - 14.05 mV (2.01%)
+     - 14.03 mV (2.00%)
+     - 10.50 mV (1.50%)
+     - 13.15 mV (1.88%)
    * - Worst point in the block
      - ``banks[2].memory.macro``
      - ``banks[3].memory.macro``
-     - ``banks[2].memory.macro``
      - ``banks[2].memory.macro``
 
 Throughput
@@ -689,12 +641,10 @@ level, so the count per cycle is too.
    :header-rows: 1
 
    * - Figure
-     - Block (run b5, ``a7d3c26``)
-     - Compact outline (run c5, ``a7d3c26``)
-     - Grade (run f5, ``a7d3c26``)
-     - ECO 2 (run e2-s1, ``569c6d7``)
+     - Block (run rec-b, ``a5dddbc``)
+     - Compact outline (run rec-c, ``a5dddbc``)
+     - Grade (run rec-f, ``a5dddbc``)
    * - Pixel-targets per cycle
-     - 3.642
      - 3.642
      - 3.642
      - 3.642
@@ -702,9 +652,7 @@ level, so the count per cycle is too.
      - 3.870 at 0.941 ns
      - 3.870 at 0.941 ns
      - 4.372 at 0.833 ns
-     - 3.870 at 0.941 ns
    * - Lanes busy
-     - 91.06%
      - 91.06%
      - 91.06%
      - 91.06%
@@ -718,6 +666,9 @@ corner of the 144.288 x 172.800 um die, so from the south for the west and
 east edges and from the west for the others. The pins of a bus are in bit
 order. The hand-off LEF (``build/handoff/rop_blender.lef``) holds every pin
 shape. The grade's pins are the block's, and both equal release 1.3's.
+
+The LEF of each level of revision C is byte for byte release 1.5's, so the
+pin tables below, taken from release 1.5's layouts, hold for revision C.
 
 .. list-table:: Pin groups of the block and the grade, layouts of a7d3c26 (runs b5 and f5)
    :header-rows: 1
@@ -797,9 +748,9 @@ modes and budgets, so everything above holds for it, but the die and the pin
 positions below, and its own column under Figures of the signed-off levels.
 You build its views with ``make handoff OUTLINE=compact`` into
 ``build/handoff-compact``, under the same file names, and sign it off as
-``rop_blender_compact``. The figures are those of release 1.5's layout of
-commit ``a7d3c26`` and its whole sign-off (run c5), which ended ``SIGNOFF
-PASS``.
+``rop_blender_compact``. The figures are those of revision C's layout of
+commit ``a5dddbc`` and its whole sign-off (run rec-c), which ended
+``SIGNOFF PASS``.
 
 .. list-table::
    :header-rows: 1
@@ -900,9 +851,9 @@ supply straps, the ports, resets, modes, drivers and loads are the block's,
 and so are the outside budgets in picoseconds. You build its views with
 ``make handoff GRADE=fast`` into ``build/handoff-fast``, under the same file
 names, and sign it off as ``rop_blender_fast``. Its figures are in its own
-column under Figures of the signed-off levels, from release 1.5's layout of
-commit ``a7d3c26`` and its whole sign-off (run f5), which ended ``SIGNOFF
-PASS``.
+column under Figures of the signed-off levels, from revision C's layout of
+commit ``a5dddbc`` and its whole sign-off (run rec-f), which ended
+``SIGNOFF PASS``.
 
 What differs from the block:
 
@@ -911,14 +862,14 @@ What differs from the block:
   425 ps and 335 ps. APB and the 5 ns scan shift are unchanged. In
   functional mode the scan ports of chains 0 to 6 keep 40% of the period
   (333.2 ps).
-- The netlist is synthesized at 833 ps (43,104 cells against the block's
-  42,841), so the Liberty models and the SPEF are the grade's own. Take the
+- The netlist is synthesized at 833 ps (43,043 cells against the block's
+  42,855), so the Liberty models and the SPEF are the grade's own. Take the
   grade's SS and FF models, never the block's, for a top at 1.2 GHz.
 - Power and drop follow the clock: the limits charge each bank 3.39 mW at
-  full activity instead of 3.0 mW. Its leakage at SS is 1.422 mW (``make
-  leakage-report GRADE=fast``), against the block's 1.260 mW.
-- Banks 4 and 5 are clocked after the latest flop and carry 303 hold
-  buffers on their inputs (run record Grade banks 4 and 5).
+  full activity instead of 3.0 mW. Its leakage at SS is 1.443 mW (``make
+  leakage-report GRADE=fast``), against the block's 1.261 mW.
+- Banks 4 and 5 hang three taps up the tree, like most of the others, and
+  the grade carries one bank hold buffer in all (run record Revision C closure).
 
 ``make integration-figures GRADE=fast`` rebuilds its column into
 ``build/reports-fast``.

@@ -2422,9 +2422,10 @@ Banks
   after the trial repair three taps up. Release 1.5's flow, on the placement estimate, had
   read -3.0 ps after repair one tap up, so the request path needed no change
   in placement once the wire was priced as sign-off prices it. Banks 4 and 5
-  of the grade now take their clock at 229.3 and 230.3 ps at SS, where
-  release 1.5 clocked them at 315 ps, 35 ps after its latest flop. One bank
-  hold buffer remains on the grade.
+  of the grade now take their clock at 206.8 and 206.9 ps at SS, about 63 ps
+  before the latest flop (269.9 ps), where release 1.5 clocked them at
+  315 ps, 35 ps after its latest flop. One bank hold buffer remains on the
+  grade.
 
 Ports
   The port budgets count from the reference register, and the minimum input

@@ -169,8 +169,10 @@ Scan
 Banks
   The grade's banks 4 and 5 left their leaf. On rc3-f the tap rule moved
   both three taps up, the trial repair left them 91.8 and 63.7 ps of setup,
-  and they take their clock at 229.3 and 230.3 ps at SS, with 36.4 and
-  24.6 ps of hold before padding. One bank buffer remains on the grade. The
+  and they took their clock at 229.3 and 230.3 ps at SS on the global-route
+  estimate, with 36.4 and 24.6 ps of hold before padding. On sign-off's
+  extraction they arrive at 206.8 and 206.9 ps at SS, about 63 ps before the
+  grade's latest flop (269.9 ps, ``make integration-figures`` on rec-f). One bank buffer remains on the grade. The
   block's bank class rose from 3 to 39. Its cause was not traced.
 
 Functional
