@@ -482,3 +482,61 @@ AO221 delays by one gate. Over all classes the lane arithmetic is the worst,
 +2.2 ps at lane 2's ``r_source_factor[2]`` on the router's SPEF (block
 +21.8 ps), and every other class reads as on the block to within 0.2 ps. The
 sign-off's own extraction gives the ECO +12.8 ps.
+
+Release 1.7
+-----------
+
+Revision C builds every level again, so the record was made again on the
+three layouts that release 1.7 ships (runs rc3-b, rc3-c and rc3-f, commit
+``a5dddbc``) with ``make stall-report``, ``make stall-report
+OUTLINE=compact`` and ``make stall-report GRADE=fast``. The stall register
+is still ``scheduler.stall``. Its setup paths reach 155 endpoints, 16 of them
+at the banks, and no ``we_in`` or ``addr_in`` pin. On every layout the six
+exceptions of each mode cover 800 endpoints in func and 796 in shift, and
+none of the 1,719 stall and broadcast endpoints.
+
+.. list-table:: Stall and broadcast in ps, setup at SS and hold at FF, functional mode
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Target
+     - Block (rc3-b)
+     - Compact (rc3-c)
+     - Grade (rc3-f)
+   * - Worst from the stall (X1's last flag)
+     - +103.5
+     - +121.9
+     - +152.0
+   * - Skid buffer
+     - +162.5
+     - +268.2
+     - +211.5
+   * - X1 beat and group enables
+     - +235.9, +231.5
+     - +314.7, +326.5
+     - +246.3, +244.0
+   * - X2 enable
+     - +581.0
+     - +518.2
+     - +395.8
+   * - Bank gate enables
+     - +372.5 to +605.4
+     - +336.2 to +455.3
+     - +257.5 to +373.2
+   * - Bank ``ce_in``
+     - +432.2 to +660.3
+     - +396.9 to +512.0
+     - +321.5 to +428.5
+   * - Worst hold from the stall at FF
+     - +20.1
+     - +37.3
+     - +28.4
+   * - Blend-state broadcast, worst setup
+     - +214.0
+     - +205.1
+     - +149.6
+
+The sessions read the router's SPEF, which in revision C is the calibrated
+extraction, and the sign-off's own worst setup slack is +32.3 ps on the
+block, +45.6 ps on the compact outline and +18.0 ps on the grade (runs
+rec-b, rec-c and rec-f).
