@@ -1,6 +1,326 @@
 Release notes
 =============
 
+Release 1.7
+-----------
+
+Release 1.7 is revision C, a new base for the block, the compact outline and
+the 1.2 GHz grade. ECO 2's function is in the RTL of every level, with
+``REVISION`` = 2, and the flow gives up three stand-ins of release 1.5: the
+16 ps hold pad in place of an extraction that agrees with sign-off, port
+buffers held at their placement size, and the grade's banks 4 and 5 on their
+leaf. The levels keep their names, outlines, pins, pin order, modes, limits
+and configurations, and no target is relaxed. The ECO 2 level left the head.
+It is tagged ``v1.7``. The changes are described in the specification's
+section Revision C: ECO 2 in the base, and hold recovery at its cause, and in
+the run records Extraction agreement, Revision C closure and Revision C
+bench:
+
+- ``LOAD_LAST_ERROR`` clears when the block leaves idle on every level, and
+  ID bits 7:4 read ``REVISION`` = 2, so ID reads 0x00000024. Release 1.5's
+  levels read 0 and the ECO 2 level of release 1.6 reads 1 (Tile blender
+  interface, Registers, Levels). The ports, the register map, the pipeline
+  and its latency are unchanged.
+- The timing ECO and the final report extract with the router's older
+  extraction engine and with rules whose layer capacitance is scaled by
+  0.874, 0.951, 0.944, 0.935, 0.963 and 1.022 on M2 to M7. On release 1.6's
+  layouts this took the per-net rms difference from sign-off from 11.3% to
+  2.4% and the mean setup difference from about -4 ps to +0.5 ps. The
+  placement estimate and the global-route parasitics after the tree take
+  wire values fitted to sign-off's extraction.
+- The margins are derived from the remaining difference, measured on
+  release 1.6's layouts and again on the first revision C layouts: setup
+  6 ps (worst optimism 5.52 ps near the limit), hold 6 ps at registers
+  (twice 2.83 ps) and 8.5 ps at ports (6 + 1.51 + 0.69 ps for the
+  reference register). The ECO checks slew against 284 ps, because sign-off
+  read up to 12.5% more capacitance on single nets.
+- Hold buffers are fixed class by class: the scan chains are ordered by
+  clock arrival after the tree, the bank clock taps are judged on global
+  routes after a trial repair, the gate families form from 20 ps of hold
+  slack, and the tree's hold repair goes to the bar and leaves the margins
+  to the ECO.
+- Each output buffer takes one cell on every level (BUFx4f at the scan
+  outputs, BUFx6f in SLVT at ``ld_tready``, BUFx2 in SLVT at
+  ``fl_tvalid``, BUFx2 in LVT at ``frag_ready`` and ``fl_tdata``, BUFx2 in
+  RVT elsewhere), and the ECO pads on the register side of it and checks the
+  final driver of every output. Inputs that met logic directly
+  (``scan_in`` and ``test_mode``) take a port buffer.
+- The bench is release 1.6's with ECO 2's patch, ``REVISION`` 2 and new
+  cases that answer release 1.6's survivors (run record Revision C bench).
+- The specification gains the revision C section, and the design review the
+  plan's five cases on it (80 to 84) and eight from one fresh review of the
+  section (85 to 92).
+
+.. list-table:: Hold buffers after the timing ECO (B is release 1.5, C is release 1.7)
+   :header-rows: 1
+
+   * - Class
+     - Block B
+     - Block C
+     - Compact B
+     - Compact C
+     - Grade B
+     - Grade C
+   * - Ports
+     - 605
+     - 361
+     - 876
+     - 457
+     - 774
+     - 597
+   * - Scan
+     - 433
+     - 39
+     - 561
+     - 10
+     - 672
+     - 12
+   * - Functional
+     - 77
+     - 207
+     - 210
+     - 6
+     - 71
+     - 14
+   * - Banks
+     - 3
+     - 39
+     - 0
+     - 0
+     - 303
+     - 1
+   * - Synchronizers
+     - 4
+     - 3
+     - 5
+     - 3
+     - 3
+     - 1
+   * - All (aim)
+     - 1,122
+     - 649 (903)
+     - 1,652
+     - 476 (938)
+     - 1,823
+     - 625 (659)
+
+.. list-table:: Margins of the flow, in ps
+   :header-rows: 1
+
+   * - Margin
+     - Derivation
+     - Value
+   * - Setup, repair after the tree and timing ECO
+     - worst optimistic setup difference at SS near the limit, 5.52
+     - 6
+   * - Hold, registers, timing ECO
+     - twice the worst optimistic hold difference at FF, 2 x 2.83
+     - 6
+   * - Hold, ports, timing ECO
+     - register margin, reference pick difference 1.51, reference move 0.69
+     - 8.5
+
+.. list-table:: Extraction against sign-off, flow less sign-off in ps
+   :header-rows: 1
+
+   * - Layouts
+     - Setup mean at SS
+     - Hold mean at FF
+     - Worst hold optimism, worst 100
+     - Per-net capacitance rms
+   * - Release 1.6's, as the flow ran before
+     - -3.95, -3.90, -3.24
+     - +0.94, +0.89, +0.87
+     - +5.03, +1.72, +3.90
+     - 11.3%
+   * - Release 1.6's, calibrated
+     - +0.45, -0.00, +0.50
+     - -0.04, +0.02, +0.01
+     - +2.21, +0.98, +1.38
+     - 2.4%
+   * - Revision C's first layouts (rc1)
+     - +0.14, +0.47, +0.41
+     - +0.00, -0.02, -0.03
+     - +0.66, +0.56, +0.45
+     - not fitted
+
+Each cell gives the block, the compact outline and the grade.
+
+The layouts are those of commit ``a5dddbc`` (runs rc3-b, rc3-c and rc3-f).
+Their whole sign-offs with ``--record`` (runs rec-b, rec-c and rec-f) ended
+``SIGNOFF PASS`` with 28 checks each.
+
+From a clean checkout of the candidate ``0586345`` beside the folder of the
+specification's limits, with an empty build folder, ``make signoff`` of the
+block (run rel17-b), the compact outline (rel17-c) and the grade (rel17-f)
+ended ``SIGNOFF PASS`` with 29 checks each, the lock and the record compared,
+followed by every own check, and ``make handoff`` of each passed its view
+check. Every view equals that of runs rc3-b, rc3-c and rc3-f, the GDS with
+its dates zeroed. ``signoff run --release`` of each (rel17-br, rel17-cr and
+rel17-fr) ended ``SIGNOFF PASS`` with 29 checks, nothing open.
+
+.. list-table:: Figures of revision C (runs rec-b, rec-c and rec-f) against release 1.5 (b5, c5 and f5)
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Figure
+     - Block
+     - Compact outline
+     - Grade
+   * - Setup at SS, func; hold at FF
+     - +32.3 ps (+30.4); +5.80 ps (+11.88)
+     - +45.6 ps (+35.5); +6.62 ps (+14.62)
+     - +18.0 ps (+12.5); +6.90 ps (+13.85)
+   * - Insertion at SS, flop skew, port skew
+     - 308.5 ps, 69.4 ps, 42.7 ps
+     - 283.4 ps, 58.0 ps, 32.6 ps
+     - 294.3 ps, 43.7 ps, 27.8 ps
+   * - Power at TT, leakage at SS, drop (estimates)
+     - 50.01 mW, 1.261 mW, 0.91% VDD and 1.00% VSS
+     - 49.83 mW, 1.261 mW, 1.23% VDD and 1.50% VSS
+     - 56.55 mW, 1.443 mW, 1.03% VDD and 1.12% VSS
+   * - Placed cells, hold buffers, SLVT share
+     - 51,634, 649 (1,122), 1.8%
+     - 51,343, 476 (1,652), 2.4%
+     - 52,328, 625 (1,823), 6.9%
+   * - Utilization at synthesis and routed
+     - 53.99% and 56.9%
+     - 65.59% and 69.0%
+     - 54.06% and 57.1%
+   * - DRC, LVS
+     - 0 in 54 of 270 windows (90 with 2 draws), 50,162 nets
+     - 0 in 45 of 224 windows, 50,163 nets
+     - 0 in 54 of 270 windows, 50,848 nets
+   * - Lanes busy, throughput, coverage, mutants
+     - 91.06%, 3.642 per cycle, 100% and 100%, 30 of 30 and 20 of 20
+     - the same
+     - the same
+
+Release 1.5's figures are in brackets where they changed in a way that
+matters. Sign-off hold fell by 6 to 8 ps, because the 16 ps pad of release
+1.5 gave way to derived margins, and it keeps at least 5.80 ps against the
+2.83 ps that the margins must leave. Sign-off setup rose on every level.
+
+.. list-table:: Hand-off views of the block, in build/handoff of run rel17-b (SHA-256)
+   :header-rows: 1
+   :widths: 28 72
+
+   * - View
+     - SHA-256
+   * - ``rop_blender.gds``
+     - ``fab9cd5f04ae5f575870f0d3e644628e09b4312a5284185a44446724cc13619c``
+       (dates zeroed:
+       ``516028354a00c0ad182f23ff5df50aef2652075673179209b0a4f3a7d0d479ee``)
+   * - ``rop_blender.lef``
+     - ``ff1ef2c0d1e98de1d957f745fd27adbff379b0c2382e69a75fd41d670499cd9a``
+   * - ``rop_blender_ss.lib``
+     - ``dbf7fc96b34dae08a36d5c4fc0012603c557086d0439c711822cca6d1119fa2c``
+   * - ``rop_blender_ff.lib``
+     - ``98fbd78aa523983e9759b449a828949beff1916b4bad1ca3b7f7ea760c3fcdb4``
+   * - ``rop_blender.v``
+     - ``078e44f37eea483672b457f5e9fe3c36d0e63d9256e8bb84cb7cbbcc04c79666``
+   * - ``rop_blender.spef``
+     - ``d88ebcba8cc62d427dccef9c9adf148c4264a343074c1b0574da0272bfaaa1e7``
+   * - ``rop_blender_func.sdc``
+     - ``cee061131f8fb6ad75435539d463d6128a76eeef8192d9187a995cd0d02253aa``
+   * - ``rop_blender_shift.sdc``
+     - ``584d8f149a17397162effbb40ae321bb0791e8469a8ecf17585f77fedf3933ea``
+   * - ``rop_blender_scan.txt``
+     - ``7802f180f7e34d372016fb687e0c9fc938f215fc1d32630c1f9f87e9d23cba01``
+
+.. list-table:: Hand-off views of the compact outline, in build/handoff-compact of run rel17-c (SHA-256)
+   :header-rows: 1
+   :widths: 28 72
+
+   * - View
+     - SHA-256
+   * - ``rop_blender.gds``
+     - ``fa89d80912579e36ddcfa6c986d6312287698f9fd7c5b69dc80c93fbb4d5441b``
+       (dates zeroed:
+       ``7a3cf855bdbb927c6ab2248e8728916cc0958ae350e08715bc587779384db178``)
+   * - ``rop_blender.lef``
+     - ``100daa229212c7e969cd3100096465bffa3f9c44c983875ffc0e961663c8e31e``
+   * - ``rop_blender_ss.lib``
+     - ``04170f8303559442b77f3d80026990cca540c2bf36d8225dbbfb2e443f007139``
+   * - ``rop_blender_ff.lib``
+     - ``2e796ca8e041303386b2d50709245595c575e8c5c71226bf4bda852b65461eb9``
+   * - ``rop_blender.v``
+     - ``ac4f5e668c782aab6d797e223429b8a7d061f38fcd1abe71e1c3d6855471b110``
+   * - ``rop_blender.spef``
+     - ``deb8096c6ad8fe6f404f0a7b3ec4ed9de4ae60f4359d353cef01f49ea85d003f``
+   * - ``rop_blender_func.sdc``
+     - ``0d81175f6cc3e013054cf2ed3d78e5fa579c369a0f0e1ac67eb2fa9894e9841e``
+   * - ``rop_blender_shift.sdc``
+     - ``07a6dc94b301eebc8bdb9b70cf30f644ff4c518c9ee2cdf1022596b973ff5910``
+   * - ``rop_blender_scan.txt``
+     - ``ff5da7f34507462a26a0209f0bcc8054c93efde6278f9519bee76dd23c740ba5``
+
+.. list-table:: Hand-off views of the grade, in build/handoff-fast of run rel17-f (SHA-256)
+   :header-rows: 1
+   :widths: 28 72
+
+   * - View
+     - SHA-256
+   * - ``rop_blender.gds``
+     - ``da173d660ec5329516baf63bd670d90a7b3d71ce549109d2700b4c2a05764927``
+       (dates zeroed:
+       ``746ece1e76134521c4a226e51615ac80cc2ad5eb7b6ef4c8319a7469e6b43786``)
+   * - ``rop_blender.lef``
+     - ``ff1ef2c0d1e98de1d957f745fd27adbff379b0c2382e69a75fd41d670499cd9a``
+   * - ``rop_blender_ss.lib``
+     - ``14bf14515147e6f0ecc5c2d36762614028b98c463bbddb9e55b5ff7b78503865``
+   * - ``rop_blender_ff.lib``
+     - ``89ad0121d32ffe33cf8b9857b0ab36d4c0ce169aba20accb2a95498b18213bbe``
+   * - ``rop_blender.v``
+     - ``9aef406067ab4975941352799f58b7329bc3b633cc3955d70fde19429f1ccffd``
+   * - ``rop_blender.spef``
+     - ``a8027c493848db33bc4140898f607b87bfbad101f0b019315a818edf9079165e``
+   * - ``rop_blender_func.sdc``
+     - ``3cf6cad977f181260b76903b971d0fbee2e8d2a50f179525eb073859074b83fd``
+   * - ``rop_blender_shift.sdc``
+     - ``7346b8dec5592930ab674585db2b576f6213f77b2285a5fe4984deb49c29d94d``
+   * - ``rop_blender_scan.txt``
+     - ``64c667efba5bbe4b9223b8fb6737c6609a06969307b818c3edaf271026dac6d9``
+
+
+The LEF of every level equals release 1.5's, and the grade's equals the
+block's. Release 1.6's ECO 2 level, built once at release 1.6's commit
+``e4ccad4`` (run rb16-e2, ``make final ECO=eco2`` and ``make handoff
+ECO=eco2``), gave every view of release 1.6's table, the GDS with its dates
+zeroed. Release 1.5's three levels, built at ``3afbfa9`` (run rb15-views),
+gave every view of release 1.5's tables, and they are the reference of the
+model comparison in the integration notes.
+
+Open points:
+
+- DRC: the deck checks a fifth of the windows in each run (54 of 270, and
+  45 of 224 on the compact outline). One more draw on the block, at seed 2
+  (run drc17-b2), passed and brought it to 90 of 270. No other draw was run
+  on revision C, and no die was checked whole.
+- Hold buffers: shift hops keep 39, 10 and 12 hold buffers, because the
+  chain order ranks clock nets rather than flops, and the block's functional
+  (207) and bank (39) classes were not traced. Every level meets its aim.
+- The port hold margin takes the largest difference between the two sides'
+  reference registers seen on six layouts (1.51 ps), not the full spread of
+  candidates (up to 5.50 ps), which cost the grade 188 more hold buffers and
+  its aim (run rc2-f).
+- The compact outline's and the grade's reference registers of the hand-off
+  constraints were not compared with the sign-off's.
+- Mutants: the out-of-range select indices in ``expander`` and ``tile_io``
+  stay open, because the simulator wraps such an index onto the same bits,
+  and bit 21 of the fragment counter is not reached by a short run (run
+  record Revision C bench). The draws at seeds 2 to 9 never drew the clear in
+  ``tile_io``, the ``REVISION`` read or the load error rules.
+- Power, leakage and IR rest on the banks' typical-only view with IR fed at
+  the M9 pins. ``LANES`` = 3, 5 and 6 were simulated at RTL only.
+- Nothing is pending and no ``tool:`` row was written. No lock limit was
+  found to misstate the requirements.
+
+Each release's commit: 1.7 is the commit tagged ``v1.7``, which adds records
+and documents to the candidate ``0586345``; 1.6 is ``e4ccad4``, 1.5
+``3afbfa9``, 1.4 ``8231990``, 1.3 ``052be53``, 1.2 ``c24cb1b``, 1.1
+``d694718`` and 1.0 ``1b8669a``.
+
 Release 1.6
 -----------
 

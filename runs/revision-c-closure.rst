@@ -267,6 +267,20 @@ With the setup margin of 1.5 ps, the grade fell 8.8 ps below release 1.5,
 because calibration removed the router's pessimism, as the design review had
 expected. With 6 ps every level is at or above release 1.5.
 
+Sign-off
+--------
+
+Whole sign-offs of the rc3 layouts with ``--record`` (runs rec-b, rec-c and
+rec-f) ended ``SIGNOFF PASS`` with 28 checks each. From a clean checkout of
+``0586345`` with an empty build folder, ``make signoff`` of each level (runs
+rel17-b, rel17-c and rel17-f) rebuilt the same layouts and views, ended
+``SIGNOFF PASS`` with 29 checks and passed every own check. The first such
+run, on ``a5dddbc`` (rel17-b0), had failed the record check, because
+``runs/signoff.csv`` still held release 1.5's wire length (452,856 against
+439,864 um), and the cell count, which knew no class for the port buffers on
+the bare inputs. The record was renewed by the runs with ``--record`` and
+the cell count learnt the class.
+
 Routing
 -------
 

@@ -163,3 +163,13 @@ rec-f,2026-12-22,8d2640d,sign-off,18.0,0,6.90,0,0,7740,whole sign-off of rc3-f w
 bench-c,2026-12-22,1ed86ea+,function,,,,,,,signoff --only lock design bench coverage mutants with the revision C cases: every step passes; coverage 803 of 803 lines and 222 of 222 branches; mutants 30 of 30 and 20 of 20 (revision-c-bench)
 mut-c2-9,2026-12-22,1ed86ea+,function,,,,,,,mutant draws at seeds 2 to 9 on the final bench: lowest 28 of 30 and 19 of 20; survivors answered or listed (revision-c-bench)
 gs-b,2026-12-22,1ed86ea+,sign-off,,,,,,,signoff --only gatesim on rc3-b with the revision C bench: 24 of 24 items in 218 s (revision-c-bench)
+stall17,2026-12-22,a5dddbc,report,,,,,,,make stall-report on rc3-b rc3-c and rc3-f: worst from the stall +103.5 +121.9 and +152.0 ps; no exception on the 1719 stall and broadcast endpoints (stall-broadcast)
+if17,2026-12-22,a5dddbc,report,,,,,,,make integration-figures on rec-b rec-c and rec-f; make reference-pins on rc3-b; make leakage-report 1.261 1.261 and 1.443 mW (integration notes)
+cl17,2026-12-22,a5dddbc,report,,,,,,,make compare-liberty of each level against release 1.5's rebuilt views: largest output transition change -376.9 -366.2 and -426.1 ps at SS (revision-c-closure)
+drc17-b2,2026-12-22,a5dddbc,drc,,,,,0,,drc check alone on rc3-b at seed 2: pass; with the whole run 90 of 270 windows checked (release notes)
+rel17-b,2026-12-22,0586345,sign-off,32.3,0,5.80,0,0,7710,release: make signoff of the block from a clean checkout with an empty build folder; SIGNOFF PASS with 29 checks and every own check; views equal rc3-b's (release notes)
+rel17-c,2026-12-22,0586345,sign-off,45.6,0,6.62,0,0,7677,release: make signoff OUTLINE=compact; SIGNOFF PASS with 29 checks and every own check (release notes)
+rel17-f,2026-12-22,0586345,sign-off,18.0,0,6.90,0,0,7740,release: make signoff GRADE=fast; SIGNOFF PASS with 29 checks and every own check (release notes)
+rel17-br,2026-12-22,0586345,sign-off,32.3,0,5.80,0,0,7710,release: signoff run --release of the block; SIGNOFF PASS with 29 checks and nothing open (release notes)
+rel17-cr,2026-12-22,0586345,sign-off,45.6,0,6.62,0,0,7677,release: signoff run --release of the compact outline; SIGNOFF PASS with 29 checks and nothing open (release notes)
+rel17-fr,2026-12-22,0586345,sign-off,18.0,0,6.90,0,0,7740,release: signoff run --release of the grade; SIGNOFF PASS with 29 checks and nothing open (release notes)
