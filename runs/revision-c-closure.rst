@@ -27,7 +27,8 @@ Runs
      - Gate families from 20 ps of hold slack; per-level port margins; the
        tree's hold repair to the bar in place of the register margin
      - The grade's hold buffers fell from 884 to 798 and to 671, and with
-       all three to 630 to 643. The trials' logs were not kept
+       all three to 630 to 643. Families from 15 ps kept 17 more. The
+       trials' logs were not kept
    * - rc1-b, rc1-c, rc1-f
      - ``a72b8ab`` and the flow changes of ``a5dddbc`` but the margins and
        slew limit

@@ -576,7 +576,7 @@ def test_id_reads_lanes_and_revision(lanes):
 
 def test_register_access_rules():
     model = m.RopModel(5)
-    assert model.apb_read(m.REG_ID) == (0x15, 0)
+    assert model.apb_read(m.REG_ID) == (0x25, 0)
     assert model.apb_read(m.REG_STATUS) == (1, 0)
     assert model.apb_read(m.REG_COMMIT) == (0, 0)
     for address in (0x002, 0x00C, 0x124, 0x164, 0x220, 0x310, 0xFFC):
