@@ -157,7 +157,11 @@ ended ``SIGNOFF PASS`` with 29 checks each, the lock and the record compared,
 followed by every own check, and ``make handoff`` of each passed its view
 check. Every view equals that of runs rc3-b, rc3-c and rc3-f, the GDS with
 its dates zeroed. ``signoff run --release`` of each (rel17-br, rel17-cr and
-rel17-fr) ended ``SIGNOFF PASS`` with 29 checks, nothing open.
+rel17-fr) ended ``SIGNOFF PASS`` with 29 checks, nothing open. CI on a
+fresh clone of ``e5d9fe3`` with an empty home folder failed one of its 19
+steps (run ci17-1): a model test still read the ID as the ECO level's 0x15.
+The test now expects 0x25, and CI on a fresh clone of ``772eadb``, which
+changes that test alone, passed 19 of 19 steps in 9 minutes (run ci17).
 
 .. list-table:: Figures of revision C (runs rec-b, rec-c and rec-f) against release 1.5 (b5, c5 and f5)
    :header-rows: 1
@@ -316,8 +320,8 @@ Open points:
 - Nothing is pending and no ``tool:`` row was written. No lock limit was
   found to misstate the requirements.
 
-Each release's commit: 1.7 is the commit tagged ``v1.7``, which adds records
-and documents to the candidate ``0586345``; 1.6 is ``e4ccad4``, 1.5
+Each release's commit: 1.7 is the commit tagged ``v1.7``, which adds records,
+documents and the model test's fix to the candidate ``0586345``; 1.6 is ``e4ccad4``, 1.5
 ``3afbfa9``, 1.4 ``8231990``, 1.3 ``052be53``, 1.2 ``c24cb1b``, 1.1
 ``d694718`` and 1.0 ``1b8669a``.
 

@@ -173,3 +173,5 @@ rel17-f,2026-12-22,0586345,sign-off,18.0,0,6.90,0,0,7740,release: make signoff G
 rel17-br,2026-12-22,0586345,sign-off,32.3,0,5.80,0,0,7710,release: signoff run --release of the block; SIGNOFF PASS with 29 checks and nothing open (release notes)
 rel17-cr,2026-12-22,0586345,sign-off,45.6,0,6.62,0,0,7677,release: signoff run --release of the compact outline; SIGNOFF PASS with 29 checks and nothing open (release notes)
 rel17-fr,2026-12-22,0586345,sign-off,18.0,0,6.90,0,0,7740,release: signoff run --release of the grade; SIGNOFF PASS with 29 checks and nothing open (release notes)
+ci17-1,2026-12-22,e5d9fe3,ci,,,,,,,bash .ci/run on a fresh clone with an empty home folder: 18 passed 1 failed in 509 s; the model test of register access still expected the ECO level's ID 0x15 (release notes)
+ci17,2026-12-22,772eadb,ci,,,,,,,bash .ci/run on a fresh clone with an empty home folder: 19 passed 0 failed in 512 s (release notes)
