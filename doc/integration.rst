@@ -99,8 +99,8 @@ Software rules
 - Commit set k once the last beat of the draw that used the old set k has been
   accepted. Start the next draw on set k only once ``SETk_PENDING`` has
   cleared.
-- After any core reset, commit every group again and load or clear the tile
-  before blending into it.
+- After a reset of either domain, commit every group again. After a core
+  reset, also load or clear the tile before blending into it.
 - Read the counter snapshot only when ``SNAPSHOT_PENDING`` is clear.
 
 Test
@@ -634,8 +634,15 @@ Throughput
 ~~~~~~~~~~
 
 The sustained workload is the bench's ``workload`` test on the RTL, run by
-each level's sign-off at the level's period. The RTL is the same on every
-level, so the count per cycle is too.
+each level's sign-off at the level's period. It loads each of eight tiles,
+sends four layers of all 128 quads in raster order with no gaps, and flushes
+every target. Of the BLEND beats, 60, 15, 15 and 10% have rates 2x2, 2x1, 1x2
+and 1x1, 80% cover their footprint fully, 75% select all eight targets and
+the rest four, and each uses either state set (source-over on set 0, additive
+on set 1). Lanes busy is the operations divided by ``LANES`` times the cycles
+from each tile's first BLEND to its last blend write, summed over the tiles,
+and pixel-targets per cycle is the same ratio without ``LANES``. The RTL is
+the same on every level, so the count per cycle is too.
 
 .. list-table:: Sustained workload of the sign-off bench
    :header-rows: 1

@@ -324,7 +324,10 @@ not depend on these gaps.
      - Sends 128 beats per selected target on the flush stream, one per cycle
        while ``fl_tready`` is high. ``fl_tlast`` is high on the last beat of
        each target. A four-beat buffer stands behind the port, and the data
-       and ``fl_tlast`` of an offered beat hold until it is taken.
+       and ``fl_tlast`` of an offered beat hold until it is taken. For the
+       beats behind it, a FLUSH has finished when its last read is done. Up
+       to four of its beats can then still wait at the port, and ``IDLE``
+       stays 0 until the last one is taken.
 
 A FLUSH that waits behind blends starts as soon as their last write is done.
 If that write is sampled at edge W, the first flush read is sampled at edge
@@ -332,7 +335,10 @@ W + 1 and ``fl_tvalid`` is high from edge W + 2, so the first flush transfer
 can happen at edge W + 3. A BLEND accepted at edge A into an idle block is
 written at edge A + 9, and a FLUSH right behind it gives its first transfer at
 edge A + 12 exactly when ``fl_tready`` is high. A LOAD behind blends raises
-``ld_tready`` no earlier than edge W + 1.
+``ld_tready`` no earlier than edge W + 1. A FLUSH accepted at edge A into an
+idle block gives its first transfer at edge A + 5 when ``fl_tready`` is high,
+and a LOAD accepted at edge A into an idle block can take its first beat at
+edge A + 4.
 
 Ordering
 --------
@@ -439,7 +445,9 @@ Bits not named read zero and ignore writes.
    * - 0x30C
      - ``BUSY_CYCLES``
      - RO
-     - Snapshot: cycles in which a BLEND was in the skid buffer or the pipeline
+     - Snapshot: cycles in which a BLEND was in the skid buffer or the
+       pipeline. A BLEND with no operation counts its cycles in the skid
+       buffer and one cycle more.
 
 Blend state layout:
 
@@ -477,10 +485,12 @@ reset, and then copies the cleared counters.
 
 ``IDLE`` is high when no beat is in the skid buffer, the pipeline or a command.
 ``IDLE`` and ``LOAD_LAST_ERROR`` pass through two-flop synchronizers, so they
-lag the core by two to three ``apb_clk`` cycles. On the levels of release 1.7
-and on the ECO level of release 1.6, ``LOAD_LAST_ERROR`` clears when the block
-leaves idle as well as on a core reset. On the levels of release 1.5 it is
-sticky and clears only on a core reset (see Levels).
+lag the core by two to three ``apb_clk`` cycles, counted to the edge that
+starts the access phase of the ``STATUS`` read, one cycle before the read
+completes. On the levels of release 1.7 and on the ECO level of release 1.6,
+``LOAD_LAST_ERROR`` clears when the block leaves idle as well as on a core
+reset. On the levels of release 1.5 it is sticky and clears only on a core
+reset (see Levels).
 
 Levels
 ~~~~~~
@@ -579,9 +589,11 @@ bit rises. Start the first read at least three ``apb_clk`` cycles after the
 batch's first beat is accepted, because until then ``IDLE`` can still show
 the block idle from before the batch. A batch ends wherever the block becomes
 idle, and one idle cycle is enough, so a beat accepted after such a gap starts
-a new batch and clears the errors of the one before. A driver that needs this
-per-batch rule reads ``REVISION`` first and relies on the rule only where it
-reads at least 1.
+a new batch and clears the errors of the one before. A ``COMMIT`` of set 0,
+set 1 or the clear colours also ends a batch, because the block empties
+before the copy. Take the batch's ``STATUS`` read before you write such a
+``COMMIT``. A driver that needs this per-batch rule reads ``REVISION`` first
+and relies on the rule only where it reads at least 1.
 
 The block cannot tell a gap that you meant from one that the stream left, so
 hold the next batch back until that read has returned. Beats that you send
@@ -597,7 +609,9 @@ APB timing
 
 Every access completes without wait states: ``apb_pready`` is high in the
 access phase, and ``apb_prdata`` and ``apb_pslverr`` are valid with it. A write
-takes effect at the edge that ends the access phase.
+takes effect at the edge that ends the access phase. An access that the
+master holds while the APB reset acts waits with ``apb_pready`` low and
+completes at R5.
 
 Configuration commits
 ---------------------
@@ -617,13 +631,15 @@ write that names a group whose commit is pending completes with
 3. The APB side sees the acknowledge, drops the request; the core drops the
    acknowledge; the APB side sees it low and clears the pending bit.
 
-``frag_ready`` returns high in the cycle after the copy. A snapshot request
-copies the four counters into the snapshot registers in the cycle in which the
-core sees it, and does not stop the fragment port.
+``frag_ready`` returns high in the cycle after the copy. The groups named in
+one ``COMMIT`` write are copied with no beat accepted between their copies.
+A snapshot request copies the four counters into the snapshot registers in
+the cycle in which the core sees it, and does not stop the fragment port.
 
 Use the groups as follows. Commit set k once the last beat of the draw that
 used the old set k has been accepted. Start the next draw on set k only once
-``SETk_PENDING`` has cleared. After any core reset, commit every group again.
+``SETk_PENDING`` has cleared. After a reset of either domain, commit every
+group again.
 
 Resets
 ------
@@ -655,24 +671,28 @@ handshake output.
    * - Reset
      - Effect
    * - ``core_rst_n``
-     - Empties the skid buffers, the pipeline and any command. The active
-       blend state returns to its default (blend disabled, factors ONE and
-       ZERO, operation ADD, write mask 0xF, constant 0), the clear colours to
-       0, the counters and ``LOAD_LAST_ERROR`` to 0. The tile memory becomes
-       undefined. The snapshot registers keep their values. A commit that the
-       core had not yet copied completes after the reset ends and copies the
-       shadow whole. A commit already copied is lost with the active state,
-       unless its request is still high, in which case the core copies the
-       shadow again after the reset. Every group must therefore be committed
-       again after a core reset.
+     - Empties the skid buffers, the pipeline and any command. A LOAD or
+       FLUSH that the reset ends takes or sends none of its remaining beats,
+       so the load source and the flush sink must drop the rest of that
+       stream. The active blend state returns to its default (blend
+       disabled, factors ONE and ZERO, operation ADD, write mask 0xF,
+       constant 0), the clear colours to 0, the counters and
+       ``LOAD_LAST_ERROR`` to 0. The tile memory becomes undefined. The
+       snapshot registers keep their values. A commit that the core had not
+       yet copied completes after the reset ends and copies the shadow
+       whole. A commit already copied is lost with the active state, unless
+       its request is still high, in which case the core copies the shadow
+       again after the reset. Every group must therefore be committed again
+       after a core reset.
    * - ``apb_rst_n``
      - Clears the request and pending flops of every group and
        ``apb_pready``. The shadow registers keep their values, and the core
        keeps its active state and keeps blending. A commit that the core is
        waiting to copy is cancelled when the core sees the request fall before
        the copy, and ``frag_ready`` returns high. A commit is therefore
-       applied whole or not at all. The handshake returns to idle from a
-       reset of either side.
+       applied whole or not at all. Software cannot see which, so every group
+       must be committed again after an APB reset. The handshake returns to
+       idle from a reset of either side.
 
 A reset of one domain never changes a register of the other, and the data
 registers of both crossings (shadow and snapshot registers) are never written
